@@ -1,0 +1,305 @@
+Wetaskiwin-BRC plan
+===================
+
+Wetaskiwin-BRC recombines the two bands of each of the four channels of an
+oscilloscope acquisition ASIC. The analog front end splits every channel into
+a low and a high band, and each band has its own 8-bit ADC at 1.0625 GS/s.
+Eight band lanes take one ADC each, bring its samples into the core clock,
+convert the real IF to complex baseband, interpolate by two, move the band to
+its place in the channel spectrum with a complex NCO and filter it with a
+programmable crossover FIR. The top aligns each lane pair and adds it into a
+12-bit channel stream at 2.125 GS/s, two samples per core cycle. A pilot
+correlator and a first-order loop keep the gain and phase trims of the bands
+in step.
+
+The block is built in ASAP7 at a core clock of 1.0625 GHz (941.18 ps). This
+plan is the specification. Ports, registers and the outcome of colliding
+requests are in *Wetaskiwin-BRC interface*.
+
+Function
+--------
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every sample is a two's-complement integer. Two operators are used
+throughout:
+
+- ``rnd(v, s)`` is ``(v + 2^(s-1)) >> s`` with an arithmetic shift, so it
+  rounds half up.
+- ``satN(v)`` clamps ``v`` to the range ``-2^(N-1)`` to ``2^(N-1) - 1``.
+
+Only the stages that name ``sat`` saturate. The other stages are sized so
+that no value can leave its width, and the bounds are given with them.
+
+Lane sample stream
+~~~~~~~~~~~~~~~~~~
+
+A lane numbers its input samples from the start of its FIFO. ``x[n]`` is the
+n-th 8-bit sample that the FIFO's read register takes after the lane last
+started, so ``x[0]`` is the first. Each ADC word brings two samples, the one
+in bits 7:0 first. The read register takes one sample per core cycle, so
+``x[n]`` is read in cycle ``t0 + n``, where ``t0`` is the cycle that
+``LN_START`` reports. The lane's output stream runs at twice the rate and is
+numbered ``m``, with output pair ``u`` holding samples ``2u`` and ``2u + 1``.
+Pair ``u`` is the first that uses ``x[u]``, and no pair uses any later
+sample, so the index of a pair is also the index of its newest input.
+
+Quarter-rate conversion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The real IF samples are multiplied by ``exp(-j pi n / 2)``, which moves the
+band centre at fs/4 to zero:
+
+============  =========  =========
+``n mod 4``   ``cI[n]``  ``cQ[n]``
+============  =========  =========
+0             ``x[n]``   0
+1             0          ``-x[n]``
+2             ``-x[n]``  0
+3             0          ``x[n]``
+============  =========  =========
+
+``cI`` and ``cQ`` are 9 bits wide, since ``-(-128)`` is 128.
+
+Complex low-pass at the input rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The conversion leaves the conjugate of every tone at ``fs/2 - f`` (mirrored
+about fs/4). A 23-tap half-band low-pass ``h1`` with its cut at fs/4 removes
+it before interpolation, applied alike to ``cI`` and ``cQ``:
+
+``zI[n] = rnd(sum_{k=0..22} h1[k] * cI[n-k], 7)``, and the same for ``zQ``.
+
+``h1`` is symmetric about ``k = 11``. Its taps, from the centre outwards,
+are 512 at ``k = 11``, then at offsets 1, 3, 5, 7, 9 and 11 the values 320,
+-92, 40, -17, 6 and -1. The taps at even offsets are 0. The taps add up to
+1024, so the filter has a gain of 1/2 in units of 2^-10, and ``rnd(.., 7)``
+leaves ``z`` at 8 times the scale of ``x``. The sum of the magnitudes is
+1464, so ``|z| <= 1464`` and ``z`` is 12 bits wide.
+
+The passband ripple up to 0.17 fs is 0.02 dB, and every frequency from
+0.33 fs to 0.5 fs is at least 53 dB down (computed from the quantized taps).
+A band therefore passes from 0.08 fs to 0.42 fs of the ADC's Nyquist zone
+with its conjugate image 53 dB down.
+
+Interpolation by two
+~~~~~~~~~~~~~~~~~~~~
+
+A half-band interpolator ``h2`` of 11 taps (3, 0, -25, 0, 150, 256, 150, 0,
+-25, 0, 3, over 256, with an interpolation gain of 2) takes ``z`` to
+2.125 GS/s. In polyphase form, for each of ``I`` and ``Q``:
+
+- ``w[2n] = z[n-3]``
+- ``w[2n+1] = rnd(150 * (z[n-3] + z[n-2]) - 25 * (z[n-4] + z[n-1]) + 3 * (z[n-5] + z[n]), 8)``
+
+``|w| <= 2037``, so ``w`` is 12 bits wide. The image at the input rate is at
+least 50 dB down for a band within 0.17 fs of zero.
+
+Complex NCO mixer
+~~~~~~~~~~~~~~~~~
+
+The mixer moves the complex band to its place in the channel spectrum and
+keeps the real part, so no image is made. With ``S`` = ``LN_NCO_STEP`` and
+``P`` = ``LN_NCO_PHASE``:
+
+- ``theta[m] = (P + m * S) mod 2^32`` for output sample ``m``
+- ``p = theta[m] >> 22`` (the top 10 bits)
+- ``C(p) = round(2047 * cos(2 pi p / 1024))`` and
+  ``Sn(p) = round(2047 * sin(2 pi p / 1024))`` (no entry lies at a tie)
+- ``r[m] = rnd(wI[m] * C(p) - wQ[m] * Sn(p), 11)``
+
+``|r| <= 2880``, so ``r`` is 13 bits wide. The phase accumulator counts from
+the lane's start: ``m = 0`` is the first output sample after a start. The
+same table serves the correlator.
+
+Crossover FIR
+~~~~~~~~~~~~~
+
+The crossover FIR shapes each band's edge so that the two bands add to a flat
+response, and corrects the residual gain and delay of the analog path. Its
+``TAPS`` taps ``a[k]`` are 12-bit signed values with 10 fraction bits:
+
+``f[m] = sat16(rnd(sum_{k=0..TAPS-1} a[k] * r[m-k], 10))``
+
+It runs at two samples per cycle, so it has ``2 * TAPS`` general
+multipliers. ``TAPS`` is the design's sizing parameter. It is 8 in this
+build; 6 to 10 are accepted, and the throughput does not depend on it.
+
+The taps are double-buffered. ``coef_write`` fills the shadow taps one at a
+time, and ``coef_load`` copies all of them into the active taps at once, as
+stated in *Wetaskiwin-BRC interface*, section *Gain and tap loading*. An
+output sample is always computed with one set of taps.
+
+Gain trim
+~~~~~~~~~
+
+``s[m] = sat16(rnd(f[m] * G, 14))``
+
+``G`` is the 16-bit unsigned gain loaded through ``trim_gain``, with 14
+fraction bits. The lane sends pair ``u`` as ``smp_data = {s[2u+1], s[2u]}``.
+
+The lane raises ``smp_valid`` for pairs ``u >= 48``, as long as it keeps
+running. Earlier pairs depend on register contents from before the start
+(the filters' delay lines are not reset) and are never valid.
+
+Lane latency
+~~~~~~~~~~~~
+
+Pair ``u`` is in the lane's output register in cycle ``t0 + u + 12``: the
+lane takes 12 cycles from the FIFO read register to ``smp_data``.
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+Each channel has its own ``fakeram7_64x256``, which holds 64 coefficient
+sets. A set is one 256-bit word:
+
+===============  ===================================
+bits             contents
+===============  ===================================
+127:0            low-band lane (lane 2c)
+255:128          high-band lane (lane 2c + 1)
+===============  ===================================
+
+Within each 128-bit half, tap ``k`` is at bits ``12k + 11`` to ``12k`` for
+``k < TAPS``, and the lane's 8-bit signed trim word ``t`` is at bits 127:120.
+The bits between ``12 * TAPS`` and 119 are ignored. At ``TAPS = 10`` the taps
+fill bits 119:0, so the layout holds at every accepted ``TAPS``.
+
+The 64 sets of a channel are the fractional-delay variants of its crossover
+taps, fitted offline by least squares. Moving from one set to the next steps
+the phase of the high band against the low band, so the phase trim of a lane
+pair is its set index.
+
+Gain of a lane
+~~~~~~~~~~~~~~
+
+The gain ``G`` that a lane applies combines the current set's trim word
+``t`` with the loop's correction ``v`` (``LN_CORR``), which survives set
+changes:
+
+``G = rnd((512 + t) * (65536 + v), 11)``
+
+So ``t`` is a fine gain of ``1 + t/512`` and ``v`` one of ``1 + v/65536``.
+G lies between 4096 and 36813. G is recomputed and loaded whenever ``t`` or
+``v`` changes: by a set load, by a write of ``LN_CORR`` or by the gain loop.
+
+Set loads
+~~~~~~~~~
+
+A write of ``CH_SET`` or a step of the phase loop loads channel c's set. The
+loader reads the set word from the channel's RAM, writes the shadow taps of
+both lanes, computes both gains, and then sends each lane ``coef_load``
+and ``trim_load`` together. The lane with the larger alignment gets them
+first, and the other lane ``|A_low - A_high|`` cycles later, so both lanes'
+new taps and gains reach the adder on the same output pair. The correlator
+discards the window that holds the change.
+
+Channel sum and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``L(t)`` and ``H(t)`` be the pairs that the low and high lane hold in
+``smp_data`` in cycle ``t``, and ``A_low``, ``A_high`` their ``LN_ALIGN``
+values. The channel's output register holds, in cycle ``t``:
+
+``out[j](t) = sat12(L[j](t - 6 - A_low) + H[j](t - 6 - A_high))`` for
+``j = 0, 1``
+
+The top takes 6 cycles from ``smp_data`` to the output register at an
+alignment of 0. A sample so takes 18 cycles from the FIFO read register to
+the channel output, plus the alignment, with the filters' group delay left
+out. The bound is 21.
+
+Alignment
+~~~~~~~~~
+
+Each lane's alignment ``A`` (0 to 128 cycles) is made by a register delay of
+``D`` cycles (0 to 2) ahead of the lane's skew buffer, followed by the skew
+buffer itself, a ``fakeregfile_64x64``. A word of the skew buffer holds two
+consecutive pairs, so its 64 words hold 128 cycles. Words are written whole,
+every second cycle, after a word assembly register has taken the first pair.
+A word is rewritten 128 cycles after it was written, and the write and the
+read each take a cycle, so the RAM alone delays by at most 126 cycles.
+
+``D = max(0, A - 126)``; the RAM supplies the rest. No alignment from 0 to
+128 puts a read and a write of one word on one edge. The read, the half-word
+select and the two-band adder close in one cycle into the output register.
+
+Pilot correlator
+~~~~~~~~~~~~~~~~
+
+The front end adds a pilot of up to 16 tones in the crossover region of every
+channel. The correlator measures one channel's lane pair on one tone at a
+time, on the aligned samples at the skew-buffer read, so that both bands are
+seen in the same window.
+
+Each tone ``k`` has a 32-bit phase accumulator that starts at 0 when the core
+domain leaves reset and advances by ``2 * TONE_STEP[k]`` every cycle. The two
+samples of a cycle use phases ``psi`` and ``psi + TONE_STEP[k]``, and the
+same tables ``C`` and ``Sn`` as the NCO. Over a window of ``N = 2^W`` cycles
+the correlator forms, for each lane of the pair,
+
+- ``I = sum s * C(p)`` and ``Q = sum s * Sn(p)``, over both samples of
+  every cycle of the window
+
+and stores ``rnd(I, W)`` and ``rnd(Q, W)`` as 32-bit words. They fit:
+``|rnd(I, W)| <= 2^27``. The accumulators are 41 bits wide and close in one
+cycle.
+
+Windows run through the enabled channels in order, and through the enabled
+tones of each channel in order. A window is discarded, and repeated for the
+same channel and tone, when in any of its cycles the channel's ``out_valid``
+is 0, or either lane gets ``coef_load`` or ``trim_load``, or the filling bank
+cannot take its sums. A set is complete when every enabled window has been
+written.
+
+Correlation banks
+~~~~~~~~~~~~~~~~~
+
+Each ``fakeram7_256x32`` holds one bank: lane ``i``, tone ``k``, I and Q at
+word ``32i + 2k + q``. One bank fills while the other, complete, can be read.
+At the end of each window the four sums go to the filling bank over four
+cycles from a holding register. When a set is complete the banks swap and
+``CORR_STATUS.sets`` counts up; the swap waits for a readback packet in
+progress, and while it waits, windows that end are discarded. Words of
+channels and tones that are not enabled keep their old contents. A write of
+``CORR_CTRL`` restarts the filling set from its first window.
+
+Trim loop
+~~~~~~~~~
+
+After each swap, the trim loop reads the complete bank and updates every
+channel whose loop bits are set in ``CH_LOOP`` and that is enabled in the
+correlator. For each lane ``i`` of channel c, over the enabled tones:
+
+- ``M_i = sum mag(I, Q)``, with ``mag(a, b) = max(|a|, |b|) + min(|a|, |b|)/2``
+  (the halving truncates), as a 33-bit unsigned value
+- gain loop: ``v_i = sat16(v_i + ((CH_REF - M_i) * K) >> 24)``, where ``K`` is
+  ``LOOP_GAIN`` and the shift is arithmetic
+
+The phase loop compares the two bands. With each stored word shifted right
+by 12 (arithmetic) to 16 bits,
+
+- ``X = sum (I_low * Q_high - Q_low * I_high)`` over the enabled tones
+- if ``X > T`` the set index rises by one, if ``X < -T`` it falls by one,
+  within 0 to 63, where ``T`` is ``LOOP_THRESH``; a change starts a set load
+
+Both loops are first order: each update moves the trim by a step
+proportional to the error (gain) or by one set toward it (phase).
+
+Reset and restart
+~~~~~~~~~~~~~~~~~
+
+*Wetaskiwin-BRC interface*, section *Reset behaviour*, states what a reset of
+each domain alone does, including the FIFO's reset handshake. The FIFO holds
+eight 16-bit words. Its pointers are 4-bit Gray codes, and each crosses
+through ``brc_sync``.
+
+After a lane starts, the phase of its NCO and of its quarter-rate sequence
+count from the new start. A restart can come back one core cycle away from
+the old timing, which moves the sample against the other band by one cycle
+and rotates its carrier. Writing the alignment alone would leave the high
+band rotated (by half a turn where the net shift is fs/2 per cycle), so the
+channel's ``out_valid`` waits for both the alignment and the NCO phase to be
+written again.
