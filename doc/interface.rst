@@ -260,7 +260,7 @@ crossover taps (see the plan, section *Crossover FIR*).
      - 1
      - core_clk
      - east
-     - one-cycle pulse that clears the sticky FIFO flags
+     - one-cycle pulse that clears the sticky FIFO flags; a flag set in the same cycle stays set
    * - ``sts_running``
      - out
      - 1
@@ -293,8 +293,9 @@ crossover taps (see the plan, section *Crossover FIR*).
      - chain 7 is on the ADC clock, chains 0 to 6 on the core clock
 
 ``sts_running`` is 1 from cycle ``t0 + 1`` on, where ``t0`` is the cycle in
-which the FIFO read register holds the lane's first sample, and falls within
-8 core cycles of a reset of either domain or of an underflow.
+which the FIFO read register holds the lane's first sample. It falls within
+12 core cycles of ``adc_rst_n`` or ``core_rst_n`` falling at the lane's pin,
+and within 8 core cycles of an underflow.
 
 ``ctl_nco_step`` and ``ctl_nco_phase`` are static in normal use. A change
 reaches the lane's mixer within 4 core cycles of the change at the port;
@@ -305,7 +306,8 @@ Gain and tap loading
 ~~~~~~~~~~~~~~~~~~~~
 
 ``coef_write`` in cycle a writes shadow tap ``coef_index``. ``coef_load`` in
-cycle a makes every active tap equal to its shadow tap for all products
+cycle a makes every active tap equal to its shadow tap, including a tap
+written in cycle a, for all products
 computed after the FIR's input register has taken the sample pair of cycle
 a + 1. The lane delays ``trim_load`` internally by the number of cycles
 between the FIR's input register and its gain multiplier, so that a
@@ -420,7 +422,7 @@ Address map
      - ``LN_START``
      - R
      - 0
-     - 31:0 ``TIME`` of the cycle in which lane i's FIFO read register took the first sample since the lane last started
+     - 31:0 ``TIME`` of the cycle in which lane i's FIFO read register holds the first sample since the lane last started
    * - 0x0300
      - ``CORR_CTRL``
      - RW
@@ -535,7 +537,7 @@ the port rises.
    * - ``core_rst_n`` alone
      - Every core-domain register of the top and of all lanes returns to its reset value: the register file, loaders, correlator state, trim loop and the FIFO readers. ``cfg_in_ready``, ``cfg_out_valid`` and every ``out_valid`` are 0 while the core domain is in reset. Each lane's ADC side sees its reader stop and discards samples; it keeps no stale word (below). RAM contents are kept.
    * - ``adc_rst_n{i}`` alone
-     - Lane i's FIFO writer stops and discards samples. Its reader stops within 8 core cycles, ``running`` of lane i falls, ``out_valid`` of its channel falls, and lane i's alignment and NCO phase flags clear. Nothing else changes.
+     - Lane i's FIFO writer stops and discards samples. Its reader stops within 12 core cycles of the pin falling, ``running`` of lane i falls, ``out_valid`` of its channel falls, and lane i's alignment and NCO phase flags clear. Nothing else changes.
    * - ``scan_mode`` = 1
      - every synchronized reset is held inactive
 

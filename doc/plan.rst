@@ -36,11 +36,11 @@ Lane sample stream
 ~~~~~~~~~~~~~~~~~~
 
 A lane numbers its input samples from the start of its FIFO. ``x[n]`` is the
-n-th 8-bit sample that the FIFO's read register takes after the lane last
+n-th 8-bit sample that the FIFO's read register holds after the lane last
 started, so ``x[0]`` is the first. Each ADC word brings two samples, the one
 in bits 7:0 first. The read register takes one sample per core cycle, so
-``x[n]`` is read in cycle ``t0 + n``, where ``t0`` is the cycle that
-``LN_START`` reports. The lane's output stream runs at twice the rate and is
+``x[n]`` is in the read register in cycle ``t0 + n``, where ``t0`` is the
+cycle that ``LN_START`` reports. The lane's output stream runs at twice the rate and is
 numbered ``m``, with output pair ``u`` holding samples ``2u`` and ``2u + 1``.
 Pair ``u`` is the first that uses ``x[u]``, and no pair uses any later
 sample, so the index of a pair is also the index of its newest input.
@@ -75,10 +75,12 @@ it before interpolation, applied alike to ``cI`` and ``cQ``:
 are 512 at ``k = 11``, then at offsets 1, 3, 5, 7, 9 and 11 the values 320,
 -92, 40, -17, 6 and -1. The taps at even offsets are 0. The taps add up to
 1024, so the filter has a gain of 1/2 in units of 2^-10, and ``rnd(.., 7)``
-leaves ``z`` at 8 times the scale of ``x``. The sum of the magnitudes is
-1464, so ``|z| <= 1464`` and ``z`` is 12 bits wide.
+leaves ``z`` at 8 times the scale of ``x``. Every other input of each of
+``cI`` and ``cQ`` is zero, so an output sums either the centre tap alone
+(``|z| <= 512``) or the taps at odd offsets, whose magnitudes add up to 952.
+So ``|z| <= 952``, and ``z`` is 11 bits wide.
 
-The passband ripple up to 0.17 fs is 0.02 dB, and every frequency from
+The passband ripple up to 0.17 fs is within 0.02 dB, and every frequency from
 0.33 fs to 0.5 fs is at least 53 dB down (computed from the quantized taps).
 A band therefore passes from 0.08 fs to 0.42 fs of the ADC's Nyquist zone
 with its conjugate image 53 dB down.
@@ -93,7 +95,8 @@ A half-band interpolator ``h2`` of 11 taps (3, 0, -25, 0, 150, 256, 150, 0,
 - ``w[2n] = z[n-3]``
 - ``w[2n+1] = rnd(150 * (z[n-3] + z[n-2]) - 25 * (z[n-4] + z[n-1]) + 3 * (z[n-5] + z[n]), 8)``
 
-``|w| <= 2037``, so ``w`` is 12 bits wide. The image at the input rate is at
+Each pair of taps in the odd phase meets one ``z`` of either kind, so
+``|w| <= 178 * (512 + 952) / 256``, which is 1018, and ``w`` fits 11 bits. The image at the input rate is at
 least 50 dB down for a band within 0.17 fs of zero.
 
 Complex NCO mixer
@@ -109,7 +112,7 @@ keeps the real part, so no image is made. With ``S`` = ``LN_NCO_STEP`` and
   ``Sn(p) = round(2047 * sin(2 pi p / 1024))`` (no entry lies at a tie)
 - ``r[m] = rnd(wI[m] * C(p) - wQ[m] * Sn(p), 11)``
 
-``|r| <= 2880``, so ``r`` is 13 bits wide. The phase accumulator counts from
+``|r| <= 1440``, so ``r`` fits 12 bits. The phase accumulator counts from
 the lane's start: ``m = 0`` is the first output sample after a start. The
 same table serves the correlator.
 
@@ -120,11 +123,15 @@ The crossover FIR shapes each band's edge so that the two bands add to a flat
 response, and corrects the residual gain and delay of the analog path. Its
 ``TAPS`` taps ``a[k]`` are 12-bit signed values with 10 fraction bits:
 
-``f[m] = sat16(rnd(sum_{k=0..TAPS-1} a[k] * r[m-k], 10))``
+``f[m] = rnd(sum_{k=0..TAPS-1} a[k] * r[m-k], 10)``
+
+With ``|a| <= 2048`` and ``|r| <= 1440`` the sum of ten products stays below
+``2^25``, so ``|f| <= 28800`` and ``f`` fits 16 bits without saturation.
 
 It runs at two samples per cycle, so it has ``2 * TAPS`` general
-multipliers. ``TAPS`` is the design's sizing parameter. It is 8 in this
-build; 6 to 10 are accepted, and the throughput does not depend on it.
+multipliers. ``TAPS`` is the design's sizing parameter, set in the package
+``brc_pkg``. 6 to 10 are accepted, and the throughput does not depend on it.
+This build uses 10, the value nearest the planned lane size (see *Size*).
 
 The taps are double-buffered. ``coef_write`` fills the shadow taps one at a
 time, and ``coef_load`` copies all of them into the active taps at once, as
@@ -182,7 +189,7 @@ changes:
 ``G = rnd((512 + t) * (65536 + v), 11)``
 
 So ``t`` is a fine gain of ``1 + t/512`` and ``v`` one of ``1 + v/65536``.
-G lies between 4096 and 36813. G is recomputed and loaded whenever ``t`` or
+G lies between 6144 and 30672. G is recomputed and loaded whenever ``t`` or
 ``v`` changes: by a set load, by a write of ``LN_CORR`` or by the gain loop.
 
 Set loads
