@@ -407,7 +407,7 @@ Address map
      - ``LN_CORR``
      - RW
      - 0
-     - 15:0 gain correction, signed, factor 1 + v / 65536
+     - 15:0 gain correction, signed, factor 1 + v / 65536; reads back zero-extended
    * - 0x0204 + 16i
      - ``LN_GAIN``
      - R
@@ -417,7 +417,7 @@ Address map
      - ``LN_STATUS``
      - RW1C
      - 0
-     - 0 ``running``, 1 ``underflow``, 2 ``overflow``, 3 alignment written, 4 NCO phase written; writing 1 to bit 1 or 2 clears both flags
+     - 0 ``running``, 1 ``underflow``, 2 ``overflow``, 3 alignment written, 4 NCO phase written; writing 1 to bit 1 or 2 clears both flags; bits 0, 3 and 4 are read-only
    * - 0x0206 + 16i
      - ``LN_START``
      - R
@@ -470,9 +470,16 @@ Register timing
 ~~~~~~~~~~~~~~~
 
 A register write takes effect in the cycle after its data word is accepted.
-A read returns the value that the register holds in the cycle after the read
-header is accepted, for every word of the read; correlation words are read
-one by one from the macro, as described below.
+
+A read holds ``cfg_in_ready`` low from its header until its last word has
+left on ``cfg_out``, so no write lands in the middle of a read. ``TIME``,
+``STATUS``, every ``LN_STATUS`` and ``CORR_STATUS`` are captured once, when
+the header is decoded, and every word of the read returns that capture. The
+other registers are read as they are when their word is fetched. Only the
+loader, the trim loop and a lane start change them without a host write.
+Register words leave at most one every second cycle, and correlation words
+one every third, since each is read from its macro. The packet address wraps
+at 16 bits.
 
 Settling
 ~~~~~~~~
@@ -484,9 +491,11 @@ The output of channel c is valid when all of the following hold, and
 - both lanes have had ``LN_ALIGN`` and ``LN_NCO_PHASE`` written since they
   last started (bits 3 and 4 of ``LN_STATUS``),
 - a coefficient set has been loaded into both lanes since the core reset,
+- both lanes' ``smp_valid`` is 1,
 - 192 core cycles have passed since the last of the following events for
   either lane of the channel: a write to ``LN_ALIGN``, ``LN_NCO_STEP`` or
-  ``LN_NCO_PHASE``, or the lane's ``running`` rising.
+  ``LN_NCO_PHASE``, the lane's ``running`` rising, or the channel's first set
+  load since the core reset.
 
 A lane's bits 3 and 4 are cleared whenever its ``running`` is 0. Set loads
 and gain changes leave ``out_valid`` high, because both lanes switch on the
@@ -509,6 +518,8 @@ Where requests meet
    * - set loads of several channels
      - served one at a time, lowest channel first among those waiting
    * - gain loop update and a host write of ``LN_CORR`` for one lane in one cycle
+     - the host's value is kept
+   * - phase loop step and a host write of ``CH_SET`` in one cycle
      - the host's value is kept
    * - host readback and the trim loop reading the complete correlation bank in one cycle
      - the trim loop reads first; the readback word waits one cycle
@@ -559,7 +570,7 @@ on a pointer that the other side has just reset:
 An ADC word presented in the first ADC cycle after ``adc_rst_n`` rises is
 always discarded. A configuration word presented in the first core cycle
 after ``core_rst_n`` rises waits, with ``cfg_in_ready`` low, and is accepted
-in the third cycle after the rising edge at the earliest.
+in the fourth cycle after the rising edge at the earliest.
 
 The start latency of a lane is uncertain by one core cycle, because the
 phase of ``adc_clk`` against ``core_clk`` is unknown. After a lane starts or

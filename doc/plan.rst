@@ -229,8 +229,20 @@ every second cycle, after a word assembly register has taken the first pair.
 A word is rewritten 128 cycles after it was written, and the write and the
 read each take a cycle, so the RAM alone delays by at most 126 cycles.
 
-``D = max(0, A - 126)``; the RAM supplies the rest. No alignment from 0 to
-128 puts a read and a write of one word on one edge. The read, the half-word
+``D = max(0, A - 126)``; the RAM supplies the rest, ``A_ram = A - D`` (0 to
+126). A pair from ``smp_data`` in cycle ``t`` is in the entry register in
+cycle ``t + 1`` and in the staging register in cycle ``t + 2 + D``. A phase
+bit toggles every cycle, and a word is written at the edge after its second
+pair is staged, when the phase is 1, after which the write pointer ``W``
+advances. The read is issued when the phase equals bit 0 of ``A_ram``, at
+address ``W - 1 - A_ram / 2`` (modulo 64, the halving truncates). The
+macro's output holds the word while no read is issued, so the low half is
+used in the first cycle after the read and the high half in the second. A
+word written in cycle ``s`` is read in cycle ``s + 1 + A_ram``, at most
+``s + 127``, and rewritten in cycle ``s + 128``, so no alignment from 0 to
+128 puts a read and a write of one word on one edge. The design relies on
+the macro holding its read data while ``ren_in`` is low, which the project's
+model of ``fakeregfile_64x64`` states. The read, the half-word
 select and the two-band adder close in one cycle into the output register.
 
 Pilot correlator
@@ -241,10 +253,13 @@ channel. The correlator measures one channel's lane pair on one tone at a
 time, on the aligned samples at the skew-buffer read, so that both bands are
 seen in the same window.
 
-Each tone ``k`` has a 32-bit phase accumulator that starts at 0 when the core
-domain leaves reset and advances by ``2 * TONE_STEP[k]`` every cycle. The two
-samples of a cycle use phases ``psi`` and ``psi + TONE_STEP[k]``, and the
-same tables ``C`` and ``Sn`` as the NCO. Over a window of ``N = 2^W`` cycles
+Each tone ``k`` has a 32-bit phase accumulator ``psi`` that starts at 0 when
+the core domain leaves reset and advances by ``2 * TONE_STEP[k]`` every
+cycle. The pair that the channel's output register holds in cycle ``t`` is
+weighted with ``psi(t - 2)`` for its earlier sample and
+``psi(t - 2) + TONE_STEP[k]`` for the later one, through the same tables
+``C`` and ``Sn`` as the NCO. The correlator takes each lane's aligned sample,
+before the adder. Over a window of ``N = 2^W`` cycles
 the correlator forms, for each lane of the pair,
 
 - ``I = sum s * C(p)`` and ``Q = sum s * Sn(p)``, over both samples of
@@ -255,11 +270,14 @@ and stores ``rnd(I, W)`` and ``rnd(Q, W)`` as 32-bit words. They fit:
 cycle.
 
 Windows run through the enabled channels in order, and through the enabled
-tones of each channel in order. A window is discarded, and repeated for the
-same channel and tone, when in any of its cycles the channel's ``out_valid``
-is 0, or either lane gets ``coef_load`` or ``trim_load``, or the filling bank
-cannot take its sums. A set is complete when every enabled window has been
-written.
+tones of each channel in order, with a few idle cycles between windows. A
+window is discarded, and repeated for the same channel and tone, when in any
+of its cycles the channel's ``out_valid`` is 0, or when either lane got
+``coef_load`` or ``trim_load`` within 192 cycles before it, since a load
+reaches the aligned samples up to about 150 cycles later. A window is also
+discarded when the filling bank cannot take its sums. A set is complete when
+every enabled window has been written. With no channel or no tone enabled,
+the correlator is idle.
 
 Correlation banks
 ~~~~~~~~~~~~~~~~~
@@ -268,10 +286,12 @@ Each ``fakeram7_256x32`` holds one bank: lane ``i``, tone ``k``, I and Q at
 word ``32i + 2k + q``. One bank fills while the other, complete, can be read.
 At the end of each window the four sums go to the filling bank over four
 cycles from a holding register. When a set is complete the banks swap and
-``CORR_STATUS.sets`` counts up; the swap waits for a readback packet in
-progress, and while it waits, windows that end are discarded. Words of
+``CORR_STATUS.sets`` counts up. The swap waits for a readback packet in
+progress and for the trim loop's read of the complete bank, and while it
+waits, windows that end are discarded. Words of
 channels and tones that are not enabled keep their old contents. A write of
-``CORR_CTRL`` restarts the filling set from its first window.
+``CORR_CTRL`` restarts the filling set from its first window, and cancels a pending swap
+and any bank write in flight.
 
 Trim loop
 ~~~~~~~~~
@@ -285,14 +305,16 @@ correlator. For each lane ``i`` of channel c, over the enabled tones:
 - gain loop: ``v_i = sat16(v_i + ((CH_REF - M_i) * K) >> 24)``, where ``K`` is
   ``LOOP_GAIN`` and the shift is arithmetic
 
-The phase loop compares the two bands. With each stored word shifted right
-by 12 (arithmetic) to 16 bits,
+The phase loop compares the two bands. With each stored word cut to its bits
+27:12 (16 bits),
 
 - ``X = sum (I_low * Q_high - Q_low * I_high)`` over the enabled tones
 - if ``X > T`` the set index rises by one, if ``X < -T`` it falls by one,
   within 0 to 63, where ``T`` is ``LOOP_THRESH``; a change starts a set load
 
-Both loops are first order: each update moves the trim by a step
+The loop hands both lanes' corrections and the set step to the loader
+together. A gain-only update reloads both lanes' gains with the same
+alignment offset as a set load. Both loops are first order: each update moves the trim by a step
 proportional to the error (gain) or by one set toward it (phase).
 
 Reset and restart
