@@ -1,0 +1,220 @@
+Wetaskiwin-BRC design review
+============================
+
+The plan was reviewed before any design work by working concrete cases
+through it, and each case that failed is listed below with the fix that the
+plan now carries and the test or run that covers it. R14 to R18 come from a
+second reading of the revised plan. A section named in the table belongs to
+the *Wetaskiwin-BRC plan* unless the *Wetaskiwin-BRC interface* is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A real cosine mixer puts a high-band tone at f both at f0 + f and at
+       f0 - f. With the band at 50 to 400 MHz and the NCO at 400 MHz, a
+       60 MHz tone also lands at 340 MHz in the low band, where the
+       crossover FIR cannot remove it. Only NCO steps of 0 and 2^31 are free
+       of the image, and those leave no overlap for a crossover.
+     - serious
+     - The lane moves the real IF down by a quarter of the sample rate to
+       complex baseband and filters it with complex half-band filters. The
+       mixer multiplies by cosine and sine tables and keeps the real part
+       (sections *Quarter-rate conversion* and *Complex NCO mixer*).
+     - Bench run ``+test=spectral``, with a single tone in the high band,
+       checked against the model for any image in the low band.
+   * - R2
+     - The skew buffer rewrites a word 128 cycles after writing it, and the
+       write and the read each take a cycle, so the RAM delays by 126
+       cycles at most. At alignments of 127 and 128 a read either meets the
+       rewrite of its word on one edge or returns data 128 cycles too new.
+     - serious
+     - A register delay of 0 to 2 cycles sits ahead of each skew buffer,
+       and the alignment is split so that no setting reads and writes one
+       word on one edge (section *Alignment*).
+     - Bench run ``+test=align``, at alignments 0, 125, 126, 127 and 128 on
+       opposite lanes of one channel.
+   * - R3
+     - The FIFO's start latency depends on where the ADC clock edge falls
+       against the pointer synchronizer, so after an ADC restart the two
+       lanes of a channel can come back one cycle apart. At a 400 MHz
+       crossover that puts 135 degrees between the bands and a dip of 8 dB
+       in the response.
+     - serious
+     - The one-cycle uncertainty is specified. After a lane starts, its
+       channel's ``out_valid`` stays low until the lane's alignment is
+       written again, and the slope of the correlator's phase across the
+       pilot tones gives the host the whole-cycle error (interface, section
+       *Reset behaviour*). R15 extends this fix.
+     - Bench run ``+test=sync_edge``, which places the ADC clock edge on the
+       core clock's edge and restarts the lane, checking ``out_valid`` and
+       the output after the alignment is rewritten.
+   * - R4
+     - With the Gray pointers at 13 (write) and 9 (read), a reset of the ADC
+       domain alone clears the write pointer while the core side keeps 9.
+       Three Gray bits change at once across the synchronizer, so the reader
+       can see a fill of 9 in an eight-word FIFO and hand on seven stale
+       words. A core reset alone leaves the writer filling a FIFO whose
+       reader is in reset.
+     - serious
+     - The FIFO joins its two resets by a handshake. Each side's reset state
+       crosses through ``brc_sync``, both pointers stay at zero until both
+       sides are out of reset, the writer discards samples while the reader
+       is in reset, and the core side drops ``smp_valid`` (interface,
+       section *Reset behaviour*).
+     - Bench runs ``+test=core_reset`` and ``+test=adc_reset``, each reset
+       alone in mid-traffic, with a transfer in the first cycle after it
+       ends.
+   * - R5
+     - Channel 1 has an alignment of 90 on lane 2 and 0 on lane 3. A set
+       change loaded into each lane in turn reaches the adder 90 cycles
+       apart, so for about 178 output samples a new high-band filter is
+       added to an old low-band filter while ``out_valid`` is high.
+     - serious
+     - The loader writes the shadow taps of both lanes first and sends each
+       lane its ``coef_load`` offset by the difference of the two
+       alignments, and the correlator discards the window that holds the
+       change (section *Set loads*).
+     - Bench run ``+test=align``, which changes the set with alignments of
+       0 and 128 on opposite lanes, checked sample by sample against the
+       model.
+   * - R6
+     - ``fakeram7_256x32`` has one address port. With both banks spread
+       over both macros, the sum write at the end of a window and a readback
+       of the complete bank meet on one macro in one cycle at every window
+       end, and only one of them can happen.
+     - serious
+     - Each macro holds one bank, and the four sums are written over four
+       cycles from a holding register. The port priority and what a
+       readback sees when the banks swap are specified (section
+       *Correlation banks*, and interface, section *Where requests meet*).
+     - Bench run ``+test=corr``, with a readback across a window end and
+       across a bank swap.
+   * - R7
+     - An offset built from tree levels or delay cells scales with the
+       corner. A tap 150 ps early at the slow corner is about 85 ps early at
+       the fast one, so a single scheduled value cannot land within 20 ps at
+       both corners.
+     - serious
+     - The skew schedule gives each offset a value for the slow corner and
+       one for the fast corner, and each is checked within 20 ps at its own
+       corner. Early SRAM offsets are sized from the hold need at the fast
+       corner.
+     - The project's schedule check on the routed databases at both
+       corners.
+   * - R8
+     - A top trunk of 250 ps and a lane tree of 350 ps put the balanced
+       arrival at the 600 ps limit, so a late correlator register would be
+       reached at 750 ps and a late NCO register at 500 ps inside the lane.
+     - serious
+     - The balanced targets are 250 ps inside a lane and 500 ps to the
+       top's registers, at the slow corner with the late derate. Late
+       offsets of up to 100 ps fit, and larger ones are built early.
+     - The project's insertion-delay script at both levels on the routed
+       databases.
+   * - R9
+     - Eight skew buffers of 3 mW each in one column of 25 by 118 um draw
+       about 8 W/mm2. Scaled from the kit's 1.3% at 1.6 W/mm2 with 50 um
+       bumps, that cluster drops about 3.2%, more than the top's share of
+       2.0% and more than the whole 3% of the rail.
+     - serious
+     - Two skew buffers stand beside each channel's adder, spread along the
+       east edge. The IR limit is split as 0.5% for the lane and 2.5%
+       for the top, with bumps about 35 um apart over the macro arm, and an
+       IR run comes with the first power grid.
+     - The sign-off IR check at each level, and the IR run on the first
+       grid in the run records.
+   * - R10
+     - The lane core was sized from the netlist before scan. SDFHx1 is 25%
+       larger than DFFHQNx1 and scan added 11 to 13% of area on this kit,
+       so a lane sized at 58% starts near 65%, where a run on the kit lost
+       130 ps in legalization.
+     - serious
+     - Every core is sized from the area of the netlist with its scan
+       flops, and utilization counts that area.
+     - The floorplan and scan check in CI on the placed lane and top, which
+       fails a design placed before the scan flops are swapped in.
+   * - R11
+     - With ``scan_en`` held at 1 in the flow's SDC, a clock gate whose test
+       enable is 1 passes no edge in the timer. Its registers then get no
+       hold repair on scan paths and fail at sign-off.
+     - minor
+     - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free, and only
+       the sign-off modes hold them by case analysis.
+     - The sign-off run in shift mode at both levels.
+   * - R12
+     - In shift mode the top brings ``scan_clk`` to a lane's ``core_clk``
+       pin through the trunk and to its ``adc_clk`` pin from a nearby
+       multiplexer, about 150 ps apart, while the lane was closed with both
+       arriving together. The FIFO's data paths are still timed there.
+     - minor
+     - The FIFO crossing keeps its bound without a hold check in shift mode
+       too, because its data pins are not captured in shift.
+     - Flat timing across the hierarchy in shift mode at the fast corner.
+   * - R13
+     - An offset on an accumulator moves both ends of its own loop, so it
+       cannot rescue a one-cycle accumulate that misses the period.
+     - minor
+     - One-cycle loops close in logic, and offsets serve only the paths
+       into and out of the accumulators.
+     - Placed timing at the slow corner on the NCO and correlator
+       accumulators.
+   * - R14
+     - The half-band interpolator alone does not remove the conjugate
+       image. At 1062.5 MS/s, a high-band tone at 106.25 MHz leaves its
+       conjugate at -371.9 MHz after the quarter-rate conversion, and a 2x
+       half-band at 2125 MS/s passes it. With the NCO at 796.9 MHz the
+       image becomes a false tone at 425 MHz, as strong as the wanted tone
+       at 637.5 MHz.
+     - serious
+     - The 23-tap complex half-band low-pass ``h1``, cut at fs/4, runs at
+       the input rate between the quarter-rate conversion and the
+       interpolator (section *Complex low-pass at the input rate*).
+     - Bench run ``+test=spectral``, with the wanted high-band tone at
+       637.5 MHz, checked against the model at 425 MHz.
+   * - R15
+     - Realigning a restarted lane leaves its carrier phase wrong. A restart
+       one cycle later rotates the high band by half a turn where the net
+       shift is fs/2 per cycle, so writing the alignment alone would raise
+       ``out_valid`` with the band inverted.
+     - serious
+     - ``out_valid`` waits for both ``LN_ALIGN`` and ``LN_NCO_PHASE`` to be
+       written after a start. The NCO and the quarter-rate sequence count
+       from the lane's start, and the host corrects the carrier phase from
+       the intercept of the correlator's phase (section *Reset and
+       restart*, and interface, section *Settling*).
+     - Bench runs ``+test=adc_reset`` and ``+test=sync_edge``, with restarts
+       at different phases of the ADC clock.
+   * - R16
+     - The top's IR analysis leaves out the current that the lanes draw.
+     - serious
+     - The top's IR run loads the M5 supply pins of each lane with the
+       lane's workload power. The sign-off command's top run adds each
+       hardened block's own power by default, and the run on the first
+       grid adds an estimate.
+     - The top's IR runs.
+   * - R17
+     - A discarded correlation window could leave an old sum in a bank that
+       is then read as complete.
+     - serious
+     - A discarded window is repeated for the same channel and tone before
+       the correlator moves on, and the banks swap only when every enabled
+       window has been written (section *Pilot correlator*).
+     - Bench run ``+test=corr``, in which windows are discarded and the
+       bank that is read back is checked against the model.
+   * - R18
+     - A phase step loads a new set, whose trim word could overwrite the
+       gain that the loop had reached.
+     - serious
+     - The applied gain combines the set's trim word ``t`` with a separate
+       loop correction ``v`` that survives set changes, as
+       ``G = rnd((512 + t) * (65536 + v), 11)``, and it changes on the same
+       output pair as the taps (section *Gain of a lane*).
+     - Bench run ``+test=loops``, with the gain loop settled and then phase
+       steps, checking ``LN_CORR``, ``CH_SET`` and ``LN_GAIN``.
