@@ -1,0 +1,176 @@
+# Wetaskiwin-BRC implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+BUILD := build
+OPENROAD := openroad
+HASH := sha256sum
+
+# Cells that no step may use, for want of a scan twin (DFFHQx4) or for
+# crowded pins
+COMMON_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# Flow scripts that every level shares
+COMMON_TCL := $(wildcard flow/common/*.tcl)
+
+# Synthesis maps plain flops only, and the floorplan brings the scan flops
+SYNTH_DONT_USE := $(COMMON_DONT_USE) SDF*_ASAP7* DFFASRHQN*_ASAP7*
+LAYOUT_DONT_USE := $(COMMON_DONT_USE)
+
+.PHONY: all lane lane-synth lane-floorplan lane-place lane-lec lane-views lane-image lane-selftest ci-lane \
+  clean-lane FORCE
+all: lane
+
+# Stage keys
+# A key holds the checksums of a stage's inputs and its settings. It is
+# rewritten only when these change, so a stage is redone when the content of
+# its inputs changes, not their dates.
+define stage_key
+	@mkdir -p $(@D)
+	@{ $(HASH) $(filter-out FORCE,$^); printf '%s\n' '$(TOOL_VERSIONS)' '$(subst ','\'',$(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A tool run with its log; the end of the log shows on failure
+define logged
+	@mkdir -p $(dir $(1))
+	@echo "[$(notdir $(basename $(1)))] $(1)"
+	@$(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+endef
+
+#
+# Lane
+#
+
+LANE_DIR := $(BUILD)/brc_lane
+LANE_RTL := rtl/brc_pkg.sv rtl/brc_lane.sv rtl/brc_adc_fifo.sv rtl/brc_halfband.sv rtl/brc_nco_mixer.sv \
+  rtl/brc_xover_fir.sv rtl/brc_trim.sv rtl/brc_sincos.sv rtl/brc_clock_gate.sv rtl/brc_sync.sv \
+  rtl/brc_reset_sync.sv
+LANE_SDC := constraints/brc_lane.flow.sdc
+LANE_SDC_FILES := $(wildcard constraints/brc_lane*.sdc)
+LANE_PARAMETERS :=
+LANE_VTS := R L
+
+LANE_ENV := DESIGN=brc_lane VTS='$(LANE_VTS)' MACROS= EXTRA_LIBERTY= EXTRA_LEF= \
+  SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)
+
+LANE_NETLIST := $(LANE_DIR)/synth/brc_lane.v
+LANE_CORNERS := slow typical fast
+
+lane: lane-place lane-lec lane-views lane-image
+lane-synth: $(LANE_NETLIST)
+lane-floorplan: $(LANE_DIR)/floorplan.odb
+lane-place: $(LANE_DIR)/place.odb
+lane-lec: $(LANE_DIR)/lec/pass
+lane-views: $(LANE_DIR)/views/brc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views/brc_lane_$(corner).lib)
+lane-image: $(LANE_DIR)/place.png
+
+# Synthesis
+$(LANE_DIR)/keys/synth: $(LANE_RTL) $(LANE_SDC_FILES) tools/synth.tcl tools/synth.sh flow/common/kit.tcl FORCE
+	$(call stage_key,$(LANE_ENV) $(LANE_PARAMETERS) $(SYNTH_DONT_USE))
+
+$(LANE_NETLIST) &: $(LANE_DIR)/keys/synth
+	@rm -rf $(LANE_DIR)/synth
+	$(call logged,$(LANE_DIR)/logs/synth.log,env $(LANE_ENV) RTL_FILES='$(LANE_RTL)' \
+	  PARAMETERS='$(LANE_PARAMETERS)' BLACKBOXES= DONT_USE='$(SYNTH_DONT_USE)' \
+	  SYNTH_DIR=$(LANE_DIR)/synth $(SYNTH_RUN))
+	@grep -h '^cells\|^registers\|^worst slack' $(LANE_DIR)/synth/results.txt
+
+# Floorplan
+$(LANE_DIR)/keys/floorplan: $(LANE_NETLIST) $(LANE_SDC_FILES) flow/brc_lane/floorplan.tcl $(COMMON_TCL) FORCE
+	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+
+$(LANE_DIR)/floorplan.odb $(LANE_DIR)/floorplan.def &: $(LANE_DIR)/keys/floorplan
+	$(call logged,$(LANE_DIR)/logs/floorplan.log,env $(LANE_ENV) CORNER=slow INPUT_DB= \
+	  NETLIST=$(LANE_NETLIST) DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(LANE_DIR) \
+	  $(PNR_RUN) flow/brc_lane/floorplan.tcl)
+	@grep -h '^floorplan:\|^scan swap:' $(LANE_DIR)/logs/floorplan.log
+
+# Placement
+$(LANE_DIR)/keys/place: $(LANE_DIR)/floorplan.odb $(LANE_SDC_FILES) flow/brc_lane/place.tcl $(COMMON_TCL) FORCE
+	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+
+$(LANE_DIR)/place.odb $(LANE_DIR)/place.def $(LANE_DIR)/place.v &: $(LANE_DIR)/keys/place
+	$(call logged,$(LANE_DIR)/logs/place.log,env $(LANE_ENV) CORNER=slow \
+	  INPUT_DB=$(LANE_DIR)/floorplan.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' \
+	  STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/place.tcl)
+	@cat $(LANE_DIR)/place.summary.txt $(LANE_DIR)/place.cells.txt
+
+# Equivalence of the placed netlist, scan enable held at 0, scan outputs off
+$(LANE_DIR)/keys/lec: $(LANE_DIR)/place.odb $(LANE_RTL) $(COMMON_TCL) tools/lec.sh FORCE
+	$(call stage_key,$(LANE_VTS))
+
+$(LANE_DIR)/lec/pass: $(LANE_DIR)/keys/lec
+	@rm -f $@
+	$(call logged,$(LANE_DIR)/logs/lec_netlist.log,env VTS='$(LANE_VTS)' \
+	  INPUT_DB=$(LANE_DIR)/place.odb SCAN_OUT_PORT=scan_out OUTPUT_NETLIST=$(LANE_DIR)/lec/netlist/brc_lane.v \
+	  $(PNR_RUN) flow/common/lec_netlist.tcl)
+	$(call logged,$(LANE_DIR)/logs/lec.log,$(call LANE_LEC,lec,lec/netlist/brc_lane.v))
+	@cat $(LANE_DIR)/logs/lec.log
+	@touch $@
+
+LANE_LEC = $(LEC_RUN) $(LANE_DIR) $(1) brc_lane $(2) synth/stages $(THREADS) 'core_clk adc_clk' \
+  'scan_en=0' 'scan_out' "$$(cat $(LANE_DIR)/lec/netlist/liberty.txt)" $(LANE_RTL)
+
+# Views of the placed lane: LEF abstract and one timing model a corner, each
+# corner in a session of its own
+$(LANE_DIR)/keys/views: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) flow/brc_lane/views.tcl \
+  $(COMMON_TCL) FORCE
+	$(call stage_key,$(LANE_ENV))
+
+LANE_VIEW_ENV = $(LANE_ENV) INPUT_DB=$(LANE_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' \
+  VIEW_DIR=$(LANE_DIR)/views
+
+$(LANE_DIR)/views/brc_lane_%.lib: $(LANE_DIR)/keys/views
+	$(call logged,$(LANE_DIR)/logs/views_$*.log,env $(LANE_VIEW_ENV) CORNER=$* VIEW=lib \
+	  $(PNR_RUN) flow/brc_lane/views.tcl)
+
+$(LANE_DIR)/views/brc_lane.lef: $(LANE_DIR)/keys/views
+	$(call logged,$(LANE_DIR)/logs/views_lef.log,env $(LANE_VIEW_ENV) CORNER=slow VIEW=lef \
+	  $(PNR_RUN) flow/brc_lane/views.tcl)
+
+# Picture of the placed lane
+$(LANE_DIR)/place.png: $(LANE_DIR)/place.def flow/common/image.tcl flow/common/kit.tcl
+	$(call logged,$(LANE_DIR)/logs/image.log,env QT_QPA_PLATFORM=offscreen VTS='$(LANE_VTS)' \
+	  DEF_FILE=$< IMAGE_FILE=$(abspath $@) $(OPENROAD) -exit -no_init -no_splash flow/common/image.tcl)
+
+# Each stage check seen to fail on a bad copy of the placed lane, and the
+# equivalence check on a netlist with one AND gate turned into an OR
+lane-selftest: $(LANE_DIR)/selftest/pass
+
+$(LANE_DIR)/keys/selftest: $(LANE_DIR)/place.odb $(LANE_DIR)/lec/pass flow/brc_lane/selftest.tcl $(COMMON_TCL) \
+  tools/lec.sh FORCE
+	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+
+$(LANE_DIR)/selftest/pass: $(LANE_DIR)/keys/selftest
+	@rm -f $@
+	$(call logged,$(LANE_DIR)/logs/selftest.log,env $(LANE_ENV) CORNER=slow \
+	  INPUT_DB=$(LANE_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(LANE_DIR)/selftest \
+	  $(PNR_RUN) flow/brc_lane/selftest.tcl)
+	@grep '^selftest:' $(LANE_DIR)/logs/selftest.log
+	@mkdir -p $(LANE_DIR)/selftest/netlist
+	@sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(LANE_DIR)/lec/netlist/brc_lane.v \
+	  > $(LANE_DIR)/selftest/netlist/brc_lane.v
+	@if $(call LANE_LEC,selftest/lec,selftest/netlist/brc_lane.v) > $(LANE_DIR)/logs/selftest_lec.log 2>&1; then \
+	  echo "selftest: equivalence passed a changed netlist"; exit 1; \
+	else \
+	  echo "selftest: equivalence fails as it should: $$(grep -o 'Verdict: [^(]*' $(LANE_DIR)/logs/selftest_lec.log)"; \
+	fi
+	@touch $@
+
+# Continuous integration from synthesis to placement, the equivalence check
+# and the checks' own test
+ci-lane: lane-place lane-lec lane-selftest
+	@echo "ci-lane: placed, proved equivalent, and every check failed on its bad input"
+
+clean-lane:
+	rm -rf $(LANE_DIR)
+
+FORCE:
+
+-include flow/brc_top.mk
