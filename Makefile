@@ -174,3 +174,43 @@ clean-lane:
 FORCE:
 
 -include flow/brc_top.mk
+
+#
+# Checks of the placed design and continuous integration
+#
+
+FLOORPLAN_CHECK = $(OPENROAD) -python -exit -no_splash checks/floorplan.py
+
+.PHONY: check-lane check-selftest ci ci-lane-bench ci-top-bench ci-lane-early ci-top-early
+
+check-lane: $(LANE_DIR)/place.def $(LANE_DIR)/floorplan.def
+	$(FLOORPLAN_CHECK) --level lane --def $(LANE_DIR)/place.def --start-def $(LANE_DIR)/floorplan.def \
+	  --settings $(wildcard flow/brc_lane/*.tcl flow/common/*.tcl)
+	python3 checks/slvt_share.py $(LANE_DIR)/place.def
+
+check-selftest:
+	bash checks/selftest.sh
+
+# Each sign-off run has its own folder, since a run empties it first
+ci-lane-bench:
+	signoff run signoff/brc_lane.toml --only lock,design,bench --out $(BUILD)/ci/brc_lane.bench
+
+ci-top-bench:
+	signoff run signoff/brc_top.toml --only lock,design,bench --out $(BUILD)/ci/brc_top.bench
+
+ci-lane-early: $(LANE_DIR)/place.def
+	signoff run signoff/brc_lane.toml --early $(LANE_DIR)/place.def --out $(BUILD)/ci/brc_lane.early
+
+ci-top-early: $(TOP_NETLIST)
+	signoff run signoff/brc_top.toml --early $(TOP_NETLIST) --out $(BUILD)/ci/brc_top.early
+
+CI_STEPS := ci-lane-bench ci-top-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
