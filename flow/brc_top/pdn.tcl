@@ -1,0 +1,43 @@
+# Power grid of the top
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Rails on M1 and M2, straps on M5 to M7 and a mesh on M8 and M9 over the
+# whole die, whose M9 straps take the bumps. The M6 and M7 straps also
+# cross the lanes, where M5 is theirs.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cuts of the default via arrays stand too close above M6, so these vias
+# get the deck's spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grids end closer to their blocks than the rows do, so that the
+# rails next to a block still run under the core's straps.
+set grid_halo [expr {$halo / 2}]
+
+# Lanes, whose M5 supply pins meet the M6 straps
+define_pdn_grid -name lanes -macro -cells {^brc_lane$} -halo $grid_halo -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M5 M6}
+
+# SRAMs, with M5 straps across the M4 supply pins of each
+define_pdn_grid -name srams -macro -cells {^fakeram7_.* ^fakeregfile_.*} -halo $grid_halo -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
