@@ -332,3 +332,154 @@ and rotates its carrier. Writing the alignment alone would leave the high
 band rotated (by half a turn where the net shift is fs/2 per cycle), so the
 channel's ``out_valid`` waits for both the alignment and the NCO phase to be
 written again.
+
+Size
+----
+
+The requirements estimate 27,000 cells per lane and 15,000 of the top's own,
+about 230,000 placed cells in all. ``TAPS`` was to bring the lane nearest its
+estimate, but no accepted value reaches it. The figures below replace the
+estimates.
+
+=====================  ===========  ============  ======================
+level                  synthesized  placed        note
+=====================  ===========  ============  ======================
+lane, TAPS 6           13,495
+lane, TAPS 8           15,389
+lane, TAPS 10          17,139       17,578        the build's value
+top's own cells        28,236       42,744        lanes as black boxes
+whole block                         183,368       eight lanes and the top
+=====================  ===========  ============  ======================
+
+The lane is 37% under its estimate at the largest accepted ``TAPS``, because
+its multipliers are narrower than the estimate assumed (12-bit taps against
+12-bit samples). The top is nearly twice its estimate. The correlator alone
+has 10,300 cells (eight 16 x 12 multipliers, 41-bit accumulators and 16 tone
+accumulators), the packet parser and register file 6,100, and the placed top
+gains about 14,500 buffers on the long buses to the lanes. No logic was
+added or removed to move these figures. They come from the synthesis and
+placement runs recorded in ``runs/``.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+Data flows west to east through the lane. The ADC pins are on the west edge,
+every pin to the top on the east edge, and ``core_clk``, ``core_rst_n`` and
+the scan pins on the north edge. Pins are on M4 and M5, and the lane routes
+on M1 to M5 only, so the top keeps M6 and M7 over the lanes.
+
+The core is sized from the cell area of the netlist with its scan flops
+(2,527 um2 placed) at 58%, with an aspect ratio that fits two lanes side by
+side in a channel row of the top. This gives a core of 73.332 x 58.590 um and
+a die of 75.492 x 60.750 um. Utilization by the plan's definition (cell area
+with scan flops over core area) is 58.1% at the floorplan and 58.8% after
+placement repair.
+
+Top
+~~~
+
+The top is an L, a rectilinear die with the notch at its southeast corner,
+where the acquisition trigger stands. The eight lanes form two columns of
+four rows on the west side. Row ``r`` (row 0 at the north) holds channel
+``r``, with the low-band lane in the west column and the high-band lane in
+the east column, so the ADC pins on the west edge are in lane order and a
+channel's two outputs leave its row together. The channel between the
+columns is 11.772 um wide and the channels between rows 10.530 um, both
+under the 12 um limit.
+
+The macro arm sits above the notch. The coefficient RAMs stand nearest the
+lane array, two by two with their pins facing a 14 um gap that holds the
+loader. The correlation RAMs stand at the north edge beside them, facing the
+correlator and the configuration logic. The skew buffers stand in two
+columns of four at the east edge, one row per channel, facing the adders
+between them, so no more than two sit side by side. The channel outputs leave
+on the east edge beside their skew buffers, and the configuration, clock,
+reset and scan pins are on the north edge.
+
+The L's dimensions follow from three conditions. The lane array, with its
+channels, sets the notch's west edge at ``x = 171.504 um`` and the height
+``H = 291.6 um``. The notch is a quarter of the bounding box. The arm's free
+area, after the macros with their 2.16 um halos (12,136 um2), holds the top's
+own cells at 52%. With the arm ``X`` wide and the notch ``Y`` high:
+
+- ``X * (H - Y - 4.32) = 12136 + 8662`` (the second term is the top's cell
+  area of 4,504 um2 over 0.52)
+- ``X * Y = (171.504 + X) * H / 4``
+
+So ``X = (12136 + 8662 + 171.504 * H / 4) / (0.75 * H - 4.32)``, 155.33 um,
+rounded up to the placement grid as 155.52 um. The die is 327.024 x
+291.6 um, the notch 155.52 x 153.36 um (25.0% of the bounding box), and the
+top's own cells fill the arm's free area (8,692 um2) at 51.8%. The floorplan
+script prints this derivation from the netlist and views it reads.
+
+Clocks
+------
+
+``core_clk`` enters on the north edge at the joint of the lane array and the
+macro arm. The clock multiplexers (``brc_clock_mux``) stand next to each
+clock's entry pin, so each lane sees only its ``core_clk`` and ``adc_clk``
+pins. The insertion limits are 350 ps inside a lane and 600 ps from the top
+pin, measured at the slow corner with the late derate, and a late offset
+counts against both. The balanced targets are therefore:
+
+========================================  ======
+path                                      target
+========================================  ======
+lane pin to the lane's registers          250 ps
+top pin to a lane's pin (top trunk)       250 ps
+top pin to the top's own registers        500 ps
+``adc_clk{i}`` pin to the FIFO's writer   350 ps
+========================================  ======
+
+This leaves 100 ps for late offsets. A larger offset is built early. The top
+trunk runs on M6 and M7 with double width and double spacing. The top's own
+registers are balanced to the lanes' register arrival, which comes from the
+lane's timing view, because skew across the hierarchy must stay within
+100 ps. Skew within a lane is at most 80 ps.
+
+Deliberate offsets go only on SRAM clock pins and on accumulator and
+trim-loop registers, within 150 ps of the balanced arrival. Each is listed
+with its reason in the level's schedule file among the constraints. Delay
+cells and tree levels take about 0.55 times as long at the fast corner as at
+the slow one while wire delay hardly moves, so each offset has a slow-corner
+and a fast-corner value, and each must land within 20 ps of its value at its
+own corner. Early SRAM offsets are sized from the macros' 50 ps hold at the
+fast corner, and their cost to input setup is checked at the slow corner. An
+offset on an accumulator moves both ends of its own one-cycle loop, so the
+loops close in logic and offsets serve only the paths into and out of them.
+
+Power
+-----
+
+The static IR limit of 3% per rail is shared as 0.5% inside the lane and
+2.5% at the top, because their drops add. The lane has M1 and M2 rails and
+straps up to M5, with its supply pins on the M5 straps. The top has straps
+on M5 (0.12 um every 5.4 um), M6 (0.288 um every 5.4 um) and M7 (0.544 um
+every 10.8 um), a mesh of 2 um straps every 8.64 um on M8 and M9, and macro
+grids whose M5 straps cross each SRAM's M4 supply pins every 2.16 um.
+
+The chip's bumps are modelled on M9 on a 34.56 um checkerboard over the arm
+and the lane array, 26 for each rail, on one M9 strap in four, so the grid is
+never fed at every strap. The top's IR analysis loads each lane's M5 pins
+with the lane's own power as well as the macros' 5, 3 and 2 mW, because the
+lanes draw most of the current through the top's mesh.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and the chains are stitched by
+location after global placement. A chain holds at most 1,000 flops, stays
+within one clock tree and never ends on a synchronizer's first stage. Each
+lane has eight chains on its own scan ports: chains 0 to 6 on the core clock
+(284 or 285 flops each) and chain 7 on the ADC clock (162 flops). The top
+passes the lanes' chains straight to ``scan_in[63:0]`` and
+``scan_out[63:0]`` and stitches its own flops into eight chains on bits 71
+to 64 (760 or 761 flops each).
+
+The flow's constraints leave ``scan_en`` and ``scan_mode`` free, because a
+clock gate whose test enable is held at 1 passes no edge in the timer and its
+registers would get no repair. Only the sign-off modes hold them by case
+analysis.

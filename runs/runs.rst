@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, 10% derate on the typical-only macros and
+30 ps setup uncertainty, unless a row says otherwise. Clocks are ideal before
+the clock tree. Hold at the placement stage is before any hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - 1
+     - lane
+     - synthesis, TAPS 6, 8, 10
+     - -43 (estimate)
+     - -1209 (estimate)
+     -
+     -
+     -
+     - 17,139 at TAPS 10
+     - 2,340
+     - ``runs/01_lane_size.rst``
+   * - 2
+     - lane
+     - global and detailed placement
+     - +5.6
+     - 0
+     - -10.6
+     -
+     -
+     - 17,578
+     - 2,527
+     - ``runs/02_lane_place.rst``
+   * - 3
+     - top
+     - floorplan, grid, first IR
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``runs/03_top_floorplan_ir.rst``
+   * - 4
+     - top
+     - global and detailed placement
+     - +46.7
+     - 0
+     - -8.4
+     -
+     -
+     - 42,744
+     - 6,114
+     - ``runs/04_top_place.rst``
