@@ -30,7 +30,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      - 17,139 at TAPS 10
      - 2,340
-     - ``runs/01_lane_size.rst``
+     - *Run 1: lane size against TAPS*
    * - 2
      - lane
      - global and detailed placement
@@ -41,7 +41,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      - 17,578
      - 2,527
-     - ``runs/02_lane_place.rst``
+     - *Run 2: lane placement*
    * - 3
      - top
      - floorplan, grid, first IR
@@ -52,7 +52,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      -
      -
-     - ``runs/03_top_floorplan_ir.rst``
+     - *Run 3: top floorplan and first IR*
    * - 4
      - top
      - global and detailed placement
@@ -63,4 +63,4 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      - 42,744
      - 6,114
-     - ``runs/04_top_place.rst``
+     - *Run 4: top placement*
