@@ -22,8 +22,8 @@ COMMON_TCL := $(wildcard flow/common/*.tcl)
 SYNTH_DONT_USE := $(COMMON_DONT_USE) SDF*_ASAP7* DFFASRHQN*_ASAP7*
 LAYOUT_DONT_USE := $(COMMON_DONT_USE)
 
-.PHONY: all lane lane-synth lane-floorplan lane-place lane-lec lane-views lane-image lane-selftest ci-lane \
-  clean-lane FORCE
+.PHONY: all lane lane-synth lane-floorplan lane-place lane-clock lane-route lane-final lane-gds lane-lec \
+  lane-views lane-image lane-selftest lane-final-selftest ci-lane clean-lane FORCE
 all: lane
 
 # Stage keys
@@ -61,14 +61,24 @@ LANE_ENV := DESIGN=brc_lane VTS='$(LANE_VTS)' MACROS= EXTRA_LIBERTY= EXTRA_LEF= 
 
 LANE_NETLIST := $(LANE_DIR)/synth/brc_lane.v
 LANE_CORNERS := slow typical fast
+LANE_SKEW := constraints/brc_lane.skew.tcl
+LANE_FINAL_DIR := $(LANE_DIR)/final
 
-lane: lane-place lane-lec lane-views lane-image
+# The kit's platform folder and a Python with KLayout's module, for the GDS
+PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+lane: lane-final lane-gds lane-lec lane-views lane-image
 lane-synth: $(LANE_NETLIST)
 lane-floorplan: $(LANE_DIR)/floorplan.odb
 lane-place: $(LANE_DIR)/place.odb
+lane-clock: $(LANE_DIR)/clock.odb
+lane-route: $(LANE_DIR)/route.odb
+lane-final: $(LANE_FINAL_DIR)/brc_lane.def
+lane-gds: $(LANE_FINAL_DIR)/brc_lane.gds
 lane-lec: $(LANE_DIR)/lec/pass
 lane-views: $(LANE_DIR)/views/brc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views/brc_lane_$(corner).lib)
-lane-image: $(LANE_DIR)/place.png
+lane-image: $(LANE_DIR)/place.png $(LANE_FINAL_DIR)/brc_lane.png
 
 # Synthesis
 $(LANE_DIR)/keys/synth: $(LANE_RTL) $(LANE_SDC_FILES) tools/synth.tcl tools/synth.sh flow/common/kit.tcl FORCE
@@ -101,6 +111,51 @@ $(LANE_DIR)/place.odb $(LANE_DIR)/place.def $(LANE_DIR)/place.v &: $(LANE_DIR)/k
 	  STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/place.tcl)
 	@cat $(LANE_DIR)/place.summary.txt $(LANE_DIR)/place.cells.txt
 
+# Clock trees, with repair at the slow and the fast corner
+$(LANE_DIR)/keys/clock: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/clock.tcl $(COMMON_TCL) FORCE
+	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+
+$(LANE_DIR)/clock.odb: $(LANE_DIR)/keys/clock
+	$(call logged,$(LANE_DIR)/logs/clock.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/place.odb \
+	  DONT_USE='$(LAYOUT_DONT_USE)' SKEW_SCHEDULE=$(LANE_SKEW) STAGE_DIR=$(LANE_DIR) \
+	  $(PNR_RUN) flow/brc_lane/clock.tcl)
+	@cat $(LANE_DIR)/clock.trees.txt $(LANE_DIR)/clock.offsets.txt $(LANE_DIR)/clock.corners.txt \
+	  $(LANE_DIR)/clock.hold_buffers.txt
+
+# Global routes with repair, fill and detailed routes
+$(LANE_DIR)/keys/route: $(LANE_DIR)/clock.odb $(LANE_SDC_FILES) flow/brc_lane/route.tcl $(COMMON_TCL) FORCE
+	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+
+$(LANE_DIR)/route.odb: $(LANE_DIR)/keys/route
+	$(call logged,$(LANE_DIR)/logs/route.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/clock.odb \
+	  DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/route.tcl)
+	@cat $(LANE_DIR)/route.corners.txt $(LANE_DIR)/route.summary.txt
+
+# Final layout, netlist and parasitics, and timing on extracted wires
+$(LANE_DIR)/keys/final: $(LANE_DIR)/route.odb $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/final.tcl $(COMMON_TCL) \
+  FORCE
+	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+
+LANE_FINAL := $(foreach suffix,odb def v spef,$(LANE_FINAL_DIR)/brc_lane.$(suffix))
+
+$(LANE_FINAL) &: $(LANE_DIR)/keys/final
+	$(call logged,$(LANE_DIR)/logs/final.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/route.odb \
+	  DONT_USE='$(LAYOUT_DONT_USE)' SKEW_SCHEDULE=$(LANE_SKEW) FINAL_DIR=$(LANE_FINAL_DIR) \
+	  $(PNR_RUN) flow/brc_lane/final.tcl)
+	@cat $(LANE_FINAL_DIR)/brc_lane.trees.txt $(LANE_FINAL_DIR)/brc_lane.offsets.txt \
+	  $(LANE_FINAL_DIR)/brc_lane.corners.txt $(LANE_FINAL_DIR)/brc_lane.hold_buffers.txt \
+	  $(LANE_FINAL_DIR)/brc_lane.cells.txt
+	@python3 checks/slvt_share.py $(LANE_FINAL_DIR)/brc_lane.def
+
+# GDS of the routed lane, the kit's cells kept as instances
+$(LANE_DIR)/keys/gds: $(LANE_FINAL_DIR)/brc_lane.def flow/common/gds.py FORCE
+	$(call stage_key,$(LANE_VTS) $(PLATFORM_DIR))
+
+$(LANE_FINAL_DIR)/brc_lane.gds: $(LANE_DIR)/keys/gds
+	$(call logged,$(LANE_DIR)/logs/gds.log,$(LAYOUT_PYTHON) flow/common/gds.py --platform $(PLATFORM_DIR) \
+	  --vts $(LANE_VTS) --def $(LANE_FINAL_DIR)/brc_lane.def --top brc_lane --output $@)
+	@grep '^gds:' $(LANE_DIR)/logs/gds.log
+
 # Equivalence of the placed netlist, scan enable held at 0, scan outputs off
 $(LANE_DIR)/keys/lec: $(LANE_DIR)/place.odb $(LANE_RTL) $(COMMON_TCL) tools/lec.sh FORCE
 	$(call stage_key,$(LANE_VTS))
@@ -117,14 +172,14 @@ $(LANE_DIR)/lec/pass: $(LANE_DIR)/keys/lec
 LANE_LEC = $(LEC_RUN) $(LANE_DIR) $(1) brc_lane $(2) synth/stages $(THREADS) 'core_clk adc_clk' \
   'scan_en=0' 'scan_out' "$$(cat $(LANE_DIR)/lec/netlist/liberty.txt)" $(LANE_RTL)
 
-# Views of the placed lane: LEF abstract and one timing model a corner, each
+# Views of the routed lane: LEF abstract and one timing model a corner, each
 # corner in a session of its own
-$(LANE_DIR)/keys/views: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) flow/brc_lane/views.tcl \
-  $(COMMON_TCL) FORCE
+$(LANE_DIR)/keys/views: $(LANE_FINAL_DIR)/brc_lane.odb $(LANE_FINAL_DIR)/brc_lane.spef $(LANE_SDC_FILES) \
+  flow/brc_lane/views.tcl $(COMMON_TCL) FORCE
 	$(call stage_key,$(LANE_ENV))
 
-LANE_VIEW_ENV = $(LANE_ENV) INPUT_DB=$(LANE_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' \
-  VIEW_DIR=$(LANE_DIR)/views
+LANE_VIEW_ENV = $(LANE_ENV) INPUT_DB=$(LANE_FINAL_DIR)/brc_lane.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' \
+  SPEF_FILE=$(LANE_FINAL_DIR)/brc_lane.spef VIEW_DIR=$(LANE_DIR)/views
 
 $(LANE_DIR)/views/brc_lane_%.lib: $(LANE_DIR)/keys/views
 	$(call logged,$(LANE_DIR)/logs/views_$*.log,env $(LANE_VIEW_ENV) CORNER=$* VIEW=lib \
@@ -134,10 +189,15 @@ $(LANE_DIR)/views/brc_lane.lef: $(LANE_DIR)/keys/views
 	$(call logged,$(LANE_DIR)/logs/views_lef.log,env $(LANE_VIEW_ENV) CORNER=slow VIEW=lef \
 	  $(PNR_RUN) flow/brc_lane/views.tcl)
 
-# Picture of the placed lane
+# Pictures of the placed and the routed lane
 $(LANE_DIR)/place.png: $(LANE_DIR)/place.def flow/common/image.tcl flow/common/kit.tcl
 	$(call logged,$(LANE_DIR)/logs/image.log,env QT_QPA_PLATFORM=offscreen VTS='$(LANE_VTS)' \
 	  DEF_FILE=$< IMAGE_FILE=$(abspath $@) $(OPENROAD) -exit -no_init -no_splash flow/common/image.tcl)
+
+$(LANE_FINAL_DIR)/brc_lane.png: $(LANE_FINAL_DIR)/brc_lane.def flow/common/picture.tcl flow/common/kit.tcl
+	$(call logged,$(LANE_DIR)/logs/final_image.log,env QT_QPA_PLATFORM=offscreen VTS='$(LANE_VTS)' \
+	  PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE=$(abspath $@) $(OPENROAD) -exit -no_init -no_splash \
+	  flow/common/picture.tcl)
 
 # Each stage check seen to fail on a bad copy of the placed lane, and the
 # equivalence check on a netlist with one AND gate turned into an OR
@@ -163,10 +223,32 @@ $(LANE_DIR)/selftest/pass: $(LANE_DIR)/keys/selftest
 	fi
 	@touch $@
 
-# Continuous integration from synthesis to placement, the equivalence check
-# and the checks' own test
-ci-lane: lane-place lane-lec lane-selftest
-	@echo "ci-lane: placed, proved equivalent, and every check failed on its bad input"
+# Each check after placement seen to fail on a bad copy of the routed lane,
+# and the GDS on a kit that lacks the lane's LVT cells
+lane-final-selftest: $(LANE_DIR)/final_selftest/pass
+
+$(LANE_DIR)/keys/final_selftest: $(LANE_FINAL) $(LANE_SKEW) flow/brc_lane/final_selftest.tcl flow/common/gds.py \
+  $(COMMON_TCL) FORCE
+	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+
+$(LANE_DIR)/final_selftest/pass: $(LANE_DIR)/keys/final_selftest
+	@rm -f $@
+	$(call logged,$(LANE_DIR)/logs/final_selftest.log,env $(LANE_ENV) INPUT_DB=$(LANE_FINAL_DIR)/brc_lane.odb \
+	  SPEF_FILE=$(LANE_FINAL_DIR)/brc_lane.spef DONT_USE='$(LAYOUT_DONT_USE)' SKEW_SCHEDULE=$(LANE_SKEW) \
+	  STAGE_DIR=$(LANE_DIR)/final_selftest $(PNR_RUN) flow/brc_lane/final_selftest.tcl)
+	@grep '^selftest:' $(LANE_DIR)/logs/final_selftest.log
+	@if $(LAYOUT_PYTHON) flow/common/gds.py --platform $(PLATFORM_DIR) --vts R --def $(LANE_FINAL_DIR)/brc_lane.def \
+	  --top brc_lane --output $(LANE_DIR)/final_selftest/brc_lane.gds > $(LANE_DIR)/logs/final_selftest_gds.log 2>&1; then \
+	  echo "selftest: gds passed a lane whose LVT cells have no layout"; exit 1; \
+	else \
+	  echo "selftest: gds fails as it should: $$(grep '^gds:' $(LANE_DIR)/logs/final_selftest_gds.log)"; \
+	fi
+	@touch $@
+
+# Continuous integration from synthesis to the GDS, the equivalence check and
+# the checks' own tests
+ci-lane: lane-place lane-lec lane-selftest lane-final lane-gds lane-final-selftest
+	@echo "ci-lane: placed, routed, proved equivalent, and every check failed on its bad input"
 
 clean-lane:
 	rm -rf $(LANE_DIR)

@@ -1,0 +1,54 @@
+# Lane routing with repair on global routes, fill and detailed routes
+
+set ::clock_tree_built 1
+source flow/common/corners.tcl
+source flow/common/closing.tcl
+
+set stage_dir $::env(STAGE_DIR)
+set congestion_report $stage_dir/route.congestion.txt
+set violation_report $stage_dir/route.violations.txt
+file delete $congestion_report $violation_report
+
+# Global routes
+# Signals stay on M2 to M5 and reach the cells' M1 pins through vias, since
+# M6 and M7 above the lane carry the top's wires.
+set_routing_layers -signal M2-M5 -clock M4-M5
+global_route -congestion_report_file $congestion_report
+check_global_routes $congestion_report
+
+# Repair on global routes
+# Hold is repaired 20 ps past its check, since detailed routes took up to
+# 8 ps of it and the top's flat timing takes 4 to 6 more.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+set overflow [check_global_routes $congestion_report]
+
+estimate_parasitics -global_routing
+report_corner_slacks $stage_dir/route.corners.txt
+
+# Fill
+# Decap and filler cells take every free site ahead of detailed routing, so
+# that the router sees the decap cells' M1 and keeps its spacing. Each gap
+# takes the threshold voltage of its neighbours.
+set fillers {}
+foreach vt $vts {
+  lappend fillers DECAP*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Detailed routes
+detailed_route -output_drc $violation_report -verbose 1
+set stream [open $stage_dir/route.summary.txt w]
+puts $stream "global_route_overflow $overflow"
+puts $stream "detailed_route_violations [count_route_reports $violation_report]"
+close $stream
+check_detailed_routes $violation_report
+
+write_db $stage_dir/route.odb
