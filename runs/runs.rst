@@ -64,3 +64,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 42,744
      - 6,114
      - *Run 4: top placement*
+   * - 5
+     - lane
+     - routed, GDS, whole sign-off
+     - +24.3 (sign-off)
+     - 0
+     - +11.7 (fast, sign-off)
+     - 0
+     - 0
+     - 19,064
+     - 2,683
+     - *Run 5: lane routed and signed off*
