@@ -1,0 +1,12 @@
+# Tool commands of the project's own checks of the routed design
+
+# Parasitics, flat timing and clock figures, each a Tcl script of OpenROAD
+# commands on at most two threads
+CHECK_PNR_RUN = $(PNR) -exit -no_init -no_splash -threads 2
+
+# Scan shift of a gate netlist, which compiles and runs the files appended in
+# four states from the generated bench
+SCAN_SHIFT_SIM = $(SIM) sim --threads 2 --build-threads 2 --top scan_shift_harness
+
+# Four-state run of the RTL from its reset
+RESET_OUTPUTS_SIM = $(SIM) sim --threads 2 --build-threads 2 --top reset_outputs_tb --seed 1
