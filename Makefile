@@ -296,3 +296,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The project's own checks of the routed design
+include checks/checks.mk

@@ -136,5 +136,102 @@ expect fail "the top needs --halo" floorplan_top_no_halo \
     floorplan --level top --lef "$cases/brc_lane_abstract.lef" --settings "$cases/top_settings.tcl" \
     --def "$top_good"
 
+# Checks of the routed design
+# Their tool commands come from tools/checks.mk, which make exports.
+for command in CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM; do
+    if [ -z "${!command:-}" ]; then
+        failed=$((failed + 1))
+        echo "WRONG   $command is not set: run the selftest through make check-selftest"
+    fi
+done
+models=(--model macros/fakeram7_64x256.v --model macros/fakeregfile_64x64.v --model macros/fakeram7_256x32.v)
+
+# A case of several files is copied, and each of its diffs applies to a copy of its own
+case_copy() {
+    local name=$1 prefix=$2
+    mkdir -p "$work/$name"
+    find "$cases" -maxdepth 1 -name "${prefix}_*" ! -name "*.diff" -exec cp {} "$work/$name/" \;
+    if [ -f "$cases/$name.diff" ]; then
+        patch --quiet -p1 -d "$work/$name" <"$cases/$name.diff"
+    fi
+}
+
+# Hold buffers
+hold_area() {
+    openroad -python -exit -no_splash checks/hold_area.py "$@"
+}
+
+expect pass "0 hold buffers" hold_area_lane hold_area --level lane --def "$lane_good"
+expect fail "8 hold buffers of 1.2 um2" hold_area_lane_over hold_area --level lane --def "$work/lane_hold_over.def"
+expect error "cannot read" hold_area_missing hold_area --level lane --def "$work/missing.def"
+
+# Flat timing and clock figures, on a top with two copies of a block
+timing() {
+    local check=$1 folder=$work/$2
+    shift 2
+    env VTS=R MODE=func CORNER=slow CLOCKS=propagated DESIGN=timing_top MACROS= \
+        NETLISTS="$folder/timing_top.v $folder/timing_block.v" SPEF="$folder/timing_top.spef" \
+        BLOCK_SPEFS="timing_block $folder/timing_block.spef" BLOCK_MODULE=timing_block \
+        BLOCK_CONSTRAINTS="timing_block $folder/timing_block.sdc" SDC_FILE="$folder/timing_top.sdc" \
+        SCHEDULES="timing_top $folder/timing_top.skew.tcl timing_block $folder/timing_block.skew.tcl" \
+        PARASITICS_SOURCE="written for the case" WORK_DIR="$folder" "$@" ${CHECK_PNR_RUN:-} "checks/$check.tcl"
+}
+
+for name in timing_good timing_tight_clock timing_hold_bound_missing timing_exception_unmatched timing_net_renamed \
+    timing_block_skew timing_offset_missed timing_offset_unmatched; do
+    case_copy "$name" timing
+done
+expect pass "flat timing: PASS" flat_timing_slow timing flat_timing timing_good
+expect pass "flat timing: PASS" flat_timing_fast timing flat_timing timing_good CORNER=fast
+expect pass "crossing source* to stage*/D" flat_timing_crossing timing flat_timing timing_good
+expect fail "setup fails at" flat_timing_tight_clock timing flat_timing timing_tight_clock
+expect fail "hold fails at" flat_timing_hold_bound_missing timing flat_timing timing_hold_bound_missing
+expect error "timing_block.sdc at u_block0" flat_timing_exception_unmatched \
+    timing flat_timing timing_exception_unmatched
+expect error "problems reading" flat_timing_net_renamed timing flat_timing timing_net_renamed
+expect error "cannot read" flat_timing_missing_parasitics timing flat_timing timing_good SPEF="$work/missing.spef"
+expect pass "clock figures: PASS" clock_figures_slow timing clock_figures timing_good
+expect pass "clock figures: PASS" clock_figures_fast timing clock_figures timing_good CORNER=fast
+expect fail "over 80 ps" clock_figures_block_skew timing clock_figures timing_block_skew
+expect fail "not within 20 ps of 40 ps" clock_figures_offset_missed timing clock_figures timing_offset_missed
+expect fail "captured: matches no sink" clock_figures_offset_unmatched timing clock_figures timing_offset_unmatched
+expect error "no tree to measure" clock_figures_ideal timing clock_figures timing_good CLOCKS=ideal
+
+# Scan shift
+scan_shift() {
+    local name=$1
+    shift
+    python3 checks/scan_shift.py --simulator "${SCAN_SHIFT_SIM:-}" --top scan_top --chains 2 --scan-clock scan_clk \
+        --other-clock clk --hold scan_mode=1 --hold scan_en=1 --work "$work/$name" "$@"
+}
+
+for change in "$cases"/scan_*.diff; do
+    name=$(basename "$change" .diff)
+    patch --quiet --output=- "$cases/scan_good.v" "$change" >"$work/$name.v"
+done
+expect pass "2 chains shift by their flop count" scan_shift_good scan_shift scan_good --netlist "$cases/scan_good.v"
+expect fail "chain 0: its output follows no delayed copy" scan_shift_enable_tied \
+    scan_shift scan_enable_tied --netlist "$work/scan_enable_tied.v"
+expect fail "chain 0: its output follows no delayed copy" scan_shift_gate_closed \
+    scan_shift scan_gate_closed --netlist "$work/scan_gate_closed.v"
+expect fail "chain 1: its output is still unknown" scan_shift_mux_swapped \
+    scan_shift scan_mux_swapped --netlist "$work/scan_mux_swapped.v"
+expect fail "passes through a0_buffer (AND2x2_ASAP7_75t_R)" scan_shift_chain_through_gate \
+    scan_shift scan_chain_through_gate --netlist "$work/scan_chain_through_gate.v"
+expect error "expected ';'" scan_shift_unreadable scan_shift scan_unreadable --netlist "$work/scan_unreadable.v"
+
+# Control outputs from reset
+reset_outputs() {
+    local name=$1
+    shift
+    python3 checks/reset_outputs.py "${models[@]}" --log "$work/$name.simulation.log" "$@"
+}
+
+patch --quiet --output=- rtl/brc_cfg.sv "$cases/rtl_cfg_valid_unreset.diff" >"$work/brc_cfg.sv"
+expect pass "reset outputs: PASS" reset_outputs reset_outputs reset_outputs --simulator "${RESET_OUTPUTS_SIM:-}"
+expect fail "cfg_out_valid is x" reset_outputs_unreset \
+    reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --replace "rtl/brc_cfg.sv=$work/brc_cfg.sv"
+expect error "cannot run" reset_outputs_no_simulator reset_outputs reset_outputs_no_simulator --simulator no_such_simulator
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,148 @@
+#
+# The project's own checks of the routed design, beside the sign-off command
+#
+
+include tools/checks.mk
+
+# The selftest runs the checks with the same commands
+export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM
+
+.PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-scan-shift \
+  check-reset-outputs check-hold-area
+
+# The stage checked is final by default, or place for the placed databases,
+# whose clocks are ideal and whose parasitics are estimated here
+CHECK_STAGE ?= final
+CHECK_DIR := $(BUILD)/checks2/$(CHECK_STAGE)
+CHECK_MACROS := fakeram7_64x256 fakeregfile_64x64 fakeram7_256x32
+CHECK_MODELS := $(foreach macro,$(CHECK_MACROS),macros/$(macro).v)
+LANE_SIGNOFF_DIR := $(BUILD)/lane_signoff/full
+TOP_SIGNOFF_DIR := $(BUILD)/top_signoff/full
+
+# Netlist, layout and parasitics of each level at each corner. A sign-off
+# run of the same layout gives its netlist and extraction, and the flow's
+# final stage stands in until then.
+ifeq ($(CHECK_STAGE),place)
+CHECK_CLOCKS := ideal
+define level_inputs
+$(1)_CHECK_DEF := $(2)/place.def
+$(1)_CHECK_DB := $(2)/place.odb
+$(1)_CHECK_NETLIST := $(2)/place.v
+$(1)_CHECK_SPEF_slow := $(CHECK_DIR)/parasitics/$(3).spef
+$(1)_CHECK_SPEF_fast := $(CHECK_DIR)/parasitics/$(3).spef
+$(1)_CHECK_PARASITICS := $(3) estimated from placement
+endef
+else
+CHECK_CLOCKS := propagated
+define level_inputs
+$(1)_CHECK_DEF := $(2)/final/$(3).def
+ifneq ($(shell cmp -s $(4)/layout/final.def $(2)/final/$(3).def && test -f $(4)/layout/final.v && echo current),)
+$(1)_CHECK_NETLIST := $(4)/layout/final.v
+$(1)_CHECK_SPEF_slow := $(4)/parasitics/SS.spef
+$(1)_CHECK_SPEF_fast := $(4)/parasitics/FF.spef
+$(1)_CHECK_PARASITICS := $(3) extracted by the sign-off run in $(4)
+else
+$(1)_CHECK_NETLIST := $(2)/final/$(3).v
+$(1)_CHECK_SPEF_slow := $(2)/final/$(3).spef
+$(1)_CHECK_SPEF_fast := $(2)/final/$(3).spef
+$(1)_CHECK_PARASITICS := $(3) extracted by the final stage
+endif
+endef
+endif
+$(eval $(call level_inputs,LANE,$(LANE_DIR),brc_lane,$(LANE_SIGNOFF_DIR)))
+$(eval $(call level_inputs,TOP,$(BUILD)/brc_top,brc_top,$(TOP_SIGNOFF_DIR)))
+
+# Runs a command for each name of a list, with its log NAME.log in a folder,
+# prints each log from its verdict on, and fails if any run failed
+define each_run
+	@mkdir -p $(1)
+	@failed=0; \
+	$(foreach name,$(2),$(call $(3),$(name)) > $(1)/$(name).log 2>&1 || failed=1; \
+	  awk '/^(flat timing|clock figures|scan shift|reset outputs|hold area|parasitics)[ :]/ { shown = 1 } \
+	    shown && !/^wrote / { print } END { if (!shown) exit 1 }' $(1)/$(name).log || tail -5 $(1)/$(name).log;) \
+	test $$failed -eq 0
+endef
+
+# The first and the second field of a run's name, such as func.slow
+first_field = $(word 1,$(subst ., ,$(1)))
+second_field = $(word 2,$(subst ., ,$(1)))
+
+# Parasitics of the placed levels
+parasitics_run = env VTS='$(LANE_VTS)' MACROS='$(if $(filter TOP,$(1)),$(CHECK_MACROS))' \
+  EXTRA_LIBERTY='$(if $(filter TOP,$(1)),$(LANE_DIR)/views/brc_lane_slow.lib)' \
+  INPUT_DB=$($(1)_CHECK_DB) OUTPUT_SPEF=$($(1)_CHECK_SPEF_slow) $(CHECK_PNR_RUN) checks/parasitics.tcl
+
+check-parasitics:
+ifeq ($(CHECK_STAGE),place)
+	$(call each_run,$(CHECK_DIR)/parasitics,LANE TOP,parasitics_run)
+endif
+
+# Timing of a mode and corner with the lanes flat
+CHECK_TIMING_ENV = VTS='$(LANE_VTS)' CLOCKS=$(CHECK_CLOCKS) MODE=$(1) CORNER=$(2)
+
+TOP_TIMING_ENV = $(CHECK_TIMING_ENV) DESIGN=brc_top MACROS='$(CHECK_MACROS)' \
+  NETLISTS='$(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)' SPEF=$(TOP_CHECK_SPEF_$(2)) \
+  BLOCK_SPEFS='brc_lane $(LANE_CHECK_SPEF_$(2))' BLOCK_MODULE=brc_lane \
+  BLOCK_CONSTRAINTS='brc_lane constraints/brc_lane.common.sdc' SDC_FILE=constraints/brc_top.$(1).sdc \
+  PARASITICS_SOURCE='$(TOP_CHECK_PARASITICS); $(LANE_CHECK_PARASITICS)'
+
+LANE_TIMING_ENV = $(CHECK_TIMING_ENV) DESIGN=brc_lane MACROS= NETLISTS=$(LANE_CHECK_NETLIST) \
+  SPEF=$(LANE_CHECK_SPEF_$(2)) BLOCK_SPEFS= BLOCK_MODULE=brc_lane BLOCK_CONSTRAINTS= \
+  SDC_FILE=constraints/brc_lane.$(1).sdc PARASITICS_SOURCE='$(LANE_CHECK_PARASITICS)'
+
+# Setup and hold of the whole block in both modes at both corners
+flat_timing_run = env $(call TOP_TIMING_ENV,$(call first_field,$(1)),$(call second_field,$(1))) \
+  WORK_DIR=$(CHECK_DIR)/flat_timing $(CHECK_PNR_RUN) checks/flat_timing.tcl
+
+check-flat-timing: check-parasitics
+	$(call each_run,$(CHECK_DIR)/flat_timing,func.slow func.fast shift.slow shift.fast,flat_timing_run)
+
+# Insertion, skew and scheduled offsets of the lane alone and of the whole
+# block, in functional mode
+clock_figures_run = env $(call $(call first_field,$(1))_TIMING_ENV,func,$(call second_field,$(1))) \
+  SCHEDULES='$(if $(filter TOP,$(call first_field,$(1))),brc_top $(TOP_SKEW)) brc_lane $(LANE_SKEW)' \
+  WORK_DIR=$(CHECK_DIR)/clock_figures $(CHECK_PNR_RUN) checks/clock_figures.tcl
+
+check-clock-figures: check-parasitics
+	$(call each_run,$(CHECK_DIR)/clock_figures,LANE.slow LANE.fast TOP.slow TOP.fast,clock_figures_run)
+
+# Every scan chain shifted through, the lane alone and the whole block
+TOP_FUNCTIONAL_CLOCKS := core_clk $(foreach lane,0 1 2 3 4 5 6 7,adc_clk$(lane))
+SCAN_SHIFT_ARGUMENTS_lane := --netlist $(LANE_CHECK_NETLIST) --top brc_lane --chains 8 \
+  --scan-clock core_clk --scan-clock adc_clk --hold adc_rst_n=0
+SCAN_SHIFT_ARGUMENTS_top := --netlist $(TOP_CHECK_NETLIST) --netlist $(LANE_CHECK_NETLIST) \
+  $(foreach model,$(CHECK_MODELS),--model $(model)) --top brc_top --chains 72 --scan-clock scan_clk \
+  $(foreach clock,$(TOP_FUNCTIONAL_CLOCKS),--other-clock $(clock)) \
+  $(foreach lane,0 1 2 3 4 5 6 7,--hold adc_rst_n$(lane)=0)
+
+scan_shift_run = python3 checks/scan_shift.py --simulator '$(SCAN_SHIFT_SIM)' $(SCAN_SHIFT_ARGUMENTS_$(1)) \
+  --hold scan_mode=1 --hold scan_en=1 --hold core_rst_n=0 --work $(CHECK_DIR)/scan_shift/$(1)
+
+check-scan-shift:
+	$(call each_run,$(CHECK_DIR)/scan_shift,lane top,scan_shift_run)
+
+# Control outputs of the RTL from reset, in four states
+reset_outputs_run = python3 checks/reset_outputs.py --simulator '$(RESET_OUTPUTS_SIM)' \
+  $(foreach model,$(CHECK_MODELS),--model $(model)) --log $(BUILD)/checks2/reset_outputs/simulation.log
+
+check-reset-outputs:
+	$(call each_run,$(BUILD)/checks2/reset_outputs,rtl,reset_outputs_run)
+
+# Hold buffers' share of each level's cell area
+hold_area_run = $(OPENROAD) -python -exit -no_splash checks/hold_area.py --level $(1) \
+  --def $($(if $(filter top,$(1)),TOP,LANE)_CHECK_DEF) $(if $(filter top,$(1)),--lef $(LANE_DIR)/views/brc_lane.lef)
+
+check-hold-area:
+	$(call each_run,$(CHECK_DIR)/hold_area,lane top,hold_area_run)
+
+# Every check above, each run to its end
+CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-scan-shift check-reset-outputs check-hold-area
+
+check-routed:
+	@passed=0; failed=0; \
+	for step in $(CHECK_ROUTED_STEPS); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "check-routed: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,97 @@
+# Setup and hold of one mode and corner across the hierarchy, with every block flat
+
+set check_name "flat timing"
+source checks/timing_setup.tcl
+
+proc picoseconds {value} {
+  if {abs($value) > 1e20} {
+    return "none"
+  }
+  return [format "%.1f" $value]
+}
+
+# Registers without a clock
+check_setup -verbose -no_clock > $::env(WORK_DIR)/$mode.$corner.unclocked.txt
+set stream [open $::env(WORK_DIR)/$mode.$corner.unclocked.txt]
+set unclocked [string trim [read $stream]]
+close $stream
+
+# Totals
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+
+# Endpoints by part
+# Each register input and output port counts for the part that holds it,
+# which is the level's own logic or one block instance.
+set worst [dict create]
+set failing [dict create]
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+  set name [get_full_name $pin]
+  set part [part_of $name]
+  if {$part eq ""} {
+    set part "$design's own"
+  }
+  foreach {side property} {setup slack_max hold slack_min} {
+    set slack [get_property $pin $property]
+    if {![dict exists $worst $part $side] || $slack < [dict get $worst $part $side]} {
+      dict set worst $part $side $slack
+    }
+    if {$slack < 0} {
+      dict lappend failing $side $name
+    }
+  }
+}
+
+puts [format "    setup: WNS %s ps, TNS %s ps" [picoseconds $setup_wns] [picoseconds $setup_tns]]
+puts [format "    hold:  WNS %s ps, TNS %s ps" [picoseconds $hold_wns] [picoseconds $hold_tns]]
+foreach part [lsort [dict keys $worst]] {
+  puts [format "    %-10s worst setup %8s ps, worst hold %8s ps" $part \
+    [picoseconds [dict get $worst $part setup]] [picoseconds [dict get $worst $part hold]]]
+}
+
+# Block crossings
+# Each bound that a block sets on a crossing, such as a FIFO's pointers into
+# their synchronizers, is shown over every instance of the block with its
+# worst slack and with the number of instances where a hold check remains.
+set labels {}
+foreach crossing $crossings {
+  lassign $crossing label from to
+  if {$label ni $labels} {
+    lappend labels $label
+    dict set bound_worst $label 1e30
+    dict set hold_paths $label 0
+  }
+  foreach end [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1] {
+    dict set bound_worst $label [expr {min([dict get $bound_worst $label], 1e12 * [$end slack])}]
+  }
+  dict incr hold_paths $label [llength [find_timing_paths -from $from -to $to -path_delay min -group_path_count 1]]
+}
+foreach label $labels {
+  puts [format "    crossing %s: worst slack %s ps against its bound, %s" $label \
+    [picoseconds [dict get $bound_worst $label]] \
+    [expr {[dict get $hold_paths $label] ? "checked for hold in [dict get $hold_paths $label] instances" : "no hold check"}]]
+}
+
+# Verdict
+set failures {}
+if {$unclocked ne ""} {
+  lappend failures "registers without a clock: [lindex [split $unclocked \n] 0]"
+}
+foreach {side wns} [list setup $setup_wns hold $hold_wns] {
+  if {$wns < 0} {
+    set ends [expr {[dict exists $failing $side] ? [dict get $failing $side] : {"a clock gate or a macro"}}]
+    lappend failures "$side fails at [llength $ends] endpoints, worst [picoseconds $wns] ps, such as [lindex $ends 0]"
+  }
+}
+foreach failure $failures {
+  puts "    $failure"
+}
+if {[llength $failures] > 0} {
+  report_checks -path_delay min_max -format full_clock_expanded -digits 1 > $::env(WORK_DIR)/$mode.$corner.paths.txt
+  puts "$check_name: FAIL, worst paths in $::env(WORK_DIR)/$mode.$corner.paths.txt"
+  exit 1
+}
+puts "$check_name: PASS"
+exit 0
