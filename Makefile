@@ -299,3 +299,44 @@ ci:
 
 # The project's own checks of the routed design
 include checks/checks.mk
+
+#
+# Sign-off and hand-off
+#
+
+LANE_SIGNOFF := $(BUILD)/lane_signoff/full
+TOP_SIGNOFF := $(BUILD)/top_signoff/full
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: signoff signoff-lane signoff-top handoff
+
+# The top's levels check reads the lane's own run on the same GDS, so the
+# lane is signed off first. Every step runs, and a failure shows at the end.
+signoff:
+	@failed=""; \
+	for step in signoff-lane signoff-top check-routed; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+signoff-lane: lane
+	signoff run signoff/brc_lane.toml --out $(LANE_SIGNOFF)
+
+signoff-top: top
+	signoff run signoff/brc_top.toml --out $(TOP_SIGNOFF)
+
+# Views for chip integration: GDS, LEF, Liberty, netlists, parasitics and
+# constraints by mode
+handoff: lane top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(LANE_FINAL_DIR)/brc_lane.gds $(TOP_FINAL_DIR)/brc_top.gds $(HANDOFF)/gds/
+	cp $(LANE_DIR)/views/brc_lane.lef $(HANDOFF)/lef/
+	cp $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views/brc_lane_$(corner).lib) $(HANDOFF)/lib/
+	cp $(LANE_FINAL_DIR)/brc_lane.v $(TOP_FINAL_DIR)/brc_top.v $(HANDOFF)/netlist/
+	cp $(LANE_FINAL_DIR)/brc_lane.spef $(HANDOFF)/spef/
+	cp $(wildcard $(TOP_FINAL_DIR)/brc_top*.spef) $(HANDOFF)/spef/
+	cp constraints/brc_lane.sdc constraints/brc_lane.common.sdc constraints/brc_lane.func.sdc \
+	  constraints/brc_lane.shift.sdc constraints/brc_top.sdc constraints/brc_top.common.sdc \
+	  constraints/brc_top.func.sdc constraints/brc_top.shift.sdc $(HANDOFF)/sdc/
+	@ls -R $(HANDOFF)
