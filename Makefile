@@ -275,15 +275,15 @@ check-selftest:
 
 # Each sign-off run has its own folder, since a run empties it first
 ci-lane-bench:
-	signoff run signoff/brc_lane.toml --only lock,design,bench --out $(BUILD)/ci/brc_lane.bench
+	signoff run signoff/brc_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/brc_lane.bench
 
 ci-top-bench:
-	signoff run signoff/brc_top.toml --only lock,design,bench --out $(BUILD)/ci/brc_top.bench
+	signoff run signoff/brc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/brc_top.bench
 
 ci-lane-early: $(LANE_DIR)/place.def
 	signoff run signoff/brc_lane.toml --early $(LANE_DIR)/place.def --out $(BUILD)/ci/brc_lane.early
 
-ci-top-early: $(TOP_NETLIST)
+ci-top-early: $(TOP_NETLIST) lane-views
 	signoff run signoff/brc_top.toml --early $(TOP_NETLIST) --out $(BUILD)/ci/brc_top.early
 
 CI_STEPS := ci-lane-bench ci-top-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
