@@ -273,12 +273,15 @@ check-lane: $(LANE_DIR)/place.def $(LANE_DIR)/floorplan.def
 check-selftest:
 	bash checks/selftest.sh
 
-# Each sign-off run has its own folder, since a run empties it first
+# Each sign-off run has its own folder, since a run empties it first. CI
+# has the machine to itself, so the mutant runs take most of its cores.
+CI_JOBS ?= 12
+
 ci-lane-bench:
-	signoff run signoff/brc_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/brc_lane.bench
+	signoff run signoff/brc_lane.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/brc_lane.bench
 
 ci-top-bench:
-	signoff run signoff/brc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/brc_top.bench
+	signoff run signoff/brc_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/brc_top.bench
 
 ci-lane-early: $(LANE_DIR)/place.def
 	signoff run signoff/brc_lane.toml --early $(LANE_DIR)/place.def --out $(BUILD)/ci/brc_lane.early
