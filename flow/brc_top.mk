@@ -17,20 +17,34 @@ TOP_THREADS := 4
 TOP_LANE_LEF := $(LANE_DIR)/views/brc_lane.lef
 TOP_LANE_LIB_slow := $(LANE_DIR)/views/brc_lane_slow.lib
 TOP_LANE_LIB_typical := $(LANE_DIR)/views/brc_lane_typical.lib
+TOP_LANE_LIB_fast := $(LANE_DIR)/views/brc_lane_fast.lib
+TOP_LANE_GDS := $(LANE_DIR)/final/brc_lane.gds
 
 TOP_ENV = DESIGN=brc_top VTS='$(TOP_VTS)' MACROS='$(TOP_MACROS)' EXTRA_LEF=$(TOP_LANE_LEF) \
   SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS)
 
 TOP_NETLIST := $(TOP_DIR)/synth/brc_top.v
+TOP_FINAL_DIR := $(TOP_DIR)/final
+TOP_SKEW := constraints/brc_top.skew.tcl
+TOP_STAGE_TCL := flow/brc_top/corners.tcl flow/brc_top/clocks.tcl $(COMMON_TCL)
 
-.PHONY: top top-synth top-floorplan top-place top-lane-power top-ir top-image clean-top
-top: top-place top-ir top-image
+# Stages from the clock tree on load the slow and the fast corner together
+TOP_CORNER_ENV = $(TOP_ENV) LANE_LIBERTY_SLOW=$(TOP_LANE_LIB_slow) LANE_LIBERTY_FAST=$(TOP_LANE_LIB_fast) \
+  DONT_USE='$(LAYOUT_DONT_USE)' SKEW_FILE=$(TOP_SKEW)
+
+.PHONY: top top-synth top-floorplan top-place top-clock top-route top-final top-gds top-lane-power top-ir \
+  top-image top-bumps-check top-selftest clean-top
+top: top-final top-gds top-ir top-image top-bumps-check
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
+top-clock: $(TOP_DIR)/clock.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_FINAL_DIR)/brc_top.def
+top-gds: $(TOP_FINAL_DIR)/brc_top.gds
 top-lane-power: $(TOP_DIR)/lane_power.txt
 top-ir: $(TOP_DIR)/ir.summary.txt
-top-image: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png
+top-image: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_FINAL_DIR)/brc_top.png
 
 # The top's layout runs take their own thread count, which its lane
 # prerequisites do not inherit
@@ -71,6 +85,84 @@ $(TOP_DIR)/place.odb $(TOP_DIR)/place.def $(TOP_DIR)/place.v &: $(TOP_DIR)/keys/
 	  $(PNR_RUN) flow/brc_top/place.tcl)
 	@cat $(TOP_DIR)/place.summary.txt $(TOP_DIR)/place.cells.txt
 
+# Clock trees, trunk and offsets, with repair at the slow and the fast corner
+$(TOP_DIR)/keys/clock: $(TOP_DIR)/place.odb $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+  flow/brc_top/clock.tcl $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV))
+
+$(TOP_DIR)/clock.odb: $(TOP_DIR)/keys/clock
+	$(call logged,$(TOP_DIR)/logs/clock.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/place.odb \
+	  STAGE_DIR=$(TOP_DIR) $(PNR_RUN) flow/brc_top/clock.tcl)
+	@grep -v ' offset ' $(TOP_DIR)/clock.tree.txt
+	@cat $(TOP_DIR)/clock.hold.txt $(TOP_DIR)/clock.summary.txt
+
+# Global routes with repair, fill and detailed routes
+$(TOP_DIR)/keys/route: $(TOP_DIR)/clock.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+  flow/brc_top/route.tcl $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/keys/route
+	$(call logged,$(TOP_DIR)/logs/route.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/clock.odb \
+	  STAGE_DIR=$(TOP_DIR) $(PNR_RUN) flow/brc_top/route.tcl)
+	@cat $(TOP_DIR)/route.summary.txt
+
+# Final layout, netlist and timing on extracted wires
+$(TOP_DIR)/keys/final: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+  flow/brc_top/final.tcl $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV))
+
+TOP_FINAL := $(foreach suffix,odb def v,$(TOP_FINAL_DIR)/brc_top.$(suffix))
+
+$(TOP_FINAL) &: $(TOP_DIR)/keys/final
+	$(call logged,$(TOP_DIR)/logs/final.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/route.odb \
+	  FINAL_DIR=$(TOP_FINAL_DIR) $(PNR_RUN) flow/brc_top/final.tcl)
+	@grep -v ' offset ' $(TOP_FINAL_DIR)/brc_top.tree.txt
+	@cat $(TOP_FINAL_DIR)/brc_top.summary.txt
+
+# GDS of the top with the routed lane's GDS as the lane cell. The memories
+# have no layout and stay empty cells.
+$(TOP_DIR)/keys/gds: $(TOP_FINAL_DIR)/brc_top.def $(TOP_LANE_GDS) $(TOP_LANE_LEF) flow/brc_top/gds.py FORCE
+	$(call stage_key,$(TOP_VTS) $(TOP_MACROS))
+
+$(TOP_FINAL_DIR)/brc_top.gds: $(TOP_DIR)/keys/gds
+	$(call logged,$(TOP_DIR)/logs/gds.log,$(LAYOUT_PYTHON) flow/brc_top/gds.py --platform $(PLATFORM_DIR) \
+	  --vts $(TOP_VTS) --def $(TOP_FINAL_DIR)/brc_top.def --top brc_top --block brc_lane=$(TOP_LANE_GDS) \
+	  --block-lef $(TOP_LANE_LEF) --empty $(TOP_MACROS) --output $@)
+	@grep '^gds:' $(TOP_DIR)/logs/gds.log
+
+# The sign-off's supply feed points, committed in its configuration, against
+# the bumps of the floorplan, and the same comparison seen to fail with one
+# point moved
+BUMPS_CHECK = python3 flow/brc_top/bumps_check.py --config signoff/brc_top.toml --bumps
+
+top-bumps-check: $(TOP_DIR)/bumps.toml flow/brc_top/bumps_check.py
+	$(BUMPS_CHECK) $(TOP_DIR)/bumps.toml
+	@sed '0,/\["M9", [0-9.]*, /s//["M9", 0.000, /' $(TOP_DIR)/bumps.toml > $(TOP_DIR)/bumps.moved.toml
+	@if $(BUMPS_CHECK) $(TOP_DIR)/bumps.moved.toml > /dev/null 2>&1; then \
+	  echo "bumps: the comparison passed a moved feed point"; exit 1; \
+	else \
+	  echo "bumps: the comparison fails as it should on a moved feed point"; \
+	fi
+
+# The scan enable's check seen to fail on a copy of the final layout whose
+# scan flops hang on the port, and the GDS merge on a memory that it is not
+# told to leave empty
+top-selftest: $(TOP_FINAL_DIR)/brc_top.odb $(TOP_FINAL_DIR)/brc_top.def $(TOP_LANE_GDS) flow/brc_top/selftest.tcl \
+  flow/brc_top/clocks.tcl flow/brc_top/gds.py
+	@mkdir -p $(TOP_DIR)/selftest
+	$(call logged,$(TOP_DIR)/logs/selftest.log,env INPUT_DB=$(TOP_FINAL_DIR)/brc_top.odb \
+	  SELFTEST_DIR=$(TOP_DIR)/selftest $(PNR_RUN) flow/brc_top/selftest.tcl)
+	@grep '^selftest:' $(TOP_DIR)/logs/selftest.log
+	@if $(LAYOUT_PYTHON) flow/brc_top/gds.py --platform $(PLATFORM_DIR) --vts $(TOP_VTS) \
+	    --def $(TOP_FINAL_DIR)/brc_top.def --top brc_top --block brc_lane=$(TOP_LANE_GDS) \
+	    --block-lef $(TOP_LANE_LEF) --block-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    --empty fakeram7_64x256 fakeram7_256x32 --output $(TOP_DIR)/selftest/brc_top.gds \
+	    > $(TOP_DIR)/logs/selftest_gds.log 2>&1; then \
+	  echo "selftest: the GDS merge passed a memory without a layout"; exit 1; \
+	else \
+	  echo "selftest: the GDS merge fails as it should: $$(grep '^gds:' $(TOP_DIR)/logs/selftest_gds.log)"; \
+	fi
+
 # Power of one placed lane at the typical corner, drawn by each lane in the
 # top's IR run
 $(TOP_DIR)/keys/lane_power: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) flow/brc_top/lane_power.tcl \
@@ -98,13 +190,19 @@ $(TOP_DIR)/ir.summary.txt: $(TOP_DIR)/keys/ir
 $(TOP_DIR)/floorplan.png: $(TOP_DIR)/floorplan.def $(TOP_LANE_LEF) flow/brc_top/picture.tcl flow/common/kit.tcl
 	$(call logged,$(TOP_DIR)/logs/floorplan_image.log,env QT_QPA_PLATFORM=offscreen VTS='$(TOP_VTS)' \
 	  MACROS='$(TOP_MACROS)' EXTRA_LEF=$(TOP_LANE_LEF) PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_GRID=1 \
-	  $(OPENROAD) -exit -no_init -no_splash flow/brc_top/picture.tcl)
+	  PICTURE_WIDTH=2000 $(OPENROAD) -exit -no_init -no_splash flow/brc_top/picture.tcl)
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.def $(TOP_LANE_LEF) flow/brc_top/picture.tcl flow/common/kit.tcl
 	$(call logged,$(TOP_DIR)/logs/place_image.log,env QT_QPA_PLATFORM=offscreen VTS='$(TOP_VTS)' \
 	  MACROS='$(TOP_MACROS)' EXTRA_LEF=$(TOP_LANE_LEF) PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_GRID=0 \
-	  $(OPENROAD) -exit -no_init -no_splash flow/brc_top/picture.tcl)
+	  PICTURE_WIDTH=2000 $(OPENROAD) -exit -no_init -no_splash flow/brc_top/picture.tcl)
+
+$(TOP_FINAL_DIR)/brc_top.png: $(TOP_FINAL_DIR)/brc_top.def $(TOP_LANE_LEF) flow/brc_top/picture.tcl flow/common/kit.tcl
+	$(call logged,$(TOP_DIR)/logs/final_image.log,env QT_QPA_PLATFORM=offscreen VTS='$(TOP_VTS)' \
+	  MACROS='$(TOP_MACROS)' EXTRA_LEF=$(TOP_LANE_LEF) PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_GRID=0 \
+	  PICTURE_WIDTH=800 $(OPENROAD) -exit -no_init -no_splash flow/brc_top/picture.tcl)
 
 clean-top:
 	rm -rf $(TOP_DIR)/synth $(TOP_DIR)/keys $(TOP_DIR)/logs $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v \
-	  $(TOP_DIR)/*.txt $(TOP_DIR)/*.toml $(TOP_DIR)/*.vsrc $(TOP_DIR)/*.csv $(TOP_DIR)/*.png
+	  $(TOP_DIR)/*.txt $(TOP_DIR)/*.toml $(TOP_DIR)/*.vsrc $(TOP_DIR)/*.csv $(TOP_DIR)/*.png $(TOP_DIR)/selftest \
+	  $(TOP_FINAL_DIR)

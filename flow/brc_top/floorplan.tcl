@@ -200,9 +200,11 @@ foreach low $skew_low high $skew_high {
 # Correlation banks
 # One stands above the other at the north edge, back to back with the
 # coefficient RAMs, with the pins to the east where the correlator and the
-# configuration logic sit.
+# configuration logic sit. The memories' obstructions on M1 to M4 reach
+# their edges, so the two columns stand a halo apart to keep the metal
+# spacing.
 lassign [macro_size [lindex $corr 0 1]] corr_width corr_height
-set corr_x [snap_up [expr {$coef_east + $coef_width}] $x_step]
+set corr_x [snap_up [expr {$coef_east + $coef_width + $halo}] $x_step]
 foreach entry $corr {
   lassign $entry index inst
   set y [snap_down [expr {$arm_top - ($index + 1) * $corr_height - $index * 2 * $halo}] $y_step]

@@ -18,4 +18,4 @@ set options {}
 if {!$::env(PICTURE_GRID)} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-save_image -width 2000 {*}$options $::env(PICTURE)
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)

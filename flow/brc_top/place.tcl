@@ -35,6 +35,11 @@ if {$clock_root eq ""} {
 scan_stitch [list $clock_root {64 65 66 67 68 69 70 71}] scan_in scan_out 1000 {*_sync.*} \
   $stage_dir/scan_chains.txt
 
+# Port buffers
+# Every input and output port meets a buffer before any logic, the scan
+# ports too once the chains are stitched. Clock inputs are left to the tree.
+buffer_ports -inputs -outputs
+
 # Repair and legal placement
 # The chains add loads to the flops' outputs, so the repair follows them.
 # The timing repair then works on legal places. It also takes out the

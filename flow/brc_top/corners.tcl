@@ -1,0 +1,50 @@
+# Libraries, design, constraints and wire estimate of the top at the slow
+# and the fast corner
+
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+
+set design $::env(DESIGN)
+set vts $::env(VTS)
+set sdc_file $::env(SDC_FILE)
+
+# The kit's Liberty times one cell from an output port (STA-1212), which is
+# harmless. The fast corner's XOR and XNOR cells have an unconditional arc
+# beside the conditional ones of the slow corner, and the timer passes it by
+# (STA-1122). Bit 15 of each lane's gain is tied low, since the gain's range
+# never sets it, and the timer warns of the tied pins of the lane's model
+# (STA-3793). Each memory's one view is read for both corners under the same
+# library name (STA-1140).
+suppress_message STA 1212
+suppress_message STA 1122
+suppress_message STA 3793
+suppress_message STA 1140
+
+# Libraries
+# The memories have a typical view only, which both corners take. The lane
+# enters as its own view of each corner.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach file [kit_liberty $corner $vts] {
+    read_liberty -corner $corner $file
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner [kit_macro_liberty $macro]
+  }
+  read_liberty -corner $corner $::env(LANE_LIBERTY_[string toupper $corner])
+}
+
+# Design
+read_db $::env(INPUT_DB)
+
+# Constraints
+read_constraints $sdc_file
+
+set_dont_use $::env(DONT_USE)
+
+# Wire estimate
+# The top's signals route on M2 to M7, its long wires on the upper pair.
+# Clock wires take the layers that they will be routed on.
+source [file join $platform_dir setRC.tcl]
+set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
+set_wire_rc -clock -layers {M4 M5}
