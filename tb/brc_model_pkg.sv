@@ -146,8 +146,8 @@ package brc_model_pkg;
     return low_taps[k];
   endfunction
 
-  // Set 0 passes samples through with unit taps, set 63 drives every stage into saturation,
-  // and the other sets are fractional-delay variants of the crossover taps.
+  // Set 0 passes samples through with a unit tap and set 63 has the largest taps and trim. The other
+  // sets vary the crossover taps and the trim with the set and channel numbers.
   function automatic int set_tap(int channel, int set, bit high, int k);
     if (set == 0)
       return (k == 0) ? 1024 : 0;

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Self-checking bench of brc_top: every valid output sample is compared with the reference model.
+// Self-checking bench of brc_top, which compares every valid output sample with the reference model.
 module brc_tb;
   import brc_model_pkg::*;
 
@@ -21,7 +21,6 @@ module brc_tb;
   localparam int CH_LOOP = 1;
   localparam int CH_REF = 2;
   localparam int LN_ALIGN = 0;
-  localparam int LN_NCO_STEP = 1;
   localparam int LN_NCO_PHASE = 2;
   localparam int LN_CORR = 3;
   localparam int LN_GAIN = 4;
@@ -83,9 +82,9 @@ module brc_tb;
   // Run control and failures
 
   string test_name;
-  int failures;
-  int watchdog_cycles;
-  int cycle;
+  int failures = 0;
+  int watchdog_cycles = 20000;
+  int cycle = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -108,7 +107,7 @@ module brc_tb;
   // Clocks
 
   real period_ns;
-  int half_ps;
+  int half_ps = 0;
   int adc_phase_ps [LANES];
   int adc_half_ps [LANES];
   int adc_shift_ps [LANES];
@@ -128,7 +127,7 @@ module brc_tb;
     end
   end
 
-  // Each ADC clock runs at half the core rate from its own phase; a shift or a hold moves that phase.
+  // Each ADC clock runs at half the core rate from its own phase, which a shift or a hold moves.
   for (genvar lane = 0; lane < LANES; lane++) begin : adc_clock
     initial begin
       adc_clk[lane] = 1'b0;
@@ -157,7 +156,7 @@ module brc_tb;
   int unsigned lane_step [LANES];
   int unsigned lane_phase [LANES];
 
-  // ADC stimulus: up to three tones, given in cycles per ADC sample as numerator over denominator, and noise
+  // ADC stimulus of up to three tones and noise, with frequencies in cycles per ADC sample as fractions
 
   longint tone_numerator [LANES][3];
   longint tone_denominator [LANES][3];
@@ -288,13 +287,13 @@ module brc_tb;
   task automatic cfg_read_words(int address, int count, output int words[$], output int header_accept);
     logic [31:0] held;
     bit holding;
-    int wait_cycles;
+    int waited;
     words.delete();
     reads_outstanding++;
     cfg_word({4'h2, 12'(count - 1), 16'(address)});
     header_accept = last_accept;
     holding = 0;
-    wait_cycles = 0;
+    waited = 0;
     while (words.size() < count) begin
       if (out_throttle) begin
         throttle_state = throttle_state * 1103515245 + 12345;
@@ -311,8 +310,8 @@ module brc_tb;
         holding = 1;
         held = cfg_out_data;
       end
-      wait_cycles++;
-      if (wait_cycles > 5000) begin
+      waited++;
+      if (waited > 5000) begin
         fail($sformatf("read of 0x%0h returned %0d of %0d words", address, words.size(), count));
         break;
       end
@@ -391,7 +390,7 @@ module brc_tb;
   bit latency_known;
   bit tracking;
   int horizon;
-  bit monitor_live;
+  bit monitor_live = 0;
   int core_quiet_from;
   int core_quiet_until;
 
@@ -411,7 +410,7 @@ module brc_tb;
     state_gain[lane].delete();
   endfunction
 
-  // A new trim state of a lane: its set and the gain that set and the correction give
+  // New trim state of a lane, with its set and the gain of that set and correction
   function automatic void push_state(int lane, int set, int correction);
     lane_set[lane] = set;
     lane_correction[lane] = correction;
@@ -459,16 +458,18 @@ module brc_tb;
     high = low + 1;
     u_low = pair_index(low, at);
     u_high = pair_index(high, at);
-    early = (u_low < 32) || (u_high < 32);
+    lane_model[low].missing = 0;
+    lane_model[high].missing = 0;
     low_half = set_half(channel, state_set[low][low_state], 1'b0);
     high_half = set_half(channel, state_set[high][high_state], 1'b1);
     for (int j = 0; j < 2; j++)
       result[12 * j +: 12] = 12'(sat(longint'(lane_model[low].s(2 * u_low + j, low_half, state_gain[low][low_state]))
                                    + lane_model[high].s(2 * u_high + j, high_half, state_gain[high][high_state]), 12));
+    early = (u_low < 32) || (u_high < 32) || lane_model[low].missing || lane_model[high].missing;
     return result;
   endfunction
 
-  // Compare one output with the current trims; on a mismatch try the queued trims, where a set change
+  // Compare one output with the current trims, and on a mismatch with the queued trims. A set change
   // must reach both lanes on the same output pair.
   function automatic void compare(int channel, int at, logic [23:0] data);
     int low;
@@ -484,7 +485,8 @@ module brc_tb;
     end
     expected = predict(channel, at, 0, 0, early);
     if (early) begin
-      fail($sformatf("channel %0d valid on a pair that depends on samples from before the lane started", channel));
+      fail($sformatf("channel %0d valid on a pair that needs samples from before the lane started or not yet driven",
+                     channel));
       channel_check[channel] = 0;
       return;
     end
@@ -529,9 +531,9 @@ module brc_tb;
     end
   endfunction
 
-  // Which ADC word became x[0] of a lane is found by search: the start latency is uncertain by one core
+  // Which ADC word became x[0] of a lane is found by search. The start latency is uncertain by one core
   // cycle, so x[0] is one of the words written shortly before t0. Each candidate pair of first words, and
-  // on the first lock each latency offset, is run through the model against the first valid outputs; one
+  // on the first lock each latency offset, is run through the model against the first valid outputs. One
   // must match all of them, and every later output is then compared without further search.
   function automatic void lock_channel(int channel);
     int lanes [2];
@@ -655,8 +657,8 @@ module brc_tb;
     apply_pending(low, at);
     apply_pending(high, at);
     if (at >= quiet_from[channel] && at < settle_from[channel]) begin
-      fail($sformatf("out_valid%0d is 1 %0d cycles after an alignment, NCO or start event; %0d cycles must pass",
-                     channel, at - quiet_from[channel] + 3, SETTLE));
+      fail($sformatf("out_valid%0d is 1 in cycle %0d, before cycle %0d, %0d cycles after its last settling event",
+                     channel, at, settle_from[channel], SETTLE));
       return;
     end
     if (!channel_calibrated[channel]) begin
@@ -680,7 +682,7 @@ module brc_tb;
     compare(channel, at, data);
   endfunction
 
-  // Monitor: samples every output at the falling edge, in the middle of its cycle
+  // Monitor, sampling every output at the falling edge in the middle of its cycle
 
   bit valid_seen [CHANNELS];
   int valid_rise [CHANNELS];
@@ -806,13 +808,14 @@ module brc_tb;
     cfg_write_words(coef_addr(channel, first, 0), words);
   endtask
 
+  // A write accepted in cycle a takes effect in cycle a + 1, so the channel may be valid from a + 193
   function automatic void settle_event(int channel, int accept);
     quiet_from[channel] = accept + 3;
-    if (accept + SETTLE > settle_from[channel])
-      settle_from[channel] = accept + SETTLE;
+    if (accept + 1 + SETTLE > settle_from[channel])
+      settle_from[channel] = accept + 1 + SETTLE;
   endfunction
 
-  // Alignment, NCO step and NCO phase of a lane in one packet; each is a settling event of its channel
+  // Alignment, NCO step and NCO phase of a lane in one packet, each a settling event of its channel
   task automatic write_lane(int lane);
     int words[$];
     int channel;
@@ -829,7 +832,6 @@ module brc_tb;
     pending_nco_at[lane] = last_accept + 3;
   endtask
 
-
   task automatic wait_running(int lane);
     int value;
     int polls;
@@ -844,7 +846,7 @@ module brc_tb;
     end while (value[0] !== 1'b1);
   endtask
 
-  // Start report of a lane after it is running: t0 from LN_START, and the earliest word that may be x[0]
+  // Start of a running lane, with t0 from LN_START and the earliest word that may be x[0]
   task automatic lane_start(int lane, longint floor_word);
     int value;
     wait_running(lane);
@@ -855,11 +857,11 @@ module brc_tb;
     lane_floor[lane] = 2 * floor_word;
     if (lane_t0[lane] > cycle || lane_t0[lane] < cycle - 2000)
       fail($sformatf("lane %0d LN_START 0x%08h is not a recent TIME (t0 %0d)", lane, value, lane_t0[lane]));
-    if (lane_t0[lane] + SETTLE > settle_from[lane / 2])
-      settle_from[lane / 2] = lane_t0[lane] + SETTLE;
+    if (lane_t0[lane] + 1 + SETTLE > settle_from[lane / 2])
+      settle_from[lane / 2] = lane_t0[lane] + 1 + SETTLE;
   endtask
 
-  // Calibration of a channel: set load, then alignment and NCO of both lanes
+  // Set load, then alignment and NCO of both lanes
   task automatic calibrate(int channel);
     int low;
     int high;
@@ -885,12 +887,12 @@ module brc_tb;
     @(negedge core_clk);
     if (out_valid[channel] !== 1'b1)
       fail($sformatf("out_valid%0d did not rise", channel));
-    else if (valid_rise[channel] > settle_from[channel] + 40)
-      fail($sformatf("out_valid%0d rose %0d cycles after its conditions held", channel,
-                     valid_rise[channel] - settle_from[channel]));
+    else if (valid_rise[channel] != settle_from[channel])
+      fail($sformatf("out_valid%0d rose in cycle %0d, not in cycle %0d where its conditions first held", channel,
+                     valid_rise[channel], settle_from[channel]));
   endtask
 
-  // Whole bring-up of the channels in mask: sets, NCO steps before the lanes start, then calibration
+  // Bring-up of the channels in mask, with the NCO steps written before the lanes start
   task automatic bring_up(int mask, int first_set, int last_set);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_align_target[lane] = lane_align[lane];
@@ -931,7 +933,7 @@ module brc_tb;
                      channel, minimum));
   endtask
 
-  // Trim tracking: the loops change sets and corrections, which a poll of CH_SET and LN_CORR reveals.
+  // The loops change sets and corrections, which a poll of CH_SET and LN_CORR reveals.
   // Outputs are checked only up to the start of the last complete poll, so a change is always queued
   // in the model before the output that shows it is compared.
 
@@ -1017,7 +1019,7 @@ module brc_tb;
   endfunction
 
   // Compare a bank with the expected words of the channels and tones in the masks. The cycle offset
-  // between a pilot phase and the aligned sample it multiplies is not fixed by the interface, so it is
+  // between a pilot phase and the aligned sample it multiplies is not given for the ports, so it is
   // found once from the first bank and held from then on.
   task automatic check_bank(int channel_mask, int tone_mask, int window, int tones, string what);
     int bank [LANES][$];
@@ -1096,7 +1098,7 @@ module brc_tb;
   endtask
 
   // FIFO pointers of a lane in words since its start, modulo 16. The writer has written every word
-  // driven from x[0]'s word on, one every two core cycles; the reader has taken the word that holds
+  // driven from x[0]'s word on, one every two core cycles. The reader has taken the word that holds
   // the sample it reads.
   function automatic int write_pointer(int lane, int at);
     longint last;
@@ -1139,53 +1141,7 @@ module brc_tb;
                    write_pointer(lane, cycle + reach), read_pointer(lane, cycle + reach)));
   endtask
 
-  // Runs
-
-  task automatic run_workload();
-    int window;
-    int samples_min;
-    int start;
-    real per_cycle;
-    real least;
-    bring_up(4'hf, -3, 3);
-    for (int c = 0; c < CHANNELS; c++) begin
-      cfg_write(ch_addr(c, CH_REF), 32'd2_000_000);
-      cfg_write(ch_addr(c, CH_LOOP), 3);
-    end
-    write_tones(2, 0.24, 0.02);
-    cfg_write(LOOP_GAIN, 64);
-    cfg_write(LOOP_THRESH, 32'h7fff_ffff);
-    cfg_write(CORR_CTRL, 32'h0003_0f61);
-    track_begin(4'hf);
-    track_wait(500);
-    for (int c = 0; c < CHANNELS; c++)
-      valid_cycles[c] = 0;
-    start = cycle;
-    measuring = 1;
-    track_wait(4000);
-    measuring = 0;
-    window = cycle - start;
-    wait_sets(1, 2000, 1);
-    track_end();
-    least = 1000.0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      per_cycle = 2.0 * valid_cycles[c] / window;
-      if (per_cycle < least)
-        least = per_cycle;
-      expect_checked(c, 3000, "workload");
-    end
-    $display("FIGURE samples_per_cycle %0.3f", least);
-    $display("FIGURE latency_cycles %0d", LANE_LATENCY + latency_delta);
-    if (!latency_known)
-      fail("latency was never measured");
-    note($sformatf("workload: %0d outputs checked, loops moved LN_CORR to %0d %0d %0d %0d %0d %0d %0d %0d",
-                   channels_checked(), tracked_correction[0], tracked_correction[1], tracked_correction[2],
-                   tracked_correction[3], tracked_correction[4], tracked_correction[5], tracked_correction[6],
-                   tracked_correction[7]));
-  endtask
-
-
-  // Helpers for the register checks
+  // Register checks and lane restarts
 
   task automatic expect_word(int value, int expected, int mask, string what);
     if ((value & mask) !== (expected & mask))
@@ -1234,8 +1190,8 @@ module brc_tb;
     return adc_phase_ps[lane] % (2 * half_ps);
   endfunction
 
-  // A lane restart with a shift of its ADC clock; the channel must drop out_valid and the lane report
-  // a new start. The first word after the reset rises is always discarded.
+  // Lane restart with a shift of its ADC clock. The channel must drop out_valid and the lane report a
+  // new start, and the first word after the reset rises is always discarded.
   task automatic restart_lane(int lane, int shift_ps);
     int channel;
     channel = lane / 2;
@@ -1267,6 +1223,64 @@ module brc_tb;
     pending_phase[lane] = value;
     pending_nco_at[lane] = last_accept + 3;
     lane_phase_target[lane] = value;
+  endtask
+
+  // Sustained workload
+
+  task automatic run_workload();
+    int window;
+    int start;
+    real per_cycle;
+    real least;
+    bring_up(4'hf, -3, 3);
+
+    // Both loops on. The reference lies above the pilots' magnitudes, so the gain loop raises every
+    // correction at each swap. The phase term of the pilots stays far below the threshold, so the phase
+    // loop runs without stepping the sets.
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_write(ch_addr(c, CH_REF), 32'd2_000_000);
+      cfg_write(ch_addr(c, CH_LOOP), 3);
+    end
+    write_tones(2, 0.24, 0.02);
+    cfg_write(LOOP_GAIN, 64);
+    cfg_write(LOOP_THRESH, 32'h7fff_ffff);
+    cfg_write(CORR_CTRL, 32'h0003_0f61);
+    track_begin(4'hf);
+    track_wait(500);
+
+    // Steady state
+    for (int c = 0; c < CHANNELS; c++)
+      valid_cycles[c] = 0;
+    start = cycle;
+    measuring = 1;
+    track_wait(4000);
+    measuring = 0;
+    window = cycle - start;
+    wait_sets(1, 2000, 1);
+    track_end();
+    for (int lane = 0; lane < LANES; lane++)
+      if (tracked_correction[lane] <= 0)
+        fail($sformatf("the gain loop never raised LN_CORR of lane %0d", lane));
+
+    // Figures
+    least = 1000.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      per_cycle = 2.0 * valid_cycles[c] / window;
+      if (per_cycle < least)
+        least = per_cycle;
+      expect_checked(c, 3000, "workload");
+    end
+    $display("FIGURE samples_per_cycle %0.3f", least);
+    $display("FIGURE latency_cycles %0d", LANE_LATENCY + latency_delta);
+    if (!latency_known)
+      fail("latency was never measured");
+    else if (latency_delta != 0)
+      fail($sformatf("latency of %0d cycles from the read register to the output, 18 stated",
+                     LANE_LATENCY + latency_delta));
+    note($sformatf("workload: %0d outputs checked, loops moved LN_CORR to %0d %0d %0d %0d %0d %0d %0d %0d",
+                   channels_checked(), tracked_correction[0], tracked_correction[1], tracked_correction[2],
+                   tracked_correction[3], tracked_correction[4], tracked_correction[5], tracked_correction[6],
+                   tracked_correction[7]));
   endtask
 
   // Register classes
@@ -1420,7 +1434,7 @@ module brc_tb;
       expect_word(words[20], 32'h4252_4301, -1, "ID, the read that waited");
     end
 
-    // Bad headers count and saturate; the word after one is a header again
+    // Bad headers count and saturate, and the word after one is a header again
     cfg_word(32'h0000_0000);
     cfg_word(32'h3000_0005);
     cfg_word(32'hf123_4567);
@@ -1454,7 +1468,7 @@ module brc_tb;
     wait_loaders();
     for (int lane = 2; lane < LANES; lane++)
       expect_gain(lane, 5 + 7 * (lane / 2), lane * 1000 - 4000);
-    // The interface gives no latency for the gain recompute after an LN_CORR write
+    // No latency is given for the gain recompute after an LN_CORR write
     cfg_write(ln_addr(3, LN_CORR), 32767);
     cfg_write(ln_addr(4, LN_CORR), -32768);
     wait_cycles(64);
@@ -1462,7 +1476,7 @@ module brc_tb;
     expect_gain(3, 12, 32767);
     expect_gain(4, 19, -32768);
 
-    // Slices are held until slice 7 whatever their channel: slices 0 to 3 of channel 0 set 9 and
+    // Slices are held until slice 7 whatever their channel, so slices 0 to 3 of channel 0 set 9 and
     // slices 4 to 7 of channel 1 set 13 make one word in channel 1 set 13
     begin
       logic [255:0] first;
@@ -1481,7 +1495,7 @@ module brc_tb;
       expect_gain(3, 13, 32767);
     end
 
-    // Flags of running lanes: underflow from a held ADC clock, overflow from a fast one
+    // Underflow from a held ADC clock and overflow from a fast one
     adc_release(2);
     adc_release(6);
     lane_start(2, adc_first_after_release[2] + 1);
@@ -1551,6 +1565,8 @@ module brc_tb;
     for (int lane = 0; lane < LANES; lane++)
       floor_word[lane] = adc_words[lane];
     cfg_write(LOOP_GAIN, 32'h1357);
+    note($sformatf("the word presented as core_rst_n rose was accepted %0d cycles later",
+                   last_header_accept - release_cycle));
     if (last_header_accept < release_cycle + 2)
       fail($sformatf("a word was accepted %0d cycles after core_rst_n rose", last_header_accept - release_cycle));
     read_time();
@@ -1617,7 +1633,7 @@ module brc_tb;
     second = '{125, 0, 0, 126, 127, 0, 0, 128};
     for (int lane = 0; lane < LANES; lane++)
       lane_align[lane] = first[lane];
-    // Channel 1 runs near full scale: a clipped tone at a quarter of the ADC rate, moved to half the
+    // Channel 1 runs near full scale. A clipped tone at a quarter of the ADC rate, moved to half the
     // output rate, saturates the channel sum once set 63 is loaded.
     set_tone(2, 0, 0.16, 150.0, 0.0);
     lane_step[3] = 32'h8000_0000;
@@ -1668,7 +1684,7 @@ module brc_tb;
     end
   endtask
 
-  // Spectra: images in the low band from a high-band tone, and the conjugate of a tone near the band edge
+  // Images in the low band from a high-band tone, and the conjugate of a tone near the band edge
 
   task automatic spectrum_check(int channel, real tone, real image, string what);
     real record[];
@@ -1716,7 +1732,7 @@ module brc_tb;
       for (int k = 0; k < 3; k++)
         tone_amplitude[lane][k] = 0.0;
     end
-    // Silent and periodic lanes: start candidates a period apart give the same outputs
+    // Start candidates a period apart give the same outputs on silent and periodic lanes
     for (int lane = 0; lane < 4; lane++)
       lane_unique[lane] = 0;
     lane_step[1] = 32'h6000_0000;
@@ -1770,7 +1786,7 @@ module brc_tb;
     expect_checked(3, 500, "coincident edges");
   endtask
 
-  // Trim loops: the gain loop against a gain imbalance, then phase steps that keep the gain correction
+  // Gain loop against a gain imbalance, then phase steps that keep the gain correction
 
   int loop_reference;
   int loop_constant;
@@ -1849,7 +1865,7 @@ module brc_tb;
     loop_constant = 32768;
     loop_threshold = 32'hffff_ffff;
 
-    // Gain loop alone; the correlator restarts its set when it is enabled again
+    // Gain loop alone, with the correlator restarting its set when it is enabled again
     cfg_write(CORR_CTRL, 32'h0001_0180);
     cfg_write(ch_addr(0, CH_REF), loop_reference);
     cfg_write(LOOP_GAIN, loop_constant);
@@ -1864,7 +1880,7 @@ module brc_tb;
         fail($sformatf("gain loop moved lane %0d's LN_CORR to %0d from magnitude %0d against reference %0d", b,
                        tracked_correction[b], first_magnitude[b], loop_reference));
 
-    // Phase loop with a zero threshold: every update steps the set and keeps the correction
+    // Phase loop with a zero threshold, so that every update steps the set
     cfg_write(CORR_CTRL, 32'h0001_0180);
     loop_threshold = 0;
     cfg_write(LOOP_THRESH, loop_threshold);
@@ -1880,7 +1896,7 @@ module brc_tb;
     expect_checked(0, 1500, "trim loops");
   endtask
 
-  // Correlator: discarded windows, bank swaps and readback
+  // Discarded correlator windows, bank swaps and readback
 
   int kept_words [2][$];
   bit kept_valid [2];
@@ -1947,7 +1963,7 @@ module brc_tb;
     wait_sets(1, 2000, 0);
     check_kept("next bank");
 
-    // Channel 1 invalid for two settling times: its window repeats, and channel 2 is measured after
+    // Channel 1 invalid for two settling times, so its window repeats and channel 2 is measured after
     corr_sets(drop_sets, status);
     write_align(2, lane_align[2]);
     wait_cycles(150);
