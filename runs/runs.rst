@@ -75,3 +75,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 19,064
      - 2,683
      - *Run 5: lane routed and signed off*
+   * - 6
+     - top
+     - routed, GDS, whole sign-off
+     - +59.7 (sign-off)
+     - 0
+     - +4.4 (shift, fast, sign-off)
+     - 0
+     - 0
+     - 52,297
+     - 6,876
+     - *Run 6: top routed and signed off*
