@@ -278,10 +278,10 @@ check-selftest:
 CI_JOBS ?= 12
 
 ci-lane-bench:
-	signoff run signoff/brc_lane.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/brc_lane.bench
+	signoff run signoff/brc_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/brc_lane.bench
 
 ci-top-bench:
-	signoff run signoff/brc_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/brc_top.bench
+	signoff run signoff/brc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/brc_top.bench
 
 ci-lane-early: $(LANE_DIR)/place.def
 	signoff run signoff/brc_lane.toml --early $(LANE_DIR)/place.def --out $(BUILD)/ci/brc_lane.early

@@ -415,6 +415,17 @@ rounded up to the placement grid as 155.52 um. The die is 327.024 x
 top's own cells fill the arm's free area (8,692 um2) at 51.8%. The floorplan
 script prints this derivation from the netlist and views it reads.
 
+Die outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``29e70ac``, where the lane and the top were
+routed and signed off at full size. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+die outline that the utilization targets give joins the limits with the
+freeze: a bounding box of 327.024 x 291.6 um (95,360 um2) less the notch of
+155.52 x 153.36 um at the southeast corner, an L of 71,510 um2, and a lane of
+75.492 x 60.750 um.
+
 Clocks
 ------
 

@@ -19,6 +19,10 @@ the lane's mutant score (83%, bar 85%), the top's IR drop against a limit
 that adds the locked macro powers to the SRAMs' own (see below), and the
 items that follow from those. `signoff/pending` lists each with its figure.
 
+The RTL is frozen at commit `29e70ac` (see the plan, section *Die outline
+and RTL freeze*). The die is an L of 71,510 um2 in a bounding box of
+327.024 x 291.6 um.
+
 ## Targets
 
 Figures name the run in `runs/` that gave them. Sign-off runs are the whole
