@@ -114,6 +114,10 @@ keeps the real part, so no image is made. With ``S`` = ``LN_NCO_STEP`` and
 
 ``|r| <= 1440``, so ``r`` fits 12 bits. The phase accumulator counts from
 the lane's start: ``m = 0`` is the first output sample after a start. The
+formula holds while ``S`` is unchanged since the start. A write of
+``LN_NCO_STEP`` while the lane runs lets the accumulator go on from where it
+is with the new step, and the channel's ``out_valid`` settles as for any NCO
+write, so the host writes the steps before it starts the lanes. The
 same table serves the correlator.
 
 Crossover FIR

@@ -133,7 +133,7 @@ module brc_model_test;
     expect_true(cos_table[0] == 2047 && sin_table[256] == 2047 && cos_table[512] == -2047 && sin_table[768] == -2047,
                 "table end points");
 
-    // h1: quantized response
+    // h1 response
     h1 = new[23];
     foreach (h1[k])
       h1[k] = h1_tap(k);
@@ -146,7 +146,7 @@ module brc_model_test;
     h1_figures(h1_bad, ripple, stop);
     expect_true(!(ripple <= 0.02 && stop <= -53.0), "h1 check rejects a wrong tap");
 
-    // h2: quantized image rejection
+    // h2 image rejection
     h2 = new[11];
     foreach (h2[k])
       h2[k] = h2_tap(k);
@@ -158,7 +158,7 @@ module brc_model_test;
     h2_bad[10] = 5;
     expect_true(h2_image(h2_bad) > -50.0, "h2 check rejects a wrong tap");
 
-    // h1 through the model: a real tone and its conjugate after the quarter-rate conversion
+    // Conjugate of a real tone after the model's quarter-rate conversion and h1
     seed = 1;
     for (int n = 0; n < 20000; n++)
       adc_history[0][n] = byte'(round_real(100.0 * $cos(2.0 * PI * 411.0 * n / 4096.0 + 0.3)));
@@ -169,13 +169,13 @@ module brc_model_test;
     $display("model conjugate after h1 %0.2f dB", db(image / tone));
     expect_true(db(image / tone) <= -53.0, "conjugate 53 dB down after h1");
 
-    // h2 through the model: the image of the interpolated band
+    // Image of the band after the model's interpolator
     tone = stage_power(model, 1, 128, 8192, (411.0 / 4096.0 - 0.25) / 2.0);
     image = stage_power(model, 1, 128, 8192, (411.0 / 4096.0 - 0.25) / 2.0 + 0.5);
     $display("model interpolation image %0.2f dB", db(image / tone));
     expect_true(db(image / tone) <= -50.0, "interpolation image 50 dB down");
 
-    // Widths: the bounds from the taps, then the widest values of driven streams
+    // Bounds from the taps, then the widest values of driven streams
     bound_z = 0;
     foreach (h1[k])
       bound_z += (h1[k] < 0 ? -h1[k] : h1[k]);

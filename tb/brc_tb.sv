@@ -1029,8 +1029,13 @@ module brc_tb;
     int word_i;
     int word_q;
     for (int lane = 0; lane < LANES; lane++)
-      if (channel_mask[lane / 2])
+      if (channel_mask[lane / 2]) begin
+        if (!lane_locked[lane]) begin
+          fail($sformatf("%s: lane %0d has no start in the model, so its bank words cannot be checked", what, lane));
+          return;
+        end
         read_bank(lane, tones, bank[lane]);
+      end
     delta_first = corr_delta_known ? corr_delta : 0;
     delta_last = corr_delta_known ? corr_delta : 63;
     for (int delta = delta_first; delta <= delta_last; delta++) begin
