@@ -86,3 +86,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 52,297
      - 6,876
      - *Run 6: top routed and signed off*
+   * - 7
+     - both
+     - own checks on the routed design
+     - +22.3 (flat, func, slow)
+     - 0
+     - -1.2 (flat, shift, fast)
+     -
+     -
+     -
+     -
+     - *Run 7: the project's own checks on the routed design*

@@ -13,11 +13,12 @@ ASAP7 and the core clock 1.0625 GHz.
 
 ![routed top](runs/brc_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS, and the sign-off
-command passes every timing, layout, DRC and LVS check at both levels. Open:
-the lane's mutant score (83%, bar 85%), the top's IR drop against a limit
-that adds the locked macro powers to the SRAMs' own (see below), and the
-items that follow from those. `signoff/pending` lists each with its figure.
+**Status: not signed off.** Both levels are routed to GDS. The lane's whole
+sign-off run is SIGNOFF OPEN with 25 checks passed, and the top's with 27.
+Open: the lane's mutant score (83%, bar 85%), the top's IR drop against a
+limit that adds the locked macro powers to the SRAMs' own (see below), the
+top's levels check that waits on the lane, and one flat-timing hold miss of
+1.2 ps. `signoff/pending` lists each with its figure.
 
 The RTL is frozen at commit `29e70ac` (see the plan, section *Die outline
 and RTL freeze*). The die is an L of 71,510 um2 in a bounding box of
@@ -32,13 +33,13 @@ Figures name the run in `runs/` that gave them. Sign-off runs are the whole
 |---|---|---|---|
 | setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +24.3 ps, top +59.7 ps | 5, 6 |
 | hold, both modes, fast and slow corners | >= 0 | lane +11.7 ps, top +4.4 ps (shift, fast) | 5, 6 |
-| flat timing across the hierarchy | >= 0 | hold -0.6 ps in shift at the fast corner on an earlier top layout; open | 7 |
+| flat timing across the hierarchy | >= 0 | setup +22.3 ps; hold -1.2 ps on one input in shift at the fast corner (open) | 7 |
 | samples per cycle per channel | 2 | 2 | 5, 6 (bench workload) |
 | latency, FIFO read to channel output | 21 cycles | 18 | 5, 6 (bench workload) |
-| core_clk insertion from the top pin | 600 ps | 562 ps at the latest register | 7 |
+| core_clk insertion from the top pin | 600 ps | 522.9 ps at the latest register | 7 |
 | insertion inside a lane | 350 ps | 248 ps | 5 |
-| adc_clk insertion | 350 ps | 303 to 327 ps | 7 |
-| skew in a lane / across the hierarchy | 80 / 100 ps | 15.5 / 47.3 ps | 7 |
+| adc_clk insertion | 350 ps | 307 to 329 ps | 7 |
+| skew in a lane / across the hierarchy | 80 / 100 ps | 15.5 / 50.0 ps | 7 |
 | scheduled offsets against the schedule | 20 ps | within 18.2 ps at both corners | 6, 7 |
 | hold buffers, share of cell area | lane 8%, top 10% | 3.6%, 4.9% | 5, 6 |
 | SLVT share | 35% | 0% at both levels | 5, 6 |
