@@ -10,3 +10,6 @@ SCAN_SHIFT_SIM = $(SIM) sim --threads 2 --build-threads 2 --top scan_shift_harne
 
 # Four-state run of the RTL from its reset
 RESET_OUTPUTS_SIM = $(SIM) sim --threads 2 --build-threads 2 --top reset_outputs_tb --seed 1
+
+# Self-test of the reference model
+MODEL_TEST_SIM = $(SIM) sim --threads 2 --build-threads 2 --top brc_model_test
