@@ -289,7 +289,7 @@ ci-lane-early: $(LANE_DIR)/place.def
 ci-top-early: $(TOP_NETLIST) lane-views
 	signoff run signoff/brc_top.toml --early $(TOP_NETLIST) --out $(BUILD)/ci/brc_top.early
 
-CI_STEPS := ci-lane-bench ci-top-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
+CI_STEPS := check-model ci-lane-bench ci-top-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -310,6 +310,8 @@ include checks/checks.mk
 LANE_SIGNOFF := $(BUILD)/lane_signoff/full
 TOP_SIGNOFF := $(BUILD)/top_signoff/full
 HANDOFF := $(BUILD)/handoff
+# Cores for each sign-off run
+SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-lane signoff-top handoff
 
@@ -323,10 +325,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-lane: lane
-	signoff run signoff/brc_lane.toml --out $(LANE_SIGNOFF)
+	signoff run signoff/brc_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF)
 
 signoff-top: top
-	signoff run signoff/brc_top.toml --out $(TOP_SIGNOFF)
+	signoff run signoff/brc_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
 
 # Views for chip integration: GDS, LEF, Liberty, netlists, parasitics and
 # constraints by mode

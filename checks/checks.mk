@@ -5,10 +5,10 @@
 include tools/checks.mk
 
 # The selftest runs the checks with the same commands
-export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM
+export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-scan-shift \
-  check-reset-outputs check-hold-area
+  check-reset-outputs check-hold-area check-model
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
@@ -120,6 +120,12 @@ scan_shift_run = python3 checks/scan_shift.py --simulator '$(SCAN_SHIFT_SIM)' $(
 
 check-scan-shift:
 	$(call each_run,$(CHECK_DIR)/scan_shift,lane top,scan_shift_run)
+
+# Self-test of the reference model that the bench's expected data come from
+check-model:
+	@mkdir -p $(BUILD)/checks2/model
+	python3 checks/model_test.py --simulator '$(MODEL_TEST_SIM)' --log $(BUILD)/checks2/model/simulation.log \
+	  tb/brc_model_pkg.sv tb/brc_model_test.sv
 
 # Control outputs of the RTL from reset, in four states
 reset_outputs_run = python3 checks/reset_outputs.py --simulator '$(RESET_OUTPUTS_SIM)' \

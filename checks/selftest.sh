@@ -138,7 +138,7 @@ expect fail "the top needs --halo" floorplan_top_no_halo \
 
 # Checks of the routed design
 # Their tool commands come from tools/checks.mk, which make exports.
-for command in CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM; do
+for command in CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM; do
     if [ -z "${!command:-}" ]; then
         failed=$((failed + 1))
         echo "WRONG   $command is not set: run the selftest through make check-selftest"
@@ -232,6 +232,21 @@ expect pass "reset outputs: PASS" reset_outputs reset_outputs reset_outputs --si
 expect fail "cfg_out_valid is x" reset_outputs_unreset \
     reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --replace "rtl/brc_cfg.sv=$work/brc_cfg.sv"
 expect error "cannot run" reset_outputs_no_simulator reset_outputs reset_outputs_no_simulator --simulator no_such_simulator
+
+# Reference model self-test
+model_test() {
+    local name=$1
+    shift
+    python3 checks/model_test.py --log "$work/$name.simulation.log" "$@"
+}
+
+patch --quiet --output=- tb/brc_model_pkg.sv "$cases/model_rnd_truncates.diff" >"$work/brc_model_pkg.sv"
+expect pass "model test: PASS" model_test model_test --simulator "${MODEL_TEST_SIM:-}" \
+    tb/brc_model_pkg.sv tb/brc_model_test.sv
+expect fail "MODEL FAIL rnd rounds half up" model_test_truncates \
+    model_test model_test_truncates --simulator "${MODEL_TEST_SIM:-}" "$work/brc_model_pkg.sv" tb/brc_model_test.sv
+expect error "did not run" model_test_no_simulator \
+    model_test model_test_no_simulator --simulator no_such_simulator tb/brc_model_pkg.sv tb/brc_model_test.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

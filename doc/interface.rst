@@ -566,6 +566,13 @@ on a pointer that the other side has just reset:
 - After both sides are out of reset and the writer writes again, the reader
   starts once it sees two full words in the FIFO. It then hands on one
   sample per core cycle, the earlier sample of each word first.
+- A word at ``adc_data`` is captured at a rising ``adc_clk`` edge and
+  written into the FIFO at the next one. The write pointer that shows the
+  word holding ``x[2]`` and ``x[3]`` passes the two synchronizer stages at
+  the first two rising ``core_clk`` edges after that write, and at the third
+  the reader loads ``x[0]`` into the read register, so ``t0`` is the cycle
+  that this third edge begins. Where a core edge coincides with the write,
+  the synchronizer takes the pointer at that edge or the next.
 
 An ADC word presented in the first ADC cycle after ``adc_rst_n`` rises is
 always discarded. A configuration word presented in the first core cycle

@@ -4,7 +4,9 @@
 
 package brc_model_pkg;
 
-  localparam int TAPS = 8;
+  // The crossover length of the build (plan, section Size). The sets fill all TAPS taps, so a design
+  // built with fewer taps fails the bit-exact checks.
+  localparam int TAPS = 10;
   localparam int LANES = 8;
   localparam int CHANNELS = 4;
   localparam int TONES = 16;
@@ -140,7 +142,7 @@ package brc_model_pkg;
 
   function automatic int base_tap(bit high, int k);
     int low_taps[TAPS];
-    low_taps = '{-30, 0, 160, 390, 390, 160, 0, -30};
+    low_taps = '{-12, -30, 0, 160, 394, 394, 160, 0, -30, -12};
     if (high && k % 2 == 1)
       return -low_taps[k];
     return low_taps[k];

@@ -531,6 +531,29 @@ module brc_tb;
     end
   endfunction
 
+  // Start timing (interface, section Reset behaviour). The bench drives a word on a falling adc_clk edge
+  // in core cycle c, one core period before the rising edge that captures it, so the word is written
+  // three core periods after it is driven, inside cycle c + 3. Its pointer then passes the synchronizer
+  // at the edges that begin cycles c + 4 and c + 5, and x[0] is in the read register in cycle c + 6,
+  // where c is the drive cycle of the word holding x[2] and x[3]. Where the edges coincide, the
+  // synchronizer and the bench's cycle count may each take the later edge: c + 5 to c + 7. The rule
+  // holds for an ADC clock at its nominal rate.
+  function automatic void check_start_timing(int lane);
+    longint second;
+    int lead;
+    if (adc_half_ps[lane] != 2 * half_ps)
+      return;
+    second = lane_first[lane] / 2 + 1;
+    if (second >= adc_words[lane]) begin
+      fail($sformatf("lane %0d: the word after x[0]'s (ADC word %0d) was never driven", lane, second));
+      return;
+    end
+    lead = lane_t0[lane] - adc_word_cycle[lane][second];
+    if (lead < 5 || lead > 7)
+      fail($sformatf("lane %0d: x[0] reached the read register %0d cycles after the word holding x[2] was driven (cycle %0d, t0 %0d), not 5 to 7",
+                     lane, lead, adc_word_cycle[lane][second], lane_t0[lane]));
+  endfunction
+
   // Which ADC word became x[0] of a lane is found by search. The start latency is uncertain by one core
   // cycle, so x[0] is one of the words written shortly before t0. Each candidate pair of first words, and
   // on the first lock each latency offset, is run through the model against the first valid outputs. One
@@ -636,6 +659,9 @@ module brc_tb;
         $display("[%0d] lane %0d: x[0] is ADC word %0d (driven in cycle %0d, t0 %0d), latency %0d + alignment %0d",
                  cycle, lane, lane_first[lane] / 2, adc_word_cycle[lane][lane_first[lane] / 2], lane_t0[lane],
                  LANE_LATENCY + latency_delta, lane_align[lane]);
+        // A periodic input can let several start words match; the timing is judged where one does
+        if (matched[b].size() == 1)
+          check_start_timing(lane);
         if (lane_first[lane] < lane_floor[lane])
           fail($sformatf("lane %0d started on ADC word %0d, before word %0d, the first that may follow its restart",
                          lane, lane_first[lane] / 2, lane_floor[lane] / 2));
