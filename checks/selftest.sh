@@ -241,7 +241,7 @@ model_test() {
 }
 
 patch --quiet --output=- tb/brc_model_pkg.sv "$cases/model_rnd_truncates.diff" >"$work/brc_model_pkg.sv"
-expect pass "model test: PASS" model_test model_test --simulator "${MODEL_TEST_SIM:-}" \
+expect pass "model test: PASS" model_test model_test model_test --simulator "${MODEL_TEST_SIM:-}" \
     tb/brc_model_pkg.sv tb/brc_model_test.sv
 expect fail "MODEL FAIL rnd rounds half up" model_test_truncates \
     model_test model_test_truncates --simulator "${MODEL_TEST_SIM:-}" "$work/brc_model_pkg.sv" tb/brc_model_test.sv

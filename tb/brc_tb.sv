@@ -1824,6 +1824,8 @@ module brc_tb;
   int unsigned loop_threshold;
   longint loop_magnitude [2];
 
+  int phase_steps;
+
   task automatic loop_update(bit phase_loop, string what);
     int words [2][$];
     int sets;
@@ -1865,6 +1867,8 @@ module brc_tb;
                        tracked_correction[b], expected_correction[b], loop_magnitude[b]));
     if (tracked_set[0] != expected_set)
       fail($sformatf("%s: CH_SET %0d, expected %0d from phase term %0d", what, tracked_set[0], expected_set, phase_error));
+    if (tracked_set[0] != set_before)
+      phase_steps++;
     wait_loaders();
     for (int b = 0; b < 2; b++)
       expect_gain(b, tracked_set[0], tracked_correction[b]);
@@ -1918,9 +1922,12 @@ module brc_tb;
     cfg_write(ch_addr(0, CH_LOOP), 3);
     track_poll();
     cfg_write(CORR_CTRL, 32'h0001_0181);
+    // The phase term depends on the ADC word that each lane starts on, so the
+    // loop may step away from the first set and back again
+    phase_steps = 0;
     for (int k = 0; k < 3; k++)
       loop_update(1, $sformatf("phase loop update %0d", k));
-    if (tracked_set[0] == channel_set[0])
+    if (phase_steps == 0)
       fail("the phase loop never stepped the set");
     cfg_write(CORR_CTRL, 32'h0001_0180);
     track_end();
