@@ -32,7 +32,7 @@ TOP_STAGE_TCL := flow/brc_top/corners.tcl flow/brc_top/clocks.tcl $(COMMON_TCL)
 TOP_CORNER_ENV = $(TOP_ENV) LANE_LIBERTY_SLOW=$(TOP_LANE_LIB_slow) LANE_LIBERTY_FAST=$(TOP_LANE_LIB_fast) \
   DONT_USE='$(LAYOUT_DONT_USE)' SKEW_FILE=$(TOP_SKEW)
 
-.PHONY: top top-synth top-floorplan top-place top-clock top-route top-final top-gds top-lane-power top-ir \
+.PHONY: top top-synth top-floorplan top-place top-clock top-route top-eco top-final top-gds top-lane-power top-ir \
   top-image top-bumps-check top-selftest clean-top
 top: top-final top-gds top-ir top-image top-bumps-check
 top-synth: $(TOP_NETLIST)
@@ -40,6 +40,7 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
 top-clock: $(TOP_DIR)/clock.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_FINAL_DIR)/brc_top.def
 top-gds: $(TOP_FINAL_DIR)/brc_top.gds
 top-lane-power: $(TOP_DIR)/lane_power.txt
@@ -106,15 +107,31 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/keys/route
 	  STAGE_DIR=$(TOP_DIR) $(PNR_RUN) flow/brc_top/route.tcl)
 	@cat $(TOP_DIR)/route.summary.txt
 
+# Hold ECO on the routed database in the shift mode's sign-off constraints.
+# Flat timing reads a port's hold 4 to 6 ps worse than the top alone, so the
+# ECO keeps 15 ps in hand.
+TOP_ECO_HOLD_MARGIN := 15
+TOP_ECO_SDC := constraints/brc_top.shift.sdc
+
+$(TOP_DIR)/keys/eco: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+  flow/brc_top/eco.tcl $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV) $(TOP_ECO_SDC) $(TOP_ECO_HOLD_MARGIN))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/keys/eco
+	$(call logged,$(TOP_DIR)/logs/eco.log,env $(TOP_CORNER_ENV) SDC_FILE=$(TOP_ECO_SDC) \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) INPUT_DB=$(TOP_DIR)/route.odb STAGE_DIR=$(TOP_DIR) \
+	  $(PNR_RUN) flow/brc_top/eco.tcl)
+	@cat $(TOP_DIR)/eco.summary.txt
+
 # Final layout, netlist and timing on extracted wires
-$(TOP_DIR)/keys/final: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+$(TOP_DIR)/keys/final: $(TOP_DIR)/eco.odb $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
   flow/brc_top/final.tcl $(TOP_STAGE_TCL) FORCE
 	$(call stage_key,$(TOP_CORNER_ENV))
 
 TOP_FINAL := $(foreach suffix,odb def v,$(TOP_FINAL_DIR)/brc_top.$(suffix))
 
 $(TOP_FINAL) &: $(TOP_DIR)/keys/final
-	$(call logged,$(TOP_DIR)/logs/final.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/route.odb \
+	$(call logged,$(TOP_DIR)/logs/final.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/eco.odb \
 	  FINAL_DIR=$(TOP_FINAL_DIR) $(PNR_RUN) flow/brc_top/final.tcl)
 	@grep -v ' offset ' $(TOP_FINAL_DIR)/brc_top.tree.txt
 	@cat $(TOP_FINAL_DIR)/brc_top.summary.txt
