@@ -9,7 +9,7 @@ brc_lane,exceptions,21
 brc_lane,hold_slack_ns,0.011708
 brc_lane,max_delays_ns,1.317
 brc_lane,period_ns,0.94117
-brc_lane,power_mw,10.4125
+brc_lane,power_mw,10.8679
 brc_lane,setup_slack_ns,0.02432
 brc_lane,synth_cells,17139
 brc_lane,timed_endpoints,8703
