@@ -8,6 +8,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
+
+# Each level's whole sign-off run
+LANE_SIGNOFF := $(BUILD)/lane_signoff/full
+TOP_SIGNOFF := $(BUILD)/top_signoff/full
 OPENROAD := openroad
 HASH := sha256sum
 
@@ -307,8 +311,6 @@ include checks/checks.mk
 # Sign-off and hand-off
 #
 
-LANE_SIGNOFF := $(BUILD)/lane_signoff/full
-TOP_SIGNOFF := $(BUILD)/top_signoff/full
 HANDOFF := $(BUILD)/handoff
 # Cores for each sign-off run
 SIGNOFF_JOBS ?= 8
@@ -319,7 +321,7 @@ SIGNOFF_JOBS ?= 8
 # lane is signed off first. Every step runs, and a failure shows at the end.
 signoff:
 	@failed=""; \
-	for step in signoff-lane signoff-top check-routed; do \
+	for step in signoff-lane signoff-top check-routed top-ir-routed; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -233,6 +233,15 @@ expect fail "cfg_out_valid is x" reset_outputs_unreset \
     reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --replace "rtl/brc_cfg.sv=$work/brc_cfg.sv"
 expect error "cannot run" reset_outputs_no_simulator reset_outputs reset_outputs_no_simulator --simulator no_such_simulator
 
+# IR limit of the routed top's own run
+ir_limit() {
+    python3 checks/ir_limit.py --limit 2.5 "$@"
+}
+
+expect pass "ir limit: PASS" ir_limit_good ir_limit "$cases/ir_good.txt"
+expect fail "VDD 2.600% (18.20 mV) OVER 2.5%" ir_limit_over ir_limit "$cases/ir_over.txt"
+expect error "no drop of VSS" ir_limit_no_vss ir_limit "$cases/ir_no_vss.txt"
+
 # Reference model self-test
 model_test() {
     local name=$1

@@ -32,7 +32,7 @@ TOP_STAGE_TCL := flow/brc_top/corners.tcl flow/brc_top/clocks.tcl $(COMMON_TCL)
 TOP_CORNER_ENV = $(TOP_ENV) LANE_LIBERTY_SLOW=$(TOP_LANE_LIB_slow) LANE_LIBERTY_FAST=$(TOP_LANE_LIB_fast) \
   DONT_USE='$(LAYOUT_DONT_USE)' SKEW_FILE=$(TOP_SKEW)
 
-.PHONY: top top-synth top-floorplan top-place top-clock top-route top-eco top-final top-gds top-lane-power top-ir \
+.PHONY: top top-synth top-floorplan top-place top-clock top-route top-eco top-final top-gds top-lane-power top-ir top-ir-routed \
   top-image top-bumps-check top-selftest clean-top
 top: top-final top-gds top-ir top-image top-bumps-check
 top-synth: $(TOP_NETLIST)
@@ -45,6 +45,7 @@ top-final: $(TOP_FINAL_DIR)/brc_top.def
 top-gds: $(TOP_FINAL_DIR)/brc_top.gds
 top-lane-power: $(TOP_DIR)/lane_power.txt
 top-ir: $(TOP_DIR)/ir.summary.txt
+top-ir-routed: $(TOP_DIR)/ir_routed.summary.txt
 top-image: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_FINAL_DIR)/brc_top.png
 
 # The top's layout runs take their own thread count, which its lane
@@ -199,9 +200,25 @@ $(TOP_DIR)/keys/ir: $(TOP_DIR)/place.odb $(TOP_DIR)/bumps.txt $(TOP_DIR)/lane_po
 
 $(TOP_DIR)/ir.summary.txt: $(TOP_DIR)/keys/ir
 	$(call logged,$(TOP_DIR)/logs/ir.log,env $(TOP_ENV) CORNER=typical EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) \
-	  INPUT_DB=$(TOP_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) \
-	  LANE_POWER_FILE=$(TOP_DIR)/lane_power.txt BUMPS=$(TOP_DIR)/bumps.txt $(PNR_RUN) flow/brc_top/ir.tcl)
+	  INPUT_DB=$(TOP_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) IR_PREFIX=ir \
+	  LANE_POWER_FILE=$(TOP_DIR)/lane_power.txt BUMPS=$(TOP_DIR)/bumps.toml $(PNR_RUN) flow/brc_top/ir.tcl)
 	@cat $@
+
+# Static IR drop of the routed top with the requirements' macro powers, each
+# lane at the power of its own sign-off run, fed at the sign-off's points.
+# The sign-off adds the locked macro powers to each SRAM's own Liberty power
+# instead, so this run stands in for the requirement's limit.
+$(TOP_DIR)/keys/ir_routed: $(TOP_FINAL_DIR)/brc_top.odb $(LANE_SIGNOFF)/report.json signoff/brc_top.toml \
+  $(TOP_SDC_FILES) $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(COMMON_TCL) FORCE
+	$(call stage_key,$(TOP_ENV))
+
+$(TOP_DIR)/ir_routed.summary.txt: $(TOP_DIR)/keys/ir_routed
+	$(call logged,$(TOP_DIR)/logs/ir_routed.log,env $(TOP_ENV) CORNER=typical EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) \
+	  INPUT_DB=$(TOP_FINAL_DIR)/brc_top.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) \
+	  IR_PREFIX=ir_routed LANE_POWER_FILE=$(LANE_SIGNOFF)/report.json BUMPS=signoff/brc_top.toml \
+	  $(PNR_RUN) flow/brc_top/ir.tcl)
+	@cat $@
+	python3 checks/ir_limit.py --limit 2.5 $@
 
 # Pictures of the floorplan with its grid and of the placed top
 $(TOP_DIR)/floorplan.png: $(TOP_DIR)/floorplan.def $(TOP_LANE_LEF) flow/brc_top/picture.tcl flow/common/kit.tcl

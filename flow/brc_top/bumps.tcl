@@ -37,13 +37,28 @@ proc on_die {x y} {
 # Bump array
 # VDD and VSS alternate in a checkerboard, each bump on the nearest strap of
 # its net. The array is coarser than the straps, so only some straps take a
-# bump.
+# bump. The skew buffers along the east edge draw the densest current of the
+# die, so the array is anchored there: its east column stands as far east as
+# a pad fits, and its north row crosses the middle of the north skew buffers.
 set straps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]
 set bumps [dict create VDD {} VSS {}]
+set block [ord::get_db_block]
+set north_skew_buffer ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set middle [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    if {$north_skew_buffer eq "" || $middle > $north_skew_buffer} {
+      set north_skew_buffer $middle
+    }
+  }
+}
+if {$north_skew_buffer eq ""} {
+  error "bumps: no skew buffer to anchor the array on"
+}
 set columns [expr {int(floor($die_width / $bump_pitch))}]
 set rows [expr {int(floor($die_height / $bump_pitch))}]
-set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
-set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set x0 [expr {$die_width - $bump_pad / 2 - ($columns - 1) * $bump_pitch}]
+set y0 [expr {$north_skew_buffer - ($rows - 1) * $bump_pitch}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$x0 + $column * $bump_pitch}]

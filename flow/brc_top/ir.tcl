@@ -4,12 +4,17 @@ source flow/common/setup.tcl
 
 set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
+set prefix $::env(IR_PREFIX)
 
 # The platform gives M8 and M9 no resistance, which stops the analysis, so
 # they take the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-estimate_parasitics -placement
+if {[string match *_routed $prefix]} {
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+} else {
+  estimate_parasitics -placement
+}
 
 # Activity of the top's cells
 # Inputs and the outputs of lanes and SRAMs toggle in one cycle of ten,
@@ -46,10 +51,16 @@ set_pdnsim_inst_power -inst [get_full_name [get_cells -of_objects $clock_driver]
 
 # Macro and lane powers, in watts
 # The SRAMs draw what the specification gives them, each lane what its own
-# placed netlist draws, both at their supply pins.
+# placed netlist draws, or what the lane's own sign-off run measured, both at
+# their supply pins.
 set stream [open $::env(LANE_POWER_FILE)]
-regexp {lane_power_w\s+(\S+)} [read $stream] -> lane_power
+set text [read $stream]
 close $stream
+if {[regexp {"power_mw":\s*([0-9.eE+-]+)} $text -> lane_mw]} {
+  set lane_power [expr {$lane_mw / 1000.0}]
+} elseif {![regexp {lane_power_w\s+(\S+)} $text -> lane_power]} {
+  error "ir: no lane power in $::env(LANE_POWER_FILE)"
+}
 set block_power [dict create fakeram7_64x256 5e-3 fakeregfile_64x64 3e-3 fakeram7_256x32 2e-3 brc_lane $lane_power]
 set macro_total 0.0
 foreach inst [$block getInsts] {
@@ -61,40 +72,43 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Sources at the bumps of each net, under a pad, at the corner's supply
+# Sources at the sign-off's feed points along the strap under each bump, at
+# the corner's supply
 set supply [dict get {slow 0.63 typical 0.7 fast 0.77} $corner]
-set bump_pad 16.0
 set stream [open $::env(BUMPS)]
-set bumps [split [string trim [read $stream]] \n]
+set feed_points [read $stream]
 close $stream
 
-set summary [open $stage_dir/ir.summary.txt w]
+set summary [open $stage_dir/$prefix.summary.txt w]
 puts $summary [format "corner %s supply_v %.3f" $corner $supply]
 puts $summary [format "lane_power_mw %.3f" [expr {1000 * $lane_power}]]
 puts $summary [format "macro_and_lane_power_mw %.3f" [expr {1000 * $macro_total}]]
 set worst_pct 0.0
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $supply : 0.0}]
-  set vsrc_file $stage_dir/ir.$net.vsrc
+  set start [string first "sources.$net = \[" $feed_points]
+  set end [string first "\n\]" $feed_points $start]
+  if {$start < 0 || $end < 0} {
+    error "ir: no feed points of $net in $::env(BUMPS)"
+  }
+  set points [string range $feed_points $start $end]
+  set vsrc_file $stage_dir/$prefix.$net.vsrc
   set vsrc [open $vsrc_file w]
   set count 0
-  foreach line $bumps {
-    lassign $line bump_net x y
-    if {$bump_net eq $net} {
-      puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $volts]
-      incr count
-    }
+  foreach {all x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points] {
+    puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" $x $y 2.0 $volts]
+    incr count
   }
   close $vsrc
   if {$count == 0} {
-    error "ir: no bump on $net"
+    error "ir: no feed point on $net"
   }
 
-  analyze_power_grid -net $net -vsrc $vsrc_file -voltage_file $stage_dir/ir.$net.voltage.csv \
-    -error_file $stage_dir/ir.$net.errors.txt
+  analyze_power_grid -net $net -vsrc $vsrc_file -voltage_file $stage_dir/$prefix.$net.voltage.csv \
+    -error_file $stage_dir/$prefix.$net.errors.txt
 
   # Worst drop from the pin voltages
-  set stream [open $stage_dir/ir.$net.voltage.csv]
+  set stream [open $stage_dir/$prefix.$net.voltage.csv]
   gets $stream
   set worst 0.0
   set pins 0
@@ -111,7 +125,7 @@ foreach net {VDD VSS} {
   }
   set pct [expr {100.0 * $worst / $supply}]
   set worst_pct [expr {max($worst_pct, $pct)}]
-  puts $summary [format "%s bumps %d worst_drop_mv %.2f worst_drop_pct %.3f" $net $count [expr {1000 * $worst}] $pct]
+  puts $summary [format "%s feed_points %d worst_drop_mv %.2f worst_drop_pct %.3f" $net $count [expr {1000 * $worst}] $pct]
 }
 puts $summary [format "ir_drop_pct %.3f" $worst_pct]
 close $summary
