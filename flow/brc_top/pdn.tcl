@@ -35,11 +35,8 @@ define_pdn_grid -name lanes -macro -cells {^brc_lane$} -halo $grid_halo -voltage
 add_pdn_connect -grid lanes -layers {M5 M6}
 
 # SRAMs, with M5 straps across the M4 supply pins of each
-# A skew buffer draws its current through an 8.36 um wide macro, so the
-# straps are wide and close: 0.216 um every 1.08 um took the IR drop at the
-# skew buffers down by a tenth against 0.12 um every 2.16 um.
 define_pdn_grid -name srams -macro -cells {^fakeram7_.* ^fakeregfile_.*} -halo $grid_halo -voltage_domains CORE
-add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
