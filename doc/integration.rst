@@ -16,7 +16,11 @@ buffers of their channel. The configuration streams, the clocks, the core
 reset and the scan ports are on the north edge, with ``core_clk`` at the
 joint of the lane array and the macro arm. No pin is on the notch's edges.
 Signals route on M1 to M7, and M8 and M9 carry the supply mesh, which the
-chip's bumps feed from above.
+chip's bumps feed from above. The IR analysis assumes supply bumps on a
+34.56 um checkerboard whose east column stands over the skew buffers and
+whose north row crosses the north pair. The chip's bump map must match it,
+since the skew buffers draw the densest current of the block. The feed
+points are listed under ``[power]`` in the top's sign-off configuration.
 
 Clocks and resets
 -----------------

@@ -345,24 +345,25 @@ about 230,000 placed cells in all. ``TAPS`` was to bring the lane nearest its
 estimate, but no accepted value reaches it. The figures below replace the
 estimates.
 
-=====================  ===========  ============  ======================
-level                  synthesized  placed        note
-=====================  ===========  ============  ======================
+=====================  ===========  ========  ========  =========================
+level                  synthesized  placed    routed    note
+=====================  ===========  ========  ========  =========================
 lane, TAPS 6           13,495
 lane, TAPS 8           15,389
-lane, TAPS 10          17,139       17,578        the build's value
-top's own cells        28,236       42,744        lanes as black boxes
-whole block                         183,368       eight lanes and the top
-=====================  ===========  ============  ======================
+lane, TAPS 10          17,139       17,578    19,064    the build's value
+top's own cells        28,164       43,001    52,318    lanes' own cells not counted
+whole block                         183,625   204,830   eight lanes and the top
+=====================  ===========  ========  ========  =========================
 
 The lane is 37% under its estimate at the largest accepted ``TAPS``, because
 its multipliers are narrower than the estimate assumed (12-bit taps against
 12-bit samples). The top is nearly twice its estimate. The correlator alone
 has 10,300 cells (eight 16 x 12 multipliers, 41-bit accumulators and 16 tone
 accumulators), the packet parser and register file 6,100, and the placed top
-gains about 14,500 buffers on the long buses to the lanes. No logic was
-added or removed to move these figures. They come from the synthesis and
-placement runs recorded in ``runs/``.
+gains about 14,800 buffers on the long buses to the lanes. The clock trees
+and hold repair add the rest of the routed count. No logic was added or
+removed to move these figures. They come from the synthesis, placement and
+sign-off runs recorded in ``runs/`` (runs 1, 8 and 9).
 
 Floorplan
 ---------
@@ -478,7 +479,11 @@ grids whose M5 straps cross each SRAM's M4 supply pins every 2.16 um.
 
 The chip's bumps are modelled on M9 on a 34.56 um checkerboard over the arm
 and the lane array, 26 for each rail, on one M9 strap in four, so the grid is
-never fed at every strap. The top's IR analysis loads each lane's M5 pins
+never fed at every strap. M8 and M9 are too resistive to carry much current
+sideways, and the skew buffers draw the densest current of the die (3 mW in
+each 8.36 x 28 um macro), so the array is anchored on them. Its east column
+stands as far east as a 16 um pad fits, 8 um inside the die's edge, and its
+north row crosses the middle of the north skew buffers. The top's IR analysis loads each lane's M5 pins
 with the lane's own power as well as the macros' 5, 3 and 2 mW, because the
 lanes draw most of the current through the top's mesh.
 

@@ -97,3 +97,36 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      -
      - *Run 7: the project's own checks on the routed design*
+   * - 8
+     - lane
+     - rebuilt from an empty build, whole sign-off
+     - +24.3 (sign-off)
+     - 0
+     - +11.7 (shift, fast, sign-off)
+     - 0
+     - 0
+     - 19,064
+     - 2,683
+     - *Run 8: lane bench, mutants and a passing sign-off*
+   * - 9
+     - top
+     - hold ECO on the routed top, whole sign-off, own checks
+     - +53.3 (sign-off)
+     - 0
+     - +10.7 (shift, fast, sign-off); +9.8 flat
+     - 0
+     - 0
+     - 52,318
+     - 6,878
+     - *Run 9: top hold ECO and sign-off*
+   * - 10
+     - top
+     - bump array anchored on the skew buffers, whole sign-off
+     - +53.3 (sign-off)
+     - 0
+     - +10.7 (shift, fast, sign-off)
+     - 0
+     - 0
+     - 52,318
+     - 6,878
+     - *Run 10: IR drop at the skew buffers*
