@@ -252,6 +252,8 @@ $(LANE_DIR)/final_selftest/pass: $(LANE_DIR)/keys/final_selftest
 # Continuous integration from synthesis to the GDS, the equivalence check and
 # the checks' own tests
 ci-lane: lane-place lane-lec lane-selftest lane-final lane-gds lane-final-selftest
+	python3 checks/shift_exceptions.py --sdc constraints/brc_lane.common.sdc --top brc_lane \
+	  --netlist $(LANE_FINAL_DIR)/brc_lane.v
 	@echo "ci-lane: placed, routed, proved equivalent, and every check failed on its bad input"
 
 clean-lane:

@@ -8,7 +8,7 @@ include tools/checks.mk
 export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-scan-shift \
-  check-reset-outputs check-hold-area check-model
+  check-reset-outputs check-hold-area check-model check-shift-exceptions
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
@@ -141,8 +141,15 @@ hold_area_run = $(OPENROAD) -python -exit -no_splash checks/hold_area.py --level
 check-hold-area:
 	$(call each_run,$(CHECK_DIR)/hold_area,lane top,hold_area_run)
 
+# The lane's crossing exceptions in shift mode, where both ends run on the
+# scan clock: each endpoint a scan flop whose SE follows scan_en
+check-shift-exceptions:
+	python3 checks/shift_exceptions.py --sdc constraints/brc_lane.common.sdc --top brc_lane \
+	  --netlist $(LANE_CHECK_NETLIST)
+
 # Every check above, each run to its end
-CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-scan-shift check-reset-outputs check-hold-area
+CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-scan-shift check-reset-outputs check-hold-area \
+  check-shift-exceptions
 
 check-routed:
 	@passed=0; failed=0; \

@@ -233,6 +233,21 @@ expect fail "cfg_out_valid is x" reset_outputs_unreset \
     reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --replace "rtl/brc_cfg.sv=$work/brc_cfg.sv"
 expect error "cannot run" reset_outputs_no_simulator reset_outputs reset_outputs_no_simulator --simulator no_such_simulator
 
+# Crossing exceptions in shift mode
+shift_exceptions() {
+    python3 checks/shift_exceptions.py --sdc "$cases/shift_exceptions.sdc" --top brc_lane "$@"
+}
+
+sed 's/.SE(enable_restored)/.SE(enable_inverted)/' "$cases/shift_good.v" >"$work/shift_inverted.v"
+sed 's/^  SDFHx1_ASAP7_75t_R \\u_fifo.u_write_pointer_sync.stage/  DFFHQNx1_ASAP7_75t_R \\u_fifo.u_write_pointer_sync.stage/' \
+    "$cases/shift_good.v" >"$work/shift_not_scan.v"
+expect pass "shift exceptions: PASS, 1 endpoints" shift_exceptions_good shift_exceptions --netlist "$cases/shift_good.v"
+expect fail "does not follow scan_en: 1 inversions" shift_exceptions_inverted \
+    shift_exceptions --netlist "$work/shift_inverted.v"
+expect fail "is a DFFHQNx1_ASAP7_75t_R, not a scan flop" shift_exceptions_not_scan \
+    shift_exceptions --netlist "$work/shift_not_scan.v"
+expect error "cannot read" shift_exceptions_missing shift_exceptions --netlist "$work/missing.v"
+
 # IR limit of the routed top's own run
 ir_limit() {
     python3 checks/ir_limit.py --limit 2.5 "$@"

@@ -74,3 +74,18 @@ lane, ``adc_clk`` 307 to 329 ps, skew 15.5 ps in a lane and 50.0 ps across
 the hierarchy, every offset within 20 ps of its schedule), scan shift through
 all 8 and 72 chains, no unknown control output after reset, and hold
 buffers at 3.58% and 4.94%.
+
+Crossing exceptions in shift mode
+---------------------------------
+
+The lane's sign-off notes that its six hold false paths on the FIFO's
+crossings lie inside one clock in shift mode, where both ends run on
+``scan_clk``, and leaves their proof to the project. With ``scan_en`` held
+at 1 a scan flop takes its scan input, so a path that ends on its D pin is
+never captured. ``make check-shift-exceptions`` (now part of
+``make check-routed``, and run in CI on the lane's routed netlist) finds
+every endpoint of those exceptions in the routed netlist and requires a scan
+flop whose SE follows ``scan_en`` through buffers and an even number of
+inverters. On this layout: 20 endpoints of 6 exceptions pass. Its self-test
+fails it on an odd inversion of the enable and on a plain flop. The scan
+shift check shows the same flops shifting with random data on their D pins.

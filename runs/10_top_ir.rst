@@ -58,6 +58,23 @@ array of run 9           2.05%       1.61%
 anchored array           1.51%       1.33%
 =======================  ==========  ==========
 
+Later experiments on the anchored array, with the same proxy (3.66% VDD
+before any of them), were not built to sign-off:
+
+==================================================================  =========
+change (placed top, sign-off loads, anchored array)                 worst drop
+==================================================================  =========
+M8 and M9 straps every 6.48 um (were 8.64), spacing 1.24 um         3.22%
+M8 and M9 every 4.32 um, spacing 0.16 um                            2.61%
+the same, and SRAM M5 straps 0.216 um every 2.16 um                 2.26%
+==================================================================  =========
+
+The 4.32 um mesh breaks the 1.0 um spacing that the kit asks between M8
+straps this wide (280 router violations), and the wider M5 straps again
+moved the skew buffers' clock pins 22.7 ps from their schedule, so neither
+stands. A mesh that meets the kit's spacing gains about 0.4 points, which
+leaves the sign-off's figure well over 2.5%, and the item stays open.
+
 The whole sign-off of the top on this layout (``--record``) passes every
 check but IR, which improved and stays open because of the macro powers
 above (``signoff/pending`` gives it)::

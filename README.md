@@ -93,5 +93,7 @@ The tools and which one runs each step are listed in `tools/README.rst`.
 Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
 reset-output simulations, hold-buffer share, utilization, SLVT share, the
-floorplan and scan rules, the IR limit of the routed top's own IR run, and
-the reference model's self-test.
+floorplan and scan rules, the IR limit of the routed top's own IR run, the
+reference model's self-test, and the proof that the lane's crossing
+exceptions are false in shift mode, where both ends run on the scan clock
+(each endpoint a scan flop whose SE follows `scan_en`).
