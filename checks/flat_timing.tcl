@@ -51,6 +51,47 @@ foreach part [lsort [dict keys $worst]] {
     [picoseconds [dict get $worst $part setup]] [picoseconds [dict get $worst $part hold]]]
 }
 
+# Registers behind clock gates
+# With scan_en held at 1 in shift mode a gate passes every edge, and its
+# registers are timed through it. Their worst slack is shown in each mode.
+proc gated_registers {} {
+  set found [dict create]
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICGx*"] {
+    set frontier [get_pins -of_objects $gate -filter "direction == output"]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach pin $frontier {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          set master [get_property $cell ref_name]
+          if {[regexp {^(BUFx|HB\dxp|INVx|CKINVDCx)} $master]} {
+            lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+          } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+            dict set found [get_full_name $cell] $cell
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [dict values $found]
+}
+
+set gated [gated_registers]
+set gated_setup 1e30
+set gated_hold 1e30
+foreach cell $gated {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[lsearch -exact {D SI} [get_property $pin lib_pin_name]] < 0} {
+      continue
+    }
+    set gated_setup [expr {min($gated_setup, [get_property $pin slack_max])}]
+    set gated_hold [expr {min($gated_hold, [get_property $pin slack_min])}]
+  }
+}
+puts [format "    %d registers behind %d clock gates: worst setup %s ps, worst hold %s ps" [llength $gated] \
+  [llength [get_cells -quiet -hierarchical -filter "ref_name =~ ICGx*"]] [picoseconds $gated_setup] [picoseconds $gated_hold]]
+
 # Block crossings
 # Each bound that a block sets on a crossing, such as a FIFO's pointers into
 # their synchronizers, is shown over every instance of the block with its

@@ -149,7 +149,8 @@ the *Wetaskiwin-BRC plan* unless the *Wetaskiwin-BRC interface* is named.
      - minor
      - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free, and only
        the sign-off modes hold them by case analysis.
-     - The sign-off run in shift mode at both levels.
+     - The sign-off run in shift mode at both levels, and the flat timing
+       check, which reports the registers behind clock gates in each mode.
    * - R12
      - In shift mode the top brings ``scan_clk`` to a lane's ``core_clk``
        pin through the trunk and to its ``adc_clk`` pin from a nearby

@@ -75,6 +75,23 @@ the hierarchy, every offset within 20 ps of its schedule), scan shift through
 all 8 and 72 chains, no unknown control output after reset, and hold
 buffers at 3.58% and 4.94%.
 
+Registers behind clock gates
+----------------------------
+
+Flat timing now also reports the registers that clock gates drive, since in
+shift mode the gates' test enable is held at 1 and they are timed through
+the gate (R11). On this layout 4,220 registers stand behind 151 gates (12 in
+each lane, 55 at the top):
+
+=====  ======  ==========  =========
+mode   corner  setup WNS   hold WNS
+=====  ======  ==========  =========
+func   slow    +127.6 ps   +41.3 ps
+func   fast    +485.5 ps   +15.8 ps
+shift  slow    +5634.7 ps  +41.3 ps
+shift  fast    +5797.0 ps  +15.8 ps
+=====  ======  ==========  =========
+
 Crossing exceptions in shift mode
 ---------------------------------
 

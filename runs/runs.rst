@@ -130,3 +130,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 52,318
      - 6,878
      - *Run 10: IR drop at the skew buffers*
+   * - 11
+     - both
+     - make signoff from a clean clone
+     - +24.3 lane, +53.3 top (sign-off)
+     - 0
+     - +11.7 lane, +10.7 top (sign-off)
+     - 0
+     - 0
+     - 19,064 and 52,318
+     -
+     - *Run 11: make signoff from a clean clone*
