@@ -89,7 +89,9 @@ make signoff     # both levels from a clean build to GDS, the sign-off command, 
 make handoff     # GDS, LEF, Liberty, netlists, parasitics and constraints by mode
 ```
 
-The tools and which one runs each step are listed in `tools/README.rst`.
+`make signoff` from a fresh clone with an empty `build/` ended with exit 0
+in 55 minutes on this machine (run 11). The tools and which one runs each
+step are listed in `tools/README.rst`.
 Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
 reset-output simulations, hold-buffer share, utilization, SLVT share, the
