@@ -33,3 +33,10 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Die outline from the starting utilization, set at RTL freeze: 75.492 x
+# 60.750 um (specification, Die outline and RTL freeze)
+
+[[goal]]
+figure = "die_area_um2"
+max = 4587

@@ -69,5 +69,12 @@ figure = "bench_samples_per_cycle"
 min = 2.0
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"    # the bench's FIGURE latency_cycles
 max = 21
+
+# Die outline from the starting utilization, set at RTL freeze: the L's
+# bounding box of 327.024 x 291.6 um (specification, Die outline and RTL freeze)
+
+[[goal]]
+figure = "die_area_um2"
+max = 95361
