@@ -256,6 +256,12 @@ ir_limit() {
 expect pass "ir limit: PASS" ir_limit_good ir_limit "$cases/ir_good.txt"
 expect fail "VDD 2.600% (18.20 mV) OVER 2.5%" ir_limit_over ir_limit "$cases/ir_over.txt"
 expect error "no drop of VSS" ir_limit_no_vss ir_limit "$cases/ir_no_vss.txt"
+ir_lanes() {
+    python3 checks/ir_limit.py --limit 2.5 --lane-limit 3.0 --lane-report "$cases/lane_report.json" "$@"
+}
+expect pass "ir limit: PASS" ir_lanes_good ir_lanes "$cases/ir_lanes_good.txt"
+expect fail "VDD at the lanes' pins 2.900% (worst u_lane0) + the lane's own 0.170% = 3.070% OVER 3.0%" ir_lanes_over ir_lanes "$cases/ir_lanes_over.txt"
+expect error "7 lanes' pin drops on VDD, not 8" ir_lanes_missing ir_lanes "$cases/ir_lanes_missing.txt"
 
 # Reference model self-test
 model_test() {

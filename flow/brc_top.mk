@@ -193,21 +193,23 @@ $(TOP_DIR)/lane_power.txt: $(TOP_DIR)/keys/lane_power
 	  POWER_REPORT=$(TOP_DIR)/lane_power.report.txt POWER_FILE=$@ $(PNR_RUN) flow/brc_top/lane_power.tcl)
 	@cat $@
 
-# Static IR drop of the placed top at the typical corner, fed at the bumps
+# Static IR drop of the placed top at the typical corner, fed at the bumps.
+# Each SRAM draws the specification's figure on top of its own model's power,
+# as in the sign-off.
 $(TOP_DIR)/keys/ir: $(TOP_DIR)/place.odb $(TOP_DIR)/bumps.txt $(TOP_DIR)/lane_power.txt $(TOP_SDC_FILES) \
   $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(COMMON_TCL) FORCE
 	$(call stage_key,$(TOP_ENV))
 
 $(TOP_DIR)/ir.summary.txt: $(TOP_DIR)/keys/ir
 	$(call logged,$(TOP_DIR)/logs/ir.log,env $(TOP_ENV) CORNER=typical EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) \
-	  INPUT_DB=$(TOP_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) IR_PREFIX=ir \
+	  INPUT_DB=$(TOP_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) IR_PREFIX=ir MACRO_LOADS=added \
 	  LANE_POWER_FILE=$(TOP_DIR)/lane_power.txt BUMPS=$(TOP_DIR)/bumps.toml $(PNR_RUN) flow/brc_top/ir.tcl)
 	@cat $@
 
-# Static IR drop of the routed top with the requirements' macro powers, each
-# lane at the power of its own sign-off run, fed at the sign-off's points.
-# The sign-off adds the locked macro powers to each SRAM's own Liberty power
-# instead, so this run stands in for the requirement's limit.
+# Static IR drop of the routed top, each lane at the power of its own sign-off
+# run and each SRAM at the specification's figure on top of its own model's
+# power, fed at the sign-off's points. It also gives the drop at each lane's
+# supply pins, which with the lane's own drop must stay within the rail's 3%.
 $(TOP_DIR)/keys/ir_routed: $(TOP_FINAL_DIR)/brc_top.odb $(LANE_SIGNOFF)/report.json signoff/brc_top.toml \
   $(TOP_SDC_FILES) $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(COMMON_TCL) FORCE
 	$(call stage_key,$(TOP_ENV))
@@ -215,10 +217,10 @@ $(TOP_DIR)/keys/ir_routed: $(TOP_FINAL_DIR)/brc_top.odb $(LANE_SIGNOFF)/report.j
 $(TOP_DIR)/ir_routed.summary.txt: $(TOP_DIR)/keys/ir_routed
 	$(call logged,$(TOP_DIR)/logs/ir_routed.log,env $(TOP_ENV) CORNER=typical EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) \
 	  INPUT_DB=$(TOP_FINAL_DIR)/brc_top.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) \
-	  IR_PREFIX=ir_routed LANE_POWER_FILE=$(LANE_SIGNOFF)/report.json BUMPS=signoff/brc_top.toml \
+	  IR_PREFIX=ir_routed MACRO_LOADS=added LANE_POWER_FILE=$(LANE_SIGNOFF)/report.json BUMPS=signoff/brc_top.toml \
 	  $(PNR_RUN) flow/brc_top/ir.tcl)
 	@cat $@
-	python3 checks/ir_limit.py --limit 2.5 $@
+	python3 checks/ir_limit.py --limit 2.5 --lane-limit 3.0 --lane-report $(LANE_SIGNOFF)/report.json $@
 
 # Pictures of the floorplan with its grid and of the placed top
 $(TOP_DIR)/floorplan.png: $(TOP_DIR)/floorplan.def $(TOP_LANE_LEF) flow/brc_top/picture.tcl flow/common/kit.tcl

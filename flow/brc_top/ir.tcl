@@ -50,9 +50,10 @@ set_power_activity -pins $clock_driver -activity 2 -duty 0.5
 set_pdnsim_inst_power -inst [get_full_name [get_cells -of_objects $clock_driver]] -power 0
 
 # Macro and lane powers, in watts
-# The SRAMs draw what the specification gives them, each lane what its own
-# placed netlist draws, or what the lane's own sign-off run measured, both at
-# their supply pins.
+# Each lane draws what its own placed netlist draws, or what the lane's own
+# sign-off run measured. The SRAMs draw the specification's figure on top of
+# their own model's power (MACRO_LOADS added, as the sign-off loads them), or
+# the specification's figure alone (MACRO_LOADS specification).
 set stream [open $::env(LANE_POWER_FILE)]
 set text [read $stream]
 close $stream
@@ -62,11 +63,18 @@ if {[regexp {"power_mw":\s*([0-9.eE+-]+)} $text -> lane_mw]} {
   error "ir: no lane power in $::env(LANE_POWER_FILE)"
 }
 set block_power [dict create fakeram7_64x256 5e-3 fakeregfile_64x64 3e-3 fakeram7_256x32 2e-3 brc_lane $lane_power]
+set macro_loads $::env(MACRO_LOADS)
+if {$macro_loads ni {added specification}} {
+  error "ir: MACRO_LOADS is $macro_loads, not added or specification"
+}
 set macro_total 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $block_power $master]} {
     set power [dict get $block_power $master]
+    if {$macro_loads eq "added" && $master ne "brc_lane"} {
+      set power [expr {$power + [lindex [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] 3]}]
+    }
     set_pdnsim_inst_power -inst [$inst getName] -power $power
     set macro_total [expr {$macro_total + $power}]
   }
@@ -82,6 +90,7 @@ close $stream
 set summary [open $stage_dir/$prefix.summary.txt w]
 puts $summary [format "corner %s supply_v %.3f" $corner $supply]
 puts $summary [format "lane_power_mw %.3f" [expr {1000 * $lane_power}]]
+puts $summary [format "macro_loads %s" $macro_loads]
 puts $summary [format "macro_and_lane_power_mw %.3f" [expr {1000 * $macro_total}]]
 set worst_pct 0.0
 foreach net {VDD VSS} {
@@ -107,21 +116,36 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $vsrc_file -voltage_file $stage_dir/$prefix.$net.voltage.csv \
     -error_file $stage_dir/$prefix.$net.errors.txt
 
-  # Worst drop from the pin voltages
+  # Worst drop from the pin voltages, over all pins and at each lane's pins
   set stream [open $stage_dir/$prefix.$net.voltage.csv]
   gets $stream
   set worst 0.0
   set pins 0
+  set lane_worst [dict create]
   while {[gets $stream line] >= 0} {
     set fields [split $line ,]
     set voltage [lindex $fields end]
     set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
     set worst [expr {max($worst, $drop)}]
+    set instance [lindex $fields 0]
+    if {[regexp {^u_lane\d+$} $instance]} {
+      if {![dict exists $lane_worst $instance] || $drop > [dict get $lane_worst $instance]} {
+        dict set lane_worst $instance $drop
+      }
+    }
     incr pins
   }
   close $stream
   if {$pins == 0} {
     error "ir: no pin voltage on $net"
+  }
+  if {[dict size $lane_worst] != 8} {
+    error "ir: pin voltages of [dict size $lane_worst] lanes on $net, not 8"
+  }
+  foreach lane [lsort -dictionary [dict keys $lane_worst]] {
+    set drop [dict get $lane_worst $lane]
+    puts $summary [format "%s lane %s worst_drop_mv %.2f worst_drop_pct %.3f" $net $lane \
+      [expr {1000 * $drop}] [expr {100.0 * $drop / $supply}]]
   }
   set pct [expr {100.0 * $worst / $supply}]
   set worst_pct [expr {max($worst_pct, $pct)}]
