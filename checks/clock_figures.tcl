@@ -18,6 +18,7 @@ set block_skew_limit 80
 set hierarchy_skew_limit 100
 set offset_tolerance 20
 set offset_reach 150
+set late_derate_limit 1.05
 
 # The slow corner takes late arrivals and the fast corner early ones
 set arrival [dict get {slow arrival_max_rise fast arrival_min_rise} $corner]
@@ -32,8 +33,9 @@ proc picoseconds {value} {
 # instance.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-  if {[string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend sinks $pin
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match *_ASAP7_75t_* $master]} {
+    lappend sinks [list $pin [expr {[string match ICG* $master] ? "gate" : "register"}]]
   }
 }
 foreach macro [get_cells -hierarchical *] {
@@ -43,14 +45,15 @@ foreach macro [get_cells -hierarchical *] {
   }
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if {[get_property $pin clocks] ne ""} {
-      lappend sinks $pin
+      lappend sinks [list $pin macro]
     }
   }
 }
 
 set by_clock [dict create]
 set instances [lmap copy [instances_of $block_module] { get_full_name $copy }]
-foreach pin $sinks {
+foreach sink $sinks {
+  lassign $sink pin kind
   set name [get_full_name $pin]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {[llength $clocks] != 1} {
@@ -62,58 +65,21 @@ foreach pin $sinks {
     unreadable "$name has no clock arrival"
   }
   set local [expr {$part eq "" ? $name : [string range $name [string length $part/] end]}]
-  dict lappend by_clock [lindex $clocks 0] [list $part $local $time]
+  dict lappend by_clock [lindex $clocks 0] [list $part $local $time $kind]
 }
 if {![dict exists $by_clock $core_clock]} {
   unreadable "no sink of $core_clock"
 }
 
 # Schedules
-# A sink stands for a register, all its bits, or for a macro's clock pin.
-proc register_name {name} {
-  regsub {\$_[A-Z0-9_]+_(/[A-Z]+)$} $name {\1} name
-  regsub {(\[\d+\])+(/[A-Z]+)$} $name {\2} name
-  return [regsub {/[A-Z]+$} $name ""]
-}
-
-proc sink_pattern {sink} {
-  return "^[string map {* .*} [regsub -all {[][\\.$^+?(){}|]} $sink {\\&}]]$"
-}
-
-set entries {}
-foreach {module file} $::env(SCHEDULES) {
-  required_file $file
-  set clock_offsets {}
-  if {[catch { source $file } error]} {
-    unreadable "cannot read $file: $error"
-  }
-  if {[llength $clock_offsets] == 0} {
-    unreadable "$file schedules no offset"
-  }
-  set parts [expr {$module eq $design ? [list ""] : $instances}]
-  foreach entry $clock_offsets {
-    foreach key {sinks slow fast reason} {
-      if {![dict exists $entry $key]} {
-        unreadable "an entry of $file has no $key"
-      }
-    }
-    foreach part $parts {
-      lappend entries [list $module $part $entry]
-    }
-  }
-}
+source checks/schedules.tcl
+set entries [read_schedules $::env(SCHEDULES) $design $instances]
 
 proc scheduled {part sink} {
-  set register [register_name $sink]
   foreach item $::entries {
     lassign $item module entry_part entry
-    if {$entry_part ne $part} {
-      continue
-    }
-    foreach pattern [dict get $entry sinks] {
-      if {[regexp [sink_pattern $pattern] $register] || [regexp [sink_pattern $pattern] $sink]} {
-        return 1
-      }
+    if {$entry_part eq $part && [names_sink $entry $sink]} {
+      return 1
     }
   }
   return 0
@@ -156,6 +122,39 @@ proc block_pin_arrival {instance clock} {
 }
 
 # Insertion from each clock's port
+# Insertion is the late arrival at the slow corner, so the constraints must
+# carry the late derate that the limits assume.
+write_sdc $::env(WORK_DIR)/$mode.$corner.constraints.sdc
+set stream [open $::env(WORK_DIR)/$mode.$corner.constraints.sdc]
+set written [read $stream]
+close $stream
+if {![regexp -line {^set_timing_derate -late ([0-9.]+)$} $written -> late_derate]} {
+  unreadable "the constraints set no late derate on the whole design"
+}
+if {$corner eq "slow" && abs($late_derate - $late_derate_limit) > 1e-6} {
+  unreadable "the late derate is $late_derate, not the $late_derate_limit that the insertion limits assume"
+}
+
+# Each kind of sink of the core clock is shown with its latest sink, so
+# that the memories, the late offsets and the blocks' registers are seen
+# against the limit one by one.
+proc sink_kind {item} {
+  lassign $item part local time kind
+  if {$part ne ""} {
+    return "registers in $::block_module copies"
+  }
+  if {$kind eq "macro"} {
+    return "macro clock pins"
+  }
+  if {$kind eq "gate"} {
+    return "clock gates"
+  }
+  if {[scheduled "" $local]} {
+    return "scheduled registers"
+  }
+  return "unscheduled registers"
+}
+
 set design_is_block [expr {$design eq $block_module}]
 dict for {clock items} $by_clock {
   lassign [source_arrival $clock] port start
@@ -169,9 +168,25 @@ dict for {clock items} $by_clock {
   }
   set insertion [expr {$latest - $start}]
   puts "    $clock: insertion from $port up to [picoseconds $insertion] ps over [llength $items] sinks\
-    (limit $limit ps at the slow corner)"
-  judge [expr {$corner eq "slow" && $insertion > $limit}] \
-    "$clock: insertion from $port is [picoseconds $insertion] ps, over $limit ps"
+    (limit $limit ps at the slow corner, late derate [format %.2f $late_derate])"
+  if {$clock ne $core_clock} {
+    judge [expr {$corner eq "slow" && $insertion > $limit}] \
+      "$clock: insertion from $port is [picoseconds $insertion] ps, over $limit ps"
+    continue
+  }
+  set kinds [dict create]
+  foreach item $items {
+    dict lappend kinds [sink_kind $item] $item
+  }
+  foreach kind [lsort [dict keys $kinds]] {
+    set worst [lindex [lsort -real -decreasing -index 2 [dict get $kinds $kind]] 0]
+    lassign $worst part local time
+    set name [expr {$part eq "" ? $local : "$part/$local"}]
+    set kind_insertion [expr {$time - $start}]
+    puts "        $kind: [llength [dict get $kinds $kind]] sinks, latest [picoseconds $kind_insertion] ps at $name"
+    judge [expr {$corner eq "slow" && $kind_insertion > $limit}] \
+      "$clock: $kind reach [picoseconds $kind_insertion] ps from $port at $name, over $limit ps"
+  }
 }
 
 # Insertion and skew of each block instance
@@ -234,12 +249,8 @@ foreach item $entries {
   set matched {}
   dict for {clock items} $by_clock {
     foreach sink [lsearch -all -inline -index 0 -exact $items $part] {
-      set name [lindex $sink 1]
-      foreach pattern [dict get $entry sinks] {
-        if {[regexp [sink_pattern $pattern] [register_name $name]] || [regexp [sink_pattern $pattern] $name]} {
-          lappend matched [list $clock [lindex $sink 2] $name]
-          break
-        }
+      if {[names_sink $entry [lindex $sink 1]]} {
+        lappend matched [list $clock [lindex $sink 2] [lindex $sink 1]]
       }
     }
   }

@@ -178,7 +178,7 @@ timing() {
 }
 
 for name in timing_good timing_tight_clock timing_hold_bound_missing timing_exception_unmatched timing_net_renamed \
-    timing_block_skew timing_offset_missed timing_offset_unmatched; do
+    timing_block_skew timing_offset_missed timing_offset_unmatched timing_insertion_over timing_derate_missing; do
     case_copy "$name" timing
 done
 expect pass "flat timing: PASS" flat_timing_slow timing flat_timing timing_good
@@ -192,6 +192,10 @@ expect error "problems reading" flat_timing_net_renamed timing flat_timing timin
 expect error "cannot read" flat_timing_missing_parasitics timing flat_timing timing_good SPEF="$work/missing.spef"
 expect pass "clock figures: PASS" clock_figures_slow timing clock_figures timing_good
 expect pass "clock figures: PASS" clock_figures_fast timing clock_figures timing_good CORNER=fast
+expect pass "scheduled registers: 1 sinks, latest" clock_figures_kinds timing clock_figures timing_good
+expect fail "registers in timing_block copies reach 2679.6 ps from core_clk at u_block0/stage\$_DFF_P_/CLK, over 600 ps" \
+    clock_figures_insertion_over timing clock_figures timing_insertion_over
+expect error "no late derate" clock_figures_derate_missing timing clock_figures timing_derate_missing
 expect fail "over 80 ps" clock_figures_block_skew timing clock_figures timing_block_skew
 expect fail "not within 20 ps of 40 ps" clock_figures_offset_missed timing clock_figures timing_offset_missed
 expect fail "captured: matches no sink" clock_figures_offset_unmatched timing clock_figures timing_offset_unmatched
