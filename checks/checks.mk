@@ -7,7 +7,7 @@ include tools/checks.mk
 # The selftest runs the checks with the same commands
 export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM
 
-.PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-scan-shift \
+.PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-offsets check-scan-shift \
   check-reset-outputs check-hold-area check-model check-shift-exceptions
 
 # The stage checked is final by default, or place for the placed databases,
@@ -58,7 +58,7 @@ define each_run
 	@mkdir -p $(1)
 	@failed=0; \
 	$(foreach name,$(2),$(call $(3),$(name)) > $(1)/$(name).log 2>&1 || failed=1; \
-	  awk '/^(flat timing|clock figures|scan shift|reset outputs|hold area|parasitics)[ :]/ { shown = 1 } \
+	  awk '/^(flat timing|clock figures|offset slack|scan shift|reset outputs|hold area|parasitics)[ :]/ { shown = 1 } \
 	    shown && !/^wrote / { print } END { if (!shown) exit 1 }' $(1)/$(name).log || tail -5 $(1)/$(name).log;) \
 	test $$failed -eq 0
 endef
@@ -106,6 +106,26 @@ clock_figures_run = env $(call $(call first_field,$(1))_TIMING_ENV,func,$(call s
 check-clock-figures: check-parasitics
 	$(call each_run,$(CHECK_DIR)/clock_figures,LANE.slow LANE.fast TOP.slow TOP.fast,clock_figures_run)
 
+# Slack in and out of each scheduled offset, as built and with its sinks
+# balanced, in both modes at both corners, and one table a level. The tables
+# go to the hand-off.
+OFFSETS_DIR := $(BUILD)/checks/offsets
+OFFSET_RUNS := func.slow func.fast shift.slow shift.fast
+# The run that the comment tables name, such as OFFSET_RUN="run 13"
+OFFSET_RUN ?=
+
+offset_slack_run = env $(call TOP_TIMING_ENV,$(call first_field,$(1)),$(call second_field,$(1))) \
+  SCHEDULES='brc_top $(TOP_SKEW) brc_lane $(LANE_SKEW)' WORK_DIR=$(OFFSETS_DIR) $(CHECK_PNR_RUN) \
+  checks/offset_slack.tcl
+
+check-offsets: check-parasitics
+	@rm -f $(OFFSETS_DIR)/*.csv
+	$(call each_run,$(OFFSETS_DIR),$(OFFSET_RUNS),offset_slack_run)
+	@for module in brc_top brc_lane; do \
+	  python3 checks/offset_table.py --module $$module --output $(OFFSETS_DIR)/$$module.offsets.csv \
+	    --comment $(OFFSETS_DIR)/$$module.comment.txt --source '$(if $(OFFSET_RUN), in $(OFFSET_RUN))' $(foreach run,$(OFFSET_RUNS),$(OFFSETS_DIR)/$(run).csv) || exit 1; \
+	done
+
 # Every scan chain shifted through, the lane alone and the whole block
 TOP_FUNCTIONAL_CLOCKS := core_clk $(foreach lane,0 1 2 3 4 5 6 7,adc_clk$(lane))
 SCAN_SHIFT_ARGUMENTS_lane := --netlist $(LANE_CHECK_NETLIST) --top brc_lane --chains 8 \
@@ -148,7 +168,7 @@ check-shift-exceptions:
 	  --netlist $(LANE_CHECK_NETLIST)
 
 # Every check above, each run to its end
-CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-scan-shift check-reset-outputs check-hold-area \
+CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-offsets check-scan-shift check-reset-outputs check-hold-area \
   check-shift-exceptions
 
 check-routed:

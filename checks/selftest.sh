@@ -201,6 +201,21 @@ expect fail "not within 20 ps of 40 ps" clock_figures_offset_missed timing clock
 expect fail "captured: matches no sink" clock_figures_offset_unmatched timing clock_figures timing_offset_unmatched
 expect error "no tree to measure" clock_figures_ideal timing clock_figures timing_good CLOCKS=ideal
 
+# Slack around the scheduled offsets, and their joined table
+expect pass "offset slack: PASS" offset_slack_slow timing offset_slack timing_good
+expect pass "offset slack: PASS" offset_slack_fast timing offset_slack timing_good CORNER=fast
+expect pass "capture: 1 sinks on core_clk at 57.2 to 57.2 ps, scheduled 55 ps, setup_in 335.1 (285.2 balanced)" \
+    offset_slack_balanced timing offset_slack timing_good
+expect fail "u_block0: stage: 108.5 to 108.5 ps, not within 20 ps of 40 ps" offset_slack_missed \
+    timing offset_slack timing_offset_missed
+expect error "no offset is built" offset_slack_ideal timing offset_slack timing_good CLOCKS=ideal
+expect pass "offset table: timing_block, 1 offsets from 2 runs" offset_table \
+    python3 checks/offset_table.py --module timing_block --output "$work/timing_block.offsets.csv" \
+    "$work/timing_good/func.slow.csv" "$work/timing_good/func.fast.csv"
+expect error "no func.fast table" offset_table_missing \
+    python3 checks/offset_table.py --module timing_block --output "$work/timing_block.offsets.csv" \
+    "$work/timing_good/func.slow.csv"
+
 # Scan shift
 scan_shift() {
     local name=$1
