@@ -141,3 +141,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 19,064 and 52,318
      -
      - *Run 11: make signoff from a clean clone*
+   * - 13
+     - both
+     - timing of run 10's layout again: the ECO stage's hold figure, insertion, offsets
+     -
+     -
+     -
+     -
+     -
+     - 19,064 and 52,318
+     -
+     - *Run 13: timing evidence on the routed design*
