@@ -40,11 +40,11 @@ Figures name the run in `runs/` that gave them. Sign-off runs are the whole
 | flat timing across the hierarchy | >= 0 | setup +22.3 ps, hold +9.8 ps (shift, fast) | 9 |
 | samples per cycle per channel | 2 | 2 | 8, 10 (bench workload) |
 | latency, FIFO read to channel output | 21 cycles | 18 | 8, 10 (bench workload) |
-| core_clk insertion from the top pin | 600 ps | 522.9 ps at the latest register | 9 |
+| core_clk insertion from the top pin | 600 ps | 522.9 ps at the latest register (an accumulator with its late offset), every kind of sink within the limit | 9, 13 |
 | insertion inside a lane | 350 ps | 246.1 ps | 9 |
 | adc_clk insertion | 350 ps | 307 to 329 ps | 9 |
 | skew in a lane / across the hierarchy | 80 / 100 ps | 15.5 / 50.0 ps | 9 |
-| scheduled offsets against the schedule | 20 ps | within 20 ps at both corners | 9 |
+| scheduled offsets against the schedule | 20 ps | within 20 ps at both corners, with the slack each buys in `build/checks/offsets/` | 9, 13 |
 | hold buffers, share of cell area | lane 8%, top 10% | 3.58%, 4.94% | 9 |
 | SLVT share | 35% | 0% at both levels | 8, 10 |
 | utilization at start | lane 58%, top 52% | 58.1%, 51.8% | 2, 3 |
@@ -95,7 +95,8 @@ step are listed in `tools/README.rst`.
 Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
 reset-output simulations, hold-buffer share, utilization, SLVT share, the
-floorplan and scan rules, the IR limit of the routed top's own IR run, the
+floorplan and scan rules, the slack that each scheduled clock offset buys
+(`make check-offsets`), the IR limit of the routed top's own IR run, the
 reference model's self-test, and the proof that the lane's crossing
 exceptions are false in shift mode, where both ends run on the scan clock
 (each endpoint a scan flop whose SE follows `scan_en`).
