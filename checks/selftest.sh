@@ -178,7 +178,7 @@ timing() {
 }
 
 for name in timing_good timing_tight_clock timing_hold_bound_missing timing_exception_unmatched timing_net_renamed \
-    timing_block_skew timing_offset_missed timing_offset_unmatched; do
+    timing_block_skew timing_offset_missed timing_offset_unmatched timing_insertion_over timing_derate_missing; do
     case_copy "$name" timing
 done
 expect pass "flat timing: PASS" flat_timing_slow timing flat_timing timing_good
@@ -192,10 +192,29 @@ expect error "problems reading" flat_timing_net_renamed timing flat_timing timin
 expect error "cannot read" flat_timing_missing_parasitics timing flat_timing timing_good SPEF="$work/missing.spef"
 expect pass "clock figures: PASS" clock_figures_slow timing clock_figures timing_good
 expect pass "clock figures: PASS" clock_figures_fast timing clock_figures timing_good CORNER=fast
+expect pass "scheduled registers: 1 sinks, latest" clock_figures_kinds timing clock_figures timing_good
+expect fail "registers in timing_block copies reach 2679.6 ps from core_clk at u_block0/stage\$_DFF_P_/CLK, over 600 ps" \
+    clock_figures_insertion_over timing clock_figures timing_insertion_over
+expect error "no late derate" clock_figures_derate_missing timing clock_figures timing_derate_missing
 expect fail "over 80 ps" clock_figures_block_skew timing clock_figures timing_block_skew
 expect fail "not within 20 ps of 40 ps" clock_figures_offset_missed timing clock_figures timing_offset_missed
 expect fail "captured: matches no sink" clock_figures_offset_unmatched timing clock_figures timing_offset_unmatched
 expect error "no tree to measure" clock_figures_ideal timing clock_figures timing_good CLOCKS=ideal
+
+# Slack around the scheduled offsets, and their joined table
+expect pass "offset slack: PASS" offset_slack_slow timing offset_slack timing_good
+expect pass "offset slack: PASS" offset_slack_fast timing offset_slack timing_good CORNER=fast
+expect pass "capture: 1 sinks on core_clk at 57.2 to 57.2 ps, scheduled 55 ps, setup_in 335.1 (285.2 balanced)" \
+    offset_slack_balanced timing offset_slack timing_good
+expect fail "u_block0: stage: 108.5 to 108.5 ps, not within 20 ps of 40 ps" offset_slack_missed \
+    timing offset_slack timing_offset_missed
+expect error "no offset is built" offset_slack_ideal timing offset_slack timing_good CLOCKS=ideal
+expect pass "offset table: timing_block, 1 offsets from 2 runs" offset_table \
+    python3 checks/offset_table.py --module timing_block --output "$work/timing_block.offsets.csv" \
+    "$work/timing_good/func.slow.csv" "$work/timing_good/func.fast.csv"
+expect error "no func.fast table" offset_table_missing \
+    python3 checks/offset_table.py --module timing_block --output "$work/timing_block.offsets.csv" \
+    "$work/timing_good/func.slow.csv"
 
 # Scan shift
 scan_shift() {
