@@ -317,7 +317,7 @@ HANDOFF := $(BUILD)/handoff
 # Cores for each sign-off run
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-lane signoff-top handoff
+.PHONY: signoff signoff-lane signoff-top
 
 # The top's levels check reads the lane's own run on the same GDS, so the
 # lane is signed off first. Every step runs, and a failure shows at the end.
@@ -334,18 +334,4 @@ signoff-lane: lane
 signoff-top: top
 	signoff run signoff/brc_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
 
-# Views for chip integration: GDS, LEF, Liberty, netlists, parasitics and
-# constraints by mode
-handoff: lane top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(LANE_FINAL_DIR)/brc_lane.gds $(TOP_FINAL_DIR)/brc_top.gds $(HANDOFF)/gds/
-	cp $(LANE_DIR)/views/brc_lane.lef $(HANDOFF)/lef/
-	cp $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views/brc_lane_$(corner).lib) $(HANDOFF)/lib/
-	cp $(LANE_FINAL_DIR)/brc_lane.v $(TOP_FINAL_DIR)/brc_top.v $(HANDOFF)/netlist/
-	cp $(LANE_FINAL_DIR)/brc_lane.spef $(HANDOFF)/spef/
-	cp $(wildcard $(TOP_FINAL_DIR)/brc_top*.spef) $(HANDOFF)/spef/
-	cp constraints/brc_lane.sdc constraints/brc_lane.common.sdc constraints/brc_lane.func.sdc \
-	  constraints/brc_lane.shift.sdc constraints/brc_top.sdc constraints/brc_top.common.sdc \
-	  constraints/brc_top.func.sdc constraints/brc_top.shift.sdc $(HANDOFF)/sdc/
-	@ls -R $(HANDOFF)
+include flow/handoff.mk
