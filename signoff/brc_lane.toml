@@ -100,3 +100,25 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 
 [power]
 workload = "test=workload"
+
+# Hand-off views, committed by make handoff-views
+
+[[rebuilt]]
+committed = "handoff/lef/brc_lane.lef"
+built = "build/handoff/lef/brc_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/brc_lane_*.lib"
+built = "build/handoff/lib/brc_lane_*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/brc_lane.*.sdc"
+built = "build/handoff/sdc/brc_lane.*.sdc"
+
+[[rebuilt]]
+committed = "handoff/schedule/brc_lane.skew.tcl"
+built = "build/handoff/schedule/brc_lane.skew.tcl"
+
+[[rebuilt]]
+committed = "handoff/timing/brc_lane.timing.txt"
+built = "build/handoff/timing/brc_lane.timing.txt"
