@@ -141,3 +141,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 19,064 and 52,318
      -
      - *Run 11: make signoff from a clean clone*
+   * - 12
+     - both
+     - hand-off views and timing by mode and corner, layout of runs 9 and 10
+     - +17.0 lane, +49.0 top (hand-off's own parasitics)
+     - 0
+     - +10.7 lane, +10.1 top (shift, fast)
+     -
+     -
+     -
+     -
+     - *Run 12: hand-off of the routed levels*
