@@ -15,7 +15,7 @@ Hand-off views
 ``make signoff`` has built both levels and run both sign-offs. Every file is
 listed with its sha256 checksum in ``build/handoff/MANIFEST.sha256``. The
 text views are committed in ``handoff/``, and each level's sign-off checks
-under ``[[rebuilt]]`` that they equal the ones just built. Once the layout
+under ``[[rebuilt]]`` that they equal the ones just built. When the layout
 changes, ``make handoff-views`` copies the new text views into
 ``handoff/``.
 
@@ -61,7 +61,7 @@ changes, ``make handoff-views`` copies the new text views into
 
 The kit's SRAMs have no layout and stay empty cells in the GDS, so the chip
 must merge the memories' own GDS before its DRC and LVS. The constraints
-in ``sdc/`` are self-contained: each port budget is written against a
+in ``sdc/`` stand alone. Each port budget is written against a
 register clock pin (``-reference_pin``), the register nearest the mean
 clock arrival at that corner, so the file differs by corner. The kit has one
 set of extraction rules, so the three SPEF files of a level differ only in
@@ -72,7 +72,7 @@ Placement
 
 ``brc_top`` is an L, placed as one macro. Its bounding box is 327.024 x
 291.6 um, with a notch of 155.52 x 153.36 um at the south-east corner that
-is left to the acquisition trigger. The die area is 71,510 um2. The top
+is left to the acquisition trigger. The L covers 71,510 um2. The top
 routes signals on M1 to M7. M8 and M9 carry the supply mesh (2 um straps
 every 8.64 um), which the chip's bumps feed from above, so the chip routes no
 wire over the block.
@@ -125,7 +125,7 @@ Every pin of the top lies on the die's edge. None is on the notch's edges.
    * - west
      - ``adc_clk``, ``adc_data``, ``adc_rst_n`` of the even (low-band) lanes
      - M4
-     - beside the lane's row: lane 0 at y = 262.5 to 275.9
+     - beside the lane's row (lane 0 at y = 262.5 to 275.9)
    * - west
      - the same of the odd (high-band) lanes
      - M6
@@ -133,8 +133,8 @@ Every pin of the top lies on the die's edge. None is on the notch's edges.
    * - east
      - ``out_data{c}``, ``out_valid{c}``
      - M6
-     - beside the skew buffers of channel ``c``: channel 0 at y = 260.2 to
-       286.2, channel 3 at y = 163.0 to 189.0
+     - beside the skew buffers of channel ``c`` (channel 0 at y = 260.2 to
+       286.2, channel 3 at y = 163.0 to 189.0)
    * - north
      - ``scan_in[63:0]``, ``scan_out[63:0]`` (the lanes' chains),
        ``core_rst_n``
@@ -187,7 +187,7 @@ Clocks
      - north, M5, x = 171.5 um
      - 1.0625 GHz
      - 522.9 ps to the latest register, 246.1 ps of it inside a lane
-       (run 9); mean arrival 443 ps slow, 331 ps typical, 268 ps fast
+       (run 9). Mean arrival 443 ps slow, 331 ps typical, 268 ps fast
        (run 10)
    * - ``adc_clk0`` to ``adc_clk7``
      - west, beside each lane
@@ -420,8 +420,8 @@ the 219.8 mW.
 Spare cells
 -----------
 
-The layout of runs 9 and 10 contains no spare cells: no instance of either
-routed netlist is a spare (run 12). Spare cells are being added to the flow,
+The layout of runs 9 and 10 contains no spare cells, and no instance of
+either routed netlist is a spare (run 12). Spare cells are being added to the flow,
 and this section will then list them from the flow's spare list.
 
 Modes and corners
