@@ -272,7 +272,7 @@ crossover taps (see the plan, section *Crossover FIR*).
      - 1
      - core_clk
      - east
-     - sticky: the reader found the FIFO empty
+     - sticky: the reader found the FIFO empty; rises in cycle ``u + 6`` (below)
    * - ``sts_overflow``
      - out
      - 1
@@ -294,8 +294,14 @@ crossover taps (see the plan, section *Crossover FIR*).
 
 ``sts_running`` is 1 from cycle ``t0 + 1`` on, where ``t0`` is the cycle in
 which the FIFO read register holds the lane's first sample. It falls within
-12 core cycles of ``adc_rst_n`` or ``core_rst_n`` falling at the lane's pin,
-and within 8 core cycles of an underflow.
+12 core cycles of ``adc_rst_n`` or ``core_rst_n`` falling at the lane's pin.
+
+An underflow has exact timing. Let ``u`` be the cycle in which the read
+register holds the later sample of the last word in the FIFO, so that the
+reader finds the FIFO empty when it looks for the next word. ``sts_running``
+is 1 in cycle ``u + 1`` and 0 from ``u + 2``, and ``sts_underflow`` is 1 from
+cycle ``u + 6`` on. A flag that was clear before the underflow is still 0 in
+cycle ``u + 5``.
 
 ``ctl_nco_step`` and ``ctl_nco_phase`` are static in normal use. A change
 reaches the lane's mixer within 4 core cycles of the change at the port;
@@ -474,7 +480,10 @@ A register write takes effect in the cycle after its data word is accepted.
 A read holds ``cfg_in_ready`` low from its header until its last word has
 left on ``cfg_out``, so no write lands in the middle of a read. ``TIME``,
 ``STATUS``, every ``LN_STATUS`` and ``CORR_STATUS`` are captured once, when
-the header is decoded, and every word of the read returns that capture. The
+the header is decoded, and every word of the read returns that capture.
+Bits 0 to 2 of ``LN_STATUS`` are then the lane's ``sts_running``,
+``sts_underflow`` and ``sts_overflow`` of the cycle in which the header was
+accepted. The
 other registers are read as they are when their word is fetched. Only the
 loader, the trim loop and a lane start change them without a host write.
 Register words leave at most one every second cycle, and correlation words

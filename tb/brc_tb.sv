@@ -1240,6 +1240,58 @@ module brc_tb;
     lane_start(lane, adc_first_after_release[lane] + 1);
   endtask
 
+  // Underflow of a running lane whose ADC clock stops before a rising edge (interface, section Lane
+  // ports). The last word written is then the one driven two words before the last driven word, and
+  // the read register holds its later sample in cycle u. LN_STATUS shows running and underflow as they
+  // are in the cycle of the read header, which the bench places at u + offset.
+  task automatic underflow_case(int lane, int offset);
+    int channel;
+    int words[$];
+    int header_accept;
+    int stop;
+    int expected;
+    longint last_word;
+    channel = lane / 2;
+    if (!lane_locked[lane]) begin
+      fail($sformatf("underflow of lane %0d: the bench has not found its x[0]", lane));
+      return;
+    end
+    keep_valid[channel] = 0;
+    @(negedge adc_clk[lane]);
+    adc_held[lane] = 1;
+    wait_cycles(2);
+    last_word = adc_words[lane] - 3;
+    stop = lane_t0[lane] + int'(2 * last_word + 1 - lane_first[lane]);
+    if (cycle >= stop + offset)
+      fail($sformatf("lane %0d: cycle u + %0d (%0d) passed before its read could start", lane, offset,
+                     stop + offset));
+    while (cycle < stop + offset)
+      @(negedge core_clk);
+    cfg_read_words(ln_addr(lane, LN_STATUS), 1, words, header_accept);
+    expected = {offset >= 6, offset <= 1};
+    if (header_accept != stop + offset)
+      fail($sformatf("lane %0d: the LN_STATUS read was accepted in cycle %0d, not in u + %0d", lane,
+                     header_accept, offset));
+    else if (words[0][1:0] != expected[1:0])
+      fail($sformatf("lane %0d: LN_STATUS running %0d, underflow %0d in cycle u + %0d (u = %0d); expected %0d, %0d",
+                     lane, words[0][0], words[0][1], offset, stop, expected[0], expected[1]));
+    wait_cycles(12);
+    expect_read(ln_addr(lane, LN_STATUS), 32'h02, 32'h03, "LN_STATUS of a lane stopped by an underflow");
+
+    // Restart as after a reset, with the flag cleared
+    channel_calibrated[channel] = 0;
+    reset_lane(lane);
+    adc_held[lane] = 0;
+    lane_start(lane, adc_words[lane] - 1);
+    cfg_write(ln_addr(lane, LN_STATUS), 32'h02);
+    wait_cycles(20);
+    expect_read(ln_addr(lane, LN_STATUS), 32'h01, 32'h07, "LN_STATUS after an underflow and its clear");
+    write_lane(lane);
+    channel_calibrated[channel] = 1;
+    wait_valid(channel);
+    wait_cycles(20);
+  endtask
+
   task automatic write_align(int lane, int value);
     cfg_write(ln_addr(lane, LN_ALIGN), value);
     settle_event(lane / 2, last_accept);
@@ -1556,6 +1608,84 @@ module brc_tb;
     wait_cycles(200);
     expect_read(ln_addr(6, LN_STATUS), 32'h01, 32'h07, "no flag at nominal clock rates");
     expect_read(ln_addr(2, LN_STATUS), 32'h01, 32'h07, "no flag at nominal clock rates");
+
+    coef_collision();
+  endtask
+
+  // A coefficient RAM write against the loader's read of the same RAM (interface, section Where requests
+  // meet). Set 40 of channel 2 holds an old word and the holding register slices 0 to 6 of a new one.
+  // Slice 7 follows a write of CH_SET at 2 to 8 cycles. Exactly one of these writes must meet the read:
+  // cfg_in_ready is then low for the cycle after slice 7, and the load has the old word. Earlier
+  // writes reach the load, later ones do not, and the RAM holds the new word in every case.
+  task automatic coef_collision();
+    int correction;
+    int words[$];
+    int header_accept;
+    int set_accept;
+    int slice_accept;
+    int gain;
+    int met;
+    bit took_old [9];
+    logic [255:0] old_word;
+    logic [255:0] new_word;
+    cfg_read(ln_addr(4, LN_CORR), correction);
+    correction = int'($signed(correction[15:0]));
+    met = -1;
+    for (int offset = 2; offset <= 8; offset++) begin
+      int old_gain;
+      int new_gain;
+      old_word = set_word(2, 20 + offset);
+      new_word = set_word(2, 30 + offset);
+      old_gain = lane_gain(set_trim(2, 20 + offset, 1'b0), correction);
+      new_gain = lane_gain(set_trim(2, 30 + offset, 1'b0), correction);
+      words.delete();
+      for (int slice = 0; slice < 8; slice++)
+        words.push_back(old_word[32 * slice +: 32]);
+      cfg_write_words(coef_addr(2, 40, 0), words);
+      words.delete();
+      for (int slice = 0; slice < 7; slice++)
+        words.push_back(new_word[32 * slice +: 32]);
+      cfg_write_words(coef_addr(2, 40, 0), words);
+
+      cfg_write(ch_addr(2, CH_SET), 40);
+      set_accept = last_accept;
+      while (cycle < set_accept + offset - 1)
+        @(negedge core_clk);
+      cfg_word({4'h1, 12'd0, 16'(coef_addr(2, 40, 7))});
+      cfg_word(new_word[255:224]);
+      slice_accept = last_accept;
+      cfg_read_words(STATUS, 1, words, header_accept);
+      if (slice_accept != set_accept + offset)
+        fail($sformatf("slice 7 was accepted %0d cycles after CH_SET, presented at %0d", slice_accept - set_accept,
+                       offset));
+      else if (header_accept == slice_accept + 2) begin
+        if (met >= 0)
+          fail($sformatf("coefficient RAM writes %0d and %0d cycles after CH_SET both waited", met, offset));
+        met = offset;
+      end else if (header_accept != slice_accept + 1)
+        fail($sformatf("the word after slice 7 waited %0d cycles", header_accept - slice_accept - 1));
+      wait_loaders();
+      cfg_read(ln_addr(4, LN_GAIN), gain);
+      if ((gain & 32'hffff) == old_gain)
+        took_old[offset] = 1;
+      else if ((gain & 32'hffff) == new_gain)
+        took_old[offset] = 0;
+      else
+        fail($sformatf("LN_GAIN of lane 4 is %0d after a load, neither the old word's %0d nor the new word's %0d",
+                       gain, old_gain, new_gain));
+      cfg_write(ch_addr(2, CH_SET), 40);
+      wait_loaders();
+      expect_gain(4, 30 + offset, correction);
+    end
+    if (met < 0)
+      fail("no coefficient RAM write met the loader's read of its RAM");
+    else begin
+      note($sformatf("a coefficient RAM write %0d cycles after CH_SET met the loader's read", met));
+      for (int offset = 2; offset <= 8; offset++)
+        if (took_old[offset] != (offset >= met))
+          fail($sformatf("the load had the %s word with slice 7 written %0d cycles after CH_SET, the read met %0d",
+                         took_old[offset] ? "old" : "new", offset, met));
+    end
   endtask
 
   // Reset of the core domain alone in mid-traffic
@@ -1625,6 +1755,8 @@ module brc_tb;
   // Reset of one ADC domain alone in mid-traffic, and its restart at another clock phase
 
   task automatic run_adc_reset();
+    int underflow_offsets [4] = '{1, 2, 5, 6};
+    int checked_before;
     bring_up(4'hf, 0, 0);
     wait_cycles(300);
     keep_valid[0] = 1;
@@ -1653,6 +1785,14 @@ module brc_tb;
       keep_valid[c] = 0;
       expect_checked(c, 600, "around the ADC resets");
     end
+
+    // Running falls in cycle u + 2 and the underflow flag rises in u + 6
+    checked_before = checked[0];
+    foreach (underflow_offsets[k])
+      underflow_case(0, underflow_offsets[k]);
+    wait_cycles(200);
+    if (checked[0] - checked_before < 300)
+      fail($sformatf("only %0d outputs of channel 0 were checked around the underflows", checked[0] - checked_before));
   endtask
 
   // Alignments at the ends of the skew buffer, and set changes across them
@@ -1876,6 +2016,48 @@ module brc_tb;
                    loop_magnitude[1], phase_error, tracked_correction[0], tracked_correction[1], tracked_set[0]));
   endtask
 
+  // Cycles without a load before a restart of the correlator, so that every restart meets the same state
+  localparam int CORR_QUIET = 400;
+
+  // A restart of the correlator with the gain loop on and, for an offset of 0 or more, a write of lane 0's
+  // LN_CORR accepted offset cycles after it. LN_CORR is read from read_at cycles after the restart on.
+  // Without a write the reads go on until the loop's update shows, and unchanged and changed give the
+  // headers of the last two reads. correction is the value read last.
+  task automatic corr_trial(int offset, int value, int read_at, output int unchanged, output int changed,
+                            output int correction);
+    int restart;
+    int words[$];
+    int header_accept;
+    int start_value;
+    cfg_read(ln_addr(0, LN_CORR), start_value);
+    cfg_write(CORR_CTRL, 32'h0001_0151);
+    restart = last_accept;
+    if (offset >= 0) begin
+      while (cycle < restart + offset - 1)
+        @(negedge core_clk);
+      cfg_write(ln_addr(0, LN_CORR), value);
+      if (last_accept != restart + offset)
+        fail($sformatf("the write of LN_CORR was accepted %0d cycles after the restart, not %0d", last_accept - restart,
+                       offset));
+    end
+    while (cycle < restart + read_at)
+      @(negedge core_clk);
+    unchanged = 0;
+    changed = -1;
+    while (changed < 0 && cycle < restart + 2000) begin
+      cfg_read_words(ln_addr(0, LN_CORR), 1, words, header_accept);
+      if (words[0] == start_value && offset < 0)
+        unchanged = header_accept - restart;
+      else
+        changed = header_accept - restart;
+    end
+    correction = int'($signed(words[0][15:0]));
+    if (changed < 0)
+      fail("the gain loop did not update LN_CORR within 2000 cycles of the correlator's restart");
+    cfg_write(CORR_CTRL, 32'h0001_0150);
+    wait_cycles(CORR_QUIET);
+  endtask
+
   task automatic run_loops();
     int words [2][$];
     longint first_magnitude [2];
@@ -1932,6 +2114,44 @@ module brc_tb;
     cfg_write(CORR_CTRL, 32'h0001_0180);
     track_end();
     expect_checked(0, 1500, "trim loops");
+
+    // Host writes of LN_CORR against the gain loop's updates (interface, section Where requests meet).
+    // The ports show the cycle of an update only to within a read, so a first restart of the correlator
+    // finds it between two reads of LN_CORR, and each later restart has one write of lane 0's LN_CORR
+    // at one cycle of that span and one each side. A write before the update must lose to it and a
+    // later one must stand, so the span holds the write that meets the update, whose outcome the
+    // simulator's runs with the internal assertions check. The outputs are not compared from here on.
+    channel_check[0] = 0;
+    cfg_write(ch_addr(0, CH_LOOP), 1);
+    wait_cycles(CORR_QUIET);
+    begin
+      int unchanged;
+      int changed;
+      int correction;
+      int kept_from;
+      corr_trial(-1, 0, 0, unchanged, changed, correction);
+      note($sformatf("the gain loop updated LN_CORR between reads %0d and %0d cycles after the restart",
+                     unchanged, changed));
+      kept_from = -1;
+      for (int offset = unchanged - 1; offset <= changed + 1; offset++) begin
+        int first;
+        int last;
+        corr_trial(offset, 2000 + offset, changed + 4, first, last, correction);
+        note($sformatf("LN_CORR written %0d cycles after the restart reads %0d", offset, correction));
+        if (correction == 2000 + offset) begin
+          if (kept_from < 0)
+            kept_from = offset;
+        end else if (kept_from >= 0)
+          fail($sformatf("the gain loop's update replaced a host write of LN_CORR %0d cycles after the restart, but not one at %0d",
+                         offset, kept_from));
+      end
+      if (kept_from < 0)
+        fail("the gain loop's update replaced every write of LN_CORR: the writes did not reach past the update");
+      else if (kept_from == unchanged - 1)
+        fail("every write of LN_CORR was kept: the writes did not reach back before the update");
+      else
+        note($sformatf("LN_CORR written %0d or more cycles after the restart is kept", kept_from));
+    end
   endtask
 
   // Discarded correlator windows, bank swaps and readback
