@@ -13,3 +13,6 @@ RESET_OUTPUTS_SIM = $(SIM) sim --threads 2 --build-threads 2 --top reset_outputs
 
 # Self-test of the reference model
 MODEL_TEST_SIM = $(SIM) sim --threads 2 --build-threads 2 --top brc_model_test
+
+# The bench with the internal assertions bound into the RTL, in four states
+BENCH_ASSERTIONS_SIM = $(SIM) sim --threads 2 --build-threads 2 --top brc_tb --seed 1
