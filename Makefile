@@ -295,7 +295,7 @@ ci-lane-early: $(LANE_DIR)/place.def
 ci-top-early: $(TOP_NETLIST) lane-views
 	signoff run signoff/brc_top.toml --early $(TOP_NETLIST) --out $(BUILD)/ci/brc_top.early
 
-CI_STEPS := check-model ci-lane-bench ci-top-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
+CI_STEPS := check-model check-bench ci-lane-bench ci-top-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
 
 ci:
 	@passed=0; failed=0; \

@@ -5,10 +5,10 @@
 include tools/checks.mk
 
 # The selftest runs the checks with the same commands
-export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM
+export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM BENCH_ASSERTIONS_SIM
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-scan-shift \
-  check-reset-outputs check-hold-area check-model check-shift-exceptions
+  check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
@@ -126,6 +126,11 @@ check-model:
 	@mkdir -p $(BUILD)/checks2/model
 	python3 checks/model_test.py --simulator '$(MODEL_TEST_SIM)' --log $(BUILD)/checks2/model/simulation.log \
 	  tb/brc_model_pkg.sv tb/brc_model_test.sv
+
+# Every run of the bench with the internal assertions bound into the RTL
+check-bench:
+	python3 checks/bench_assertions.py --simulator '$(BENCH_ASSERTIONS_SIM)' \
+	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/bench
 
 # Control outputs of the RTL from reset, in four states
 reset_outputs_run = python3 checks/reset_outputs.py --simulator '$(RESET_OUTPUTS_SIM)' \

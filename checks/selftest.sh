@@ -138,7 +138,7 @@ expect fail "the top needs --halo" floorplan_top_no_halo \
 
 # Checks of the routed design
 # Their tool commands come from tools/checks.mk, which make exports.
-for command in CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM; do
+for command in CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM BENCH_ASSERTIONS_SIM; do
     if [ -z "${!command:-}" ]; then
         failed=$((failed + 1))
         echo "WRONG   $command is not set: run the selftest through make check-selftest"
@@ -271,6 +271,34 @@ expect fail "MODEL FAIL rnd rounds half up" model_test_truncates \
     model_test model_test_truncates --simulator "${MODEL_TEST_SIM:-}" "$work/brc_model_pkg.sv" tb/brc_model_test.sv
 expect error "did not run" model_test_no_simulator \
     model_test model_test_no_simulator --simulator no_such_simulator tb/brc_model_pkg.sv tb/brc_model_test.sv
+
+# Bench with the internal assertions
+bench_assertions() {
+    local name=$1
+    shift
+    python3 checks/bench_assertions.py "${models[@]}" --work "$work/$name" "$@"
+}
+
+for change in fifo_reads_early:rtl/brc_adc_fifo.sv lane_valid_early:rtl/brc_lane.sv cfg_loop_wins:rtl/brc_cfg.sv \
+    corr_sweep_short:tb/brc_tb.sv; do
+    patch --quiet --output=- "${change#*:}" "$cases/bench_${change%%:*}.diff" >"$work/bench_${change%%:*}.sv"
+done
+expect pass "bench assertions: PASS, 1 runs" bench_assertions \
+    bench_assertions bench_assertions --simulator "${BENCH_ASSERTIONS_SIM:-}" --test spectral
+expect fail "fifo_never_empty_mid_word: the reader found the FIFO empty" bench_fifo_reads_early \
+    bench_assertions bench_fifo_reads_early --simulator "${BENCH_ASSERTIONS_SIM:-}" --test regs \
+    --replace "rtl/brc_adc_fifo.sv=$work/bench_fifo_reads_early.sv"
+expect fail "valid_from_pair_48: smp_valid on pair 9" bench_lane_valid_early \
+    bench_assertions bench_lane_valid_early --simulator "${BENCH_ASSERTIONS_SIM:-}" --test spectral \
+    --replace "rtl/brc_lane.sv=$work/bench_lane_valid_early.sv"
+expect fail "host_value_kept: LN_CORR of lane 0" bench_cfg_loop_wins \
+    bench_assertions bench_cfg_loop_wins --simulator "${BENCH_ASSERTIONS_SIM:-}" --test loops \
+    --replace "rtl/brc_cfg.sv=$work/bench_cfg_loop_wins.sv"
+expect fail "no host write of LN_CORR met a gain loop update" bench_corr_sweep_short \
+    bench_assertions bench_corr_sweep_short --simulator "${BENCH_ASSERTIONS_SIM:-}" --test loops \
+    --replace "tb/brc_tb.sv=$work/bench_corr_sweep_short.sv"
+expect error "cannot run no_such_simulator" bench_no_simulator \
+    bench_assertions bench_no_simulator --simulator no_such_simulator --test spectral
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
