@@ -81,8 +81,9 @@ Verilator and the four tools named in `tools/README.rst`, with the ASAP7
 platform of OpenROAD-flow-scripts. `build/` is where every result goes.
 
 ```
-make ci          # the test command: the model's self-test, bench and mutants, the lane's flow with
-                 # its equivalence proof, early sign-off of both levels, and the checks with their self-test
+make ci          # the test command: the model's self-test, the bench with its internal assertions,
+                 # the bench and mutants in sign-off, the lane's flow with its equivalence proof,
+                 # early sign-off of both levels, and the checks with their self-test
 make lane top    # both levels to GDS
 make signoff     # both levels from a clean build to GDS, the sign-off command, the project's checks
                  # and the routed top's IR run with the requirements' macro powers
@@ -96,6 +97,7 @@ Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
 reset-output simulations, hold-buffer share, utilization, SLVT share, the
 floorplan and scan rules, the IR limit of the routed top's own IR run, the
-reference model's self-test, and the proof that the lane's crossing
-exceptions are false in shift mode, where both ends run on the scan clock
-(each endpoint a scan flop whose SE follows `scan_en`).
+reference model's self-test, the bench's runs with assertions on internal
+states that the ports cannot show (`make check-bench`), and the proof that
+the lane's crossing exceptions are false in shift mode, where both ends run
+on the scan clock (each endpoint a scan flop whose SE follows `scan_en`).
