@@ -141,3 +141,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 19,064 and 52,318
      -
      - *Run 11: make signoff from a clean clone*
+   * - 12
+     - lane
+     - bench with bound assertions, bench and mutants in sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Run 12: bench assertions, underflow timing and the two collisions*
