@@ -296,12 +296,12 @@ crossover taps (see the plan, section *Crossover FIR*).
 which the FIFO read register holds the lane's first sample. It falls within
 12 core cycles of ``adc_rst_n`` or ``core_rst_n`` falling at the lane's pin.
 
-An underflow has exact timing. Let ``u`` be the cycle in which the read
-register holds the later sample of the last word in the FIFO, so that the
-reader finds the FIFO empty when it looks for the next word. ``sts_running``
-is 1 in cycle ``u + 1`` and 0 from ``u + 2``, and ``sts_underflow`` is 1 from
-cycle ``u + 6`` on. A flag that was clear before the underflow is still 0 in
-cycle ``u + 5``.
+Both flags follow an underflow in fixed cycles. Let ``u`` be the cycle in
+which the read register holds the later sample of the last word in the FIFO,
+so that the reader finds the FIFO empty when it looks for the next word.
+``sts_running`` is 1 in cycle ``u + 1`` and 0 from ``u + 2``, and
+``sts_underflow`` is 1 from cycle ``u + 6`` on. A flag that was clear before
+the underflow is still 0 in cycle ``u + 5``.
 
 ``ctl_nco_step`` and ``ctl_nco_phase`` are static in normal use. A change
 reaches the lane's mixer within 4 core cycles of the change at the port;
@@ -483,9 +483,9 @@ left on ``cfg_out``, so no write lands in the middle of a read. ``TIME``,
 the header is decoded, and every word of the read returns that capture.
 Bits 0 to 2 of ``LN_STATUS`` are then the lane's ``sts_running``,
 ``sts_underflow`` and ``sts_overflow`` of the cycle in which the header was
-accepted. The
-other registers are read as they are when their word is fetched. Only the
-loader, the trim loop and a lane start change them without a host write.
+accepted. The other registers are read as they are when their word is
+fetched. Only the loader, the trim loop and a lane start change them without
+a host write.
 Register words leave at most one every second cycle, and correlation words
 one every third, since each is read from its macro. The packet address wraps
 at 16 bits.
