@@ -137,6 +137,10 @@ and 162, whose states the assertions above rule out. The control draw keeps thre
 writer's reset in the word write (line 91), tap 9's shadow enable in the
 crossover FIR and the reset of the trim's load delay.
 
+The top's draw ran as CI runs it, with ``make ci-top-bench CI_JOBS=4``
+(lock, design, bench, coverage and mutants all passed). It caught 28 of 30
+(93.3%, run 10 had 90.0%) and 19 of 20 control mutants, as before.
+
 Open points
 -----------
 
