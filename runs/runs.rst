@@ -163,3 +163,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 19,064 and 52,318
      -
      - *Run 13: timing evidence on the routed design*
+   * - 14
+     - lane
+     - bench with bound assertions, bench and mutants in sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Run 14: bench assertions, underflow timing and the two collisions*
