@@ -194,7 +194,7 @@ estimate_parasitics -placement
 # Each memory's clock pins, 25 fF each, get a buffer of their own. Its input
 # joins the tree net nearest the memory that reaches the buffer before the
 # scheduled arrival at both corners, latest first, among the tree's buffers
-# within 150 um. Delay stages in front of the buffer then bring it to the
+# within 250 um. Delay stages in front of the buffer then bring it to the
 # slow corner's schedule within half a stage.
 set scheduled [dict create]
 foreach entry $clock_offsets {
@@ -255,12 +255,12 @@ dict for {name iterms} $memories {
   foreach driver $tree_drivers {
     lassign [$driver getLocation] x y
     set distance [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]
-    if {$distance <= 150.0} {
+    if {$distance <= 250.0} {
       lappend candidates [list $driver $distance]
     }
   }
   if {[llength $candidates] == 0} {
-    error "clock: no tree buffer within 150 um of $name"
+    error "clock: no tree buffer within 250 um of $name"
   }
 
   # The buffer's delay is measured on a first tap at the nearest net. The

@@ -93,6 +93,14 @@ set notch_x [snap_up [expr {$array_width + 2 * $margin}] $x_step]
 set free_area [expr {$cell_area / $utilization}]
 set arm_width [expr {($macro_area + $free_area + $notch_x * $die_height / 4) / (0.75 * $die_height - 2 * $margin)}]
 set arm_width [snap_up $arm_width $x_step]
+
+# The outline was frozen with the RTL, so the arm keeps the width that the
+# utilization target gave then. The cells of a later change must fit in it,
+# which the utilization printed below shows.
+set frozen_arm_width 155.52
+puts [format "floorplan: the target utilization asks for an arm of %.3f um, frozen at %.3f um" \
+  $arm_width $frozen_arm_width]
+set arm_width $frozen_arm_width
 set die_width [expr {$notch_x + $arm_width}]
 set notch_y [snap [expr {$die_width * $die_height / (4 * $arm_width)}] $y_step]
 
