@@ -259,6 +259,38 @@ ci-lane: lane-place lane-lec lane-selftest lane-final lane-gds lane-final-selfte
 clean-lane:
 	rm -rf $(LANE_DIR)
 
+#
+# ECO stage
+#
+
+ECO_TCL := flow/eco/change_list.tcl flow/eco/stage.tcl
+ECO_MODES := func shift
+ECO_CORNERS := slow fast
+
+# Cells and timing of a routed database before and after its ECO: the cells
+# of each database compared, and each mode at each corner timed on extracted
+# wires in a session of its own. The arguments are the stage folder, the
+# database before, the design and the name of the level's environment.
+eco_cells_run = env INPUT_DB=$(2) CELL_FILE=$(1)/eco.cells_$(3).txt $(PNR_RUN) flow/eco/cells.tcl \
+  > $(1)/logs/eco_cells_$(3).log 2>&1 || { tail -20 $(1)/logs/eco_cells_$(3).log; exit 1; };
+
+eco_timing_run = echo "[eco timing] $(3) $(6) $(7)"; \
+  env $($(5)_$(6)) CORNER=$(6) MODE=$(7) SDC_FILE=constraints/$(4).$(7).sdc INPUT_DB=$(2) \
+  DONT_USE='$(LAYOUT_DONT_USE)' TIMING_LABEL=$(3) TIMING_FILE=$(1)/eco_timing/$(3).$(7).$(6).txt \
+  $(PNR_RUN) flow/eco/timing.tcl > $(1)/logs/eco_timing_$(3).$(7).$(6).log 2>&1 \
+  || { tail -20 $(1)/logs/eco_timing_$(3).$(7).$(6).log; exit 1; };
+
+define eco_checks
+	@mkdir -p $(1)/logs $(1)/eco_timing
+	@$(call eco_cells_run,$(1),$(2),before) $(call eco_cells_run,$(1),$(1)/eco.odb,after)
+	python3 flow/eco/compare_cells.py --before $(1)/eco.cells_before.txt --after $(1)/eco.cells_after.txt \
+	  --kind $$(awk '$$1 == "kind" { print $$2 }' $(1)/eco.summary.txt) | tee -a $(1)/eco.summary.txt
+	@$(foreach state,before after,$(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),\
+	  $(call eco_timing_run,$(1),$(if $(filter before,$(state)),$(2),$(1)/eco.odb),$(state),$(3),$(4),$(corner),$(mode)))))
+	@cat $(foreach state,before after,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
+	  $(1)/eco_timing/$(state).$(mode).$(corner).txt))) >> $(1)/eco.summary.txt
+endef
+
 FORCE:
 
 -include flow/brc_top.mk

@@ -108,20 +108,22 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/keys/route
 	  STAGE_DIR=$(TOP_DIR) $(PNR_RUN) flow/brc_top/route.tcl)
 	@cat $(TOP_DIR)/route.summary.txt
 
-# Hold ECO on the routed database in the shift mode's sign-off constraints.
-# Flat timing reads a port's hold 4 to 6 ps worse than the top alone, so the
-# ECO keeps 15 ps in hand.
-TOP_ECO_HOLD_MARGIN := 15
-TOP_ECO_SDC := constraints/brc_top.shift.sdc
+# ECO on the routed database by the top's change list: the hold of the
+# ports in the shift mode's sign-off constraints
+TOP_CHANGE_LIST := eco/brc_top/hold.eco
+
+TOP_ECO_ENV_slow = $(TOP_ENV) EXTRA_LIBERTY=$(TOP_LANE_LIB_slow)
+TOP_ECO_ENV_fast = $(TOP_ENV) EXTRA_LIBERTY=$(TOP_LANE_LIB_fast)
 
 $(TOP_DIR)/keys/eco: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
-  flow/brc_top/eco.tcl $(TOP_STAGE_TCL) FORCE
-	$(call stage_key,$(TOP_CORNER_ENV) $(TOP_ECO_SDC) $(TOP_ECO_HOLD_MARGIN))
+  $(TOP_CHANGE_LIST) flow/brc_top/eco.tcl $(ECO_TCL) flow/eco/cells.tcl flow/eco/timing.tcl flow/eco/compare_cells.py \
+  $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/keys/eco
-	$(call logged,$(TOP_DIR)/logs/eco.log,env $(TOP_CORNER_ENV) SDC_FILE=$(TOP_ECO_SDC) \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) INPUT_DB=$(TOP_DIR)/route.odb STAGE_DIR=$(TOP_DIR) \
-	  $(PNR_RUN) flow/brc_top/eco.tcl)
+	$(call logged,$(TOP_DIR)/logs/eco.log,env $(TOP_CORNER_ENV) CHANGE_LIST=$(TOP_CHANGE_LIST) \
+	  INPUT_DB=$(TOP_DIR)/route.odb STAGE_DIR=$(TOP_DIR) $(PNR_RUN) flow/brc_top/eco.tcl)
+	$(call eco_checks,$(TOP_DIR),$(TOP_DIR)/route.odb,brc_top,TOP_ECO_ENV)
 	@cat $(TOP_DIR)/eco.summary.txt
 
 # Final layout, netlist and timing on extracted wires

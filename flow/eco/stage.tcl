@@ -1,0 +1,173 @@
+# ECO stage on a routed database, by a change list. The level's eco.tcl
+# reads the list, loads the database at both corners in the repairs' mode
+# and sets the routing layers first.
+
+puts "eco: $::env(CHANGE_LIST), $kind, [llength $statements] statements"
+
+set stage_dir $::env(STAGE_DIR)
+set violation_report $stage_dir/eco.violations.txt
+set congestion_report $stage_dir/eco.congestion.txt
+file delete $violation_report $congestion_report
+
+set block [ord::get_db_block]
+
+# Extraction ahead of a repair
+# The repair's log still speaks of a wire estimate from the placement
+# (EST-0328), yet with this extraction ahead of it the top's hold ECO found
+# 29 ends and added 31 cells, and without it 49 ends and 54 cells.
+if {$repair_mode ne ""} {
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+}
+
+# Cells before the change, to find what it adds and resizes
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Nets whose pins change lose their wires further on
+set touched_nets [dict create]
+proc touch_net {net} {
+  global touched_nets
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    dict set touched_nets [$net getName] $net
+  }
+}
+
+# Fill cells give way to new cells, and come back once they stand
+if {$kind eq "functional"} {
+  remove_fillers
+}
+global_route -start_incremental
+
+# Netlist changes
+foreach statement $statements {
+  set arguments [lassign $statement where command]
+  switch $command {
+    add {
+      lassign $arguments name master_name - reference_name
+      if {[$block findInst $name] ne "NULL"} {
+        error "change list: $where: instance $name exists already"
+      }
+      set reference [find_inst $where $reference_name]
+      set inst [odb::dbInst_create $block [find_master $where $master_name] $name]
+      $inst setOrient [$reference getOrient]
+      $inst setLocation {*}[$reference getLocation]
+      $inst setPlacementStatus PLACED
+    }
+    remove {
+      set inst [find_inst $where [lindex $arguments 0]]
+      foreach iterm [$inst getITerms] {
+        touch_net [$iterm getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+    resize {
+      lassign $arguments name master_name
+      set inst [find_inst $where $name]
+      if {![$inst swapMaster [find_master $where $master_name]]} {
+        error "change list: $where: $master_name does not fit the pins of $name"
+      }
+    }
+    net {
+      set name [lindex $arguments 0]
+      if {[$block findNet $name] ne "NULL"} {
+        error "change list: $where: net $name exists already"
+      }
+      odb::dbNet_create $block $name
+    }
+    connect {
+      lassign $arguments inst_name pin_name net_name
+      set iterm [find_iterm $where $inst_name $pin_name]
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "change list: $where: no net $net_name"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        error "change list: $where: $inst_name/$pin_name is on [[$iterm getNet] getName], disconnect it first"
+      }
+      $iterm connect $net
+      touch_net $net
+    }
+    disconnect {
+      lassign $arguments inst_name pin_name
+      set iterm [find_iterm $where $inst_name $pin_name]
+      if {[$iterm getNet] eq "NULL"} {
+        error "change list: $where: $inst_name/$pin_name is on no net"
+      }
+      touch_net [$iterm getNet]
+      $iterm disconnect
+    }
+    repair {
+      lassign $arguments check - - margin
+      puts "eco: $where: $check repair in mode $repair_mode to $margin ps"
+      if {$check eq "hold"} {
+        repair_timing -hold -hold_margin $margin
+      } else {
+        repair_timing -setup -setup_margin $margin -skip_cell_moves
+      }
+    }
+  }
+}
+
+# New and resized cells, whether the list or a repair made them
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set stream [open $stage_dir/eco.summary.txt w]
+puts $stream "kind $kind"
+puts "eco: [llength $changed] cells added or resized"
+puts $stream "eco_cells [llength $changed]"
+
+# Legalization moves only the new and resized cells
+if {$kind eq "functional"} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The nets of the changed cells and the rewired nets lose their wires and
+# are routed again
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    touch_net [$iterm getNet]
+  }
+}
+foreach net [dict values $touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched_nets] nets routed again"
+puts $stream "eco_nets [dict size $touched_nets]"
+
+if {$kind eq "functional"} {
+  set fillers {}
+  foreach vt $vts {
+    lappend fillers DECAP*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
+global_route -end_incremental -congestion_report_file $congestion_report
+set overflow [check_global_routes $congestion_report]
+detailed_route -output_drc $violation_report -verbose 1
+puts $stream "global_route_overflow $overflow"
+puts $stream "detailed_route_violations [count_route_reports $violation_report]"
+close $stream
+check_detailed_routes $violation_report
+
+write_db $stage_dir/eco.odb
