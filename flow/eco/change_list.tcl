@@ -1,21 +1,21 @@
 # Change lists of the ECO stage
 
-# Statements with their fields; the first names the kind of change, and
-# each later one is checked against it as it is read.
-set statement_fields {
-  kind 2
-  add 5
-  remove 2
-  resize 3
-  net 2
-  connect 4
-  disconnect 3
-  repair 5
+# Each statement as it is written. The first names the kind of change, and
+# a metal-only list may only rewire.
+set statement_forms {
+  kind {kind functional|metal}
+  add {add INSTANCE MASTER near INSTANCE}
+  remove {remove INSTANCE}
+  resize {resize INSTANCE MASTER}
+  net {net NET}
+  connect {connect INSTANCE PIN NET}
+  disconnect {disconnect INSTANCE PIN}
+  repair {repair hold|setup MODE margin PS}
 }
 set metal_statements {net connect disconnect}
 
 proc read_change_list {path} {
-  global statement_fields metal_statements
+  global statement_forms metal_statements
   set stream [open $path r]
   set lines [split [read $stream] \n]
   close $stream
@@ -31,11 +31,12 @@ proc read_change_list {path} {
       continue
     }
     set command [lindex $words 0]
-    if {![dict exists $statement_fields $command]} {
+    if {![dict exists $statement_forms $command]} {
       error "change list: $where: unknown statement '$command'"
     }
-    if {[llength $words] != [dict get $statement_fields $command]} {
-      error "change list: $where: '$command' takes [expr {[dict get $statement_fields $command] - 1}] fields"
+    set form [dict get $statement_forms $command]
+    if {[llength $words] != [llength $form]} {
+      error "change list: $where: write '$form'"
     }
     if {$command eq "kind"} {
       if {$kind ne "" || [llength $statements] > 0} {
@@ -54,12 +55,12 @@ proc read_change_list {path} {
       error "change list: $where: a metal-only change list moves and adds no cell, so '$command' is refused"
     }
     if {$command eq "add" && [lindex $words 3] ne "near"} {
-      error "change list: $where: write 'add INSTANCE MASTER near INSTANCE'"
+      error "change list: $where: write '$form'"
     }
     if {$command eq "repair"} {
       lassign $words - check repair_mode keyword margin
       if {$check ni {hold setup} || $keyword ne "margin" || ![string is double -strict $margin]} {
-        error "change list: $where: write 'repair hold|setup MODE margin PS'"
+        error "change list: $where: write '$form'"
       }
       if {$mode ne "" && $repair_mode ne $mode} {
         error "change list: $where: every repair of a list is in one mode, here $mode"
