@@ -291,6 +291,130 @@ define eco_checks
 	  $(1)/eco_timing/$(state).$(mode).$(corner).txt))) >> $(1)/eco.summary.txt
 endef
 
+#
+# ECO demonstration on a copy of the routed lane
+#
+
+# The change asked for: sts_running low while the lane runs. The RTL's patch
+# applies to a copy of the lane's sources, and the patched copy is
+# synthesized for the equivalence check and the sign-off. The change lists
+# start from the released lane's routed database, which they leave as it is.
+LANE_ECO_DIR := $(BUILD)/brc_lane_eco
+LANE_ECO_PATCH := eco/brc_lane/running_low.patch
+LANE_ECO_RTL := $(addprefix $(LANE_ECO_DIR)/source/,$(LANE_RTL))
+LANE_ECO_NETLIST := $(LANE_ECO_DIR)/synth/brc_lane.v
+LANE_ECO_LISTS := running_low
+LANE_ECO_REJECTED := eco/brc_lane/metal_new_cell.eco
+LANE_ECO_THREADS := 4
+
+LANE_ECO_ENV_slow = $(LANE_ENV)
+LANE_ECO_ENV_fast = $(LANE_ENV)
+
+.PHONY: lane-eco-demo lane-eco-source lane-eco-synth lane-eco-rejected clean-lane-eco
+
+lane-eco-demo: $(foreach list,$(LANE_ECO_LISTS),$(addprefix $(LANE_ECO_DIR)/$(list)/,final/brc_lane.gds lec/pass)) \
+  lane-eco-rejected
+lane-eco-source: $(LANE_ECO_RTL)
+lane-eco-synth: $(LANE_ECO_NETLIST)
+lane-eco-rejected: $(LANE_ECO_DIR)/rejected/pass
+
+$(LANE_ECO_DIR)/%: private THREADS := $(LANE_ECO_THREADS)
+
+# Patched sources
+$(LANE_ECO_RTL) &: $(LANE_RTL) $(LANE_ECO_PATCH)
+	@rm -rf $(LANE_ECO_DIR)/source
+	@mkdir -p $(LANE_ECO_DIR)/source
+	cp --parents $(LANE_RTL) $(LANE_ECO_DIR)/source
+	patch -p1 -d $(LANE_ECO_DIR)/source < $(LANE_ECO_PATCH)
+
+# Synthesis of the patched sources
+$(LANE_ECO_DIR)/keys/synth: $(LANE_ECO_RTL) $(LANE_SDC_FILES) tools/synth.tcl tools/synth.sh flow/common/kit.tcl FORCE
+	$(call stage_key,$(LANE_ENV) $(LANE_PARAMETERS) $(SYNTH_DONT_USE))
+
+$(LANE_ECO_NETLIST) &: $(LANE_ECO_DIR)/keys/synth
+	@rm -rf $(LANE_ECO_DIR)/synth
+	$(call logged,$(LANE_ECO_DIR)/logs/synth.log,env $(LANE_ENV) RTL_FILES='$(LANE_ECO_RTL)' \
+	  PARAMETERS='$(LANE_PARAMETERS)' BLACKBOXES= DONT_USE='$(SYNTH_DONT_USE)' \
+	  SYNTH_DIR=$(LANE_ECO_DIR)/synth $(SYNTH_RUN))
+	@grep -h '^cells\|^registers\|^worst slack' $(LANE_ECO_DIR)/synth/results.txt
+
+# One change list on a copy of the routed lane: the ECO stage with its
+# checks, the final layout, its GDS, and the equivalence of its netlist with
+# the patched sources
+define lane_eco_list
+$(LANE_ECO_DIR)/$(1)/keys/eco: $(LANE_DIR)/route.odb eco/brc_lane/$(1).eco $(LANE_SDC_FILES) flow/brc_lane/eco.tcl \
+  $(ECO_TCL) flow/eco/cells.tcl flow/eco/timing.tcl flow/eco/compare_cells.py $(COMMON_TCL) FORCE
+	$$(call stage_key,$$(LANE_ENV) $$(LAYOUT_DONT_USE))
+
+$(LANE_ECO_DIR)/$(1)/eco.odb: $(LANE_ECO_DIR)/$(1)/keys/eco
+	@mkdir -p $(LANE_ECO_DIR)/$(1)
+	cp $(LANE_DIR)/route.odb $(LANE_ECO_DIR)/$(1)/route.odb
+	$$(call logged,$(LANE_ECO_DIR)/$(1)/logs/eco.log,env $$(LANE_ENV) CHANGE_LIST=eco/brc_lane/$(1).eco \
+	  INPUT_DB=$(LANE_ECO_DIR)/$(1)/route.odb DONT_USE='$$(LAYOUT_DONT_USE)' STAGE_DIR=$(LANE_ECO_DIR)/$(1) \
+	  $$(PNR_RUN) flow/brc_lane/eco.tcl)
+	$$(call eco_checks,$(LANE_ECO_DIR)/$(1),$(LANE_ECO_DIR)/$(1)/route.odb,brc_lane,LANE_ECO_ENV)
+	@cat $(LANE_ECO_DIR)/$(1)/eco.summary.txt
+
+$(foreach suffix,odb def v spef,$(LANE_ECO_DIR)/$(1)/final/brc_lane.$(suffix)) &: $(LANE_ECO_DIR)/$(1)/eco.odb \
+  $(LANE_SKEW) flow/brc_lane/final.tcl
+	$$(call logged,$(LANE_ECO_DIR)/$(1)/logs/final.log,env $$(LANE_ENV) INPUT_DB=$(LANE_ECO_DIR)/$(1)/eco.odb \
+	  DONT_USE='$$(LAYOUT_DONT_USE)' SKEW_SCHEDULE=$(LANE_SKEW) FINAL_DIR=$(LANE_ECO_DIR)/$(1)/final \
+	  $$(PNR_RUN) flow/brc_lane/final.tcl)
+	@cat $(LANE_ECO_DIR)/$(1)/final/brc_lane.corners.txt
+
+$(LANE_ECO_DIR)/$(1)/final/brc_lane.gds: $(LANE_ECO_DIR)/$(1)/final/brc_lane.def flow/common/gds.py
+	$$(call logged,$(LANE_ECO_DIR)/$(1)/logs/gds.log,$$(LAYOUT_PYTHON) flow/common/gds.py --platform $$(PLATFORM_DIR) \
+	  --vts $$(LANE_VTS) --def $$< --top brc_lane --output $$@)
+	@grep '^gds:' $(LANE_ECO_DIR)/$(1)/logs/gds.log
+
+$(LANE_ECO_DIR)/$(1)/lec/pass: $(LANE_ECO_DIR)/$(1)/final/brc_lane.def $(LANE_ECO_NETLIST) tools/lec.sh
+	@rm -f $$@
+	$$(call logged,$(LANE_ECO_DIR)/$(1)/logs/lec_netlist.log,env VTS='$$(LANE_VTS)' \
+	  INPUT_DB=$(LANE_ECO_DIR)/$(1)/final/brc_lane.odb SCAN_OUT_PORT=scan_out \
+	  OUTPUT_NETLIST=$(LANE_ECO_DIR)/$(1)/lec/netlist/brc_lane.v $$(PNR_RUN) flow/common/lec_netlist.tcl)
+	$$(call logged,$(LANE_ECO_DIR)/$(1)/logs/lec.log,$$(call LANE_ECO_LEC,$(1)))
+	@cat $(LANE_ECO_DIR)/$(1)/logs/lec.log
+	@touch $$@
+endef
+$(foreach list,$(LANE_ECO_LISTS),$(eval $(call lane_eco_list,$(list))))
+
+LANE_ECO_LEC = $(LEC_RUN) $(LANE_ECO_DIR) $(1)/lec brc_lane $(1)/lec/netlist/brc_lane.v synth/stages $(THREADS) \
+  'core_clk adc_clk' 'scan_en=0' 'scan_out' "$$(cat $(LANE_ECO_DIR)/$(1)/lec/netlist/liberty.txt)" $(LANE_ECO_RTL)
+
+# The stage seen to refuse a metal-only list that asks for a new cell, the
+# comparison of cells seen to fail on the functional change taken for a
+# metal-only one, and the equivalence check on the released lane's netlist
+# against the patched sources
+$(LANE_ECO_DIR)/rejected/pass: $(LANE_DIR)/route.odb $(LANE_ECO_REJECTED) $(LANE_ECO_DIR)/running_low/eco.odb \
+  $(LANE_DIR)/lec/pass $(LANE_ECO_NETLIST) flow/brc_lane/eco.tcl $(ECO_TCL) flow/eco/compare_cells.py tools/lec.sh
+	@rm -f $@
+	@mkdir -p $(LANE_ECO_DIR)/rejected
+	@if env $(LANE_ENV) CHANGE_LIST=$(LANE_ECO_REJECTED) INPUT_DB=$(LANE_DIR)/route.odb DONT_USE='$(LAYOUT_DONT_USE)' \
+	    STAGE_DIR=$(LANE_ECO_DIR)/rejected $(PNR_RUN) flow/brc_lane/eco.tcl > $(LANE_ECO_DIR)/rejected/eco.log 2>&1; then \
+	  echo "eco: the stage took $(LANE_ECO_REJECTED)"; exit 1; \
+	fi
+	@grep -q 'a metal-only change list moves and adds no cell' $(LANE_ECO_DIR)/rejected/eco.log || \
+	  { tail -5 $(LANE_ECO_DIR)/rejected/eco.log; echo "eco: the stage failed on $(LANE_ECO_REJECTED) for another reason"; exit 1; }
+	@test ! -e $(LANE_ECO_DIR)/rejected/eco.odb
+	@echo "eco: the stage refuses $(LANE_ECO_REJECTED) as it should: $$(grep -o 'change list: .*' $(LANE_ECO_DIR)/rejected/eco.log | head -1)"
+	@if python3 flow/eco/compare_cells.py --before $(LANE_ECO_DIR)/running_low/eco.cells_before.txt \
+	    --after $(LANE_ECO_DIR)/running_low/eco.cells_after.txt --kind metal > $(LANE_ECO_DIR)/rejected/cells.log 2>&1; then \
+	  echo "eco: the comparison of cells passed a new cell as metal-only"; exit 1; \
+	fi
+	@echo "eco: the comparison of cells fails as it should: $$(grep -m1 'eco cells:' $(LANE_ECO_DIR)/rejected/cells.log)"
+	@rm -rf $(LANE_ECO_DIR)/rejected/lec
+	@mkdir -p $(LANE_ECO_DIR)/rejected/lec/netlist
+	@cp $(LANE_DIR)/lec/netlist/brc_lane.v $(LANE_DIR)/lec/netlist/liberty.txt $(LANE_ECO_DIR)/rejected/lec/netlist/
+	@if $(call LANE_ECO_LEC,rejected) > $(LANE_ECO_DIR)/rejected/lec.log 2>&1; then \
+	  echo "eco: equivalence passed the released lane against the patched sources"; exit 1; \
+	else \
+	  echo "eco: equivalence fails as it should: $$(grep -o 'Verdict: [^(]*' $(LANE_ECO_DIR)/rejected/lec.log)"; \
+	fi
+	@touch $@
+
+clean-lane-eco:
+	rm -rf $(LANE_ECO_DIR)
+
 FORCE:
 
 -include flow/brc_top.mk
