@@ -1,0 +1,8 @@
+# The functional ECO: one inverter out and one buffer in, the rest of the
+# released lane as it stands
+
+[frozen]
+start = "build/brc_lane/final/brc_lane.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["_34192_"]
+reason = "the change list removes the inverter _34192_ that gave sts_running its polarity"
