@@ -36,6 +36,7 @@ NOTCH_SHARE = (0.15, 0.35)
 EDGE_TOLERANCE_UM = 0.01
 ASYNC_INPUT = re.compile(r"rst_n")
 CLOCK_PIN = re.compile(r"clk$", re.IGNORECASE)
+TIE_CELL = re.compile(r"^TIE(HI|LO)x")
 SHOWN = 5
 
 
@@ -377,6 +378,23 @@ def is_flop(inst):
     return bool(placed_design.FLOP.match(inst.getMaster().getName()))
 
 
+def is_spare(inst):
+    """A spare flop for metal-only changes has every input on a tie cell and its output on no load.
+    It stays off the chains until an ECO wires it in."""
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.isInputSignal():
+            drivers = [other for other in net.getITerms() if other.isOutputSignal()] if net else []
+            if len(drivers) != 1 or not TIE_CELL.match(drivers[0].getInst().getMaster().getName()):
+                return False
+        elif iterm.isOutputSignal() and net is not None:
+            if len(net.getITerms()) > 1 or list(net.getBTerms()):
+                return False
+    return True
+
+
 def bus_bits(block, name):
     bits = {}
     for bterm in block.getBTerms():
@@ -473,6 +491,8 @@ def check_scan_chains(block, args):
             owner.setdefault(flop.getId(), []).append(index)
 
     flops = [inst for inst in block.getInsts() if is_flop(inst)]
+    spares = [flop for flop in flops if flop.getId() not in owner and is_spare(flop)]
+    flops = [flop for flop in flops if flop not in spares]
     lost = [flop.getName() for flop in flops if flop.getId() not in owner]
     if lost:
         failures.append(f"flops on no chain: {len(lost)} of {len(flops)}, such as {lost[0]}")
@@ -499,6 +519,8 @@ def check_scan_chains(block, args):
             failures.append(f"scan flops whose SE does not follow scan_en: {len(unreached)}, such as {unreached[0]}")
 
     text = f"{len(scan_in)} chains, {len(flops)} flops"
+    if spares:
+        text += f" and {len(spares)} spare flops off the chains"
     if lengths:
         text += f", longest {max(lengths)}"
     if clocks:

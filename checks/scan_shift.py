@@ -29,6 +29,7 @@ CLOCK_GATE = re.compile(r"^ICGx")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 REPEATER = re.compile(r"^(BUFx|HB\dxp|INVx|INVxp|CKINVDCx)")
+TIE_CELL = re.compile(r"^TIE(HI|LO)x")
 EXTRA_CYCLES = 200
 SHOWN = 5
 
@@ -268,14 +269,44 @@ class Design:
                 raise CheckError(f"chain {port_index} of {module_name} passes through {instance.name} ({master})")
         raise CheckError(f"chain {port_index} of {module_name} is longer than it can be")
 
+    def read_nets(self, module_name):
+        module = self.modules[module_name]
+        nets = set(module.port_bits("output")) | {right for _, right in module.aliases}
+        for instance in module.instances:
+            for pin, net in self.pin_bits(instance):
+                if self.direction(instance.master, re.sub(r"\[\d+\]$", "", pin)) != "output":
+                    nets.add(net)
+        return nets
+
+    def is_spare(self, module_name, instance, read_nets):
+        """A spare flop for metal-only changes has every input on a tie cell and its output read by
+        nothing. It stays off the chains until an ECO wires it in."""
+        drivers = self.driver_map(module_name)
+        for pin, net in self.pin_bits(instance):
+            if self.direction(instance.master, pin) == "output":
+                if net in read_nets:
+                    return False
+            else:
+                found = drivers.get(net)
+                if found is None or found[0] == "alias" or not TIE_CELL.match(found[0].master):
+                    return False
+        return True
+
     def flops(self, module_name, prefix=""):
+        """Every flop by name, and the spare flops among them."""
         found = []
+        spares = []
+        read_nets = self.read_nets(module_name)
         for instance in self.modules[module_name].instances:
             if instance.master in self.modules:
-                found += self.flops(instance.master, f"{prefix}{instance.name}/")
+                inner, inner_spares = self.flops(instance.master, f"{prefix}{instance.name}/")
+                found += inner
+                spares += inner_spares
             elif FLOP.match(instance.master):
                 found.append(prefix + instance.name)
-        return found
+                if self.is_spare(module_name, instance, read_nets):
+                    spares.append(prefix + instance.name)
+        return found, spares
 
 
 # Simulation
@@ -431,7 +462,9 @@ def main():
             except CheckError as error:
                 failures.append(str(error))
         on_chains = [flop for flops, _ in traced.values() for flop in flops]
-        every_flop = design.flops(args.top)
+        every_flop, spares = design.flops(args.top)
+        spares = set(spares) - set(on_chains)
+        every_flop = [flop for flop in every_flop if flop not in spares]
         missing = sorted(set(every_flop) - set(on_chains))
         if missing:
             failures.append(f"flops on no chain: {len(missing)} of {len(every_flop)}, such as {missing[0]}")
@@ -461,7 +494,7 @@ def main():
         sys.exit(2)
 
     print(f"scan shift {args.top}: {args.chains} chains, {len(on_chains)} flops on them, "
-          f"{cycles} cycles shifted from an unknown state")
+          f"{len(spares)} spare flops off them, {cycles} cycles shifted from an unknown state")
     lengths = []
     for chain in sorted(traced):
         flops, inversions = traced[chain]

@@ -85,6 +85,10 @@ expect fail "smp_valid: on north, not east" floorplan_lane_pin_side \
     floorplan "${lane[@]}" --def "$work/lane_pin_side.def"
 expect fail "flops on no chain: 1 of 25, such as spare_reg" floorplan_lane_unscanned_flop \
     floorplan "${lane[@]}" --def "$work/lane_unscanned_flop.def"
+expect pass "and 1 spare flops off the chains" floorplan_lane_spare_flop \
+    floorplan "${lane[@]}" --def "$work/lane_spare_flop.def" --start-def "$lane_good"
+expect fail "flops on no chain: 1 of 25, such as spare_0_flop" floorplan_lane_spare_clocked \
+    floorplan "${lane[@]}" --def "$work/lane_spare_clocked.def" --start-def "$lane_good"
 expect fail "chain 3 mixes clocks adc_clk, core_clk" floorplan_lane_two_clocks \
     floorplan "${lane[@]}" --def "$work/lane_chain_two_clocks.def"
 expect fail "chain 0 ends on chain0_reg2, a synchronizer's first stage" floorplan_lane_synchronizer \
@@ -210,6 +214,10 @@ for change in "$cases"/scan_*.diff; do
     patch --quiet --output=- "$cases/scan_good.v" "$change" >"$work/$name.v"
 done
 expect pass "2 chains shift by their flop count" scan_shift_good scan_shift scan_good --netlist "$cases/scan_good.v"
+expect pass "1 spare flops off them" scan_shift_spare_flop \
+    scan_shift scan_spare_flop --netlist "$work/scan_spare_flop.v"
+expect fail "flops on no chain: 1 of 5, such as u_block/spare_0_flop" scan_shift_spare_clocked \
+    scan_shift scan_spare_clocked --netlist "$work/scan_spare_clocked.v"
 expect fail "chain 0: its output follows no delayed copy" scan_shift_enable_tied \
     scan_shift scan_enable_tied --netlist "$work/scan_enable_tied.v"
 expect fail "chain 0: its output follows no delayed copy" scan_shift_gate_closed \

@@ -3,6 +3,7 @@
 source flow/common/setup.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 
 set stage_dir $::env(STAGE_DIR)
 
@@ -17,8 +18,14 @@ repair_design
 scan_stitch {core_clk {0 1 2 3 4 5 6} adc_clk {7}} scan_in scan_out 1000 {*_sync.*} \
   $stage_dir/scan_chains.txt
 
-# Legal placement
 global_placement -timing_driven -incremental -density 0.68
+
+# Spare cells
+# They go in after the last global placement, which would otherwise pull
+# each cluster in onto its tie cells.
+insert_spares 0.01
+
+# Legal placement
 detailed_placement
 optimize_mirroring
 check_placed
@@ -26,6 +33,7 @@ check_placed
 # Timing with placed wires and ideal clocks
 estimate_parasitics -placement
 report_cells $stage_dir/place.cells.txt
+report_spares $stage_dir/place.spares.txt
 report_timing $stage_dir/place
 
 write_db $stage_dir/place.odb

@@ -99,6 +99,19 @@ foreach candidate [$block getInsts] {
 }
 puts "selftest: [llength $first_stages] synchronizer first stages: $first_stages"
 
+# A flop held like a spare, but not named as one
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] selftest_tie]
+set tie_net [odb::dbNet_create $block selftest_low]
+[$tie findITerm L] connect $tie_net
+set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] selftest_flop]
+foreach pin {CLK D SI SE} {
+  [$flop findITerm $pin] connect $tie_net
+}
+expect_failure unclocked "unclocked register" {check_constraints}
+odb::dbInst_destroy $flop
+odb::dbInst_destroy $tie
+odb::dbNet_destroy $tie_net
+
 # An output without a delay
 unset_output_delay -clock core_clk [get_ports smp_valid]
 expect_failure unconstrained "missing set_output_delay" {check_constraints}

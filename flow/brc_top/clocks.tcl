@@ -21,12 +21,14 @@ proc clock_mean {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Clock pins of the top's own registers, clock gates left out
+# Clock pins of the top's own registers, clock gates and spare flops left
+# out
 proc own_register_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    if {[$master getType] ne "CORE" || ![$master isSequential] || [string match ICG* [$master getName]]
+        || [spare_clock_pin "[$inst getName]/CLK"]} {
       continue
     }
     lappend pins "[$inst getName]/CLK"

@@ -5,6 +5,7 @@ source flow/common/setup.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 
 # Bit 15 of each lane's gain is tied low, since the gain's range never sets
 # it. The timer warns of the tied pins of the lane's model, as expected.
@@ -46,6 +47,12 @@ buffer_ports -inputs -outputs
 # strings of buffers that the timing-driven placement leaves on the long
 # wires to the lower lanes.
 global_placement -timing_driven -incremental -density 0.6
+
+# Spare cells
+# They go in after the last global placement, which would otherwise pull
+# each cluster in onto its tie cells.
+insert_spares 0.01
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -58,6 +65,7 @@ check_placed
 # Timing with placed wires and ideal clocks
 estimate_parasitics -placement
 report_cells $stage_dir/place.cells.txt
+report_spares $stage_dir/place.spares.txt
 report_timing $stage_dir/place
 
 write_db $stage_dir/place.odb

@@ -11,16 +11,47 @@ proc read_constraints {file} {
   }
 }
 
+# A spare flop's clock pin, held at a tie cell
+proc spare_clock_pin {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL" || ![string match spare_* [[$iterm getInst] getName]] || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Every endpoint timed, every clock defined, no loop. Registers with several
 # clocks are allowed, since the flow's scan clock shares the functional clock
 # pins.
 proc check_constraints {} {
   utl::teeStringBegin
-  check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints \
+  check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints \
     -loops -generated_clocks -clock_gating
   set messages [string trim [utl::teeStringEnd]]
   if {$messages ne ""} {
     error "constraints: $messages"
+  }
+
+  # Unclocked registers
+  # The spare flops' clock pins sit on tie cells and are left out. Any
+  # other unclocked pin stops the stage.
+  utl::teeStringBegin
+  check_setup -verbose -no_clock
+  set messages [string trim [utl::teeStringEnd]]
+  set unclocked {}
+  foreach line [lrange [split $messages \n] 1 end] {
+    set name [string trim $line]
+    if {$name ne "" && ![spare_clock_pin $name]} {
+      lappend unclocked $name
+    }
+  }
+  if {[llength $unclocked] > 0 || ($messages ne "" && ![string match "*unclocked register*" $messages])} {
+    error "constraints: unclocked register pins [lrange $unclocked 0 9]: $messages"
   }
 }
 

@@ -109,7 +109,7 @@ proc scan_stitch {chains in_port out_port max_length synchronizers report} {
     dict set flops $root {}
   }
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [spare_clock_pin "[$inst getName]/CLK"]} {
       continue
     }
     set root [scan_clock_root [$inst findITerm CLK] $roots]
