@@ -4,6 +4,7 @@
 # a metal-only list may only rewire.
 set statement_forms {
   kind {kind functional|metal}
+  expect {expect INSTANCE PIN NET}
   add {add INSTANCE MASTER near INSTANCE}
   remove {remove INSTANCE}
   resize {resize INSTANCE MASTER}
@@ -12,7 +13,7 @@ set statement_forms {
   disconnect {disconnect INSTANCE PIN}
   repair {repair hold|setup MODE margin PS}
 }
-set metal_statements {net connect disconnect}
+set metal_statements {expect net connect disconnect}
 
 proc read_change_list {path} {
   global statement_forms metal_statements

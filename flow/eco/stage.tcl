@@ -34,6 +34,25 @@ proc touch_net {net} {
   }
 }
 
+# A pin joins a net or, with NULL, leaves its own. Spare cells and their
+# tie nets are dont_touch, which odb enforces on their pins too (ODB-0370,
+# ODB-0372), so the marks are lifted for the change alone.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set net_changed [expr {$net eq "NULL" ? [$iterm getNet] : $net}]
+  set inst_held [$inst isDoNotTouch]
+  set net_held [$net_changed isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net_changed setDoNotTouch 0
+  if {$net eq "NULL"} {
+    $iterm disconnect
+  } else {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $inst_held
+  $net_changed setDoNotTouch $net_held
+}
+
 # Fill cells give way to new cells, and come back once they stand
 if {$kind eq "functional"} {
   remove_fillers
@@ -44,6 +63,15 @@ global_route -start_incremental
 foreach statement $statements {
   set arguments [lassign $statement where command]
   switch $command {
+    expect {
+      lassign $arguments inst_name pin_name net_name
+      set net [[find_iterm $where $inst_name $pin_name] getNet]
+      set found [expr {$net eq "NULL" ? "-" : [$net getName]}]
+      if {$found ne $net_name} {
+        error "change list: $where: $inst_name/$pin_name is on net '$found', not '$net_name', so the list does not fit\
+          this database"
+      }
+    }
     add {
       lassign $arguments name master_name - reference_name
       if {[$block findInst $name] ne "NULL"} {
@@ -86,7 +114,7 @@ foreach statement $statements {
       if {[$iterm getNet] ne "NULL"} {
         error "change list: $where: $inst_name/$pin_name is on [[$iterm getNet] getName], disconnect it first"
       }
-      $iterm connect $net
+      move_pin $iterm $net
       touch_net $net
     }
     disconnect {
@@ -96,7 +124,7 @@ foreach statement $statements {
         error "change list: $where: $inst_name/$pin_name is on no net"
       }
       touch_net [$iterm getNet]
-      $iterm disconnect
+      move_pin $iterm NULL
     }
     repair {
       lassign $arguments check - - margin
