@@ -303,8 +303,8 @@ LANE_ECO_DIR := $(BUILD)/brc_lane_eco
 LANE_ECO_PATCH := eco/brc_lane/running_low.patch
 LANE_ECO_RTL := $(addprefix $(LANE_ECO_DIR)/source/,$(LANE_RTL))
 LANE_ECO_NETLIST := $(LANE_ECO_DIR)/synth/brc_lane.v
-LANE_ECO_LISTS := running_low
-LANE_ECO_REJECTED := eco/brc_lane/metal_new_cell.eco
+LANE_ECO_LISTS := running_low running_low_metal
+LANE_ECO_REJECTED := metal_new_cell stale_names
 LANE_ECO_THREADS := 4
 
 LANE_ECO_ENV_slow = $(LANE_ENV)
@@ -381,28 +381,32 @@ $(foreach list,$(LANE_ECO_LISTS),$(eval $(call lane_eco_list,$(list))))
 LANE_ECO_LEC = $(LEC_RUN) $(LANE_ECO_DIR) $(1)/lec brc_lane $(1)/lec/netlist/brc_lane.v synth/stages $(THREADS) \
   'core_clk adc_clk' 'scan_en=0' 'scan_out' "$$(cat $(LANE_ECO_DIR)/$(1)/lec/netlist/liberty.txt)" $(LANE_ECO_RTL)
 
-# The stage seen to refuse a metal-only list that asks for a new cell, the
-# comparison of cells seen to fail on the functional change taken for a
-# metal-only one, and the equivalence check on the released lane's netlist
-# against the patched sources
-$(LANE_ECO_DIR)/rejected/pass: $(LANE_DIR)/route.odb $(LANE_ECO_REJECTED) $(LANE_ECO_DIR)/running_low/eco.odb \
-  $(LANE_DIR)/lec/pass $(LANE_ECO_NETLIST) flow/brc_lane/eco.tcl $(ECO_TCL) flow/eco/compare_cells.py tools/lec.sh
-	@rm -f $@
-	@mkdir -p $(LANE_ECO_DIR)/rejected
-	@if env $(LANE_ENV) CHANGE_LIST=$(LANE_ECO_REJECTED) INPUT_DB=$(LANE_DIR)/route.odb DONT_USE='$(LAYOUT_DONT_USE)' \
-	    STAGE_DIR=$(LANE_ECO_DIR)/rejected $(PNR_RUN) flow/brc_lane/eco.tcl > $(LANE_ECO_DIR)/rejected/eco.log 2>&1; then \
-	  echo "eco: the stage took $(LANE_ECO_REJECTED)"; exit 1; \
-	fi
-	@grep -q 'a metal-only change list moves and adds no cell' $(LANE_ECO_DIR)/rejected/eco.log || \
-	  { tail -5 $(LANE_ECO_DIR)/rejected/eco.log; echo "eco: the stage failed on $(LANE_ECO_REJECTED) for another reason"; exit 1; }
-	@test ! -e $(LANE_ECO_DIR)/rejected/eco.odb
-	@echo "eco: the stage refuses $(LANE_ECO_REJECTED) as it should: $$(grep -o 'change list: .*' $(LANE_ECO_DIR)/rejected/eco.log | head -1)"
+# The stage seen to refuse a metal-only list that asks for a new cell and a
+# list whose names do not fit the database, the comparison of cells seen to
+# fail on the functional change taken for a metal-only one, and the
+# equivalence check on the released lane's netlist against the patched
+# sources
+eco_refused = mkdir -p $(LANE_ECO_DIR)/rejected/$(1); \
+  if env $(LANE_ENV) CHANGE_LIST=eco/brc_lane/$(1).eco INPUT_DB=$(LANE_DIR)/route.odb DONT_USE='$(LAYOUT_DONT_USE)' \
+      STAGE_DIR=$(LANE_ECO_DIR)/rejected/$(1) $(PNR_RUN) flow/brc_lane/eco.tcl > $(LANE_ECO_DIR)/rejected/$(1).log 2>&1; then \
+    echo "eco: the stage took eco/brc_lane/$(1).eco"; exit 1; \
+  fi; \
+  grep -q '$(2)' $(LANE_ECO_DIR)/rejected/$(1).log || \
+    { tail -5 $(LANE_ECO_DIR)/rejected/$(1).log; echo "eco: the stage failed on eco/brc_lane/$(1).eco for another reason"; exit 1; }; \
+  test ! -e $(LANE_ECO_DIR)/rejected/$(1)/eco.odb; \
+  echo "eco: the stage refuses eco/brc_lane/$(1).eco as it should: $$(grep -o 'change list: .*' $(LANE_ECO_DIR)/rejected/$(1).log | head -1)"
+
+$(LANE_ECO_DIR)/rejected/pass: $(LANE_DIR)/route.odb $(foreach list,$(LANE_ECO_REJECTED),eco/brc_lane/$(list).eco) \
+  $(LANE_ECO_DIR)/running_low/eco.odb $(LANE_DIR)/lec/pass $(LANE_ECO_NETLIST) flow/brc_lane/eco.tcl $(ECO_TCL) \
+  flow/eco/compare_cells.py tools/lec.sh
+	@rm -rf $(LANE_ECO_DIR)/rejected
+	@$(call eco_refused,metal_new_cell,a metal-only change list moves and adds no cell)
+	@$(call eco_refused,stale_names,does not fit this database)
 	@if python3 flow/eco/compare_cells.py --before $(LANE_ECO_DIR)/running_low/eco.cells_before.txt \
 	    --after $(LANE_ECO_DIR)/running_low/eco.cells_after.txt --kind metal > $(LANE_ECO_DIR)/rejected/cells.log 2>&1; then \
 	  echo "eco: the comparison of cells passed a new cell as metal-only"; exit 1; \
 	fi
 	@echo "eco: the comparison of cells fails as it should: $$(grep -m1 'eco cells:' $(LANE_ECO_DIR)/rejected/cells.log)"
-	@rm -rf $(LANE_ECO_DIR)/rejected/lec
 	@mkdir -p $(LANE_ECO_DIR)/rejected/lec/netlist
 	@cp $(LANE_DIR)/lec/netlist/brc_lane.v $(LANE_DIR)/lec/netlist/liberty.txt $(LANE_ECO_DIR)/rejected/lec/netlist/
 	@if $(call LANE_ECO_LEC,rejected) > $(LANE_ECO_DIR)/rejected/lec.log 2>&1; then \

@@ -1,0 +1,18 @@
+# sts_running low while the lane runs, in metal alone
+#
+# The spare inverter of the cluster beside the port's buffer goes between
+# the status flop's inverter and that buffer. Its input leaves the
+# cluster's low tie.
+
+kind metal
+expect output731 A net732
+expect output731 Y sts_running
+expect spare_16_inv_x1 A spare_16_low
+expect spare_16_inv_x1 Y -
+
+net eco_running_low
+disconnect spare_16_inv_x1 A
+connect spare_16_inv_x1 A net732
+connect spare_16_inv_x1 Y eco_running_low
+disconnect output731 A
+connect output731 A eco_running_low
