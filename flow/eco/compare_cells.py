@@ -1,9 +1,9 @@
 """Cells of a database before and after an ECO.
 
-Counts the cells added, removed, resized and moved. No cell may move but a
-new or resized one, and a metal-only change adds, removes, resizes and moves
-nothing. Fill and decap cells make way for new cells and come back after
-them, so they are counted apart.
+Counts the cells added, removed, resized and moved, and fails a metal-only
+change that has any of them. Fill and decap cells make way for new cells
+and come back after them, so they are counted apart, and a metal-only
+change may not touch them either.
 """
 
 import argparse
@@ -56,10 +56,8 @@ def main():
     print(f"fill_cells_changed {fill_changed}")
 
     faults = []
-    if figures["cells_moved"]:
-        faults.append(f"{len(figures['cells_moved'])} unchanged cells moved, such as {' '.join(figures['cells_moved'][:5])}")
     if args.kind == "metal":
-        for key in ("cells_added", "cells_removed", "cells_resized"):
+        for key in ("cells_added", "cells_removed", "cells_resized", "cells_moved"):
             if figures[key]:
                 faults.append(f"a metal-only change has {key} {len(figures[key])}, such as {' '.join(figures[key][:5])}")
         if fill_changed:

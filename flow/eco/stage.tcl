@@ -127,12 +127,15 @@ foreach statement $statements {
       move_pin $iterm NULL
     }
     repair {
+      # A repair places its new cells itself, and may shift their
+      # neighbours by a site or two to make room. The comparison of cells
+      # after the stage counts those moves.
       lassign $arguments check - - margin
       puts "eco: $where: $check repair in mode $repair_mode to $margin ps"
       if {$check eq "hold"} {
         repair_timing -hold -hold_margin $margin
       } else {
-        repair_timing -setup -setup_margin $margin -skip_cell_moves
+        repair_timing -setup -setup_margin $margin
       }
     }
   }
