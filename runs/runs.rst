@@ -141,3 +141,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 19,064 and 52,318
      -
      - *Run 11: make signoff from a clean clone*
+   * - 16
+     - both
+     - ECO stage by change list: the top's hold ECO, the lane's functional and metal-only change
+     - +49.0 top of run 9, +33.6 lane with spare cells (stage, func, slow)
+     - 0
+     - +10.1 top of run 9, +6.5 lane with spare cells (stage, shift, fast)
+     - 0
+     - 0
+     - 52,318 top; lane 1 added and 1 removed, or none
+     -
+     - *Run 16: the ECO stage by change list*

@@ -68,6 +68,7 @@ the plan's *Size* section explains the figures.
 | `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC by level and mode, and the skew schedules |
 | `flow/` | floorplan, grid, placement, clock, routing and ECO scripts by level |
+| `eco/` | change lists of the ECO stage and the RTL patches that go with them |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | sign-off configurations, locked limits and open items |
@@ -87,6 +88,7 @@ make lane top    # both levels to GDS
 make signoff     # both levels from a clean build to GDS, the sign-off command, the project's checks
                  # and the routed top's IR run with the requirements' macro powers
 make handoff     # GDS, LEF, Liberty, netlists, parasitics and constraints by mode
+make lane-eco-demo  # the ECO stage on a copy of the routed lane, and the failures it must show
 ```
 
 `make signoff` from a fresh clone with an empty `build/` ended with exit 0
@@ -99,3 +101,65 @@ floorplan and scan rules, the IR limit of the routed top's own IR run, the
 reference model's self-test, and the proof that the lane's crossing
 exceptions are false in shift mode, where both ends run on the scan clock
 (each endpoint a scan flop whose SE follows `scan_en`).
+
+## Engineering changes
+
+An ECO is made on a routed database and leaves the frozen RTL and the flow's
+scripts as they are, so that make still rebuilds the released design. The
+ECO stage of each level (`flow/brc_top/eco.tcl`, `flow/brc_lane/eco.tcl`)
+applies a change list from `eco/` to the routed database, legalizes only the
+cells that it adds or resizes, and routes only the nets whose pins changed.
+An RTL change that goes with an ECO is a patch in `eco/`, which make applies
+to a copy of the sources in `build/`. The top's list `eco/brc_top/hold.eco`
+runs in `make top` between routing and the final layout. The lane's released
+flow has no ECO stage.
+
+A change list holds one statement a line, and `#` starts a comment. The
+first statement gives the kind of change.
+
+| statement | effect |
+|---|---|
+| `kind functional` | the list may add, remove and resize cells and repair timing |
+| `kind metal` | the list only rewires, so new logic comes from spare cells |
+| `expect INSTANCE PIN NET` | the stage stops unless the pin is on the net (`-` for none), so that a list written for another database changes nothing |
+| `add INSTANCE MASTER near INSTANCE` | a new cell, placed where the named cell stands and then legalized |
+| `remove INSTANCE` | the cell goes, and its nets lose its pins |
+| `resize INSTANCE MASTER` | the cell takes a master with the same pins |
+| `net NET` | a new net |
+| `connect INSTANCE PIN NET` | the pin joins the net, and must be on no net before |
+| `disconnect INSTANCE PIN` | the pin leaves its net |
+| `repair hold MODE margin PS`, `repair setup MODE margin PS` | timing repair to PS of slack in the mode's sign-off constraints (`constraints/LEVEL.MODE.sdc`) |
+
+Statements run in their order, so a pin is disconnected before it is
+connected elsewhere. Every repair of one list is in the same mode. The stage
+stops on an unknown or malformed statement and on a name that matches
+nothing. A metal-only list is refused any statement but `expect`, `net`,
+`connect` and `disconnect`. The stage lifts the `dont_touch` mark of a spare
+cell and its tie net for the change that rewires them. Names are those of
+the routed database, as the final netlist gives them, so a list holds only
+for the database that it was written against.
+
+After the stage, the cells of the database before and after are compared. A
+metal-only change may add, remove, resize or move no cell, fill included.
+Legalization holds every unchanged cell, but a repair places its own cells
+and may shift a neighbour by a site or two, so a functional change reports
+the cells moved and is not stopped by them. Both modes are then timed at the
+slow and the fast corner on extracted wires, each in a session of its own,
+since with both corners loaded a generated clock's latency mixes them. The
+stage's `eco.summary.txt` holds the cells and nets touched, these
+comparisons and the timing before and after.
+
+A change list for the lane is named in `LANE_ECO_LISTS` in the Makefile, and
+the RTL patch that it carries out in `LANE_ECO_PATCH`, which the lists of
+one change share. Make takes each list through the final layout, the GDS and
+the equivalence check with the patched sources in
+`build/brc_lane_eco/NAME/`. Its sign-off is `signoff run
+signoff/brc_lane_eco.toml -D list=NAME` with `--only`, and
+`signoff/brc_lane_eco.NAME.toml` states what the change must leave as the
+released lane has it.
+
+The lane's demonstration (`make lane-eco-demo`) drives `sts_running` low
+while the lane runs, once with a new cell (`eco/brc_lane/running_low.eco`)
+and once with a spare inverter alone (`eco/brc_lane/running_low_metal.eco`),
+both on a copy of the routed lane. The released design does not carry the
+change. Run 16 shows the stage on both levels.
