@@ -141,3 +141,14 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 19,064 and 52,318
      -
      - *Run 11: make signoff from a clean clone*
+   * - 15
+     - both
+     - spare cells; lane to GDS, top placed
+     - +40.2 lane (sign-off); +58.6 top (placement)
+     - 0
+     - +6.2 lane (shift, fast, sign-off); +19.1 top (placement)
+     - 0
+     - 0
+     - 19,530 lane routed, 42,787 top placed
+     - 2,731 lane, 6,104 top
+     - *Run 15: spare cells at both levels*
