@@ -15,16 +15,13 @@ TOP_SIGNOFF := $(BUILD)/top_signoff/full
 OPENROAD := openroad
 HASH := sha256sum
 
-# Cells that no step may use, for want of a scan twin (DFFHQx4) or for
-# crowded pins
-COMMON_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
-
 # Flow scripts that every level shares
 COMMON_TCL := $(wildcard flow/common/*.tcl)
 
-# Synthesis maps plain flops only, and the floorplan brings the scan flops
-SYNTH_DONT_USE := $(COMMON_DONT_USE) SDF*_ASAP7* DFFASRHQN*_ASAP7*
-LAYOUT_DONT_USE := $(COMMON_DONT_USE)
+# A value of a level's setup file, which the level's layout stages source
+# themselves. Synthesis and the checks take it from make.
+setup_value = $(shell tclsh flow/common/setup_value.tcl $(1) $(2))$(if $(filter-out 0,$(.SHELLSTATUS)),\
+  $(error $(1) gives no $(2)))
 
 .PHONY: all lane lane-synth lane-floorplan lane-place lane-clock lane-route lane-final lane-gds lane-lec \
   lane-views lane-image lane-selftest lane-final-selftest ci-lane clean-lane FORCE
@@ -58,10 +55,16 @@ LANE_RTL := rtl/brc_pkg.sv rtl/brc_lane.sv rtl/brc_adc_fifo.sv rtl/brc_halfband.
 LANE_SDC := constraints/brc_lane.flow.sdc
 LANE_SDC_FILES := $(wildcard constraints/brc_lane*.sdc)
 LANE_PARAMETERS :=
-LANE_VTS := R L
 
-LANE_ENV := DESIGN=brc_lane VTS='$(LANE_VTS)' MACROS= EXTRA_LIBERTY= EXTRA_LEF= \
-  SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)
+# Libraries, cells, layers and margins
+LANE_SETUP := flow/brc_lane/setup.tcl
+LANE_VTS := $(call setup_value,$(LANE_SETUP),vts)
+LANE_MACROS := $(call setup_value,$(LANE_SETUP),macros)
+LANE_SYNTH_DONT_USE := $(call setup_value,$(LANE_SETUP),synth_dont_use)
+LANE_STAGE_TCL := $(LANE_SETUP) $(COMMON_TCL)
+
+LANE_ENV := DESIGN=brc_lane EXTRA_LIBERTY= EXTRA_LEF= SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)
+LANE_SYNTH_ENV := $(LANE_ENV) VTS='$(LANE_VTS)' MACROS='$(LANE_MACROS)' DONT_USE='$(LANE_SYNTH_DONT_USE)'
 
 LANE_NETLIST := $(LANE_DIR)/synth/brc_lane.v
 LANE_CORNERS := slow typical fast
@@ -85,66 +88,66 @@ lane-views: $(LANE_DIR)/views/brc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LA
 lane-image: $(LANE_DIR)/place.png $(LANE_FINAL_DIR)/brc_lane.png
 
 # Synthesis
-$(LANE_DIR)/keys/synth: $(LANE_RTL) $(LANE_SDC_FILES) tools/synth.tcl tools/synth.sh flow/common/kit.tcl FORCE
-	$(call stage_key,$(LANE_ENV) $(LANE_PARAMETERS) $(SYNTH_DONT_USE))
+$(LANE_DIR)/keys/synth: $(LANE_RTL) $(LANE_SDC_FILES) $(LANE_SETUP) tools/synth.tcl tools/synth.sh flow/common/kit.tcl \
+  FORCE
+	$(call stage_key,$(LANE_SYNTH_ENV) $(LANE_PARAMETERS))
 
 $(LANE_NETLIST) &: $(LANE_DIR)/keys/synth
 	@rm -rf $(LANE_DIR)/synth
-	$(call logged,$(LANE_DIR)/logs/synth.log,env $(LANE_ENV) RTL_FILES='$(LANE_RTL)' \
-	  PARAMETERS='$(LANE_PARAMETERS)' BLACKBOXES= DONT_USE='$(SYNTH_DONT_USE)' \
+	$(call logged,$(LANE_DIR)/logs/synth.log,env $(LANE_SYNTH_ENV) RTL_FILES='$(LANE_RTL)' \
+	  PARAMETERS='$(LANE_PARAMETERS)' BLACKBOXES= \
 	  SYNTH_DIR=$(LANE_DIR)/synth $(SYNTH_RUN))
 	@grep -h '^cells\|^registers\|^worst slack' $(LANE_DIR)/synth/results.txt
 
 # Floorplan
-$(LANE_DIR)/keys/floorplan: $(LANE_NETLIST) $(LANE_SDC_FILES) flow/brc_lane/floorplan.tcl $(COMMON_TCL) FORCE
-	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+$(LANE_DIR)/keys/floorplan: $(LANE_NETLIST) $(LANE_SDC_FILES) flow/brc_lane/floorplan.tcl $(LANE_STAGE_TCL) FORCE
+	$(call stage_key,$(LANE_ENV))
 
 $(LANE_DIR)/floorplan.odb $(LANE_DIR)/floorplan.def &: $(LANE_DIR)/keys/floorplan
 	$(call logged,$(LANE_DIR)/logs/floorplan.log,env $(LANE_ENV) CORNER=slow INPUT_DB= \
-	  NETLIST=$(LANE_NETLIST) DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(LANE_DIR) \
+	  NETLIST=$(LANE_NETLIST) STAGE_DIR=$(LANE_DIR) \
 	  $(PNR_RUN) flow/brc_lane/floorplan.tcl)
 	@grep -h '^floorplan:\|^scan swap:' $(LANE_DIR)/logs/floorplan.log
 
 # Placement
-$(LANE_DIR)/keys/place: $(LANE_DIR)/floorplan.odb $(LANE_SDC_FILES) flow/brc_lane/place.tcl $(COMMON_TCL) FORCE
-	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+$(LANE_DIR)/keys/place: $(LANE_DIR)/floorplan.odb $(LANE_SDC_FILES) flow/brc_lane/place.tcl $(LANE_STAGE_TCL) FORCE
+	$(call stage_key,$(LANE_ENV))
 
 $(LANE_DIR)/place.odb $(LANE_DIR)/place.def $(LANE_DIR)/place.v &: $(LANE_DIR)/keys/place
 	$(call logged,$(LANE_DIR)/logs/place.log,env $(LANE_ENV) CORNER=slow \
-	  INPUT_DB=$(LANE_DIR)/floorplan.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' \
-	  STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/place.tcl)
+	  INPUT_DB=$(LANE_DIR)/floorplan.odb NETLIST= STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/place.tcl)
 	@cat $(LANE_DIR)/place.summary.txt $(LANE_DIR)/place.cells.txt
 
 # Clock trees, with repair at the slow and the fast corner
-$(LANE_DIR)/keys/clock: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/clock.tcl $(COMMON_TCL) FORCE
-	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+$(LANE_DIR)/keys/clock: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/clock.tcl $(LANE_STAGE_TCL) \
+  FORCE
+	$(call stage_key,$(LANE_ENV))
 
 $(LANE_DIR)/clock.odb: $(LANE_DIR)/keys/clock
 	$(call logged,$(LANE_DIR)/logs/clock.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/place.odb \
-	  DONT_USE='$(LAYOUT_DONT_USE)' SKEW_SCHEDULE=$(LANE_SKEW) STAGE_DIR=$(LANE_DIR) \
-	  $(PNR_RUN) flow/brc_lane/clock.tcl)
+	  SKEW_SCHEDULE=$(LANE_SKEW) STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/clock.tcl)
 	@cat $(LANE_DIR)/clock.trees.txt $(LANE_DIR)/clock.offsets.txt $(LANE_DIR)/clock.corners.txt \
 	  $(LANE_DIR)/clock.hold_buffers.txt
 
 # Global routes with repair, fill and detailed routes
-$(LANE_DIR)/keys/route: $(LANE_DIR)/clock.odb $(LANE_SDC_FILES) flow/brc_lane/route.tcl $(COMMON_TCL) FORCE
-	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+$(LANE_DIR)/keys/route: $(LANE_DIR)/clock.odb $(LANE_SDC_FILES) flow/brc_lane/route.tcl $(LANE_STAGE_TCL) FORCE
+	$(call stage_key,$(LANE_ENV))
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/keys/route
 	$(call logged,$(LANE_DIR)/logs/route.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/clock.odb \
-	  DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/route.tcl)
+	  STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/route.tcl)
 	@cat $(LANE_DIR)/route.corners.txt $(LANE_DIR)/route.summary.txt
 
 # Final layout, netlist and parasitics, and timing on extracted wires
-$(LANE_DIR)/keys/final: $(LANE_DIR)/route.odb $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/final.tcl $(COMMON_TCL) \
-  FORCE
-	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+$(LANE_DIR)/keys/final: $(LANE_DIR)/route.odb $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/final.tcl \
+  $(LANE_STAGE_TCL) FORCE
+	$(call stage_key,$(LANE_ENV))
 
 LANE_FINAL := $(foreach suffix,odb def v spef,$(LANE_FINAL_DIR)/brc_lane.$(suffix))
 
 $(LANE_FINAL) &: $(LANE_DIR)/keys/final
 	$(call logged,$(LANE_DIR)/logs/final.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/route.odb \
-	  DONT_USE='$(LAYOUT_DONT_USE)' SKEW_SCHEDULE=$(LANE_SKEW) FINAL_DIR=$(LANE_FINAL_DIR) \
+	  SKEW_SCHEDULE=$(LANE_SKEW) FINAL_DIR=$(LANE_FINAL_DIR) \
 	  $(PNR_RUN) flow/brc_lane/final.tcl)
 	@cat $(LANE_FINAL_DIR)/brc_lane.trees.txt $(LANE_FINAL_DIR)/brc_lane.offsets.txt \
 	  $(LANE_FINAL_DIR)/brc_lane.corners.txt $(LANE_FINAL_DIR)/brc_lane.hold_buffers.txt \
@@ -152,7 +155,7 @@ $(LANE_FINAL) &: $(LANE_DIR)/keys/final
 	@python3 checks/slvt_share.py $(LANE_FINAL_DIR)/brc_lane.def
 
 # GDS of the routed lane, the kit's cells kept as instances
-$(LANE_DIR)/keys/gds: $(LANE_FINAL_DIR)/brc_lane.def flow/common/gds.py FORCE
+$(LANE_DIR)/keys/gds: $(LANE_FINAL_DIR)/brc_lane.def $(LANE_SETUP) flow/common/gds.py FORCE
 	$(call stage_key,$(LANE_VTS) $(PLATFORM_DIR))
 
 $(LANE_FINAL_DIR)/brc_lane.gds: $(LANE_DIR)/keys/gds
@@ -161,7 +164,7 @@ $(LANE_FINAL_DIR)/brc_lane.gds: $(LANE_DIR)/keys/gds
 	@grep '^gds:' $(LANE_DIR)/logs/gds.log
 
 # Equivalence of the placed netlist, scan enable held at 0, scan outputs off
-$(LANE_DIR)/keys/lec: $(LANE_DIR)/place.odb $(LANE_RTL) $(COMMON_TCL) tools/lec.sh FORCE
+$(LANE_DIR)/keys/lec: $(LANE_DIR)/place.odb $(LANE_RTL) $(LANE_STAGE_TCL) tools/lec.sh FORCE
 	$(call stage_key,$(LANE_VTS))
 
 $(LANE_DIR)/lec/pass: $(LANE_DIR)/keys/lec
@@ -179,10 +182,10 @@ LANE_LEC = $(LEC_RUN) $(LANE_DIR) $(1) brc_lane $(2) synth/stages $(THREADS) 'co
 # Views of the routed lane: LEF abstract and one timing model a corner, each
 # corner in a session of its own
 $(LANE_DIR)/keys/views: $(LANE_FINAL_DIR)/brc_lane.odb $(LANE_FINAL_DIR)/brc_lane.spef $(LANE_SDC_FILES) \
-  flow/brc_lane/views.tcl $(COMMON_TCL) FORCE
+  flow/brc_lane/views.tcl $(LANE_STAGE_TCL) FORCE
 	$(call stage_key,$(LANE_ENV))
 
-LANE_VIEW_ENV = $(LANE_ENV) INPUT_DB=$(LANE_FINAL_DIR)/brc_lane.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' \
+LANE_VIEW_ENV = $(LANE_ENV) INPUT_DB=$(LANE_FINAL_DIR)/brc_lane.odb NETLIST= \
   SPEF_FILE=$(LANE_FINAL_DIR)/brc_lane.spef VIEW_DIR=$(LANE_DIR)/views
 
 $(LANE_DIR)/views/brc_lane_%.lib: $(LANE_DIR)/keys/views
@@ -207,14 +210,14 @@ $(LANE_FINAL_DIR)/brc_lane.png: $(LANE_FINAL_DIR)/brc_lane.def flow/common/pictu
 # equivalence check on a netlist with one AND gate turned into an OR
 lane-selftest: $(LANE_DIR)/selftest/pass
 
-$(LANE_DIR)/keys/selftest: $(LANE_DIR)/place.odb $(LANE_DIR)/lec/pass flow/brc_lane/selftest.tcl $(COMMON_TCL) \
+$(LANE_DIR)/keys/selftest: $(LANE_DIR)/place.odb $(LANE_DIR)/lec/pass flow/brc_lane/selftest.tcl $(LANE_STAGE_TCL) \
   tools/lec.sh FORCE
-	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+	$(call stage_key,$(LANE_ENV))
 
 $(LANE_DIR)/selftest/pass: $(LANE_DIR)/keys/selftest
 	@rm -f $@
 	$(call logged,$(LANE_DIR)/logs/selftest.log,env $(LANE_ENV) CORNER=slow \
-	  INPUT_DB=$(LANE_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(LANE_DIR)/selftest \
+	  INPUT_DB=$(LANE_DIR)/place.odb NETLIST= STAGE_DIR=$(LANE_DIR)/selftest \
 	  $(PNR_RUN) flow/brc_lane/selftest.tcl)
 	@grep '^selftest:' $(LANE_DIR)/logs/selftest.log
 	@mkdir -p $(LANE_DIR)/selftest/netlist
@@ -232,13 +235,13 @@ $(LANE_DIR)/selftest/pass: $(LANE_DIR)/keys/selftest
 lane-final-selftest: $(LANE_DIR)/final_selftest/pass
 
 $(LANE_DIR)/keys/final_selftest: $(LANE_FINAL) $(LANE_SKEW) flow/brc_lane/final_selftest.tcl flow/common/gds.py \
-  $(COMMON_TCL) FORCE
-	$(call stage_key,$(LANE_ENV) $(LAYOUT_DONT_USE))
+  $(LANE_STAGE_TCL) FORCE
+	$(call stage_key,$(LANE_ENV))
 
 $(LANE_DIR)/final_selftest/pass: $(LANE_DIR)/keys/final_selftest
 	@rm -f $@
 	$(call logged,$(LANE_DIR)/logs/final_selftest.log,env $(LANE_ENV) INPUT_DB=$(LANE_FINAL_DIR)/brc_lane.odb \
-	  SPEF_FILE=$(LANE_FINAL_DIR)/brc_lane.spef DONT_USE='$(LAYOUT_DONT_USE)' SKEW_SCHEDULE=$(LANE_SKEW) \
+	  SPEF_FILE=$(LANE_FINAL_DIR)/brc_lane.spef SKEW_SCHEDULE=$(LANE_SKEW) \
 	  STAGE_DIR=$(LANE_DIR)/final_selftest $(PNR_RUN) flow/brc_lane/final_selftest.tcl)
 	@grep '^selftest:' $(LANE_DIR)/logs/final_selftest.log
 	@if $(LAYOUT_PYTHON) flow/common/gds.py --platform $(PLATFORM_DIR) --vts R --def $(LANE_FINAL_DIR)/brc_lane.def \

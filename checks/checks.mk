@@ -14,7 +14,7 @@ export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM
 # whose clocks are ideal and whose parasitics are estimated here
 CHECK_STAGE ?= final
 CHECK_DIR := $(BUILD)/checks2/$(CHECK_STAGE)
-CHECK_MACROS := fakeram7_64x256 fakeregfile_64x64 fakeram7_256x32
+CHECK_MACROS := $(TOP_MACROS)
 CHECK_MODELS := $(foreach macro,$(CHECK_MACROS),macros/$(macro).v)
 LANE_SIGNOFF_DIR := $(BUILD)/lane_signoff/full
 TOP_SIGNOFF_DIR := $(BUILD)/top_signoff/full

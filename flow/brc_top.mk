@@ -9,9 +9,13 @@ TOP_RTL := rtl/brc_pkg.sv rtl/brc_top.sv rtl/brc_cfg.sv rtl/brc_status.sv rtl/br
   rtl/brc_lane.sv
 TOP_SDC := constraints/brc_top.flow.sdc
 TOP_SDC_FILES := $(wildcard constraints/brc_top*.sdc)
-TOP_VTS := $(LANE_VTS)
-TOP_MACROS := fakeram7_64x256 fakeregfile_64x64 fakeram7_256x32
 TOP_THREADS := 4
+
+# Libraries, cells, layers and margins
+TOP_SETUP := flow/brc_top/setup.tcl
+TOP_VTS := $(call setup_value,$(TOP_SETUP),vts)
+TOP_MACROS := $(call setup_value,$(TOP_SETUP),macros)
+TOP_SYNTH_DONT_USE := $(call setup_value,$(TOP_SETUP),synth_dont_use)
 
 # The lane enters as its placed views
 TOP_LANE_LEF := $(LANE_DIR)/views/brc_lane.lef
@@ -20,17 +24,17 @@ TOP_LANE_LIB_typical := $(LANE_DIR)/views/brc_lane_typical.lib
 TOP_LANE_LIB_fast := $(LANE_DIR)/views/brc_lane_fast.lib
 TOP_LANE_GDS := $(LANE_DIR)/final/brc_lane.gds
 
-TOP_ENV = DESIGN=brc_top VTS='$(TOP_VTS)' MACROS='$(TOP_MACROS)' EXTRA_LEF=$(TOP_LANE_LEF) \
-  SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS)
+TOP_ENV = DESIGN=brc_top EXTRA_LEF=$(TOP_LANE_LEF) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS)
+TOP_SYNTH_ENV = $(TOP_ENV) VTS='$(TOP_VTS)' MACROS='$(TOP_MACROS)' DONT_USE='$(TOP_SYNTH_DONT_USE)'
 
 TOP_NETLIST := $(TOP_DIR)/synth/brc_top.v
 TOP_FINAL_DIR := $(TOP_DIR)/final
 TOP_SKEW := constraints/brc_top.skew.tcl
-TOP_STAGE_TCL := flow/brc_top/corners.tcl flow/brc_top/clocks.tcl $(COMMON_TCL)
+TOP_STAGE_TCL := $(TOP_SETUP) flow/brc_top/corners.tcl flow/brc_top/clocks.tcl $(COMMON_TCL)
 
 # Stages from the clock tree on load the slow and the fast corner together
 TOP_CORNER_ENV = $(TOP_ENV) LANE_LIBERTY_SLOW=$(TOP_LANE_LIB_slow) LANE_LIBERTY_FAST=$(TOP_LANE_LIB_fast) \
-  DONT_USE='$(LAYOUT_DONT_USE)' SKEW_FILE=$(TOP_SKEW)
+  SKEW_FILE=$(TOP_SKEW)
 
 .PHONY: top top-synth top-floorplan top-place top-clock top-route top-eco top-final top-gds top-lane-power top-ir top-ir-routed \
   top-image top-bumps-check top-selftest clean-top
@@ -53,37 +57,37 @@ top-image: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_FINAL_DIR)/brc_to
 $(TOP_DIR)/%: private THREADS := $(TOP_THREADS)
 
 # Synthesis, the lane a black box with its slow view
-$(TOP_DIR)/keys/synth: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) tools/synth.tcl tools/synth.sh \
+$(TOP_DIR)/keys/synth: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_SETUP) tools/synth.tcl tools/synth.sh \
   flow/common/kit.tcl FORCE
-	$(call stage_key,$(TOP_ENV) $(SYNTH_DONT_USE))
+	$(call stage_key,$(TOP_SYNTH_ENV))
 
 $(TOP_NETLIST) &: $(TOP_DIR)/keys/synth
 	@rm -rf $(TOP_DIR)/synth
-	$(call logged,$(TOP_DIR)/logs/synth.log,env $(TOP_ENV) EXTRA_LIBERTY=$(TOP_LANE_LIB_slow) \
-	  RTL_FILES='$(TOP_RTL)' PARAMETERS= BLACKBOXES=brc_lane DONT_USE='$(SYNTH_DONT_USE)' \
+	$(call logged,$(TOP_DIR)/logs/synth.log,env $(TOP_SYNTH_ENV) EXTRA_LIBERTY=$(TOP_LANE_LIB_slow) \
+	  RTL_FILES='$(TOP_RTL)' PARAMETERS= BLACKBOXES=brc_lane \
 	  SYNTH_DIR=$(TOP_DIR)/synth $(SYNTH_RUN))
 	@grep -h '^cells\|^registers\|^area\|^worst slack' $(TOP_DIR)/synth/results.txt
 
 # Floorplan with lanes, macros, pins, taps, grid, bumps and scan flops
-TOP_FLOORPLAN_TCL := flow/brc_top/floorplan.tcl flow/brc_top/pdn.tcl flow/brc_top/bumps.tcl $(COMMON_TCL)
+TOP_FLOORPLAN_TCL := flow/brc_top/floorplan.tcl flow/brc_top/pdn.tcl flow/brc_top/bumps.tcl $(TOP_SETUP) $(COMMON_TCL)
 
 $(TOP_DIR)/keys/floorplan: $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_LANE_LEF) $(TOP_LANE_LIB_slow) $(TOP_FLOORPLAN_TCL) FORCE
-	$(call stage_key,$(TOP_ENV) $(LAYOUT_DONT_USE))
+	$(call stage_key,$(TOP_ENV))
 
 $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def $(TOP_DIR)/bumps.txt $(TOP_DIR)/bumps.toml &: $(TOP_DIR)/keys/floorplan
 	$(call logged,$(TOP_DIR)/logs/floorplan.log,env $(TOP_ENV) CORNER=slow EXTRA_LIBERTY=$(TOP_LANE_LIB_slow) \
-	  INPUT_DB= NETLIST=$(TOP_NETLIST) DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) \
+	  INPUT_DB= NETLIST=$(TOP_NETLIST) STAGE_DIR=$(TOP_DIR) \
 	  $(PNR_RUN) flow/brc_top/floorplan.tcl)
 	@grep -h '^floorplan:\|^bumps:\|^scan swap:' $(TOP_DIR)/logs/floorplan.log
 
 # Placement, repair, scan chains and timing at the slow corner
 $(TOP_DIR)/keys/place: $(TOP_DIR)/floorplan.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) flow/brc_top/place.tcl \
-  $(COMMON_TCL) FORCE
-	$(call stage_key,$(TOP_ENV) $(LAYOUT_DONT_USE))
+  $(TOP_SETUP) $(COMMON_TCL) FORCE
+	$(call stage_key,$(TOP_ENV))
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def $(TOP_DIR)/place.v &: $(TOP_DIR)/keys/place
 	$(call logged,$(TOP_DIR)/logs/place.log,env $(TOP_ENV) CORNER=slow EXTRA_LIBERTY=$(TOP_LANE_LIB_slow) \
-	  INPUT_DB=$(TOP_DIR)/floorplan.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) \
+	  INPUT_DB=$(TOP_DIR)/floorplan.odb NETLIST= STAGE_DIR=$(TOP_DIR) \
 	  $(PNR_RUN) flow/brc_top/place.tcl)
 	@cat $(TOP_DIR)/place.summary.txt $(TOP_DIR)/place.cells.txt
 
@@ -108,19 +112,16 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/keys/route
 	  STAGE_DIR=$(TOP_DIR) $(PNR_RUN) flow/brc_top/route.tcl)
 	@cat $(TOP_DIR)/route.summary.txt
 
-# Hold ECO on the routed database in the shift mode's sign-off constraints.
-# Flat timing reads a port's hold 4 to 6 ps worse than the top alone, so the
-# ECO keeps 15 ps in hand.
-TOP_ECO_HOLD_MARGIN := 15
+# Hold ECO on the routed database in the shift mode's sign-off constraints
 TOP_ECO_SDC := constraints/brc_top.shift.sdc
 
 $(TOP_DIR)/keys/eco: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
   flow/brc_top/eco.tcl $(TOP_STAGE_TCL) FORCE
-	$(call stage_key,$(TOP_CORNER_ENV) $(TOP_ECO_SDC) $(TOP_ECO_HOLD_MARGIN))
+	$(call stage_key,$(TOP_CORNER_ENV) $(TOP_ECO_SDC))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/keys/eco
 	$(call logged,$(TOP_DIR)/logs/eco.log,env $(TOP_CORNER_ENV) SDC_FILE=$(TOP_ECO_SDC) \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) INPUT_DB=$(TOP_DIR)/route.odb STAGE_DIR=$(TOP_DIR) \
+	  INPUT_DB=$(TOP_DIR)/route.odb STAGE_DIR=$(TOP_DIR) \
 	  $(PNR_RUN) flow/brc_top/eco.tcl)
 	@cat $(TOP_DIR)/eco.summary.txt
 
@@ -139,7 +140,7 @@ $(TOP_FINAL) &: $(TOP_DIR)/keys/final
 
 # GDS of the top with the routed lane's GDS as the lane cell. The memories
 # have no layout and stay empty cells.
-$(TOP_DIR)/keys/gds: $(TOP_FINAL_DIR)/brc_top.def $(TOP_LANE_GDS) $(TOP_LANE_LEF) flow/brc_top/gds.py FORCE
+$(TOP_DIR)/keys/gds: $(TOP_FINAL_DIR)/brc_top.def $(TOP_LANE_GDS) $(TOP_LANE_LEF) $(TOP_SETUP) flow/brc_top/gds.py FORCE
 	$(call stage_key,$(TOP_VTS) $(TOP_MACROS))
 
 $(TOP_FINAL_DIR)/brc_top.gds: $(TOP_DIR)/keys/gds
@@ -184,23 +185,23 @@ top-selftest: $(TOP_FINAL_DIR)/brc_top.odb $(TOP_FINAL_DIR)/brc_top.def $(TOP_LA
 # Power of one placed lane at the typical corner, drawn by each lane in the
 # top's IR run
 $(TOP_DIR)/keys/lane_power: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) flow/brc_top/lane_power.tcl \
-  $(COMMON_TCL) FORCE
+  $(LANE_STAGE_TCL) FORCE
 	$(call stage_key,$(LANE_ENV))
 
 $(TOP_DIR)/lane_power.txt: $(TOP_DIR)/keys/lane_power
 	$(call logged,$(TOP_DIR)/logs/lane_power.log,env $(LANE_ENV) CORNER=typical \
-	  INPUT_DB=$(LANE_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' \
+	  INPUT_DB=$(LANE_DIR)/place.odb NETLIST= \
 	  POWER_REPORT=$(TOP_DIR)/lane_power.report.txt POWER_FILE=$@ $(PNR_RUN) flow/brc_top/lane_power.tcl)
 	@cat $@
 
 # Static IR drop of the placed top at the typical corner, fed at the bumps
 $(TOP_DIR)/keys/ir: $(TOP_DIR)/place.odb $(TOP_DIR)/bumps.txt $(TOP_DIR)/lane_power.txt $(TOP_SDC_FILES) \
-  $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(COMMON_TCL) FORCE
+  $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(TOP_SETUP) $(COMMON_TCL) FORCE
 	$(call stage_key,$(TOP_ENV))
 
 $(TOP_DIR)/ir.summary.txt: $(TOP_DIR)/keys/ir
 	$(call logged,$(TOP_DIR)/logs/ir.log,env $(TOP_ENV) CORNER=typical EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) \
-	  INPUT_DB=$(TOP_DIR)/place.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) IR_PREFIX=ir \
+	  INPUT_DB=$(TOP_DIR)/place.odb NETLIST= STAGE_DIR=$(TOP_DIR) IR_PREFIX=ir \
 	  LANE_POWER_FILE=$(TOP_DIR)/lane_power.txt BUMPS=$(TOP_DIR)/bumps.toml $(PNR_RUN) flow/brc_top/ir.tcl)
 	@cat $@
 
@@ -209,12 +210,12 @@ $(TOP_DIR)/ir.summary.txt: $(TOP_DIR)/keys/ir
 # The sign-off adds the locked macro powers to each SRAM's own Liberty power
 # instead, so this run stands in for the requirement's limit.
 $(TOP_DIR)/keys/ir_routed: $(TOP_FINAL_DIR)/brc_top.odb $(LANE_SIGNOFF)/report.json signoff/brc_top.toml \
-  $(TOP_SDC_FILES) $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(COMMON_TCL) FORCE
+  $(TOP_SDC_FILES) $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(TOP_SETUP) $(COMMON_TCL) FORCE
 	$(call stage_key,$(TOP_ENV))
 
 $(TOP_DIR)/ir_routed.summary.txt: $(TOP_DIR)/keys/ir_routed
 	$(call logged,$(TOP_DIR)/logs/ir_routed.log,env $(TOP_ENV) CORNER=typical EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) \
-	  INPUT_DB=$(TOP_FINAL_DIR)/brc_top.odb NETLIST= DONT_USE='$(LAYOUT_DONT_USE)' STAGE_DIR=$(TOP_DIR) \
+	  INPUT_DB=$(TOP_FINAL_DIR)/brc_top.odb NETLIST= STAGE_DIR=$(TOP_DIR) \
 	  IR_PREFIX=ir_routed LANE_POWER_FILE=$(LANE_SIGNOFF)/report.json BUMPS=signoff/brc_top.toml \
 	  $(PNR_RUN) flow/brc_top/ir.tcl)
 	@cat $@

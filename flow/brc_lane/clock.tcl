@@ -1,5 +1,6 @@
 # Lane clock trees with timing repair at the slow and the fast corner
 
+source flow/brc_lane/setup.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
 source flow/common/clock_trees.tcl
@@ -45,11 +46,9 @@ apply_clock_offsets core_clk $clock_offsets \
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Repair at both corners
-# Hold is repaired 10 ps past its check, for the lane's hold reads 4 to 6 ps
-# worse in the top's flat timing.
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $clock_hold_margin
 detailed_placement
 check_placed
 

@@ -1,6 +1,7 @@
 # Final lane layout with its checks, and timing on extracted wires
 
 set ::clock_tree_built 1
+source flow/brc_lane/setup.tcl
 source flow/common/corners.tcl
 source flow/common/reports.tcl
 source flow/common/clock_trees.tcl

@@ -2,6 +2,7 @@
 # copy of it
 
 set ::clock_tree_built 1
+source flow/brc_lane/setup.tcl
 source flow/common/corners.tcl
 source flow/common/clock_trees.tcl
 source flow/common/closing.tcl
@@ -94,7 +95,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal M2-M5 -clock M4-M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M5 0.9
 file delete $stage_dir/bad_congestion.txt
 global_route -congestion_report_file $stage_dir/bad_congestion.txt -allow_congestion

@@ -1,5 +1,6 @@
 # Lane floorplan with core, rows, taps, grid, pins and scan flops
 
+source flow/brc_lane/setup.tcl
 source flow/common/setup.tcl
 source flow/common/scan_swap.tcl
 
@@ -30,7 +31,7 @@ initialize_floorplan \
   -site $site_name
 source [file join $platform_dir openRoad make_tracks.tcl]
 
-set_routing_layers -signal M2-M5 -clock M4-M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Taps
 # The kit's step of 25 um keeps every cell well within 30 um of a tap.

@@ -1,5 +1,6 @@
 # Lane placement with repair and scan chains
 
+source flow/brc_lane/setup.tcl
 source flow/common/setup.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/reports.tcl
@@ -8,7 +9,7 @@ source flow/common/spares.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # Global placement
-global_placement -timing_driven -density 0.68
+global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
 repair_design
 
@@ -18,12 +19,12 @@ repair_design
 scan_stitch {core_clk {0 1 2 3 4 5 6} adc_clk {7}} scan_in scan_out 1000 {*_sync.*} \
   $stage_dir/scan_chains.txt
 
-global_placement -timing_driven -incremental -density 0.68
+global_placement -timing_driven -incremental -density $placement_density
 
 # Spare cells
 # They go in after the last global placement, which would otherwise pull
 # each cluster in onto its tie cells.
-insert_spares 0.01
+insert_spares $spare_share
 
 # Legal placement
 detailed_placement

@@ -1,6 +1,7 @@
 # Lane routing with repair on global routes, fill and detailed routes
 
 set ::clock_tree_built 1
+source flow/brc_lane/setup.tcl
 source flow/common/corners.tcl
 source flow/common/closing.tcl
 
@@ -10,20 +11,16 @@ set violation_report $stage_dir/route.violations.txt
 file delete $congestion_report $violation_report
 
 # Global routes
-# Signals stay on M2 to M5 and reach the cells' M1 pins through vias, since
-# M6 and M7 above the lane carry the top's wires.
-set_routing_layers -signal M2-M5 -clock M4-M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $congestion_report
 check_global_routes $congestion_report
 
 # Repair on global routes
-# Hold is repaired 20 ps past its check, since detailed routes took up to
-# 8 ps of it and the top's flat timing takes 4 to 6 more.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 20
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 set overflow [check_global_routes $congestion_report]

@@ -1,5 +1,6 @@
 # The stage checks pass on the placed lane and fail on each bad copy of it
 
+source flow/brc_lane/setup.tcl
 source flow/common/setup.tcl
 source flow/common/scan_stitch.tcl
 

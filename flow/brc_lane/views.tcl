@@ -4,6 +4,7 @@
 # so the constraints leave the drivers out while views are written.
 set ::writing_views 1
 set ::clock_tree_built 1
+source flow/brc_lane/setup.tcl
 source flow/common/setup.tcl
 
 set view_dir $::env(VIEW_DIR)

@@ -2,6 +2,7 @@
 # the memories' taps and the scheduled offsets, then repair at the slow and
 # the fast corner
 
+source flow/brc_top/setup.tcl
 source flow/brc_top/corners.tcl
 source flow/brc_top/clocks.tcl
 source flow/common/reports.tcl
@@ -428,7 +429,7 @@ puts [format "clock: %d trunk delay stages, %d memory delay stages, %d offset st
 
 # Repair at both corners
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -438,7 +439,7 @@ report_checks -path_delay min -scenes slow -group_path_count 20 -format end > $s
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $stage_dir/clock.hold_built.fast.txt
 set hold_slow [sta::worst_slack -min -scene slow]
 set hold_fast [sta::worst_slack -min -scene fast]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $clock_hold_margin
 set hold_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {

@@ -5,7 +5,6 @@ source flow/common/kit.tcl
 source flow/common/checks.tcl
 
 set design $::env(DESIGN)
-set vts $::env(VTS)
 set sdc_file $::env(SDC_FILE)
 
 # The kit's Liberty times one cell from an output port (STA-1212), which is
@@ -28,7 +27,7 @@ foreach corner {slow fast} {
   foreach file [kit_liberty $corner $vts] {
     read_liberty -corner $corner $file
   }
-  foreach macro $::env(MACROS) {
+  foreach macro $macros {
     read_liberty -corner $corner [kit_macro_liberty $macro]
   }
   read_liberty -corner $corner $::env(LANE_LIBERTY_[string toupper $corner])
@@ -40,11 +39,9 @@ read_db $::env(INPUT_DB)
 # Constraints
 read_constraints $sdc_file
 
-set_dont_use $::env(DONT_USE)
+set_dont_use $dont_use
 
 # Wire estimate
-# The top's signals route on M2 to M7, its long wires on the upper pair.
-# Clock wires take the layers that they will be routed on.
 source [file join $platform_dir setRC.tcl]
-set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
-set_wire_rc -clock -layers {M4 M5}
+set_wire_rc -signal -layers $signal_wire_layers
+set_wire_rc -clock -layers $tree_wire_layers

@@ -8,9 +8,9 @@
 # lanes reads 4 to 6 ps less, since the mean clock arrival that the port
 # budgets count from then takes in the lanes' registers too. This stage
 # reads the shift mode's sign-off constraints (SDC_FILE) on the routed
-# wires and repairs hold to ECO_HOLD_MARGIN ps, then legalizes the new and
-# resized cells with every other cell held, and routes the changed nets
-# again.
+# wires and repairs hold to the ECO margin of the top's settings, then
+# legalizes the new and resized cells with every other cell held, and
+# routes the changed nets again.
 
 # In shift mode the scan clock reaches both clock pins of each lane, and the
 # timer warns that the lane's view cannot time between them (STA-3792). The
@@ -18,12 +18,13 @@
 suppress_message STA 3792
 
 set ::clock_tree_built 1
+source flow/brc_top/setup.tcl
 source flow/brc_top/corners.tcl
 source flow/brc_top/clocks.tcl
 source flow/common/closing.tcl
 
 set stage_dir $::env(STAGE_DIR)
-set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_margin $eco_hold_margin
 set violation_report $stage_dir/eco.violations.txt
 set congestion_report $stage_dir/eco.congestion.txt
 file delete $violation_report $congestion_report
@@ -47,7 +48,7 @@ proc hold_summary {label stream} {
 # Timing on the routed wires
 # The constraints are read again once the wires are extracted, so that the
 # port budgets count from the mean arrival on these wires.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 proc extract_and_constrain {} {
   global platform_dir sdc_file
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]

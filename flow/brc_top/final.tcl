@@ -1,6 +1,7 @@
 # Final top layout, netlist and timing on extracted wires
 
 set ::clock_tree_built 1
+source flow/brc_top/setup.tcl
 source flow/brc_top/corners.tcl
 source flow/brc_top/clocks.tcl
 source flow/common/closing.tcl

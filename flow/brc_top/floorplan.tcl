@@ -1,6 +1,7 @@
 # Top floorplan with the lane array in the west and the macro arm above the
 # southeast notch
 
+source flow/brc_top/setup.tcl
 source flow/common/setup.tcl
 source flow/common/scan_swap.tcl
 source flow/common/checks.tcl
@@ -118,7 +119,7 @@ set core [list $core_left $core_bottom $core_notch_x $core_bottom $core_notch_x 
 initialize_floorplan -die_area $die -core_area $core -site $site_name
 source [file join $platform_dir openRoad make_tracks.tcl]
 
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Lanes
 # Row r from the north holds channel r, with the low band in the west

@@ -1,5 +1,6 @@
 # Static IR drop of the top's grid, fed at the bumps
 
+source flow/brc_top/setup.tcl
 source flow/common/setup.tcl
 
 set block [ord::get_db_block]

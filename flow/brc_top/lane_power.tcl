@@ -1,5 +1,6 @@
 # Power of one placed lane at the typical corner
 
+source flow/brc_lane/setup.tcl
 source flow/common/setup.tcl
 
 estimate_parasitics -placement

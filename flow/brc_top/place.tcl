@@ -1,6 +1,7 @@
 # Top placement around the fixed lanes and macros, with the top's scan
 # chains
 
+source flow/brc_top/setup.tcl
 source flow/common/setup.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/checks.tcl
@@ -14,11 +15,8 @@ suppress_message STA 3793
 set stage_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# The top's signals route on M2 to M7, its long wires on the upper pair
-set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
-
 # Global placement
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -density $placement_density
 
 # Scan chains
 # The top's own flops hang on the core clock multiplexer, whose output
@@ -46,12 +44,12 @@ buffer_ports -inputs -outputs
 # The timing repair then works on legal places. It also takes out the
 # strings of buffers that the timing-driven placement leaves on the long
 # wires to the lower lanes.
-global_placement -timing_driven -incremental -density 0.6
+global_placement -timing_driven -incremental -density $placement_density
 
 # Spare cells
 # They go in after the last global placement, which would otherwise pull
 # each cluster in onto its tie cells.
-insert_spares 0.01
+insert_spares $spare_share
 
 estimate_parasitics -placement
 repair_design

@@ -1,6 +1,7 @@
 # Top routing: global routes with repair, fill and detailed routes
 
 set ::clock_tree_built 1
+source flow/brc_top/setup.tcl
 source flow/brc_top/corners.tcl
 source flow/brc_top/clocks.tcl
 source flow/common/closing.tcl
@@ -11,23 +12,17 @@ set violation_report $stage_dir/route.violations.txt
 file delete $congestion_report $violation_report
 
 # Global routes
-# Signals and clocks route on M2 to M7 and reach the cells' M1 pins through
-# vias. M8 and M9 hold the supply mesh alone.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $congestion_report
 check_global_routes $congestion_report
 
 # Repair on global routes
-# Hold is repaired 20 ps past its check. Detailed routes take some of it,
-# flat timing across the lanes takes 4 to 6 ps more, and the shift mode's
-# port budgets against the scan clock, which the flow's constraints leave
-# out, took 13 ps more at the fast corner on the configuration inputs.
 estimate_parasitics -global_routing
 report_corner_timing $stage_dir/route_global
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 20
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 set overflow [check_global_routes $congestion_report]

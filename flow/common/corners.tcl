@@ -1,10 +1,10 @@
-# Libraries, design, constraints and wire estimate at the slow and the fast corner
+# Libraries, design, constraints and wire estimate at the slow and the fast
+# corner, from the block's settings that the stage has sourced
 
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 
 set design $::env(DESIGN)
-set vts $::env(VTS)
 set sdc_file $::env(SDC_FILE)
 
 # The kit's Liberty times one cell from an output port (STA-1212), which is
@@ -30,9 +30,9 @@ read_db $::env(INPUT_DB)
 # Constraints
 read_constraints $sdc_file
 
-set_dont_use $::env(DONT_USE)
+set_dont_use $dont_use
 
 # Wire estimate
 source [file join $platform_dir setRC.tcl]
-set_wire_rc -signal -layers {M2 M3 M4 M5}
-set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers $signal_wire_layers
+set_wire_rc -clock -layers $tree_wire_layers

@@ -1,11 +1,11 @@
-# Libraries, design, constraints and wire estimate of one stage
+# Libraries, design, constraints and wire estimate of one stage, from the
+# block's settings that the stage has sourced
 
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 
 set design $::env(DESIGN)
 set corner $::env(CORNER)
-set vts $::env(VTS)
 
 # The kit's Liberty times one cell from an output port (STA-1212), which is
 # harmless.
@@ -15,7 +15,7 @@ suppress_message STA 1212
 foreach file [kit_liberty $corner $vts] {
   read_liberty $file
 }
-foreach macro $::env(MACROS) {
+foreach macro $macros {
   read_liberty [kit_macro_liberty $macro]
 }
 foreach file $::env(EXTRA_LIBERTY) {
@@ -30,7 +30,7 @@ if {$::env(INPUT_DB) ne ""} {
   foreach file [kit_cell_lefs $vts] {
     read_lef $file
   }
-  foreach macro $::env(MACROS) {
+  foreach macro $macros {
     read_lef [kit_macro_lef $macro]
   }
   foreach file $::env(EXTRA_LEF) {
@@ -43,11 +43,9 @@ if {$::env(INPUT_DB) ne ""} {
 # Constraints
 read_constraints $::env(SDC_FILE)
 
-set_dont_use $::env(DONT_USE)
+set_dont_use $dont_use
 
 # Wire estimate
-# The platform's own clock wire has about three times the resistance of M5,
-# so clock wires take the layers that they will be routed on.
 source [file join $platform_dir setRC.tcl]
-set_wire_rc -signal -layers {M2 M3 M4 M5}
-set_wire_rc -clock -layers {M4 M5}
+set_wire_rc -signal -layers $signal_wire_layers
+set_wire_rc -clock -layers $clock_wire_layers

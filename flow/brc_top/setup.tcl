@@ -1,0 +1,46 @@
+# Top level settings of every stage
+#
+# The file holds plain Tcl values alone, since make reads it with tclsh for
+# synthesis and the checks. Each layout stage sources it ahead of its own
+# commands.
+
+# Libraries
+# The lanes enter as their own views, which the build makes.
+set vts {R L}
+set macros {fakeram7_64x256 fakeregfile_64x64 fakeram7_256x32}
+
+# Cells that no step may use, for want of a scan twin (DFFHQx4) or for
+# crowded pins. Synthesis maps plain flops only, and the floorplan brings
+# the scan flops.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set synth_dont_use [concat $dont_use {SDF*_ASAP7* DFFASRHQN*_ASAP7*}]
+
+# Routing layers
+# Signals and clocks route on M2 to M7 and reach the cells' M1 pins through
+# vias. M8 and M9 hold the supply mesh alone.
+set signal_layers M2-M7
+set clock_layers M2-M7
+
+# Wire estimate
+# The top's signals route on M2 to M7, its long wires on the upper pair.
+# Clock wires take the layers that they will be routed on.
+set signal_wire_layers {M2 M3 M4 M5 M6 M7}
+set clock_wire_layers {M4 M5}
+set tree_wire_layers {M4 M5}
+
+# Placement
+set placement_density 0.6
+set spare_share 0.01
+
+# Repair margins in ps
+# Hold is repaired 10 ps past its check after the clock tree, and 20 ps past
+# it on global routes. Detailed routes take some of it, flat timing across
+# the lanes takes 4 to 6 ps more, and the shift mode's port budgets against
+# the scan clock, which the flow's constraints leave out, took 13 ps more at
+# the fast corner on the configuration inputs. The hold ECO on the routed
+# top keeps 15 ps in hand, since flat timing reads a port's hold 4 to 6 ps
+# worse than the top alone.
+set setup_margin 10
+set clock_hold_margin 10
+set route_hold_margin 20
+set eco_hold_margin 15

@@ -67,7 +67,7 @@ the plan's *Size* section explains the figures.
 | `macros/` | the project's behavioural models of the three kit SRAMs |
 | `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC by level and mode, and the skew schedules |
-| `flow/` | floorplan, grid, placement, clock, routing and ECO scripts by level |
+| `flow/` | each level's settings (`setup.tcl`) and its floorplan, grid, placement, clock, routing and ECO scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | sign-off configurations, locked limits and open items |
