@@ -53,6 +53,9 @@ set instances [lmap copy [instances_of $block_module] { get_full_name $copy }]
 foreach pin $sinks {
   set name [get_full_name $pin]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {[llength $clocks] == 0 && [spare_register [get_cells -of_objects $pin]]} {
+    continue
+  }
   if {[llength $clocks] != 1} {
     unreadable "$name has [llength $clocks] clocks in this mode, not one"
   }

@@ -11,9 +11,22 @@ proc picoseconds {value} {
 }
 
 # Registers without a clock
+# Spare flops are left out.
 check_setup -verbose -no_clock > $::env(WORK_DIR)/$mode.$corner.unclocked.txt
 set stream [open $::env(WORK_DIR)/$mode.$corner.unclocked.txt]
-set unclocked [string trim [read $stream]]
+set unclocked {}
+set spares 0
+foreach line [lrange [split [string trim [read $stream]] \n] 1 end] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {$pin eq ""} {
+    unreadable "cannot read the unclocked pin [string trim $line]"
+  }
+  if {[spare_register [get_cells -of_objects $pin]]} {
+    incr spares
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
 close $stream
 
 # Totals
@@ -46,6 +59,9 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
 
 puts [format "    setup: WNS %s ps, TNS %s ps" [picoseconds $setup_wns] [picoseconds $setup_tns]]
 puts [format "    hold:  WNS %s ps, TNS %s ps" [picoseconds $hold_wns] [picoseconds $hold_tns]]
+if {$spares > 0} {
+  puts "    $spares spare flops without a clock left out"
+}
 foreach part [lsort [dict keys $worst]] {
   puts [format "    %-10s worst setup %8s ps, worst hold %8s ps" $part \
     [picoseconds [dict get $worst $part setup]] [picoseconds [dict get $worst $part hold]]]
@@ -117,8 +133,8 @@ foreach label $labels {
 
 # Verdict
 set failures {}
-if {$unclocked ne ""} {
-  lappend failures "registers without a clock: [lindex [split $unclocked \n] 0]"
+if {[llength $unclocked] > 0} {
+  lappend failures "registers without a clock: [llength $unclocked], such as [lindex $unclocked 0]"
 }
 foreach {side wns} [list setup $setup_wns hold $hold_wns] {
   if {$wns < 0} {

@@ -182,12 +182,15 @@ timing() {
 }
 
 for name in timing_good timing_tight_clock timing_hold_bound_missing timing_exception_unmatched timing_net_renamed \
-    timing_block_skew timing_offset_missed timing_offset_unmatched; do
+    timing_block_skew timing_offset_missed timing_offset_unmatched timing_spare_flop timing_spare_data; do
     case_copy "$name" timing
 done
 expect pass "flat timing: PASS" flat_timing_slow timing flat_timing timing_good
 expect pass "flat timing: PASS" flat_timing_fast timing flat_timing timing_good CORNER=fast
 expect pass "crossing source* to stage*/D" flat_timing_crossing timing flat_timing timing_good
+expect pass "2 spare flops without a clock left out" flat_timing_spare_flop timing flat_timing timing_spare_flop
+expect fail "registers without a clock: 2, such as u_block0/spare_0_flop/CLK" flat_timing_spare_data \
+    timing flat_timing timing_spare_data
 expect fail "setup fails at" flat_timing_tight_clock timing flat_timing timing_tight_clock
 expect fail "hold fails at" flat_timing_hold_bound_missing timing flat_timing timing_hold_bound_missing
 expect error "timing_block.sdc at u_block0" flat_timing_exception_unmatched \
@@ -196,6 +199,9 @@ expect error "problems reading" flat_timing_net_renamed timing flat_timing timin
 expect error "cannot read" flat_timing_missing_parasitics timing flat_timing timing_good SPEF="$work/missing.spef"
 expect pass "clock figures: PASS" clock_figures_slow timing clock_figures timing_good
 expect pass "clock figures: PASS" clock_figures_fast timing clock_figures timing_good CORNER=fast
+expect pass "clock figures: PASS" clock_figures_spare_flop timing clock_figures timing_spare_flop
+expect error "spare_0_flop/CLK has 0 clocks in this mode" clock_figures_spare_data \
+    timing clock_figures timing_spare_data
 expect fail "over 80 ps" clock_figures_block_skew timing clock_figures timing_block_skew
 expect fail "not within 20 ps of 40 ps" clock_figures_offset_missed timing clock_figures timing_offset_missed
 expect fail "captured: matches no sink" clock_figures_offset_unmatched timing clock_figures timing_offset_unmatched

@@ -41,6 +41,29 @@ proc instances_of {module} {
   return [get_cells -quiet -hierarchical -filter "ref_name == $module"]
 }
 
+# A spare flop for metal-only changes has every input on a tie cell and its
+# outputs on no load, so no clock reaches it. The checks pass it by.
+proc spare_register {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL"} {
+      set net ""
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set drivers {}
+      if {$net ne ""} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+      }
+      if {[llength $drivers] != 1 || ![string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        return 0
+      }
+    } elseif {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Libraries
 foreach file [concat [kit_liberty $corner $::env(VTS)] [lmap macro $::env(MACROS) { kit_macro_liberty $macro }]] {
   required_file $file
