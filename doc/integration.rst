@@ -97,12 +97,12 @@ Spare cells
 -----------
 
 Each lane and the top carry spare cells for metal-only changes, about 1% of
-their logic cells (run 15: 176 in each lane and 416 in the top). They stand
-in clusters on a regular grid, each of two NAND2x1, two NOR2x1, an INVx1, an
-INVx2, a BUFx2 and an SDFHx1, with its own TIEHIx1 and TIELOx1. The NAND2
-inputs are tied high and all other inputs low, the flop's clock included,
-and the outputs are open. The spare flops are on no scan chain. Placement
-writes each spare's instance, cell and place to
+their logic cells at placement (176 in each lane and 416 in the top, run
+15). They stand in clusters on a regular grid, each of two NAND2x1, two
+NOR2x1, an INVx1, an INVx2, a BUFx2 and an SDFHx1, with its own TIEHIx1 and
+TIELOx1. The NAND2 inputs are tied high and all other inputs low, the
+flop's clock included, and the outputs are open. The spare flops are on no
+scan chain. Placement writes each spare's instance, cell and place to
 ``build/brc_lane/place.spares.txt`` and ``build/brc_top/place.spares.txt``.
 The instances are named ``spare_<cluster>_<kind>``, so the routed DEF gives
 their final places.

@@ -72,6 +72,17 @@ chains hold no spare flop and no check needs one there. The self-test has a
 good case with such a flop for each script, and a bad one where the spare's
 clock pin hangs on a clock and the check fails with ``flops on no chain``.
 
+The flat timing and clock figure checks (``make check-routed``) stopped on
+the routed top in the same way::
+
+  registers without a clock: Warning: There are 228 unclocked register/latch pins.
+  clock figures: FAIL, spare_0_flop/CLK has 0 clocks in this mode, not one
+
+They now pass by a register with every input on a tie cell and its outputs
+on no load, and flat timing prints how many it left out. A flop whose clock
+is tied but whose data comes from the block's input still fails both in the
+self-test.
+
 The sign-off needed no entry in either configuration. Its early check
 passed at both levels on the placed DEF (lock, placement, exceptions,
 constrained and sdc), so the unclocked spare flops do not trouble
@@ -80,7 +91,7 @@ unread input is reported for the spares), ``placement``, ``equiv``,
 ``electrical``, ``routing``, ``slack``, ``clocks`` and ``crossings`` passed.
 ``make lane-lec`` proved the placed lane with spares equal to the RTL
 (``Verdict: EQUIVALENT``). ``make check-lane``, ``make check-scan-shift``,
-``make check-selftest`` (81 cases), ``make lane-selftest`` and
+``make check-selftest`` (85 cases), ``make lane-selftest`` and
 ``make lane-final-selftest`` passed.
 
 Placement
@@ -127,18 +138,54 @@ sign-off setup (ps)             +24.3              +40.2
 sign-off hold (ps)              +11.7              +6.2
 ==============================  =================  =================
 
+Routed top
+----------
+
+The top was then taken to GDS with spares (``make top``), and once more
+without them from the same lane views and the same floorplan, in a scratch
+build of the flow before this run. The flow's final report reads:
+
+==============================  ==========  ==========  ==========
+figure                          run 10      without     with
+==============================  ==========  ==========  ==========
+routed cells                    51,798      52,567      52,080
+cell area (um2)                 6,854.8     6,863.0     6,855.7
+hold buffers                    4,151       4,827       4,044
+ECO cells                       31          25          33
+own registers' mean arrival     477.9       503.0       488.0
+(ps, slow)
+setup WNS (ps, slow)            +48.0       +25.9       +9.3
+hold WNS (ps, fast)             +14.9       +15.7       +15.9
+==============================  ==========  ==========  ==========
+
+The sign-off on the top with spares (``--only
+structure,placement,equiv,electrical,slack``) passed, with setup at
++11.8 ps and hold at +15.6 ps (run 10: +53.3 and +10.7 ps). In all three
+builds the worst setup path runs from a configuration input to
+``u_cfg.cfg_in_ready``. Its budget counts from the mean clock arrival of the
+top's own registers, which moves with each tree build. The new lane views
+took about 22 ps of the setup margin and the top's spares about 17 ps more,
+but a single build of each cannot tell that from the tree's own scatter.
+
+``make check-routed`` passed on the routed lane and top with spares. Flat
+timing across the hierarchy reads setup +9.5 ps (functional mode, slow
+corner) and hold +9.5 ps (functional mode, fast corner), against +22.3 and
++9.8 ps in run 9. The core clock reaches the latest register 544.7 ps from
+the top's pin (limit 600 ps), skew across the hierarchy is 55.5 ps (limit
+100 ps), and the hold buffers take 3.73% of the lane's cell area and 4.84%
+of the top's.
+
 What was not run
 ----------------
 
-The top was taken only to placement. Its clock tree, routing, hold ECO and
-whole sign-off with spares were not run, and the routed top in the build
-still has the lanes of run 10 inside it. ``own_register_clock_pins`` now
-leaves out the spare flops, but the clock stage has not run with them. The
-lane's sign-off hold fell from +11.7 to +6.2 ps. The lane's hold reads 4 to
-6 ps worse in the top's flat timing, so the flat hold check on the
-spare-carrying lane is the next thing to watch. The sign-off's ``record``
-check was not run. Against ``runs/signoff.csv`` the lane's cell area is 1.9%
+Neither level had a whole sign-off run with spares, so ``bench``,
+``gatesim``, ``rtl``, ``power``, ``ir``, ``drc``, ``lvs``, ``levels`` and
+``record`` have not seen them. The lane's sign-off hold fell from +11.7 to
++6.2 ps and the top's setup from +53.3 to +11.8 ps, both still met, and
+flat setup is down to +9.5 ps. These margins are the ones to watch at the
+next change. Against ``runs/signoff.csv`` the lane's cell area is 1.9%
 higher, but its setup slack is 65% higher and its hold slack 47% lower, so
-the lane's rows there need the figures of its next whole sign-off run. The top's macro orientation rule in
-``checks/floorplan.py`` fails on the placed top with and without spares
-alike (lanes 2, 3, 4, 5 and 7), which is not part of CI.
+the lane's rows there need the figures of its next whole sign-off run. The
+top's macro orientation rule in ``checks/floorplan.py`` fails on the placed
+top with and without spares alike (lanes 2, 3, 4, 5 and 7), which is not
+part of CI.

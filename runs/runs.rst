@@ -143,12 +143,12 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - *Run 11: make signoff from a clean clone*
    * - 15
      - both
-     - spare cells; lane to GDS, top placed
-     - +40.2 lane (sign-off); +58.6 top (placement)
+     - spare cells, both levels to GDS, part of the sign-off
+     - +40.2 lane, +11.8 top (sign-off)
      - 0
-     - +6.2 lane (shift, fast, sign-off); +19.1 top (placement)
+     - +6.2 lane (shift, fast), +15.6 top (sign-off)
      - 0
      - 0
-     - 19,530 lane routed, 42,787 top placed
-     - 2,731 lane, 6,104 top
+     - 19,530 and 52,080
+     - 2,731 and 6,856
      - *Run 15: spare cells at both levels*
