@@ -56,6 +56,9 @@ foreach sink $sinks {
   lassign $sink pin kind
   set name [get_full_name $pin]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {[llength $clocks] == 0 && [spare_register [get_cells -of_objects $pin]]} {
+    continue
+  }
   if {[llength $clocks] != 1} {
     unreadable "$name has [llength $clocks] clocks in this mode, not one"
   }

@@ -174,6 +174,17 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      -
      - *Run 14: bench assertions, underflow timing and the two collisions*
+   * - 15
+     - both
+     - spare cells, both levels to GDS, part of the sign-off
+     - +40.2 lane, +11.8 top (sign-off)
+     - 0
+     - +6.2 lane (shift, fast), +15.6 top (sign-off)
+     - 0
+     - 0
+     - 19,530 and 52,080
+     - 2,731 and 6,856
+     - *Run 15: spare cells at both levels*
    * - 16
      - both
      - ECO stage by change list: the top's hold ECO, the lane's functional and metal-only change

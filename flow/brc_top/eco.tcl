@@ -14,6 +14,7 @@ if {$repair_mode ne ""} {
 }
 
 set ::clock_tree_built 1
+source flow/brc_top/setup.tcl
 source flow/brc_top/corners.tcl
 source flow/brc_top/clocks.tcl
 source flow/common/closing.tcl
