@@ -260,7 +260,7 @@ crossover taps (see the plan, section *Crossover FIR*).
      - 1
      - core_clk
      - east
-     - one-cycle pulse that clears the sticky FIFO flags; a flag set in the same cycle stays set
+     - one-cycle pulse that clears the sticky FIFO flags, which are 0 from the next cycle; a flag set in the same cycle stays set
    * - ``sts_running``
      - out
      - 1
@@ -423,7 +423,7 @@ Address map
      - ``LN_STATUS``
      - RW1C
      - 0
-     - 0 ``running``, 1 ``underflow``, 2 ``overflow``, 3 alignment written, 4 NCO phase written; writing 1 to bit 1 or 2 clears both flags; bits 0, 3 and 4 are read-only
+     - 0 ``running``, 1 ``underflow``, 2 ``overflow``, 3 alignment written, 4 NCO phase written; writing 1 to bit 1 or 2 clears both flags (see *Register timing*); bits 0, 3 and 4 are read-only
    * - 0x0206 + 16i
      - ``LN_START``
      - R
@@ -476,6 +476,14 @@ Register timing
 ~~~~~~~~~~~~~~~
 
 A register write takes effect in the cycle after its data word is accepted.
+A clear of the FIFO flags reaches the lane later. Where the data word of an
+``LN_STATUS`` write with bit 1 or 2 set is accepted in cycle a, the lane's
+``ctl_clear`` is 1 in cycle a + 2 alone, and its ``sts_underflow`` and
+``sts_overflow`` are 0 from cycle a + 3. A cleared flag therefore reads 0 in
+an ``LN_STATUS`` read whose header is accepted in cycle a + 3 or later, and
+a read accepted in cycle a + 1 or a + 2 returns the flags as they were
+before the write. A flag that the lane sets again from cycle a + 2 on reads
+1 as usual.
 
 A read holds ``cfg_in_ready`` low from its header until its last word has
 left on ``cfg_out``, so no write lands in the middle of a read. ``TIME``,
