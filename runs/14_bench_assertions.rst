@@ -150,3 +150,18 @@ that a register write takes effect in the cycle after its data word is
 accepted, but it does not say when a cleared flag of a lane shows in
 ``LN_STATUS``. The bench waits 20 cycles after a clear, as the register run
 already did. This should be settled in the interface.
+
+This is now settled. A probe on the lane's pins in the regs run, with the
+data word of the clear accepted in cycle a and reads of ``LN_STATUS`` placed
+at a + 1 to a + 5, found ``ctl_clear`` at 1 in cycle a + 2, both flags 0 at
+the lane's pins from a + 3, and the flags still set in reads accepted at
+a + 1 and a + 2. The interface now states this (section *Register timing*).
+The regs run now reads ``LN_STATUS`` at a + 2 after a clear of each flag and
+at a + 3 after a second clear of the overflow, and the ADC reset run reads
+it at a + 3 after each clear of the underflow, where it waited 20 cycles. A
+copy of ``brc_cfg.sv`` in the build folder that delays ``lane_clear`` by a
+cycle failed with ``lane 6: LN_STATUS underflow 0, overflow 1 in cycle a + 3
+after the clear (a = 2765); expected 0, 0`` (regs) and four like failures on
+lane 0 (adc_reset), and one that clears a cycle early failed both reads at
+a + 2. ``make check-bench`` passed its nine runs,
+and ``--only design,bench`` passed for both levels.

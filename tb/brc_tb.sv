@@ -28,6 +28,7 @@ module brc_tb;
   localparam int LN_START = 6;
 
   localparam int SETTLE = 192;
+  localparam int CLEAR_READ = 3;
   localparam int LANE_LATENCY = 18;
   localparam real PI = 3.14159265358979323846;
 
@@ -1240,6 +1241,32 @@ module brc_tb;
     lane_start(lane, adc_first_after_release[lane] + 1);
   endtask
 
+  // Clear of a lane's FIFO flags (interface, section Register timing). With the data word of the
+  // LN_STATUS write accepted in cycle a, a read whose header is accepted in a + CLEAR_READ or later
+  // returns both flags as 0, and an earlier one returns them as before. The bench places its read at
+  // a + offset.
+  task automatic clear_case(int lane, int value, int offset, int set_flags);
+    int words[$];
+    int header_accept;
+    int write_accept;
+    int expected;
+    cfg_write(ln_addr(lane, LN_STATUS), value);
+    write_accept = last_accept;
+    if (cycle > write_accept + offset)
+      fail($sformatf("lane %0d: cycle a + %0d (%0d) passed before the read after the clear could start", lane,
+                     offset, write_accept + offset));
+    while (cycle < write_accept + offset)
+      @(negedge core_clk);
+    cfg_read_words(ln_addr(lane, LN_STATUS), 1, words, header_accept);
+    expected = (offset >= CLEAR_READ) ? 0 : set_flags;
+    if (header_accept != write_accept + offset)
+      fail($sformatf("lane %0d: the LN_STATUS read after the clear was accepted in cycle a + %0d, not a + %0d", lane,
+                     header_accept - write_accept, offset));
+    else if (words[0][2:1] != expected[2:1])
+      fail($sformatf("lane %0d: LN_STATUS underflow %0d, overflow %0d in cycle a + %0d after the clear (a = %0d); expected %0d, %0d",
+                     lane, words[0][1], words[0][2], offset, write_accept, expected[1], expected[2]));
+  endtask
+
   // Underflow of a running lane whose ADC clock stops before a rising edge (interface, section Lane
   // ports). The last word written is then the one driven two words before the last driven word, and
   // the read register holds its later sample in cycle u. LN_STATUS shows running and underflow as they
@@ -1283,8 +1310,7 @@ module brc_tb;
     reset_lane(lane);
     adc_held[lane] = 0;
     lane_start(lane, adc_words[lane] - 1);
-    cfg_write(ln_addr(lane, LN_STATUS), 32'h02);
-    wait_cycles(20);
+    clear_case(lane, 32'h02, CLEAR_READ, 32'h02);
     expect_read(ln_addr(lane, LN_STATUS), 32'h01, 32'h07, "LN_STATUS after an underflow and its clear");
     write_lane(lane);
     channel_calibrated[channel] = 1;
@@ -1594,17 +1620,19 @@ module brc_tb;
     expect_read(ln_addr(2, LN_STATUS), 32'h02, 32'h06, "writing 0 leaves the flags");
     cfg_write(ln_addr(2, LN_STATUS), 32'h19);
     expect_read(ln_addr(2, LN_STATUS), 32'h02, 32'h06, "writing bits 0, 3 and 4 leaves the flags");
-    cfg_write(ln_addr(2, LN_STATUS), 32'h02);
-    wait_cycles(20);
+    clear_case(2, 32'h02, CLEAR_READ - 1, 32'h02);
     expect_read(ln_addr(2, LN_STATUS), 32'h01, 32'h07, "writing 1 to bit 1 clears the flags");
-    adc_half_ps[6] = 3 * half_ps / 2;
-    wait_cycles(60);
-    adc_half_ps[6] = 2 * half_ps;
-    expect_read(ln_addr(6, LN_STATUS), 32'h04, 32'h04, "overflow after a fast ADC clock");
-    restart_lane(6, 0);
-    cfg_write(ln_addr(6, LN_STATUS), 32'h04);
-    wait_cycles(20);
-    expect_read(ln_addr(6, LN_STATUS), 32'h01, 32'h07, "writing 1 to bit 2 clears the flags");
+
+    // Two overflows, read at a + 2 and a + 3 after their clears
+    for (int k = 0; k < 2; k++) begin
+      adc_half_ps[6] = 3 * half_ps / 2;
+      wait_cycles(60);
+      adc_half_ps[6] = 2 * half_ps;
+      expect_read(ln_addr(6, LN_STATUS), 32'h04, 32'h04, "overflow after a fast ADC clock");
+      restart_lane(6, 0);
+      clear_case(6, 32'h04, CLEAR_READ - 1 + k, 32'h04);
+      expect_read(ln_addr(6, LN_STATUS), 32'h01, 32'h07, "writing 1 to bit 2 clears the flags");
+    end
     wait_cycles(200);
     expect_read(ln_addr(6, LN_STATUS), 32'h01, 32'h07, "no flag at nominal clock rates");
     expect_read(ln_addr(2, LN_STATUS), 32'h01, 32'h07, "no flag at nominal clock rates");
