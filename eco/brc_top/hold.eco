@@ -2,8 +2,14 @@
 #
 # The flow's constraints leave scan_en free and time the ports against the
 # core clock, so the shift mode's port budgets against the scan clock hold
-# only by the margin that routing keeps. Flat timing reads a port's hold 4 to
-# 6 ps worse than the top alone, so the repair keeps 15 ps in hand.
+# only by the margin that routing keeps. The scan clock reaches the top's
+# registers later than the core clock does, so the configuration inputs need
+# more hold in shift mode than their functional setup budget can give. The
+# repair sees only the shift mode: on the routed wires a 10 ps margin took
+# 179 hold buffers and left the functional setup of those inputs 41 ps
+# short, and 5 ps took 72 and left it 10.5 ps short. At 0 ps it mends only
+# real misses and pads the ends that meet hold narrowly, which took 46
+# buffers on the closing layout and left those inputs +4 ps of setup.
 
 kind functional
-repair hold shift margin 15
+repair hold shift margin 0

@@ -9,6 +9,7 @@ if {$repair_mode ne ""} {
 }
 
 set ::clock_tree_built 1
+source flow/brc_lane/setup.tcl
 source flow/common/corners.tcl
 source flow/common/closing.tcl
 

@@ -1,5 +1,5 @@
 # Libraries, design, constraints and wire estimate of the top at the slow
-# and the fast corner
+# and the fast corner, or at those that TIMING_CORNERS names
 
 source flow/common/kit.tcl
 source flow/common/checks.tcl
@@ -22,8 +22,9 @@ suppress_message STA 1140
 # Libraries
 # The memories have a typical view only, which both corners take. The lane
 # enters as its own view of each corner.
-define_corners slow fast
-foreach corner {slow fast} {
+set timing_corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : {slow fast}}]
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
   foreach file [kit_liberty $corner $vts] {
     read_liberty -corner $corner $file
   }

@@ -8,9 +8,24 @@ suppress_message STA 3792
 source flow/eco/change_list.tcl
 lassign [read_change_list $::env(CHANGE_LIST)] kind repair_mode statements
 
-# A repair times the routed database in its mode's sign-off constraints
+# A repair times the routed database in its mode's sign-off constraints, at
+# the corner that its check binds at. With both corners in one session the
+# scan clock's latency mixes them, and the hold repair mended misses that
+# each corner alone does not have.
 if {$repair_mode ne ""} {
   set ::env(SDC_FILE) constraints/brc_top.$repair_mode.sdc
+  set checks {}
+  foreach statement $statements {
+    set arguments [lassign $statement where command]
+    if {$command eq "repair" && [lindex $arguments 0] ni $checks} {
+      lappend checks [lindex $arguments 0]
+    }
+  }
+  if {$checks eq "hold"} {
+    set ::env(TIMING_CORNERS) fast
+  } elseif {$checks eq "setup"} {
+    set ::env(TIMING_CORNERS) slow
+  }
 }
 
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 # ECO stage on a routed database, by a change list. The level's eco.tcl
-# reads the list, loads the database at both corners in the repairs' mode
-# and sets the routing layers first.
+# reads the list, loads the database in the repairs' mode at the corners
+# that their checks bind at, and sets the routing layers first.
 
 puts "eco: $::env(CHANGE_LIST), $kind, [llength $statements] statements"
 
@@ -12,11 +12,17 @@ file delete $violation_report $congestion_report
 set block [ord::get_db_block]
 
 # Extraction ahead of a repair
-# The repair's log still speaks of a wire estimate from the placement
-# (EST-0328), yet with this extraction ahead of it the top's hold ECO found
-# 29 ends and added 31 cells, and without it 49 ends and 54 cells.
+# The timer sees the extracted wires only once they are written and read
+# back as SPEF, as in the final stage. Without that it timed every path with
+# no wires at all and read hold misses that the routed wires do not have.
+# The constraints are read again so that the port budgets count from the
+# mean clock arrival on these wires.
 if {$repair_mode ne ""} {
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef $stage_dir/eco.spef
+  read_spef $stage_dir/eco.spef
+  delete_clock [all_clocks]
+  read_constraints $sdc_file
 }
 
 # Cells before the change, to find what it adds and resizes

@@ -11,6 +11,7 @@ suppress_message STA 3793
 suppress_message STA 1140
 
 set ::clock_tree_built 1
+source flow/$::env(DESIGN)/setup.tcl
 source flow/common/setup.tcl
 
 # The constraints are read again once the wires are extracted, so that the
