@@ -128,10 +128,14 @@ the *Wetaskiwin-BRC plan* unless the *Wetaskiwin-BRC interface* is named.
        east edge. The IR limit is split as 0.5% for the lane and 2.5%
        for the top, with bumps about 35 um apart over the macro arm, and an
        IR run comes with the first power grid. The bump array is anchored
-       on the skew buffers.
-     - The sign-off IR check at each level, the IR run on the first grid in
-       the run records, and the IR run on the routed top with the
-       requirements' macro powers (``make top-ir-routed``).
+       on the skew buffers. The sign-off loads each skew buffer with its
+       own model's 5.87 mW and the specification's 3 mW, so the top's mesh
+       has the widest straps the deck allows and each skew buffer a local
+       M6 and M7 grid four times denser than the core's.
+     - The sign-off IR check at each level, and the IR run on the routed
+       top with the sign-off's macro loads, which also judges the drop at
+       the lanes' pins with the lane's own drop against 3%
+       (``make top-ir-routed``).
    * - R10
      - The lane core was sized from the netlist before scan. SDFHx1 is 25%
        larger than DFFHQNx1 and scan added 11 to 13% of area on this kit,

@@ -474,18 +474,25 @@ The static IR limit of 3% per rail is shared as 0.5% inside the lane and
 2.5% at the top, because their drops add. The lane has M1 and M2 rails and
 straps up to M5, with its supply pins on the M5 straps. The top has straps
 on M5 (0.12 um every 5.4 um), M6 (0.288 um every 5.4 um) and M7 (0.544 um
-every 10.8 um), a mesh of 2 um straps every 8.64 um on M8 and M9, and macro
-grids whose M5 straps cross each SRAM's M4 supply pins every 2.16 um.
+every 10.8 um), a mesh on M8 and M9, and macro grids whose M5 straps cross
+each SRAM's M4 supply pins every 2.16 um.
+
+The skew buffers draw the densest current of the die. Each is loaded in the
+analysis with its own model's power on the workload (5.87 mW, nearly all on
+its two clock pins) and the specification's 3 mW on top, 8.87 mW in a macro
+of 8.36 x 28 um. Most of the drop to them was the lateral path through the
+mesh (*run 17*), so the mesh has the widest straps the deck allows, 2 um,
+at its 1 um wide-metal spacing, which is one strap of each rail every 6 um.
+Each skew buffer also has M6 straps every 1.35 um and M7 straps every
+2.16 um over it, four times the core's density, stacked down to its M5
+straps.
 
 The chip's bumps are modelled on M9 on a 34.56 um checkerboard over the arm
-and the lane array, 26 for each rail, on one M9 strap in four, so the grid is
-never fed at every strap. M8 and M9 are too resistive to carry much current
-sideways, and the skew buffers draw the densest current of the die (3 mW in
-each 8.36 x 28 um macro), so the array is anchored on them. Its east column
-stands as far east as a 16 um pad fits, 8 um inside the die's edge, and its
-north row crosses the middle of the north skew buffers. The top's IR analysis loads each lane's M5 pins
-with the lane's own power as well as the macros' 5, 3 and 2 mW, because the
-lanes draw most of the current through the top's mesh.
+and the lane array, 26 for each rail. The array is anchored on the skew
+buffers. Its east column stands as far east as a 16 um pad fits, 8 um inside
+the die's edge, and its north row crosses the middle of the north skew
+buffers. The top's IR analysis loads each lane's M5 pins with the lane's own
+power, because the lanes draw most of the current through the top's mesh.
 
 Scan
 ----

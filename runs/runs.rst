@@ -4,12 +4,15 @@ Runs
 One row per run that decided something. Figures are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV, 10% derate on the typical-only macros and
 30 ps setup uncertainty, unless a row says otherwise. Clocks are ideal before
-the clock tree. Hold at the placement stage is before any hold repair.
+the clock tree. Hold at the placement stage is before any hold repair. The
+commit of runs 1 to 16 is the one that added the run's record. From run 17
+on it is the commit whose tree the run built.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - commit
      - level
      - stage reached
      - WNS (ps)
@@ -21,6 +24,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - cell area (um2)
      - record
    * - 1
+     - ``80deb30``
      - lane
      - synthesis, TAPS 6, 8, 10
      - -43 (estimate)
@@ -32,6 +36,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 2,340
      - *Run 1: lane size against TAPS*
    * - 2
+     - ``80deb30``
      - lane
      - global and detailed placement
      - +5.6
@@ -43,6 +48,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 2,527
      - *Run 2: lane placement*
    * - 3
+     - ``80deb30``
      - top
      - floorplan, grid, first IR
      -
@@ -54,6 +60,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      - *Run 3: top floorplan and first IR*
    * - 4
+     - ``80deb30``
      - top
      - global and detailed placement
      - +46.7
@@ -65,6 +72,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 6,114
      - *Run 4: top placement*
    * - 5
+     - ``90f03c4``
      - lane
      - routed, GDS, whole sign-off
      - +24.3 (sign-off)
@@ -76,6 +84,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 2,683
      - *Run 5: lane routed and signed off*
    * - 6
+     - ``9e5ec76``
      - top
      - routed, GDS, whole sign-off
      - +59.7 (sign-off)
@@ -87,6 +96,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 6,876
      - *Run 6: top routed and signed off*
    * - 7
+     - ``33a1519``
      - both
      - own checks on the routed design
      - +22.3 (flat, func, slow)
@@ -98,6 +108,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      - *Run 7: the project's own checks on the routed design*
    * - 8
+     - ``dffd67b``
      - lane
      - rebuilt from an empty build, whole sign-off
      - +24.3 (sign-off)
@@ -109,6 +120,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 2,683
      - *Run 8: lane bench, mutants and a passing sign-off*
    * - 9
+     - ``dffd67b``
      - top
      - hold ECO on the routed top, whole sign-off, own checks
      - +53.3 (sign-off)
@@ -120,6 +132,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 6,878
      - *Run 9: top hold ECO and sign-off*
    * - 10
+     - ``dffd67b``
      - top
      - bump array anchored on the skew buffers, whole sign-off
      - +53.3 (sign-off)
@@ -131,6 +144,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 6,878
      - *Run 10: IR drop at the skew buffers*
    * - 11
+     - ``8fcb8ae``
      - both
      - make signoff from a clean clone
      - +24.3 lane, +53.3 top (sign-off)
@@ -142,6 +156,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      - *Run 11: make signoff from a clean clone*
    * - 12
+     - ``e7216b9``
      - both
      - hand-off views and timing by mode and corner, layout of runs 9 and 10
      - +17.0 lane, +49.0 top (hand-off's own parasitics)
@@ -153,6 +168,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      - *Run 12: hand-off of the routed levels*
    * - 13
+     - ``979c3c2``
      - both
      - timing of run 10's layout again: the ECO stage's hold figure, insertion, offsets
      -
@@ -164,6 +180,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      - *Run 13: timing evidence on the routed design*
    * - 14
+     - ``d966eb3``
      - lane
      - bench with bound assertions, bench and mutants in sign-off
      -
@@ -175,6 +192,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      -
      - *Run 14: bench assertions, underflow timing and the two collisions*
    * - 15
+     - ``dc8668a``
      - both
      - spare cells, both levels to GDS, part of the sign-off
      - +40.2 lane, +11.8 top (sign-off)
@@ -186,6 +204,7 @@ the clock tree. Hold at the placement stage is before any hold repair.
      - 2,731 and 6,856
      - *Run 15: spare cells at both levels*
    * - 16
+     - ``1495492``
      - both
      - ECO stage by change list: the top's hold ECO, the lane's functional and metal-only change
      - +49.0 top of run 9, +33.6 lane with spare cells (stage, func, slow)
