@@ -331,13 +331,14 @@ $(LANE_ECO_RTL) &: $(LANE_RTL) $(LANE_ECO_PATCH)
 	patch -p1 -d $(LANE_ECO_DIR)/source < $(LANE_ECO_PATCH)
 
 # Synthesis of the patched sources
-$(LANE_ECO_DIR)/keys/synth: $(LANE_ECO_RTL) $(LANE_SDC_FILES) tools/synth.tcl tools/synth.sh flow/common/kit.tcl FORCE
-	$(call stage_key,$(LANE_ENV) $(LANE_PARAMETERS) $(SYNTH_DONT_USE))
+$(LANE_ECO_DIR)/keys/synth: $(LANE_ECO_RTL) $(LANE_SDC_FILES) $(LANE_SETUP) tools/synth.tcl tools/synth.sh \
+  flow/common/kit.tcl FORCE
+	$(call stage_key,$(LANE_SYNTH_ENV) $(LANE_PARAMETERS))
 
 $(LANE_ECO_NETLIST) &: $(LANE_ECO_DIR)/keys/synth
 	@rm -rf $(LANE_ECO_DIR)/synth
-	$(call logged,$(LANE_ECO_DIR)/logs/synth.log,env $(LANE_ENV) RTL_FILES='$(LANE_ECO_RTL)' \
-	  PARAMETERS='$(LANE_PARAMETERS)' BLACKBOXES= DONT_USE='$(SYNTH_DONT_USE)' \
+	$(call logged,$(LANE_ECO_DIR)/logs/synth.log,env $(LANE_SYNTH_ENV) RTL_FILES='$(LANE_ECO_RTL)' \
+	  PARAMETERS='$(LANE_PARAMETERS)' BLACKBOXES= \
 	  SYNTH_DIR=$(LANE_ECO_DIR)/synth $(SYNTH_RUN))
 	@grep -h '^cells\|^registers\|^worst slack' $(LANE_ECO_DIR)/synth/results.txt
 
