@@ -53,6 +53,9 @@ $(HANDOFF)/gds/$(1).gds: $(basename $($(1)_DB)).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+$(HANDOFF)/spares/$(1).spares.txt: $(basename $($(1)_DB)).def flow/handoff/tables.py
+	$(HANDOFF_TABLES) spares --definition $$< --output $$@
+
 $(HANDOFF)/netlist/$(1).v: $(basename $($(1)_DB)).v
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -138,8 +141,8 @@ $(HANDOFF)/power/bumps.toml: $(TOP_DIR)/bumps.toml
 
 # Text views committed in handoff/, by level
 HANDOFF_TEXT_brc_lane := lef/brc_lane.lef $(foreach corner,$(HANDOFF_CORNERS),lib/brc_lane_$(corner).lib) \
-  schedule/brc_lane.skew.tcl timing/brc_lane.timing.txt
-HANDOFF_TEXT_brc_top := schedule/brc_top.skew.tcl timing/brc_top.timing.txt
+  schedule/brc_lane.skew.tcl timing/brc_lane.timing.txt spares/brc_lane.spares.txt
+HANDOFF_TEXT_brc_top := schedule/brc_top.skew.tcl timing/brc_top.timing.txt spares/brc_top.spares.txt
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_TEXT_$(level) += \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$(level).$(mode).$(corner).sdc))))
 HANDOFF_TEXT := $(HANDOFF_TEXT_brc_lane) $(HANDOFF_TEXT_brc_top)

@@ -122,3 +122,8 @@ built = "build/handoff/schedule/brc_lane.skew.tcl"
 [[rebuilt]]
 committed = "handoff/timing/brc_lane.timing.txt"
 built = "build/handoff/timing/brc_lane.timing.txt"
+
+
+[[rebuilt]]
+committed = "handoff/spares/brc_lane.spares.txt"
+built = "build/handoff/spares/brc_lane.spares.txt"

@@ -314,6 +314,40 @@ def power(args):
     write_lines(args.output, lines)
 
 
+# Spare cells
+
+SPARE_COMPONENT = re.compile(
+    r"^\s*-\s+(spare_\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def spares(args):
+    text = read_text(args.definition)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise HandoffError(f"{args.definition}: no UNITS line")
+    scale = float(units.group(1))
+    rows = []
+    for line in text.splitlines():
+        match = SPARE_COMPONENT.match(line)
+        if match:
+            name, cell, x, y, orient = match.groups()
+            rows.append(f"{name:28} {cell:26} {int(x) / scale:10.3f} {int(y) / scale:10.3f}  {orient}")
+    if not rows:
+        raise HandoffError(f"{args.definition}: no spare cell")
+    counts = {}
+    for row in rows:
+        cell = row.split()[1]
+        counts[cell] = counts.get(cell, 0) + 1
+    summary = ", ".join(f"{count} {cell}" for cell, count in sorted(counts.items()))
+    lines = header_lines("#", generated_note(args.definition) + [
+        f"{len(rows)} cells of the spare clusters, tie cells included: {summary}.",
+        "Inputs are tied and outputs open. Place is the cell's origin in um.",
+        "",
+        f"{'instance':28} {'cell':26} {'x':>10} {'y':>10}  orient",
+    ])
+    write_lines(args.output, lines + sorted(rows))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -345,6 +379,11 @@ def main():
     command.add_argument("--slack", required=True)
     command.add_argument("--output", required=True)
     command.set_defaults(run=offsets)
+
+    command = commands.add_parser("spares", help="spare cells of a routed DEF with their places")
+    command.add_argument("--definition", required=True, help="the routed DEF")
+    command.add_argument("--output", required=True)
+    command.set_defaults(run=spares)
 
     command = commands.add_parser("power", help="IR drop by rail, loads and bumps of the top")
     command.add_argument("--top-report", required=True)
