@@ -23,6 +23,18 @@ set_input_delay {*}$scan_edge -min 0 $scan_inputs
 set_output_delay {*}$scan_edge -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_edge -min 0 [get_ports scan_out*]
 
+# Functional ports in shift mode
+# The scan clock reaches the registers later than the core clock does, so
+# the configuration inputs need more hold against it than they need against
+# the core clock. Both budgets stand here, so that hold repair on these
+# inputs also sees their functional setup.
+set shift_inputs [get_ports {adc_data* cfg_in_data* cfg_in_valid cfg_out_ready}]
+set_input_delay {*}$scan_edge -max 4000 -add_delay $shift_inputs
+set_input_delay {*}$scan_edge -min 0 -add_delay $shift_inputs
+set shift_outputs [get_ports {cfg_in_ready cfg_out_data* cfg_out_valid out_data* out_valid*}]
+set_output_delay {*}$scan_edge -max 4000 -add_delay $shift_outputs
+set_output_delay {*}$scan_edge -min 0 -add_delay $shift_outputs
+
 # scan_mode changes only while the clocks are stopped, so no path from it is
 # timed.
 set_input_delay 0 -clock scan_clk [get_ports scan_mode]

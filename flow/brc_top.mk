@@ -114,7 +114,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/keys/route
 
 # ECO on the routed database by the top's change list: the hold of the
 # ports in the shift mode's sign-off constraints
-TOP_CHANGE_LIST := eco/brc_top/hold.eco
+TOP_CHANGE_LIST := eco/brc_top/closing.eco
 
 TOP_ECO_ENV_slow = $(TOP_ENV) EXTRA_LIBERTY=$(TOP_LANE_LIB_slow)
 TOP_ECO_ENV_fast = $(TOP_ENV) EXTRA_LIBERTY=$(TOP_LANE_LIB_fast)

@@ -195,7 +195,7 @@ estimate_parasitics -placement
 # Each memory's clock pins, 25 fF each, get a buffer of their own. Its input
 # joins the tree net nearest the memory that reaches the buffer before the
 # scheduled arrival at both corners, latest first, among the tree's buffers
-# within 250 um. Delay stages in front of the buffer then bring it to the
+# within 150 um. Delay stages in front of the buffer then bring it to the
 # slow corner's schedule within half a stage.
 set scheduled [dict create]
 foreach entry $clock_offsets {
@@ -203,12 +203,27 @@ foreach entry $clock_offsets {
     dict set scheduled $sink [list [dict get $entry slow] [dict get $entry fast]]
   }
 }
+# Only the tree behind the core clock multiplexer carries the scan clock in
+# shift mode. The port's own root buffer stands ahead of it, and a memory
+# tapped there would shift on the core clock.
 set tree_drivers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && ![catch {clock_late [$inst getName]/Y slow}]} {
-    lappend tree_drivers $inst
+set nets [list [[$core_mux findITerm Y] getNet]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {![$iterm isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend tree_drivers $inst
+    }
+    lappend nets [$output getNet]
   }
 }
+set tree_drivers [lmap inst $tree_drivers {expr {[catch {clock_late [$inst getName]/Y slow}] ? [continue] : $inst}}]
 set driver_times [dict create]
 foreach driver $tree_drivers {
   set output "[$driver getName]/Y"
@@ -256,12 +271,12 @@ dict for {name iterms} $memories {
   foreach driver $tree_drivers {
     lassign [$driver getLocation] x y
     set distance [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]
-    if {$distance <= 250.0} {
+    if {$distance <= 150.0} {
       lappend candidates [list $driver $distance]
     }
   }
   if {[llength $candidates] == 0} {
-    error "clock: no tree buffer within 250 um of $name"
+    error "clock: no tree buffer within 150 um of $name"
   }
 
   # The buffer's delay is measured on a first tap at the nearest net. The

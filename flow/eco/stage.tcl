@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 set touched_nets [dict create]
 proc touch_net {net} {
   global touched_nets
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
     dict set touched_nets [$net getName] $net
   }
 }
@@ -94,6 +94,7 @@ foreach statement $statements {
       foreach iterm [$inst getITerms] {
         touch_net [$iterm getNet]
       }
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
     }
     resize {

@@ -116,7 +116,7 @@ ECO stage of each level (`flow/brc_top/eco.tcl`, `flow/brc_lane/eco.tcl`)
 applies a change list from `eco/` to the routed database, legalizes only the
 cells that it adds or resizes, and routes only the nets whose pins changed.
 An RTL change that goes with an ECO is a patch in `eco/`, which make applies
-to a copy of the sources in `build/`. The top's list `eco/brc_top/hold.eco`
+to a copy of the sources in `build/`. The top's list `eco/brc_top/closing.eco`
 runs in `make top` between routing and the final layout. The lane's released
 flow has no ECO stage.
 
