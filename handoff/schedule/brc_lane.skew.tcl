@@ -18,7 +18,7 @@
 #
 # sinks                    built slow      built fast        setup in       setup out         hold in        hold out   shift hold in  shift hold out
 # ---------------------------------------------------------------------------------------------------------------------------------------------------
-# u_mixer.accumulator      -44 to -24      -26 to -16           55/75           35/11           28/10           23/38           28/10           23/38
+# u_mixer.accumulator      -44 to -25      -26 to -16           59/81           42/17           27/10           23/37           27/10           23/37
 
 set clock_offsets {}
 

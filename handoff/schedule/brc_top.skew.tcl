@@ -35,11 +35,11 @@
 #
 # sinks                                   built slow      built fast        setup in       setup out         hold in        hold out   shift hold in  shift hold out
 # ------------------------------------------------------------------------------------------------------------------------------------------------------------------
-# u_align*.u_skew_ram_*.u_macro/rclk      -83 to -63      -55 to -36          69/126          50/-26          39/-12         143/176          43/-12         152/197
-# u_align*.u_skew_ram_*.u_macro/wclk      -84 to -64      -56 to -37         352/407               -          26/-29               -          26/-29               -
-# u_coef_ram*.u_macro/clk                 -62 to -57      -42 to -37         108/151         338/281           35/-2         156/187           35/-2         156/187
-# u_corr.u_corr_ram*.u_macro/clk          -80 to -72      -50 to -42          98/160          157/77            53/3         178/216            53/3         178/216
-# u_trim_loop.partial                       33 to 46        21 to 29           82/45          78/120           21/50           31/13           21/50           31/13
+# u_align*.u_skew_ram_*.u_macro/rclk      -78 to -59      -45 to -33         115/163            63/2           28/-7         155/183           28/-7         155/183
+# u_align*.u_skew_ram_*.u_macro/wclk      -78 to -59      -46 to -33         375/423               -          16/-26               -          16/-26               -
+# u_coef_ram*.u_macro/clk                 -67 to -64      -50 to -36         130/180         343/276           29/-7         145/184           29/-7         145/184
+# u_corr.u_corr_ram*.u_macro/clk          -83 to -56      -51 to -38         119/186          155/86          25/-13         164/202          25/-13         164/202
+# u_trim_loop.partial                       34 to 54        22 to 27           46/-2         115/149           21/44           28/10           21/44           28/10
 
 set clock_offsets {}
 
