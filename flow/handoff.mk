@@ -24,7 +24,6 @@ brc_lane_LIBERTY :=
 brc_lane_SDC_FILES := $(LANE_SDC_FILES)
 brc_lane_SKEW := $(LANE_SKEW)
 brc_lane_OFFSETS_BUILT := $(LANE_FINAL_DIR)/brc_lane.offsets.txt
-brc_lane_CHECK := lane
 
 brc_top_DB := $(TOP_FINAL_DIR)/brc_top.odb
 brc_top_ENV := DESIGN=brc_top VTS='$(TOP_VTS)' MACROS='$(TOP_MACROS)'
@@ -32,11 +31,10 @@ brc_top_LIBERTY = $(LANE_DIR)/views/brc_lane_$(1).lib
 brc_top_SDC_FILES := $(TOP_SDC_FILES)
 brc_top_SKEW := $(TOP_SKEW)
 brc_top_OFFSETS_BUILT := $(TOP_FINAL_DIR)/brc_top.tree.txt
-brc_top_CHECK := top
 
 # Slack that each scheduled offset buys, from the offset check of the routed
 # level
-HANDOFF_OFFSET_SLACK = $(BUILD)/checks/offsets/$($(1)_CHECK).offsets.csv
+HANDOFF_OFFSET_SLACK = $(BUILD)/checks/offsets/$(1).offsets.csv
 
 # Layout, GDS and netlists of each level: the flow's copies, and the netlist
 # with supply pins
