@@ -5,8 +5,12 @@ Wetaskiwin-BRC is handed to the chip as one hard macro, ``brc_top``, which
 contains eight placed copies of the hardened lane ``brc_lane`` and 14 kit
 SRAMs. Ports, registers and reset behaviour are given in *Wetaskiwin-BRC
 interface*, and function, floorplan and clocking in *Wetaskiwin-BRC plan*.
-The views and figures below are of the layout of runs 9 and 10, which run 12
-handed off.
+The views and figures below are of the closing layout of both levels, run 18.
+They come from the lane's whole sign-off, the project's own checks on the
+routed layout (``make check-routed``) and the hand-off's views. The top's
+whole sign-off of this layout was stopped after its placement check and
+wrote no report, so the figures that only it gives were not measured, and
+each is marked so below.
 
 Hand-off views
 --------------
@@ -54,6 +58,10 @@ changes, ``make handoff-views`` copies the new text views into
      - each scheduled offset with its reason, scheduled and built values and
        the slack it buys
      - no
+   * - ``spares/``
+     - every spare cell of the routed layout with its instance, cell, place
+       and orientation
+     - yes
    * - ``power/``
      - IR drop by rail from both sign-offs, the loads of the lanes and
        SRAMs, the bumps with their feed points and the feed points as TOML
@@ -67,15 +75,21 @@ clock arrival at that corner, so the file differs by corner. The kit has one
 set of extraction rules, so the three SPEF files of a level differ only in
 the last digits of a few values.
 
+Only the text views were built from this layout (``make handoff-views``),
+and the committed ones in ``handoff/`` are of run 18. ``power/`` needs the
+top's sign-off report, which this layout lacks. ``offsets/`` is not written
+either, as the section on scheduled offsets explains.
+
 Placement
 ---------
 
 ``brc_top`` is an L, placed as one macro. Its bounding box is 327.024 x
 291.6 um, with a notch of 155.52 x 153.36 um at the south-east corner that
 is left to the acquisition trigger. The L covers 71,510 um2. The top
-routes signals on M1 to M7. M8 and M9 carry the supply mesh (2 um straps
-every 8.64 um), which the chip's bumps feed from above, so the chip routes no
-wire over the block.
+routes signals on M1 to M7. M8 and M9 carry the supply mesh (2 um straps of
+each rail every 6 um), which the chip's bumps feed from above, so the chip
+routes no wire over the block. Over each skew buffer a local grid adds M6
+straps every 1.35 um and M7 straps every 2.16 um.
 
 ``brc_lane`` is 75.492 x 60.750 um. It routes on M1 to M5 and keeps M6 and M7
 free for the top's wires. Its supply pins are its M5 straps. The lanes are
@@ -186,23 +200,62 @@ Clocks
    * - ``core_clk``
      - north, M5, x = 171.5 um
      - 1.0625 GHz
-     - 522.9 ps to the latest register, 246.1 ps of it inside a lane
-       (run 9). Mean arrival 443 ps slow, 331 ps typical, 268 ps fast
-       (run 10)
+     - 565.7 ps to the latest register (a trim loop partial sum with its
+       late offset), and up to 271.0 ps from a lane's pin to its registers
    * - ``adc_clk0`` to ``adc_clk7``
      - west, beside each lane
      - 531.25 MHz, asynchronous to ``core_clk`` and to each other
-     - 307 to 329 ps (run 9)
+     - 303.4 to 325.3 ps
    * - ``scan_clk``
      - north, M5, x = 169.5 um
      - 100 MHz, only while ``scan_mode`` is 1
-     - mean arrival 635 ps slow, 394 ps fast (run 10)
+     - not measured
+
+The insertions are the clock figures check's on run 18, flat with the
+lanes' sign-off parasitics and the 5% late derate. Every kind of
+``core_clk`` sink meets the 600 ps limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - latest, slow
+     - latest, fast
+   * - macro clock pins
+     - 22
+     - 463.1 ps
+     - 243.1 ps
+   * - lanes' registers
+     - 15,920
+     - 531.2 ps
+     - 292.1 ps
+   * - scheduled registers of the top
+     - 35
+     - 565.7 ps
+     - 295.8 ps
+   * - unscheduled registers of the top
+     - 6,046
+     - 548.7 ps
+     - 280.1 ps
 
 A clock multiplexer stands beside each clock pin and passes ``scan_clk``
-while ``scan_mode`` is 1. The skew inside a lane is 15.5 ps and across the
-hierarchy 50.0 ps (run 9). The constraints take 30 ps of setup and 10 ps of
-hold uncertainty on every clock, which must cover the chip's jitter and
-skew at the pin.
+while ``scan_mode`` is 1. In this layout six of the eight skew buffers take
+``core_clk`` ahead of that multiplexer (see *Open items*). Over the
+unscheduled sinks the skew is 23.3 ps inside a lane, 45.4 ps among the top's
+own registers and 70.3 ps across the hierarchy at the slow corner, and
+13.5, 22.0 and 38.0 ps at the fast corner, against limits of 80 ps in a
+lane and 100 ps across the hierarchy. The constraints take 30 ps of setup
+and 10 ps of hold uncertainty on every clock, which must cover the chip's
+jitter and skew at the pin.
+
+The flow's final report of run 18 puts the mean ``core_clk`` arrival at the
+top's own 6,081 registers at 520.4 ps at the slow corner and 312.4 ps at
+the fast one. The lane's sign-off puts it at the lane's registers 234.4 ps
+after the lane's pin at the slow corner, 173.3 ps typical and 138.4 ps fast.
+The top's sign-off, which gives the mean arrivals of ``core_clk`` and
+``scan_clk`` from the top's pins at each corner, did not report on this
+layout.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the pin. To time the chip's logic against the block,
@@ -227,46 +280,112 @@ value and must be built within 20 ps of each.
      - built slow / fast (ps)
      - reason
    * - top
-     - skew buffers, ``rclk`` and ``wclk``
+     - skew buffers, ``rclk``
      - -70 / -44
-     - -78.3 to -61.2 / -49.3 to -33.3
-     - the macros' 50 ps hold on address, enable and write data, and the
-       read, half-word select and channel sum in one cycle
+     - -82.9 to -62.9 / -55.2 to -36.1
+     - the macros' 50 ps hold on read address and enable, and the read,
+       half-word select and channel sum in one cycle
+   * - top
+     - skew buffers, ``wclk``
+     - -70 / -44
+     - -83.6 to -63.5 / -55.8 to -36.7
+     - hold on the write word, address and enable
    * - top
      - coefficient RAMs, ``clk``
      - -70 / -44
-     - -70.3 to -62.5 / -45.5 to -38.0
+     - -62.0 to -56.9 / -41.7 to -37.2
      - hold on the 256 data bits and the address
    * - top
      - correlation RAMs, ``clk``
      - -70 / -44
-     - -67.1 to -64.0 / -50.6 to -39.2
+     - -80.3 to -72.2 / -50.1 to -42.0
      - hold on the holding register's data and the address
    * - top
-     - ``u_corr.accumulator`` (164 flops)
-     - +40 / +22
-     - +22.1 to +44.5 / +11.5 to +25.7
-     - two products added into the accumulator in one cycle
-   * - top
      - ``u_trim_loop.partial`` (35 flops)
-     - +50 / +28
-     - +33.5 to +42.9 / +18.4 to +25.4
+     - +40 / +22
+     - +33.3 to +45.8 / +20.6 to +29.4
      - difference, negation and add into the loop's accumulator
    * - lane
-     - ``u_mixer.accumulator``
+     - ``u_mixer.accumulator`` (31 flops in each lane)
      - -30 / -17
-     - -33.0 / -20.4
+     - -43.9 to -25.1 / -26.1 to -16.2
      - the path out of the NCO accumulator has one operand more than the
        path in
 
-The built values come from the final stage of the layout of runs 9 and 10.
+The built values are those of ``make check-offsets`` on run 18, with the
+lanes flat. Every sink lies within 20 ps of its schedule, the farthest
+13.9 ps off (the lanes' NCO accumulators at the slow corner). The flow's
+final report (``build/brc_top/final/brc_top.tree.txt``) gives the top's
+ranges within 0.5 ps of these, and the lane's offset as one figure,
+-30.5 ps slow and -18.9 ps fast. The clock figures check measures the fast
+corner against its own balanced arrival and reads these offsets 2 to 11 ps
+nearer zero, also within 20 ps of the schedule. The correlator's
+accumulators carry no offset, and the trim loop is scheduled at what was
+built before (the header of ``constraints/brc_top.skew.tcl`` gives the
+reasons).
+
 Every offset lies inside the block and is built from the block's own tree,
 so the chip's clock needs no offset of its own. A late offset counts
-against the 600 ps insertion limit, and the latest register is at
-522.9 ps. The slack that each offset buys goes into ``offsets/`` from the
-offset check's table (``build/checks/offsets/LEVEL.offsets.csv``). That
-check has not run on this layout, so ``make handoff`` stops at
-``offsets/`` and names the missing file.
+against the 600 ps insertion limit, and the latest register, a trim loop
+partial sum, is at 565.7 ps. The slack that each offset buys was measured
+by ``make check-offsets`` on run 18, in the functional mode. Slack is in ps
+as built / with the sinks balanced, setup at the slow corner and hold at the
+fast one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - setup in
+     - setup out
+     - hold in
+     - hold out
+   * - skew buffers, ``rclk``
+     - 69.2 / 125.7
+     - 49.8 / -25.9
+     - 39.3 / -11.5
+     - 143.3 / 176.2
+   * - skew buffers, ``wclk``
+     - 351.8 / 406.6
+     - none
+     - 25.6 / -28.8
+     - none
+   * - coefficient RAMs
+     - 108.4 / 151.2
+     - 337.5 / 280.6
+     - 35.1 / -2.2
+     - 156.3 / 187.3
+   * - correlation RAMs
+     - 98.0 / 160.5
+     - 157.0 / 76.6
+     - 52.9 / 2.8
+     - 177.6 / 216.3
+   * - ``u_trim_loop.partial``
+     - 82.4 / 45.0
+     - 77.9 / 120.4
+     - 20.8 / 50.1
+     - 30.8 / 12.6
+   * - ``u_mixer.accumulator``
+     - 59.3 / 80.9
+     - 42.2 / 17.0
+     - 27.4 / 10.4
+     - 23.0 / 37.4
+
+Balanced, the skew buffers would miss hold at the fast corner by 28.8 ps on
+their write ports and 11.5 ps on their read ports, and the coefficient RAMs
+by 2.2 ps, and the skew buffers' read path would miss setup by 25.9 ps. The
+trim loop's offset evens its paths in and out (82.4 and 77.9 ps), and the
+lanes' offset lifts the NCO's path out from 17.0 to 42.2 ps. The full
+figures, with the shift mode, are in
+``build/checks/offsets/brc_top.offsets.csv`` and ``brc_lane.offsets.csv``,
+and the two schedule files carry the table of their own entries.
+
+``make handoff`` does not join these into ``offsets/``. It looks for
+``build/checks/offsets/top.offsets.csv`` and ``lane.offsets.csv`` and takes
+only columns named for slack, while the check writes
+``brc_top.offsets.csv`` and ``brc_lane.offsets.csv`` with columns named by
+mode, corner and path. The chip should take the figures from the check's
+tables.
 
 Resets and scan
 ---------------
@@ -277,9 +396,10 @@ own clock with that clock running, and each domain can be reset alone. The
 constraints bound each reset pin to 565 ps from the pin to the lanes' pins
 and check no hold.
 
-``scan_mode`` selects ``scan_clk`` on every clock of the block and holds
-every synchronized reset inactive. It is static in both signed-off modes and
-may change only while every clock is stopped. A scan test runs as follows:
+``scan_mode`` selects ``scan_clk`` on every clock of the block, except at six
+skew buffers in this layout (see *Open items*), and holds every synchronized
+reset inactive. It is static in both signed-off modes and may change only
+while every clock is stopped. A scan test runs as follows:
 
 1. Stop ``core_clk`` and the eight ``adc_clk`` pins, then raise
    ``scan_mode``.
@@ -289,7 +409,7 @@ may change only while every clock is stopped. A scan test runs as follows:
 3. Lower ``scan_en`` for the capture cycles and raise it again to unload.
    The flow's constraints let ``scan_en`` change from the mean ``scan_clk``
    arrival at the registers to 4 ns after it. It reaches 6,144 pins through
-   a tree of 999 buffers.
+   a tree of 865 buffers.
 4. Stop ``scan_clk``, lower ``scan_mode``, restart the functional clocks and
    hold every reset low as above, since the registers hold scan data.
 
@@ -318,7 +438,7 @@ Interface timing at the pins
 
 Each budget counts from the mean arrival of the port's clock at the block's
 registers. The slacks are the worst of the three corners in the hand-off's
-timing tables (run 12).
+timing tables of run 18 (``handoff/timing/brc_top.timing.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -329,24 +449,30 @@ timing tables (run 12).
      - hold slack
    * - ``adc_data{i}``, input
      - data arrive 0 to 850 ps after their own ``adc_clk{i}``
-     - 594.1 ps (slow)
-     - 22.7 ps (fast)
+     - 536.4 ps (slow)
+     - 23.8 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - 49.0 ps (slow)
-     - 24.3 ps (fast)
+     - 2.6 ps (slow)
+     - 34.3 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 142.4 ps (slow)
-     - 44.4 ps (fast)
+     - 97.8 ps (slow)
+     - 45.7 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 190.0 ps (slow)
-     - 43.0 ps (fast)
+     - 129.0 ps (slow)
+     - 43.1 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
-     - 178.5 ps (slow)
-     - 10.1 ps (fast)
+     - 177.5 ps (slow)
+     - 18.7 ps (fast)
+
+The configuration inputs are the block's worst setup paths. The ECO stage's
+hold repair for the shift mode buffers them, and took the block's
+functional setup at the slow corner from 32.0 to 2.6 ps
+(``build/brc_top/eco.summary.txt``). The chip must keep these inputs within
+their 520 ps budget with nothing to spare.
 
 The ADC's data reach the high-band lanes across the low-band lane on M6 and
 M7, and the top keeps 200 ps of the 850 ps for that wire. Every input is
@@ -365,29 +491,35 @@ densest current of the block. The bump centres are in
 ``build/brc_top/bumps.txt``, and the feed points under ``[power]`` in the
 top's sign-off configuration.
 
+The top's sign-off gives the block's power on the workload, and with it the
+current of each rail and bump and the static IR drop at the top and at the
+lanes' supply pins. It did not report on this layout, so none of these was
+measured on run 18. The lane's own sign-off of run 18 measured its part:
+
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - current
-     - per bump
-     - static IR drop, top
-     - static IR drop, lane
+     - static IR drop, top (limit 2.5%)
+     - static IR drop at the lanes' pins
+     - static IR drop inside the lane (limit 0.5%)
    * - VDD
-     - 314.0 mA
-     - 12.1 mA
-     - 3.91% at ``u_align0.u_skew_ram_high`` (limit 2.5%)
-     - 0.16% (limit 0.5%)
+     - not measured
+     - not measured
+     - 0.175%, 1.22 mV at ``clkbuf_leaf_32_core_clk``
    * - VSS
-     - 314.0 mA
-     - 12.1 mA
-     - 4.02% at ``u_align3.u_skew_ram_high`` (limit 2.5%)
-     - 0.17% (limit 0.5%)
+     - not measured
+     - not measured
+     - 0.165%, 1.16 mV at ``clkbuf_leaf_2_core_clk``
 
-The currents are the sign-off's 219.8 mW on the workload at the typical
-supply of 0.7 V (run 10), shared evenly over the bumps. The drops are the
-sign-off's static analysis (runs 8 and 10). Each lane and SRAM loads the
-grid as follows in that analysis:
+The last sign-off IR analysis of the same grid ran on the layout of run 17,
+before the spare cells and the ECO stage's repair on extracted wires. It
+read 2.41% on VDD and 1.79% on VSS at and beside the skew buffers, and
+1.18% and 1.20% at the lanes' pins (*Run 17: the top's grid at the skew
+buffers*, section *Candidates*). Those figures are not of the closing
+layout.
+
+In the top's analysis each lane and SRAM loads the grid as follows:
 
 .. list-table::
    :header-rows: 1
@@ -397,39 +529,60 @@ grid as follows in that analysis:
      - locked power added
      - load
    * - ``u_lane0`` to ``u_lane7``
-     - 10.87 mW, from the lane's own sign-off (run 8)
+     - 10.89 mW, from the lane's own sign-off (run 18)
      - none
-     - 10.87 mW each
+     - 10.89 mW each
    * - eight skew buffers (``fakeregfile_64x64``)
-     - 5.87 to 5.88 mW
+     - not measured
      - 3 mW
-     - 8.87 to 8.88 mW each
+     - not measured
    * - four coefficient RAMs (``fakeram7_64x256``)
-     - 2.98 mW
+     - not measured
      - 5 mW
-     - 7.98 mW each
+     - not measured
    * - two correlation RAMs (``fakeram7_256x32``)
-     - 2.99 mW
+     - not measured
      - 2 mW
-     - 4.99 mW each
+     - not measured
 
 The locked power of each SRAM kind is the specification's figure and is
-added to the SRAM's own Liberty power. The lanes and SRAMs draw 199.9 mW of
-the 219.8 mW.
+added to the SRAM's own Liberty power on the workload, which only the top's
+sign-off measures.
 
 Spare cells
 -----------
 
 Each lane and the top carry spare cells for metal-only changes, about 1% of
-their logic cells at placement (176 in each lane and 416 in the top, run
-15). They stand in clusters on a regular grid, each of two NAND2x1, two
-NOR2x1, an INVx1, an INVx2, a BUFx2 and an SDFHx1, with its own TIEHIx1 and
-TIELOx1. The NAND2 inputs are tied high and all other inputs low, the
-flop's clock included, and the outputs are open. The spare flops are on no
-scan chain. Placement writes each spare's instance, cell and place to
-``build/brc_lane/place.spares.txt`` and ``build/brc_top/place.spares.txt``.
-The instances are named ``spare_<cluster>_<kind>``, so the routed DEF gives
-their final places.
+their logic cells at placement. They stand in clusters on a regular grid,
+each of two NAND2x1, two NOR2x1, an INVx1, an INVx2, a BUFx2 and an SDFHx1,
+with its own TIEHIx1 and TIELOx1. The NAND2 inputs are tied high and all
+other inputs low, the flop's clock included, and the outputs are open. The
+spare flops are on no scan chain. The instances are named
+``spare_<cluster>_<kind>``. ``handoff/spares/brc_lane.spares.txt`` and
+``handoff/spares/brc_top.spares.txt`` list every one of them with its cell,
+place and orientation in the routed layout of run 18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - logic spares
+     - tie cells
+     - cells listed
+   * - ``brc_lane``, in each of the eight lanes
+     - 22
+     - 176
+     - 44
+     - 220
+   * - ``brc_top``, its own
+     - 52
+     - 416
+     - 104
+     - 520
+
+The top's clusters all lie in its arm, between x = 173 and 308 um and
+y = 163 and 284 um.
 
 Modes and corners
 -----------------
@@ -452,16 +605,29 @@ Modes and corners
 
 The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast
 (FF, 0.77 V, 0 C), with 5% derates on cells and nets and 10% on the SRAMs,
-which have a typical view only. The lane passes its whole sign-off (run 8).
-The top passes every check but static IR drop (run 10). The hand-off's own
-timing (run 12), on the parasitics that the hand-off extracts, meets setup
-and hold with no failing endpoint in either mode at any corner. Its worst
-setup slack of the lane in ``func`` at the slow corner is 17.0 ps against the
-sign-off's 24.3 ps, because the sign-off extracts its own parasitics. The
-other figures lie within 4.5 ps of the sign-off's.
+which have a typical view only. The lane passes its whole sign-off (run 18),
+with a worst setup slack of 40.2 ps (``func``, slow) and a worst hold slack
+of 6.2 ps (``shift``, fast). The top's whole sign-off of run 18 was stopped
+after its placement check and wrote no report, so the top is not signed off
+on this layout.
+
+The hand-off's own timing (run 18), on the parasitics that the hand-off
+extracts, meets setup and hold with no failing endpoint in either mode at
+any corner at both levels. Its worst setup slack of the lane in ``func`` at
+the slow corner is 33.6 ps against the sign-off's 40.2 ps, because the
+sign-off extracts its own parasitics. The lane's other worst slacks lie
+within 1.1 ps of the sign-off's. The top's worst are 2.6 ps of setup
+(``func``, slow) and 15.2 ps of hold (both modes, fast). The project's flat
+timing of the whole block (``make check-routed``), with the lanes'
+sign-off parasitics, reads 12.9 ps of setup (slow) and 15.2 ps of hold
+(fast) in ``func``, and fails ``shift`` on the six skew buffers without a
+clock (see *Open items*).
 
 Open items
 ----------
+
+Nothing is pending in ``signoff/pending``. These items stand on the closing
+layout:
 
 .. list-table::
    :header-rows: 1
@@ -469,22 +635,27 @@ Open items
    * - item
      - figure
      - reason
-   * - top, static IR drop, VDD and VSS (``signoff/pending``)
-     - 3.91% and 4.02% against 2.5% (run 10)
-     - Each skew buffer draws 8.87 mW, its own power with the locked 3 mW
-       added, and most of the drop is the lateral path from the bumps
-       through M8 and M9. The grid at the skew buffers is being reworked.
-   * - slack bought by each scheduled offset
-     - not measured
-     - The offset check has not run on this layout, so ``make handoff``
-       stops at ``offsets/``.
-   * - spare cells
-     - none placed
-     - not yet in the flow
+   * - the top's whole sign-off of run 18
+     - no report
+     - The run was stopped after its placement check. The top's power, its
+       static IR drop by rail at the top and at the lanes' pins, its
+       sign-off slack and clock arrivals, and its DRC and LVS were not
+       measured on this layout.
+   * - clocks of six skew buffers in ``shift``
+     - 6 of 8 without ``scan_clk``
+     - The high-band skew buffers of ``u_align0`` and ``u_align1`` and both
+       of ``u_align2`` and ``u_align3`` are clocked from the first buffer of
+       the ``core_clk`` pin, ahead of the clock multiplexer, so
+       ``scan_mode`` does not give them ``scan_clk``. The flat timing check
+       fails ``shift`` on them. The scan chains, which hold no SRAM, shift
+       all the same (the scan shift check passes on 72 chains).
+   * - setup of the configuration inputs
+     - 2.6 ps (``func``, slow)
+     - The shift mode's hold repair in the ECO stage buffers these inputs.
+   * - ``offsets/`` of the hand-off
+     - not written
+     - ``make handoff`` looks for other file names and columns than the
+       offset check writes. The figures are in the check's tables.
    * - capture cycles of scan
      - not signed off
-     - Only the ``func`` and ``shift`` modes are signed off.
-
-The project's own IR run on the routed top (``make top-ir-routed``) loads
-each SRAM with its locked power alone and reads 1.51% and 1.33% (run 10).
-It understates the SRAMs' draw and no longer stands in for the limit.
+     - Only the ``func`` and ``shift`` modes are timed in sign-off.
