@@ -6,11 +6,9 @@ contains eight placed copies of the hardened lane ``brc_lane`` and 14 kit
 SRAMs. Ports, registers and reset behaviour are given in *Wetaskiwin-BRC
 interface*, and function, floorplan and clocking in *Wetaskiwin-BRC plan*.
 The views and figures below are of the closing layout of both levels, run 18.
-They come from the lane's whole sign-off, the project's own checks on the
-routed layout (``make check-routed``) and the hand-off's views. The top's
-whole sign-off of this layout was stopped after its placement check and
-wrote no report, so the figures that only it gives were not measured, and
-each is marked so below.
+They come from the whole sign-off of each level, both of which pass, the
+project's own checks on the routed layout (``make check-routed``, 7 of 7
+pass) and the hand-off's views.
 
 Hand-off views
 --------------
@@ -75,10 +73,11 @@ clock arrival at that corner, so the file differs by corner. The kit has one
 set of extraction rules, so the three SPEF files of a level differ only in
 the last digits of a few values.
 
-Only the text views were built from this layout (``make handoff-views``),
-and the committed ones in ``handoff/`` are of run 18. ``power/`` needs the
-top's sign-off report, which this layout lacks. ``offsets/`` is not written
-either, as the section on scheduled offsets explains.
+The committed text views in ``handoff/`` are of run 18, and both sign-offs
+found them equal to the ones built from this layout. ``offsets/`` joins the
+skew schedules, the offsets as built and the offset check's tables
+(``build/checks/offsets/LEVEL.offsets.csv``). ``power/`` is drawn from both
+sign-off reports and the top's power analysis.
 
 Placement
 ---------
@@ -200,20 +199,21 @@ Clocks
    * - ``core_clk``
      - north, M5, x = 171.5 um
      - 1.0625 GHz
-     - 565.7 ps to the latest register (a trim loop partial sum with its
-       late offset), and up to 271.0 ps from a lane's pin to its registers
+     - 554.2 ps to the latest register (a trim loop partial sum with its
+       late offset), and up to 270.4 ps from a lane's pin to its registers
    * - ``adc_clk0`` to ``adc_clk7``
      - west, beside each lane
      - 531.25 MHz, asynchronous to ``core_clk`` and to each other
-     - 303.4 to 325.3 ps
+     - 299.2 to 327.4 ps
    * - ``scan_clk``
      - north, M5, x = 169.5 um
      - 100 MHz, only while ``scan_mode`` is 1
-     - not measured
+     - 659.6 ps on average at the 179 registers that face the ports
 
-The insertions are the clock figures check's on run 18, flat with the
-lanes' sign-off parasitics and the 5% late derate. Every kind of
-``core_clk`` sink meets the 600 ps limit:
+The insertions of ``core_clk`` and ``adc_clk`` are the clock figures
+check's on run 18, flat with both levels' sign-off parasitics and the 5%
+late derate. The figure of ``scan_clk`` is the top's sign-off's. Every kind
+of ``core_clk`` sink meets the 600 ps limit:
 
 .. list-table::
    :header-rows: 1
@@ -224,45 +224,65 @@ lanes' sign-off parasitics and the 5% late derate. Every kind of
      - latest, fast
    * - macro clock pins
      - 22
-     - 463.1 ps
-     - 243.1 ps
+     - 446.2 ps
+     - 234.7 ps
    * - lanes' registers
      - 15,920
-     - 531.2 ps
-     - 292.1 ps
+     - 522.7 ps
+     - 288.5 ps
    * - scheduled registers of the top
      - 35
-     - 565.7 ps
-     - 295.8 ps
+     - 554.2 ps
+     - 284.6 ps
    * - unscheduled registers of the top
      - 6,046
-     - 548.7 ps
-     - 280.1 ps
+     - 517.4 ps
+     - 271.6 ps
 
 A clock multiplexer stands beside each clock pin and passes ``scan_clk``
-while ``scan_mode`` is 1. In this layout six of the eight skew buffers take
-``core_clk`` ahead of that multiplexer (see *Open items*). Over the
-unscheduled sinks the skew is 23.3 ps inside a lane, 45.4 ps among the top's
-own registers and 70.3 ps across the hierarchy at the slow corner, and
-13.5, 22.0 and 38.0 ps at the fast corner, against limits of 80 ps in a
-lane and 100 ps across the hierarchy. The constraints take 30 ps of setup
-and 10 ps of hold uncertainty on every clock, which must cover the chip's
-jitter and skew at the pin.
+while ``scan_mode`` is 1. Every memory takes its clock from the tree behind
+that multiplexer. Over the unscheduled sinks the skew is 23.3 ps inside a
+lane, 38.1 ps among the top's own registers and 59.9 ps across the
+hierarchy at the slow corner, and 13.5, 27.4 and 44.4 ps at the fast corner,
+against limits of 80 ps in a lane and 100 ps across the hierarchy. The
+constraints take 30 ps of setup and 10 ps of hold uncertainty on every
+clock, which must cover the chip's jitter and skew at the pin.
 
-The flow's final report of run 18 puts the mean ``core_clk`` arrival at the
-top's own 6,081 registers at 520.4 ps at the slow corner and 312.4 ps at
-the fast one. The lane's sign-off puts it at the lane's registers 234.4 ps
-after the lane's pin at the slow corner, 173.3 ps typical and 138.4 ps fast.
-The top's sign-off, which gives the mean arrivals of ``core_clk`` and
-``scan_clk`` from the top's pins at each corner, did not report on this
-layout.
+The top's sign-off of run 18 gives the mean arrival from the top's pins at
+the registers that face the ports (167 for ``core_clk``, 179 for
+``scan_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - ``func``
+     - 465.5 ps
+     - 347.9 ps
+     - 281.1 ps
+   * - ``scan_clk``
+     - ``shift``
+     - 659.6 ps
+     - 506.0 ps
+     - 417.6 ps
+
+The flow's final report (``build/brc_top/final/brc_top.tree.txt``) puts the
+mean ``core_clk`` arrival at all 6,081 of the top's own registers at
+501.2 ps at the slow corner and 300.0 ps at the fast one. The lane's
+sign-off puts it at the lane's registers 234.4 ps after the lane's pin at
+the slow corner, 173.3 ps typical and 138.4 ps fast.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the pin. To time the chip's logic against the block,
-take the block's insertion at that corner, as above, as the latency of the
-block's clock pin. The chip's clock tree must then deliver ``core_clk`` to
-the pin early by about that much where the chip's registers face the
-``cfg`` and ``out`` ports.
+take the sign-off's mean arrival at that corner, as above, as the latency
+of the block's clock pin. The chip's clock tree must then deliver
+``core_clk`` to the pin early by about that much where the chip's registers
+face the ``cfg`` and ``out`` ports.
 
 Scheduled offsets
 -----------------
@@ -282,28 +302,28 @@ value and must be built within 20 ps of each.
    * - top
      - skew buffers, ``rclk``
      - -70 / -44
-     - -82.9 to -62.9 / -55.2 to -36.1
+     - -76.9 to -57.8 / -45.2 to -32.5
      - the macros' 50 ps hold on read address and enable, and the read,
        half-word select and channel sum in one cycle
    * - top
      - skew buffers, ``wclk``
      - -70 / -44
-     - -83.6 to -63.5 / -55.8 to -36.7
+     - -76.8 to -57.8 / -45.8 to -32.4
      - hold on the write word, address and enable
    * - top
      - coefficient RAMs, ``clk``
      - -70 / -44
-     - -62.0 to -56.9 / -41.7 to -37.2
+     - -66.8 to -61.4 / -49.9 to -33.9
      - hold on the 256 data bits and the address
    * - top
      - correlation RAMs, ``clk``
      - -70 / -44
-     - -80.3 to -72.2 / -50.1 to -42.0
+     - -82.4 to -55.3 / -50.6 to -37.7
      - hold on the holding register's data and the address
    * - top
      - ``u_trim_loop.partial`` (35 flops)
      - +40 / +22
-     - +33.3 to +45.8 / +20.6 to +29.4
+     - +34.4 to +52.7 / +22.4 to +26.7
      - difference, negation and add into the loop's accumulator
    * - lane
      - ``u_mixer.accumulator`` (31 flops in each lane)
@@ -312,24 +332,24 @@ value and must be built within 20 ps of each.
      - the path out of the NCO accumulator has one operand more than the
        path in
 
-The built values are those of ``make check-offsets`` on run 18, with the
-lanes flat. Every sink lies within 20 ps of its schedule, the farthest
-13.9 ps off (the lanes' NCO accumulators at the slow corner). The flow's
-final report (``build/brc_top/final/brc_top.tree.txt``) gives the top's
-ranges within 0.5 ps of these, and the lane's offset as one figure,
--30.5 ps slow and -18.9 ps fast. The clock figures check measures the fast
-corner against its own balanced arrival and reads these offsets 2 to 11 ps
-nearer zero, also within 20 ps of the schedule. The correlator's
-accumulators carry no offset, and the trim loop is scheduled at what was
-built before (the header of ``constraints/brc_top.skew.tcl`` gives the
-reasons).
+The built values are those of the offset check on run 18 (``make
+check-routed``), with the lanes flat and both levels' sign-off parasitics.
+Every sink lies within 20 ps of its schedule, the farthest 14.7 ps off (a
+correlation RAM at the slow corner). The flow's final report
+(``build/brc_top/final/brc_top.tree.txt``) gives the top's ranges within
+3.3 ps of these, and every offset of the top within 14.0 ps of its
+schedule. The clock figures check measures the fast corner against its own
+balanced arrival and reads these offsets 2.4 to 9.4 ps nearer zero, also
+within 20 ps of the schedule. The correlator's accumulators carry no
+offset, and the trim loop is scheduled at what was built before (the header
+of ``constraints/brc_top.skew.tcl`` gives the reasons).
 
 Every offset lies inside the block and is built from the block's own tree,
 so the chip's clock needs no offset of its own. A late offset counts
 against the 600 ps insertion limit, and the latest register, a trim loop
-partial sum, is at 565.7 ps. The slack that each offset buys was measured
-by ``make check-offsets`` on run 18, in the functional mode. Slack is in ps
-as built / with the sinks balanced, setup at the slow corner and hold at the
+partial sum, is at 554.2 ps. The slack that each offset buys was measured
+by the same check on run 18, in the functional mode. Slack is in ps as
+built / with the sinks balanced, setup at the slow corner and hold at the
 fast one:
 
 .. list-table::
@@ -341,51 +361,49 @@ fast one:
      - hold in
      - hold out
    * - skew buffers, ``rclk``
-     - 69.2 / 125.7
-     - 49.8 / -25.9
-     - 39.3 / -11.5
-     - 143.3 / 176.2
+     - 120.8 / 168.9
+     - 68.9 / 9.0
+     - 26.9 / -7.5
+     - 154.1 / 181.7
    * - skew buffers, ``wclk``
-     - 351.8 / 406.6
+     - 381.7 / 428.5
      - none
-     - 25.6 / -28.8
+     - 13.7 / -26.2
      - none
    * - coefficient RAMs
-     - 108.4 / 151.2
-     - 337.5 / 280.6
-     - 35.1 / -2.2
-     - 156.3 / 187.3
+     - 144.0 / 191.9
+     - 348.1 / 281.3
+     - 26.2 / -8.1
+     - 146.5 / 185.6
    * - correlation RAMs
-     - 98.0 / 160.5
-     - 157.0 / 76.6
-     - 52.9 / 2.8
-     - 177.6 / 216.3
+     - 125.3 / 191.4
+     - 159.1 / 90.9
+     - 24.2 / -13.5
+     - 163.4 / 200.1
    * - ``u_trim_loop.partial``
-     - 82.4 / 45.0
-     - 77.9 / 120.4
-     - 20.8 / 50.1
-     - 30.8 / 12.6
+     - 51.7 / 5.4
+     - 122.5 / 156.9
+     - 21.3 / 43.9
+     - 27.4 / 8.9
    * - ``u_mixer.accumulator``
      - 59.3 / 80.9
      - 42.2 / 17.0
      - 27.4 / 10.4
      - 23.0 / 37.4
 
-Balanced, the skew buffers would miss hold at the fast corner by 28.8 ps on
-their write ports and 11.5 ps on their read ports, and the coefficient RAMs
-by 2.2 ps, and the skew buffers' read path would miss setup by 25.9 ps. The
-trim loop's offset evens its paths in and out (82.4 and 77.9 ps), and the
-lanes' offset lifts the NCO's path out from 17.0 to 42.2 ps. The full
-figures, with the shift mode, are in
-``build/checks/offsets/brc_top.offsets.csv`` and ``brc_lane.offsets.csv``,
-and the two schedule files carry the table of their own entries.
-
-``make handoff`` does not join these into ``offsets/``. It looks for
-``build/checks/offsets/top.offsets.csv`` and ``lane.offsets.csv`` and takes
-only columns named for slack, while the check writes
-``brc_top.offsets.csv`` and ``brc_lane.offsets.csv`` with columns named by
-mode, corner and path. The chip should take the figures from the check's
-tables.
+Balanced, every memory would miss hold at the fast corner, the skew
+buffers by 26.2 ps on their write ports and 7.5 ps on their read ports, the
+correlation RAMs by 13.5 ps and the coefficient RAMs by 8.1 ps, and the
+skew buffers' read path would keep only 9.0 ps of setup. The trim loop's
+offset lifts the setup of its path in from 5.4 to 51.7 ps and the hold of
+its path out from 8.9 to 27.4 ps, and the lanes' offset lifts the NCO's
+path out from 17.0 to 42.2 ps. The full figures, with the shift mode, are
+in ``build/checks/offsets/brc_top.offsets.csv`` and
+``brc_lane.offsets.csv``, which ``make handoff`` joins into ``offsets/``.
+The header of ``constraints/brc_lane.skew.tcl`` carries the lane's table as
+above. The header of ``constraints/brc_top.skew.tcl`` carries the table of
+an earlier run of the check on the final stage's own parasitics, whose
+figures differ from these by up to 14 ps.
 
 Resets and scan
 ---------------
@@ -396,10 +414,9 @@ own clock with that clock running, and each domain can be reset alone. The
 constraints bound each reset pin to 565 ps from the pin to the lanes' pins
 and check no hold.
 
-``scan_mode`` selects ``scan_clk`` on every clock of the block, except at six
-skew buffers in this layout (see *Open items*), and holds every synchronized
-reset inactive. It is static in both signed-off modes and may change only
-while every clock is stopped. A scan test runs as follows:
+``scan_mode`` selects ``scan_clk`` on every clock of the block and holds
+every synchronized reset inactive. It is static in both signed-off modes
+and may change only while every clock is stopped. A scan test runs as follows:
 
 1. Stop ``core_clk`` and the eight ``adc_clk`` pins, then raise
    ``scan_mode``.
@@ -409,7 +426,7 @@ while every clock is stopped. A scan test runs as follows:
 3. Lower ``scan_en`` for the capture cycles and raise it again to unload.
    The flow's constraints let ``scan_en`` change from the mean ``scan_clk``
    arrival at the registers to 4 ns after it. It reaches 6,144 pins through
-   a tree of 865 buffers.
+   a tree of 926 buffers.
 4. Stop ``scan_clk``, lower ``scan_mode``, restart the functional clocks and
    hold every reset low as above, since the registers hold scan data.
 
@@ -449,30 +466,37 @@ timing tables of run 18 (``handoff/timing/brc_top.timing.txt``).
      - hold slack
    * - ``adc_data{i}``, input
      - data arrive 0 to 850 ps after their own ``adc_clk{i}``
-     - 536.4 ps (slow)
-     - 23.8 ps (fast)
+     - 561.0 ps (slow)
+     - 28.7 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - 2.6 ps (slow)
-     - 34.3 ps (fast)
+     - 15.7 ps (slow)
+     - 37.1 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 97.8 ps (slow)
-     - 45.7 ps (fast)
+     - 73.2 ps (slow)
+     - 45.5 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 129.0 ps (slow)
-     - 43.1 ps (fast)
+     - 124.6 ps (slow)
+     - 30.8 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
-     - 177.5 ps (slow)
-     - 18.7 ps (fast)
+     - 279.6 ps (slow)
+     - 21.5 ps (fast)
 
-The configuration inputs are the block's worst setup paths. The ECO stage's
-hold repair for the shift mode buffers them, and took the block's
-functional setup at the slow corner from 32.0 to 2.6 ps
+The configuration inputs are the block's worst setup paths, in the hand-off's
+tables and in the top's sign-off (17.3 ps, ``cfg_in_valid`` to the
+register of ``cfg_in_ready``). The scan clock reaches the registers later
+than ``core_clk``, so these inputs need more hold in shift mode than in
+``func``. The flow's constraints carry the shift mode's port budgets beside
+the functional ones, so the routing stage's hold repair sees both. The ECO
+stage's change list, ``eco/brc_top/closing.eco``, moves three memory clock
+taps, and its hold repair in shift mode found nothing to repair. It added
+no cell, removed two delay stages and rerouted six nets, and the block's
+functional setup at the slow corner went from 15.9 to 15.7 ps
 (``build/brc_top/eco.summary.txt``). The chip must keep these inputs within
-their 520 ps budget with nothing to spare.
+their 520 ps budget, which leaves the block 15.7 ps.
 
 The ADC's data reach the high-band lanes across the low-band lane on M6 and
 M7, and the top keeps 200 ps of the 850 ps for that wire. Every input is
@@ -491,10 +515,12 @@ densest current of the block. The bump centres are in
 ``build/brc_top/bumps.txt``, and the feed points under ``[power]`` in the
 top's sign-off configuration.
 
-The top's sign-off gives the block's power on the workload, and with it the
-current of each rail and bump and the static IR drop at the top and at the
-lanes' supply pins. It did not report on this layout, so none of these was
-measured on run 18. The lane's own sign-off of run 18 measured its part:
+The top's sign-off of run 18 puts the block's power on the workload
+(``func``, typical corner) at 220.5 mW, of which 200.0 mW is drawn by the
+lanes and SRAMs as loaded below. Its static IR analysis feeds each rail at
+its 130 feed points. The drop at the lanes' supply pins is read from the
+same analysis at the pins of ``u_lane0`` to ``u_lane7``, and the drop
+inside the lane is the lane's own sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -504,20 +530,18 @@ measured on run 18. The lane's own sign-off of run 18 measured its part:
      - static IR drop at the lanes' pins
      - static IR drop inside the lane (limit 0.5%)
    * - VDD
-     - not measured
-     - not measured
+     - 2.457%, 17.20 mV at ``clock_memory36105``
+     - 1.18%, 8.25 mV at ``u_lane0``
      - 0.175%, 1.22 mV at ``clkbuf_leaf_32_core_clk``
    * - VSS
-     - not measured
-     - not measured
+     - 1.787%, 12.51 mV at ``u_align3.u_skew_ram_high.u_macro``
+     - 1.20%, 8.39 mV at ``u_lane2``
      - 0.165%, 1.16 mV at ``clkbuf_leaf_2_core_clk``
 
-The last sign-off IR analysis of the same grid ran on the layout of run 17,
-before the spare cells and the ECO stage's repair on extracted wires. It
-read 2.41% on VDD and 1.79% on VSS at and beside the skew buffers, and
-1.18% and 1.20% at the lanes' pins (*Run 17: the top's grid at the skew
-buffers*, section *Candidates*). Those figures are not of the closing
-layout.
+The worst VDD drop lies at the clock buffer of the skew buffer
+``u_align0.u_skew_ram_low``, at (302.5, 285.9) um near the north-east
+corner, and leaves 0.04 points of the 2.5% limit. The worst VSS drop lies
+at the south-east skew buffer.
 
 In the top's analysis each lane and SRAM loads the grid as follows:
 
@@ -533,21 +557,22 @@ In the top's analysis each lane and SRAM loads the grid as follows:
      - none
      - 10.89 mW each
    * - eight skew buffers (``fakeregfile_64x64``)
-     - not measured
+     - 5.87 mW each
      - 3 mW
-     - not measured
+     - 8.87 mW each
    * - four coefficient RAMs (``fakeram7_64x256``)
-     - not measured
+     - 2.98 mW each
      - 5 mW
-     - not measured
+     - 7.98 mW each
    * - two correlation RAMs (``fakeram7_256x32``)
-     - not measured
+     - 2.99 mW each
      - 2 mW
-     - not measured
+     - 4.99 mW each
 
 The locked power of each SRAM kind is the specification's figure and is
-added to the SRAM's own Liberty power on the workload, which only the top's
-sign-off measures.
+added to the SRAM's own Liberty power on the workload, as the top's
+sign-off measured it. The kit's SRAMs carry no other power figure, so the
+block's power and IR drop are estimates where they touch the SRAMs.
 
 Spare cells
 -----------
@@ -605,29 +630,29 @@ Modes and corners
 
 The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast
 (FF, 0.77 V, 0 C), with 5% derates on cells and nets and 10% on the SRAMs,
-which have a typical view only. The lane passes its whole sign-off (run 18),
-with a worst setup slack of 40.2 ps (``func``, slow) and a worst hold slack
-of 6.2 ps (``shift``, fast). The top's whole sign-off of run 18 was stopped
-after its placement check and wrote no report, so the top is not signed off
-on this layout.
+which have a typical view only. Both levels pass their whole sign-off on
+run 18. The lane's worst setup slack is 40.2 ps (``func``, slow) and its
+worst hold slack 6.2 ps (``shift``, fast). The top's worst setup slack is
+17.3 ps (``func``, slow) and its worst hold slack 12.0 ps (both modes,
+fast). The top's sign-off times each lane by its Liberty views, not flat.
 
 The hand-off's own timing (run 18), on the parasitics that the hand-off
 extracts, meets setup and hold with no failing endpoint in either mode at
 any corner at both levels. Its worst setup slack of the lane in ``func`` at
 the slow corner is 33.6 ps against the sign-off's 40.2 ps, because the
 sign-off extracts its own parasitics. The lane's other worst slacks lie
-within 1.1 ps of the sign-off's. The top's worst are 2.6 ps of setup
-(``func``, slow) and 15.2 ps of hold (both modes, fast). The project's flat
+within 1.1 ps of the sign-off's. The top's worst are 15.7 ps of setup
+(``func``, slow) and 13.8 ps of hold (both modes, fast). The project's flat
 timing of the whole block (``make check-routed``), with the lanes'
-sign-off parasitics, reads 12.9 ps of setup (slow) and 15.2 ps of hold
-(fast) in ``func``, and fails ``shift`` on the six skew buffers without a
-clock (see *Open items*).
+sign-off parasitics, passes in both modes. It reads 25.0 ps of setup (slow)
+and 11.1 ps of hold (fast) in ``func``, and 317.2 ps of setup (slow) and
+13.8 ps of hold (fast) in ``shift``.
 
 Open items
 ----------
 
-Nothing is pending in ``signoff/pending``. These items stand on the closing
-layout:
+Nothing is pending in ``signoff/pending``. These weaknesses stand on the
+closing layout:
 
 .. list-table::
    :header-rows: 1
@@ -635,27 +660,26 @@ layout:
    * - item
      - figure
      - reason
-   * - the top's whole sign-off of run 18
-     - no report
-     - The run was stopped after its placement check. The top's power, its
-       static IR drop by rail at the top and at the lanes' pins, its
-       sign-off slack and clock arrivals, and its DRC and LVS were not
-       measured on this layout.
-   * - clocks of six skew buffers in ``shift``
-     - 6 of 8 without ``scan_clk``
-     - The high-band skew buffers of ``u_align0`` and ``u_align1`` and both
-       of ``u_align2`` and ``u_align3`` are clocked from the first buffer of
-       the ``core_clk`` pin, ahead of the clock multiplexer, so
-       ``scan_mode`` does not give them ``scan_clk``. The flat timing check
-       fails ``shift`` on them. The scan chains, which hold no SRAM, shift
-       all the same (the scan shift check passes on 72 chains).
-   * - setup of the configuration inputs
-     - 2.6 ps (``func``, slow)
-     - The shift mode's hold repair in the ECO stage buffers these inputs.
-   * - ``offsets/`` of the hand-off
-     - not written
-     - ``make handoff`` looks for other file names and columns than the
-       offset check writes. The figures are in the check's tables.
    * - capture cycles of scan
      - not signed off
-     - Only the ``func`` and ``shift`` modes are timed in sign-off.
+     - Only the ``func`` and ``shift`` modes are timed in sign-off. The
+       capture paths are timed only by the flow's constraints.
+   * - static IR drop on VDD at the top
+     - 2.457% against 2.5%
+     - The margin is 0.04 points, at the clock buffer of
+       ``u_align0.u_skew_ram_low``. The SRAMs load the grid with their
+       Liberty power and the specification's locked figure, so an SRAM that
+       draws more would take the margin.
+   * - setup of the configuration inputs
+     - 15.7 ps (``func``, slow)
+     - The chip's drivers must meet the 520 ps budget of these inputs.
+   * - timing of the SRAMs' paths
+     - estimates
+     - The SRAMs have a typical timing view only, which the other corners
+       take with a 10% derate.
+   * - DRC and LVS
+     - SRAMs empty, DRC sampled
+     - The SRAMs are empty cells, so the chip's DRC and LVS must merge
+       their GDS. The sign-off's DRC ran its deck on 198 of the top's 990
+       windows and 36 of the lane's 56. Its LVS traced the metal to the
+       cells' pins and extracted no device, as the kit has no LVS deck.
