@@ -33,11 +33,11 @@
 #
 # sinks                                   built slow      built fast        setup in       setup out         hold in        hold out   shift hold in  shift hold out
 # ------------------------------------------------------------------------------------------------------------------------------------------------------------------
-# u_align*.u_skew_ram_*.u_macro/rclk      -78 to -59      -45 to -33         115/163            63/2           28/-7         155/183           28/-7         155/183
-# u_align*.u_skew_ram_*.u_macro/wclk      -78 to -59      -46 to -33         375/423               -          16/-26               -          16/-26               -
-# u_coef_ram*.u_macro/clk                 -67 to -64      -50 to -36         130/180         343/276           29/-7         145/184           29/-7         145/184
-# u_corr.u_corr_ram*.u_macro/clk          -83 to -56      -51 to -38         119/186          155/86          25/-13         164/202          25/-13         164/202
-# u_trim_loop.partial                       34 to 54        22 to 27           46/-2         115/149           21/44           28/10           21/44           28/10
+# u_align*.u_skew_ram_*.u_macro/rclk      -77 to -58      -45 to -32         121/169            69/9           27/-8         154/182           27/-8         154/182
+# u_align*.u_skew_ram_*.u_macro/wclk      -77 to -58      -46 to -32         382/428               -          14/-26               -          14/-26               -
+# u_coef_ram*.u_macro/clk                 -67 to -61      -50 to -34         144/192         348/281           26/-8         146/186           26/-8         146/186
+# u_corr.u_corr_ram*.u_macro/clk          -82 to -55      -51 to -38         125/191          159/91          24/-14         163/200          24/-14         163/200
+# u_trim_loop.partial                       34 to 53        22 to 27            52/5         122/157           21/44            27/9           21/44            27/9
 
 set clock_offsets {}
 

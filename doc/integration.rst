@@ -400,10 +400,8 @@ its path out from 8.9 to 27.4 ps, and the lanes' offset lifts the NCO's
 path out from 17.0 to 42.2 ps. The full figures, with the shift mode, are
 in ``build/checks/offsets/brc_top.offsets.csv`` and
 ``brc_lane.offsets.csv``, which ``make handoff`` joins into ``offsets/``.
-The header of ``constraints/brc_lane.skew.tcl`` carries the lane's table as
-above. The header of ``constraints/brc_top.skew.tcl`` carries the table of
-an earlier run of the check on the final stage's own parasitics, whose
-figures differ from these by up to 14 ps.
+The headers of ``constraints/brc_top.skew.tcl`` and
+``constraints/brc_lane.skew.tcl`` carry the same tables.
 
 Resets and scan
 ---------------

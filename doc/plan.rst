@@ -350,10 +350,14 @@ level                  synthesized  placed    routed    note
 =====================  ===========  ========  ========  =========================
 lane, TAPS 6           13,495
 lane, TAPS 8           15,389
-lane, TAPS 10          17,139       17,578    19,064    the build's value
-top's own cells        28,164       43,001    52,318    lanes' own cells not counted
-whole block                         183,625   204,830   eight lanes and the top
+lane, TAPS 10          17,139       17,754    19,574    the build's value
+top's own cells        27,882       44,680    55,384    lanes' own cells not counted
+whole block                         186,712   211,976   eight lanes and the top
 =====================  ===========  ========  ========  =========================
+
+The placed and routed counts are those of the closing layout (run 18),
+spare cells included (176 logic spares in each lane and 416 in the top, with
+their tie cells in the routed counts).
 
 The lane is 37% under its estimate at the largest accepted ``TAPS``, because
 its multipliers are narrower than the estimate assumed (12-bit taps against
@@ -363,7 +367,7 @@ accumulators), the packet parser and register file 6,100, and the placed top
 gains about 14,800 buffers on the long buses to the lanes. The clock trees
 and hold repair add the rest of the routed count. No logic was added or
 removed to move these figures. They come from the synthesis, placement and
-sign-off runs recorded in ``runs/`` (runs 1, 8 and 9).
+sign-off runs recorded in ``runs/`` (runs 1, 8, 9 and 18).
 
 Floorplan
 ---------

@@ -215,3 +215,27 @@ on it is the commit whose tree the run built.
      - 52,318 top; lane 1 added and 1 removed, or none
      -
      - *Run 16: the ECO stage by change list*
+   * - 17
+     - ``86198dc``
+     - top
+     - grid at the skew buffers, sign-off IR, slack and clocks of the routed top
+     - +45.5 (sign-off)
+     - 0
+     - +15.3 (shift, fast, sign-off)
+     - 0
+     - 0
+     -
+     -
+     - *Run 17: the top's grid at the skew buffers*
+   * - 18
+     - ``93a478e``
+     - both
+     - closing layout, whole sign-off of both levels with --record, own checks
+     - +40.2 lane, +17.3 top (sign-off)
+     - 0
+     - +6.2 lane, +12.0 top (sign-off)
+     - 0
+     - 0
+     - 19,574 and 55,384
+     - 2,733 and 7,171
+     - *Run 18: the closing layout of both levels*

@@ -13,13 +13,13 @@ ASAP7 and the core clock 1.0625 GHz.
 
 ![routed top](runs/brc_top.png)
 
-**Status: the lane is signed off; the top is open on one item.** Both
-levels are routed to GDS. The lane's whole sign-off run is SIGNOFF PASS
-(run 8). The top's passes every check but static IR drop (run 10): each
-skew buffer draws 8.87 mW, its own Liberty power with the specification's
-3 mW added, and the drop at the skew buffers reads 3.91% on VDD and 4.02% on
-VSS against 2.5%. The grid at the skew buffers is being reworked.
-`signoff/pending` lists the item with its figures.
+**Status: both levels are signed off.** Both levels are routed to GDS and
+each level's whole sign-off run is SIGNOFF PASS in both modes at the slow,
+typical and fast corners (run 18), with nothing pending in
+`signoff/pending`. The project's own checks pass on the same layout. The
+figures below come from run 18, which built and signed off commit
+`93a478e`; later commits change no file that the build reads except the
+hand-off's scripts and the schedules' comment tables.
 
 The RTL is frozen at commit `29e70ac` (see the plan, section *Die outline
 and RTL freeze*). The die is an L of 71,510 um2 in a bounding box of
@@ -27,32 +27,32 @@ and RTL freeze*). The die is an L of 71,510 um2 in a bounding box of
 
 ## Targets
 
-Figures name the run in `runs/` that gave them. Sign-off runs are the whole
-`signoff run` of each level: run 8 for the lane, runs 9 and 10 for the top
-(the same layout; run 10 only moved the IR feed points).
+Figures name the run in `runs/` that gave them. Sign-off figures are of the
+whole `signoff run` of each level in run 18.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +24.3 ps, top +53.3 ps | 8, 10 |
-| hold, both modes, fast and slow corners | >= 0 | lane +11.7 ps, top +10.7 ps (shift, fast) | 8, 10 |
-| flat timing across the hierarchy | >= 0 | setup +22.3 ps, hold +9.8 ps (shift, fast) | 9 |
-| samples per cycle per channel | 2 | 2 | 8, 10 (bench workload) |
-| latency, FIFO read to channel output | 21 cycles | 18 | 8, 10 (bench workload) |
-| core_clk insertion from the top pin | 600 ps | 522.9 ps at the latest register (an accumulator with its late offset), every kind of sink within the limit | 9, 13 |
-| insertion inside a lane | 350 ps | 246.1 ps | 9 |
-| adc_clk insertion | 350 ps | 307 to 329 ps | 9 |
-| skew in a lane / across the hierarchy | 80 / 100 ps | 15.5 / 50.0 ps | 9 |
-| scheduled offsets against the schedule | 20 ps | within 20 ps at both corners, with the slack each buys in `build/checks/offsets/` | 9, 13 |
-| hold buffers, share of cell area | lane 8%, top 10% | 3.58%, 4.94% | 9 |
-| SLVT share | 35% | 0% at both levels | 8, 10 |
-| utilization at start | lane 58%, top 52% | 58.1%, 51.8% | 2, 3 |
-| channels between lanes | 12 um | 11.772 and 10.530 um | 3 |
-| static IR drop | lane 0.5%, top 2.5% | lane 0.17%; top 3.91% in sign-off (open), 1.51% with the requirements' macro powers | 8, 10 |
-| DRC, LVS, router violations | 0 | 0 at both levels | 8, 10 |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 8, 10 |
-| mutants | 85% (control 70%) | lane 86.7% (75%), top 90.0% (95%) | 8, 10 |
-| lane cells (estimate) | 27,000 | 17,139 synthesized, 19,064 routed | 1, 8 |
-| top's own cells (estimate) | 15,000 | 28,164 synthesized, 52,318 routed | 9, 10 |
+| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +17.3 ps (func) | 18 |
+| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +12.0 ps (func and shift, fast) | 18 |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +25.0 ps (func, slow), hold +11.1 ps (func, fast) and +13.8 ps (shift, fast) | 18 |
+| samples per cycle per channel | 2 | 2 | 18 (bench workload) |
+| latency, FIFO read to channel output | 21 cycles | 18 | 18 (bench workload) |
+| core_clk insertion from the top pin | 600 ps | 554.2 ps at the latest sink, a trim loop register with its late offset; memories 446.2 ps, lanes' registers 522.7 ps | 18 |
+| insertion inside a lane / adc_clk | 350 ps | 270.4 ps / 327.4 ps | 18 |
+| skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 59.9 ps | 18 |
+| scheduled offsets against the schedule | 20 ps | every offset within 14.7 ps at both corners, with the slack each buys in the schedule files | 18 |
+| hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 4.83% | 18 |
+| SLVT share | 35% | 0% at both levels | 18 |
+| utilization at start | lane 58%, top 52% | 58.1%, 52.2% | 18 |
+| static IR drop, top | 2.5% | VDD 2.46%, VSS 1.79% | 18 |
+| static IR drop, lane | 0.5% | VDD 0.17%, VSS 0.17% | 18 |
+| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% | 18 |
+| DRC, LVS, router violations | 0 | 0 at both levels | 18 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 18 |
+| mutants | 85% (control 70%) | lane 90.0% (85%), top 93.3% (95%) | 18 |
+| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 18 |
+| lane cells (estimate) | 27,000 | 17,139 synthesized, 19,574 placed | 1, 18 |
+| top's own cells (estimate) | 15,000 | 27,882 synthesized, 55,384 placed | 18 |
 
 The cell estimates could not be reached at any accepted crossover length;
 the plan's *Size* section explains the figures.
@@ -86,7 +86,7 @@ make ci          # the test command: the model's self-test, the bench with its i
                  # early sign-off of both levels, and the checks with their self-test
 make lane top    # both levels to GDS
 make signoff     # both levels from a clean build to GDS, the hand-off's text views, the sign-off command,
-                 # the project's checks and the routed top's IR run with the requirements' macro powers
+                 # the project's checks and the routed top's IR run with the sign-off's macro loads
 make handoff     # build/handoff for the chip: layouts, netlists, parasitics by corner, the lane's views,
                  # constraints and timing by mode and corner, offsets and supply, with checksums
 make handoff-views  # copies the hand-off's text views into handoff/
