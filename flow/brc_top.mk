@@ -228,6 +228,15 @@ $(TOP_DIR)/ir_routed.summary.txt: $(TOP_DIR)/keys/ir_routed
 	@cat $@
 	python3 checks/ir_limit.py --limit 2.5 --lane-limit 3.0 --lane-report $(LANE_SIGNOFF)/report.json $@
 
+# Maps of the top's sign-off IR run, the worst drop at the pins in each
+# square micron, red at the limit
+.PHONY: top-ir-map
+top-ir-map: $(TOP_DIR)/ir_map.VDD.png $(TOP_DIR)/ir_map.VSS.png
+
+$(TOP_DIR)/ir_map.%.png: $(TOP_SIGNOFF)/report.json flow/brc_top/ir_map.py
+	python3 flow/brc_top/ir_map.py $(TOP_SIGNOFF)/ir/$*.voltage.csv --net $* --supply 0.7 --limit 2.5 \
+	  --width 327.024 --height 291.6 --output $@
+
 # Pictures of the floorplan with its grid and of the placed top
 $(TOP_DIR)/floorplan.png: $(TOP_DIR)/floorplan.def $(TOP_LANE_LEF) flow/brc_top/picture.tcl flow/common/kit.tcl
 	$(call logged,$(TOP_DIR)/logs/floorplan_image.log,env QT_QPA_PLATFORM=offscreen VTS='$(TOP_VTS)' \
