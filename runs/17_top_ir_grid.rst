@@ -98,11 +98,12 @@ Other changes in this run
 -------------------------
 
 With the denser grid the south-east skew buffer found no tree buffer within
-150 um that reached it early enough, and its clock pins came 38 ps late. The
-memory taps are now sought within 250 um, and every skew buffer then landed
-within 13 ps at the slow corner and 19.4 ps at the fast one. The floorplan
-keeps the outline that was frozen with the RTL, so that the die stays within
-its area goal whatever the cells of a later change.
+150 um that reached it early enough, and its clock pins came 38 ps late.
+Taps sought within 250 um brought it in on this layout, but run 18 found
+that the wider search misplaced other taps, and went back to 150 um with a
+closing change list. The floorplan keeps the outline that was frozen with
+the RTL, so that the die stays within its area goal whatever the cells of a
+later change.
 
 What was not run
 ----------------
