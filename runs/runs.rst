@@ -239,3 +239,15 @@ on it is the commit whose tree the run built.
      - 19,574 and 55,384
      - 2,733 and 7,171
      - *Run 18: the closing layout of both levels*
+   * - 19
+     - ``deac162``
+     - both
+     - release 1.0: make signoff from a clean clone, signoff run --release at both levels, make handoff
+     - +40.2 lane, +17.3 top (sign-off)
+     - 0
+     - +6.2 lane, +12.0 top (sign-off)
+     - 0
+     - 0
+     - 19,574 and 55,384
+     - 2,733 and 7,171
+     - *Run 19: release 1.0 from a clean clone*
