@@ -85,8 +85,12 @@ def main():
         if cell.cell_index() != top.cell_index():
             sys.exit(f"gds: a second top cell {cell.name}")
 
+    # Without time stamps the same layout gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
     args.output.parent.mkdir(parents=True, exist_ok=True)
-    layout.write(str(args.output))
+    layout.write(str(args.output), save_options)
     print(f"gds: {args.output}, {len(used)} cell layouts, {top.child_instances()} instances, "
           f"{len(blocks)} blocks and {len(args.empty)} empty memories")
 
