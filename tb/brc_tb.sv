@@ -2216,6 +2216,76 @@ module brc_tb;
           tone_amplitude[lane][k] = tone_amplitude[lane][k] * factor;
   endtask
 
+  // Steps of tones first to 15, which had none before, cycling through the lanes' two output tones
+  // and their images, so that every tone has large sums
+  task automatic write_upper_tones(int first);
+    int words[$];
+    int count;
+    int sixty_fourths [4];
+    sixty_fourths = '{16, 14, 48, 50};
+    count = TONES - first;
+    for (int k = first; k < TONES; k++) begin
+      tone_steps[k] = sixty_fourths[k % 4] << 26;
+      words.push_back(tone_steps[k]);
+    end
+    cfg_write_words(TONE_STEP + first, words);
+    for (int k = first; k < TONES; k++)
+      tone_write[k] = last_accept - count + 1 + (k - first);
+  endtask
+
+  // All words of lanes 0 to 5 in the complete bank, read with the correlator stopped, so that no swap
+  // moves the complete bank, and then restarted with control word ctrl
+  task automatic read_tone_bank(int ctrl, output int words[$], output int bank);
+    int header_accept;
+    int sets;
+    int status;
+    cfg_write(CORR_CTRL, ctrl & ~1);
+    corr_sets(sets, status);
+    bank = status[16];
+    cfg_read_words(CORR_RAM, 6 * 32, words, header_accept);
+    cfg_write(CORR_CTRL, ctrl);
+  endtask
+
+  // Both banks as they are, for the words that the next tone mask must keep
+  int tone_snapshot [2][$];
+
+  task automatic snapshot_banks(int ctrl);
+    int words[$];
+    int first;
+    int bank;
+    read_tone_bank(ctrl, words, first);
+    tone_snapshot[first] = words;
+    bank = first;
+    for (int tries = 0; tries < 3 && bank == first; tries++) begin
+      wait_sets(1, 3000, 0);
+      read_tone_bank(ctrl, words, bank);
+    end
+    if (bank == first)
+      fail("no bank swap between two readbacks a set apart");
+    tone_snapshot[bank] = words;
+  endtask
+
+  // Words of the enabled tones against the model, and the disabled tones' words as they were
+  task automatic check_tone_mask(int ctrl, string what);
+    int words[$];
+    int bank;
+    int word_i;
+    int word_q;
+    int at;
+    read_tone_bank(ctrl, words, bank);
+    for (int lane = 0; lane < 6; lane++)
+      for (int tone = 0; tone < TONES; tone++) begin
+        at = 32 * lane + 2 * tone;
+        if (ctrl[16 + tone]) begin
+          expected_words(lane, tone, 5, corr_delta, word_i, word_q);
+          if (words[at] != word_i || words[at + 1] != word_q)
+            fail($sformatf("%s: lane %0d tone %0d reads I %0d Q %0d, model I %0d Q %0d", what, lane, tone,
+                           words[at], words[at + 1], word_i, word_q));
+        end else if (words[at] != tone_snapshot[bank][at] || words[at + 1] != tone_snapshot[bank][at + 1])
+          fail($sformatf("%s: disabled tone %0d of lane %0d changed in bank %0d", what, tone, lane, bank));
+      end
+  endtask
+
   task automatic run_corr();
     int sets;
     int status;
@@ -2225,6 +2295,7 @@ module brc_tb;
     int words[$];
     int header_accept;
     int stored[$];
+    watchdog_cycles = 30000;
     kept_valid[0] = 0;
     kept_valid[1] = 0;
     for (int lane = 0; lane < 6; lane++) begin
@@ -2294,6 +2365,23 @@ module brc_tb;
                      before_status));
     check_bank(3'b111, 2'b11, 5, 2, "bank after the readback");
     check_kept("bank after the readback");
+
+    // Tone masks with gaps, the first from tone 2 and the second its complement: every set visits
+    // each enabled tone once and only those
+    write_upper_tones(2);
+    snapshot_banks(32'h0003_0751);
+    cfg_write(CORR_CTRL, 32'h8a54_0751);
+    wait_sets(2, 4000, 0);
+    check_tone_mask(32'h8a54_0751, "tones 2, 4, 6, 9, 11 and 15");
+    scale_tones(3'b111, 1.25);
+    wait_cycles(200);
+    wait_sets(2, 4000, 0);
+    check_tone_mask(32'h8a54_0751, "tones 2, 4, 6, 9, 11 and 15, new amplitudes");
+    snapshot_banks(32'h8a54_0751);
+    cfg_write(CORR_CTRL, 32'h75ab_0751);
+    wait_sets(2, 6000, 0);
+    check_tone_mask(32'h75ab_0751, "tones 0, 1, 3, 5, 7, 8, 10 and 12 to 14");
+    note("tone masks checked");
     expect_checked(0, 1500, "correlator");
   endtask
 
