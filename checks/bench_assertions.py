@@ -13,7 +13,7 @@ ASSERTIONS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb"
 SHOWN = 5
 
 # Summary lines that the bound checkers print at the end of every run, and how many of each
-CHECKERS = {"u_fifo_assertions": 8, "u_lane_assertions": 8, "u_cfg_assertions": 1}
+CHECKERS = {"u_fifo_assertions": 8, "u_lane_assertions": 8, "u_cfg_assertions": 1, "u_align_assertions": 4}
 
 
 class CheckError(Exception):

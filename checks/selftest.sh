@@ -320,7 +320,7 @@ bench_assertions() {
 }
 
 for change in fifo_reads_early:rtl/brc_adc_fifo.sv lane_valid_early:rtl/brc_lane.sv cfg_loop_wins:rtl/brc_cfg.sv \
-    corr_sweep_short:tb/brc_tb.sv; do
+    corr_sweep_short:tb/brc_tb.sv align_word_flipped:rtl/brc_align.sv corr_tone4_inverted:rtl/brc_corr.sv; do
     patch --quiet --output=- "${change#*:}" "$cases/bench_${change%%:*}.diff" >"$work/bench_${change%%:*}.sv"
 done
 expect pass "bench assertions: PASS, 1 runs" bench_assertions \
@@ -337,6 +337,12 @@ expect fail "host_value_kept: LN_CORR of lane 0" bench_cfg_loop_wins \
 expect fail "no host write of LN_CORR met a gain loop update" bench_corr_sweep_short \
     bench_assertions bench_corr_sweep_short --simulator "${BENCH_ASSERTIONS_SIM:-}" --test loops \
     --replace "tb/brc_tb.sv=$work/bench_corr_sweep_short.sv"
+expect fail "skew_word_holds_both_pairs: a skew buffer word was written" bench_align_word_flipped \
+    bench_assertions bench_align_word_flipped --simulator "${BENCH_ASSERTIONS_SIM:-}" --test spectral \
+    --replace "rtl/brc_align.sv=$work/bench_align_word_flipped.sv"
+expect fail "the correlator completed 0 sets" bench_corr_tone4_inverted \
+    bench_assertions bench_corr_tone4_inverted --simulator "${BENCH_ASSERTIONS_SIM:-}" --test corr \
+    --replace "rtl/brc_corr.sv=$work/bench_corr_tone4_inverted.sv"
 expect error "cannot run no_such_simulator" bench_no_simulator \
     bench_assertions bench_no_simulator --simulator no_such_simulator --test spectral
 

@@ -110,6 +110,41 @@ module brc_cfg_assertions (
 
 endmodule
 
+// Skew buffer words
+module brc_align_assertions (
+  input logic             clk,
+  input logic             reset,
+  input logic             write_phase,
+  input logic [1:0][31:0] staged,
+  input logic [1:0][31:0] assembled
+);
+
+  int words = 0;
+  bit staged_known = 0;
+  logic [1:0][31:0] staged_before;
+
+  // A word is written at an edge where write_phase is 1, as {staged, assembled}, and the ports see the
+  // assembly register only through these words. It must then hold the pair staged in the cycle before,
+  // whatever it holds in the cycles between writes.
+  always @(posedge clk) begin
+    if (reset)
+      staged_known = 0;
+    else begin
+      if (write_phase && staged_known) begin
+        words++;
+        skew_word_holds_both_pairs: assert (assembled === staged_before)
+          else $error("%m: a skew buffer word was written with first pairs 0x%08h and 0x%08h, staged as 0x%08h and 0x%08h",
+                      assembled[0], assembled[1], staged_before[0], staged_before[1]);
+      end
+      staged_known = 1;
+    end
+    staged_before = staged;
+  end
+
+  final $display("ASSERTIONS %m: %0d skew buffer writes, each with the two pairs staged for it", words);
+
+endmodule
+
 bind brc_adc_fifo brc_fifo_assertions u_fifo_assertions (
   .core_clk     (core_clk),
   .core_reset   (core_reset),
@@ -135,4 +170,12 @@ bind brc_cfg brc_cfg_assertions u_cfg_assertions (
   .update_gain      (update_gain),
   .update_channel   (update_channel),
   .lane_correction  (lane_correction)
+);
+
+bind brc_align brc_align_assertions u_align_assertions (
+  .clk         (clk),
+  .reset       (reset),
+  .write_phase (write_phase),
+  .staged      (staged),
+  .assembled   (assembled)
 );
