@@ -239,3 +239,15 @@ on it is the commit whose tree the run built.
      - 19,574 and 55,384
      - 2,733 and 7,171
      - *Run 18: the closing layout of both levels*
+   * - 20
+     - ``414b4d6``
+     - top
+     - bench: tone masks with gaps in the correlation run, skew buffer word assertion; bench in sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Run 20: the top's two survivors in the window order and the skew buffer*
