@@ -78,3 +78,9 @@ Runs
 build/so_bench20 -j 4`` passed 14 of 14 and 21 of 21 items. In Verilator
 the correlation run now takes 1.4 s, against 0.3 s before, and the nine
 runs together take 4.8 s.
+
+``signoff run signoff/brc_top.toml --only bench,mutants --out
+build/so_mut20 -j 4`` drew the same mutants. It caught 29 of 30 (96.7%,
+93.3% before) and 19 of 20 control mutants (95%). The survivor at
+``brc_corr.sv:140`` is now caught by the correlation run. The main draw's
+one survivor is the equivalent mutant at ``brc_align.sv:70``.
