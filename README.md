@@ -21,7 +21,10 @@ described in *Wetaskiwin-BRC release 1.0*) was rebuilt from a clean
 clone of commit `deac162` and passed `make signoff` and the sign-off's
 release run at both levels (run 19). The figures below come from run 18,
 which built and signed off commit `93a478e`, and run 19 gave the same
-figures.
+figures. After the release, run 20 gave the top's two surviving mutants a
+test or, for the one that cannot reach a port, a bench assertion (29 of 30
+caught, 96.7%), and the top's GDS is now written without time stamps, so a
+rebuild gives the same file.
 
 The RTL is frozen at commit `29e70ac` (see the plan, section *Die outline
 and RTL freeze*). The die is an L of 71,510 um2 in a bounding box of
