@@ -8,7 +8,7 @@ include tools/checks.mk
 export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM BENCH_ASSERTIONS_SIM
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-offsets check-scan-shift \
-  check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions
+  check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions check-power-groups
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
@@ -58,7 +58,7 @@ define each_run
 	@mkdir -p $(1)
 	@failed=0; \
 	$(foreach name,$(2),$(call $(3),$(name)) > $(1)/$(name).log 2>&1 || failed=1; \
-	  awk '/^(flat timing|clock figures|offset slack|scan shift|reset outputs|hold area|parasitics)[ :]/ { shown = 1 } \
+	  awk '/^(flat timing|clock figures|offset slack|scan shift|reset outputs|hold area|parasitics|power groups)[ :]/ { shown = 1 } \
 	    shown && !/^wrote / { print } END { if (!shown) exit 1 }' $(1)/$(name).log || tail -5 $(1)/$(name).log;) \
 	test $$failed -eq 0
 endef
@@ -165,6 +165,17 @@ hold_area_run = $(OPENROAD) -python -exit -no_splash checks/hold_area.py --level
 
 check-hold-area:
 	$(call each_run,$(CHECK_DIR)/hold_area,lane top,hold_area_run)
+
+# Power of each level by group, from a sign-off's own power check, with the
+# top's SRAM ports. Another sign-off is given as, for example,
+# POWER_TOP_RUN=/path/top_signoff/full POWER_LANE_RUN=/path/lane_signoff/full.
+POWER_TOP_RUN ?= $(TOP_SIGNOFF_DIR)
+POWER_LANE_RUN ?= $(LANE_SIGNOFF_DIR)
+power_groups_run = python3 checks/power_groups.py --level $(1) \
+  $(if $(filter top,$(1)),--run $(POWER_TOP_RUN) --lane-run $(POWER_LANE_RUN) --limits signoff/brc_top.limits.toml,--run $(POWER_LANE_RUN))
+
+check-power-groups:
+	$(call each_run,$(BUILD)/checks2/power_groups,lane top,power_groups_run)
 
 # The lane's crossing exceptions in shift mode, where both ends run on the
 # scan clock: each endpoint a scan flop whose SE follows scan_en

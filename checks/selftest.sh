@@ -346,5 +346,34 @@ expect fail "the correlator completed 0 sets" bench_corr_tone4_inverted \
 expect error "cannot run no_such_simulator" bench_no_simulator \
     bench_assertions bench_no_simulator --simulator no_such_simulator --test spectral
 
+# Power by group, on a small sign-off folder of each level and on copies with one file changed
+power_groups() {
+    local top=$1
+    python3 checks/power_groups.py --run "$top" --level top --lane-run "$cases/power_lane" \
+        --limits "$cases/power_limits.toml"
+}
+
+power_case() {
+    rm -rf "$work/$1"
+    cp -r "$cases/power_top" "$work/$1"
+}
+
+power_case power_row_removed
+sed -i '/^clkbuf_0_core_clk\t/d' "$work/power_row_removed/power/instances.tsv"
+power_case power_row_short
+sed -i 's/^\(hold1\t[^\t]*\)\t[^\t]*/\1/' "$work/power_row_short/power/instances.tsv"
+power_case power_activity_unreadable
+sed -i '3i set ::so::scale 2' "$work/power_activity_unreadable/activity/activity.tcl"
+expect pass "power groups: PASS, the groups add up to 18.580 mW" power_groups_top power_groups "$cases/power_top"
+expect pass "power groups: PASS, the groups add up to 1.000 mW" power_groups_lane \
+    python3 checks/power_groups.py --run "$cases/power_lane" --level lane
+expect pass "projected top: 12.796 mW" power_groups_projection power_groups "$cases/power_top"
+expect fail "add up to 18.479 mW, not the sign-off's 18.580 mW" power_groups_row_removed \
+    power_groups "$work/power_row_removed"
+expect error "line 5: 5 fields, not 6" power_groups_row_short power_groups "$work/power_row_short"
+expect error "line 3: cannot read this line" power_groups_activity_unreadable \
+    power_groups "$work/power_activity_unreadable"
+expect error "no power figure" power_groups_missing power_groups "$work/missing"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
