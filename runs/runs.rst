@@ -263,3 +263,15 @@ on it is the commit whose tree the run built.
      -
      -
      - *Run 20: the top's two survivors in the window order and the skew buffer*
+   * - 21
+     - ``93a478e``
+     - both
+     - power by group and SRAM port accesses from run 18's sign-off, no build: 220.534 mW top, 10.887 mW lane
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Run 21: power baseline of release 1.0*
