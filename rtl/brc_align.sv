@@ -6,6 +6,7 @@
 module brc_align (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [31:0] low_pair,
   input  logic [31:0] high_pair,
   input  logic [7:0]  low_align,
@@ -81,6 +82,7 @@ module brc_align (
 
   brc_skew_ram u_skew_ram_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_phase),
     .write_address (write_address),
     .write_data    ({staged[0], assembled[0]}),
@@ -91,6 +93,7 @@ module brc_align (
 
   brc_skew_ram u_skew_ram_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_phase),
     .write_address (write_address),
     .write_data    ({staged[1], assembled[1]}),

@@ -350,6 +350,7 @@ module brc_corr (
 
   brc_corr_ram u_corr_ram0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (bank_enable[0]),
     .write_enable (filling[0] && writing),
     .address      (bank_address[0]),
@@ -359,6 +360,7 @@ module brc_corr (
 
   brc_corr_ram u_corr_ram1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (bank_enable[1]),
     .write_enable (filling[1] && writing),
     .address      (bank_address[1]),

@@ -1,6 +1,7 @@
-// Skew buffer of one lane, 64 words of two sample pairs
+// Skew buffer of one lane, 64 words of two sample pairs, each port clocked only when enabled
 module brc_skew_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data,
@@ -9,13 +10,31 @@ module brc_skew_ram (
   output logic [63:0] read_data
 );
 
+  logic write_clk;
+  logic read_clk;
+
+  // The macro's clock pins draw power on every edge, whatever its enables
+  brc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  brc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data)

@@ -541,6 +541,7 @@ module brc_top (
 
   brc_coef_ram u_coef_ram0 (
     .clk           (core_clock),
+    .scan_en       (scan_en),
     .read_enable   (coef_read[0]),
     .read_address  (coef_read_address),
     .write_enable  (coef_ram_write[0]),
@@ -551,6 +552,7 @@ module brc_top (
 
   brc_coef_ram u_coef_ram1 (
     .clk           (core_clock),
+    .scan_en       (scan_en),
     .read_enable   (coef_read[1]),
     .read_address  (coef_read_address),
     .write_enable  (coef_ram_write[1]),
@@ -561,6 +563,7 @@ module brc_top (
 
   brc_coef_ram u_coef_ram2 (
     .clk           (core_clock),
+    .scan_en       (scan_en),
     .read_enable   (coef_read[2]),
     .read_address  (coef_read_address),
     .write_enable  (coef_ram_write[2]),
@@ -571,6 +574,7 @@ module brc_top (
 
   brc_coef_ram u_coef_ram3 (
     .clk           (core_clock),
+    .scan_en       (scan_en),
     .read_enable   (coef_read[3]),
     .read_address  (coef_read_address),
     .write_enable  (coef_ram_write[3]),
@@ -583,6 +587,7 @@ module brc_top (
   brc_align u_align0 (
     .clk          (core_clock),
     .reset        (reset),
+    .scan_en      (scan_en),
     .low_pair     (lane_pair[0]),
     .high_pair    (lane_pair[1]),
     .low_align    (lane_align[0]),
@@ -595,6 +600,7 @@ module brc_top (
   brc_align u_align1 (
     .clk          (core_clock),
     .reset        (reset),
+    .scan_en      (scan_en),
     .low_pair     (lane_pair[2]),
     .high_pair    (lane_pair[3]),
     .low_align    (lane_align[2]),
@@ -607,6 +613,7 @@ module brc_top (
   brc_align u_align2 (
     .clk          (core_clock),
     .reset        (reset),
+    .scan_en      (scan_en),
     .low_pair     (lane_pair[4]),
     .high_pair    (lane_pair[5]),
     .low_align    (lane_align[4]),
@@ -619,6 +626,7 @@ module brc_top (
   brc_align u_align3 (
     .clk          (core_clock),
     .reset        (reset),
+    .scan_en      (scan_en),
     .low_pair     (lane_pair[6]),
     .high_pair    (lane_pair[7]),
     .low_align    (lane_align[6]),
