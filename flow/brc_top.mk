@@ -36,7 +36,7 @@ TOP_STAGE_TCL := $(TOP_SETUP) flow/brc_top/corners.tcl flow/brc_top/clocks.tcl $
 TOP_CORNER_ENV = $(TOP_ENV) LANE_LIBERTY_SLOW=$(TOP_LANE_LIB_slow) LANE_LIBERTY_FAST=$(TOP_LANE_LIB_fast) \
   SKEW_FILE=$(TOP_SKEW)
 
-.PHONY: top top-synth top-floorplan top-place top-clock top-route top-eco top-final top-gds top-lane-power top-ir top-ir-routed \
+.PHONY: top top-synth top-floorplan top-place top-clock top-route top-offsets top-eco top-final top-gds top-lane-power top-ir top-ir-routed \
   top-image top-bumps-check top-selftest clean-top
 top: top-final top-gds top-ir top-image top-bumps-check
 top-synth: $(TOP_NETLIST)
@@ -44,6 +44,7 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
 top-clock: $(TOP_DIR)/clock.odb
 top-route: $(TOP_DIR)/route.odb
+top-offsets: $(TOP_DIR)/eco.list
 top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_FINAL_DIR)/brc_top.def
 top-gds: $(TOP_FINAL_DIR)/brc_top.gds
@@ -112,20 +113,32 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/keys/route
 	  STAGE_DIR=$(TOP_DIR) $(PNR_RUN) flow/brc_top/route.tcl)
 	@cat $(TOP_DIR)/route.summary.txt
 
-# ECO on the routed database by the top's change list: the hold of the
-# ports in the shift mode's sign-off constraints
+# Memory clock offsets on the routed wires, written as changes ahead of the
+# top's change list for the ECO stage. The changes find their cells from the
+# skew schedule's pins on this database.
 TOP_CHANGE_LIST := eco/brc_top/closing.eco
+TOP_ECO_LIST := $(TOP_DIR)/eco.list
 
+$(TOP_DIR)/keys/offsets: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+  $(TOP_CHANGE_LIST) flow/brc_top/offsets.tcl $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV))
+
+$(TOP_ECO_LIST): $(TOP_DIR)/keys/offsets
+	$(call logged,$(TOP_DIR)/logs/offsets.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/route.odb \
+	  STAGE_DIR=$(TOP_DIR) OFFSET_LIST=$@ CLOSING_LIST=$(TOP_CHANGE_LIST) $(PNR_RUN) flow/brc_top/offsets.tcl)
+	@cat $(TOP_DIR)/offsets.txt
+
+# ECO on the routed database by that list
 TOP_ECO_ENV_slow = $(TOP_ENV) EXTRA_LIBERTY=$(TOP_LANE_LIB_slow)
 TOP_ECO_ENV_fast = $(TOP_ENV) EXTRA_LIBERTY=$(TOP_LANE_LIB_fast)
 
 $(TOP_DIR)/keys/eco: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
-  $(TOP_CHANGE_LIST) flow/brc_top/eco.tcl $(ECO_TCL) flow/eco/cells.tcl flow/eco/timing.tcl flow/eco/compare_cells.py \
+  $(TOP_ECO_LIST) flow/brc_top/eco.tcl $(ECO_TCL) flow/eco/cells.tcl flow/eco/timing.tcl flow/eco/compare_cells.py \
   $(TOP_STAGE_TCL) FORCE
 	$(call stage_key,$(TOP_CORNER_ENV))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/keys/eco
-	$(call logged,$(TOP_DIR)/logs/eco.log,env $(TOP_CORNER_ENV) CHANGE_LIST=$(TOP_CHANGE_LIST) \
+	$(call logged,$(TOP_DIR)/logs/eco.log,env $(TOP_CORNER_ENV) CHANGE_LIST=$(TOP_ECO_LIST) \
 	  INPUT_DB=$(TOP_DIR)/route.odb STAGE_DIR=$(TOP_DIR) $(PNR_RUN) flow/brc_top/eco.tcl)
 	$(call eco_checks,$(TOP_DIR),$(TOP_DIR)/route.odb,brc_top,TOP_ECO_ENV)
 	@cat $(TOP_DIR)/eco.summary.txt

@@ -30,31 +30,52 @@ proc add_buffer {load_pins cell location name} {
 estimate_parasitics -placement
 
 # Macro clock pins off the net
-# The builder would put the lanes and the memories on one macro tree of
-# their own, clocked apart from the registers. The lanes come back on the
-# trunk, the memories on the register tree where the schedule puts them.
+# The builder would put the lanes on one macro tree of their own, clocked
+# apart from the registers, so they come back on the trunk. Each memory port
+# is clocked through a clock gate of its own, which the builder would take
+# for a register. The gates come off the net too and are tapped later where
+# the schedule puts their memory pins.
 set core_mux [$block findInst u_core_clock_mux.u_cell]
 if {$core_mux eq "NULL"} {
   error "clock: no core clock multiplexer u_core_clock_mux.u_cell"
 }
 set core_net [[$core_mux findITerm Y] getNet]
 set lane_iterms {}
-set memory_iterms {}
 foreach iterm [$core_net getITerms] {
   set master [[$iterm getInst] getMaster]
-  if {![$master isBlock]} {
+  if {[$master isBlock] && [$master getName] eq "brc_lane"} {
+    lappend lane_iterms $iterm
+  }
+}
+set memory_iterms {}
+set gate_iterms {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "brc_lane"} {
     continue
   }
-  if {[$master getName] eq "brc_lane"} {
-    lappend lane_iterms $iterm
-  } else {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]
+        || [[[$gate findITerm CLK] getNet] getName] ne [$core_net getName]} {
+      error "clock: [$inst getName]/[[$iterm getMTerm] getName] is not clocked by a gate on the core clock"
+    }
     lappend memory_iterms $iterm
+    lappend gate_iterms [$gate findITerm CLK]
   }
 }
 if {[llength $lane_iterms] != 8 || [llength $memory_iterms] != 22} {
   error "clock: found [llength $lane_iterms] lane and [llength $memory_iterms] memory clock pins, not 8 and 22"
 }
-foreach iterm [concat $lane_iterms $memory_iterms] {
+foreach iterm [concat $lane_iterms $gate_iterms] {
   $iterm disconnect
 }
 
@@ -192,11 +213,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # Memory taps
-# Each memory's clock pins, 25 fF each, get a buffer of their own. Its input
-# joins the tree net nearest the memory that reaches the buffer before the
+# Each memory clock pin, 25 fF, has its clock gate beside it. The RTL's gate
+# gave the pin an edge of 390 ps at the slow corner, and the kit's strongest
+# gate drives it about as fast as a buffer would. The gates' clock pins join
+# the tree net nearest the memory that reaches the memory pin before the
 # scheduled arrival at both corners, latest first, among the tree's buffers
-# within 150 um. Delay stages in front of the buffer then bring it to the
-# slow corner's schedule within half a stage.
+# within 150 um. Delay stages in front of the gates then bring the pin to
+# the slow corner's schedule within half a stage.
+set memory_gate_cell ICGx8DC_ASAP7_75t_L
 set scheduled [dict create]
 foreach entry $clock_offsets {
   foreach sink [offset_sinks $entry] {
@@ -224,101 +248,180 @@ while {[llength $nets] > 0} {
   }
 }
 set tree_drivers [lmap inst $tree_drivers {expr {[catch {clock_late [$inst getName]/Y slow}] ? [continue] : $inst}}]
-set driver_times [dict create]
-foreach driver $tree_drivers {
-  set output "[$driver getName]/Y"
-  dict set driver_times $driver [list [clock_late $output slow] [clock_late $output fast]]
-}
-set own_mean [dict create slow [clock_mean $own_pins slow] fast [clock_mean $own_pins fast]]
 
-# The latest tree buffer that reaches the memory buffer before its targets
-# at both corners, or else the earliest one
-proc choose_tap {candidates driver_times delays targets} {
-  lassign $delays slow_delay fast_delay
-  lassign $targets slow_target fast_target
-  set best ""
-  foreach candidate $candidates {
-    set driver [lindex $candidate 0]
-    lassign [dict get $driver_times $driver] slow fast
-    set slow_arrival [expr {$slow + $slow_delay}]
-    set early [expr {$slow_arrival <= $slow_target && $fast + $fast_delay <= $fast_target}]
-    if {$best eq "" || $early > [lindex $best 0]
-        || ($early == [lindex $best 0] && ($early ? $slow_arrival > [lindex $best 1] : $slow_arrival < [lindex $best 1]))} {
-      set best [list $early $slow_arrival $driver]
+# A tree buffer and the buffers above it, up to the multiplexer
+proc tree_ancestors {driver tree_drivers} {
+  set chain {}
+  while {[lsearch -exact $tree_drivers $driver] >= 0} {
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
   }
-  return [lindex $best 2]
+  return $chain
 }
 
 set memories [dict create]
-foreach iterm $memory_iterms {
-  dict lappend memories [[$iterm getInst] getName] $iterm
+foreach iterm $memory_iterms gate_iterm $gate_iterms {
+  dict lappend memories [[$iterm getInst] getName] [list $iterm $gate_iterm]
 }
-set memory_buffers {}
+
+# Gates beside the pins, on the side of the macro edge that the pins are
+# on, which a flipped macro turns east
+set memory_gates {}
+dict for {name ports} $memories {
+  set macro_box [[$block findInst $name] getBBox]
+  set macro_middle [microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]
+  foreach port $ports {
+    lassign $port iterm gate_iterm
+    lassign [pin_location "$name/[[$iterm getMTerm] getName]"] x y
+    set gate [$gate_iterm getInst]
+    replace_cell [get_cells [$gate getName]] $memory_gate_cell
+    set width [microns [[$gate getMaster] getWidth]]
+    set gate_x [expr {$x > $macro_middle ? $x + 1.0 : $x - 1.0 - $width}]
+    $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    lappend memory_gates [$gate getName]
+  }
+}
+
+# Skew buffer branch
+# The skew buffers stand in two columns at the east edge, and below the
+# tree's root every level reaches them later than their schedule. A buffer
+# in the channel between each pair of columns drives eight gates, and a
+# strong buffer beside the root drives the long wire to the two. It is fed
+# three of the register tree's delay stages ahead of the root, so that every
+# skew buffer takes delay stages of its own to land on its schedule. Those
+# are set once the tree's delay stages are balanced again.
+set root_buffer [$block findInst [lindex [split $tree_root /] 0]]
+set root_net [[$root_buffer findITerm Y] getNet]
+set root_input [[$root_buffer findITerm A] getNet]
+set memory_branches {}
+foreach {side channels} {north {0 1} south {2 3}} {
+  set branch_pins {}
+  set branch_x 0.0
+  set branch_y 0.0
+  foreach channel $channels {
+    foreach band {low high} {
+      foreach port [dict get $memories u_align$channel.u_skew_ram_$band.u_macro] {
+        lassign $port iterm gate_iterm
+        $gate_iterm connect $root_net
+        set pin "[[$gate_iterm getInst] getName]/CLK"
+        lappend branch_pins $pin
+        lassign [pin_location $pin] x y
+        set branch_x [expr {$branch_x + $x}]
+        set branch_y [expr {$branch_y + $y}]
+      }
+    }
+  }
+  set count [llength $branch_pins]
+  set branch [add_buffer $branch_pins BUFx16f_ASAP7_75t_L [list [expr {$branch_x / $count}] [expr {$branch_y / $count}]] \
+    clock_memory_branch]
+  set branch_input [[$block findInst $branch] findITerm A]
+  $branch_input disconnect
+  $root_input setDoNotTouch 0
+  $branch_input connect $root_input
+  lappend memory_branches $branch
+}
+set branch_pins [lmap branch $memory_branches {string cat $branch /A}]
+unset_dont_touch [get_nets [$root_input getName]]
+set branch_driver [add_buffer $branch_pins BUFx24_ASAP7_75t_L [pin_location $tree_root] clock_memory_branch]
+set_dont_touch [get_nets [$root_input getName]]
+lappend memory_branches $branch_driver
+set branch_net $root_input
+for {set level 0} {$level < 3} {incr level} {
+  set stage ""
+  foreach iterm [$branch_net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $own_delays [[$iterm getInst] getName]] >= 0} {
+      set stage [$iterm getInst]
+    }
+  }
+  if {$stage eq ""} {
+    break
+  }
+  set branch_net [[$stage findITerm A] getNet]
+}
+set driver_input [[$block findInst $branch_driver] findITerm A]
+$root_input setDoNotTouch 0
+$driver_input disconnect
+$root_input setDoNotTouch 1
+set held [$branch_net isDoNotTouch]
+$branch_net setDoNotTouch 0
+$driver_input connect $branch_net
+$branch_net setDoNotTouch $held
+estimate_parasitics -placement
+
+# The other memories' gates join the tree buffer nearest the pin, or the
+# level above it, whichever is the latest that comes before the targets at
+# both corners, and otherwise the earliest below the root.
 set memory_targets [dict create]
-dict for {name iterms} $memories {
-  set pins [lmap iterm $iterms {string cat $name / [[$iterm getMTerm] getName]}]
+dict for {name ports} $memories {
+  set pins {}
+  set gate_pins {}
+  set gate_iterms {}
+  foreach port $ports {
+    lassign $port iterm gate_iterm
+    lappend pins "$name/[[$iterm getMTerm] getName]"
+    lappend gate_pins "[[$gate_iterm getInst] getName]/CLK"
+    lappend gate_iterms $gate_iterm
+  }
   lassign {0.0 0.0} slow_offset fast_offset
   foreach pin $pins {
     if {[dict exists $scheduled $pin]} {
       lassign [dict get $scheduled $pin] slow_offset fast_offset
     }
   }
+  dict set memory_targets $name [list $pins $gate_pins $slow_offset]
+  if {[string match u_align*.u_skew_ram_* $name]} {
+    continue
+  }
+  set own_mean [dict create slow [clock_mean $own_pins slow] fast [clock_mean $own_pins fast]]
   set slow_target [expr {[dict get $own_mean slow] + $slow_offset}]
   set fast_target [expr {[dict get $own_mean fast] + $fast_offset}]
   lassign [pin_location [lindex $pins 0]] pin_x pin_y
-  set candidates {}
+  set nearest ""
   foreach driver $tree_drivers {
     lassign [$driver getLocation] x y
     set distance [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]
-    if {$distance <= 150.0} {
-      lappend candidates [list $driver $distance]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $driver $distance]
     }
   }
-  if {[llength $candidates] == 0} {
-    error "clock: no tree buffer within 150 um of $name"
-  }
-
-  # The buffer's delay is measured on a first tap at the nearest net. The
-  # wire to a farther tap adds to it, so the choice is made again with the
-  # delay measured on the last tap.
-  set driver [lindex [lsort -real -index 1 $candidates] 0 0]
-  foreach iterm $iterms {
-    $iterm connect [[$driver findITerm Y] getNet]
-  }
-  estimate_parasitics -placement
-  set buffer [add_buffer $pins BUFx6f_ASAP7_75t_L [list [expr {$pin_x - 3.0}] $pin_y] clock_memory]
-  set input [[$block findInst $buffer] findITerm A]
-  for {set round 0} {$round < 3} {incr round} {
-    lassign [dict get $driver_times $driver] slow fast
-    set slow_delay [expr {[clock_late [lindex $pins 0] slow] - $slow}]
-    set fast_delay [expr {[clock_late [lindex $pins 0] fast] - $fast}]
-    set driver [choose_tap $candidates $driver_times [list $slow_delay $fast_delay] [list $slow_target $fast_target]]
-    $input disconnect
-    $input connect [[$driver findITerm Y] getNet]
+  set best ""
+  foreach driver [lrange [tree_ancestors [lindex $nearest 0] $tree_drivers] 0 end-1] {
+    foreach gate_iterm $gate_iterms {
+      if {[$gate_iterm getNet] ne "NULL"} {
+        $gate_iterm disconnect
+      }
+      $gate_iterm connect [[$driver findITerm Y] getNet]
+    }
     estimate_parasitics -placement
+    set slow [clock_mean $pins slow]
+    set fast [clock_mean $pins fast]
+    set early [expr {$slow <= $slow_target && $fast <= $fast_target}]
+    if {$best eq "" || $early || $slow < [lindex $best 1]} {
+      set best [list $driver $slow $fast]
+    }
+    if {$early} {
+      break
+    }
   }
-  lappend memory_buffers $buffer
-  dict set memory_targets $buffer [list [lindex $pins 0] $slow_offset]
+  if {$best eq ""} {
+    error "clock: no tree buffer below the root reaches $name"
+  }
+  lassign $best driver slow fast
+  foreach gate_iterm $gate_iterms {
+    $gate_iterm disconnect
+    $gate_iterm connect [[$driver findITerm Y] getNet]
+  }
+  puts [format "clock: %s tapped at %s, %.1f and %.1f ps against %.1f and %.1f ps" $name [$driver getName] $slow \
+    $fast $slow_target $fast_target]
 }
 estimate_parasitics -placement
-
-set own_mean [dict create slow [clock_mean $own_pins slow] fast [clock_mean $own_pins fast]]
-set memory_delays {}
-dict for {buffer target} $memory_targets {
-  lassign $target pin offset
-  set target [expr {[dict get $own_mean slow] + $offset}]
-  set location [pin_location $buffer/A]
-  set arrival [clock_late $pin slow]
-  set step 15.0
-  while {$arrival < $target - $step / 2} {
-    lappend memory_delays [add_buffer $buffer/A BUFx4f_ASAP7_75t_L $location clock_memory_delay]
-    set last $arrival
-    set arrival [clock_late $pin slow]
-    set step [expr {max(1.0, $arrival - $last)}]
-  }
-}
-set_dont_touch [get_cells [concat $memory_buffers $memory_delays]]
 
 # Late registers
 # Delay stages on each leaf net, in front of the scheduled registers alone,
@@ -376,9 +479,13 @@ proc remove_stage {name} {
   unset_dont_touch [get_cells $name]
   unset_dont_touch [get_nets [list [$input getName] [$output getName]]]
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $input
+      $load setDoNotTouch $held
     }
   }
   odb::dbInst_destroy $inst
@@ -430,6 +537,29 @@ foreach name $trunk_delays {
 }
 set_dont_touch [get_cells [concat $trunk_delays $spine]]
 set_dont_touch [get_nets $trunk_nets]
+estimate_parasitics -placement
+
+# Memory delay stages
+set own_mean [dict create slow [clock_mean $own_pins slow] fast [clock_mean $own_pins fast]]
+set memory_delays {}
+dict for {name target} $memory_targets {
+  lassign $target pins gate_pins offset
+  set target [expr {[dict get $own_mean slow] + $offset}]
+  set location [pin_location [lindex $gate_pins 0]]
+  set arrival [clock_mean $pins slow]
+  set step 15.0
+  while {$arrival < $target - $step / 2} {
+    set stage [add_buffer $gate_pins BUFx4f_ASAP7_75t_L $location clock_memory_delay]
+    lappend memory_delays $stage
+    set gate_pins [list $stage/A]
+    set last $arrival
+    set arrival [clock_mean $pins slow]
+    set step [expr {max(1.0, $arrival - $last)}]
+  }
+  puts [format "clock: %s at %.1f ps against %.1f ps" $name $arrival $target]
+}
+set_dont_touch [get_cells [concat $memory_gates $memory_branches $memory_delays]]
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -34,11 +34,10 @@ set spare_share 0.01
 
 # Repair margins in ps
 # Hold is repaired 10 ps past its check after the clock tree, and 20 ps past
-# it on global routes. Detailed routes take some of it, flat timing across
-# the lanes takes 4 to 6 ps more, and the shift mode's port budgets against
-# the scan clock, which the flow's constraints leave out, took 13 ps more at
-# the fast corner on the configuration inputs. The hold ECO on the routed
-# top has its own margin, in its change list.
+# it on global routes. Detailed routes take some of it, and flat timing
+# across the lanes takes 4 to 6 ps more. The flow's constraints carry the
+# shift mode's port budgets against the scan clock beside the functional
+# ones, so both repairs see them.
 set setup_margin 10
 set clock_hold_margin 10
 set route_hold_margin 20
