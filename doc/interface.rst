@@ -607,3 +607,36 @@ If the reader finds the FIFO empty, it sets ``underflow``, drops ``running``
 and starts again as after a reset. If the writer finds the FIFO full, it
 drops the word and sets ``overflow``. Neither happens while the two clocks
 run at their nominal rates.
+
+SRAMs in scan test
+------------------
+
+Each SRAM port is clocked through a clock gate of its own, which passes
+``core_clk`` only in the cycles in which the port is enabled, so that the
+macros' clock power falls with their use. ``scan_en`` is the gates' test
+input. While it is 1 every gate is open and every SRAM port is clocked on
+each ``scan_clk`` edge, as it was before the gates were added. The ports'
+enables, addresses and data then come from registers that are shifting, so
+the SRAMs read and write at random during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - gated ports
+     - in scan shift
+   * - skew buffers (8, ``fakeregfile_64x64``)
+     - write (``wclk``, enabled by ``wen_in``), read (``rclk``, ``ren_in``)
+     - both ports clocked on every edge, writes and reads at random
+   * - coefficient memories (4, ``fakeram7_64x256``)
+     - the one port (``clk``, ``ce_in``)
+     - clocked on every edge, writes and reads at random
+   * - correlation banks (2, ``fakeram7_256x32``)
+     - the one port (``clk``, ``ce_in``)
+     - clocked on every edge, writes and reads at random
+
+The contents of every SRAM are therefore undefined after a scan test, and
+the host must load the coefficient sets again before the lanes run. In a
+capture cycle (``scan_en`` 0) the gates follow the port enables as in
+functional operation. The shift mode of the sign-off times each SRAM port
+on ``scan_clk`` with its gate held open.

@@ -471,6 +471,24 @@ fast corner, and their cost to input setup is checked at the slow corner. An
 offset on an accumulator moves both ends of its own one-cycle loop, so the
 loops close in logic and offsets serve only the paths into and out of them.
 
+Each SRAM port is clocked through a clock gate of its own (``brc_clock_gate``),
+enabled by the port's enable, because the macros' clock pins draw their
+power on every edge whatever the enables do. On the workload the skew
+buffers' ports run in every second cycle, the coefficient memories in 0.13%
+of the cycles and the correlation banks in about 4% (*run 21*). The gate is
+part of the memory's tap, and the offsets are measured at the macro pins.
+The flow places each gate beside its pin and swaps it for the kit's
+strongest gate (``ICGx8DC``), which drives the 25 fF pin about as fast as a
+buffer does. The RTL's gate gave the pin a 390 ps edge at the slow corner.
+The coefficient memories and the correlation banks take their gates' clock
+from the register tree's level nearest them that comes early enough. The
+skew buffers stand at the east edge, where every level below the tree's
+root comes too late, so their sixteen gates hang on a branch of their own,
+fed three delay stages ahead of the root and trimmed by delay stages of
+their own. After routing, a stage measures each memory's offset on the
+extracted wires and writes the changes that bring it back within 8 ps of its
+schedule, found from the schedule's pins, into the ECO stage's change list.
+
 Power
 -----
 
