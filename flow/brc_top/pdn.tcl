@@ -28,6 +28,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Adder gap
+# The rows between the two columns of skew buffers draw on the core's straps
+# alone, one M5 pair every 5.4 um and one M7 pair in 14 um, and their west
+# ends held the top's worst drop on VDD. The grid generator refuses a macro
+# grid whose halo reaches the rows, so the core grid takes two more pairs of
+# each there, limited to the gap by their count.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set gap_x [expr {[[[$block findInst u_align0.u_skew_ram_low.u_macro] getBBox] xMax] / double($dbu) + $halo}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {$gap_x + 0.3 - $core_x}] \
+  -number_of_straps 2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 6.0 -offset [expr {$gap_x + 0.45 - $core_x}] \
+  -number_of_straps 2
+
 # Macro grids end closer to their blocks than the rows do, so that the
 # rails next to a block still run under the core's straps.
 set grid_halo [expr {$halo / 2}]
