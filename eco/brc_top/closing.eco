@@ -4,23 +4,18 @@ kind functional
 
 # Memory clock taps
 # The clock stage sets each memory's tap on estimated wires. On the routed
-# wires three memories came 20 to 21.4 ps late against their -70 ps
-# schedule at the slow corner. Each coefficient RAM loses one delay stage
-# (about 15 ps), and the south-east skew buffer's buffer moves one tree
-# level up (about 27 ps).
-expect clock_memory36096 A clock_memory_delay32770
-disconnect clock_memory36096 A
-connect clock_memory36096 A clock_memory_delay32769
-remove clock_memory_delay36114
+# wires the coefficient RAMs of channels 2 and 3 came 23.9 and 25.4 ps late
+# against their -70 ps schedule at the slow corner, so each loses one delay
+# stage (about 15 ps).
+expect clock_memory35656 A clock_memory_delay32497
+disconnect clock_memory35656 A
+connect clock_memory35656 A clock_memory_delay32496
+remove clock_memory_delay35673
 
-expect clock_memory36095 A clock_memory_delay32765
-disconnect clock_memory36095 A
-connect clock_memory36095 A clock_memory_delay32764
-remove clock_memory_delay36109
-
-expect clock_memory36100 A clknet_leaf_0__07970_
-disconnect clock_memory36100 A
-connect clock_memory36100 A clknet_2_0__f__07970_
+expect clock_memory35655 A clock_memory_delay32495
+disconnect clock_memory35655 A
+connect clock_memory35655 A clock_memory_delay32494
+remove clock_memory_delay35671
 
 # Hold of the ports in scan shift mode
 # The scan clock reaches the top's registers later than the core clock
