@@ -263,3 +263,15 @@ on it is the commit whose tree the run built.
      -
      -
      - *Run 20: the top's two survivors in the window order and the skew buffer*
+   * - 22
+     - ``7aaffce``
+     - top
+     - M5 and M7 straps in the adder gap, rebuilt to GDS, sign-off ir, grid and drc
+     - +24.5 (flow, final)
+     - 0
+     - +11.4 (flow, final, fast)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 53,984 (flow)
+     - 7,061 (flow)
+     - *Run 22: the top's grid in the adder gap*
