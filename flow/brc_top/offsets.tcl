@@ -88,10 +88,10 @@ proc delay_chain {count upper gates tap index} {
   for {set stage 0} {$stage < $count} {incr stage} {
     set name clock_offset_memory${index}_$stage
     lappend change [list add $name BUFx4f_ASAP7_75t_L near [lindex $gates 0]]
-    lappend change [list net $name]
+    lappend change [list net ${name}_clk]
     lappend change [list connect $name A $input]
-    lappend change [list connect $name Y $name]
-    set input $name
+    lappend change [list connect $name Y ${name}_clk]
+    set input ${name}_clk
   }
   foreach gate $gates {
     lappend change [list expect $gate CLK $tap]
