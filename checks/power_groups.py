@@ -207,6 +207,11 @@ def report_sram_ports(run, instances, groups, locked, figures, figure):
             raise CheckError(f"no activity of {name}/{pin} in activity.tcl")
         return activity[key]
 
+    # The workload's own core clock, against which a port used in every cycle would toggle
+    if "core_clk" not in activity:
+        raise CheckError("no activity of the port core_clk in activity.tcl")
+    core_toggles = activity["core_clk"][0]
+
     print()
     print(f"SRAM ports on the workload, against the core clock of {core_hz / 1e9:.4f} GHz")
     rows = []
@@ -221,18 +226,20 @@ def report_sram_ports(run, instances, groups, locked, figures, figure):
                 if (cell, clock) not in energy:
                     raise CheckError(f"no clock pin energy of {cell}/{clock} in the sign-off's views")
                 # The enables change only on clock edges, so their share of time high is their share
-                # of cycles. The projection clocks each port in exactly those cycles.
+                # of cycles. The projection clocks each port in exactly those cycles, which a gated
+                # port's clock already does.
                 share = pin_activity(name, enable)[1]
                 toggles = pin_activity(name, clock)[0]
                 rise, fall = energy[(cell, clock)]
                 pin_mw = (rise + fall) / 2 * toggles * 1e-9
+                gated_mw = (rise + fall) / 2 * core_toggles * share * 1e-9
                 clock_mw += pin_mw
-                projected_mw += pin_mw * share
+                projected_mw += gated_mw
                 written = ""
                 if cell in WRITE_ENABLE:
                     written = f"{100 * pin_activity(name, WRITE_ENABLE[cell])[1]:.2f}%"
                 rows.append([name, cell, port, enable, f"{100 * share:.2f}%", written, clock,
-                             f"{toggles / (2 * core_hz):.4f}", f"{pin_mw:.3f}", f"{pin_mw * share:.3f}"])
+                             f"{toggles / (2 * core_hz):.4f}", f"{pin_mw:.3f}", f"{gated_mw:.3f}"])
             internal = instances[name][1]
             if clock_mw > internal + 1e-6:
                 raise CheckError(f"{name}: its clock pins draw {clock_mw:.3f} mW, over its internal {internal:.3f} mW")
