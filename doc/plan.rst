@@ -500,14 +500,17 @@ every 10.8 um), a mesh on M8 and M9, and macro grids whose M5 straps cross
 each SRAM's M4 supply pins every 2.16 um.
 
 The skew buffers draw the densest current of the die. Each is loaded in the
-analysis with its own model's power on the workload (5.87 mW, nearly all on
-its two clock pins) and the specification's 3 mW on top, 8.87 mW in a macro
-of 8.36 x 28 um. Most of the drop to them was the lateral path through the
-mesh (*run 17*), so the mesh has the widest straps the deck allows, 2 um,
-at its 1 um wide-metal spacing, which is one strap of each rail every 6 um.
-Each skew buffer also has M6 straps every 1.35 um and M7 straps every
-2.16 um over it, four times the core's density, stacked down to its M5
-straps.
+analysis with its own model's power on the workload and the specification's
+3 mW on top. The model's power is nearly all on the two clock pins, so the
+port clock gates took it from 5.87 to 3.02 mW, and the load from 8.87 to
+6.02 mW in a macro of 8.36 x 28 um (*run 23*). Most of the drop to them was
+the lateral path through the mesh (*run 17*), so the mesh has the widest
+straps the deck allows, 2 um, at its 1 um wide-metal spacing, which is one
+strap of each rail every 6 um. Each skew buffer also has M6 straps every
+1.35 um and M7 straps every 2.16 um over it, four times the core's density,
+stacked down to its M5 straps. The rows between the two columns of skew
+buffers hold each channel's adder and the memories' clock gates, and take
+two more pairs of M5 and of M7 straps than the core (*run 22*).
 
 The chip's bumps are modelled on M9 on a 34.56 um checkerboard over the arm
 and the lane array, 26 for each rail. The array is anchored on the skew

@@ -122,8 +122,13 @@ applies a change list from `eco/` to the routed database, legalizes only the
 cells that it adds or resizes, and routes only the nets whose pins changed.
 An RTL change that goes with an ECO is a patch in `eco/`, which make applies
 to a copy of the sources in `build/`. The top's list `eco/brc_top/closing.eco`
-runs in `make top` between routing and the final layout. The lane's released
-flow has no ECO stage.
+runs in `make top` between routing and the final layout, behind the changes
+that the offsets stage (`flow/brc_top/offsets.tcl`) writes for it. That
+stage times the routed top on extracted wires, finds each memory's clock
+gates from the skew schedule's pins, and adds or removes delay stages in
+front of them until each memory is within 8 ps of its schedule, or as near as
+a stage allows. The joined list is `build/brc_top/eco.list`. The lane's
+released flow has no ECO stage.
 
 A change list holds one statement a line, and `#` starts a comment. The
 first statement gives the kind of change.
