@@ -435,6 +435,12 @@ freeze: a bounding box of 327.024 x 291.6 um (95,360 um2) less the notch of
 155.52 x 153.36 um at the southeast corner, an L of 71,510 um2, and a lane of
 75.492 x 60.750 um.
 
+Since the freeze the RTL has changed once, for release 1.1 (commit
+``51512f1``): each SRAM port is clocked through a clock gate of its own. The
+reasons are the power report of run 21, where the SRAMs' clock pins drew
+62.8 mW of the top's 220.5 mW whatever the ports did, and the IR margin of
+0.04 points on VDD that release 1.0 left. The lane's RTL did not change.
+
 Clocks
 ------
 

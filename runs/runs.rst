@@ -287,3 +287,27 @@ on it is the commit whose tree the run built.
      - 53,984 (flow)
      - 7,061 (flow)
      - *Run 22: the top's grid in the adder gap*
+   * - 23
+     - ``a5f1c0a``
+     - both
+     - top from synthesis with SRAM clock gates, routed, offsets stage, ECO, GDS; whole sign-off of both levels, own checks
+     - +35.8 (sign-off)
+     - 0
+     - +10.7 (sign-off, fast)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 19,574 and 55,273
+     - 2,733 and 7,191
+     - *Run 23: SRAM ports clocked by access*
+   * - 24
+     - ``eeef854``
+     - top
+     - same layout with the offset table and hand-off views; whole sign-off with the record
+     - +35.8 (sign-off)
+     - 0
+     - +10.7 (sign-off, fast)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 55,273
+     - 7,191
+     - *Run 24: the recorded sign-off of the gated top*

@@ -16,16 +16,16 @@ brc_lane,timed_endpoints,8703
 brc_lane,wire_length_um,68567.4
 brc_top,bench_latency_cycles,18
 brc_top,bench_samples_per_cycle,2
-brc_top,cell_area_um2,7170.62
+brc_top,cell_area_um2,7190.62
 brc_top,core_area_um2,71708.1
 brc_top,die_area_um2,95360.2
 brc_top,excepted_endpoints,212
 brc_top,exceptions,9
-brc_top,hold_slack_ns,0.012027
+brc_top,hold_slack_ns,0.010713
 brc_top,max_delays_ns,0.565
 brc_top,period_ns,0.94117
-brc_top,power_mw,220.534
-brc_top,setup_slack_ns,0.017323
-brc_top,synth_cells,27882
-brc_top,timed_endpoints,30230
-brc_top,wire_length_um,626744
+brc_top,power_mw,181.062
+brc_top,setup_slack_ns,0.035826
+brc_top,synth_cells,27518
+brc_top,timed_endpoints,30274
+brc_top,wire_length_um,628299
