@@ -541,3 +541,10 @@ The flow's constraints leave ``scan_en`` and ``scan_mode`` free, because a
 clock gate whose test enable is held at 1 passes no edge in the timer and its
 registers would get no repair. Only the sign-off modes hold them by case
 analysis.
+
+The SRAM ports' clock gates take ``scan_en`` on their test input, so in
+shift every SRAM port is clocked on each ``scan_clk`` edge, with enables,
+addresses and data from shifting registers. The SRAMs' contents are lost in
+a scan test. The sign-off's shift mode times every SRAM pin with its gate
+held open (run 24), and the offset table in the top's schedule gives the
+SRAM inputs' hold in shift at the fast corner (11 to 29 ps as built, run 23).

@@ -13,51 +13,57 @@ ASAP7 and the core clock 1.0625 GHz.
 
 ![routed top](runs/brc_top.png)
 
-**Status: release 1.0, both levels signed off.** Both levels are routed to
+**Status: release 1.1, both levels signed off.** Both levels are routed to
 GDS and each level's whole sign-off run is SIGNOFF PASS in both modes at the
 slow, typical and fast corners, with nothing pending in `signoff/pending`.
-The project's own checks pass on the same layout. Release 1.0 (tag `v1.0`,
-described in *Wetaskiwin-BRC release 1.0*) was rebuilt from a clean
-clone of commit `deac162` and passed `make signoff` and the sign-off's
-release run at both levels (run 19). The figures below come from run 18,
-which built and signed off commit `93a478e`, and run 19 gave the same
-figures. After the release, run 20 gave the top's two surviving mutants a
-test or, for the one that cannot reach a port, a bench assertion (29 of 30
-caught, 96.7%), and the top's GDS is now written without time stamps, so a
-rebuild gives the same file.
+The project's own checks pass on the same layout. Release 1.1 (tag `v1.1`,
+described in *Wetaskiwin-BRC release notes*, section *Release 1.1*) clocks
+each SRAM port only when it is enabled, which takes the top from 220.5 to
+181.1 mW on the workload, and has a denser grid between the skew buffers.
+Its layout was built in run 23 and signed off with the record in run 24, and
+run 25 rebuilt it from a clean clone and passed `make signoff` and the
+sign-off's release run at both levels. The figures below are of runs 23 and
+24, which built commits `a5f1c0a` and `eeef854` into the same layout.
 
-The RTL is frozen at commit `29e70ac` (see the plan, section *Die outline
-and RTL freeze*). The die is an L of 71,510 um2 in a bounding box of
-327.024 x 291.6 um.
+Release 1.0 (tag `v1.0`, *Wetaskiwin-BRC release notes*, section *Release
+1.0*) stays buildable from its tag, and its figures (runs 18 and 19) stand
+beside 1.1's in the release notes.
+
+The RTL was frozen at commit `29e70ac` and has changed once since, for
+release 1.1 (see the plan, section *Die outline and RTL freeze*). The die
+is an L of 71,510 um2 in a bounding box of 327.024 x 291.6 um.
 
 ## Targets
 
 Figures name the run in `runs/` that gave them. Sign-off figures are of the
-whole `signoff run` of each level in run 18.
+whole `signoff run` of the top in run 24 and of the lane in run 23, which
+gave the lane's figures of release 1.0 again on its unchanged layout. The
+project's own checks are of run 23, on the same layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +17.3 ps (func) | 18 |
-| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +12.0 ps (func and shift, fast) | 18 |
-| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +25.0 ps (func, slow), hold +11.1 ps (func, fast) and +13.8 ps (shift, fast) | 18 |
-| samples per cycle per channel | 2 | 2 | 18 (bench workload) |
-| latency, FIFO read to channel output | 21 cycles | 18 | 18 (bench workload) |
-| core_clk insertion from the top pin | 600 ps | 554.2 ps at the latest sink, a trim loop register with its late offset; memories 446.2 ps, lanes' registers 522.7 ps | 18 |
-| insertion inside a lane / adc_clk | 350 ps | 270.4 ps / 327.4 ps | 18 |
-| skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 59.9 ps | 18 |
-| scheduled offsets against the schedule | 20 ps | every offset within 14.7 ps at both corners, with the slack each buys in the schedule files | 18 |
-| hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 4.83% | 18 |
-| SLVT share | 35% | 0% at both levels | 18 |
-| utilization at start | lane 58%, top 52% | 58.1%, 52.2% | 18 |
-| static IR drop, top | 2.5% | VDD 2.46%, VSS 1.79% | 18 |
-| static IR drop, lane | 0.5% | VDD 0.17%, VSS 0.17% | 18 |
-| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% | 18 |
-| DRC, LVS, router violations | 0 | 0 at both levels | 18 |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 18 |
-| mutants | 85% (control 70%) | lane 90.0% (85%), top 93.3% (95%) | 18 |
-| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 18 |
-| lane cells (estimate) | 27,000 | 17,139 synthesized, 19,574 placed | 1, 18 |
-| top's own cells (estimate) | 15,000 | 27,882 synthesized, 55,384 placed | 18 |
+| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +35.8 ps (func) | 23, 24 |
+| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +10.7 ps (func and shift, fast) | 23, 24 |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +36.8 ps (func, slow), hold +4.6 ps (func, fast) and +10.7 ps (shift, fast) | 23 |
+| samples per cycle per channel | 2 | 2 | 24 (bench workload) |
+| latency, FIFO read to channel output | 21 cycles | 18 | 24 (bench workload) |
+| power on the workload, typical corner | top 190 mW for release 1.1, lane no higher than 1.0 | top 181.1 mW (220.5 mW in 1.0), lane 10.89 mW | 24, 23 |
+| core_clk insertion from the top pin | 600 ps | 546.8 ps at the latest sink, a trim loop register with its late offset; memories 448.0 ps, lanes' registers 529.8 ps | 23 |
+| insertion inside a lane / adc_clk | 350 ps | 270.9 ps / 328.6 ps | 23 |
+| skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 57.5 ps | 23 |
+| scheduled offsets against the schedule | 20 ps | every offset within 15.3 ps at both corners, set by the flow, with the slack each buys in the schedule files | 23 |
+| hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 5.56% | 23 |
+| SLVT share | 35% | 0% at both levels | 23 |
+| utilization at start | lane 58%, top 52% | 58.1%, 52.2% | 18 (outline frozen) |
+| static IR drop, top | 2.5%, and 2.0% for release 1.1 | VDD 1.65%, VSS 1.27% | 24 |
+| static IR drop, lane | 0.5% | VDD 0.17%, VSS 0.17% | 23 |
+| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% (1.18% and 1.20% at the pins, with the lane's 0.17%) | 24 |
+| DRC, LVS, router violations | 0 | 0 at both levels | 23, 24 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 23, 24 |
+| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (95%) | 23, 24 |
+| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 23, 24 |
+| lane cells (estimate) | 27,000 | 17,139 synthesized, 19,574 placed | 1, 23 |
+| top's own cells (estimate) | 15,000 | 27,518 synthesized, 55,273 placed | 24 |
 
 The cell estimates could not be reached at any accepted crossover length;
 the plan's *Size* section explains the figures.
