@@ -5,10 +5,14 @@ Wetaskiwin-BRC is handed to the chip as one hard macro, ``brc_top``, which
 contains eight placed copies of the hardened lane ``brc_lane`` and 14 kit
 SRAMs. Ports, registers and reset behaviour are given in *Wetaskiwin-BRC
 interface*, and function, floorplan and clocking in *Wetaskiwin-BRC plan*.
-The views and figures below are of the closing layout of both levels, run 18.
-They come from the whole sign-off of each level, both of which pass, the
-project's own checks on the routed layout (``make check-routed``, 7 of 7
-pass) and the hand-off's views.
+The views and figures below are of release 1.1. Its top is the layout of
+run 23, which clocks every SRAM port through a clock gate of its own. The
+lane is unchanged from release 1.0 (run 18). Both levels pass their whole
+sign-off. The top's sign-off was repeated with the record in run 24 on the
+layout of run 23, and the lane's sign-off of run 23 gives the same figures
+as run 18. The other figures come from the project's own checks on the
+routed layout of run 23 (``make check-routed``, 7 of 7 pass) and from the
+hand-off's views.
 
 Hand-off views
 --------------
@@ -73,9 +77,11 @@ clock arrival at that corner, so the file differs by corner. The kit has one
 set of extraction rules, so the three SPEF files of a level differ only in
 the last digits of a few values.
 
-The committed text views in ``handoff/`` are of run 18, and both sign-offs
-found them equal to the ones built from this layout. ``offsets/`` joins the
-skew schedules, the offsets as built and the offset check's tables
+The committed text views of the top in ``handoff/`` were written from the
+layout of run 23, and those of the lane are still those of run 18. Both
+sign-offs (run 24 for the top, run 23 for the lane) found them equal to the
+ones built from these layouts. ``offsets/`` joins the skew schedules, the
+offsets as built and the offset check's tables
 (``build/checks/offsets/LEVEL.offsets.csv``). ``power/`` is drawn from both
 sign-off reports and the top's power analysis.
 
@@ -88,7 +94,10 @@ is left to the acquisition trigger. The L covers 71,510 um2. The top
 routes signals on M1 to M7. M8 and M9 carry the supply mesh (2 um straps of
 each rail every 6 um), which the chip's bumps feed from above, so the chip
 routes no wire over the block. Over each skew buffer a local grid adds M6
-straps every 1.35 um and M7 straps every 2.16 um.
+straps every 1.35 um and M7 straps every 2.16 um. Since run 22 the core
+grid adds two pairs of M5 straps and two pairs of M7 straps in the rows
+between the two skew buffer columns, which hold each channel's adder and
+its clock taps.
 
 ``brc_lane`` is 75.492 x 60.750 um. It routes on M1 to M5 and keeps M6 and M7
 free for the top's wires. Its supply pins are its M5 straps. The lanes are
@@ -199,21 +208,21 @@ Clocks
    * - ``core_clk``
      - north, M5, x = 171.5 um
      - 1.0625 GHz
-     - 554.2 ps to the latest register (a trim loop partial sum with its
-       late offset), and up to 270.4 ps from a lane's pin to its registers
+     - 546.8 ps to the latest register (a trim loop partial sum with its
+       late offset), and up to 271.2 ps from a lane's pin to its registers
    * - ``adc_clk0`` to ``adc_clk7``
      - west, beside each lane
      - 531.25 MHz, asynchronous to ``core_clk`` and to each other
-     - 299.2 to 327.4 ps
+     - 300.4 to 328.6 ps
    * - ``scan_clk``
      - north, M5, x = 169.5 um
      - 100 MHz, only while ``scan_mode`` is 1
-     - 659.6 ps on average at the 179 registers that face the ports
+     - 660.2 ps on average at the 181 registers that face the ports
 
 The insertions of ``core_clk`` and ``adc_clk`` are the clock figures
-check's on run 18, flat with both levels' sign-off parasitics and the 5%
-late derate. The figure of ``scan_clk`` is the top's sign-off's. Every kind
-of ``core_clk`` sink meets the 600 ps limit:
+check's on run 23, flat with both levels' sign-off parasitics and the 5%
+late derate. The figure of ``scan_clk`` is the top's sign-off's (run 24).
+Every kind of ``core_clk`` sink meets the 600 ps limit:
 
 .. list-table::
    :header-rows: 1
@@ -224,32 +233,42 @@ of ``core_clk`` sink meets the 600 ps limit:
      - latest, fast
    * - macro clock pins
      - 22
-     - 446.2 ps
-     - 234.7 ps
+     - 448.0 ps
+     - 230.0 ps
    * - lanes' registers
      - 15,920
-     - 522.7 ps
-     - 288.5 ps
+     - 529.8 ps
+     - 293.2 ps
    * - scheduled registers of the top
      - 35
-     - 554.2 ps
-     - 284.6 ps
+     - 546.8 ps
+     - 275.5 ps
    * - unscheduled registers of the top
      - 6,046
-     - 517.4 ps
-     - 271.6 ps
+     - 530.3 ps
+     - 271.5 ps
 
 A clock multiplexer stands beside each clock pin and passes ``scan_clk``
 while ``scan_mode`` is 1. Every memory takes its clock from the tree behind
-that multiplexer. Over the unscheduled sinks the skew is 23.3 ps inside a
-lane, 38.1 ps among the top's own registers and 59.9 ps across the
-hierarchy at the slow corner, and 13.5, 27.4 and 44.4 ps at the fast corner,
-against limits of 80 ps in a lane and 100 ps across the hierarchy. The
+that multiplexer, and each SRAM port is clocked through a clock gate of its
+own (``ICGx8DC_ASAP7_75t_L``), placed beside the macro's pin. The gates of
+the coefficient and correlation RAMs are fed from the register tree. The
+skew buffers' sixteen gates hang on a branch of their own, one
+``BUFx16f_ASAP7_75t_L`` for the skew buffers of channels 0 and 1 and one
+for those of channels 2 and 3, both driven by a ``BUFx24_ASAP7_75t_L``
+beside the tree's root. That buffer is fed from the register tree three
+delay stages ahead of the root, because at the east edge every level below
+the root comes too late for the skew buffers' early offset.
+
+Over the unscheduled sinks the skew is 23.3 ps inside a lane, 36.6 ps among
+the top's own registers and 57.5 ps across the hierarchy at the slow
+corner, and 13.5, 24.8 and 46.6 ps at the fast corner (run 23), against
+limits of 80 ps in a lane and 100 ps across the hierarchy. The
 constraints take 30 ps of setup and 10 ps of hold uncertainty on every
 clock, which must cover the chip's jitter and skew at the pin.
 
-The top's sign-off of run 18 gives the mean arrival from the top's pins at
-the registers that face the ports (167 for ``core_clk``, 179 for
+The top's sign-off of run 24 gives the mean arrival from the top's pins at
+the registers that face the ports (167 for ``core_clk``, 181 for
 ``scan_clk``):
 
 .. list-table::
@@ -262,20 +281,21 @@ the registers that face the ports (167 for ``core_clk``, 179 for
      - fast
    * - ``core_clk``
      - ``func``
-     - 465.5 ps
-     - 347.9 ps
-     - 281.1 ps
+     - 466.1 ps
+     - 345.3 ps
+     - 276.2 ps
    * - ``scan_clk``
      - ``shift``
-     - 659.6 ps
-     - 506.0 ps
-     - 417.6 ps
+     - 660.2 ps
+     - 504.6 ps
+     - 414.5 ps
 
-The flow's final report (``build/brc_top/final/brc_top.tree.txt``) puts the
-mean ``core_clk`` arrival at all 6,081 of the top's own registers at
-501.2 ps at the slow corner and 300.0 ps at the fast one. The lane's
-sign-off puts it at the lane's registers 234.4 ps after the lane's pin at
-the slow corner, 173.3 ps typical and 138.4 ps fast.
+On the layout of run 18 the flow's final report
+(``build/brc_top/final/brc_top.tree.txt``) put the mean ``core_clk``
+arrival at all 6,081 of the top's own registers at 501.2 ps at the slow
+corner and 300.0 ps at the fast one (run 18, not measured again). The
+lane's sign-off (run 23, as run 18) puts it at the lane's registers 234.4 ps
+after the lane's pin at the slow corner, 173.3 ps typical and 138.4 ps fast.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the pin. To time the chip's logic against the block,
@@ -302,28 +322,28 @@ value and must be built within 20 ps of each.
    * - top
      - skew buffers, ``rclk``
      - -70 / -44
-     - -76.9 to -57.8 / -45.2 to -32.5
+     - -68.5 to -60.0 / -30.5 to -29.0
      - the macros' 50 ps hold on read address and enable, and the read,
        half-word select and channel sum in one cycle
    * - top
      - skew buffers, ``wclk``
      - -70 / -44
-     - -76.8 to -57.8 / -45.8 to -32.4
+     - -68.4 to -60.0 / -30.5 to -28.9
      - hold on the write word, address and enable
    * - top
      - coefficient RAMs, ``clk``
      - -70 / -44
-     - -66.8 to -61.4 / -49.9 to -33.9
+     - -68.3 to -55.9 / -43.5 to -36.9
      - hold on the 256 data bits and the address
    * - top
      - correlation RAMs, ``clk``
      - -70 / -44
-     - -82.4 to -55.3 / -50.6 to -37.7
+     - -57.2 to -54.7 / -39.8 to -35.8
      - hold on the holding register's data and the address
    * - top
      - ``u_trim_loop.partial`` (35 flops)
      - +40 / +22
-     - +34.4 to +52.7 / +22.4 to +26.7
+     - +28.0 to +44.1 / +12.7 to +22.2
      - difference, negation and add into the loop's accumulator
    * - lane
      - ``u_mixer.accumulator`` (31 flops in each lane)
@@ -332,23 +352,39 @@ value and must be built within 20 ps of each.
      - the path out of the NCO accumulator has one operand more than the
        path in
 
-The built values are those of the offset check on run 18 (``make
+The built values are those of the offset check on run 23 (``make
 check-routed``), with the lanes flat and both levels' sign-off parasitics.
-Every sink lies within 20 ps of its schedule, the farthest 14.7 ps off (a
-correlation RAM at the slow corner). The flow's final report
-(``build/brc_top/final/brc_top.tree.txt``) gives the top's ranges within
-3.3 ps of these, and every offset of the top within 14.0 ps of its
-schedule. The clock figures check measures the fast corner against its own
-balanced arrival and reads these offsets 2.4 to 9.4 ps nearer zero, also
-within 20 ps of the schedule. The correlator's accumulators carry no
-offset, and the trim loop is scheduled at what was built before (the header
-of ``constraints/brc_top.skew.tcl`` gives the reasons).
+``make check-offsets`` on the same parasitics gives the same table. Every
+sink lies within 20 ps of its schedule, the farthest 15.3 ps off (a
+correlation RAM at the slow corner). The clock figures check measures the
+fast corner against its own balanced arrival and reads these offsets 1.8 to
+6.5 ps nearer zero, also within 20 ps of the schedule (the skew buffers at
+most 18.1 ps off). The correlator's accumulators carry no offset, and the
+trim loop is scheduled at what was built before (the header of
+``constraints/brc_top.skew.tcl`` gives the reasons).
+
+The skew buffers' fast offsets land 13.5 to 15.1 ps later than scheduled.
+Their gates hang on a branch that is mostly wire, and wire delay hardly
+shortens at the fast corner, so their early tap shrinks less from the slow
+corner to the fast one than the schedule assumes. The hold of their inputs
+still covers it, with 10.7 ps on the write ports and 12.4 ps on the read
+ports at the fast corner (table below).
+
+The memory offsets are set after routing. The offsets stage of the flow
+measures each memory's offset on the extracted wires and changes the delay
+stages in front of its clock gates. On run 23 it found the skew buffers
+11.9 to 47.4 ps early at the slow corner, and ``u_coef_ram0`` and
+``u_coef_ram1`` 18.1 and 18.0 ps late. It added one to three delay stages in
+front of each skew buffer's gates, 15 in all, and took one out in front of
+each of those two coefficient RAMs' gates, which brought every memory to
+within 14.3 ps of its schedule by its own estimate
+(``build/brc_top/offsets.txt``).
 
 Every offset lies inside the block and is built from the block's own tree,
 so the chip's clock needs no offset of its own. A late offset counts
 against the 600 ps insertion limit, and the latest register, a trim loop
-partial sum, is at 554.2 ps. The slack that each offset buys was measured
-by the same check on run 18, in the functional mode. Slack is in ps as
+partial sum, is at 546.8 ps. The slack that each offset buys was measured
+by the same check on run 23, in the functional mode. Slack is in ps as
 built / with the sinks balanced, setup at the slow corner and hold at the
 fast one:
 
@@ -361,30 +397,30 @@ fast one:
      - hold in
      - hold out
    * - skew buffers, ``rclk``
-     - 120.8 / 168.9
-     - 68.9 / 9.0
-     - 26.9 / -7.5
-     - 154.1 / 181.7
+     - 82.3 / 135.6
+     - 49.6 / -17.9
+     - 12.4 / -17.5
+     - 162.0 / 188.4
    * - skew buffers, ``wclk``
-     - 381.7 / 428.5
+     - 443.0 / 495.5
      - none
-     - 13.7 / -26.2
+     - 10.7 / -18.2
      - none
    * - coefficient RAMs
-     - 144.0 / 191.9
-     - 348.1 / 281.3
-     - 26.2 / -8.1
-     - 146.5 / 185.6
+     - 138.9 / 196.0
+     - 338.4 / 282.6
+     - 29.4 / -8.8
+     - 143.0 / 176.4
    * - correlation RAMs
-     - 125.3 / 191.4
-     - 159.1 / 90.9
-     - 24.2 / -13.5
-     - 163.4 / 200.1
+     - 146.8 / 194.0
+     - 124.1 / 66.9
+     - 25.3 / -14.5
+     - 176.1 / 206.7
    * - ``u_trim_loop.partial``
-     - 51.7 / 5.4
-     - 122.5 / 156.9
-     - 21.3 / 43.9
-     - 27.4 / 8.9
+     - 47.4 / 12.6
+     - 113.5 / 141.7
+     - 21.3 / 35.0
+     - 21.4 / 9.8
    * - ``u_mixer.accumulator``
      - 59.3 / 80.9
      - 42.2 / 17.0
@@ -392,13 +428,13 @@ fast one:
      - 23.0 / 37.4
 
 Balanced, every memory would miss hold at the fast corner, the skew
-buffers by 26.2 ps on their write ports and 7.5 ps on their read ports, the
-correlation RAMs by 13.5 ps and the coefficient RAMs by 8.1 ps, and the
-skew buffers' read path would keep only 9.0 ps of setup. The trim loop's
-offset lifts the setup of its path in from 5.4 to 51.7 ps and the hold of
-its path out from 8.9 to 27.4 ps, and the lanes' offset lifts the NCO's
-path out from 17.0 to 42.2 ps. The full figures, with the shift mode, are
-in ``build/checks/offsets/brc_top.offsets.csv`` and
+buffers by 18.2 ps on their write ports and 17.5 ps on their read ports, the
+correlation RAMs by 14.5 ps and the coefficient RAMs by 8.8 ps, and the
+skew buffers' read path would miss setup by 17.9 ps at the slow corner. The
+trim loop's offset lifts the setup of its path in from 12.6 to 47.4 ps and
+the hold of its path out from 9.8 to 21.4 ps, and the lanes' offset lifts
+the NCO's path out from 17.0 to 42.2 ps. The full figures, with the shift
+mode, are in ``build/checks/offsets/brc_top.offsets.csv`` and
 ``brc_lane.offsets.csv``, which ``make handoff`` joins into ``offsets/``.
 The headers of ``constraints/brc_top.skew.tcl`` and
 ``constraints/brc_lane.skew.tcl`` carry the same tables.
@@ -423,14 +459,26 @@ and may change only while every clock is stopped. A scan test runs as follows:
    top's own eight chains 760 or 761, so 761 shift cycles load every chain.
 3. Lower ``scan_en`` for the capture cycles and raise it again to unload.
    The flow's constraints let ``scan_en`` change from the mean ``scan_clk``
-   arrival at the registers to 4 ns after it. It reaches 6,144 pins through
-   a tree of 926 buffers.
+   arrival at the registers to 4 ns after it. It reaches the scan flops and
+   the SRAM clock gates through a buffer tree, which on run 18, before the
+   gates, had 926 buffers and 6,144 pins (run 18, not measured again).
 4. Stop ``scan_clk``, lower ``scan_mode``, restart the functional clocks and
    hold every reset low as above, since the registers hold scan data.
+5. Run the bring-up below in full, with the coefficient sets written again.
 
 The capture cycles (``scan_mode`` 1, ``scan_en`` 0) are not a signed-off
 mode. Their paths are timed only by the flow's constraints, which time
 ``scan_clk`` beside the functional clocks.
+
+The SRAMs do not keep their contents through a scan test. ``scan_en`` is
+the test input of every SRAM clock gate, so during shift each gate is held
+open and its port is clocked on every ``scan_clk`` edge, while the port's
+enables, addresses and data come from registers that are shifting. The
+SRAMs then read and write at random, and their contents are undefined when
+the test ends. The chip must therefore load every channel's coefficient
+sets again before the lanes' output is used. In the capture cycles the
+gates follow the port enables, as in functional operation (*Wetaskiwin-BRC
+interface*, section *SRAMs in scan test*).
 
 Bring-up
 ~~~~~~~~
@@ -453,7 +501,7 @@ Interface timing at the pins
 
 Each budget counts from the mean arrival of the port's clock at the block's
 registers. The slacks are the worst of the three corners in the hand-off's
-timing tables of run 18 (``handoff/timing/brc_top.timing.txt``).
+timing tables of the run 23 layout (``handoff/timing/brc_top.timing.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -464,37 +512,44 @@ timing tables of run 18 (``handoff/timing/brc_top.timing.txt``).
      - hold slack
    * - ``adc_data{i}``, input
      - data arrive 0 to 850 ps after their own ``adc_clk{i}``
-     - 561.0 ps (slow)
-     - 28.7 ps (fast)
+     - 551.1 ps (slow)
+     - 25.4 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - 15.7 ps (slow)
-     - 37.1 ps (fast)
+     - 34.8 ps (slow)
+     - 36.5 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 73.2 ps (slow)
-     - 45.5 ps (fast)
+     - 88.5 ps (slow)
+     - 41.0 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 124.6 ps (slow)
-     - 30.8 ps (fast)
+     - 91.6 ps (slow)
+     - 38.9 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
-     - 279.6 ps (slow)
-     - 21.5 ps (fast)
+     - 258.5 ps (slow)
+     - 20.7 ps (fast)
 
-The configuration inputs are the block's worst setup paths, in the hand-off's
-tables and in the top's sign-off (17.3 ps, ``cfg_in_valid`` to the
-register of ``cfg_in_ready``). The scan clock reaches the registers later
-than ``core_clk``, so these inputs need more hold in shift mode than in
+The configuration inputs are the block's worst setup paths in the top's
+sign-off (35.8 ps, ``cfg_in_data[21]`` to its register in ``u_cfg``). The
+hand-off's tables give them 34.8 ps and put one ``core_clk`` path inside the
+block lower, at 33.2 ps. The scan clock reaches the registers later than
+``core_clk``, so these inputs need more hold in shift mode than in
 ``func``. The flow's constraints carry the shift mode's port budgets beside
-the functional ones, so the routing stage's hold repair sees both. The ECO
-stage's change list, ``eco/brc_top/closing.eco``, moves three memory clock
-taps, and its hold repair in shift mode found nothing to repair. It added
-no cell, removed two delay stages and rerouted six nets, and the block's
-functional setup at the slow corner went from 15.9 to 15.7 ps
-(``build/brc_top/eco.summary.txt``). The chip must keep these inputs within
-their 520 ps budget, which leaves the block 15.7 ps.
+the functional ones, so the routing stage's hold repair sees both.
+
+On run 23 the routing stage left no hold to repair in either mode, and the
+closing change list, ``eco/brc_top/closing.eco``, now holds only a comment.
+It moves no memory clock tap and repairs no hold. The memory taps are set
+by the offsets stage after routing (``flow/brc_top/offsets.tcl``), which
+writes its delay stage changes ahead of that list, as described under
+*Scheduled offsets*. With those changes the ECO stage added 15 cells,
+removed 2 and changed 27 nets. The block's functional setup at the slow
+corner stayed at 33.2 ps and its hold at the fast corner at 11.9 ps in both
+modes (``build/brc_top/eco.summary.txt``). The chip must keep the
+configuration inputs within their 520 ps budget, which leaves the block
+34.8 ps.
 
 The ADC's data reach the high-band lanes across the low-band lane on M6 and
 M7, and the top keeps 200 ps of the 850 ps for that wire. Every input is
@@ -513,12 +568,13 @@ densest current of the block. The bump centres are in
 ``build/brc_top/bumps.txt``, and the feed points under ``[power]`` in the
 top's sign-off configuration.
 
-The top's sign-off of run 18 puts the block's power on the workload
-(``func``, typical corner) at 220.5 mW, of which 200.0 mW is drawn by the
-lanes and SRAMs as loaded below. Its static IR analysis feeds each rail at
-its 130 feed points. The drop at the lanes' supply pins is read from the
-same analysis at the pins of ``u_lane0`` to ``u_lane7``, and the drop
-inside the lane is the lane's own sign-off's:
+The top's sign-off of run 24 puts the block's power on the workload
+(``func``, typical corner) at 181.06 mW, of which 160.27 mW is drawn by the
+lanes and SRAMs as loaded below and 20.79 mW by the top's own cells. Its
+static IR analysis feeds each rail at its 130 feed points. The drop at the
+lanes' supply pins is read from the same analysis at the pins of
+``u_lane0`` to ``u_lane7``, and the drop inside the lane is the lane's own
+sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -528,18 +584,21 @@ inside the lane is the lane's own sign-off's:
      - static IR drop at the lanes' pins
      - static IR drop inside the lane (limit 0.5%)
    * - VDD
-     - 2.457%, 17.20 mV at ``clock_memory36105``
+     - 1.65%, 11.5 mV at ``u_align0.u_skew_ram_high.u_macro``
      - 1.18%, 8.25 mV at ``u_lane0``
      - 0.175%, 1.22 mV at ``clkbuf_leaf_32_core_clk``
    * - VSS
-     - 1.787%, 12.51 mV at ``u_align3.u_skew_ram_high.u_macro``
+     - 1.27%, 8.92 mV at ``u_align3.delayed_once[32]$_DFF_P_``
      - 1.20%, 8.39 mV at ``u_lane2``
      - 0.165%, 1.16 mV at ``clkbuf_leaf_2_core_clk``
 
-The worst VDD drop lies at the clock buffer of the skew buffer
-``u_align0.u_skew_ram_low``, at (302.5, 285.9) um near the north-east
-corner, and leaves 0.04 points of the 2.5% limit. The worst VSS drop lies
-at the south-east skew buffer.
+The top's figures are those of run 24 and the lane's those of its own
+sign-off (run 23, as run 18). The worst VDD drop lies at the north-east
+skew buffer, at (318.2, 273.1) um, and the worst VSS drop at a register of
+channel 3's alignment at the south-east corner of the arm, at
+(324.1, 157.1) um. Both leave more than 0.8 points of the 2.5% limit. In
+run 18 the VDD drop was 2.457%. Since then the grid between the skew buffer
+columns was made denser and the SRAMs' power fell with their clock gates.
 
 In the top's analysis each lane and SRAM loads the grid as follows:
 
@@ -551,25 +610,28 @@ In the top's analysis each lane and SRAM loads the grid as follows:
      - locked power added
      - load
    * - ``u_lane0`` to ``u_lane7``
-     - 10.89 mW, from the lane's own sign-off (run 18)
+     - 10.89 mW, from the lane's own sign-off (run 23, as run 18)
      - none
      - 10.89 mW each
    * - eight skew buffers (``fakeregfile_64x64``)
-     - 5.87 mW each
+     - 3.02 mW each
      - 3 mW
-     - 8.87 mW each
+     - 6.02 mW each
    * - four coefficient RAMs (``fakeram7_64x256``)
-     - 2.98 mW each
+     - 0.133 mW each
      - 5 mW
-     - 7.98 mW each
+     - 5.133 mW each
    * - two correlation RAMs (``fakeram7_256x32``)
-     - 2.99 mW each
+     - 0.239 and 0.254 mW
      - 2 mW
-     - 4.99 mW each
+     - 2.239 and 2.254 mW
 
 The locked power of each SRAM kind is the specification's figure and is
 added to the SRAM's own Liberty power on the workload, as the top's
-sign-off measured it. The kit's SRAMs carry no other power figure, so the
+sign-off measured it. The SRAMs' own power fell with the clock gates of
+release 1.1, because a gated port is clocked only in the cycles in which it
+is enabled. The locked figures did not change, so they now make up 48.0 of
+the SRAMs' 73.17 mW. The kit's SRAMs carry no other power figure, so the
 block's power and IR drop are estimates where they touch the SRAMs.
 
 Spare cells
@@ -583,7 +645,8 @@ other inputs low, the flop's clock included, and the outputs are open. The
 spare flops are on no scan chain. The instances are named
 ``spare_<cluster>_<kind>``. ``handoff/spares/brc_lane.spares.txt`` and
 ``handoff/spares/brc_top.spares.txt`` list every one of them with its cell,
-place and orientation in the routed layout of run 18:
+place and orientation, in the routed layout of run 18 for the lane and of
+run 23 for the top:
 
 .. list-table::
    :header-rows: 1
@@ -599,13 +662,13 @@ place and orientation in the routed layout of run 18:
      - 44
      - 220
    * - ``brc_top``, its own
-     - 52
-     - 416
-     - 104
-     - 520
+     - 51
+     - 408
+     - 102
+     - 510
 
 The top's clusters all lie in its arm, between x = 173 and 308 um and
-y = 163 and 284 um.
+y = 162 and 284 um.
 
 Modes and corners
 -----------------
@@ -628,29 +691,32 @@ Modes and corners
 
 The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast
 (FF, 0.77 V, 0 C), with 5% derates on cells and nets and 10% on the SRAMs,
-which have a typical view only. Both levels pass their whole sign-off on
-run 18. The lane's worst setup slack is 40.2 ps (``func``, slow) and its
-worst hold slack 6.2 ps (``shift``, fast). The top's worst setup slack is
-17.3 ps (``func``, slow) and its worst hold slack 12.0 ps (both modes,
-fast). The top's sign-off times each lane by its Liberty views, not flat.
+which have a typical view only. Both levels pass their whole sign-off, the
+lane in run 23 with the figures of run 18 and the top in run 24. The lane's
+worst setup slack is 40.2 ps (``func``, slow) and its worst hold slack
+6.2 ps (``shift``, fast). The top's worst setup slack is 35.8 ps (``func``,
+slow) and its worst hold slack 10.7 ps (both modes, fast). The top's
+sign-off times each lane by its Liberty views, not flat.
 
-The hand-off's own timing (run 18), on the parasitics that the hand-off
-extracts, meets setup and hold with no failing endpoint in either mode at
-any corner at both levels. Its worst setup slack of the lane in ``func`` at
+The hand-off's own timing, on the parasitics that the hand-off extracts,
+meets setup and hold with no failing endpoint in either mode at any corner
+at both levels. For the lane (run 18) its worst setup slack in ``func`` at
 the slow corner is 33.6 ps against the sign-off's 40.2 ps, because the
 sign-off extracts its own parasitics. The lane's other worst slacks lie
-within 1.1 ps of the sign-off's. The top's worst are 15.7 ps of setup
-(``func``, slow) and 13.8 ps of hold (both modes, fast). The project's flat
-timing of the whole block (``make check-routed``), with the lanes'
-sign-off parasitics, passes in both modes. It reads 25.0 ps of setup (slow)
-and 11.1 ps of hold (fast) in ``func``, and 317.2 ps of setup (slow) and
-13.8 ps of hold (fast) in ``shift``.
+within 1.1 ps of the sign-off's. For the top (run 23 layout) the worst are
+33.2 ps of setup (``func``, slow) and 11.9 ps of hold (both modes, fast).
+The project's flat timing of the whole block on run 23 (``make
+check-routed``), with both levels' sign-off parasitics, passes in both
+modes. It reads 36.8 ps of setup (slow) and 4.6 ps of hold (fast) in
+``func``, and 377.5 ps of setup (slow) and 10.7 ps of hold (fast) in
+``shift``. The 4.6 ps of hold lies among the top's own registers, and the
+lanes keep 16.7 ps at that corner.
 
 Open items
 ----------
 
 Nothing is pending in ``signoff/pending``. These weaknesses stand on the
-closing layout:
+layout of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -662,14 +728,23 @@ closing layout:
      - not signed off
      - Only the ``func`` and ``shift`` modes are timed in sign-off. The
        capture paths are timed only by the flow's constraints.
-   * - static IR drop on VDD at the top
-     - 2.457% against 2.5%
-     - The margin is 0.04 points, at the clock buffer of
-       ``u_align0.u_skew_ram_low``. The SRAMs load the grid with their
-       Liberty power and the specification's locked figure, so an SRAM that
-       draws more would take the margin.
+   * - SRAM contents after scan
+     - undefined
+     - Every SRAM gate is held open during shift, so the SRAMs read and
+       write at random. The coefficient sets must be loaded again after a
+       scan test.
+   * - skew buffers' offsets at the fast corner
+     - 13.5 to 15.1 ps later than scheduled
+     - Their clock branch is mostly wire and hardly shortens at the fast
+       corner. Their inputs keep 10.7 ps of hold there (run 23).
+   * - hold at the fast corner, flat
+     - 4.6 ps (``func``, run 23)
+     - The flat timing reads less hold at one of the top's own registers
+       than the sign-off's 10.7 ps. It passes, but it is the smallest hold
+       margin of the block.
    * - setup of the configuration inputs
-     - 15.7 ps (``func``, slow)
+     - 34.8 ps in the hand-off's tables, 35.8 ps in sign-off (``func``,
+       slow)
      - The chip's drivers must meet the 520 ps budget of these inputs.
    * - timing of the SRAMs' paths
      - estimates
@@ -679,5 +754,6 @@ closing layout:
      - SRAMs empty, DRC sampled
      - The SRAMs are empty cells, so the chip's DRC and LVS must merge
        their GDS. The sign-off's DRC ran its deck on 198 of the top's 990
-       windows and 36 of the lane's 56. Its LVS traced the metal to the
-       cells' pins and extracted no device, as the kit has no LVS deck.
+       windows (run 24) and 36 of the lane's 56 (run 23). Its LVS traced
+       the metal to the cells' pins and extracted no device, as the kit has
+       no LVS deck.
