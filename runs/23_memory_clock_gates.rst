@@ -110,6 +110,11 @@ against 180.80 mW projected. The gates, the branch and the extra delay
 stages sit in the clock group, which stayed at 3.3 mW, and the hold buffers
 rose from 0.64 to 1.11 mW.
 
+The memory gates' enables are ``core_clk`` paths into gates whose clock
+comes early. On the sign-off's parasitics they meet setup by 107 ps at the
+slow corner (``u_coef_ram1``) and hold by 106 ps at the fast corner (a skew
+buffer's write gate).
+
 The skew buffers' branch is mostly wire, which hardly shortens at the fast
 corner, so their fast offsets came out at -30 ps against -44 ps scheduled,
 14 to 15 ps late, while their slow ones are within 10 ps. The offset table
