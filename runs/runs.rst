@@ -311,3 +311,15 @@ on it is the commit whose tree the run built.
      - 55,273
      - 7,191
      - *Run 24: the recorded sign-off of the gated top*
+   * - 25
+     - ``063d8b4``
+     - both
+     - release 1.1 from a clean clone: make signoff, release runs, hand-off
+     - +40.2 and +35.8 (sign-off)
+     - 0
+     - +6.2 and +10.7 (sign-off, fast)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 19,574 and 55,273
+     - 2,733 and 7,191
+     - *Run 25: release 1.1 from a clean clone*

@@ -107,13 +107,14 @@ make lane-eco-demo  # the ECO stage on a copy of the routed lane, and the failur
 The chip team's guide is *Wetaskiwin-BRC integration guide*.
 
 `make signoff` from a fresh clone with an empty `build/` ended with exit 0
-in 53 minutes on this machine (run 19). The tools and which one runs each
+in 50 minutes on this machine (run 25). The tools and which one runs each
 step are listed in `tools/README.rst`.
 Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
 reset-output simulations, hold-buffer share, utilization, SLVT share, the
-floorplan and scan rules, the slack that each scheduled clock offset buys
-(`make check-offsets`), the IR limit of the routed top's own IR run, the
+floorplan and scan rules, each level's sign-off power by group with the
+SRAM ports' access shares (`make check-power-groups`), the slack that each
+scheduled clock offset buys (`make check-offsets`), the IR limit of the routed top's own IR run, the
 reference model's self-test, the bench's runs with assertions on internal
 states that the ports cannot show (`make check-bench`), and the proof that
 the lane's crossing exceptions are false in shift mode, where both ends run
