@@ -351,7 +351,9 @@ on ``cfg_out``, so responses never interleave. Writes are not answered.
 
 Words written to an unmapped or read-only address are dropped. Unmapped
 addresses read as 0. A header with an unknown ``op`` is dropped and counts
-in ``STATUS.bad_headers``; the next word is taken as a header.
+in ``STATUS.bad_headers``; the next word is taken as a header. The host can
+clear that count by writing ``STATUS`` (below), so that it can count the
+configuration errors over a window of time.
 
 Address map
 ~~~~~~~~~~~
@@ -367,13 +369,13 @@ Address map
    * - 0x0000
      - ``ID``
      - R
-     - 0x4252_4301
-     - block identifier
+     - 0x4252_4302
+     - 31:8 block identifier 0x42_5243, 7:0 metal revision
    * - 0x0001
      - ``STATUS``
-     - R
+     - RW1C
      - 0
-     - 7:0 ``bad_headers`` (saturates at 255), 11:8 ``out_valid`` of channels 3 to 0, 15:12 ``loader_busy`` of channels 3 to 0
+     - 7:0 ``bad_headers`` (saturates at 255), 11:8 ``out_valid`` of channels 3 to 0, 15:12 ``loader_busy`` of channels 3 to 0; writing 1 to bit 0 clears ``bad_headers`` (see *Register timing*), and every other bit of the word is ignored
    * - 0x0002
      - ``TIME``
      - R
@@ -465,6 +467,11 @@ Address map
      - kept
      - word a = 32i + 2k + q of lane i, tone k, q = 0 for I and 1 for Q
 
+Bits 7:0 of ``ID`` give the layout's metal revision, so that software can
+tell a metal-only change from its base release. They read 0x01 in releases
+1.0 and 1.1 and 0x02 in release 1.2, whose only other change is the clear of
+``bad_headers``. Bits 31:8 are the same in every release.
+
 A coefficient set word is written to its RAM when its slice 7 is written.
 Slices 0 to 6 are kept in a holding register as they arrive, whatever their
 channel and set, so a set word is written by its eight slices in order 0 to
@@ -484,6 +491,18 @@ an ``LN_STATUS`` read whose header is accepted in cycle a + 3 or later, and
 a read accepted in cycle a + 1 or a + 2 returns the flags as they were
 before the write. A flag that the lane sets again from cycle a + 2 on reads
 1 as usual.
+
+Where the data word of a ``STATUS`` write with bit 0 set is accepted in
+cycle a, ``bad_headers`` is 0 from cycle a + 2 on. A write with bit 0 at 0
+changes nothing. A write packet that only passes over address 0x0001, one
+that starts at ``ID`` for example, clears the count in the same way when its
+word for 0x0001 has bit 0 set. The count rises in the cycle after a dropped
+header is accepted, in the same way as a write, and the parser decodes one
+word a cycle, so a clear and a count never fall in one cycle. A dropped
+header accepted before the clearing data word is cleared with the rest of
+the count, and one accepted after it counts from 0, so it reads as 1. A
+``STATUS`` read whose header follows the clearing data word directly returns
+``bad_headers`` 0.
 
 A read holds ``cfg_in_ready`` low from its header until its last word has
 left on ``cfg_out``, so no write lands in the middle of a read. ``TIME``,
@@ -548,6 +567,8 @@ Where requests meet
      - never happens at any alignment from 0 to 128 (see the plan, section *Alignment*)
    * - register write during traffic
      - takes effect as in *Register timing*; ``out_valid`` covers the settling of alignment and NCO writes
+   * - clear of ``bad_headers`` and a dropped header
+     - never in one cycle, because one word is decoded a cycle; the order of acceptance decides (see *Register timing*)
 
 Reset behaviour
 ---------------
