@@ -426,6 +426,7 @@ clean-lane-eco:
 FORCE:
 
 -include flow/brc_top.mk
+-include flow/brc_top_eco.mk
 
 #
 # Checks of the placed design and continuous integration

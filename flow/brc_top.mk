@@ -170,7 +170,7 @@ $(TOP_FINAL_DIR)/brc_top.gds: $(TOP_DIR)/keys/gds
 # The sign-off's supply feed points, committed in its configuration, against
 # the bumps of the floorplan, and the same comparison seen to fail with one
 # point moved
-BUMPS_CHECK = python3 flow/brc_top/bumps_check.py --config signoff/brc_top.toml --bumps
+BUMPS_CHECK = python3 flow/brc_top/bumps_check.py --config signoff/brc_top.shared.toml --bumps
 
 top-bumps-check: $(TOP_DIR)/bumps.toml flow/brc_top/bumps_check.py
 	$(BUMPS_CHECK) $(TOP_DIR)/bumps.toml
@@ -229,14 +229,14 @@ $(TOP_DIR)/ir.summary.txt: $(TOP_DIR)/keys/ir
 # run and each SRAM at the specification's figure on top of its own model's
 # power, fed at the sign-off's points. It also gives the drop at each lane's
 # supply pins, which with the lane's own drop must stay within the rail's 3%.
-$(TOP_DIR)/keys/ir_routed: $(TOP_FINAL_DIR)/brc_top.odb $(LANE_SIGNOFF)/report.json signoff/brc_top.toml \
+$(TOP_DIR)/keys/ir_routed: $(TOP_FINAL_DIR)/brc_top.odb $(LANE_SIGNOFF)/report.json signoff/brc_top.shared.toml \
   $(TOP_SDC_FILES) $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(TOP_SETUP) $(COMMON_TCL) FORCE
 	$(call stage_key,$(TOP_ENV))
 
 $(TOP_DIR)/ir_routed.summary.txt: $(TOP_DIR)/keys/ir_routed
 	$(call logged,$(TOP_DIR)/logs/ir_routed.log,env $(TOP_ENV) CORNER=typical EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) \
 	  INPUT_DB=$(TOP_FINAL_DIR)/brc_top.odb NETLIST= STAGE_DIR=$(TOP_DIR) \
-	  IR_PREFIX=ir_routed MACRO_LOADS=added LANE_POWER_FILE=$(LANE_SIGNOFF)/report.json BUMPS=signoff/brc_top.toml \
+	  IR_PREFIX=ir_routed MACRO_LOADS=added LANE_POWER_FILE=$(LANE_SIGNOFF)/report.json BUMPS=signoff/brc_top.shared.toml \
 	  $(PNR_RUN) flow/brc_top/ir.tcl)
 	@cat $@
 	python3 checks/ir_limit.py --limit 2.5 --lane-limit 3.0 --lane-report $(LANE_SIGNOFF)/report.json $@

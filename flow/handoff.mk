@@ -128,10 +128,10 @@ $(HANDOFF_WORK)/%.schedule.tsv: constraints/%.skew.tcl flow/handoff/schedule.tcl
 
 # Supply: IR drop by rail in both sign-offs, loads, bumps and feed points
 $(HANDOFF)/power/brc_top.power.txt: $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/power/instances.tsv \
-  $(LANE_SIGNOFF)/report.json $(TOP_DIR)/bumps.txt signoff/brc_top.toml signoff/brc_top.limits.toml flow/handoff/tables.py
+  $(LANE_SIGNOFF)/report.json $(TOP_DIR)/bumps.txt signoff/brc_top.shared.toml signoff/brc_top.limits.toml flow/handoff/tables.py
 	$(HANDOFF_TABLES) power --top-report $(TOP_SIGNOFF)/report.json --lane-report $(LANE_SIGNOFF)/report.json \
 	  --top-power $(TOP_SIGNOFF)/power/instances.tsv --limits signoff/brc_top.limits.toml \
-	  --config signoff/brc_top.toml --bumps $(TOP_DIR)/bumps.txt --supply 0.7 --output $@
+	  --config signoff/brc_top.shared.toml --bumps $(TOP_DIR)/bumps.txt --supply 0.7 --output $@
 
 $(HANDOFF)/power/bumps.toml: $(TOP_DIR)/bumps.toml
 	@mkdir -p $(@D)
