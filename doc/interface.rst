@@ -370,7 +370,7 @@ Address map
      - ``ID``
      - R
      - 0x4252_4302
-     - 31:8 block identifier 0x42_5243, 7:0 metal revision
+     - 31:8 block identifier 0x42_5243, 7:0 revision
    * - 0x0001
      - ``STATUS``
      - RW1C
@@ -467,10 +467,19 @@ Address map
      - kept
      - word a = 32i + 2k + q of lane i, tone k, q = 0 for I and 1 for Q
 
-Bits 7:0 of ``ID`` give the layout's metal revision, so that software can
-tell a metal-only change from its base release. They read 0x01 in releases
-1.0 and 1.1 and 0x02 in release 1.2, whose only other change is the clear of
-``bad_headers``. Bits 31:8 are the same in every release.
+Bits 7:0 of ``ID`` give the revision, so that software can tell a
+metal-only change from its base release. They read 0x01 in releases 1.0 and
+1.1 and 0x02 in release 1.2, whose only other change is the clear of
+``bad_headers``. Release 1.1 kept 0x01 although its layout was new on every
+layer, because its ports and registers behave as those of release 1.0, so
+``ID`` does not tell those two apart. Bits 31:8 are the same in every
+release, and each later release takes a revision above every earlier one.
+
+Software identifies the block by bits 31:8 alone. A driver written for
+releases 1.0 and 1.1 that compares the whole word with 0x4252_4301 does not
+recognize a release 1.2 part and must be changed. A word written to 0x0001
+was dropped before release 1.2, so such software must also be checked for
+write packets that pass over that address with bit 0 set.
 
 A coefficient set word is written to its RAM when its slice 7 is written.
 Slices 0 to 6 are kept in a holding register as they arrive, whatever their
@@ -493,16 +502,19 @@ before the write. A flag that the lane sets again from cycle a + 2 on reads
 1 as usual.
 
 Where the data word of a ``STATUS`` write with bit 0 set is accepted in
-cycle a, ``bad_headers`` is 0 from cycle a + 2 on. A write with bit 0 at 0
-changes nothing. A write packet that only passes over address 0x0001, one
+cycle a, ``bad_headers`` is 0 from cycle a + 1 on, as after any register
+write. A write with bit 0 at 0 changes nothing. Bit 0 is also the lowest bit
+of the count, so writing back a ``STATUS`` word that was read clears the
+count only when the count is odd. The host clears it by writing
+0x0000_0001. A write packet that only passes over address 0x0001, one
 that starts at ``ID`` for example, clears the count in the same way when its
 word for 0x0001 has bit 0 set. The count rises in the cycle after a dropped
 header is accepted, in the same way as a write, and the parser decodes one
 word a cycle, so a clear and a count never fall in one cycle. A dropped
 header accepted before the clearing data word is cleared with the rest of
 the count, and one accepted after it counts from 0, so it reads as 1. A
-``STATUS`` read whose header follows the clearing data word directly returns
-``bad_headers`` 0.
+``STATUS`` read whose header is accepted in cycle a + 1, directly after the
+clearing data word, returns ``bad_headers`` 0.
 
 A read holds ``cfg_in_ready`` low from its header until its last word has
 left on ``cfg_out``, so no write lands in the middle of a read. ``TIME``,
