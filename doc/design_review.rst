@@ -4,8 +4,10 @@ Wetaskiwin-BRC design review
 The plan was reviewed before any design work by working concrete cases
 through it, and each case that failed is listed below with the fix that the
 plan now carries and the test or run that covers it. R14 to R18 come from a
-second reading of the revised plan. A section named in the table belongs to
-the *Wetaskiwin-BRC plan* unless the *Wetaskiwin-BRC interface* is named.
+second reading of the revised plan. The rows from R19 on come from a review
+of the release 1.2 change against the requirements, the interface and the
+plan alone. A section named in the table belongs to the *Wetaskiwin-BRC
+plan* unless the *Wetaskiwin-BRC interface* is named.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +227,76 @@ the *Wetaskiwin-BRC plan* unless the *Wetaskiwin-BRC interface* is named.
        output pair as the taps (section *Gain of a lane*).
      - Bench run ``+test=loops``, with the gain loop settled and then phase
        steps, checking ``LN_CORR``, ``CH_SET`` and ``LN_GAIN``.
+   * - R19
+     - The clear of ``bad_headers`` was to take effect in cycle a + 2, a
+       cycle later than every other register write and than the count,
+       which rises in the cycle after its header. A write packet that ends
+       on 0x0001, followed at once by a header with an unknown ``op`` in
+       cycle a + 1, puts the clear and the count in cycle a + 2, where the
+       count was said to be both 0 and 1. A ``STATUS`` read accepted in
+       cycle a + 1 captures the count before the clear, yet was said to
+       return 0.
+     - serious
+     - The clear takes effect in cycle a + 1, as every register write does.
+       A clear and a count then never share a cycle, a header dropped in
+       cycle a + 1 reads as 1, and a ``STATUS`` read accepted in cycle
+       a + 1 returns 0 (interface, section *Register timing*). The design
+       clears the count on the same edge as any register write and needs no
+       register of its own for it.
+     - Bench run ``+test=status_clear``, with the write's last word on
+       0x0001 followed at once by a dropped header (count 1 after it), or
+       by a ``STATUS`` read (count 0), and with a dropped header accepted
+       just before the write's header (cleared with the rest).
+   * - R20
+     - Bit 0, the clear bit, is also the lowest bit of the count. A host
+       that clears by writing back the ``STATUS`` word it read, as is usual
+       for a write-one-to-clear register, clears a count of 3 but leaves a
+       count of 2.
+     - minor
+     - The interface says that writing back a ``STATUS`` word clears the
+       count only when it is odd, and that the host clears it by writing
+       0x0000_0001 (section *Register timing*).
+     - Bench run ``+test=status_clear``, which writes back a read word with
+       an even and with an odd count, and writes 0xFFFF_FFFE. Only the odd
+       word may clear the count, and no write may change bits 15:8.
+   * - R21
+     - Releases 1.0 and 1.1 gave ``ID`` as one identifier, 0x4252_4301. A
+       driver that compares the whole word rejects a release 1.2 part.
+       Software of those releases that writes over 0x0001, with a packet
+       that starts at ``ID`` or wraps from 0xFFFF, now clears the count
+       whenever bit 0 of that word is 1, where the word was dropped before.
+     - serious
+     - Software identifies the block by bits 31:8 alone. The interface
+       says that a driver comparing the whole word must be changed for
+       release 1.2, and that its writes over 0x0001 must be checked
+       (section *Address map*).
+     - Bench run ``+test=status_clear``, which reads ``ID`` as 0x4252_4302
+       and clears the count with a write packet that starts at 0xFFFF and
+       wraps through ``ID`` to ``STATUS``.
+   * - R22
+     - Bits 7:0 of ``ID`` were called the layout's metal revision, but
+       release 1.1, new on every layer, kept 0x01 from release 1.0. Nothing
+       said what a later release on every layer reads, since bits 31:8
+       never change.
+     - minor
+     - Bits 7:0 are the revision, and each later release takes a value
+       above every earlier one. The interface says that 1.1 kept 0x01
+       because its ports and registers behave as those of 1.0, so ``ID``
+       does not tell those two apart (section *Address map*).
+     - Bench run ``+test=status_clear``, which compares the whole ``ID``
+       word with 0x4252_4302.
+   * - R23
+     - Nothing says whether the clear adds a register. A metal-only change
+       can take one only from the spare flops, which are on no scan chain
+       and have their clock tied low (run 15). Such a register would be
+       missed by scan test and need a tap on the core clock tree, and its
+       state after a core reset is not stated.
+     - minor
+     - The plan's section *Scan* states whether the clear adds a register.
+       With the timing of R19 it needs none, and the chains and their
+       lengths stay as in release 1.1. A spare flop taken for it would be
+       stitched into a chain and reset with the core domain.
+     - The scan shift check (``make check-scan-shift``) on the routed
+       release 1.2 top, which fails a clocked flop that is on no chain, and
+       bench run ``+test=status_clear``, with a core reset while the count
+       is not 0 and a ``STATUS`` read as the first packet after it.
