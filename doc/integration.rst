@@ -290,12 +290,15 @@ the registers that face the ports (167 for ``core_clk``, 181 for
      - 504.6 ps
      - 414.5 ps
 
-On the layout of run 18 the flow's final report
-(``build/brc_top/final/brc_top.tree.txt``) put the mean ``core_clk``
-arrival at all 6,081 of the top's own registers at 501.2 ps at the slow
-corner and 300.0 ps at the fast one (run 18, not measured again). The
-lane's sign-off (run 23, as run 18) puts it at the lane's registers 234.4 ps
-after the lane's pin at the slow corner, 173.3 ps typical and 138.4 ps fast.
+On the layout of run 23 the flow's final report
+(``build/brc_top/final/brc_top.tree.txt``) puts the mean ``core_clk``
+arrival at all 6,081 of the top's own registers at 504.6 ps at the slow
+corner and 296.5 ps at the fast one, against 501.2 and 300.0 ps on the
+layout of run 18. It counts every register of the top, on the flow's own
+constraints and extraction, and reads higher than the sign-off's figures
+above for the registers that face the ports. The lane's sign-off (run 23,
+as run 18) puts it at the lane's registers 234.4 ps after the lane's pin at
+the slow corner, 173.3 ps typical and 138.4 ps fast.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the pin. To time the chip's logic against the block,
@@ -459,9 +462,12 @@ and may change only while every clock is stopped. A scan test runs as follows:
    top's own eight chains 760 or 761, so 761 shift cycles load every chain.
 3. Lower ``scan_en`` for the capture cycles and raise it again to unload.
    The flow's constraints let ``scan_en`` change from the mean ``scan_clk``
-   arrival at the registers to 4 ns after it. It reaches the scan flops and
-   the SRAM clock gates through a buffer tree, which on run 18, before the
-   gates, had 926 buffers and 6,144 pins (run 18, not measured again).
+   arrival at the registers to 4 ns after it. It reaches the top's scan
+   flops, the lanes and the top's clock gates through a buffer tree, which
+   on the layout of run 23 has 892 buffers and 6,166 pins, by the flow's
+   final report (``build/brc_top/final/brc_top.scan_enable.txt``). On run 18
+   the tree had 926 buffers and 6,144 pins. The 22 pins more are the SRAM
+   ports' clock gates.
 4. Stop ``scan_clk``, lower ``scan_mode``, restart the functional clocks and
    hold every reset low as above, since the registers hold scan data.
 5. Run the bring-up below in full, with the coefficient sets written again.
