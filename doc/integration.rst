@@ -660,21 +660,27 @@ run 23 for the top:
    * - level
      - clusters
      - logic spares
+     - flops among them
      - tie cells
      - cells listed
    * - ``brc_lane``, in each of the eight lanes
      - 22
      - 176
+     - 22
      - 44
      - 220
    * - ``brc_top``, its own
      - 51
      - 408
+     - 51
      - 102
      - 510
 
 The top's clusters all lie in its arm, between x = 173 and 308 um and
-y = 162 and 284 um.
+y = 162 and 284 um. A metal-only ECO uses some of these cells. The lists
+are written from the final DEF by instance name, and a spare keeps its name
+when an ECO rewires it, so after an ECO a list still shows the spares that
+the ECO used (*Wetaskiwin-BRC plan*, section *Spare cells*).
 
 Modes and corners
 -----------------

@@ -355,9 +355,10 @@ top's own cells        27,882       44,680    55,384    lanes' own cells not cou
 whole block                         186,712   211,976   eight lanes and the top
 =====================  ===========  ========  ========  =========================
 
-The placed and routed counts are those of the closing layout (run 18),
-spare cells included (176 logic spares in each lane and 416 in the top, with
-their tie cells in the routed counts).
+The placed and routed counts are those of the closing layout of release 1.0
+(run 18), spare cells included, with their tie cells in the routed counts.
+That top had 52 spare clusters, 416 logic spares, where the top of release
+1.1 has 51 (section *Spare cells*).
 
 The lane is 37% under its estimate at the largest accepted ``TAPS``, because
 its multipliers are narrower than the estimate assumed (12-bit taps against
@@ -548,3 +549,43 @@ addresses and data from shifting registers. The SRAMs' contents are lost in
 a scan test. The sign-off's shift mode times every SRAM pin with its gate
 held open (run 24), and the offset table in the top's schedule gives the
 SRAM inputs' hold in shift at the fast corner (11 to 29 ps as built, run 23).
+
+Spare cells
+-----------
+
+Each lane and the top carry spare cells for metal-only changes. After its
+last global placement, the placement stage counts the level's logic cells
+and adds 1% of that count in clusters of eight, rounded to whole clusters.
+A cluster holds two NAND2x1, two NOR2x1, an INVx1, an INVx2, a BUFx2 and one
+SDFHx1 flop, with a TIEHIx1 and a TIELOx1 of its own. The NAND2 inputs are
+tied high and every other input low, the flop's clock included, and the
+outputs are left open. The spare flops are on no scan chain. The clusters
+stand on a regular grid over the core, clear of the macros, the lanes with
+their halos and every placement blockage.
+
+===============  ===========  ========  ============  ===========  =========  ============
+level            logic cells  clusters  logic spares  flops among  tie cells  cells in all
+                 counted                              them
+===============  ===========  ========  ============  ===========  =========  ============
+lane, each of 8  17,578       22        176           22           44         220
+top, its own     41,035       51        408           51           102        510
+===============  ===========  ========  ============  ===========  =========  ============
+
+The counts are those of the placement stage's log and of the hand-off's
+spares lists (``handoff/spares/brc_lane.spares.txt`` and
+``handoff/spares/brc_top.spares.txt``, written from the final DEF), for the
+lane of run 18 and the top of run 23. Each level places every cluster that
+it asks for. The lane asks for 22 and finds 24 free points on its grid. The
+top's 41,035 logic cells give 51.3 clusters, which round to 51, and 51 of
+its grid's 65 free points take them. Release 1.0's top had 52 clusters
+(416 logic spares), for which the stage must count at least 41,200 logic
+cells. The gated top of release 1.1 counts fewer, so it carries one cluster
+less. The flow's share of 1% did not change.
+
+A metal-only ECO takes its logic from these cells, and after an ECO the
+hand-off's spares list is to give the spares that are left. That does not
+hold yet. The list is drawn from the DEF's components by instance name
+alone, and a spare that an ECO rewires keeps its name, so the list would
+still show it as free. Until the list reads the spares' nets, the spares
+that are left are those of the list less the ones that the applied change
+lists connect.
