@@ -228,21 +228,23 @@ plan* unless the *Wetaskiwin-BRC interface* is named.
      - Bench run ``+test=loops``, with the gain loop settled and then phase
        steps, checking ``LN_CORR``, ``CH_SET`` and ``LN_GAIN``.
    * - R19
-     - The clear of ``bad_headers`` was to take effect in cycle a + 2, a
-       cycle later than every other register write and than the count,
-       which rises in the cycle after its header. A write packet that ends
-       on 0x0001, followed at once by a header with an unknown ``op`` in
-       cycle a + 1, puts the clear and the count in cycle a + 2, where the
-       count was said to be both 0 and 1. A ``STATUS`` read accepted in
-       cycle a + 1 captures the count before the clear, yet was said to
-       return 0.
+     - The draft gave the clear as "``bad_headers`` is 0 from cycle a + 2"
+       and the count as rising "in the cycle after" its header, two forms
+       that read as if the clear came a cycle later than every other
+       register write. Read so, a write packet that ends on 0x0001,
+       followed at once by a header with an unknown ``op`` in cycle a + 1,
+       puts the clear and the count in cycle a + 2, where the count was
+       said to be both 0 and 1, and a ``STATUS`` read accepted in cycle
+       a + 1 would capture the count before the clear.
      - serious
-     - The clear takes effect in cycle a + 1, as every register write does.
-       A clear and a count then never share a cycle, a header dropped in
-       cycle a + 1 reads as 1, and a ``STATUS`` read accepted in cycle
-       a + 1 returns 0 (interface, section *Register timing*). The design
-       clears the count on the same edge as any register write and needs no
-       register of its own for it.
+     - The interface now gives both events in one form, by the edge that
+       writes them: the clear at the edge that ends cycle a + 1, as every
+       register write, and a count at the edge that ends the cycle after
+       its header is accepted. A header dropped in cycle a + 1 is counted
+       an edge after the clear and reads as 1, and a ``STATUS`` read
+       accepted in cycle a + 1 returns 0 (section *Register timing*). The
+       design clears the count on the edge of any register write and needs
+       no register of its own for it.
      - Bench run ``+test=status_clear``, with the write's last word on
        0x0001 followed at once by a dropped header (count 1 after it), or
        by a ``STATUS`` read (count 0), and with a dropped header accepted

@@ -502,19 +502,22 @@ before the write. A flag that the lane sets again from cycle a + 2 on reads
 1 as usual.
 
 Where the data word of a ``STATUS`` write with bit 0 set is accepted in
-cycle a, ``bad_headers`` is 0 from cycle a + 1 on, as after any register
-write. A write with bit 0 at 0 changes nothing. Bit 0 is also the lowest bit
-of the count, so writing back a ``STATUS`` word that was read clears the
-count only when the count is odd. The host clears it by writing
-0x0000_0001. A write packet that only passes over address 0x0001, one
-that starts at ``ID`` for example, clears the count in the same way when its
-word for 0x0001 has bit 0 set. The count rises in the cycle after a dropped
-header is accepted, in the same way as a write, and the parser decodes one
-word a cycle, so a clear and a count never fall in one cycle. A dropped
-header accepted before the clearing data word is cleared with the rest of
-the count, and one accepted after it counts from 0, so it reads as 1. A
-``STATUS`` read whose header is accepted in cycle a + 1, directly after the
-clearing data word, returns ``bad_headers`` 0.
+cycle a, ``bad_headers`` is cleared at the edge that ends cycle a + 1, as
+every register write is, and reads 0 from cycle a + 2 on. A dropped header
+accepted in cycle b is counted in the same way, at the edge that ends cycle
+b + 1. The parser decodes one word a cycle, so a clear and a count never
+fall on one edge. A dropped header accepted before the clearing data word is
+cleared with the rest of the count. One accepted in cycle a + 1, directly
+after it, is counted at the edge that ends cycle a + 2 and reads as 1. A
+``STATUS`` read whose header is accepted in cycle a + 1 returns
+``bad_headers`` 0, since its header is decoded in cycle a + 2.
+
+A write with bit 0 at 0 changes nothing. Bit 0 is also the lowest bit of the
+count, so writing back a ``STATUS`` word that was read clears the count only
+when the count is odd. The host clears it by writing 0x0000_0001. A write
+packet that only passes over address 0x0001, one that starts at ``ID`` for
+example, clears the count in the same way when its word for 0x0001 has bit 0
+set.
 
 A read holds ``cfg_in_ready`` low from its header until its last word has
 left on ``cfg_out``, so no write lands in the middle of a read. ``TIME``,
