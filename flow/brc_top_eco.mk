@@ -36,5 +36,91 @@ $(TOP_ECO_NETLIST) &: $(TOP_ECO_DIR)/keys/synth
 	  SYNTH_DIR=$(TOP_ECO_DIR)/synth $(SYNTH_RUN))
 	@grep -h '^cells\|^registers\|^area\|^worst slack' $(TOP_ECO_DIR)/synth/results.txt
 
+# The change list on a copy of the released final database. Its cells are
+# compared with the start's, and both modes are timed at both corners before
+# and after.
+TOP_ECO_STAGE_DIR := $(TOP_ECO_DIR)/$(TOP_ECO_CHANGE)
+TOP_ECO_FINAL_DIR := $(TOP_ECO_STAGE_DIR)/final
+TOP_ECO_CHANGE_LIST := eco/brc_top/$(TOP_ECO_CHANGE).eco
+
+.PHONY: top-eco top-eco-stage top-eco-final top-eco-gds top-eco-lec
+top-eco: top-eco-final top-eco-gds top-eco-lec
+top-eco-stage: $(TOP_ECO_STAGE_DIR)/eco.odb
+top-eco-final: $(TOP_ECO_FINAL_DIR)/brc_top.def
+top-eco-gds: $(TOP_ECO_FINAL_DIR)/brc_top.gds
+top-eco-lec: $(TOP_ECO_STAGE_DIR)/lec/pass
+
+$(TOP_ECO_STAGE_DIR)/keys/eco: $(TOP_FINAL_DIR)/brc_top.odb $(TOP_ECO_CHANGE_LIST) $(TOP_SDC_FILES) \
+  $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) flow/brc_top/eco.tcl $(ECO_TCL) flow/eco/cells.tcl flow/eco/timing.tcl \
+  flow/eco/compare_cells.py $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV))
+
+$(TOP_ECO_STAGE_DIR)/eco.odb: $(TOP_ECO_STAGE_DIR)/keys/eco
+	@mkdir -p $(TOP_ECO_STAGE_DIR)
+	cp $(TOP_FINAL_DIR)/brc_top.odb $(TOP_ECO_STAGE_DIR)/start.odb
+	$(call logged,$(TOP_ECO_STAGE_DIR)/logs/eco.log,env $(TOP_CORNER_ENV) CHANGE_LIST=$(TOP_ECO_CHANGE_LIST) \
+	  INPUT_DB=$(TOP_ECO_STAGE_DIR)/start.odb STAGE_DIR=$(TOP_ECO_STAGE_DIR) $(PNR_RUN) flow/brc_top/eco.tcl)
+	$(call eco_checks,$(TOP_ECO_STAGE_DIR),$(TOP_ECO_STAGE_DIR)/start.odb,brc_top,TOP_ECO_ENV)
+	@cat $(TOP_ECO_STAGE_DIR)/eco.summary.txt
+
+# The spares used, their wires and the slack through each, by mode and corner
+TOP_ECO_SPARES := $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_ECO_STAGE_DIR)/spares.$(mode).$(corner).txt))
+
+.PHONY: top-eco-spares
+top-eco-spares: $(TOP_ECO_SPARES)
+
+$(TOP_ECO_STAGE_DIR)/spares.%.txt: $(TOP_ECO_FINAL_DIR)/brc_top.odb $(TOP_ECO_STAGE_DIR)/eco.odb flow/brc_top/eco_spares.tcl \
+  $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast)
+	$(call logged,$(TOP_ECO_STAGE_DIR)/logs/spares.$*.log,env $(TOP_ECO_ENV_$(call second_field,$*)) \
+	  CORNER=$(call second_field,$*) MODE=$(call first_field,$*) SDC_FILE=constraints/brc_top.$(call first_field,$*).sdc \
+	  INPUT_DB=$(TOP_ECO_FINAL_DIR)/brc_top.odb DONT_USE='$(LAYOUT_DONT_USE)' ECO_NETS=$(TOP_ECO_STAGE_DIR)/eco.nets.txt \
+	  SPARES_FILE=$@ $(PNR_RUN) flow/brc_top/eco_spares.tcl)
+	@grep '^eco spares:' $(TOP_ECO_STAGE_DIR)/logs/spares.$*.log
+
+# Final layout, netlist, parasitics and reports, as for the released top
+TOP_ECO_FINAL := $(foreach suffix,odb def v,$(TOP_ECO_FINAL_DIR)/brc_top.$(suffix))
+
+$(TOP_ECO_STAGE_DIR)/keys/final: $(TOP_ECO_STAGE_DIR)/eco.odb $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) \
+  $(TOP_LANE_LIB_fast) flow/brc_top/final.tcl $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV))
+
+$(TOP_ECO_FINAL) &: $(TOP_ECO_STAGE_DIR)/keys/final
+	$(call logged,$(TOP_ECO_STAGE_DIR)/logs/final.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_ECO_STAGE_DIR)/eco.odb \
+	  FINAL_DIR=$(TOP_ECO_FINAL_DIR) $(PNR_RUN) flow/brc_top/final.tcl)
+	@cat $(TOP_ECO_FINAL_DIR)/brc_top.summary.txt
+
+$(TOP_ECO_STAGE_DIR)/keys/gds: $(TOP_ECO_FINAL_DIR)/brc_top.def $(TOP_LANE_GDS) $(TOP_LANE_LEF) $(TOP_SETUP) \
+  flow/brc_top/gds.py FORCE
+	$(call stage_key,$(TOP_VTS) $(TOP_MACROS))
+
+$(TOP_ECO_FINAL_DIR)/brc_top.gds: $(TOP_ECO_STAGE_DIR)/keys/gds
+	$(call logged,$(TOP_ECO_STAGE_DIR)/logs/gds.log,$(LAYOUT_PYTHON) flow/brc_top/gds.py --platform $(PLATFORM_DIR) \
+	  --vts $(TOP_VTS) --def $(TOP_ECO_FINAL_DIR)/brc_top.def --top brc_top --block brc_lane=$(TOP_LANE_GDS) \
+	  --block-lef $(TOP_LANE_LEF) --empty $(TOP_MACROS) --output $@)
+	@grep '^gds:' $(TOP_ECO_STAGE_DIR)/logs/gds.log
+
+# Equivalence of the ECO'd netlist with the patched sources, with the
+# settings of the lane's proof. The lanes and memories are compared at their
+# pins, by their slow views.
+TOP_ECO_LEC_RTL := $(filter-out %/brc_lane.sv,$(TOP_ECO_RTL))
+TOP_ECO_LEC_LIBERTY = $$(cat $(TOP_ECO_STAGE_DIR)/lec/netlist/liberty.txt) $(abspath $(TOP_LANE_LIB_slow)) \
+  $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+TOP_ECO_LEC_CLOCKS := core_clk scan_clk $(foreach lane,0 1 2 3 4 5 6 7,adc_clk$(lane))
+
+$(TOP_ECO_STAGE_DIR)/keys/lec: $(TOP_ECO_FINAL_DIR)/brc_top.odb $(TOP_ECO_NETLIST) $(TOP_ECO_RTL) $(TOP_LANE_LIB_slow) \
+  flow/common/lec_netlist.tcl tools/lec.sh FORCE
+	$(call stage_key,$(TOP_VTS) $(TOP_MACROS))
+
+$(TOP_ECO_STAGE_DIR)/lec/pass: $(TOP_ECO_STAGE_DIR)/keys/lec
+	@rm -f $@
+	$(call logged,$(TOP_ECO_STAGE_DIR)/logs/lec_netlist.log,env VTS='$(TOP_VTS)' \
+	  INPUT_DB=$(TOP_ECO_FINAL_DIR)/brc_top.odb SCAN_OUT_PORT=scan_out \
+	  OUTPUT_NETLIST=$(TOP_ECO_STAGE_DIR)/lec/netlist/brc_top.v $(PNR_RUN) flow/common/lec_netlist.tcl)
+	$(call logged,$(TOP_ECO_STAGE_DIR)/logs/lec.log,$(LEC_RUN) $(TOP_ECO_DIR) $(TOP_ECO_CHANGE)/lec brc_top \
+	  $(TOP_ECO_CHANGE)/lec/netlist/brc_top.v synth/stages $(TOP_THREADS) '$(TOP_ECO_LEC_CLOCKS)' \
+	  'scan_en=0 scan_mode=0' 'scan_out' "$(TOP_ECO_LEC_LIBERTY)" $(TOP_ECO_LEC_RTL))
+	@cat $(TOP_ECO_STAGE_DIR)/logs/lec.log
+	@touch $@
+
 clean-top-eco:
 	rm -rf $(TOP_ECO_DIR)

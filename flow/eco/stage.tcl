@@ -189,6 +189,9 @@ foreach net [dict values $touched_nets] {
   }
 }
 puts "eco: [dict size $touched_nets] nets routed again"
+set nets_stream [open $stage_dir/eco.nets.txt w]
+puts $nets_stream [join [lsort [dict keys $touched_nets]] \n]
+close $nets_stream
 puts $stream "eco_nets [dict size $touched_nets]"
 
 if {$kind eq "functional"} {
