@@ -482,13 +482,20 @@ HANDOFF := $(BUILD)/handoff
 # Cores for each sign-off run
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top check-routed-eco
+
+check-routed-eco:
+	$(MAKE) --no-print-directory check-routed CHECK_TOP=eco
 
 # The top's levels check reads the lane's own run on the same GDS, so the
-# lane is signed off first. Every step runs, and a failure shows at the end.
+# lane is signed off first. The released top and its ECO are both signed
+# off, and the project's checks run on the ECO'd top, which is handed off.
+# Every step runs, and a failure shows at the end.
+SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-eco check-routed-eco top-eco-ir-routed
+
 signoff:
 	@failed=""; \
-	for step in signoff-lane signoff-top check-routed top-ir-routed; do \
+	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

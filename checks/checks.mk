@@ -13,11 +13,24 @@ export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM BENCH_ASSER
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
 CHECK_STAGE ?= final
-CHECK_DIR := $(BUILD)/checks2/$(CHECK_STAGE)
 CHECK_MACROS := $(TOP_MACROS)
 CHECK_MODELS := $(foreach macro,$(CHECK_MACROS),macros/$(macro).v)
 LANE_SIGNOFF_DIR := $(BUILD)/lane_signoff/full
+
+# The top checked is the released layout, or with CHECK_TOP=eco the layout
+# after its metal-only ECO, whose results go to folders of their own
+CHECK_TOP ?= released
+ifeq ($(CHECK_TOP),eco)
+CHECK_TOP_LAYOUT := $(TOP_ECO_STAGE_DIR)
+TOP_SIGNOFF_DIR := $(TOP_ECO_SIGNOFF)
+CHECK_DIR := $(BUILD)/checks2/eco/$(CHECK_STAGE)
+OFFSETS_DIR := $(BUILD)/checks/eco/offsets
+else
+CHECK_TOP_LAYOUT := $(BUILD)/brc_top
 TOP_SIGNOFF_DIR := $(BUILD)/top_signoff/full
+CHECK_DIR := $(BUILD)/checks2/$(CHECK_STAGE)
+OFFSETS_DIR := $(BUILD)/checks/offsets
+endif
 
 # Netlist, layout and parasitics of each level at each corner. A sign-off
 # run of the same layout gives its netlist and extraction, and the flow's
@@ -50,7 +63,7 @@ endif
 endef
 endif
 $(eval $(call level_inputs,LANE,$(LANE_DIR),brc_lane,$(LANE_SIGNOFF_DIR)))
-$(eval $(call level_inputs,TOP,$(BUILD)/brc_top,brc_top,$(TOP_SIGNOFF_DIR)))
+$(eval $(call level_inputs,TOP,$(CHECK_TOP_LAYOUT),brc_top,$(TOP_SIGNOFF_DIR)))
 
 # Runs a command for each name of a list, with its log NAME.log in a folder,
 # prints each log from its verdict on, and fails if any run failed
@@ -109,7 +122,6 @@ check-clock-figures: check-parasitics
 # Slack in and out of each scheduled offset, as built and with its sinks
 # balanced, in both modes at both corners, and one table a level. The tables
 # go to the hand-off.
-OFFSETS_DIR := $(BUILD)/checks/offsets
 OFFSET_RUNS := func.slow func.fast shift.slow shift.fast
 # The run that the comment tables name, such as OFFSET_RUN="run 13"
 OFFSET_RUN ?=

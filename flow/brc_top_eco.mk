@@ -122,5 +122,60 @@ $(TOP_ECO_STAGE_DIR)/lec/pass: $(TOP_ECO_STAGE_DIR)/keys/lec
 	@cat $(TOP_ECO_STAGE_DIR)/logs/lec.log
 	@touch $@
 
+# The stage and the proof seen to fail: the change list on the ECO'd
+# database, whose pins it finds rewired already, and the released netlist
+# against the patched sources
+TOP_ECO_REJECTED := $(TOP_ECO_DIR)/rejected
+
+.PHONY: top-eco-rejected
+top-eco-rejected: $(TOP_ECO_REJECTED)/pass
+
+$(TOP_ECO_REJECTED)/pass: $(TOP_ECO_STAGE_DIR)/eco.odb $(TOP_ECO_STAGE_DIR)/lec/pass $(TOP_FINAL_DIR)/brc_top.odb \
+  $(TOP_ECO_CHANGE_LIST) flow/brc_top/eco.tcl $(ECO_TCL) flow/common/lec_netlist.tcl tools/lec.sh
+	@rm -rf $(TOP_ECO_REJECTED)
+	@mkdir -p $(TOP_ECO_REJECTED)/stage
+	@if env $(TOP_CORNER_ENV) CHANGE_LIST=$(TOP_ECO_CHANGE_LIST) INPUT_DB=$(TOP_ECO_STAGE_DIR)/eco.odb \
+	    STAGE_DIR=$(TOP_ECO_REJECTED)/stage $(PNR_RUN) flow/brc_top/eco.tcl > $(TOP_ECO_REJECTED)/stage.log 2>&1; then \
+	  echo "eco: the stage took $(TOP_ECO_CHANGE_LIST) on the database that it made"; exit 1; \
+	fi
+	@test ! -e $(TOP_ECO_REJECTED)/stage/eco.odb
+	@echo "eco: the stage refuses the list on the ECO'd database as it should: \
+	  $$(grep -o 'change list: .*' $(TOP_ECO_REJECTED)/stage.log | head -1)"
+	$(call logged,$(TOP_ECO_REJECTED)/logs/lec_netlist.log,env VTS='$(TOP_VTS)' \
+	  INPUT_DB=$(TOP_FINAL_DIR)/brc_top.odb SCAN_OUT_PORT=scan_out \
+	  OUTPUT_NETLIST=$(TOP_ECO_DIR)/rejected/lec/netlist/brc_top.v $(PNR_RUN) flow/common/lec_netlist.tcl)
+	@if $(LEC_RUN) $(TOP_ECO_DIR) rejected/lec brc_top rejected/lec/netlist/brc_top.v synth/stages $(TOP_THREADS) \
+	    '$(TOP_ECO_LEC_CLOCKS)' 'scan_en=0 scan_mode=0' 'scan_out' "$(TOP_ECO_LEC_LIBERTY)" $(TOP_ECO_LEC_RTL) \
+	    > $(TOP_ECO_REJECTED)/lec.log 2>&1; then \
+	  echo "eco: equivalence passed the released top against the patched sources"; exit 1; \
+	else \
+	  echo "eco: equivalence fails as it should: $$(grep -o 'Verdict: [^(]*' $(TOP_ECO_REJECTED)/lec.log)"; \
+	fi
+	@touch $@
+
+# Static IR drop of the ECO'd top, as for the released top
+$(TOP_ECO_STAGE_DIR)/keys/ir_routed: $(TOP_ECO_FINAL_DIR)/brc_top.odb $(LANE_SIGNOFF)/report.json \
+  signoff/brc_top.shared.toml $(TOP_SDC_FILES) $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(TOP_SETUP) $(COMMON_TCL) FORCE
+	$(call stage_key,$(TOP_ENV))
+
+.PHONY: top-eco-ir-routed
+top-eco-ir-routed: $(TOP_ECO_STAGE_DIR)/ir_routed.summary.txt
+
+$(TOP_ECO_STAGE_DIR)/ir_routed.summary.txt: $(TOP_ECO_STAGE_DIR)/keys/ir_routed
+	$(call logged,$(TOP_ECO_STAGE_DIR)/logs/ir_routed.log,env $(TOP_ENV) CORNER=typical \
+	  EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) INPUT_DB=$(TOP_ECO_FINAL_DIR)/brc_top.odb NETLIST= \
+	  STAGE_DIR=$(TOP_ECO_STAGE_DIR) IR_PREFIX=ir_routed MACRO_LOADS=added LANE_POWER_FILE=$(LANE_SIGNOFF)/report.json \
+	  BUMPS=signoff/brc_top.shared.toml $(PNR_RUN) flow/brc_top/ir.tcl)
+	@cat $@
+	python3 checks/ir_limit.py --limit 2.5 --lane-limit 3.0 --lane-report $(LANE_SIGNOFF)/report.json $@
+
+# Sign-off of the ECO'd top, its configuration holding the top's limits and
+# the change's frozen table
+TOP_ECO_SIGNOFF := $(BUILD)/top_eco_signoff/full
+
+.PHONY: signoff-top-eco
+signoff-top-eco: top-eco top-eco-spares top-eco-rejected top-eco-source
+	signoff run signoff/brc_top_eco.toml -j $(SIGNOFF_JOBS) --out $(TOP_ECO_SIGNOFF)
+
 clean-top-eco:
 	rm -rf $(TOP_ECO_DIR)

@@ -14,3 +14,22 @@ list = "status_clear"
 synth = "build/brc_top_eco/synth/brc_top.v"
 def = "build/brc_top_eco/$list/final/brc_top.def"
 gds = "build/brc_top_eco/$list/final/brc_top.gds"
+
+# Hand-off views of the top that is handed off, committed by make
+# handoff-views
+
+[[rebuilt]]
+committed = "handoff/sdc/brc_top.*.sdc"
+built = "build/handoff/sdc/brc_top.*.sdc"
+
+[[rebuilt]]
+committed = "handoff/schedule/brc_top.skew.tcl"
+built = "build/handoff/schedule/brc_top.skew.tcl"
+
+[[rebuilt]]
+committed = "handoff/timing/brc_top.timing.txt"
+built = "build/handoff/timing/brc_top.timing.txt"
+
+[[rebuilt]]
+committed = "handoff/spares/brc_top.spares.txt"
+built = "build/handoff/spares/brc_top.spares.txt"

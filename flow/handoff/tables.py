@@ -72,6 +72,7 @@ def configuration(path):
     included = settings.get("include", [])
     for name in [included] if isinstance(included, str) else included:
         extra = read_toml(name)
+        settings.setdefault("mode", []).extend(extra.get("mode", []))
         for key, value in extra.get("timing", {}).items():
             if isinstance(value, list):
                 settings.setdefault("timing", {}).setdefault(key, []).extend(value)
@@ -329,27 +330,59 @@ SPARE_COMPONENT = re.compile(
     r"^\s*-\s+(spare_\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
+# Output pins of the spare cells: a logic spare is wired once its output
+# drives a net, and a tie cell once its net reaches a cell outside the spares
+SPARE_OUTPUTS = {"Y", "QN", "H", "L"}
+NET_PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def wired_spares(text, names):
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise HandoffError("no NETS section")
+    wired = set()
+    for statement in section.group(1).split(";"):
+        connections = statement.split("+")[0]
+        pins = [(instance.replace("\\", ""), pin) for instance, pin in NET_PIN.findall(connections)]
+        drivers = [instance for instance, pin in pins if instance in names and pin in SPARE_OUTPUTS]
+        if not drivers:
+            continue
+        outside = any(instance not in names and instance != "PIN" for instance, pin in pins)
+        for instance in drivers:
+            if names[instance].startswith("TIE"):
+                if outside:
+                    wired.add(instance)
+            elif len(pins) > 1:
+                wired.add(instance)
+    return wired
+
+
 def spares(args):
     text = read_text(args.definition)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     if not units:
         raise HandoffError(f"{args.definition}: no UNITS line")
     scale = float(units.group(1))
-    rows = []
+    places = {}
     for line in text.splitlines():
         match = SPARE_COMPONENT.match(line)
         if match:
             name, cell, x, y, orient = match.groups()
-            rows.append(f"{name:28} {cell:26} {int(x) / scale:10.3f} {int(y) / scale:10.3f}  {orient}")
-    if not rows:
+            places[name] = (cell, int(x) / scale, int(y) / scale, orient)
+    if not places:
         raise HandoffError(f"{args.definition}: no spare cell")
+    wired = wired_spares(text, {name: place[0] for name, place in places.items()})
+    rows = [f"{name:28} {cell:26} {x:10.3f} {y:10.3f}  {orient}"
+            for name, (cell, x, y, orient) in places.items() if name not in wired]
     counts = {}
     for row in rows:
         cell = row.split()[1]
         counts[cell] = counts.get(cell, 0) + 1
     summary = ", ".join(f"{count} {cell}" for cell, count in sorted(counts.items()))
-    lines = header_lines("#", generated_note(args.definition) + [
-        f"{len(rows)} cells of the spare clusters, tie cells included: {summary}.",
+    notes = [f"{len(rows)} cells of the spare clusters are free, tie cells included: {summary}."]
+    if wired:
+        notes.append(f"{len(wired)} spares wired by an ECO are left out: {', '.join(sorted(wired))}.")
+    lines = header_lines("#", generated_note(args.definition) + notes + [
         "Inputs are tied and outputs open. Place is the cell's origin in um.",
         "",
         f"{'instance':28} {'cell':26} {'x':>10} {'y':>10}  orient",
