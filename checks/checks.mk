@@ -6,9 +6,11 @@ include tools/checks.mk
 
 # The selftest runs the checks with the same commands
 export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM BENCH_ASSERTIONS_SIM
+export LAYOUT_PYTHON PLATFORM_DIR
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-offsets check-scan-shift \
-  check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions check-power-groups
+  check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions check-power-groups \
+  check-gds-layers
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
@@ -182,6 +184,16 @@ check-power-groups:
 check-shift-exceptions:
 	python3 checks/shift_exceptions.py --sdc constraints/brc_lane.common.sdc --top brc_lane \
 	  --netlist $(LANE_CHECK_NETLIST)
+
+# Layers of two GDS of the top, by default the released top and its
+# metal-only ECO, where no layer but a metal or via layer may differ
+GDS_LAYERS_BEFORE ?= $(BUILD)/brc_top/final/brc_top.gds
+GDS_LAYERS_AFTER ?= $(TOP_ECO_DIR)/$(TOP_ECO_CHANGE)/final/brc_top.gds
+
+check-gds-layers:
+	@mkdir -p $(BUILD)/checks2/gds_layers
+	$(LAYOUT_PYTHON) checks/gds_layers.py --platform $(PLATFORM_DIR) --top brc_top $(GDS_LAYERS_BEFORE) \
+	  $(GDS_LAYERS_AFTER) | tee $(BUILD)/checks2/gds_layers/brc_top.log
 
 # Every check above, each run to its end
 CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-offsets check-scan-shift check-reset-outputs check-hold-area \

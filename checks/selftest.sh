@@ -375,5 +375,70 @@ expect error "line 3: cannot read this line" power_groups_activity_unreadable \
     power_groups "$work/power_activity_unreadable"
 expect error "no power figure" power_groups_missing power_groups "$work/missing"
 
+# GDS layers, on GDS of the small lane and its changed copies
+layout_python=${LAYOUT_PYTHON:-python3}
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+
+gds() {
+    local name=$1 def=$2
+    "$layout_python" flow/common/gds.py --platform "$platform" --vts R SL --def "$def" --top brc_lane \
+        --output "$work/gds/$name.gds" >"$work/gds_$name.log" 2>&1 || echo "gds of $name failed; see $work/gds_$name.log"
+}
+
+# A copy of a GDS with one box added on a layer of one cell (box:LAYER/DATATYPE) or one instance
+# of another cell placed in it (instance:NAME)
+gds_changed() {
+    "$layout_python" - "$@" <<'EOF' || echo "the changed copy $2 was not written"
+import sys
+
+import klayout.db as db
+
+source, target, cell, change = sys.argv[1:]
+layout = db.Layout()
+layout.read(source)
+kind, _, what = change.partition(":")
+if kind == "box":
+    layer, datatype = what.split("/")
+    layout.cell(cell).shapes(layout.layer(int(layer), int(datatype))).insert(db.Box(0, 0, 400, 400))
+else:
+    layout.cell(cell).insert(db.CellInstArray(layout.cell(what).cell_index(), db.Trans()))
+layout.write(target)
+EOF
+}
+
+gds_layers() {
+    "$layout_python" checks/gds_layers.py --platform "$platform" --top brc_lane "$@"
+}
+
+mkdir -p "$work/gds"
+gds good "$lane_good"
+gds routed_m6 "$work/lane_routed_m6.def"
+gds hold_over "$work/lane_hold_over.def"
+gds cell_moved "$work/lane_cell_moved.def"
+gds_changed "$work/gds/good.gds" "$work/gds/active_added.gds" brc_lane box:11/0
+gds_changed "$work/gds/good.gds" "$work/gds/flop_gate_added.gds" SDFHx1_ASAP7_75t_R box:7/0
+gds_changed "$work/gds/good.gds" "$work/gds/flop_buffer_added.gds" SDFHx1_ASAP7_75t_R instance:BUFx2_ASAP7_75t_R
+echo "not a layout" >"$work/gds/unreadable.gds"
+expect pass "gds layers: PASS, no layer differs" gds_layers_equal \
+    gds_layers "$work/gds/good.gds" "$work/gds/good.gds"
+expect pass "only metal and via layers differ: 60/0 (M6) 1;" gds_layers_metal \
+    gds_layers "$work/gds/good.gds" "$work/gds/routed_m6.gds"
+expect fail "differ on layers other than metal and via: 1/0 (well drawing) 9" gds_layers_cells_added \
+    gds_layers "$work/gds/good.gds" "$work/gds/hold_over.gds"
+expect fail "differ on layers other than metal and via: 1/0 (well drawing) 2," gds_layers_cell_moved \
+    gds_layers "$work/gds/good.gds" "$work/gds/cell_moved.gds"
+expect fail "differ on layers other than metal and via: 11/0 (Active drawing) 1;" gds_layers_active_added \
+    gds_layers "$work/gds/good.gds" "$work/gds/active_added.gds"
+expect fail "differ on layers other than metal and via: 7/0 (GATE) 24;" gds_layers_flop_gate_added \
+    gds_layers "$work/gds/good.gds" "$work/gds/flop_gate_added.gds"
+expect fail "differ on layers other than metal and via: 1/0 (well drawing) 24," gds_layers_flop_buffer_added \
+    gds_layers "$work/gds/good.gds" "$work/gds/flop_buffer_added.gds"
+expect error "holds no cell brc_top" gds_layers_no_top \
+    gds_layers --top brc_top "$work/gds/good.gds" "$work/gds/good.gds"
+expect error "cannot read" gds_layers_missing gds_layers "$work/gds/good.gds" "$work/gds/missing.gds"
+expect error "cannot read" gds_layers_unreadable gds_layers "$work/gds/good.gds" "$work/gds/unreadable.gds"
+expect error "no technology file" gds_layers_no_platform \
+    gds_layers --platform "$work/missing" "$work/gds/good.gds" "$work/gds/good.gds"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
