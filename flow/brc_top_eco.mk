@@ -12,7 +12,7 @@ TOP_ECO_COPY := $(addprefix $(TOP_ECO_DIR)/source/,$(TOP_ECO_SOURCES))
 TOP_ECO_RTL := $(addprefix $(TOP_ECO_DIR)/source/,$(TOP_RTL))
 TOP_ECO_NETLIST := $(TOP_ECO_DIR)/synth/brc_top.v
 
-.PHONY: top-eco-source top-eco-synth clean-top-eco
+.PHONY: top-eco-source top-eco-synth top-eco-picture clean-top-eco
 top-eco-source: $(TOP_ECO_COPY)
 top-eco-synth: $(TOP_ECO_NETLIST)
 
@@ -35,6 +35,18 @@ $(TOP_ECO_NETLIST) &: $(TOP_ECO_DIR)/keys/synth
 	  RTL_FILES='$(TOP_ECO_RTL)' PARAMETERS= BLACKBOXES=brc_lane \
 	  SYNTH_DIR=$(TOP_ECO_DIR)/synth $(SYNTH_RUN))
 	@grep -h '^cells\|^registers\|^area\|^worst slack' $(TOP_ECO_DIR)/synth/results.txt
+
+# Picture of the nets that the change rewired, from the list that the ECO
+# stage writes
+TOP_ECO_PICTURE := $(TOP_ECO_DIR)/$(TOP_ECO_CHANGE)/final/brc_top.eco.png
+top-eco-picture: $(TOP_ECO_PICTURE)
+
+$(TOP_ECO_PICTURE): $(TOP_ECO_DIR)/$(TOP_ECO_CHANGE)/final/brc_top.def $(TOP_ECO_DIR)/$(TOP_ECO_CHANGE)/eco.nets.txt \
+  $(TOP_LANE_LEF) flow/brc_top/eco_picture.tcl flow/common/kit.tcl
+	$(call logged,$(TOP_ECO_DIR)/$(TOP_ECO_CHANGE)/logs/eco_picture.log,env QT_QPA_PLATFORM=offscreen \
+	  VTS='$(TOP_VTS)' MACROS='$(TOP_MACROS)' EXTRA_LEF=$(TOP_LANE_LEF) PICTURE_DEF=$< PICTURE_NETS=$(word 2,$^) \
+	  PICTURE=$(abspath $@) PICTURE_WIDTH=1200 $(OPENROAD) -gui -exit -no_init -no_splash flow/brc_top/eco_picture.tcl)
+	@grep '^eco picture:' $(TOP_ECO_DIR)/$(TOP_ECO_CHANGE)/logs/eco_picture.log
 
 clean-top-eco:
 	rm -rf $(TOP_ECO_DIR)
