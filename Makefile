@@ -491,7 +491,7 @@ check-routed-eco:
 # lane is signed off first. The released top and its ECO are both signed
 # off, and the project's checks run on the ECO'd top, which is handed off.
 # Every step runs, and a failure shows at the end.
-SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-eco check-routed-eco top-eco-ir-routed
+SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-eco check-routed-eco top-eco-ir-routed check-gds-layers
 
 signoff:
 	@failed=""; \
