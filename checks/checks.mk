@@ -10,7 +10,7 @@ export LAYOUT_PYTHON PLATFORM_DIR
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-offsets check-scan-shift \
   check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions check-power-groups \
-  check-gds-layers
+  check-eco-paths check-gds-layers
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
@@ -207,9 +207,16 @@ check-gds-layers:
 	$(LAYOUT_PYTHON) checks/gds_layers.py --platform $(PLATFORM_DIR) --top brc_top $(GDS_LAYERS_BEFORE) \
 	  $(GDS_LAYERS_AFTER) | tee $(BUILD)/checks2/gds_layers/brc_top.log
 
+# The worst flat paths of each mode and corner that pass through a net that
+# the ECO touched
+check-eco-paths:
+	python3 checks/eco_paths.py --nets $(TOP_ECO_STAGE_DIR)/eco.nets.txt \
+	  $(foreach run,func.slow func.fast shift.slow shift.fast,$(CHECK_DIR)/flat_timing/$(run).paths.txt) \
+	  | tee $(CHECK_DIR)/eco_paths.txt
+
 # Every check above, each run to its end
 CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-offsets check-scan-shift check-reset-outputs check-hold-area \
-  check-shift-exceptions
+  check-shift-exceptions $(if $(filter eco,$(CHECK_TOP)),check-eco-paths)
 
 check-routed:
 	@passed=0; failed=0; \

@@ -131,6 +131,11 @@ foreach label $labels {
     [expr {[dict get $hold_paths $label] ? "checked for hold in [dict get $hold_paths $label] instances" : "no hold check"}]]
 }
 
+# The worst paths, with their nets, so that a change can be looked for on them
+set paths_file $::env(WORK_DIR)/$mode.$corner.paths.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {net} -digits 1 > $paths_file
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {net} -digits 1 >> $paths_file
+
 # Verdict
 set failures {}
 if {[llength $unclocked] > 0} {
@@ -146,8 +151,7 @@ foreach failure $failures {
   puts "    $failure"
 }
 if {[llength $failures] > 0} {
-  report_checks -path_delay min_max -format full_clock_expanded -digits 1 > $::env(WORK_DIR)/$mode.$corner.paths.txt
-  puts "$check_name: FAIL, worst paths in $::env(WORK_DIR)/$mode.$corner.paths.txt"
+  puts "$check_name: FAIL, worst paths in $paths_file"
   exit 1
 }
 puts "$check_name: PASS"

@@ -440,5 +440,13 @@ expect error "cannot read" gds_layers_unreadable gds_layers "$work/gds/good.gds"
 expect error "no technology file" gds_layers_no_platform \
     gds_layers --platform "$work/missing" "$work/gds/good.gds" "$work/gds/good.gds"
 
+# Worst paths through the nets that an ECO touched
+eco_paths=(python3 checks/eco_paths.py --nets "$cases/eco_nets.txt")
+expect pass "1 of 2 reported paths through a touched net" eco_paths_touched \
+    "${eco_paths[@]}" "$cases/eco_paths_good.txt"
+expect pass "through _10486_, eco_headers_keep" eco_paths_nets "${eco_paths[@]}" "$cases/eco_paths_good.txt"
+expect error "holds no path with its nets and slack" eco_paths_cut "${eco_paths[@]}" "$cases/eco_paths_cut.txt"
+expect error "holds no path with its nets and slack" eco_paths_empty "${eco_paths[@]}" "$cases/eco_nets.txt"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
