@@ -550,6 +550,11 @@ a scan test. The sign-off's shift mode times every SRAM pin with its gate
 held open (run 24), and the offset table in the top's schedule gives the
 SRAM inputs' hold in shift at the fast corner (11 to 29 ps as built, run 23).
 
+Release 1.2's clear of ``STATUS.bad_headers`` adds no register. It is
+decoded from the parser's existing registers and enters the count through
+the count's own reset gates, so it uses no spare flop, and the chains and
+their lengths stay as in release 1.1.
+
 Spare cells
 -----------
 
@@ -582,10 +587,10 @@ its grid's 65 free points take them. Release 1.0's top had 52 clusters
 cells. The gated top of release 1.1 counts fewer, so it carries one cluster
 less. The flow's share of 1% did not change.
 
-A metal-only ECO takes its logic from these cells, and after an ECO the
-hand-off's spares list is to give the spares that are left. That does not
-hold yet. The list is drawn from the DEF's components by instance name
-alone, and a spare that an ECO rewires keeps its name, so the list would
-still show it as free. Until the list reads the spares' nets, the spares
-that are left are those of the list less the ones that the applied change
-lists connect.
+A metal-only ECO takes its logic from these cells. The hand-off's spares
+list leaves out every spare that a change list wired: a logic spare whose
+output drives a net, and a tie cell whose net reaches a cell outside the
+spares. Release 1.2 wired 11 logic spares and one tie cell of the top, in
+clusters 31, 39, 40 and 47 beside the configuration block, so its list
+gives 397 logic spares, the 51 flops among them, and 101 tie cells (498
+cells, run 26). The lane did not change.
