@@ -56,6 +56,7 @@
       "+test=workload",
       "+test=regs",
       "+test=core_reset",
+      "+test=scan_gates",
       "+test=adc_reset",
       "+test=align",
       "+test=spectral",

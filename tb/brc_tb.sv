@@ -1780,6 +1780,29 @@ module brc_tb;
       expect_checked(c, 500, "after the core reset");
   endtask
 
+  // scan_en at 1 for a while with the core clock running and the design out of reset, as in a shift at
+  // the functional rate. It opens every SRAM port's clock gate, and the registers then load whatever
+  // their inputs hold, so the outputs are not judged until a core reset has acted again.
+  task automatic run_scan_gates();
+    monitor_live = 0;
+    scan_en = 1'b1;
+    wait_cycles(64);
+    scan_en = 1'b0;
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    core_quiet_from = cycle;
+    core_quiet_until = cycle + 1000;
+    monitor_live = 1;
+    wait_cycles(12);
+    core_rst_n = 1'b1;
+    core_quiet_until = cycle + 2;
+    wait_cycles(2);
+    read_time();
+    expect_read(ID, 32'h4252_4300, 32'hffff_ff00, "ID after the cycles with scan_en at 1");
+    expect_read(STATUS, 0, 32'hff, "bad_headers after the cycles with scan_en at 1");
+    wait_cycles(64);
+  endtask
+
   // Reset of one ADC domain alone in mid-traffic, and its restart at another clock phase
 
   task automatic run_adc_reset();
@@ -2431,6 +2454,7 @@ module brc_tb;
       "workload": run_workload();
       "regs": run_regs();
       "core_reset": run_core_reset();
+      "scan_gates": run_scan_gates();
       "adc_reset": run_adc_reset();
       "align": run_align();
       "spectral": run_spectral();
