@@ -1,4 +1,5 @@
-"""Runs of the bench with the internal assertions of tb/brc_assertions.sv bound into the RTL."""
+"""Runs of the bench with the internal assertions of tb/brc_assertions.sv bound into the RTL, and those of
+tb/brc_memory_clocks.sv bound into the SRAM models."""
 
 import argparse
 import glob
@@ -9,11 +10,13 @@ import subprocess
 import sys
 
 KIT_CELLS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
-ASSERTIONS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "brc_assertions.sv")
+BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb")
+ASSERTIONS = [os.path.join(BENCH, "brc_assertions.sv"), os.path.join(BENCH, "brc_memory_clocks.sv")]
 SHOWN = 5
 
 # Summary lines that the bound checkers print at the end of every run, and how many of each
-CHECKERS = {"u_fifo_assertions": 8, "u_lane_assertions": 8, "u_cfg_assertions": 1, "u_align_assertions": 4}
+CHECKERS = {"u_fifo_assertions": 8, "u_lane_assertions": 8, "u_cfg_assertions": 1, "u_align_assertions": 4,
+            "u_write_clock_assertions": 8, "u_read_clock_assertions": 8, "u_clock_assertions": 6}
 
 
 class CheckError(Exception):
@@ -37,7 +40,7 @@ def sources(rtl, bench, replacements, models):
     cells = sorted(glob.glob(os.path.join(KIT_CELLS, "asap7sc7p5t_*_RVT_TT_*.v")))
     if not cells:
         raise CheckError(f"no cell models in {KIT_CELLS}")
-    found = models + cells + files + [os.path.normpath(ASSERTIONS)]
+    found = models + cells + files + [os.path.normpath(path) for path in ASSERTIONS]
     for path in found:
         if not os.path.isfile(path):
             raise CheckError(f"cannot read {path}")

@@ -320,7 +320,8 @@ bench_assertions() {
 }
 
 for change in fifo_reads_early:rtl/brc_adc_fifo.sv lane_valid_early:rtl/brc_lane.sv cfg_loop_wins:rtl/brc_cfg.sv \
-    corr_sweep_short:tb/brc_tb.sv align_word_flipped:rtl/brc_align.sv corr_tone4_inverted:rtl/brc_corr.sv; do
+    corr_sweep_short:tb/brc_tb.sv align_word_flipped:rtl/brc_align.sv corr_tone4_inverted:rtl/brc_corr.sv \
+    skew_read_gate_open:rtl/brc_skew_ram.sv coef_gate_test_low:rtl/brc_coef_ram.sv; do
     patch --quiet --output=- "${change#*:}" "$cases/bench_${change%%:*}.diff" >"$work/bench_${change%%:*}.sv"
 done
 expect pass "bench assertions: PASS, 1 runs" bench_assertions \
@@ -343,6 +344,12 @@ expect fail "skew_word_holds_both_pairs: a skew buffer word was written" bench_a
 expect fail "the correlator completed 0 sets" bench_corr_tone4_inverted \
     bench_assertions bench_corr_tone4_inverted --simulator "${BENCH_ASSERTIONS_SIM:-}" --test corr \
     --replace "rtl/brc_corr.sv=$work/bench_corr_tone4_inverted.sv"
+expect fail "gated_clock_follows_enable: the SRAM clock rose in a functional cycle" bench_skew_read_gate_open \
+    bench_assertions bench_skew_read_gate_open --simulator "${BENCH_ASSERTIONS_SIM:-}" --test regs \
+    --replace "rtl/brc_skew_ram.sv=$work/bench_skew_read_gate_open.sv"
+expect fail "gated_clock_open_in_scan: no SRAM clock edge in a cycle with scan_en at 1" bench_coef_gate_test_low \
+    bench_assertions bench_coef_gate_test_low --simulator "${BENCH_ASSERTIONS_SIM:-}" --test scan_gates \
+    --replace "rtl/brc_coef_ram.sv=$work/bench_coef_gate_test_low.sv"
 expect error "cannot run no_such_simulator" bench_no_simulator \
     bench_assertions bench_no_simulator --simulator no_such_simulator --test spectral
 
