@@ -7,3 +7,12 @@ design = "design.json"
 synth = "build/brc_top/synth/brc_top.v"
 def = "build/brc_top/final/brc_top.def"
 gds = "build/brc_top/final/brc_top.gds"
+
+# Faults
+
+# A skew buffer's read clock that runs whatever its enable, which no port shows, so the bench's
+# checkers bound into the SRAM models stand for the bench here
+[[fault]]
+patch = "tests/faults/skew_read_gate_open.patch"
+command = "make check-bench"
+says = "gated_clock_follows_enable: the SRAM clock rose in a functional cycle"
