@@ -548,3 +548,14 @@ addresses and data from shifting registers. The SRAMs' contents are lost in
 a scan test. The sign-off's shift mode times every SRAM pin with its gate
 held open (run 24), and the offset table in the top's schedule gives the
 SRAM inputs' hold in shift at the fast corner (11 to 29 ps as built, run 23).
+
+No port of the top shows whether an SRAM clock stops, since a macro keeps
+its read word while its enable is 0. Checkers bound into the three SRAM
+models therefore watch each port's clock and enable pins in the simulator's
+runs of the bench (``make check-bench``). A cycle runs from one falling edge
+of ``core_clk`` to the next. In a functional cycle, with ``scan_en`` at 0,
+the port's clock may rise only where its enable is 1 at that edge, and while
+``scan_en`` is 1 it must rise in every cycle. The run ``+test=scan_gates``
+holds ``scan_en`` at 1 for 64 cycles with ``core_clk`` running and then
+resets the core domain. The sign-off's bench carries that run but not the
+checkers, because its bench may not reach inside the design (run 26).

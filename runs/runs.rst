@@ -323,3 +323,15 @@ on it is the commit whose tree the run built.
      - 19,574 and 55,273
      - 2,733 and 7,191
      - *Run 25: release 1.1 from a clean clone*
+   * - 26
+     - ``f614fc8``
+     - top
+     - bench with a run at ``scan_en`` 1, SRAM clock checkers in the simulator's runs, sign-off bench, coverage, mutants, gate-level runs and faults
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Run 26: the SRAM ports' gated clocks in the bench*

@@ -116,7 +116,7 @@ floorplan and scan rules, each level's sign-off power by group with the
 SRAM ports' access shares (`make check-power-groups`), the slack that each
 scheduled clock offset buys (`make check-offsets`), the IR limit of the routed top's own IR run, the
 reference model's self-test, the bench's runs with assertions on internal
-states that the ports cannot show (`make check-bench`), and the proof that
+states that the ports cannot show, each SRAM port's gated clock among them (`make check-bench`), and the proof that
 the lane's crossing exceptions are false in shift mode, where both ends run
 on the scan clock (each endpoint a scan flop whose SE follows `scan_en`).
 
