@@ -134,6 +134,9 @@ The checkers measure cycles against ``core_clk`` with ``scan_mode`` at 0.
 A shift on ``scan_clk`` with ``scan_mode`` at 1, as the tester runs it, is
 not checked at the SRAM pins, and the scan shift check of the netlists
 (``checks/scan_shift.py``) does not look at them either. Apart from the one
-Verilator run above, the checkers run on the RTL only. The top ECO's design
-was not run, since its sources in ``build/brc_top_eco/source`` were not made
-here. No layout was rebuilt, since the RTL did not change.
+Verilator run above, the checkers run on the RTL only. On the top ECO's
+sources (``make top-eco-source``) the sign-off's bench passed ``scan_gates``
+and failed ``regs`` (``ID`` reads 0x42524302) and ``status_clear`` (no such
+run yet), as it did before this change, since the bench's part of that ECO
+is not in its patch yet. No layout was rebuilt, since the RTL did not
+change.
