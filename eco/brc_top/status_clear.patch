@@ -300,7 +300,7 @@
    // Reset of the core domain alone in mid-traffic
  
    task automatic run_core_reset();
-@@ -2437,6 +2657,7 @@
+@@ -2461,6 +2681,7 @@
        "sync_edge": run_sync_edge();
        "loops": run_loops();
        "corr": run_corr();
