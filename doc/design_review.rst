@@ -258,9 +258,10 @@ plan* unless the *Wetaskiwin-BRC interface* is named.
      - The interface says that writing back a ``STATUS`` word clears the
        count only when it is odd, and that the host clears it by writing
        0x0000_0001 (section *Register timing*).
-     - Bench run ``+test=status_clear``, which writes back a read word with
-       an even and with an odd count, and writes 0xFFFF_FFFE. Only the odd
-       word may clear the count, and no write may change bits 15:8.
+     - Bench run ``+test=status_clear``, which writes 0xFFFF_FFFE and 0 to
+       ``STATUS`` (no clear), writes 0xFFFF_FFFF with all four channels
+       valid (a clear, bits 15:8 still 0x0f), and writes 1 to every address
+       one bit away from 0x0001 (no clear).
    * - R21
      - Releases 1.0 and 1.1 gave ``ID`` as one identifier, 0x4252_4301. A
        driver that compares the whole word rejects a release 1.2 part.
@@ -298,7 +299,7 @@ plan* unless the *Wetaskiwin-BRC interface* is named.
        With the timing of R19 it needs none, and the chains and their
        lengths stay as in release 1.1. A spare flop taken for it would be
        stitched into a chain and reset with the core domain.
-     - The scan shift check (``make check-scan-shift``) on the routed
-       release 1.2 top, which fails a clocked flop that is on no chain, and
-       bench run ``+test=status_clear``, with a core reset while the count
-       is not 0 and a ``STATUS`` read as the first packet after it.
+     - The scan shift check on the routed release 1.2 top (``make
+       check-routed CHECK_TOP=eco``, run 27), and bench run
+       ``+test=status_clear``, which drops two headers before a core reset
+       and then clears and counts again from the first cycle after it.
