@@ -434,7 +434,7 @@ FORCE:
 
 FLOORPLAN_CHECK = $(OPENROAD) -python -exit -no_splash checks/floorplan.py
 
-.PHONY: check-lane check-selftest ci ci-lane-bench ci-top-bench ci-lane-early ci-top-early
+.PHONY: check-lane check-selftest ci ci-lane-bench ci-top-bench ci-top-eco-bench ci-lane-early ci-top-early
 
 check-lane: $(LANE_DIR)/place.def $(LANE_DIR)/floorplan.def
 	$(FLOORPLAN_CHECK) --level lane --def $(LANE_DIR)/place.def --start-def $(LANE_DIR)/floorplan.def \
@@ -454,13 +454,18 @@ ci-lane-bench:
 ci-top-bench:
 	signoff run signoff/brc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/brc_top.bench
 
+# The bench of release 1.2 on the patched sources
+ci-top-eco-bench: top-eco-source
+	signoff run signoff/brc_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	  --out $(BUILD)/ci/brc_top_eco.bench
+
 ci-lane-early: $(LANE_DIR)/place.def
 	signoff run signoff/brc_lane.toml --early $(LANE_DIR)/place.def --out $(BUILD)/ci/brc_lane.early
 
 ci-top-early: $(TOP_NETLIST) lane-views
 	signoff run signoff/brc_top.toml --early $(TOP_NETLIST) --out $(BUILD)/ci/brc_top.early
 
-CI_STEPS := check-model check-bench ci-lane-bench ci-top-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
+CI_STEPS := check-model check-bench ci-lane-bench ci-top-bench ci-top-eco-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
 
 ci:
 	@passed=0; failed=0; \
