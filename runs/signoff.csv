@@ -29,3 +29,18 @@ brc_top,setup_slack_ns,0.035826
 brc_top,synth_cells,27518
 brc_top,timed_endpoints,30274
 brc_top,wire_length_um,628299
+brc_top_eco-status_clear,bench_latency_cycles,18
+brc_top_eco-status_clear,bench_samples_per_cycle,2
+brc_top_eco-status_clear,cell_area_um2,7190.62
+brc_top_eco-status_clear,core_area_um2,71708.1
+brc_top_eco-status_clear,die_area_um2,95360.2
+brc_top_eco-status_clear,excepted_endpoints,212
+brc_top_eco-status_clear,exceptions,9
+brc_top_eco-status_clear,hold_slack_ns,0.010713
+brc_top_eco-status_clear,max_delays_ns,0.565
+brc_top_eco-status_clear,period_ns,0.94117
+brc_top_eco-status_clear,power_mw,181.063
+brc_top_eco-status_clear,setup_slack_ns,0.035079
+brc_top_eco-status_clear,synth_cells,27402
+brc_top_eco-status_clear,timed_endpoints,30274
+brc_top_eco-status_clear,wire_length_um,628442
