@@ -335,3 +335,15 @@ on it is the commit whose tree the run built.
      -
      -
      - *Run 26: the SRAM ports' gated clocks in the bench*
+   * - 27
+     - ``d61d5c9``
+     - top
+     - release 1.2: metal-only ECO of the run 23 top from 12 spares, equivalence, whole sign-off with the record, own checks
+     - +35.1 (sign-off)
+     - 0
+     - +10.7 (sign-off, fast)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 55,273
+     - 7,191
+     - *Run 27: release 1.2 as a metal-only ECO of the routed top*
