@@ -13,21 +13,33 @@ ASAP7 and the core clock 1.0625 GHz.
 
 ![routed top](runs/brc_top.png)
 
-**Status: release 1.1, both levels signed off.** Both levels are routed to
-GDS and each level's whole sign-off run is SIGNOFF PASS in both modes at the
-slow, typical and fast corners, with nothing pending in `signoff/pending`.
-The project's own checks pass on the same layout. Release 1.1 (tag `v1.1`,
-described in *Wetaskiwin-BRC release notes*, section *Release 1.1*) clocks
-each SRAM port only when it is enabled, which takes the top from 220.5 to
-181.1 mW on the workload, and has a denser grid between the skew buffers.
-Its layout was built in run 23 and signed off with the record in run 24, and
-run 25 rebuilt it from a clean clone and passed `make signoff` and the
-sign-off's release run at both levels. The figures below are of runs 23 and
-24, which built commits `a5f1c0a` and `eeef854` into the same layout.
+**Status: release 1.2, signed off.** Release 1.2 is the routed top of
+release 1.1 after a metal-only ECO, with the lane of 1.1 unchanged. A host
+write to `STATUS` with bit 0 set now clears the count of dropped headers,
+and `ID` reads 0x4252_4302, whose bits 7:0 give the revision (*Wetaskiwin-BRC
+interface*, sections *Address map* and *Register timing*). The change takes
+11 spare gates and one spare tie cell of the top and moves no cell. Its
+layout was built and signed off with the record in run 27, from commit
+`d61d5c9`: the ECO'd top's whole sign-off is SIGNOFF PASS in both modes at
+the slow, typical and fast corners, with its `[frozen]` table keeping
+ports, placement, base layers, clock tree, pins and outline, and the
+project's checks pass on it. The lane's sign-off of run 23 and the released
+top's of run 24 stand as they were. Nothing is pending in
+`signoff/pending`. The release notes (*Wetaskiwin-BRC release notes*,
+section *Release 1.2*) give the spares used, the timing before and after
+and the layer comparison, and `runs/brc_top_eco.png` shows the changed nets.
 
-Release 1.0 (tag `v1.0`, *Wetaskiwin-BRC release notes*, section *Release
-1.0*) stays buildable from its tag, and its figures (runs 18 and 19) stand
-beside 1.1's in the release notes.
+### Releases
+
+A clone carries no tags, so each release is named by the commit that it
+was built from and the commit that added its note. To build one, check out
+its build commit and run `make signoff` in a clone with an empty `build/`.
+
+| release | built from | note added in | what it is |
+|---|---|---|---|
+| 1.0 | `deac162` | `968dca1` | the first release (runs 18 and 19) |
+| 1.1 | `063d8b4` | `38b7e12` | SRAM clock gates and a denser grid, 181.1 mW (runs 23 to 25) |
+| 1.2 | see the release notes | see the release notes | the metal-only ECO of 1.1 (runs 27 and 28) |
 
 The RTL was frozen at commit `29e70ac` and has changed once since, for
 release 1.1 (see the plan, section *Die outline and RTL freeze*). The die
@@ -35,35 +47,37 @@ is an L of 71,510 um2 in a bounding box of 327.024 x 291.6 um.
 
 ## Targets
 
-Figures name the run in `runs/` that gave them. Sign-off figures are of the
-whole `signoff run` of the top in run 24 and of the lane in run 23, which
-gave the lane's figures of release 1.0 again on its unchanged layout. The
-project's own checks are of run 23, on the same layout.
+Figures name the run in `runs/` that gave them. The top's sign-off
+figures are of the whole `signoff run` of the ECO'd top in run 27 and the
+lane's of run 23, which gave the lane's figures of release 1.0 again on its
+unchanged layout. The project's own checks ran on the ECO'd top in run 27
+and on the layout of 1.1 in run 23, with equal figures. Where a row names
+run 23 or 24 alone, the ECO did not move the figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +35.8 ps (func) | 23, 24 |
-| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +10.7 ps (func and shift, fast) | 23, 24 |
-| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +36.8 ps (func, slow), hold +4.6 ps (func, fast) and +10.7 ps (shift, fast) | 23 |
-| samples per cycle per channel | 2 | 2 | 24 (bench workload) |
-| latency, FIFO read to channel output | 21 cycles | 18 | 24 (bench workload) |
-| power on the workload, typical corner | top 190 mW for release 1.1, lane no higher than 1.0 | top 181.1 mW (220.5 mW in 1.0), lane 10.89 mW | 24, 23 |
+| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +35.1 ps (func; +35.8 ps in 1.1) | 23, 27 |
+| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +10.7 ps (func and shift, fast) | 23, 27 |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +36.8 ps (func, slow), hold +4.6 ps (func, fast) and +10.7 ps (shift, fast), no worst path on a net of the ECO | 27 |
+| samples per cycle per channel | 2 | 2 | 27 (bench workload) |
+| latency, FIFO read to channel output | 21 cycles | 18 | 27 (bench workload) |
+| power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0 | top 181.1 mW (220.5 mW in 1.0), lane 10.89 mW | 27, 23 |
 | core_clk insertion from the top pin | 600 ps | 546.8 ps at the latest sink, a trim loop register with its late offset; memories 448.0 ps, lanes' registers 529.8 ps | 23 |
 | insertion inside a lane / adc_clk | 350 ps | 270.9 ps / 328.6 ps | 23 |
 | skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 57.5 ps | 23 |
-| scheduled offsets against the schedule | 20 ps | every offset within 15.3 ps at both corners, set by the flow, with the slack each buys in the schedule files | 23 |
+| scheduled offsets against the schedule | 20 ps | every offset within 15.3 ps at both corners, set by the flow, with the slack each buys in the schedule files | 23, 27 |
 | hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 5.56% | 23 |
 | SLVT share | 35% | 0% at both levels | 23 |
 | utilization at start | lane 58%, top 52% | 58.1%, 52.2% | 18 (outline frozen) |
-| static IR drop, top | 2.5%, and 2.0% for release 1.1 | VDD 1.65%, VSS 1.27% | 24 |
+| static IR drop, top | 2.5%, and 2.0% from release 1.1 | VDD 1.65%, VSS 1.27% | 27 |
 | static IR drop, lane | 0.5% | VDD 0.17%, VSS 0.17% | 23 |
-| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% (1.18% and 1.20% at the pins, with the lane's 0.17%) | 24 |
-| DRC, LVS, router violations | 0 | 0 at both levels | 23, 24 |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 23, 24 |
-| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (95%) | 23, 24 |
-| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 23, 24 |
+| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% (1.18% and 1.20% at the pins, with the lane's 0.17%) | 24 (the ECO's own run equal to 1.1's) |
+| DRC, LVS, router violations | 0 | 0 at both levels | 23, 27 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 23, 27 |
+| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (95%) | 23, 27 |
+| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 23, 27 |
 | lane cells (estimate) | 27,000 | 17,139 synthesized, 19,574 placed | 1, 23 |
-| top's own cells (estimate) | 15,000 | 27,518 synthesized, 55,273 placed | 24 |
+| top's own cells (estimate) | 15,000 | 27,518 synthesized (27,402 from the patched sources), 55,273 placed | 24, 27 |
 
 The cell estimates could not be reached at any accepted crossover length;
 the plan's *Size* section explains the figures.
@@ -96,18 +110,23 @@ make ci          # the test command: the model's self-test, the bench with its i
                  # the bench and mutants in sign-off, the lane's flow with its equivalence proof,
                  # early sign-off of both levels, and the checks with their self-test
 make lane top    # both levels to GDS
-make signoff     # both levels from a clean build to GDS, the hand-off's text views, the sign-off command,
-                 # the project's checks and the routed top's IR run with the sign-off's macro loads
+make signoff     # both levels from a clean build to GDS, the top's ECO, the hand-off's text views, the
+                 # sign-off command on the lane, the released top and the ECO'd top, the project's checks
+                 # and the IR run on the ECO'd top, and the GDS layer comparison of the two tops
 make handoff     # build/handoff for the chip: layouts, netlists, parasitics by corner, the lane's views,
                  # constraints and timing by mode and corner, offsets and supply, with checksums
 make handoff-views  # copies the hand-off's text views into handoff/
 make lane-eco-demo  # the ECO stage on a copy of the routed lane, and the failures it must show
+make top-eco     # release 1.2: the change list on a copy of the released top, its final layout, GDS and proof
+make signoff-top-eco  # the ECO'd top's spares report, failing cases, picture and whole sign-off
+make check-routed CHECK_TOP=eco  # the project's checks on the ECO'd top
 ```
 
 The chip team's guide is *Wetaskiwin-BRC integration guide*.
 
 `make signoff` from a fresh clone with an empty `build/` ended with exit 0
-in 50 minutes on this machine (run 25). The tools and which one runs each
+in 50 minutes on this machine for release 1.1 (run 25), before the ECO and
+its sign-off joined it. The tools and which one runs each
 step are listed in `tools/README.rst`.
 Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
@@ -119,6 +138,10 @@ reference model's self-test, the bench's runs with assertions on internal
 states that the ports cannot show, each SRAM port's gated clock among them (`make check-bench`), and the proof that
 the lane's crossing exceptions are false in shift mode, where both ends run
 on the scan clock (each endpoint a scan flop whose SE follows `scan_en`).
+For an ECO they add the worst paths that pass through a net that the change
+touched (`make check-eco-paths`) and a layer-by-layer comparison of the two
+GDS files (`make check-gds-layers`), which passes only when metal and via
+layers alone differ.
 
 ## Engineering changes
 
@@ -136,6 +159,18 @@ gates from the skew schedule's pins, and adds or removes delay stages in
 front of them until each memory is within 8 ps of its schedule, or as near as
 a stage allows. The joined list is `build/brc_top/eco.list`. The lane's
 released flow has no ECO stage.
+
+Release 1.2 is an ECO of the released top in metal alone. Its RTL and bench
+change is `eco/brc_top/status_clear.patch`, which make applies to a copy of
+`rtl/` and `tb/` in `build/brc_top_eco/source/`, and its change list is
+`eco/brc_top/status_clear.eco`, which expects every pin that it rewires as
+the released top has it. `make top-eco` runs the list on a copy of the
+released final database, then the final stage, the GDS merge and the
+equivalence check against the synthesis of the patched sources. Its
+sign-off is `signoff/brc_top_eco.toml`, which takes the top's locked
+limits and the change's own file, `signoff/brc_top_eco.status_clear.toml`,
+with the `[frozen]` table. The hand-off carries the ECO'd top, and its
+spares list leaves out the spares that the change wired.
 
 A change list holds one statement a line, and `#` starts a comment. The
 first statement gives the kind of change.
