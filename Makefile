@@ -465,7 +465,7 @@ ci-lane-early: $(LANE_DIR)/place.def
 ci-top-early: $(TOP_NETLIST) lane-views
 	signoff run signoff/brc_top.toml --early $(TOP_NETLIST) --out $(BUILD)/ci/brc_top.early
 
-CI_STEPS := check-model check-bench ci-lane-bench ci-top-bench ci-top-eco-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
+CI_STEPS := check-model check-bench check-bench-eco ci-lane-bench ci-top-bench ci-top-eco-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
 
 ci:
 	@passed=0; failed=0; \

@@ -10,7 +10,7 @@ export LAYOUT_PYTHON PLATFORM_DIR
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-offsets check-scan-shift \
   check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions check-power-groups \
-  check-eco-paths check-gds-layers
+  check-eco-paths check-gds-layers check-bench-eco
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
@@ -165,6 +165,11 @@ check-model:
 check-bench:
 	python3 checks/bench_assertions.py --simulator '$(BENCH_ASSERTIONS_SIM)' \
 	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/bench
+
+# The same runs on the sources of the top's ECO, the patched bench with them
+check-bench-eco: top-eco-source
+	python3 checks/bench_assertions.py --simulator '$(BENCH_ASSERTIONS_SIM)' --design designs/brc_top_eco.json \
+	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/eco/bench
 
 # Control outputs of the RTL from reset, in four states
 reset_outputs_run = python3 checks/reset_outputs.py --simulator '$(RESET_OUTPUTS_SIM)' \
