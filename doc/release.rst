@@ -11,8 +11,8 @@ workload, and the grid between the skew buffers is denser, which takes the
 top's worst static drop from 2.46% to 1.65%. It was built from commit
 ``063d8b4`` in run 25: ``make signoff`` from a clean clone with an
 empty ``build/``, then ``signoff run --release`` at both levels on that
-build, then ``make handoff``. The tag ``v1.1`` marks the commit that adds
-this section. Release 1.0 stays buildable from its tag ``v1.0``.
+build, then ``make handoff``. This section was added in commit
+``38b7e12``. Release 1.0 stays buildable from its commit ``deac162``.
 
 What changed
 ~~~~~~~~~~~~
@@ -64,7 +64,7 @@ Verdict
 checks of the routed design passing and the routed top's own IR run within
 its limits. Both layouts equal runs 23 and 24 (the same final DEF at both
 levels). ``signoff/pending`` is empty. The commits after ``063d8b4`` up to
-the tag change documents and run records only.
+``38b7e12`` change documents and run records only.
 
 Figures against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,8 +236,8 @@ Release 1.0 hands the chip team ``brc_top``, the band-interleave recombiner
 as one hard macro, with its eight placed copies of the hardened lane
 ``brc_lane``. It was built from commit ``deac162`` in run 19: ``make
 signoff`` from a clean clone with an empty ``build/``, then ``signoff run
---release`` at both levels on that build, then ``make handoff``. The tag
-``v1.0`` marks the commit that adds this note. That commit and the ones
+--release`` at both levels on that build, then ``make handoff``. This note
+was added in commit ``968dca1``. That commit and the ones
 between it and ``deac162`` change documents, pictures, the run records and
 a make target for the IR maps, and no input of any stage of the build.
 
