@@ -5,25 +5,33 @@ Wetaskiwin-BRC is handed to the chip as one hard macro, ``brc_top``, which
 contains eight placed copies of the hardened lane ``brc_lane`` and 14 kit
 SRAMs. Ports, registers and reset behaviour are given in *Wetaskiwin-BRC
 interface*, and function, floorplan and clocking in *Wetaskiwin-BRC plan*.
-The views and figures below are of release 1.1. Its top is the layout of
-run 23, which clocks every SRAM port through a clock gate of its own. The
-lane is unchanged from release 1.0 (run 18). Both levels pass their whole
-sign-off. The top's sign-off was repeated with the record in run 24 on the
-layout of run 23, and the lane's sign-off of run 23 gives the same figures
-as run 18. The other figures come from the project's own checks on the
-routed layout of run 23 (``make check-routed``, 7 of 7 pass) and from the
-hand-off's views.
+The views and figures below are of release 1.2. Its top is the layout of
+release 1.1 (run 23), which clocks every SRAM port through a clock gate of
+its own, after the metal-only ECO of run 27. The ECO'd top was signed off
+with the record in run 27, which also ran the project's own checks of the
+routed layout on it (``make check-routed CHECK_TOP=eco``, 8 of 8 pass).
+These two sets of figures equal those of release 1.1, the sign-off's of
+run 24 and the checks' of run 23, except where a section states otherwise.
+The lane is unchanged from release 1.0 (run 18), and its figures are those
+of its sign-off in run 23, which gave run 18's again. The other figures
+come from the hand-off's views of the ECO'd top and from the flow's reports
+on the layout of run 23, which the ECO left in place.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes ``build/handoff`` from a built checkout, after
-``make signoff`` has built both levels and run both sign-offs. Every file is
-listed with its sha256 checksum in ``build/handoff/MANIFEST.sha256``. The
-text views are committed in ``handoff/``, and each level's sign-off checks
-under ``[[rebuilt]]`` that they equal the ones just built. When the layout
-changes, ``make handoff-views`` copies the new text views into
-``handoff/``.
+``make signoff`` has built both levels and the ECO'd top and run their
+sign-offs. The hand-off carries the lane and the ECO'd top of release 1.2,
+not the top of release 1.1. Its GDS, netlists, SPEF by corner, timing by
+mode and corner, constraints and spares list are those of the ECO'd top.
+Every file is listed with its sha256 checksum in
+``build/handoff/MANIFEST.sha256``, and the checksums of release 1.2 are
+given in *Wetaskiwin-BRC release notes*, section *Release 1.2*. The text
+views are committed in ``handoff/``, and the sign-offs of the lane and of
+the ECO'd top check under ``[[rebuilt]]`` that they equal the ones just
+built. When the layout changes, ``make handoff-views`` copies the new text
+views into ``handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +40,7 @@ changes, ``make handoff-views`` copies the new text views into
      - contents
      - committed
    * - ``odb/``, ``def/``, ``gds/``
-     - routed database, DEF and GDS of the lane and the top
+     - routed database, DEF and GDS of the lane and the ECO'd top
      - no
    * - ``netlist/``
      - ``LEVEL.v`` without and ``LEVEL.pg.v`` with supply pins (taps,
@@ -61,12 +69,13 @@ changes, ``make handoff-views`` copies the new text views into
        the slack it buys
      - no
    * - ``spares/``
-     - every spare cell of the routed layout with its instance, cell, place
-       and orientation
+     - every free spare cell of the routed layout with its instance, cell,
+       place and orientation, leaving out the spares that an ECO wired
      - yes
    * - ``power/``
-     - IR drop by rail from both sign-offs, the loads of the lanes and
-       SRAMs, the bumps with their feed points and the feed points as TOML
+     - IR drop by rail from the lane's and the ECO'd top's sign-offs, the
+       loads of the lanes and SRAMs, the bumps with their feed points and
+       the feed points as TOML
      - no
 
 The kit's SRAMs have no layout and stay empty cells in the GDS, so the chip
@@ -78,12 +87,22 @@ set of extraction rules, so the three SPEF files of a level differ only in
 the last digits of a few values.
 
 The committed text views of the top in ``handoff/`` were written from the
-layout of run 23, and those of the lane are still those of run 18. Both
-sign-offs (run 24 for the top, run 23 for the lane) found them equal to the
-ones built from these layouts. ``offsets/`` joins the skew schedules, the
-offsets as built and the offset check's tables
-(``build/checks/offsets/LEVEL.offsets.csv``). ``power/`` is drawn from both
-sign-off reports and the top's power analysis.
+ECO'd top of run 27, and those of the lane are still those of run 18. The
+ECO'd top's sign-off in run 27 found the top's views equal to the ones built
+from its layout, and the lane's sign-off of run 23 did the same for the
+lane's. Since then the lane's spares list has changed in its header line
+alone, which now calls the listed cells free, and no sign-off of the lane
+has compared it yet.
+
+Against release 1.1 the top's timing table, its six constraint files and
+its spares list changed. The constraints name other reference registers,
+because the ECO's wires moved the mean clock arrival a little, so a chip
+timing run set up with the files of release 1.1 must take the new ones.
+``offsets/`` joins the skew schedules, the offsets as built and the offset
+check's tables of the lane and the ECO'd top
+(``build/checks/eco/offsets/LEVEL.offsets.csv``). ``power/`` is drawn from
+the lane's and the ECO'd top's sign-off reports and the ECO'd top's power
+analysis.
 
 Placement
 ---------
@@ -221,7 +240,8 @@ Clocks
 
 The insertions of ``core_clk`` and ``adc_clk`` are the clock figures
 check's on run 23, flat with both levels' sign-off parasitics and the 5%
-late derate. The figure of ``scan_clk`` is the top's sign-off's (run 24).
+late derate, and the check gave them again on the ECO'd top in run 27. The
+figure of ``scan_clk`` is the top's sign-off's, equal in runs 24 and 27.
 Every kind of ``core_clk`` sink meets the 600 ps limit:
 
 .. list-table::
@@ -263,12 +283,14 @@ the root comes too late for the skew buffers' early offset.
 Over the unscheduled sinks the skew is 23.3 ps inside a lane, 36.6 ps among
 the top's own registers and 57.5 ps across the hierarchy at the slow
 corner, and 13.5, 24.8 and 46.6 ps at the fast corner (run 23), against
-limits of 80 ps in a lane and 100 ps across the hierarchy. The
-constraints take 30 ps of setup and 10 ps of hold uncertainty on every
-clock, which must cover the chip's jitter and skew at the pin.
+limits of 80 ps in a lane and 100 ps across the hierarchy. On the ECO'd top
+(run 27) the fast skew across the hierarchy reads 46.5 ps, and the others
+are equal. The constraints take 30 ps of setup and 10 ps of hold
+uncertainty on every clock, which must cover the chip's jitter and skew at
+the pin.
 
-The top's sign-off of run 24 gives the mean arrival from the top's pins at
-the registers that face the ports (167 for ``core_clk``, 181 for
+The ECO'd top's sign-off of run 27 gives the mean arrival from the top's
+pins at the registers that face the ports (167 for ``core_clk``, 181 for
 ``scan_clk``):
 
 .. list-table::
@@ -281,7 +303,7 @@ the registers that face the ports (167 for ``core_clk``, 181 for
      - fast
    * - ``core_clk``
      - ``func``
-     - 466.1 ps
+     - 466.2 ps
      - 345.3 ps
      - 276.2 ps
    * - ``scan_clk``
@@ -290,11 +312,17 @@ the registers that face the ports (167 for ``core_clk``, 181 for
      - 504.6 ps
      - 414.5 ps
 
+The means moved by less than 0.01 ps from release 1.1 (run 24), but the
+slow ``core_clk`` mean now rounds to 466.2 ps, where it rounded to
+466.1 ps.
+
 On the layout of run 23 the flow's final report
 (``build/brc_top/final/brc_top.tree.txt``) puts the mean ``core_clk``
 arrival at all 6,081 of the top's own registers at 504.6 ps at the slow
 corner and 296.5 ps at the fast one, against 501.2 and 300.0 ps on the
-layout of run 18. It counts every register of the top, on the flow's own
+layout of run 18. The ECO'd top's copy of that report
+(``build/brc_top_eco/status_clear/final/brc_top.tree.txt``) gives the same
+means. The report counts every register of the top, on the flow's own
 constraints and extraction, and reads higher than the sign-off's figures
 above for the registers that face the ports. The lane's sign-off (run 23,
 as run 18) puts it at the lane's registers 234.4 ps after the lane's pin at
@@ -357,9 +385,10 @@ value and must be built within 20 ps of each.
 
 The built values are those of the offset check on run 23 (``make
 check-routed``), with the lanes flat and both levels' sign-off parasitics.
-``make check-offsets`` on the same parasitics gives the same table. Every
-sink lies within 20 ps of its schedule, the farthest 15.3 ps off (a
-correlation RAM at the slow corner). The clock figures check measures the
+``make check-offsets`` on the same parasitics gives the same table, and the
+check on the ECO'd top in run 27 gave it again. Every sink lies within
+20 ps of its schedule, the farthest 15.3 ps off (a correlation RAM at the
+slow corner). The clock figures check measures the
 fast corner against its own balanced arrival and reads these offsets 1.8 to
 6.5 ps nearer zero, also within 20 ps of the schedule (the skew buffers at
 most 18.1 ps off). The correlator's accumulators carry no offset, and the
@@ -387,9 +416,10 @@ Every offset lies inside the block and is built from the block's own tree,
 so the chip's clock needs no offset of its own. A late offset counts
 against the 600 ps insertion limit, and the latest register, a trim loop
 partial sum, is at 546.8 ps. The slack that each offset buys was measured
-by the same check on run 23, in the functional mode. Slack is in ps as
-built / with the sinks balanced, setup at the slow corner and hold at the
-fast one:
+by the same check on the ECO'd top in run 27, in the functional mode. It
+equals run 23's but for the trim loop's path in, whose setup is 0.1 ps
+lower both as built and balanced. Slack is in ps as built / with the sinks
+balanced, setup at the slow corner and hold at the fast one:
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +450,7 @@ fast one:
      - 25.3 / -14.5
      - 176.1 / 206.7
    * - ``u_trim_loop.partial``
-     - 47.4 / 12.6
+     - 47.3 / 12.5
      - 113.5 / 141.7
      - 21.3 / 35.0
      - 21.4 / 9.8
@@ -434,13 +464,15 @@ Balanced, every memory would miss hold at the fast corner, the skew
 buffers by 18.2 ps on their write ports and 17.5 ps on their read ports, the
 correlation RAMs by 14.5 ps and the coefficient RAMs by 8.8 ps, and the
 skew buffers' read path would miss setup by 17.9 ps at the slow corner. The
-trim loop's offset lifts the setup of its path in from 12.6 to 47.4 ps and
+trim loop's offset lifts the setup of its path in from 12.5 to 47.3 ps and
 the hold of its path out from 9.8 to 21.4 ps, and the lanes' offset lifts
 the NCO's path out from 17.0 to 42.2 ps. The full figures, with the shift
-mode, are in ``build/checks/offsets/brc_top.offsets.csv`` and
+mode, are in ``build/checks/eco/offsets/brc_top.offsets.csv`` and
 ``brc_lane.offsets.csv``, which ``make handoff`` joins into ``offsets/``.
 The headers of ``constraints/brc_top.skew.tcl`` and
-``constraints/brc_lane.skew.tcl`` carry the same tables.
+``constraints/brc_lane.skew.tcl`` carry the same tables, rounded to whole
+ps, from the check on run 23. The top's header therefore gives the trim
+loop's balanced setup in as 13 ps, where the ECO'd top reads 12.5 ps.
 
 Resets and scan
 ---------------
@@ -467,10 +499,16 @@ and may change only while every clock is stopped. A scan test runs as follows:
    on the layout of run 23 has 892 buffers and 6,166 pins, by the flow's
    final report (``build/brc_top/final/brc_top.scan_enable.txt``). On run 18
    the tree had 926 buffers and 6,144 pins. The 22 pins more are the SRAM
-   ports' clock gates.
+   ports' clock gates. The ECO'd top's final report gives the same tree.
 4. Stop ``scan_clk``, lower ``scan_mode``, restart the functional clocks and
    hold every reset low as above, since the registers hold scan data.
 5. Run the bring-up below in full, with the coefficient sets written again.
+
+Release 1.2's clear of ``STATUS`` adds no register and uses no spare flop,
+so the chains and their lengths are those of release 1.1 (*Wetaskiwin-BRC
+plan*, section *Scan*). The scan shift check on the ECO'd top in run 27
+shifted all 72 chains by their flop counts, with the 227 spare flops of the
+block off them.
 
 The capture cycles (``scan_mode`` 1, ``scan_en`` 0) are not a signed-off
 mode. Their paths are timed only by the flow's constraints, which time
@@ -502,12 +540,47 @@ Bring-up
 After a lane restarts, its channel's ``out_valid`` stays low until
 ``LN_ALIGN`` and ``LN_NCO_PHASE`` of that lane are written again.
 
+Software changes in release 1.2
+-------------------------------
+
+Release 1.2 changes two registers of the configuration port, and nothing
+else that software sees (*Wetaskiwin-BRC interface*, section *Address
+map*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - releases 1.0 and 1.1
+     - release 1.2
+   * - ``ID`` (0x0000)
+     - reads 0x4252_4301
+     - reads 0x4252_4302, with revision 0x02 in bits 7:0
+   * - ``STATUS`` (0x0001), write
+     - the word is dropped
+     - a word with bit 0 set clears ``bad_headers``
+
+Software identifies the block by bits 31:8 of ``ID``, 0x42_5243 in every
+release, and reads the revision from bits 7:0. A driver that compares the
+whole word with 0x4252_4301 does not recognize a release 1.2 part and must
+be changed. Release 1.1 kept revision 0x01, so ``ID`` does not tell it from
+release 1.0.
+
+The host clears the count of dropped headers by writing 0x0000_0001 to
+``STATUS``. Bit 0 is also the lowest bit of the count, so writing back a
+word that was read clears the count only when the count is odd. A write
+packet that passes over 0x0001 with bit 0 of that word set, one that starts
+at ``ID`` for example, clears the count too, and software written for
+earlier releases must be checked for such packets. When the cleared count
+first reads 0 is given in *Wetaskiwin-BRC interface*, section *Register
+timing*.
+
 Interface timing at the pins
 ----------------------------
 
 Each budget counts from the mean arrival of the port's clock at the block's
 registers. The slacks are the worst of the three corners in the hand-off's
-timing tables of the run 23 layout (``handoff/timing/brc_top.timing.txt``).
+timing tables of the ECO'd top (``handoff/timing/brc_top.timing.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -522,28 +595,36 @@ timing tables of the run 23 layout (``handoff/timing/brc_top.timing.txt``).
      - 25.4 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - 34.8 ps (slow)
-     - 36.5 ps (fast)
+     - 34.5 ps (slow)
+     - 36.4 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 88.5 ps (slow)
-     - 41.0 ps (fast)
+     - 88.1 ps (slow)
+     - 37.5 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 91.6 ps (slow)
-     - 38.9 ps (fast)
+     - 91.3 ps (slow)
+     - 38.7 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
      - 258.5 ps (slow)
      - 20.7 ps (fast)
 
+Against release 1.1 these slacks moved by 0.4 ps at most, except the hold
+of the configuration outputs, which fell from 41.0 to 37.5 ps at the fast
+corner. The tables give no path, so we cannot say which output lost it.
+The ADC inputs and the shift mode did not move.
+
 The configuration inputs are the block's worst setup paths in the top's
-sign-off (35.8 ps, ``cfg_in_data[21]`` to its register in ``u_cfg``). The
-hand-off's tables give them 34.8 ps and put one ``core_clk`` path inside the
-block lower, at 33.2 ps. The scan clock reaches the registers later than
-``core_clk``, so these inputs need more hold in shift mode than in
-``func``. The flow's constraints carry the shift mode's port budgets beside
-the functional ones, so the routing stage's hold repair sees both.
+sign-off (35.1 ps, ``cfg_in_data[21]`` to its register in ``u_cfg``, where
+release 1.1 had 35.8 ps). The ECO took the 0.7 ps because the path counts
+from the mean clock arrival, which moved a little when the router reworked
+wires around the change (run 27). The hand-off's tables give these inputs
+34.5 ps and put one ``core_clk`` path inside the block lower, at 33.2 ps.
+The scan clock reaches the registers later than ``core_clk``, so these
+inputs need more hold in shift mode than in ``func``. The flow's constraints
+carry the shift mode's port budgets beside the functional ones, so the
+routing stage's hold repair sees both.
 
 On run 23 the routing stage left no hold to repair in either mode, and the
 closing change list, ``eco/brc_top/closing.eco``, now holds only a comment.
@@ -553,9 +634,11 @@ writes its delay stage changes ahead of that list, as described under
 *Scheduled offsets*. With those changes the ECO stage added 15 cells,
 removed 2 and changed 27 nets. The block's functional setup at the slow
 corner stayed at 33.2 ps and its hold at the fast corner at 11.9 ps in both
-modes (``build/brc_top/eco.summary.txt``). The chip must keep the
+modes (``build/brc_top/eco.summary.txt``). The metal-only ECO of release
+1.2 passed through the same stage and left both figures as they were
+(``build/brc_top_eco/status_clear/eco.summary.txt``). The chip must keep the
 configuration inputs within their 520 ps budget, which leaves the block
-34.8 ps.
+34.5 ps.
 
 The ADC's data reach the high-band lanes across the low-band lane on M6 and
 M7, and the top keeps 200 ps of the 850 ps for that wire. Every input is
@@ -574,13 +657,13 @@ densest current of the block. The bump centres are in
 ``build/brc_top/bumps.txt``, and the feed points under ``[power]`` in the
 top's sign-off configuration.
 
-The top's sign-off of run 24 puts the block's power on the workload
-(``func``, typical corner) at 181.06 mW, of which 160.27 mW is drawn by the
-lanes and SRAMs as loaded below and 20.79 mW by the top's own cells. Its
-static IR analysis feeds each rail at its 130 feed points. The drop at the
-lanes' supply pins is read from the same analysis at the pins of
-``u_lane0`` to ``u_lane7``, and the drop inside the lane is the lane's own
-sign-off's:
+The top's sign-off puts the block's power on the workload (``func``,
+typical corner) at 181.06 mW, in run 24 for release 1.1 and again in run 27
+on the ECO'd top. Of this, 160.27 mW is drawn by the lanes and SRAMs as
+loaded below and 20.79 mW by the top's own cells. Its static IR analysis
+feeds each rail at its 130 feed points. The drop at the lanes' supply pins
+is read from the same analysis at the pins of ``u_lane0`` to ``u_lane7``,
+and the drop inside the lane is the lane's own sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +681,9 @@ sign-off's:
      - 1.20%, 8.39 mV at ``u_lane2``
      - 0.165%, 1.16 mV at ``clkbuf_leaf_2_core_clk``
 
-The top's figures are those of run 24 and the lane's those of its own
-sign-off (run 23, as run 18). The worst VDD drop lies at the north-east
+The top's figures are those of run 24, which the ECO'd top's sign-off gave
+again in run 27, at the lanes' pins as well. The lane's are those of its
+own sign-off (run 23, as run 18). The worst VDD drop lies at the north-east
 skew buffer, at (318.2, 273.1) um, and the worst VSS drop at a register of
 channel 3's alignment at the south-east corner of the arm, at
 (324.1, 157.1) um. Both leave more than 0.8 points of the 2.5% limit. In
@@ -650,37 +734,44 @@ with its own TIEHIx1 and TIELOx1. The NAND2 inputs are tied high and all
 other inputs low, the flop's clock included, and the outputs are open. The
 spare flops are on no scan chain. The instances are named
 ``spare_<cluster>_<kind>``. ``handoff/spares/brc_lane.spares.txt`` and
-``handoff/spares/brc_top.spares.txt`` list every one of them with its cell,
-place and orientation, in the routed layout of run 18 for the lane and of
-run 23 for the top:
+``handoff/spares/brc_top.spares.txt`` list every free spare with its cell,
+place and orientation, in the routed layout of run 18 for the lane and in
+the ECO'd top of run 27 for the top.
+
+A list leaves out every spare that a change list has wired. A logic spare
+counts as wired when its output drives a net, and a tie cell when its net
+reaches a cell outside the spares. The header of each list gives the free
+cells by kind and names the spares left out.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - clusters
-     - logic spares
+     - logic spares, free of placed
      - flops among them
-     - tie cells
+     - tie cells, free of placed
      - cells listed
    * - ``brc_lane``, in each of the eight lanes
      - 22
-     - 176
+     - 176 of 176
      - 22
-     - 44
+     - 44 of 44
      - 220
    * - ``brc_top``, its own
      - 51
-     - 408
+     - 397 of 408
      - 51
-     - 102
-     - 510
+     - 101 of 102
+     - 498
 
-The top's clusters all lie in its arm, between x = 173 and 308 um and
-y = 162 and 284 um. A metal-only ECO uses some of these cells. The lists
-are written from the final DEF by instance name, and a spare keeps its name
-when an ECO rewires it, so after an ECO a list still shows the spares that
-the ECO used (*Wetaskiwin-BRC plan*, section *Spare cells*).
+Release 1.2 used 12 of the top's spares, in clusters 31, 39, 40 and 47
+beside the configuration block (*Wetaskiwin-BRC plan*, section *Spare
+cells*). They are six NAND2x1, four NOR2x1, the INVx1 of cluster 40 and the
+TIEHIx1 of cluster 40. No spare flop was used, so all 51 of the top's spare
+flops are still free. The top's clusters all lie in its arm, between
+x = 173 and 308 um and y = 162 and 284 um, and the lane's spares are as in
+release 1.0.
 
 Modes and corners
 -----------------
@@ -704,31 +795,36 @@ Modes and corners
 The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast
 (FF, 0.77 V, 0 C), with 5% derates on cells and nets and 10% on the SRAMs,
 which have a typical view only. Both levels pass their whole sign-off, the
-lane in run 23 with the figures of run 18 and the top in run 24. The lane's
-worst setup slack is 40.2 ps (``func``, slow) and its worst hold slack
-6.2 ps (``shift``, fast). The top's worst setup slack is 35.8 ps (``func``,
-slow) and its worst hold slack 10.7 ps (both modes, fast). The top's
-sign-off times each lane by its Liberty views, not flat.
+lane in run 23 with the figures of run 18 and the ECO'd top in run 27. The
+lane's worst setup slack is 40.2 ps (``func``, slow) and its worst hold
+slack 6.2 ps (``shift``, fast). The ECO'd top's worst setup slack is
+35.1 ps (``func``, slow), where release 1.1 had 35.8 ps in run 24, and its
+worst hold slack is 10.7 ps (both modes, fast), as in release 1.1. The
+top's sign-off times each lane by its Liberty views, not flat.
 
 The hand-off's own timing, on the parasitics that the hand-off extracts,
 meets setup and hold with no failing endpoint in either mode at any corner
 at both levels. For the lane (run 18) its worst setup slack in ``func`` at
 the slow corner is 33.6 ps against the sign-off's 40.2 ps, because the
 sign-off extracts its own parasitics. The lane's other worst slacks lie
-within 1.1 ps of the sign-off's. For the top (run 23 layout) the worst are
-33.2 ps of setup (``func``, slow) and 11.9 ps of hold (both modes, fast).
-The project's flat timing of the whole block on run 23 (``make
-check-routed``), with both levels' sign-off parasitics, passes in both
-modes. It reads 36.8 ps of setup (slow) and 4.6 ps of hold (fast) in
-``func``, and 377.5 ps of setup (slow) and 10.7 ps of hold (fast) in
-``shift``. The 4.6 ps of hold lies among the top's own registers, and the
-lanes keep 16.7 ps at that corner.
+within 1.1 ps of the sign-off's. For the ECO'd top the worst are 33.2 ps of
+setup (``func``, slow) and 11.9 ps of hold (both modes, fast), as on the
+layout of run 23. The project's flat timing of the whole block on the ECO'd
+top in run 27 (``make check-routed CHECK_TOP=eco``), with both levels'
+sign-off parasitics, passes in both modes with the figures of run 23. It
+reads 36.8 ps of setup (slow) and 4.6 ps of hold (fast) in ``func``, and
+377.5 ps of setup (slow) and 10.7 ps of hold (fast) in ``shift``. The
+4.6 ps of hold lies on the output path from ``u_cfg.cfg_out_data[19]`` to
+its port, and the lanes keep 16.7 ps at that corner. None of the worst
+paths that the flat timing reports, 95 in ``func`` and 15 in ``shift`` at
+each corner, runs on a net that the ECO touched (``make
+check-eco-paths``).
 
 Open items
 ----------
 
 Nothing is pending in ``signoff/pending``. These weaknesses stand on the
-layout of release 1.1:
+layout of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -745,19 +841,30 @@ layout of release 1.1:
      - Every SRAM gate is held open during shift, so the SRAMs read and
        write at random. The coefficient sets must be loaded again after a
        scan test.
+   * - SRAM clock gates in test
+     - checked in the simulator's bench runs only
+     - Checkers bound into the SRAM models check each port's gated clock
+       in the simulator's runs of the bench (``make check-bench``, run 26).
+       The sign-off's own bench carries the run ``scan_gates`` but not the
+       checkers, since its bench may not reach inside the design. A shift
+       on ``scan_clk`` with ``scan_mode`` at 1 is not checked at the SRAM
+       pins, and but for one run outside sign-off the checkers have run on
+       the RTL only.
    * - skew buffers' offsets at the fast corner
      - 13.5 to 15.1 ps later than scheduled
      - Their clock branch is mostly wire and hardly shortens at the fast
-       corner. Their inputs keep 10.7 ps of hold there (run 23).
+       corner. Their inputs keep 10.7 ps of hold there (run 23, equal on
+       the ECO'd top in run 27).
    * - hold at the fast corner, flat
-     - 4.6 ps (``func``, run 23)
-     - The flat timing reads less hold at one of the top's own registers
-       than the sign-off's 10.7 ps. It passes, but it is the smallest hold
-       margin of the block.
+     - 4.6 ps (``func``, runs 23 and 27)
+     - The flat timing reads less hold on the output path from
+       ``u_cfg.cfg_out_data[19]`` than the sign-off's 10.7 ps. It passes,
+       but it is the smallest hold margin of the block.
    * - setup of the configuration inputs
-     - 34.8 ps in the hand-off's tables, 35.8 ps in sign-off (``func``,
+     - 34.5 ps in the hand-off's tables, 35.1 ps in sign-off (``func``,
        slow)
-     - The chip's drivers must meet the 520 ps budget of these inputs.
+     - The chip's drivers must meet the 520 ps budget of these inputs. The
+       ECO took 0.3 and 0.7 ps from these figures.
    * - timing of the SRAMs' paths
      - estimates
      - The SRAMs have a typical timing view only, which the other corners
@@ -766,6 +873,10 @@ layout of release 1.1:
      - SRAMs empty, DRC sampled
      - The SRAMs are empty cells, so the chip's DRC and LVS must merge
        their GDS. The sign-off's DRC ran its deck on 198 of the top's 990
-       windows (run 24) and 36 of the lane's 56 (run 23). Its LVS traced
-       the metal to the cells' pins and extracted no device, as the kit has
-       no LVS deck.
+       windows (runs 24 and 27) and 36 of the lane's 56 (run 23). Its LVS
+       traced the metal to the cells' pins and extracted no device, as the
+       kit has no LVS deck.
+   * - lane's spares list
+     - header changed since run 23
+     - The committed list now calls its cells free. Its rows are as
+       before, but no sign-off of the lane has compared it since.
