@@ -87,12 +87,10 @@ set of extraction rules, so the three SPEF files of a level differ only in
 the last digits of a few values.
 
 The committed text views of the top in ``handoff/`` were written from the
-ECO'd top of run 27, and those of the lane are still those of run 18. The
-ECO'd top's sign-off in run 27 found the top's views equal to the ones built
-from its layout, and the lane's sign-off of run 23 did the same for the
-lane's. Since then the lane's spares list has changed in its header line
-alone, which now calls the listed cells free, and no sign-off of the lane
-has compared it yet.
+ECO'd top of run 27, and those of the lane are still those of run 18,
+but for the header line of its spares list, which now calls the listed
+cells free. The sign-offs of the clean clone of release 1.2 (run 28) found
+both levels' views equal to the ones built from their layouts.
 
 Against release 1.1 the top's timing table, its six constraint files and
 its spares list changed. The constraints name other reference registers,
@@ -876,7 +874,3 @@ layout of release 1.2:
        windows (runs 24 and 27) and 36 of the lane's 56 (run 23). Its LVS
        traced the metal to the cells' pins and extracted no device, as the
        kit has no LVS deck.
-   * - lane's spares list
-     - header changed since run 23
-     - The committed list now calls its cells free. Its rows are as
-       before, but no sign-off of the lane has compared it since.
