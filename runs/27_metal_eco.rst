@@ -49,22 +49,22 @@ Each spare's wire is the routed length of the net that it drives. The
 slacks are through its output pin, on extracted wires, setup at the slow
 corner and hold at the fast one, in ``func`` (``make top-eco-spares``).
 
-=====================  ===========  =====================  ========  ==========  =========
-spare                  cell         drives                 wire um   setup (ps)  hold (ps)
-=====================  ===========  =====================  ========  ==========  =========
-``spare_39_nand2_a``   NAND2x1      ``eco_low_addr_n``     0.09      158.6       134.6
-``spare_39_nand2_b``   NAND2x1      ``eco_mid_addr_n``     0.86      54.6        128.0
-``spare_39_nor2_a``    NOR2x1       ``eco_low_match``      12.51     54.6        128.0
-``spare_39_nor2_b``    NOR2x1       ``eco_high_match``     12.70     239.6       111.1
-``spare_31_nand2_a``   NAND2x1      ``eco_addr_8_9_n``     12.59     239.6       113.4
-``spare_31_nand2_b``   NAND2x1      ``eco_addr_14_15_n``   12.82     245.8       111.1
-``spare_47_nand2_a``   NAND2x1      ``eco_status_write_n`` 0.54      54.6        111.1
-``spare_47_nor2_a``    NOR2x1       ``eco_headers_clear``  25.27     54.6        80.5
-``spare_40_nor2_a``    NOR2x1       ``eco_headers_keep``   7.81      54.6        80.5
-``spare_40_inv_x1``    INVx1        ``eco_headers_reset``  6.08      84.3        87.0
-``spare_40_nand2_a``   NAND2x1      ``eco_word_1``         3.29      74.0        59.9
-``spare_40_tie_high``  TIEHIx1      ``spare_40_high``      9.47      constant    constant
-=====================  ===========  =====================  ========  ==========  =========
+=====================  ===========  ========================  ========  ==========  =========
+spare                  cell         drives                    wire um   setup (ps)  hold (ps)
+=====================  ===========  ========================  ========  ==========  =========
+``spare_39_nand2_a``   NAND2x1      ``eco_low_addr_n``        0.09      158.6       134.6
+``spare_39_nand2_b``   NAND2x1      ``eco_mid_addr_n``        0.86      54.6        128.0
+``spare_39_nor2_a``    NOR2x1       ``eco_low_match``         12.51     54.6        128.0
+``spare_39_nor2_b``    NOR2x1       ``eco_high_match``        12.70     239.6       111.1
+``spare_31_nand2_a``   NAND2x1      ``eco_addr_8_9_n``        12.59     239.6       113.4
+``spare_31_nand2_b``   NAND2x1      ``eco_addr_14_15_n``      12.82     245.8       111.1
+``spare_47_nand2_a``   NAND2x1      ``eco_status_write_n``    0.54      54.6        111.1
+``spare_47_nor2_a``    NOR2x1       ``eco_headers_clear``     25.27     54.6        80.5
+``spare_40_nor2_a``    NOR2x1       ``eco_headers_keep``      7.81      54.6        80.5
+``spare_40_inv_x1``    INVx1        ``eco_headers_reset``     6.08      84.3        87.0
+``spare_40_nand2_a``   NAND2x1      ``eco_word_1``            3.29      74.0        59.9
+``spare_40_tie_high``  TIEHIx1      ``spare_40_high``         9.47      constant    constant
+=====================  ===========  ========================  ========  ==========  =========
 
 The 34 nets that the list made or rewired hold 319.2 um of wire. The worst
 path through the clear starts at the input register, passes the existing
