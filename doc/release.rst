@@ -1,6 +1,314 @@
 Wetaskiwin-BRC release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed top after a metal-only ECO, with the
+lane of 1.1 unchanged. Two things change for software. A host write to
+``STATUS`` with bit 0 set clears ``bad_headers``, so that a host can count
+configuration errors over a window of time, and ``ID`` reads 0x4252_4302,
+whose bits 7:0 give the revision (*Wetaskiwin-BRC interface*, sections
+*Address map* and *Register timing*). A driver that compares the whole
+``ID`` word with 0x4252_4301 must be changed to compare bits 31:8, and
+software that writes packets over address 0x0001 must be checked, since
+such a word with bit 0 set now clears the count.
+
+It was built from commit ``cb0a723`` in run 28: ``make signoff`` from a
+clean clone with an empty ``build/``, then ``signoff run --release`` on
+that build for the lane, the released top and the ECO'd top, then ``make
+handoff``. Releases 1.0 and 1.1 stay buildable from their commits,
+``deac162`` and ``063d8b4``.
+
+What changed
+~~~~~~~~~~~~
+
+- **RTL and bench (patch).** ``eco/brc_top/status_clear.patch`` changes the
+  configuration block (``brc_cfg.sv``): the new ``ID`` value and the clear,
+  decoded from the data word, the packet's address and bit 0 of the word.
+  It adds the bench run ``+test=status_clear`` and changes the bench's ``ID``
+  checks. Make applies it to a copy of ``rtl/`` and ``tb/``, so the sources
+  in the repository still build release 1.1's layout.
+- **Layout (change list).** ``eco/brc_top/status_clear.eco`` wires 11 spare
+  gates and one spare tie cell into the released top (run 27). The clear
+  reuses the decodes that synthesis had built and enters the count through
+  the count's own reset gates. ``ID`` bit 0 takes a tie to 1 in place of
+  the readback's address term, and bit 1 takes that term through a spare
+  NAND. No cell was added, removed, resized or moved, and no register was
+  added, so the scan chains are those of 1.1.
+- **Review.** Rows R19 to R23 of *Wetaskiwin-BRC design review* come from a
+  review of the change against the requirements, the interface and the plan
+  alone. They fixed the interface's statement of the clear's timing,
+  documented the write-back of an even count, the ``ID`` change for old
+  drivers, the meaning of the revision field and the scan chains.
+- **Bench of 1.1.** The simulator's runs of the bench bind a checker into
+  each SRAM port, which fails a gated clock that rises in a cycle in which
+  its port is not enabled, or that does not rise in a cycle with
+  ``scan_en`` at 1, and the new run ``+test=scan_gates`` holds ``scan_en``
+  at 1 (run 26). A sign-off fault that holds a skew buffer's read gate open
+  is caught by them.
+- **Hand-off.** The hand-off carries the ECO'd top, and its spares list
+  leaves out the spares that the change wired.
+
+Spares used
+~~~~~~~~~~~
+
+The clusters stand beside the configuration block's registers: 39 and 40
+among them, 31 and 47 one cluster row away. Wire is the routed length of
+the net that the spare drives. Slack is through its output, setup at the
+slow corner and hold at the fast one, in ``func`` (run 27).
+
+=====================  ===========  ========  ==========  =========
+spare                  cell         wire um   setup (ps)  hold (ps)
+=====================  ===========  ========  ==========  =========
+``spare_39_nand2_a``   NAND2x1      0.09      158.6       134.6
+``spare_39_nand2_b``   NAND2x1      0.86      54.6        128.0
+``spare_39_nor2_a``    NOR2x1       12.51     54.6        128.0
+``spare_39_nor2_b``    NOR2x1       12.70     239.6       111.1
+``spare_31_nand2_a``   NAND2x1      12.59     239.6       113.4
+``spare_31_nand2_b``   NAND2x1      12.82     245.8       111.1
+``spare_47_nand2_a``   NAND2x1      0.54      54.6        111.1
+``spare_47_nor2_a``    NOR2x1       25.27     54.6        80.5
+``spare_40_nor2_a``    NOR2x1       7.81      54.6        80.5
+``spare_40_inv_x1``    INVx1        6.08      84.3        87.0
+``spare_40_nand2_a``   NAND2x1      3.29      74.0        59.9
+``spare_40_tie_high``  TIEHIx1      9.47      constant    constant
+=====================  ===========  ========  ==========  =========
+
+The 34 nets that the list made or rewired hold 319.2 um of wire. The top
+has 498 spare cells left, 397 logic cells (51 flops among them) and 101
+tie cells, listed in ``handoff/spares/brc_top.spares.txt``. The lane keeps
+its 220.
+
+Verdict
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff`` (run 28)
+     - ``signoff run --release`` (run 28)
+     - pending
+   * - ``brc_lane``
+     - SIGNOFF PASS, 28 checks, record equal to run 23
+     - SIGNOFF PASS, 28 checks
+     - none
+   * - ``brc_top``, release 1.1's layout
+     - SIGNOFF PASS, 30 checks, record equal to run 24
+     - SIGNOFF PASS, 30 checks
+     - none
+   * - ``brc_top_eco-status_clear``, the ECO'd top
+     - SIGNOFF PASS, 31 checks, record equal to run 27
+     - SIGNOFF PASS, 31 checks
+     - none
+
+``make signoff`` ended with exit 0 in 85 minutes, with the project's eight
+checks of the ECO'd top passing, its own IR run within its limits and the
+layer comparison passing. The three final layouts have the checksums of
+runs 23 and 27. ``signoff/pending`` is empty. The ECO'd top's sign-off
+keeps its ``[frozen]`` table (ports, placement, base layers, clock tree,
+pins, pin order, outline, 7 of 7) and proves the ECO'd netlist equal to the
+patched sources' synthesis. The project's own equivalence check, with the
+lane's settings, proves the same, and finds the released netlist not equal
+to the patched sources. The commits after ``cb0a723`` up to the one that
+adds this section change documents, run records, CI's steps and one make
+target of the checks (``make check-bench-eco``), and no input of ``make
+signoff``.
+
+Timing before and after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack of the top's sign-off in ps, release 1.1 (run 24) and release
+1.2 (run 27):
+
+==================  =============  =============  ============  ============
+mode, corner        setup, 1.1     setup, 1.2     hold, 1.1     hold, 1.2
+==================  =============  =============  ============  ============
+func, slow          +35.8          +35.1          +32.6         +32.6
+func, typical       +151.4         +151.3         +20.8         +20.8
+func, fast          +209.1         +208.5         +10.7         +10.7
+shift, slow         +266.9         +266.9         +32.6         +32.6
+shift, typical      +375.0         +375.0         +20.8         +20.8
+shift, fast         +431.8         +431.8         +10.7         +10.7
+==================  =============  =============  ============  ============
+
+The 0.7 ps of setup lost at the slow corner is on the input
+``cfg_in_data[21]``, whose budget counts from the mean clock arrival, which
+moved a little where the router reworked wires beside the change. The worst
+path through the new logic keeps 54.6 ps of setup and 59.9 ps of hold. The
+project's flat timing of the whole block gives +36.8 ps of setup and
++4.6 ps of hold in ``func`` (fast) as in 1.1, and none of the worst paths of
+either mode at either corner passes through a net that the change touched.
+
+Layer comparison
+~~~~~~~~~~~~~~~~
+
+``make check-gds-layers`` compares the GDS of 1.1 and 1.2 cell by cell.
+Only the top cell's own shapes differ, on M1 to M7 and V1 to V6, so the
+change needs new masks for those layers alone (run 27):
+
+::
+
+  19/0      M1                 metal     3633738    3633744        46        52
+  20/0      M2                 metal     2699123    2699213       234       324
+  30/0      M3                 metal     1924865    1924990       242       367
+  40/0      M4                 metal      693975     694068       120       213
+  50/0      M5                 metal      300543     300626        30       113
+  60/0      M6                 metal       82376      82407         3        34
+  70/0      M7                 metal       36342      36348         0         6
+  gds layers: PASS, only metal and via layers differ
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - run
+   * - top's sign-off, setup / hold
+     - +35.8 / +10.7 ps
+     - +35.1 / +10.7 ps
+     - 24, 27
+   * - flat timing, setup / hold (``func``)
+     - +36.8 / +4.6 ps
+     - +36.8 / +4.6 ps
+     - 23, 27
+   * - top power on the workload
+     - 181.06 mW
+     - 181.06 mW
+     - 24, 27
+   * - static IR drop, VDD / VSS
+     - 1.65% / 1.27%
+     - 1.65% / 1.27%
+     - 24, 27
+   * - core_clk insertion, skew in a lane / across the hierarchy
+     - 546.8 ps, 23.3 / 57.5 ps
+     - 546.8 ps, 23.3 / 57.5 ps
+     - 23, 27
+   * - worst offset against the schedule
+     - 15.3 ps
+     - 15.3 ps
+     - 23, 27
+   * - hold buffers, lane / top
+     - 3.73% / 5.56%
+     - 3.73% / 5.56%
+     - 23, 27
+   * - routed wire of the top
+     - 628,299 um
+     - 628,442 um
+     - 24, 27
+   * - mutants, top (control)
+     - 96.7% (95%)
+     - 96.7% (95%)
+     - 24, 27
+   * - coverage, top lines / branches
+     - 99.9% / 99.5%
+     - 99.9% / 99.5%
+     - 24, 27
+   * - spare cells of the top left
+     - 510
+     - 498
+     - 23, 27
+   * - ``ID``
+     - 0x4252_4301
+     - 0x4252_4302
+     - 27
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` in run 28 wrote ``build/handoff`` with its manifest of
+sha256 checksums (42 files). The committed text views in ``handoff/`` equal
+the ones that run 28 built. The top's files are those of the ECO'd top. The
+lane's layout files have the checksums of release 1.1, and its spares list
+differs from 1.1's in its header line alone. The top's timing tables at the
+fast corner read up to 3.7 ps less on the ``cfg_*`` and ``out_*`` outputs
+than 1.1's, because the constraints count the port budgets from another
+reference register, which the ECO's wires made the nearest to the mean
+arrival. The sign-off, which places the budgets itself, reads 0.5 ps more
+there. The top's files in run 28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``odb/brc_top.odb``
+     - ``41d646b38a63abb2e08882149ea5145fa9e0f85bc63424b593e0e8d409553b28``
+   * - ``def/brc_top.def``
+     - ``4ab2a6b53269bae1a70c05d17b6efd40d7e5e7fa358c124a877ae7281ad27470``
+   * - ``gds/brc_top.gds``
+     - ``8885249cbd1cd219b5fd6729f4c367aa0a05650d8d577096d35d8409bfc7116c``
+   * - ``netlist/brc_top.v``
+     - ``94fe7401deef13acae6f865c32c1114355ac960344fd1b1655cac3ba11e610b0``
+   * - ``netlist/brc_top.pg.v``
+     - ``52ba505928afccd9a2e2a377886179282b97250c629ebfc303edb45441aea8dd``
+   * - ``spef/brc_top.slow.spef``
+     - ``7f2f7aa5d01cef1aa45c266e8918bfa52c56872b36e0774200e9b02003b162c4``
+   * - ``spef/brc_top.typical.spef``
+     - ``a3972e065f8b3c564cf9d7461e88577af61763695f395706b7c5c0a444ccf531``
+   * - ``spef/brc_top.fast.spef``
+     - ``14dfda8e1b9947b4399433689774d90851e98e5ab54a3b41320f093f2f4cd7ad``
+   * - ``timing/brc_top.timing.txt``
+     - ``057070985d20e5f48b11681b382ea344233f2c27556316ee9fded311fad2c46e``
+   * - ``spares/brc_top.spares.txt``
+     - ``be8ee54690338dc01b0c8cc6c616c06daf166327fc998ec053850e87579a784c``
+   * - ``offsets/brc_top.offsets.txt``
+     - ``c9e25df6e12aef1e5f33c11c81e97742c9f6f71fe95a51163b4145024078a0df``
+   * - ``offsets/brc_lane.offsets.txt``
+     - ``9dc4cfd62f37f5bf707b78cd914d40957a49d22551ff47373da11bbfd9e91fe9``
+   * - ``power/brc_top.power.txt``
+     - ``c10c791b6b156e02bcba11e8ab180945c77357a4e62b616c758b09f9f8e482de``
+   * - ``power/bumps.toml``
+     - ``1db351ca407b40dc0d9cd52aae9cbe6e864a4da68b6bd47d9f0d3f4899d614d3``
+
+What stays open
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - reason
+   * - SRAM clock checkers in the sign-off's bench
+     - not there
+     - The sign-off's bench may not reach inside the design, so the
+       checkers that watch each SRAM port's gated clock run in the
+       simulator's runs of the bench only, on the RTL of 1.1 (``make
+       check-bench``, run 26) and on the patched sources (``make
+       check-bench-eco``). They are not run on the netlists, and a shift
+       with ``scan_mode`` at 1 is not checked at the SRAM pins.
+   * - flat timing hold at the fast corner
+     - +4.6 ps
+     - Unchanged from 1.1, on the output path from
+       ``u_cfg.cfg_out_data[19]`` to its port, 6 ps under the top's
+       sign-off alone, within what the lanes' flat clocks take. No net of
+       the ECO is on it.
+   * - capture cycles of scan
+     - not signed off
+     - Only the ``func`` and ``shift`` modes are signed off.
+   * - SRAM timing, power and layout
+     - estimates, empty cells
+     - The kit's SRAMs have a typical timing view only and no layout.
+   * - surviving mutants
+     - top 1 of 30, control 1 of 20
+     - The inverted bit of channel 0's skew-buffer word
+       (``brc_align.sv:71``) cannot reach a port, and a lane's reader
+       held running (``brc_adc_fifo.sv:149``) shows in no run. The bench
+       assertions cover the first in the bench's own runs.
+   * - the clear's own cycle
+     - read-back only
+     - The bench sees the clear at cycle a + 2 through a header dropped in
+       cycle a + 1, whose count would meet a later clear, not by a direct
+       read of the register's edge.
+
+Nothing is pending in ``signoff/pending``.
+
 Release 1.1
 -----------
 

@@ -347,3 +347,15 @@ on it is the commit whose tree the run built.
      - 55,273
      - 7,191
      - *Run 27: release 1.2 as a metal-only ECO of the routed top*
+   * - 28
+     - ``cb0a723``
+     - both
+     - release 1.2 from a clean clone: make signoff with the ECO, release runs of the lane and both tops, hand-off
+     - +40.2 and +35.1 (sign-off)
+     - 0
+     - +6.2 and +10.7 (sign-off, fast)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 19,574 and 55,273
+     - 2,733 and 7,191
+     - *Run 28: release 1.2 from a clean clone*
