@@ -23,8 +23,9 @@ layout was built and signed off with the record in run 27, from commit
 `d61d5c9`: the ECO'd top's whole sign-off is SIGNOFF PASS in both modes at
 the slow, typical and fast corners, with its `[frozen]` table keeping
 ports, placement, base layers, clock tree, pins and outline, and the
-project's checks pass on it. The lane's sign-off of run 23 and the released
-top's of run 24 stand as they were. Nothing is pending in
+project's checks pass on it. Run 28 rebuilt release 1.2 from a clean clone
+of `cb0a723` and passed `make signoff` and the sign-off's release run at
+the lane, the released top and the ECO'd top, each with its record equal. Nothing is pending in
 `signoff/pending`. The release notes (*Wetaskiwin-BRC release notes*,
 section *Release 1.2*) give the spares used, the timing before and after
 and the layer comparison, and `runs/brc_top_eco.png` shows the changed nets.
@@ -39,7 +40,7 @@ its build commit and run `make signoff` in a clone with an empty `build/`.
 |---|---|---|---|
 | 1.0 | `deac162` | `968dca1` | the first release (runs 18 and 19) |
 | 1.1 | `063d8b4` | `38b7e12` | SRAM clock gates and a denser grid, 181.1 mW (runs 23 to 25) |
-| 1.2 | see the release notes | see the release notes | the metal-only ECO of 1.1 (runs 27 and 28) |
+| 1.2 | `cb0a723` | `680375c` | the metal-only ECO of 1.1 (runs 27 and 28) |
 
 The RTL was frozen at commit `29e70ac` and has changed once since, for
 release 1.1 (see the plan, section *Die outline and RTL freeze*). The die
@@ -125,8 +126,8 @@ make check-routed CHECK_TOP=eco  # the project's checks on the ECO'd top
 The chip team's guide is *Wetaskiwin-BRC integration guide*.
 
 `make signoff` from a fresh clone with an empty `build/` ended with exit 0
-in 50 minutes on this machine for release 1.1 (run 25), before the ECO and
-its sign-off joined it. The tools and which one runs each
+in 85 minutes on this machine for release 1.2 (run 28), the ECO and its
+sign-off included. The tools and which one runs each
 step are listed in `tools/README.rst`.
 Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
