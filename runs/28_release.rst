@@ -61,3 +61,8 @@ notes. The commits after ``cb0a723`` change documents, run records, a make
 target of the project's checks that runs the patched bench with its
 assertions (``make check-bench-eco``) and the steps of CI, and no input of
 any stage of ``make signoff``.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on another clean clone, of
+commit ``7ea022b``: 11 of 11 steps in 16.9 minutes, the bench of release
+1.2 with its mutants and the simulator's runs on the patched sources among
+them.
