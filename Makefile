@@ -9,9 +9,19 @@ include tools/tools.mk
 
 BUILD := build
 
+# Speed grade: empty for the standard grade, or the name of a faster one
+# (1g25, the 1.25 GHz grade). A grade builds in folders of its own, from
+# constraints of its own in constraints/GRADE/, and each level's settings
+# read the grade's own file after their own. It starts from the standard
+# grade's synthesis of the same sources, which it does not run again.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
+GRADE_ENV := $(if $(GRADE), GRADE=$(GRADE))
+
 # Each level's whole sign-off run
-LANE_SIGNOFF := $(BUILD)/lane_signoff/full
-TOP_SIGNOFF := $(BUILD)/top_signoff/full
+LANE_SIGNOFF := $(BUILD)/lane_signoff$(GRADE_SUFFIX)/full
+TOP_SIGNOFF := $(BUILD)/top_signoff$(GRADE_SUFFIX)/full
 OPENROAD := openroad
 HASH := sha256sum
 
@@ -20,7 +30,7 @@ COMMON_TCL := $(wildcard flow/common/*.tcl)
 
 # A value of a level's setup file, which the level's layout stages source
 # themselves. Synthesis and the checks take it from make.
-setup_value = $(shell tclsh flow/common/setup_value.tcl $(1) $(2))$(if $(filter-out 0,$(.SHELLSTATUS)),\
+setup_value = $(shell env GRADE=$(GRADE) tclsh flow/common/setup_value.tcl $(1) $(2))$(if $(filter-out 0,$(.SHELLSTATUS)),\
   $(error $(1) gives no $(2)))
 
 .PHONY: all lane lane-synth lane-floorplan lane-place lane-clock lane-route lane-final lane-gds lane-lec \
@@ -48,12 +58,12 @@ endef
 # Lane
 #
 
-LANE_DIR := $(BUILD)/brc_lane
+LANE_DIR := $(BUILD)/brc_lane$(GRADE_SUFFIX)
 LANE_RTL := rtl/brc_pkg.sv rtl/brc_lane.sv rtl/brc_adc_fifo.sv rtl/brc_halfband.sv rtl/brc_nco_mixer.sv \
   rtl/brc_xover_fir.sv rtl/brc_trim.sv rtl/brc_sincos.sv rtl/brc_clock_gate.sv rtl/brc_sync.sv \
   rtl/brc_reset_sync.sv
-LANE_SDC := constraints/brc_lane.flow.sdc
-LANE_SDC_FILES := $(wildcard constraints/brc_lane*.sdc)
+LANE_SDC := $(GRADE_CONSTRAINTS)/brc_lane.flow.sdc
+LANE_SDC_FILES := $(wildcard $(GRADE_CONSTRAINTS)/brc_lane*.sdc)
 LANE_PARAMETERS :=
 
 # Libraries, cells, layers and margins
@@ -61,14 +71,14 @@ LANE_SETUP := flow/brc_lane/setup.tcl
 LANE_VTS := $(call setup_value,$(LANE_SETUP),vts)
 LANE_MACROS := $(call setup_value,$(LANE_SETUP),macros)
 LANE_SYNTH_DONT_USE := $(call setup_value,$(LANE_SETUP),synth_dont_use)
-LANE_STAGE_TCL := $(LANE_SETUP) $(COMMON_TCL)
+LANE_STAGE_TCL := $(LANE_SETUP) $(COMMON_TCL) $(if $(GRADE),flow/brc_lane/grade_$(GRADE).tcl)
 
-LANE_ENV := DESIGN=brc_lane EXTRA_LIBERTY= EXTRA_LEF= SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)
+LANE_ENV := DESIGN=brc_lane EXTRA_LIBERTY= EXTRA_LEF= SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)$(GRADE_ENV)
 LANE_SYNTH_ENV := $(LANE_ENV) VTS='$(LANE_VTS)' MACROS='$(LANE_MACROS)' DONT_USE='$(LANE_SYNTH_DONT_USE)'
 
-LANE_NETLIST := $(LANE_DIR)/synth/brc_lane.v
+LANE_NETLIST := $(BUILD)/brc_lane/synth/brc_lane.v
 LANE_CORNERS := slow typical fast
-LANE_SKEW := constraints/brc_lane.skew.tcl
+LANE_SKEW := $(GRADE_CONSTRAINTS)/brc_lane.skew.tcl
 LANE_FINAL_DIR := $(LANE_DIR)/final
 
 # The kit's platform folder and a Python with KLayout's module, for the GDS
@@ -87,7 +97,8 @@ lane-lec: $(LANE_DIR)/lec/pass
 lane-views: $(LANE_DIR)/views/brc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views/brc_lane_$(corner).lib)
 lane-image: $(LANE_DIR)/place.png $(LANE_FINAL_DIR)/brc_lane.png
 
-# Synthesis
+# Synthesis, of the standard grade only
+ifeq ($(GRADE),)
 $(LANE_DIR)/keys/synth: $(LANE_RTL) $(LANE_SDC_FILES) $(LANE_SETUP) tools/synth.tcl tools/synth.sh flow/common/kit.tcl \
   FORCE
 	$(call stage_key,$(LANE_SYNTH_ENV) $(LANE_PARAMETERS))
@@ -98,6 +109,7 @@ $(LANE_NETLIST) &: $(LANE_DIR)/keys/synth
 	  PARAMETERS='$(LANE_PARAMETERS)' BLACKBOXES= \
 	  SYNTH_DIR=$(LANE_DIR)/synth $(SYNTH_RUN))
 	@grep -h '^cells\|^registers\|^worst slack' $(LANE_DIR)/synth/results.txt
+endif
 
 # Floorplan
 $(LANE_DIR)/keys/floorplan: $(LANE_NETLIST) $(LANE_SDC_FILES) flow/brc_lane/floorplan.tcl $(LANE_STAGE_TCL) FORCE
@@ -118,13 +130,26 @@ $(LANE_DIR)/place.odb $(LANE_DIR)/place.def $(LANE_DIR)/place.v &: $(LANE_DIR)/k
 	  INPUT_DB=$(LANE_DIR)/floorplan.odb NETLIST= STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/place.tcl)
 	@cat $(LANE_DIR)/place.summary.txt $(LANE_DIR)/place.cells.txt
 
+# SLVT cells on the paths that need them, in a faster grade
+ifneq ($(GRADE),)
+$(LANE_DIR)/keys/slvt: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) flow/grades/slvt.tcl $(LANE_STAGE_TCL) FORCE
+	$(call stage_key,$(LANE_ENV))
+
+$(LANE_DIR)/slvt.odb: $(LANE_DIR)/keys/slvt
+	$(call logged,$(LANE_DIR)/logs/slvt.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/place.odb \
+	  LEVEL_SETUP=$(LANE_SETUP) LEVEL_CORNERS=flow/common/corners.tcl STAGE_DIR=$(LANE_DIR) \
+	  $(PNR_RUN) flow/grades/slvt.tcl)
+	@cat $(LANE_DIR)/slvt.rounds.txt
+endif
+LANE_PLACED := $(LANE_DIR)/$(if $(GRADE),slvt,place).odb
+
 # Clock trees, with repair at the slow and the fast corner
-$(LANE_DIR)/keys/clock: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/clock.tcl $(LANE_STAGE_TCL) \
+$(LANE_DIR)/keys/clock: $(LANE_PLACED) $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/clock.tcl $(LANE_STAGE_TCL) \
   FORCE
 	$(call stage_key,$(LANE_ENV))
 
 $(LANE_DIR)/clock.odb: $(LANE_DIR)/keys/clock
-	$(call logged,$(LANE_DIR)/logs/clock.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/place.odb \
+	$(call logged,$(LANE_DIR)/logs/clock.log,env $(LANE_ENV) INPUT_DB=$(LANE_PLACED) \
 	  SKEW_SCHEDULE=$(LANE_SKEW) STAGE_DIR=$(LANE_DIR) $(PNR_RUN) flow/brc_lane/clock.tcl)
 	@cat $(LANE_DIR)/clock.trees.txt $(LANE_DIR)/clock.offsets.txt $(LANE_DIR)/clock.corners.txt \
 	  $(LANE_DIR)/clock.hold_buffers.txt
@@ -426,7 +451,9 @@ clean-lane-eco:
 FORCE:
 
 -include flow/brc_top.mk
+ifeq ($(GRADE),)
 -include flow/brc_top_eco.mk
+endif
 
 #
 # Checks of the placed design and continuous integration

@@ -2,13 +2,16 @@
 # Top
 #
 
-TOP_DIR := $(BUILD)/brc_top
-TOP_RTL := rtl/brc_pkg.sv rtl/brc_top.sv rtl/brc_cfg.sv rtl/brc_status.sv rtl/brc_coef_loader.sv \
+TOP_DIR := $(BUILD)/brc_top$(GRADE_SUFFIX)
+TOP_RTL_FILES := rtl/brc_pkg.sv rtl/brc_top.sv rtl/brc_cfg.sv rtl/brc_status.sv rtl/brc_coef_loader.sv \
   rtl/brc_coef_ram.sv rtl/brc_align.sv rtl/brc_skew_ram.sv rtl/brc_corr.sv rtl/brc_corr_ram.sv \
   rtl/brc_trim_loop.sv rtl/brc_clock_mux.sv rtl/brc_clock_gate.sv rtl/brc_reset_sync.sv rtl/brc_sincos.sv \
   rtl/brc_lane.sv
-TOP_SDC := constraints/brc_top.flow.sdc
-TOP_SDC_FILES := $(wildcard constraints/brc_top*.sdc)
+# A faster grade has the function of release 1.2, whose patched copy of the
+# sources the standard grade's make writes.
+TOP_RTL := $(if $(GRADE),$(addprefix $(BUILD)/brc_top_eco/source/,$(TOP_RTL_FILES)),$(TOP_RTL_FILES))
+TOP_SDC := $(GRADE_CONSTRAINTS)/brc_top.flow.sdc
+TOP_SDC_FILES := $(wildcard $(GRADE_CONSTRAINTS)/brc_top*.sdc)
 TOP_THREADS := 4
 
 # Libraries, cells, layers and margins
@@ -24,13 +27,16 @@ TOP_LANE_LIB_typical := $(LANE_DIR)/views/brc_lane_typical.lib
 TOP_LANE_LIB_fast := $(LANE_DIR)/views/brc_lane_fast.lib
 TOP_LANE_GDS := $(LANE_DIR)/final/brc_lane.gds
 
-TOP_ENV = DESIGN=brc_top EXTRA_LEF=$(TOP_LANE_LEF) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS)
+TOP_ENV = DESIGN=brc_top EXTRA_LEF=$(TOP_LANE_LEF) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS)$(GRADE_ENV)
 TOP_SYNTH_ENV = $(TOP_ENV) VTS='$(TOP_VTS)' MACROS='$(TOP_MACROS)' DONT_USE='$(TOP_SYNTH_DONT_USE)'
 
-TOP_NETLIST := $(TOP_DIR)/synth/brc_top.v
+# A faster grade starts from the standard grade's synthesis of the patched
+# sources
+TOP_NETLIST := $(if $(GRADE),$(BUILD)/brc_top_eco/synth/brc_top.v,$(TOP_DIR)/synth/brc_top.v)
 TOP_FINAL_DIR := $(TOP_DIR)/final
-TOP_SKEW := constraints/brc_top.skew.tcl
-TOP_STAGE_TCL := $(TOP_SETUP) flow/brc_top/corners.tcl flow/brc_top/clocks.tcl $(COMMON_TCL)
+TOP_SKEW := $(GRADE_CONSTRAINTS)/brc_top.skew.tcl
+TOP_GRADE_TCL := $(if $(GRADE),flow/brc_top/grade_$(GRADE).tcl)
+TOP_STAGE_TCL := $(TOP_SETUP) flow/brc_top/corners.tcl flow/brc_top/clocks.tcl $(COMMON_TCL) $(TOP_GRADE_TCL)
 
 # Stages from the clock tree on load the slow and the fast corner together
 TOP_CORNER_ENV = $(TOP_ENV) LANE_LIBERTY_SLOW=$(TOP_LANE_LIB_slow) LANE_LIBERTY_FAST=$(TOP_LANE_LIB_fast) \
@@ -57,7 +63,9 @@ top-image: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_FINAL_DIR)/brc_to
 # prerequisites do not inherit
 $(TOP_DIR)/%: private THREADS := $(TOP_THREADS)
 
-# Synthesis, the lane a black box with its slow view
+# Synthesis, the lane a black box with its slow view, of the standard grade
+# only
+ifeq ($(GRADE),)
 $(TOP_DIR)/keys/synth: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_SETUP) tools/synth.tcl tools/synth.sh \
   flow/common/kit.tcl FORCE
 	$(call stage_key,$(TOP_SYNTH_ENV))
@@ -68,9 +76,11 @@ $(TOP_NETLIST) &: $(TOP_DIR)/keys/synth
 	  RTL_FILES='$(TOP_RTL)' PARAMETERS= BLACKBOXES=brc_lane \
 	  SYNTH_DIR=$(TOP_DIR)/synth $(SYNTH_RUN))
 	@grep -h '^cells\|^registers\|^area\|^worst slack' $(TOP_DIR)/synth/results.txt
+endif
 
 # Floorplan with lanes, macros, pins, taps, grid, bumps and scan flops
-TOP_FLOORPLAN_TCL := flow/brc_top/floorplan.tcl flow/brc_top/pdn.tcl flow/brc_top/bumps.tcl $(TOP_SETUP) $(COMMON_TCL)
+TOP_FLOORPLAN_TCL := flow/brc_top/floorplan.tcl flow/brc_top/pdn.tcl flow/brc_top/bumps.tcl $(TOP_SETUP) $(COMMON_TCL) \
+  $(TOP_GRADE_TCL)
 
 $(TOP_DIR)/keys/floorplan: $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_LANE_LEF) $(TOP_LANE_LIB_slow) $(TOP_FLOORPLAN_TCL) FORCE
 	$(call stage_key,$(TOP_ENV))
@@ -83,7 +93,7 @@ $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def $(TOP_DIR)/bumps.txt $(TOP_DIR
 
 # Placement, repair, scan chains and timing at the slow corner
 $(TOP_DIR)/keys/place: $(TOP_DIR)/floorplan.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) flow/brc_top/place.tcl \
-  $(TOP_SETUP) $(COMMON_TCL) FORCE
+  $(TOP_SETUP) $(COMMON_TCL) $(TOP_GRADE_TCL) FORCE
 	$(call stage_key,$(TOP_ENV))
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def $(TOP_DIR)/place.v &: $(TOP_DIR)/keys/place
@@ -92,13 +102,27 @@ $(TOP_DIR)/place.odb $(TOP_DIR)/place.def $(TOP_DIR)/place.v &: $(TOP_DIR)/keys/
 	  $(PNR_RUN) flow/brc_top/place.tcl)
 	@cat $(TOP_DIR)/place.summary.txt $(TOP_DIR)/place.cells.txt
 
+# SLVT cells on the paths that need them, in a faster grade
+ifneq ($(GRADE),)
+$(TOP_DIR)/keys/slvt: $(TOP_DIR)/place.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+  flow/grades/slvt.tcl $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV))
+
+$(TOP_DIR)/slvt.odb: $(TOP_DIR)/keys/slvt
+	$(call logged,$(TOP_DIR)/logs/slvt.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/place.odb \
+	  LEVEL_SETUP=$(TOP_SETUP) LEVEL_CORNERS=flow/brc_top/corners.tcl STAGE_DIR=$(TOP_DIR) \
+	  $(PNR_RUN) flow/grades/slvt.tcl)
+	@cat $(TOP_DIR)/slvt.rounds.txt
+endif
+TOP_PLACED := $(TOP_DIR)/$(if $(GRADE),slvt,place).odb
+
 # Clock trees, trunk and offsets, with repair at the slow and the fast corner
-$(TOP_DIR)/keys/clock: $(TOP_DIR)/place.odb $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+$(TOP_DIR)/keys/clock: $(TOP_PLACED) $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
   flow/brc_top/clock.tcl $(TOP_STAGE_TCL) FORCE
 	$(call stage_key,$(TOP_CORNER_ENV))
 
 $(TOP_DIR)/clock.odb: $(TOP_DIR)/keys/clock
-	$(call logged,$(TOP_DIR)/logs/clock.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/place.odb \
+	$(call logged,$(TOP_DIR)/logs/clock.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_PLACED) \
 	  STAGE_DIR=$(TOP_DIR) $(PNR_RUN) flow/brc_top/clock.tcl)
 	@grep -v ' offset ' $(TOP_DIR)/clock.tree.txt
 	@cat $(TOP_DIR)/clock.hold.txt $(TOP_DIR)/clock.summary.txt
@@ -116,7 +140,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/keys/route
 # Memory clock offsets on the routed wires, written as changes ahead of the
 # top's change list for the ECO stage. The changes find their cells from the
 # skew schedule's pins on this database.
-TOP_CHANGE_LIST := eco/brc_top/closing.eco
+TOP_CHANGE_LIST := eco/brc_top/closing$(GRADE_SUFFIX).eco
 TOP_ECO_LIST := $(TOP_DIR)/eco.list
 
 $(TOP_DIR)/keys/offsets: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \

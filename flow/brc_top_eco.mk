@@ -9,7 +9,7 @@ TOP_ECO_DIR := $(BUILD)/brc_top_eco
 TOP_ECO_PATCH := eco/brc_top/$(TOP_ECO_CHANGE).patch
 TOP_ECO_SOURCES := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv))
 TOP_ECO_COPY := $(addprefix $(TOP_ECO_DIR)/source/,$(TOP_ECO_SOURCES))
-TOP_ECO_RTL := $(addprefix $(TOP_ECO_DIR)/source/,$(TOP_RTL))
+TOP_ECO_RTL := $(addprefix $(TOP_ECO_DIR)/source/,$(TOP_RTL_FILES))
 TOP_ECO_NETLIST := $(TOP_ECO_DIR)/synth/brc_top.v
 
 .PHONY: top-eco-source top-eco-synth top-eco-picture clean-top-eco

@@ -1,6 +1,6 @@
 # Wetaskiwin-BRC top level: the implementation's sign-off configuration
 
-include = ["signoff/brc_top.limits.toml", "signoff/brc_top.shared.toml"]
+include = ["signoff/brc_top.limits.toml", "signoff/brc_top.shared.toml", "signoff/brc_top.standard.toml"]
 design = "design.json"
 
 [files]

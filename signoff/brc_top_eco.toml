@@ -3,7 +3,8 @@
 # sources. The top's own limits hold, and the change's file adds what must
 # stay as the released top has it.
 
-include = ["signoff/brc_top.limits.toml", "signoff/brc_top.shared.toml", "signoff/brc_top_eco.$list.toml"]
+include = ["signoff/brc_top.limits.toml", "signoff/brc_top.shared.toml", "signoff/brc_top.standard.toml",
+  "signoff/brc_top_eco.$list.toml"]
 name = "brc_top_eco-$list"
 design = "designs/brc_top_eco.json"
 

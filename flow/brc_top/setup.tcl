@@ -41,3 +41,10 @@ set spare_share 0.01
 set setup_margin 10
 set clock_hold_margin 10
 set route_hold_margin 20
+
+# Speed grade
+# A grade other than the standard one reads its own values after these, from
+# the file that the environment's GRADE names.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/brc_top/grade_$::env(GRADE).tcl
+}

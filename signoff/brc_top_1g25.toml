@@ -1,0 +1,38 @@
+# Wetaskiwin-BRC top level, 1.25 GHz grade: the implementation's sign-off
+# configuration. The grade has the function of release 1.2 and starts from
+# the standard grade's synthesis of its patched sources. Its lane is the
+# grade's own.
+
+include = ["signoff/brc_top.limits.toml", "signoff/brc_top.shared.toml"]
+name = "brc_top_1g25"
+design = "designs/brc_top_1g25.json"
+
+[files]
+synth = "build/brc_top_eco/synth/brc_top.v"
+def = "build/brc_top_1g25/final/brc_top.def"
+gds = "build/brc_top_1g25/final/brc_top.gds"
+
+# The grade's clock: the main mode's first clock, core_clk
+
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/1g25/brc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1g25/brc_top.shift.sdc"]
+
+# The lane
+
+[[macro]]
+name = "brc_lane"
+lef = "build/brc_lane_1g25/views/brc_lane.lef"
+gds = "build/brc_lane_1g25/final/brc_lane.gds"
+report = "build/lane_signoff_1g25/full/report.json"
+lib = { slow = "build/brc_lane_1g25/views/brc_lane_slow.lib", typical = "build/brc_lane_1g25/views/brc_lane_typical.lib", fast = "build/brc_lane_1g25/views/brc_lane_fast.lib" }
