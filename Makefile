@@ -138,10 +138,20 @@ $(LANE_DIR)/keys/slvt: $(LANE_DIR)/place.odb $(LANE_SDC_FILES) flow/grades/slvt.
 $(LANE_DIR)/slvt.odb: $(LANE_DIR)/keys/slvt
 	$(call logged,$(LANE_DIR)/logs/slvt.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/place.odb \
 	  LEVEL_SETUP=$(LANE_SETUP) LEVEL_CORNERS=flow/common/corners.tcl STAGE_DIR=$(LANE_DIR) \
-	  $(PNR_RUN) flow/grades/slvt.tcl)
+	  SLVT_WIRES=placement SLVT_NAME=slvt $(PNR_RUN) flow/grades/slvt.tcl)
 	@cat $(LANE_DIR)/slvt.rounds.txt
+
+$(LANE_DIR)/keys/slvt_routed: $(LANE_DIR)/route.odb $(LANE_SDC_FILES) flow/grades/slvt.tcl $(LANE_STAGE_TCL) FORCE
+	$(call stage_key,$(LANE_ENV))
+
+$(LANE_DIR)/slvt_routed.odb: $(LANE_DIR)/keys/slvt_routed
+	$(call logged,$(LANE_DIR)/logs/slvt_routed.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/route.odb \
+	  LEVEL_SETUP=$(LANE_SETUP) LEVEL_CORNERS=flow/common/corners.tcl STAGE_DIR=$(LANE_DIR) \
+	  SLVT_WIRES=extracted SLVT_NAME=slvt_routed $(PNR_RUN) flow/grades/slvt.tcl)
+	@cat $(LANE_DIR)/slvt_routed.rounds.txt
 endif
 LANE_PLACED := $(LANE_DIR)/$(if $(GRADE),slvt,place).odb
+LANE_ROUTED := $(LANE_DIR)/$(if $(GRADE),slvt_routed,route).odb
 
 # Clock trees, with repair at the slow and the fast corner
 $(LANE_DIR)/keys/clock: $(LANE_PLACED) $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/clock.tcl $(LANE_STAGE_TCL) \
@@ -164,14 +174,14 @@ $(LANE_DIR)/route.odb: $(LANE_DIR)/keys/route
 	@cat $(LANE_DIR)/route.corners.txt $(LANE_DIR)/route.summary.txt
 
 # Final layout, netlist and parasitics, and timing on extracted wires
-$(LANE_DIR)/keys/final: $(LANE_DIR)/route.odb $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/final.tcl \
+$(LANE_DIR)/keys/final: $(LANE_ROUTED) $(LANE_SDC_FILES) $(LANE_SKEW) flow/brc_lane/final.tcl \
   $(LANE_STAGE_TCL) FORCE
 	$(call stage_key,$(LANE_ENV))
 
 LANE_FINAL := $(foreach suffix,odb def v spef,$(LANE_FINAL_DIR)/brc_lane.$(suffix))
 
 $(LANE_FINAL) &: $(LANE_DIR)/keys/final
-	$(call logged,$(LANE_DIR)/logs/final.log,env $(LANE_ENV) INPUT_DB=$(LANE_DIR)/route.odb \
+	$(call logged,$(LANE_DIR)/logs/final.log,env $(LANE_ENV) INPUT_DB=$(LANE_ROUTED) \
 	  SKEW_SCHEDULE=$(LANE_SKEW) FINAL_DIR=$(LANE_FINAL_DIR) \
 	  $(PNR_RUN) flow/brc_lane/final.tcl)
 	@cat $(LANE_FINAL_DIR)/brc_lane.trees.txt $(LANE_FINAL_DIR)/brc_lane.offsets.txt \
@@ -192,7 +202,7 @@ $(LANE_FINAL_DIR)/brc_lane.gds: $(LANE_DIR)/keys/gds
 $(LANE_DIR)/keys/lec: $(LANE_DIR)/place.odb $(LANE_RTL) $(LANE_STAGE_TCL) tools/lec.sh FORCE
 	$(call stage_key,$(LANE_VTS))
 
-$(LANE_DIR)/lec/pass: $(LANE_DIR)/keys/lec
+$(LANE_DIR)/lec/pass: $(LANE_DIR)/keys/lec $(if $(GRADE),$(LANE_DIR)/hints/stages)
 	@rm -f $@
 	$(call logged,$(LANE_DIR)/logs/lec_netlist.log,env VTS='$(LANE_VTS)' \
 	  INPUT_DB=$(LANE_DIR)/place.odb SCAN_OUT_PORT=scan_out OUTPUT_NETLIST=$(LANE_DIR)/lec/netlist/brc_lane.v \
@@ -201,7 +211,19 @@ $(LANE_DIR)/lec/pass: $(LANE_DIR)/keys/lec
 	@cat $(LANE_DIR)/logs/lec.log
 	@touch $@
 
-LANE_LEC = $(LEC_RUN) $(LANE_DIR) $(1) brc_lane $(2) synth/stages $(THREADS) 'core_clk adc_clk' \
+# The proof takes its hints from the synthesis stages. A faster grade copies
+# the standard grade's below its own folder, since the check reads no input
+# from outside it.
+LANE_LEC_HINTS := $(if $(GRADE),hints,synth)/stages
+
+ifneq ($(GRADE),)
+$(LANE_DIR)/hints/stages: $(LANE_NETLIST)
+	@rm -rf $@
+	@mkdir -p $(@D)
+	cp -r $(BUILD)/brc_lane/synth/stages $@
+endif
+
+LANE_LEC = $(LEC_RUN) $(LANE_DIR) $(1) brc_lane $(2) $(LANE_LEC_HINTS) $(THREADS) 'core_clk adc_clk' \
   'scan_en=0' 'scan_out' "$$(cat $(LANE_DIR)/lec/netlist/liberty.txt)" $(LANE_RTL)
 
 # Views of the routed lane: LEF abstract and one timing model a corner, each
@@ -303,7 +325,7 @@ eco_cells_run = env INPUT_DB=$(2) CELL_FILE=$(1)/eco.cells_$(3).txt $(PNR_RUN) f
   > $(1)/logs/eco_cells_$(3).log 2>&1 || { tail -20 $(1)/logs/eco_cells_$(3).log; exit 1; };
 
 eco_timing_run = echo "[eco timing] $(3) $(6) $(7)"; \
-  env $($(5)_$(6)) CORNER=$(6) MODE=$(7) SDC_FILE=constraints/$(4).$(7).sdc INPUT_DB=$(2) \
+  env $($(5)_$(6)) CORNER=$(6) MODE=$(7) SDC_FILE=$(GRADE_CONSTRAINTS)/$(4).$(7).sdc INPUT_DB=$(2) \
   DONT_USE='$(LAYOUT_DONT_USE)' TIMING_LABEL=$(3) TIMING_FILE=$(1)/eco_timing/$(3).$(7).$(6).txt \
   $(PNR_RUN) flow/eco/timing.tcl > $(1)/logs/eco_timing_$(3).$(7).$(6).log 2>&1 \
   || { tail -20 $(1)/logs/eco_timing_$(3).$(7).$(6).log; exit 1; };
@@ -487,12 +509,26 @@ ci-top-eco-bench: top-eco-source
 	  --out $(BUILD)/ci/brc_top_eco.bench
 
 ci-lane-early: $(LANE_DIR)/place.def
-	signoff run signoff/brc_lane.toml --early $(LANE_DIR)/place.def --out $(BUILD)/ci/brc_lane.early
+	signoff run signoff/brc_lane$(GRADE_SUFFIX).toml --early $(LANE_DIR)/place.def \
+	  --out $(BUILD)/ci/brc_lane$(GRADE_SUFFIX).early
 
 ci-top-early: $(TOP_NETLIST) lane-views
-	signoff run signoff/brc_top.toml --early $(TOP_NETLIST) --out $(BUILD)/ci/brc_top.early
+	signoff run signoff/brc_top$(GRADE_SUFFIX).toml --early $(TOP_NETLIST) --out $(BUILD)/ci/brc_top$(GRADE_SUFFIX).early
 
-CI_STEPS := check-model check-bench check-bench-eco ci-lane-bench ci-top-bench ci-top-eco-bench ci-lane ci-lane-early ci-top-early check-lane check-selftest
+# The 1.25 GHz grade's lock and bench, and its constraints before routing.
+# Its sources and bench are those of release 1.2, whose coverage and mutants
+# ci-top-eco-bench runs on the top; the lane's own run under the patched
+# bench is left to the sign-off.
+.PHONY: ci-grade-bench ci-grade-early
+ci-grade-bench: top-eco-source
+	signoff run signoff/brc_lane_1g25.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/brc_lane_1g25.bench
+	signoff run signoff/brc_top_1g25.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/brc_top_1g25.bench
+
+ci-grade-early: lane-synth top-eco-synth
+	$(MAKE) --no-print-directory GRADE=1g25 ci-lane-early ci-top-early
+
+CI_STEPS := check-model check-bench check-bench-eco ci-lane-bench ci-top-bench ci-top-eco-bench ci-grade-bench ci-lane \
+  ci-lane-early ci-top-early ci-grade-early check-lane check-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -522,20 +558,36 @@ check-routed-eco:
 # The top's levels check reads the lane's own run on the same GDS, so the
 # lane is signed off first. The released top and its ECO are both signed
 # off, and the project's checks run on the ECO'd top, which is handed off.
-# Every step runs, and a failure shows at the end.
 SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-eco check-routed-eco top-eco-ir-routed check-gds-layers
 
-signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+# The 1.25 GHz grade's steps, run with GRADE=1g25
+GRADE_SIGNOFF_STEPS := signoff-lane signoff-top top-ir-routed
+
+# Both grades run side by side, each step after the one before it, once the
+# standard grade's synthesis that the faster grade starts from is built.
+# Every step runs, each grade's output goes to a log of its own, and a
+# failure shows at the end.
+signoff_steps = failed=""; \
+  for step in $(1); do \
+    $(MAKE) --no-print-directory $(2) $$step || failed="$$failed $$step"; \
+  done; \
+  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+signoff: lane-synth top-eco-synth
+	@mkdir -p $(BUILD)/logs
+	@echo "signoff: the standard grade in $(BUILD)/logs/signoff.log, the 1.25 GHz grade in $(BUILD)/logs/signoff_1g25.log"
+	@( $(call signoff_steps,$(SIGNOFF_STEPS),) ) > $(BUILD)/logs/signoff.log 2>&1 & standard=$$!; \
+	( $(call signoff_steps,$(GRADE_SIGNOFF_STEPS),GRADE=1g25) ) > $(BUILD)/logs/signoff_1g25.log 2>&1 & grade=$$!; \
+	status=0; \
+	wait $$standard || status=1; \
+	wait $$grade || status=1; \
+	grep -h '^SIGNOFF\|^signoff: failed' $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_1g25.log; \
+	exit $$status
 
 signoff-lane: lane
-	signoff run signoff/brc_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF)
+	signoff run signoff/brc_lane$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF)
 
 signoff-top: top
-	signoff run signoff/brc_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
+	signoff run signoff/brc_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
 
 include flow/handoff.mk

@@ -111,10 +111,21 @@ $(TOP_DIR)/keys/slvt: $(TOP_DIR)/place.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow)
 $(TOP_DIR)/slvt.odb: $(TOP_DIR)/keys/slvt
 	$(call logged,$(TOP_DIR)/logs/slvt.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/place.odb \
 	  LEVEL_SETUP=$(TOP_SETUP) LEVEL_CORNERS=flow/brc_top/corners.tcl STAGE_DIR=$(TOP_DIR) \
-	  $(PNR_RUN) flow/grades/slvt.tcl)
+	  SLVT_WIRES=placement SLVT_NAME=slvt $(PNR_RUN) flow/grades/slvt.tcl)
 	@cat $(TOP_DIR)/slvt.rounds.txt
+
+$(TOP_DIR)/keys/slvt_routed: $(TOP_DIR)/eco.odb $(TOP_SDC_FILES) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+  flow/grades/slvt.tcl $(TOP_STAGE_TCL) FORCE
+	$(call stage_key,$(TOP_CORNER_ENV))
+
+$(TOP_DIR)/slvt_routed.odb: $(TOP_DIR)/keys/slvt_routed
+	$(call logged,$(TOP_DIR)/logs/slvt_routed.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/eco.odb \
+	  LEVEL_SETUP=$(TOP_SETUP) LEVEL_CORNERS=flow/brc_top/corners.tcl STAGE_DIR=$(TOP_DIR) \
+	  SLVT_WIRES=extracted SLVT_NAME=slvt_routed $(PNR_RUN) flow/grades/slvt.tcl)
+	@cat $(TOP_DIR)/slvt_routed.rounds.txt
 endif
 TOP_PLACED := $(TOP_DIR)/$(if $(GRADE),slvt,place).odb
+TOP_CLOSED := $(TOP_DIR)/$(if $(GRADE),slvt_routed,eco).odb
 
 # Clock trees, trunk and offsets, with repair at the slow and the fast corner
 $(TOP_DIR)/keys/clock: $(TOP_PLACED) $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
@@ -168,14 +179,14 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/keys/eco
 	@cat $(TOP_DIR)/eco.summary.txt
 
 # Final layout, netlist and timing on extracted wires
-$(TOP_DIR)/keys/final: $(TOP_DIR)/eco.odb $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
+$(TOP_DIR)/keys/final: $(TOP_CLOSED) $(TOP_SDC_FILES) $(TOP_SKEW) $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast) \
   flow/brc_top/final.tcl $(TOP_STAGE_TCL) FORCE
 	$(call stage_key,$(TOP_CORNER_ENV))
 
 TOP_FINAL := $(foreach suffix,odb def v,$(TOP_FINAL_DIR)/brc_top.$(suffix))
 
 $(TOP_FINAL) &: $(TOP_DIR)/keys/final
-	$(call logged,$(TOP_DIR)/logs/final.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_DIR)/eco.odb \
+	$(call logged,$(TOP_DIR)/logs/final.log,env $(TOP_CORNER_ENV) INPUT_DB=$(TOP_CLOSED) \
 	  FINAL_DIR=$(TOP_FINAL_DIR) $(PNR_RUN) flow/brc_top/final.tcl)
 	@grep -v ' offset ' $(TOP_FINAL_DIR)/brc_top.tree.txt
 	@cat $(TOP_FINAL_DIR)/brc_top.summary.txt

@@ -18,11 +18,12 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_A
 buffer_clock_ports {core_clk adc_clk} BUFx12_ASAP7_75t_L
 
 # Insertion
-# The top balances its own registers against the lanes' at 250 ps from the
-# lane's pin, at the slow corner with the late derate. Buffers at the ports
-# bring both trees there, and delay every register alike.
-build_clock_insertion core_clk core_clk 250 BUFx4f_ASAP7_75t_L slow
-build_clock_insertion adc_clk adc_clk 250 BUFx4f_ASAP7_75t_L slow
+# The top balances its own registers against the lanes' at the settings'
+# insertion from the lane's pin, at the slow corner with the late derate.
+# Buffers at the ports bring both trees there, and delay every register
+# alike.
+build_clock_insertion core_clk core_clk $clock_insertion BUFx4f_ASAP7_75t_L slow
+build_clock_insertion adc_clk adc_clk $clock_insertion BUFx4f_ASAP7_75t_L slow
 
 # Port budgets follow the tree
 # The clocks go before the constraints are read again. Else core_clk and

@@ -5,7 +5,7 @@ lassign [read_change_list $::env(CHANGE_LIST)] kind repair_mode statements
 
 # A repair times the routed database in its mode's sign-off constraints
 if {$repair_mode ne ""} {
-  set ::env(SDC_FILE) constraints/brc_lane.$repair_mode.sdc
+  set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] brc_lane.$repair_mode.sdc]
 }
 
 set ::clock_tree_built 1

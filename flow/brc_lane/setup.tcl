@@ -32,6 +32,10 @@ set tree_wire_layers {M5}
 set placement_density 0.68
 set spare_share 0.01
 
+# Clock insertion in ps from each clock pin to the mean register, at the
+# slow corner with the late derate
+set clock_insertion 250
+
 # Repair margins in ps
 # Hold is repaired 10 ps past its check after the clock tree, since the
 # lane's hold reads 4 to 6 ps worse in the top's flat timing, and 20 ps past

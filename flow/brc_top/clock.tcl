@@ -97,6 +97,34 @@ clock_tree_synthesis -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP
   BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_slew 45 -apply_ndr none
 estimate_parasitics -placement
 
+# Scan clock at the core multiplexer
+# The builder balances the multiplexers' scan inputs, so the core one, a few
+# microns from the port, gets the scan clock through the whole west branch.
+# Where the settings ask for it, the core multiplexer takes the scan clock
+# from the port's root buffer instead. Shift mode then has about the core
+# clock's insertion at the top's own registers, and the derates take less
+# from the port paths, whose launch shares no clock path with the capture.
+if {[info exists scan_clock_direct] && $scan_clock_direct} {
+  set scan_root [$block findInst clkbuf_0_scan_clk]
+  set scan_input [$core_mux findITerm B1]
+  if {$scan_root eq "NULL" || [[$scan_input getNet] getName] eq "scan_clk"} {
+    error "clock: no scan clock tree ahead of the core multiplexer"
+  }
+  set branch [$scan_input getNet]
+  $scan_input disconnect
+  $scan_input connect [[$scan_root findITerm Y] getNet]
+  # The branch's buffers that now drive nothing
+  while {[llength [$branch getITerms]] == 1} {
+    set driver [[lindex [$branch getITerms] 0] getInst]
+    set upper [[$driver findITerm A] getNet]
+    puts "clock: scan branch buffer [$driver getName] removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $branch
+    set branch $upper
+  }
+  estimate_parasitics -placement
+}
+
 # ADC clocks
 # Each lane's ADC clock has 350 ps from its pin to the FIFO's write
 # registers, of which the lane's own tree takes about 250 ps. A strong

@@ -13,7 +13,7 @@ lassign [read_change_list $::env(CHANGE_LIST)] kind repair_mode statements
 # scan clock's latency mixes them, and the hold repair mended misses that
 # each corner alone does not have.
 if {$repair_mode ne ""} {
-  set ::env(SDC_FILE) constraints/brc_top.$repair_mode.sdc
+  set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] brc_top.$repair_mode.sdc]
   set checks {}
   foreach statement $statements {
     set arguments [lassign $statement where command]
