@@ -13,6 +13,11 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_TABLES = python3 flow/handoff/tables.py
 
+# The port budgets count from the register that the reference file names for
+# each clock, mode and corner, which may lie this far from the mean clock
+# arrival (flow/handoff/timing.tcl)
+HANDOFF_REFERENCE_GAP_PS := 0.5
+
 # Each timing and extraction session on at most four threads
 $(HANDOFF)/%: private THREADS := 4
 $(HANDOFF_WORK)/%: private THREADS := 4
@@ -38,80 +43,115 @@ brc_top_OFFSETS_BUILT := $(TOP_ECO_FINAL_DIR)/brc_top.tree.txt
 # lane and the ECO'd top
 HANDOFF_OFFSET_SLACK = $(BUILD)/checks/eco/offsets/$(1).offsets.csv
 
+# Where each level's files go, and what its sessions read
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_LEVEL := $(level)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_OUT := $(HANDOFF)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_WORK := $(HANDOFF_WORK)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_CONSTRAINTS := constraints))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_REFERENCES := flow/handoff/references.tsv))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_OFFSET_SLACK := $(call HANDOFF_OFFSET_SLACK,$(level))))
+brc_lane_CONFIG := signoff/brc_lane.toml signoff/brc_lane.limits.toml
+brc_top_CONFIG := signoff/brc_top.toml signoff/brc_top.limits.toml
+
+# The levels handed off, each by the name of its inputs
+HANDOFF_UNITS := $(HANDOFF_LEVELS)
+
 # Layout, GDS and netlists of each level: the flow's copies, and the netlist
 # with supply pins
 define handoff_level
-$(HANDOFF)/odb/$(1).odb: $($(1)_DB)
+$($(1)_OUT)/odb/$($(1)_LEVEL).odb: $($(1)_DB)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/def/$(1).def: $(basename $($(1)_DB)).def
+$($(1)_OUT)/def/$($(1)_LEVEL).def: $(basename $($(1)_DB)).def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/gds/$(1).gds: $(basename $($(1)_DB)).gds
+$($(1)_OUT)/gds/$($(1)_LEVEL).gds: $(basename $($(1)_DB)).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/spares/$(1).spares.txt: $(basename $($(1)_DB)).def flow/handoff/tables.py
+$($(1)_OUT)/spares/$($(1)_LEVEL).spares.txt: $(basename $($(1)_DB)).def flow/handoff/tables.py
 	$(HANDOFF_TABLES) spares --definition $$< --output $$@
 
-$(HANDOFF)/netlist/$(1).v: $(basename $($(1)_DB)).v
+$($(1)_OUT)/netlist/$($(1)_LEVEL).v: $(basename $($(1)_DB)).v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/netlist/$(1).pg.v: $($(1)_DB) flow/handoff/export.tcl flow/common/kit.tcl
-	$$(call logged,$(HANDOFF_WORK)/logs/$(1).pg.log,env $($(1)_ENV) EXPORT=supply_netlist \
+$($(1)_OUT)/netlist/$($(1)_LEVEL).pg.v: $($(1)_DB) flow/handoff/export.tcl flow/common/kit.tcl
+	$$(call logged,$($(1)_WORK)/logs/$($(1)_LEVEL).pg.log,env $($(1)_ENV) EXPORT=supply_netlist \
 	  INPUT_DB=$($(1)_DB) OUTPUT=$$@ $$(PNR_RUN) flow/handoff/export.tcl)
 
-$(HANDOFF)/timing/$(1).timing.txt: $(call HANDOFF_TIMING_ROWS,$(1)) flow/handoff/tables.py
+$($(1)_OUT)/timing/$($(1)_LEVEL).timing.txt: $(call HANDOFF_TIMING_ROWS,$(1)) flow/handoff/tables.py
 	$(HANDOFF_TABLES) timing --origin "$($(1)_DB) and its SPEF of each corner" \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --output $$@ $(call HANDOFF_TIMING_ROWS,$(1))
 
-$(HANDOFF)/offsets/$(1).offsets.txt: $(HANDOFF_WORK)/$(1).schedule.tsv $($(1)_OFFSETS_BUILT) \
-  $(wildcard $(call HANDOFF_OFFSET_SLACK,$(1))) flow/handoff/tables.py
+$($(1)_OUT)/offsets/$($(1)_LEVEL).offsets.txt: $($(1)_WORK)/$($(1)_LEVEL).schedule.tsv $($(1)_OFFSETS_BUILT) \
+  $(wildcard $($(1)_OFFSET_SLACK)) flow/handoff/tables.py
 	$(HANDOFF_TABLES) offsets --schedule $$< --source $($(1)_SKEW) --built $($(1)_OFFSETS_BUILT) \
-	  --slack $(call HANDOFF_OFFSET_SLACK,$(1)) --output $$@
+	  --slack $($(1)_OFFSET_SLACK) --output $$@
 endef
 
 HANDOFF_TIMING_ROWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_WORK)/timing/$(1).$(mode).$(corner).tsv))
+  $($(1)_WORK)/timing/$($(1)_LEVEL).$(mode).$(corner).tsv))
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach unit,$(HANDOFF_UNITS),$(eval $(call handoff_level,$(unit))))
 
 # Parasitics of each corner, one session each
 define handoff_spef
-$(HANDOFF)/spef/$(1).$(2).spef: $($(1)_DB) flow/handoff/export.tcl flow/common/kit.tcl
-	$$(call logged,$(HANDOFF_WORK)/logs/$(1).$(2).spef.log,env $($(1)_ENV) EXPORT=spef CORNER=$(2) \
+$($(1)_OUT)/spef/$($(1)_LEVEL).$(2).spef: $($(1)_DB) flow/handoff/export.tcl flow/common/kit.tcl
+	$$(call logged,$($(1)_WORK)/logs/$($(1)_LEVEL).$(2).spef.log,env $($(1)_ENV) EXPORT=spef CORNER=$(2) \
 	  INPUT_DB=$($(1)_DB) OUTPUT=$$@ $$(PNR_RUN) flow/handoff/export.tcl)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_spef,$(level),$(corner)))))
+$(foreach unit,$(HANDOFF_UNITS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_spef,$(unit),$(corner)))))
 
 # Port budgets that the sign-off configuration names, by mode
-$(HANDOFF_WORK)/%.ports.tsv: signoff/%.toml signoff/%.limits.toml flow/handoff/tables.py
-	@mkdir -p $(@D)
-	$(HANDOFF_TABLES) ports --config $< --output $@
+define handoff_ports
+$($(1)_WORK)/$($(1)_LEVEL).ports.tsv: $($(1)_CONFIG) flow/handoff/tables.py
+	@mkdir -p $$(@D)
+	$(HANDOFF_TABLES) ports --config $(firstword $($(1)_CONFIG)) --output $$@
+endef
+$(foreach unit,$(HANDOFF_UNITS),$(eval $(call handoff_ports,$(unit))))
 
 # Timing of each mode and corner, one session each, with the constraints as
-# the session read them
+# the session read them and the reference registers that it took
 define handoff_timing
-$(HANDOFF_WORK)/timing/$(1).$(2).$(3).tsv $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc &: $($(1)_DB) \
-  $(HANDOFF)/spef/$(1).$(3).spef $($(1)_SDC_FILES) $(HANDOFF_WORK)/$(1).ports.tsv $(call $(1)_LIBERTY,$(3)) \
-  flow/handoff/timing.tcl flow/common/kit.tcl flow/common/checks.tcl
-	@mkdir -p $(HANDOFF_WORK)/timing $(HANDOFF_WORK)/sdc
-	$$(call logged,$(HANDOFF_WORK)/logs/$(1).$(2).$(3).timing.log,env $($(1)_ENV) \
+$($(1)_WORK)/timing/$($(1)_LEVEL).$(2).$(3).tsv $($(1)_WORK)/sdc/$($(1)_LEVEL).$(2).$(3).sdc &: $($(1)_DB) \
+  $($(1)_OUT)/spef/$($(1)_LEVEL).$(3).spef $($(1)_SDC_FILES) $($(1)_WORK)/$($(1)_LEVEL).ports.tsv \
+  $(call $(1)_LIBERTY,$(3)) $($(1)_REFERENCES) flow/handoff/timing.tcl flow/handoff/references.tcl \
+  flow/common/kit.tcl flow/common/checks.tcl
+	@mkdir -p $($(1)_WORK)/timing $($(1)_WORK)/sdc
+	$$(call logged,$($(1)_WORK)/logs/$($(1)_LEVEL).$(2).$(3).timing.log,env $($(1)_ENV) \
 	  EXTRA_LIBERTY='$(call $(1)_LIBERTY,$(3))' CORNER=$(3) MODE=$(2) INPUT_DB=$($(1)_DB) \
-	  SPEF_FILE=$(HANDOFF)/spef/$(1).$(3).spef SDC_FILE=constraints/$(1).$(2).sdc \
-	  PORT_GROUPS=$(HANDOFF_WORK)/$(1).ports.tsv TABLE=$(HANDOFF_WORK)/timing/$(1).$(2).$(3).tsv \
-	  SDC_OUTPUT=$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc $$(PNR_RUN) flow/handoff/timing.tcl)
+	  SPEF_FILE=$($(1)_OUT)/spef/$($(1)_LEVEL).$(3).spef SDC_FILE=$($(1)_CONSTRAINTS)/$($(1)_LEVEL).$(2).sdc \
+	  PORT_GROUPS=$($(1)_WORK)/$($(1)_LEVEL).ports.tsv TABLE=$($(1)_WORK)/timing/$($(1)_LEVEL).$(2).$(3).tsv \
+	  SDC_OUTPUT=$($(1)_WORK)/sdc/$($(1)_LEVEL).$(2).$(3).sdc REFERENCE_FILE=$($(1)_REFERENCES) \
+	  REFERENCE_GAP_PS=$(HANDOFF_REFERENCE_GAP_PS) \
+	  REFERENCE_OUTPUT=$($(1)_WORK)/references/$($(1)_LEVEL).$(2).$(3).tsv $$(PNR_RUN) flow/handoff/timing.tcl)
 
-$(HANDOFF)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc flow/handoff/tables.py
+$($(1)_OUT)/sdc/$($(1)_LEVEL).$(2).$(3).sdc: $($(1)_WORK)/sdc/$($(1)_LEVEL).$(2).$(3).sdc flow/handoff/tables.py
 	$(HANDOFF_TABLES) stamp --source $$< --comment '#' --output $$@ \
-	  --origin "constraints/$(1).$(2).sdc, as the timing session of the $(3) corner read it"
+	  --origin "$($(1)_CONSTRAINTS)/$($(1)_LEVEL).$(2).sdc, as the timing session of the $(3) corner read it"
+
+# The same session with no reference file, which takes the register nearest
+# the mean arrival, for make handoff-references
+$($(1)_WORK)/nearest/$($(1)_LEVEL).$(2).$(3).tsv: $($(1)_DB) $($(1)_OUT)/spef/$($(1)_LEVEL).$(3).spef \
+  $($(1)_SDC_FILES) $(call $(1)_LIBERTY,$(3)) flow/handoff/timing.tcl flow/handoff/references.tcl \
+  flow/common/kit.tcl flow/common/checks.tcl
+	$$(call logged,$($(1)_WORK)/logs/$($(1)_LEVEL).$(2).$(3).nearest.log,env $($(1)_ENV) \
+	  EXTRA_LIBERTY='$(call $(1)_LIBERTY,$(3))' CORNER=$(3) MODE=$(2) INPUT_DB=$($(1)_DB) \
+	  SPEF_FILE=$($(1)_OUT)/spef/$($(1)_LEVEL).$(3).spef SDC_FILE=$($(1)_CONSTRAINTS)/$($(1)_LEVEL).$(2).sdc \
+	  PORT_GROUPS= TABLE= SDC_OUTPUT= REFERENCE_FILE= REFERENCE_GAP_PS=$(HANDOFF_REFERENCE_GAP_PS) \
+	  REFERENCE_OUTPUT=$$@ $$(PNR_RUN) flow/handoff/timing.tcl)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+$(foreach unit,$(HANDOFF_UNITS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timing,$(unit),$(mode),$(corner))))))
+
+# Skew schedules, and each offset as built with the slack that it buys
+$(HANDOFF_WORK)/%.schedule.tsv: constraints/%.skew.tcl flow/handoff/schedule.tcl
+	@mkdir -p $(@D)
+	tclsh flow/handoff/schedule.tcl $< > $@
 
 # The lane's abstract as the top used it
 $(HANDOFF)/lef/brc_lane.lef: $(LANE_DIR)/views/brc_lane.lef flow/handoff/tables.py
@@ -120,13 +160,8 @@ $(HANDOFF)/lef/brc_lane.lef: $(LANE_DIR)/views/brc_lane.lef flow/handoff/tables.
 $(HANDOFF)/lib/brc_lane_%.lib: $(LANE_DIR)/views/brc_lane_%.lib flow/handoff/tables.py
 	$(HANDOFF_TABLES) stamp --source $< --comment '/*' --output $@
 
-# Skew schedules, and each offset as built with the slack that it buys
 $(HANDOFF)/schedule/%.skew.tcl: constraints/%.skew.tcl flow/handoff/tables.py
 	$(HANDOFF_TABLES) stamp --source $< --comment '#' --output $@
-
-$(HANDOFF_WORK)/%.schedule.tsv: constraints/%.skew.tcl flow/handoff/schedule.tcl
-	@mkdir -p $(@D)
-	tclsh flow/handoff/schedule.tcl $< > $@
 
 # Supply: IR drop by rail in both sign-offs, loads, bumps and feed points
 $(HANDOFF)/power/brc_top.power.txt: $(TOP_ECO_SIGNOFF)/report.json $(TOP_ECO_SIGNOFF)/power/instances.tsv \
@@ -153,24 +188,83 @@ HANDOFF_FILES := $(HANDOFF_TEXT) \
     offsets/$(level).offsets.txt) \
   power/brc_top.power.txt power/bumps.toml
 
+HANDOFF_FOLDERS := $(HANDOFF)
+
 # The sign-off compares the committed text views with these
 signoff-lane: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_brc_lane))
 signoff-top-eco: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_brc_top))
 
-.PHONY: handoff handoff-text handoff-views
+.PHONY: handoff handoff-text handoff-views handoff-references handoff-selftest
 
-handoff: $(HANDOFF)/MANIFEST.sha256
-	@cat $(HANDOFF)/MANIFEST.sha256
+handoff: $(addsuffix /MANIFEST.sha256,$(HANDOFF_FOLDERS))
+	@cat $^
 
-handoff-text: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT))
+handoff-text: $(foreach folder,$(HANDOFF_FOLDERS),$(addprefix $(folder)/,$(HANDOFF_TEXT)))
 
-$(HANDOFF)/MANIFEST.sha256: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > MANIFEST.sha256.new && mv MANIFEST.sha256.new MANIFEST.sha256
+define handoff_manifest
+$(1)/MANIFEST.sha256: $(addprefix $(1)/,$(HANDOFF_FILES))
+	cd $(1) && sha256sum $(HANDOFF_FILES) > MANIFEST.sha256.new && mv MANIFEST.sha256.new MANIFEST.sha256
+endef
+$(foreach folder,$(HANDOFF_FOLDERS),$(eval $(call handoff_manifest,$(folder))))
 
 # Refresh the committed views from the built ones
 handoff-views: handoff-text
-	@for file in $(HANDOFF_TEXT); do \
-	  mkdir -p $(HANDOFF_VIEWS)/$$(dirname $$file); \
-	  cp $(HANDOFF)/$$file $(HANDOFF_VIEWS)/$$file; \
+	@for folder in $(HANDOFF_FOLDERS); do \
+	  views=$(HANDOFF_VIEWS)$${folder#$(HANDOFF)}; \
+	  for file in $(HANDOFF_TEXT); do \
+	    mkdir -p $$views/$$(dirname $$file); \
+	    cp $$folder/$$file $$views/$$file; \
+	  done; \
+	  echo "handoff-views: $(words $(HANDOFF_TEXT)) views copied into $$views/"; \
 	done
-	@echo "handoff-views: $(words $(HANDOFF_TEXT)) views copied into $(HANDOFF_VIEWS)/"
+
+# The reference registers taken afresh, each the register nearest the mean
+# arrival in its session, for a new layout
+HANDOFF_REFERENCE_FILES := $(sort $(foreach unit,$(HANDOFF_UNITS),$($(unit)_REFERENCES)))
+handoff_nearest = $(foreach unit,$(HANDOFF_UNITS),$(if $(filter $(1),$($(unit)_REFERENCES)),\
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $($(unit)_WORK)/nearest/$($(unit)_LEVEL).$(mode).$(corner).tsv))))
+handoff_layouts = $(foreach unit,$(HANDOFF_UNITS),$(if $(filter $(1),$($(unit)_REFERENCES)),$($(unit)_DB)))
+
+define handoff_join_references
+	$(HANDOFF_TABLES) references --origin $(call handoff_layouts,$(1)) --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) --output $(1) $(call handoff_nearest,$(1))
+
+endef
+
+handoff-references: $(foreach file,$(HANDOFF_REFERENCE_FILES),$(call handoff_nearest,$(file)))
+	$(foreach file,$(HANDOFF_REFERENCE_FILES),$(call handoff_join_references,$(file)))
+
+# The timing session seen to stop on a reference register far from the mean,
+# a trim loop register that the schedule clocks late, and on a file that names
+# no register for the session, and the offsets table on a missing offset
+# check. They run on the top at the fast corner.
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+
+handoff_refused = if env $(brc_top_ENV) EXTRA_LIBERTY='$(call brc_top_LIBERTY,fast)' CORNER=fast MODE=func \
+    INPUT_DB=$(brc_top_DB) SPEF_FILE=$(HANDOFF)/spef/brc_top.fast.spef SDC_FILE=constraints/brc_top.func.sdc \
+    PORT_GROUPS= TABLE= SDC_OUTPUT= REFERENCE_FILE=$(HANDOFF_SELFTEST)/$(1).tsv \
+    REFERENCE_GAP_PS=$(HANDOFF_REFERENCE_GAP_PS) REFERENCE_OUTPUT=$(HANDOFF_SELFTEST)/$(1).taken.tsv \
+    $(PNR_RUN) flow/handoff/timing.tcl > $(HANDOFF_SELFTEST)/$(1).log 2>&1; then \
+    echo "handoff selftest: the timing session took $(1).tsv"; exit 1; \
+  fi; \
+  grep -q '$(2)' $(HANDOFF_SELFTEST)/$(1).log || \
+    { tail -5 $(HANDOFF_SELFTEST)/$(1).log; echo "handoff selftest: the session failed on $(1).tsv for another reason"; exit 1; }; \
+  echo "handoff selftest: the timing session refuses $(1).tsv as it should: $$(grep -o 'references: .*' $(HANDOFF_SELFTEST)/$(1).log | head -1)"
+
+handoff-selftest: private THREADS := 4
+handoff-selftest: $(brc_top_DB) $(HANDOFF)/spef/brc_top.fast.spef $(brc_top_SDC_FILES) $(call brc_top_LIBERTY,fast) \
+  $(HANDOFF_WORK)/brc_top.schedule.tsv flow/handoff/timing.tcl flow/handoff/references.tcl flow/handoff/tables.py
+	@rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@printf 'brc_top\tfunc\tcore_clk\tfast\tu_trim_loop.partial[0]$$_DFF_P_/CLK\n' > $(HANDOFF_SELFTEST)/far.tsv
+	@printf 'brc_top\tfunc\tcore_clk\tslow\tu_align3.delay[2]$$_DFF_P_/CLK\n' > $(HANDOFF_SELFTEST)/other_corner.tsv
+	@$(call handoff_refused,far,from the mean arrival of core_clk at the fast corner)
+	@$(call handoff_refused,other_corner,names no register for core_clk)
+	@if $(HANDOFF_TABLES) offsets --schedule $(HANDOFF_WORK)/brc_top.schedule.tsv --source $(brc_top_SKEW) \
+	    --built $(brc_top_OFFSETS_BUILT) --slack $(HANDOFF_SELFTEST)/missing.offsets.csv \
+	    --output $(HANDOFF_SELFTEST)/brc_top.offsets.txt > $(HANDOFF_SELFTEST)/offsets.log 2>&1; then \
+	  echo "handoff selftest: the offsets table was written without the offset check"; exit 1; \
+	fi
+	@grep -q 'missing file' $(HANDOFF_SELFTEST)/offsets.log
+	@echo "handoff selftest: the offsets table fails as it should: $$(cat $(HANDOFF_SELFTEST)/offsets.log)"

@@ -33,9 +33,26 @@ foreach file $::env(EXTRA_LIBERTY) {
 read_db $::env(INPUT_DB)
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+
+# Constraints with fixed reference registers
+# The constraints count each port budget from the register that the
+# sign-off's at_mean_arrival finds nearest the mean clock arrival. Several
+# registers lie within a few fs of the mean, and their clock paths part from
+# those of the ports' registers at different buffers. A change that moves the
+# mean by a few fs can then move the pessimism removed from every port path
+# by a few ps. The hand-off takes the registers that the reference file
+# names instead, and stops if one lies more than REFERENCE_GAP_PS from the
+# mean.
+source flow/handoff/references.tcl
+handoff::read_references $::env(REFERENCE_FILE) $design $mode $corner $::env(REFERENCE_GAP_PS)
+handoff::read_constraints $::env(SDC_FILE)
+handoff::write_references $::env(REFERENCE_OUTPUT)
 read_spef $::env(SPEF_FILE)
 
+if {$::env(TABLE) eq ""} {
+  puts "timing: $design $mode $corner, reference registers only"
+  exit
+}
 write_sdc -digits 4 $::env(SDC_OUTPUT)
 
 # Worst slack, total negative slack and failing endpoints of a set of path
