@@ -4,7 +4,9 @@
 
 # Everything goes to build/handoff with a manifest of checksums. The text
 # views that the sign-off compares under [[rebuilt]] are committed in
-# handoff/, and make handoff-views refreshes them from build/handoff.
+# handoff/, and make handoff-views refreshes them from build/handoff. A
+# faster grade has the same files in a folder of its own on both sides, such
+# as build/handoff/1g25 and handoff/1g25, with a manifest of its own.
 
 HANDOFF_WORK := $(BUILD)/handoff.work
 HANDOFF_VIEWS := handoff
@@ -12,6 +14,12 @@ HANDOFF_LEVELS := brc_lane brc_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_TABLES = python3 flow/handoff/tables.py
+
+# Faster grades that make handoff carries beside the standard grade, each
+# from its layout as make GRADE=... left it, which make handoff does not
+# rebuild. With GRADE set, make handoff carries that grade alone.
+HANDOFF_GRADES ?= 1g25
+HANDOFF_GRADES_DONE := $(if $(GRADE),$(GRADE),$(HANDOFF_GRADES))
 
 # The port budgets count from the register that the reference file names for
 # each clock, mode and corner, which may lie this far from the mean clock
@@ -22,7 +30,8 @@ HANDOFF_REFERENCE_GAP_PS := 0.5
 $(HANDOFF)/%: private THREADS := 4
 $(HANDOFF_WORK)/%: private THREADS := 4
 
-# Inputs of each level
+# Inputs of each level of the standard grade
+ifeq ($(GRADE),)
 brc_lane_DB := $(LANE_FINAL_DIR)/brc_lane.odb
 brc_lane_ENV := DESIGN=brc_lane VTS='$(LANE_VTS)' MACROS=
 brc_lane_LIBERTY :=
@@ -52,9 +61,52 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_REFERENCES := flow/handoff/ref
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_OFFSET_SLACK := $(call HANDOFF_OFFSET_SLACK,$(level))))
 brc_lane_CONFIG := signoff/brc_lane.toml signoff/brc_lane.limits.toml
 brc_top_CONFIG := signoff/brc_top.toml signoff/brc_top.limits.toml
+endif
+
+# A value of a level's setup file in a faster grade
+grade_setup_value = $(shell env GRADE=$(1) tclsh flow/common/setup_value.tcl $(2) $(3))$(if \
+  $(filter-out 0,$(.SHELLSTATUS)),$(error $(2) gives no $(3) in grade $(1)))
+
+# Inputs of each level of a faster grade, from the grade's own folders,
+# constraints, settings and sign-off configurations. The slack that each
+# scheduled offset buys comes from the offset check of the grade's routed
+# lane and top, by default as build/checks/GRADE/offsets/LEVEL.offsets.csv.
+# Another folder is given as, for example,
+# HANDOFF_OFFSETS_1g25=build/checks2/1g25/offsets.
+define handoff_grade
+HANDOFF_OFFSETS_$(1) ?= $(BUILD)/checks/$(1)/offsets
+
+brc_lane_$(1)_DB := $(BUILD)/brc_lane_$(1)/final/brc_lane.odb
+brc_lane_$(1)_ENV := DESIGN=brc_lane VTS='$(call grade_setup_value,$(1),$(LANE_SETUP),vts)' MACROS=
+brc_lane_$(1)_LIBERTY :=
+brc_lane_$(1)_SDC_FILES := $(wildcard constraints/$(1)/brc_lane*.sdc)
+brc_lane_$(1)_SKEW := constraints/$(1)/brc_lane.skew.tcl
+brc_lane_$(1)_OFFSETS_BUILT := $(BUILD)/brc_lane_$(1)/final/brc_lane.offsets.txt
+brc_lane_$(1)_CONFIG := signoff/brc_lane_$(1).toml signoff/brc_lane.limits.toml
+
+brc_top_$(1)_DB := $(BUILD)/brc_top_$(1)/final/brc_top.odb
+brc_top_$(1)_ENV := DESIGN=brc_top VTS='$(call grade_setup_value,$(1),$(TOP_SETUP),vts)' \
+  MACROS='$(call grade_setup_value,$(1),$(TOP_SETUP),macros)'
+brc_top_$(1)_LIBERTY = $(BUILD)/brc_lane_$(1)/views/brc_lane_$$(1).lib
+brc_top_$(1)_SDC_FILES := $(wildcard constraints/$(1)/brc_top*.sdc)
+brc_top_$(1)_SKEW := constraints/$(1)/brc_top.skew.tcl
+brc_top_$(1)_OFFSETS_BUILT := $(BUILD)/brc_top_$(1)/final/brc_top.tree.txt
+brc_top_$(1)_CONFIG := signoff/brc_top_$(1).toml signoff/brc_top.limits.toml signoff/brc_top.shared.toml
+
+$(foreach level,$(HANDOFF_LEVELS),
+$(level)_$(1)_LEVEL := $(level)
+$(level)_$(1)_OUT := $(HANDOFF)/$(1)
+$(level)_$(1)_WORK := $(HANDOFF_WORK)/$(1)
+$(level)_$(1)_CONSTRAINTS := constraints/$(1)
+$(level)_$(1)_REFERENCES := flow/handoff/references_$(1).tsv
+$(level)_$(1)_OFFSET_SLACK := $$(HANDOFF_OFFSETS_$(1))/$(level).offsets.csv
+)
+endef
+$(foreach grade,$(HANDOFF_GRADES_DONE),$(eval $(call handoff_grade,$(grade))))
 
 # The levels handed off, each by the name of its inputs
-HANDOFF_UNITS := $(HANDOFF_LEVELS)
+HANDOFF_UNITS := $(if $(GRADE),,$(HANDOFF_LEVELS)) \
+  $(foreach grade,$(HANDOFF_GRADES_DONE),$(addsuffix _$(grade),$(HANDOFF_LEVELS)))
 
 # Layout, GDS and netlists of each level: the flow's copies, and the netlist
 # with supply pins
@@ -148,11 +200,15 @@ endef
 $(foreach unit,$(HANDOFF_UNITS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_timing,$(unit),$(mode),$(corner))))))
 
-# Skew schedules, and each offset as built with the slack that it buys
+# Skew schedules, and each offset as built with the slack that it buys. A
+# grade's schedule rows come from constraints/GRADE/ by the same pattern.
 $(HANDOFF_WORK)/%.schedule.tsv: constraints/%.skew.tcl flow/handoff/schedule.tcl
 	@mkdir -p $(@D)
 	tclsh flow/handoff/schedule.tcl $< > $@
 
+# The standard grade's lane views, schedules, supply and the sign-off's
+# prerequisites
+ifeq ($(GRADE),)
 # The lane's abstract as the top used it
 $(HANDOFF)/lef/brc_lane.lef: $(LANE_DIR)/views/brc_lane.lef flow/handoff/tables.py
 	$(HANDOFF_TABLES) stamp --source $< --comment '#' --output $@
@@ -173,8 +229,39 @@ $(HANDOFF)/power/brc_top.power.txt: $(TOP_ECO_SIGNOFF)/report.json $(TOP_ECO_SIG
 $(HANDOFF)/power/bumps.toml: $(TOP_DIR)/bumps.toml
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
-# Text views committed in handoff/, by level
+# The same of a faster grade, from its lane's views, its own schedules and
+# its own sign-off runs
+define handoff_grade_views
+$(HANDOFF)/$(1)/lef/brc_lane.lef: $(BUILD)/brc_lane_$(1)/views/brc_lane.lef flow/handoff/tables.py
+	$(HANDOFF_TABLES) stamp --source $$< --comment '#' --output $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF)/$(1)/lib/brc_lane_$(corner).lib: $(BUILD)/brc_lane_$(1)/views/brc_lane_$(corner).lib flow/handoff/tables.py
+	$(HANDOFF_TABLES) stamp --source $$< --comment '/*' --output $$@
+)
+$(foreach level,$(HANDOFF_LEVELS),
+$(HANDOFF)/$(1)/schedule/$(level).skew.tcl: constraints/$(1)/$(level).skew.tcl flow/handoff/tables.py
+	$(HANDOFF_TABLES) stamp --source $$< --comment '#' --output $$@
+)
+
+$(HANDOFF)/$(1)/power/brc_top.power.txt: $(BUILD)/top_signoff_$(1)/full/report.json \
+  $(BUILD)/top_signoff_$(1)/full/power/instances.tsv $(BUILD)/lane_signoff_$(1)/full/report.json \
+  $(BUILD)/brc_top_$(1)/bumps.txt signoff/brc_top.shared.toml signoff/brc_top.limits.toml flow/handoff/tables.py
+	$(HANDOFF_TABLES) power --top-report $(BUILD)/top_signoff_$(1)/full/report.json \
+	  --lane-report $(BUILD)/lane_signoff_$(1)/full/report.json \
+	  --top-power $(BUILD)/top_signoff_$(1)/full/power/instances.tsv --limits signoff/brc_top.limits.toml \
+	  --config signoff/brc_top.shared.toml --bumps $(BUILD)/brc_top_$(1)/bumps.txt --supply 0.7 --output $$@
+
+$(HANDOFF)/$(1)/power/bumps.toml: $(BUILD)/brc_top_$(1)/bumps.toml
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES_DONE),$(eval $(call handoff_grade_views,$(grade))))
+
+# Text views committed in handoff/, by level, and every file of a grade's
+# hand-off, each named from the grade's folder
 HANDOFF_TEXT_brc_lane := lef/brc_lane.lef $(foreach corner,$(HANDOFF_CORNERS),lib/brc_lane_$(corner).lib) \
   schedule/brc_lane.skew.tcl timing/brc_lane.timing.txt spares/brc_lane.spares.txt
 HANDOFF_TEXT_brc_top := schedule/brc_top.skew.tcl timing/brc_top.timing.txt spares/brc_top.spares.txt
@@ -188,11 +275,17 @@ HANDOFF_FILES := $(HANDOFF_TEXT) \
     offsets/$(level).offsets.txt) \
   power/brc_top.power.txt power/bumps.toml
 
-HANDOFF_FOLDERS := $(HANDOFF)
+# The folders handed off, the standard grade's and each grade's
+HANDOFF_FOLDERS := $(if $(GRADE),,$(HANDOFF)) $(addprefix $(HANDOFF)/,$(HANDOFF_GRADES_DONE))
 
 # The sign-off compares the committed text views with these
+ifeq ($(GRADE),)
 signoff-lane: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_brc_lane))
 signoff-top-eco: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_brc_top))
+else
+signoff-lane: $(addprefix $(HANDOFF)/$(GRADE)/,$(HANDOFF_TEXT_brc_lane))
+signoff-top: $(addprefix $(HANDOFF)/$(GRADE)/,$(HANDOFF_TEXT_brc_top))
+endif
 
 .PHONY: handoff handoff-text handoff-views handoff-references handoff-selftest
 
@@ -238,7 +331,7 @@ handoff-references: $(foreach file,$(HANDOFF_REFERENCE_FILES),$(call handoff_nea
 # The timing session seen to stop on a reference register far from the mean,
 # a trim loop register that the schedule clocks late, and on a file that names
 # no register for the session, and the offsets table on a missing offset
-# check. They run on the top at the fast corner.
+# check. They run on the standard grade's top at the fast corner.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 
 handoff_refused = if env $(brc_top_ENV) EXTRA_LIBERTY='$(call brc_top_LIBERTY,fast)' CORNER=fast MODE=func \
@@ -252,6 +345,7 @@ handoff_refused = if env $(brc_top_ENV) EXTRA_LIBERTY='$(call brc_top_LIBERTY,fa
     { tail -5 $(HANDOFF_SELFTEST)/$(1).log; echo "handoff selftest: the session failed on $(1).tsv for another reason"; exit 1; }; \
   echo "handoff selftest: the timing session refuses $(1).tsv as it should: $$(grep -o 'references: .*' $(HANDOFF_SELFTEST)/$(1).log | head -1)"
 
+ifeq ($(GRADE),)
 handoff-selftest: private THREADS := 4
 handoff-selftest: $(brc_top_DB) $(HANDOFF)/spef/brc_top.fast.spef $(brc_top_SDC_FILES) $(call brc_top_LIBERTY,fast) \
   $(HANDOFF_WORK)/brc_top.schedule.tsv flow/handoff/timing.tcl flow/handoff/references.tcl flow/handoff/tables.py
@@ -268,3 +362,7 @@ handoff-selftest: $(brc_top_DB) $(HANDOFF)/spef/brc_top.fast.spef $(brc_top_SDC_
 	fi
 	@grep -q 'missing file' $(HANDOFF_SELFTEST)/offsets.log
 	@echo "handoff selftest: the offsets table fails as it should: $$(cat $(HANDOFF_SELFTEST)/offsets.log)"
+else
+handoff-selftest:
+	@echo "handoff-selftest: it runs on the standard grade's top, without GRADE"; exit 1
+endif
