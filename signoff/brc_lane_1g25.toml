@@ -109,3 +109,29 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 
 [power]
 workload = "test=workload"
+
+# Hand-off views of the grade, committed by make handoff-views
+
+[[rebuilt]]
+committed = "handoff/1g25/lef/brc_lane.lef"
+built = "build/handoff/1g25/lef/brc_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/1g25/lib/brc_lane_*.lib"
+built = "build/handoff/1g25/lib/brc_lane_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1g25/sdc/brc_lane.*.sdc"
+built = "build/handoff/1g25/sdc/brc_lane.*.sdc"
+
+[[rebuilt]]
+committed = "handoff/1g25/schedule/brc_lane.skew.tcl"
+built = "build/handoff/1g25/schedule/brc_lane.skew.tcl"
+
+[[rebuilt]]
+committed = "handoff/1g25/timing/brc_lane.timing.txt"
+built = "build/handoff/1g25/timing/brc_lane.timing.txt"
+
+[[rebuilt]]
+committed = "handoff/1g25/spares/brc_lane.spares.txt"
+built = "build/handoff/1g25/spares/brc_lane.spares.txt"

@@ -36,3 +36,21 @@ lef = "build/brc_lane_1g25/views/brc_lane.lef"
 gds = "build/brc_lane_1g25/final/brc_lane.gds"
 report = "build/lane_signoff_1g25/full/report.json"
 lib = { slow = "build/brc_lane_1g25/views/brc_lane_slow.lib", typical = "build/brc_lane_1g25/views/brc_lane_typical.lib", fast = "build/brc_lane_1g25/views/brc_lane_fast.lib" }
+
+# Hand-off views of the grade's top, committed by make handoff-views
+
+[[rebuilt]]
+committed = "handoff/1g25/sdc/brc_top.*.sdc"
+built = "build/handoff/1g25/sdc/brc_top.*.sdc"
+
+[[rebuilt]]
+committed = "handoff/1g25/schedule/brc_top.skew.tcl"
+built = "build/handoff/1g25/schedule/brc_top.skew.tcl"
+
+[[rebuilt]]
+committed = "handoff/1g25/timing/brc_top.timing.txt"
+built = "build/handoff/1g25/timing/brc_top.timing.txt"
+
+[[rebuilt]]
+committed = "handoff/1g25/spares/brc_top.spares.txt"
+built = "build/handoff/1g25/spares/brc_top.spares.txt"
