@@ -80,11 +80,12 @@ views into ``handoff/``.
 
 The kit's SRAMs have no layout and stay empty cells in the GDS, so the chip
 must merge the memories' own GDS before its DRC and LVS. The constraints
-in ``sdc/`` stand alone. Each port budget is written against a
-register clock pin (``-reference_pin``), the register nearest the mean
-clock arrival at that corner, so the file differs by corner. The kit has one
-set of extraction rules, so the three SPEF files of a level differ only in
-the last digits of a few values.
+in ``sdc/`` stand alone. Each port budget is written against a register
+clock pin (``-reference_pin``), the reference register of that clock, mode
+and corner, so the file differs by corner. The hand-off keeps these
+registers fixed from one layout to the next, as the subsection *Reference
+registers* below describes. The kit has one set of extraction rules, so the
+three SPEF files of a level differ only in the last digits of a few values.
 
 The committed text views of the top in ``handoff/`` were written from the
 ECO'd top of run 27, and those of the lane are still those of run 18,
@@ -94,13 +95,120 @@ both levels' views equal to the ones built from their layouts.
 
 Against release 1.1 the top's timing table, its six constraint files and
 its spares list changed. The constraints name other reference registers,
-because the ECO's wires moved the mean clock arrival a little, so a chip
-timing run set up with the files of release 1.1 must take the new ones.
+so a chip timing run set up with the files of release 1.1 must take the new
+ones. The subsection *Reference registers* gives the cause and its figures.
 ``offsets/`` joins the skew schedules, the offsets as built and the offset
 check's tables of the lane and the ECO'd top
 (``build/checks/eco/offsets/LEVEL.offsets.csv``). ``power/`` is drawn from
 the lane's and the ECO'd top's sign-off reports and the ECO'd top's power
 analysis.
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+The constraints count every port budget from the mean clock arrival at the
+level's registers. The sign-off's procedure ``at_mean_arrival`` writes this as
+a reference pin, the clock pin of the register whose arrival, midway between
+early and late, lies nearest the mean over all the level's rising-edge
+registers. The timer times each port path against that register's clock
+path and removes the pessimism of the part of the tree that the reference
+register shares with the port's own register. How much it removes depends
+on where the two clock paths part.
+
+The top's mean is taken over 6,095 registers, and several of them lie
+within a few fs of it. The metal-only ECO of release 1.2 moved the mean by
+a few fs, and another register became the nearest at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - release 1.1 (run 24)
+     - release 1.2 (run 27)
+   * - slow
+     - ``u_corr.product[6][9]``
+     - ``u_align3.delay[2]``
+   * - typical
+     - ``u_align3.delayed_once[44]``
+     - ``u_align3.delayed_twice[44]``
+   * - fast
+     - ``u_coef_loader.coef_taps_high[10]``
+     - ``u_cfg.g_tone[4].step[21]``
+
+At the fast corner the mean moved from 276.0770 to 276.0815 ps. The clock
+pin of ``u_cfg.g_tone[4].step[21]`` stayed at 276.0807 ps, 0.8 fs from the
+new mean, and that of ``u_coef_loader.coef_taps_high[10]`` moved from
+276.0770 to 276.0889 ps, 7.4 fs from it (run NN). The registers of the
+configuration and channel outputs, such as ``u_cfg.cfg_out_data[1]``, share
+the tree with ``coef_taps_high[10]`` down to the output of
+``clkbuf_leaf_0__07970_``, but with ``g_tone[4].step[21]``, which sits
+behind its tone's clock gate on another branch, only down to
+``clkbuf_2_0__f__07970_``, one buffer higher. The late and early delays of
+that buffer and its input wire differ by 3.5 ps at the fast corner, so the
+pessimism removed on the path to ``cfg_out_data[1]`` fell from 27.5 to
+24.0 ps. The removed pessimism counts in both the setup and the hold slack,
+so both fell by 3.5 to 3.6 ps on every output whose register parts from the
+new reference register there, ``cfg_in_ready`` among them, which has the
+worst setup of the configuration outputs.
+
+Run NN timed the ECO'd top again with the reference registers of release
+1.1. Its tables then read within 0.2 ps of release 1.1's in every row, so
+the ECO's own wires moved the port paths by 0.2 ps at most, and the rest of
+the change came from the change of register. The rows that moved most, in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports, check, corner
+     - release 1.1 (run 24)
+     - ECO'd top with the registers of 1.1 (run NN)
+     - release 1.2 (run 27)
+   * - ``cfg_*`` outputs, setup, fast
+     - 241.6
+     - 241.5
+     - 237.9
+   * - ``cfg_*`` outputs, hold, fast
+     - 41.0
+     - 41.0
+     - 37.5
+   * - ``out_*`` outputs, setup, fast
+     - 313.9
+     - 313.8
+     - 310.3
+   * - every output in ``shift``, hold, fast
+     - 38.9
+     - 38.9
+     - 37.5
+   * - ``cfg_*`` inputs, setup, slow
+     - 34.8
+     - 34.8
+     - 34.5
+   * - ``cfg_*`` outputs, setup, slow
+     - 88.5
+     - 88.3
+     - 88.1
+
+A move of a few fs in the mean should not move the hand-off by a few ps, so
+the hand-off now takes its reference registers from a file,
+``flow/handoff/references.tsv``, with one register for each level, mode,
+clock and corner. Each timing session of ``make handoff`` puts the register
+that the file names in place of the procedure's choice, and stops if that
+register lies more than 0.5 ps from the mean arrival of the session. The
+standard grade's file holds the registers of release 1.2, so its views are
+those of run 28 byte for byte (run NN). After a new layout a session may
+stop on a register that is no longer near the mean, and ``make
+handoff-references`` then writes the file afresh from the registers nearest
+the mean. The tables and constraints that come out of it are committed with
+the new views, and the change of register is stated with them. ``make
+handoff-selftest`` sees a session stop on a register 21.3 ps from the mean,
+a trim loop register that the schedule clocks late, and on a file that has
+no row for the session.
+
+The constraints in ``constraints/`` and the sign-off are as they were, and
+none of the sign-off's figures of release 1.2 changes. The sign-off still
+counts the budgets from the register nearest the mean in each of its runs,
+so its port figures can still move by such a step after a later change.
 
 Placement
 ---------
