@@ -15,7 +15,9 @@ run 24 and the checks' of run 23, except where a section states otherwise.
 The lane is unchanged from release 1.0 (run 18), and its figures are those
 of its sign-off in run 23, which gave run 18's again. The other figures
 come from the hand-off's views of the ECO'd top and from the flow's reports
-on the layout of run 23, which the ECO left in place.
+on the layout of run 23, which the ECO left in place. The 1.25 GHz grade,
+which is still being laid out, is described in its own section near the
+end, *The 1.25 GHz grade*.
 
 Hand-off views
 --------------
@@ -32,6 +34,16 @@ views are committed in ``handoff/``, and the sign-offs of the lane and of
 the ECO'd top check under ``[[rebuilt]]`` that they equal the ones just
 built. When the layout changes, ``make handoff-views`` copies the new text
 views into ``handoff/``.
+
+The same command hands over the 1.25 GHz grade in ``build/handoff/1g25``,
+with the same folders and files and a manifest of its own, and
+``make handoff-views`` copies the grade's text views into ``handoff/1g25``,
+which the grade's sign-off configurations compare in the same way. The
+standard grade's files, paths and checksums are not changed by it. The
+grade's part needs the grade's own layouts, sign-off runs and offset check
+(section *The 1.25 GHz grade*). ``make handoff`` does not build them and
+stops where one is missing, and ``make handoff HANDOFF_GRADES=`` hands over
+the standard grade alone.
 
 .. list-table::
    :header-rows: 1
@@ -190,20 +202,21 @@ ps:
      - 88.1
 
 A move of a few fs in the mean should not move the hand-off by a few ps, so
-the hand-off now takes its reference registers from a file,
-``flow/handoff/references.tsv``, with one register for each level, mode,
-clock and corner. Each timing session of ``make handoff`` puts the register
-that the file names in place of the procedure's choice, and stops if that
-register lies more than 0.5 ps from the mean arrival of the session. The
-standard grade's file holds the registers of release 1.2, so its views are
-those of run 28 byte for byte (run NN). After a new layout a session may
-stop on a register that is no longer near the mean, and ``make
-handoff-references`` then writes the file afresh from the registers nearest
-the mean. The tables and constraints that come out of it are committed with
-the new views, and the change of register is stated with them. ``make
-handoff-selftest`` sees a session stop on a register 21.3 ps from the mean,
-a trim loop register that the schedule clocks late, and on a file that has
-no row for the session.
+the hand-off now takes its reference registers from a file, with one
+register for each level, mode, clock and corner. The standard grade's file
+is ``flow/handoff/references.tsv`` and the 1.25 GHz grade's
+``flow/handoff/references_1g25.tsv``. Each timing session of ``make
+handoff`` puts the register that the file names in place of the procedure's
+choice, and stops if that register lies more than 0.5 ps from the mean
+arrival of the session. The standard grade's file holds the registers of
+release 1.2, so its views are those of run 28 byte for byte (run NN). After
+a new layout a session may stop on a register that is no longer near the
+mean, and ``make handoff-references`` then writes the file afresh from the
+registers nearest the mean. The tables and constraints that come out of it
+are committed with the new views, and the change of register is stated with
+them. ``make handoff-selftest`` sees a session stop on a register 21.3 ps
+from the mean, a trim loop register that the schedule clocks late, and on a
+file that has no row for the session.
 
 The constraints in ``constraints/`` and the sign-off are as they were, and
 none of the sign-off's figures of release 1.2 changes. The sign-off still
@@ -925,6 +938,280 @@ its port, and the lanes keep 16.7 ps at that corner. None of the worst
 paths that the flat timing reports, 95 in ``func`` and 15 in ``shift`` at
 each corner, runs on a net that the ECO touched (``make
 check-eco-paths``).
+
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade is the block of release 1.2 laid out for a core clock
+of 1.25 GHz. It has the function, ports, registers and software view of
+release 1.2 (``ID`` reads 0x4252_4302), and the outline, floorplan, pins,
+SRAMs, bumps and skew schedules of the standard grade. Its lane and top are
+laid out afresh from the standard grade's synthesis of release 1.2's
+sources, with constraints of their own in ``constraints/1g25/`` and SLVT
+cells on the paths that need them. ``make GRADE=1g25`` builds it in
+``build/brc_lane_1g25`` and ``build/brc_top_1g25``, and ``make handoff``
+hands it over in ``build/handoff/1g25``.
+
+The grade is still being laid out and is not signed off. The figures of
+this section come from its current layout, from the hand-off's timing
+tables of that layout (``handoff/1g25/timing/``) and from the flow's
+reports, in run NN, and they will change with the layout. The grade's
+sign-off runs, its offset check and the project's checks have not run on
+it.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - frequency
+     - insertion, slow corner, by the flow's final report
+   * - ``core_clk``
+     - 800 ps
+     - 1.25 GHz
+     - 494.1 ps on average at the top's own registers and 527.7 ps at the
+       latest, 221.5 to 252.9 ps to the lanes' pins, and 264.5 ps of
+       insertion inside a lane
+   * - ``adc_clk0`` to ``adc_clk7``
+     - 1600 ps
+     - 625 MHz, asynchronous to ``core_clk`` and to each other
+     - 300.3 to 321.8 ps
+   * - ``scan_clk``
+     - 10 ns
+     - 100 MHz, only while ``scan_mode`` is 1
+     - as the top's registers
+
+The ADC samples each band at 1.25 GS/s, and each channel gives two samples
+a core cycle, 2.5 GS/s. The uncertainties are those of the standard grade,
+30 ps for setup and 10 ps for hold, now a larger share of the period. The
+top's own registers sit 10.5 ps earlier on average than in the standard
+grade's ECO'd top (504.6 ps), and its latest register 21.6 ps earlier
+(549.3 ps).
+
+The mean clock arrival from which the port budgets count, over every
+rising-edge register of the level, as the hand-off's timing sessions
+measured it, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - slow
+     - typical
+     - fast
+     - standard grade, slow / typical / fast
+   * - top, ``core_clk``
+     - 457.0
+     - 339.9
+     - 272.8
+     - 467.5 / 345.7 / 276.1
+   * - top, ``scan_clk``
+     - 648.9
+     - 492.4
+     - 402.3
+     - 651.3 / 496.2 / 406.4
+   * - lane, ``core_clk``
+     - 235.9
+     - 174.4
+     - 139.1
+     - 235.7 / 174.2 / 139.0
+   * - lane, ``adc_clk``
+     - 228.3
+     - 167.4
+     - 132.0
+     - 227.6 / 167.0 / 131.7
+
+These means are taken over all the rising-edge registers of the level, not
+over the registers that face the ports as in the sign-off's figures of
+section *Clocks*, so the standard grade's column reads 1.3 ps above those
+at the slow corner.
+
+The grade keeps the standard grade's skew schedules. By the flow's final
+report the skew buffers' offsets are built at -80.4 to -49.2 ps at the slow
+corner against the scheduled -70 ps, so their latest sinks lie up to 0.9 ps
+beyond the 20 ps that an offset may miss its schedule by. At the fast
+corner they lie within 18.5 ps. The coefficient and correlation RAMs lie
+within 6.5 ps, the trim loop's registers are built at 25.3 to 33.6 ps
+against 40 ps at the slow corner, and the lane's NCO accumulators at
+-30.1 ps (slow) and -16.3 ps (fast).
+
+Interface timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the standard grade's port budgets in ps, so less of the
+period is left to the block. The table gives the worst of the three corners
+in the hand-off's timing tables of the grade's top
+(``handoff/1g25/timing/brc_top.timing.txt``, run NN).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - setup slack
+     - hold slack
+   * - ``adc_data{i}``, input
+     - data arrive 0 to 850 ps after their own ``adc_clk{i}``
+     - 247.5 ps (slow)
+     - 29.1 ps (fast)
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
+     - 0 to 520 ps after ``core_clk``
+     - -14.2 ps (slow), 16 of 35 endpoints failing
+     - -6.6 ps (fast), 5 of 35 failing
+   * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
+     - the receiver takes 520 ps of the period
+     - 40.8 ps (slow)
+     - 32.4 ps (fast)
+   * - ``out_data{c}``, ``out_valid{c}``, output
+     - the receiver takes 375 ps of the period, 10 fF load
+     - 52.0 ps (slow)
+     - 38.2 ps (fast)
+   * - every port in shift mode
+     - 0 to 4 ns after ``scan_clk`` either way
+     - 134.6 ps (slow)
+     - -23.2 ps (typical), up to 35 of 235 inputs failing
+
+The configuration inputs fail both ways on this layout. Their setup fails
+at the slow corner, worst on ``cfg_in_data[22]`` by 14.2 ps, and their hold
+at the fast corner, worst from ``cfg_in_valid`` to ``u_cfg.cfg_in_ready`` by
+6.6 ps in ``func``, and in ``shift`` by up to 23.2 ps. A 520 ps budget leaves these
+ports 280 ps of an 800 ps period, against 421 ps in the standard grade, so
+either the layout closes them or the budget is shared out anew with the
+chip. Inside the block, setup fails at the slow corner by up to 16.0 ps on
+the read address of ``u_align2.u_skew_ram_low``, by up to 4.0 ps on the
+correlator's products and by up to 3.3 ps on the skew buffers' read data.
+The grade's reset pins are bounded to 480 ps from the pin, 60% of the
+period, where the standard grade allows 565 ps.
+
+The grade's lane meets its own budgets at every corner in both modes. Its
+worst setup slack is 10.0 ps (``func``, slow) and its worst hold slack
+12.8 ps (``shift``, fast), where the standard grade's lane reads 33.6 and
+6.5 ps in its hand-off tables. Its inputs from the top and outputs to it
+have budgets of 480 ps, which leave the lane 320 ps, 40% of the period,
+where the standard grade's budgets are 565 ps. They keep at least 25.9 ps
+of setup (slow) and 17.2 ps of hold (fast).
+
+Power and supply of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's floorplan comes from the standard grade's scripts, so its grid,
+bumps and feed points are the standard grade's, and the bump list of its
+floorplan equals the standard grade's. The grade's sign-off has
+not run, so there is no power on the workload yet, and the hand-off's
+``power/brc_top.power.txt`` of the grade is not written. The flow's
+estimate at placement (``make top-lane-power`` and ``make top-ir``, at the
+typical corner with the inputs toggling in one cycle of ten) gives the two
+grades as follows in run NN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard grade
+     - 1.25 GHz grade
+   * - one placed lane
+     - 24.03 mW
+     - 28.75 mW
+   * - leakage of one placed lane
+     - 7.9 uW
+     - 12.2 uW
+   * - the lanes and SRAMs as the IR run loads them
+     - 243.1 mW
+     - 280.8 mW
+   * - static IR drop at placement, VDD / VSS (limit 2.5%)
+     - 1.37% / 1.62%
+     - 1.64% / 1.94%
+
+This estimate reads well above the sign-off's figures on the workload, for
+example 10.89 mW for the standard grade's lane, but it treats both grades
+alike. The grade's lane draws 20% more, close to the ratio of the clock
+frequencies (1.18), and its SLVT cells raise its leakage by half, which
+remains a small part of its power. The chip's supply must be sized for the
+grade's sign-off figures when they exist, not for the standard grade's.
+
+What differs from the standard grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - standard grade
+     - 1.25 GHz grade
+   * - layout of the top
+     - release 1.1's top after the metal-only ECO
+     - laid out from the synthesis of release 1.2's sources
+   * - ``core_clk``, ``adc_clk`` periods
+     - 941.17 ps, 1882.34 ps
+     - 800 ps, 1600 ps
+   * - time left to the block on the configuration ports and the channel
+       outputs
+     - 421 ps and 566 ps
+     - 280 ps and 425 ps
+   * - bound of the reset pins, and the lane's budgets to and from the top
+     - 565 ps
+     - 480 ps
+   * - SLVT cells, lane and top
+     - none
+     - 1,433 (7.25%) and 493 (0.89%)
+   * - cells, lane and top, by the flow's final report
+     - 19,530 and 54,651
+     - 19,762 and 55,386
+   * - free spare cells, each lane and the top
+     - 220 and 498 (12 wired by the ECO)
+     - 230 and 520, none wired
+   * - the lane's abstract
+     - 75.492 x 60.75 um
+     - the same outline and pins, with SLVT implant layers in its
+       obstructions
+   * - scan
+     - 72 chains, the top's own of 760 or 761 flops
+     - the same chains and lengths
+   * - hand-off
+     - ``build/handoff``, ``handoff/``, ``flow/handoff/references.tsv``
+     - ``build/handoff/1g25``, ``handoff/1g25``,
+       ``flow/handoff/references_1g25.tsv``
+
+The grade's top has the standard grade's outline and pins, every pin at
+the same place on the same layer, so the chip can place either. Their
+timing differs, and the chip must time the grade with its own constraints
+and views from ``build/handoff/1g25``.
+
+Open items of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure, run NN
+     - what is needed
+   * - setup of the top at the slow corner
+     - -16.0 ps, 24 endpoints
+     - the skew buffers' read address, the configuration inputs and the
+       correlator's products closed in the layout
+   * - hold of the configuration inputs
+     - -6.6 ps (``func``, fast), -23.2 ps (``shift``, typical)
+     - hold repair on these inputs in both modes, or other budgets
+   * - skew buffers' offsets at the slow corner
+     - up to 20.9 ps from the schedule
+     - the offsets stage to bring them within 20 ps
+   * - sign-off, power and IR on the workload
+     - not run
+     - the grade's sign-off runs in ``build/lane_signoff_1g25/full`` and
+       ``build/top_signoff_1g25/full``, which the hand-off's ``power/``
+       reads
+   * - slack bought by each offset
+     - not measured
+     - the offset check on the grade, whose tables the hand-off reads from
+       ``HANDOFF_OFFSETS_1g25`` (``build/checks/1g25/offsets`` unless
+       given)
+   * - reference registers of the grade
+     - those of the current layout
+     - ``make handoff-references`` after each new layout of the grade
 
 Open items
 ----------
