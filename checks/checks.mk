@@ -171,12 +171,30 @@ check-bench-eco: top-eco-source
 	python3 checks/bench_assertions.py --simulator '$(BENCH_ASSERTIONS_SIM)' --design designs/brc_top_eco.json \
 	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/eco/bench
 
-# Control outputs of the RTL from reset, in four states
-reset_outputs_run = python3 checks/reset_outputs.py --simulator '$(RESET_OUTPUTS_SIM)' \
-  $(foreach model,$(CHECK_MODELS),--model $(model)) --log $(BUILD)/checks2/reset_outputs/simulation.log
+# Control outputs from reset, in four states, with the function of the top
+# checked. The released top runs the RTL of release 1.1. The ECO'd top and a
+# faster grade run the patched sources of release 1.2, whose ID reads
+# revision 2 and whose STATUS write clears the dropped headers, and their
+# gate netlists as well.
+ifeq ($(CHECK_TOP)$(GRADE),released)
+RESET_OUTPUTS_DIR := $(BUILD)/checks2/reset_outputs
+RESET_OUTPUTS_RUNS := rtl
+RESET_OUTPUTS_DESIGN :=
+RESET_OUTPUTS_REVISION := 1
+else
+RESET_OUTPUTS_DIR := $(CHECK_DIR)/reset_outputs
+RESET_OUTPUTS_RUNS := rtl netlist
+RESET_OUTPUTS_DESIGN := designs/brc_top_$(or $(GRADE),eco).json
+RESET_OUTPUTS_REVISION := 2
+endif
 
-check-reset-outputs:
-	$(call each_run,$(BUILD)/checks2/reset_outputs,rtl,reset_outputs_run)
+reset_outputs_run = python3 checks/reset_outputs.py --simulator '$(RESET_OUTPUTS_SIM)' --revision $(RESET_OUTPUTS_REVISION) \
+  $(if $(filter netlist,$(1)),--netlist $(TOP_CHECK_NETLIST) --netlist $(LANE_CHECK_NETLIST) ,$(if \
+  $(RESET_OUTPUTS_DESIGN),--design $(RESET_OUTPUTS_DESIGN) ))$(foreach model,$(CHECK_MODELS),--model $(model)) \
+  --log $(RESET_OUTPUTS_DIR)/$(if $(filter netlist,$(1)),netlist/)simulation.log
+
+check-reset-outputs: $(if $(filter eco,$(CHECK_TOP)),top-eco-source)
+	$(call each_run,$(RESET_OUTPUTS_DIR),$(RESET_OUTPUTS_RUNS),reset_outputs_run)
 
 # Hold buffers' share of each level's cell area
 hold_area_run = $(OPENROAD) -python -exit -no_splash checks/hold_area.py --level $(1) \

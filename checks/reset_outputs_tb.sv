@@ -12,7 +12,8 @@ module reset_outputs_tb;
   localparam int CHECK_FROM = 8;
   localparam int RUN_CYCLES = 3000;
   localparam int WATCHDOG_CYCLES = RUN_CYCLES + 1000;
-  localparam logic [31:0] ID_VALUE = 32'h4252_4301;
+  localparam logic [23:0] BLOCK_ID = 24'h42_5243;
+  localparam int DROPPED_HEADERS = 2;
 
   logic core_clk;
   logic core_rst_n;
@@ -90,14 +91,17 @@ module reset_outputs_tb;
     end
   endtask
 
+  bit check_scan_out;
+
   always @(negedge core_clk) begin
     if (cycle >= CHECK_FROM) begin
       for (int channel = 0; channel < CHANNELS; channel++)
         expect_known($sformatf("out_valid%0d", channel), out_valid[channel]);
       expect_known("cfg_in_ready", cfg_in_ready);
       expect_known("cfg_out_valid", cfg_out_valid);
-      for (int bit_index = 0; bit_index < 72; bit_index++)
-        expect_known($sformatf("scan_out[%0d]", bit_index), scan_out[bit_index]);
+      if (check_scan_out)
+        for (int bit_index = 0; bit_index < 72; bit_index++)
+          expect_known($sformatf("scan_out[%0d]", bit_index), scan_out[bit_index]);
       checked++;
     end
   end
@@ -143,13 +147,31 @@ module reset_outputs_tb;
   endtask
 
   // Sequence
-  // The core and ADC resets are held for RESET_CYCLES, as the bench does, then every lane starts.
+  // The core and ADC resets are held for RESET_CYCLES, as the bench does. ID is read, two headers
+  // with an unknown op are dropped and counted, STATUS is written with bit 0 set, and then every
+  // lane starts.
 
+  int revision;
+  logic [31:0] id_value;
   logic [31:0] identifier;
   logic [31:0] status;
+  logic [7:0] counted;
+  logic [7:0] after_clear;
+  logic [7:0] expected_after_clear;
   int idle_lanes;
+  int register_errors;
 
   initial begin
+    // The release's revision, which ID gives in bits 7:0. From revision 2 on, a STATUS write with
+    // bit 0 set clears the count of dropped headers. A netlist's chains end on data registers,
+    // which no reset clears, so its run leaves scan_out out (+no_scan_out).
+    if (!$value$plusargs("revision=%d", revision) || revision < 1 || revision > 255) begin
+      $display("reset outputs: FAIL, no revision was given (+revision=N, 1 to 255)");
+      $finish;
+    end
+    id_value = {BLOCK_ID, 8'(revision)};
+    expected_after_clear = revision >= 2 ? 8'd0 : 8'(DROPPED_HEADERS);
+    check_scan_out = !$test$plusargs("no_scan_out");
     core_rst_n = 1'b0;
     cfg_in_valid = 1'b0;
     cfg_in_data = '0;
@@ -170,6 +192,13 @@ module reset_outputs_tb;
     #0.1;
 
     read_register(16'h0000, identifier);
+    for (int header = 0; header < DROPPED_HEADERS; header++)
+      send(32'h0000_0000);
+    read_register(16'h0001, status);
+    counted = status[7:0];
+    write_register(16'h0001, 32'h0000_0001);
+    read_register(16'h0001, status);
+    after_clear = status[7:0];
     for (int lane = 0; lane < LANES; lane++) begin
       write_register(16'h0200 + 16'(16 * lane), 32'(3 * lane));
       write_register(16'h0202 + 16'(16 * lane), 32'h1000_0000 * lane);
@@ -186,13 +215,26 @@ module reset_outputs_tb;
     end
     while (cycle < RUN_CYCLES) @(posedge core_clk);
 
-    if (identifier !== ID_VALUE)
-      $error("the read of ID returned %h, not %h", identifier, ID_VALUE);
-    if (unknown == 0 && idle_lanes == 0 && identifier === ID_VALUE)
-      $display("reset outputs: PASS, %0d cycles checked, every lane running, no unknown control output", checked);
+    if (identifier !== id_value) begin
+      register_errors++;
+      $error("the read of ID returned %h, not %h", identifier, id_value);
+    end
+    if (counted !== 8'(DROPPED_HEADERS)) begin
+      register_errors++;
+      $error("STATUS counted %h dropped headers, not %0d", counted, DROPPED_HEADERS);
+    end
+    if (after_clear !== expected_after_clear) begin
+      register_errors++;
+      $error("STATUS counted %h dropped headers after a write of 1, not %0d at revision %0d", after_clear,
+             expected_after_clear, revision);
+    end
+    if (unknown == 0 && idle_lanes == 0 && register_errors == 0)
+      $display("reset outputs: PASS, %0d cycles checked, every lane running, no unknown control output%s, ID %h, %0d dropped headers %s by a write of STATUS",
+               checked, check_scan_out ? "" : " (scan_out not checked)", identifier, counted,
+               revision >= 2 ? "cleared" : "kept");
     else
-      $display("reset outputs: FAIL, %0d unknown values in %0d cycles checked, %0d lanes not running",
-               unknown, checked, idle_lanes);
+      $display("reset outputs: FAIL, %0d unknown values in %0d cycles checked, %0d lanes not running, %0d register reads wrong",
+               unknown, checked, idle_lanes, register_errors);
     $finish;
   end
 
