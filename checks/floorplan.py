@@ -240,14 +240,29 @@ def centre(shape):
 
 
 def check_macro_orientation(block):
-    """A net faces its logic when the centre of its other pins lies beyond the macro edge of its pin."""
+    """A net faces its logic when the centre of its other pins lies beyond the macro edge of its pin.
+
+    A lane's buses are buffered in the channels beside it, so its nets do not show which way it
+    faces. Its ADC pins must lie on its west edge instead, towards the ADC ports."""
     blocks = placed_design.macros(block)
     if not blocks:
         return [], "no macros in this level"
     failures = []
     lowest = None
+    lanes = 0
     for inst in blocks:
         inst_box = box(inst.getBBox())
+        label = f"{inst.getName()} ({inst.getMaster().getName()}, {inst.getOrient()})"
+        if inst.getMaster().getName() == placed_design.PARTITION:
+            lanes += 1
+            edges = [pin_edge(box(iterm.getBBox()), inst_box) for iterm in inst.getITerms()
+                     if iterm.getMTerm().getName().startswith("adc_")]
+            if not edges:
+                failures.append(f"{label}: no ADC pin to judge by")
+            elif any(edge != (-1, 0) for edge in edges):
+                failures.append(f"{label}: {sum(edge != (-1, 0) for edge in edges)} of {len(edges)} ADC pins "
+                                "are not on its west edge")
+            continue
         seen = set()
         facing = 0
         counted = 0
@@ -270,7 +285,6 @@ def check_macro_orientation(block):
             counted += 1
             if (far_x - pin_x) * normal[0] + (far_y - pin_y) * normal[1] > 0:
                 facing += 1
-        label = f"{inst.getName()} ({inst.getMaster().getName()}, {inst.getOrient()})"
         if counted == 0:
             failures.append(f"{label}: no connected signal net to judge by")
             continue
@@ -278,7 +292,7 @@ def check_macro_orientation(block):
             failures.append(f"{label}: only {facing} of {counted} nets lie beyond their pin edge")
         if lowest is None or facing / counted < lowest[0] / lowest[1]:
             lowest = (facing, counted, inst.getName())
-    text = f"{len(blocks)} macros and lanes"
+    text = f"{len(blocks) - lanes} macros and {lanes} lanes"
     if lowest:
         text += f", fewest nets beyond their pin edge {lowest[0]} of {lowest[1]} at {lowest[2]}"
     return failures, text

@@ -136,6 +136,8 @@ expect fail "chain 9: u_lane1/scan_in[1] is fed from scan_in[10]" floorplan_top_
     floorplan "${top[@]}" --def "$work/top_lane_chain_swapped.def"
 expect fail "the channel between u_lane0 and u_lane1 is 12.82 um wide" floorplan_top_channel \
     floorplan "${top[@]}" --def "$work/top_channel_wide.def"
+expect fail "u_lane0 (brc_lane, MY): 4 of 4 ADC pins are not on its west edge" floorplan_top_lane_flipped \
+    floorplan "${top[@]}" --def "$work/top_lane_flipped.def"
 expect fail "the top needs --halo" floorplan_top_no_halo \
     floorplan --level top --lef "$cases/brc_lane_abstract.lef" --settings "$cases/top_settings.tcl" \
     --def "$top_good"
