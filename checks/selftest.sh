@@ -74,6 +74,18 @@ expect fail "3 of 7 logic cells" slvt_netlist_over python3 checks/slvt_share.py 
 expect error "cannot read the instance of always" slvt_unreadable \
     python3 checks/slvt_share.py "$cases/slvt_unreadable.v"
 expect error "cannot read" slvt_missing python3 checks/slvt_share.py "$work/missing.v"
+# The same with the kit's Liberty for the area share and the units, and with the SLVT files left out
+kit_lib=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/lib/NLDM
+without_slvt=("$kit_lib"/asap7sc7p5t_*_RVT_TT_nldm_2*.lib* "$kit_lib"/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*)
+kit_liberty=("${without_slvt[@]}" "$kit_lib"/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
+expect pass "units: ports 3 (0.19 um2), brc_lane's own 1 (0.10 um2)" slvt_lane_units \
+    python3 checks/slvt_share.py "$lane_good" --liberty "${kit_liberty[@]}"
+expect pass "area: 0.3 of 9.9 um2 of logic cells = 2.9%" slvt_lane_area \
+    python3 checks/slvt_share.py "$lane_good" --liberty "${kit_liberty[@]}"
+expect fail "area: 4.7 of 9.9 um2 of logic cells = 47.0%" slvt_lane_over_area \
+    python3 checks/slvt_share.py "$work/lane_slvt_over.def" --liberty "${kit_liberty[@]}"
+expect error "no area of 3 cells in the Liberty files, such as BUFx2_ASAP7_75t_SL" slvt_liberty_short \
+    python3 checks/slvt_share.py "$lane_good" --liberty "${without_slvt[@]}"
 
 # Floorplan and scan, lane
 expect pass "floorplan: PASS" floorplan_lane floorplan "${lane[@]}" --def "$lane_good"
