@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Power of a signed-off level by group, with the SRAM ports' access shares at the top.
 
-The groups must add up to the sign-off's power figure within 0.05 mW. Exit 0 pass, 1 the groups
-do not add up, 2 could not read."""
+The groups must add up to the sign-off's power figure within 0.05 mW, and with --limit-mw the figure
+must be within the limit. Exit 0 pass, 1 the groups do not add up or the figure is over the limit,
+2 could not read."""
 
 import argparse
 import json
@@ -273,6 +274,7 @@ def main():
     parser.add_argument("--level", choices=["lane", "top"], required=True)
     parser.add_argument("--lane-run", help="the lane's sign-off folder, for the top")
     parser.add_argument("--limits", help="the top's limits, for the locked SRAM figures")
+    parser.add_argument("--limit-mw", type=float, help="the level's power limit on the workload")
     args = parser.parse_args()
     if args.level == "top" and not (args.lane_run and args.limits):
         parser.error("the top needs --lane-run and --limits")
@@ -348,6 +350,14 @@ def main():
     if abs(grand - figure) > TOLERANCE_MW:
         print(f"power groups: FAIL, the groups add up to {grand:.3f} mW, not the sign-off's {figure:.3f} mW")
         return 1
+    if args.limit_mw is not None:
+        verdict = "within" if figure <= args.limit_mw else "OVER"
+        print(f"power groups: {design} draws {figure:.3f} mW on the workload, {verdict} its limit of "
+              f"{args.limit_mw:g} mW")
+        if figure > args.limit_mw:
+            print(f"power groups: FAIL, the groups add up to {grand:.3f} mW, the sign-off's {figure:.3f} mW, "
+                  f"over the limit of {args.limit_mw:g} mW")
+            return 1
     print(f"power groups: PASS, the groups add up to {grand:.3f} mW, the sign-off's {figure:.3f} mW")
     return 0
 

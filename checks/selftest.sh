@@ -420,6 +420,10 @@ expect error "line 5: 5 fields, not 6" power_groups_row_short power_groups "$wor
 expect error "line 3: cannot read this line" power_groups_activity_unreadable \
     power_groups "$work/power_activity_unreadable"
 expect error "no power figure" power_groups_missing power_groups "$work/missing"
+expect pass "brc_lane draws 1.000 mW on the workload, within its limit of 1 mW" power_groups_lane_limit \
+    python3 checks/power_groups.py --run "$cases/power_lane" --level lane --limit-mw 1.0
+expect fail "over the limit of 0.95 mW" power_groups_lane_over \
+    python3 checks/power_groups.py --run "$cases/power_lane" --level lane --limit-mw 0.95
 
 # GDS layers, on GDS of the small lane and its changed copies
 layout_python=${LAYOUT_PYTHON:-python3}
