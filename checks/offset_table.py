@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Join the offset slack tables of one level's runs, one a mode and corner, into one table."""
+"""Join the offset slack tables of one level's runs, one a mode and corner, into one table.
+
+With --hold-cost it also tells what each early SRAM offset costs in hold at the fast corner, on the
+paths into the macro (the write paths in func) and out of it, in func and in shift. The cost is the
+balanced slack less the built one, so a negative cost is hold that the offset buys."""
 
 import argparse
 import csv
@@ -56,6 +60,44 @@ def pair(entry, check):
     return f"{float(built):.0f}/{float(balanced):.0f}"
 
 
+# Columns of the hold cost table: heading and the run and check behind it
+HOLD_COST_COLUMNS = (
+    ("func in", "func.fast", "hold_in"),
+    ("func out", "func.fast", "hold_out"),
+    ("shift in", "shift.fast", "hold_in"),
+    ("shift out", "shift.fast", "hold_out"),
+)
+
+
+def hold_cost(sessions, keys):
+    """Lines of the hold cost table of the early SRAM offsets. A sink with a pin is a macro's clock pin."""
+    for needed in ("func.fast", "shift.fast"):
+        if needed not in sessions:
+            raise Unreadable(f"no {needed} table among the inputs, which the hold cost needs")
+    early = [key for key in keys if "/" in key[1] and float(sessions["func.fast"][key]["scheduled_ps"]) < 0]
+    if not early:
+        return ["no early SRAM offset"]
+    width = max(len(key[1]) for key in early)
+    heading = f"{'sinks':<{width}}  {'scheduled':>9}  {'built':>10}"
+    heading += "".join(f"  {title:>20}" for title, _, _ in HOLD_COST_COLUMNS)
+    lines = [heading, "-" * len(heading)]
+    for key in early:
+        fast = sessions["func.fast"][key]
+        built = f"{float(fast['built_min_ps']):.0f} to {float(fast['built_max_ps']):.0f}"
+        line = f"{key[1]:<{width}}  {float(fast['scheduled_ps']):>9.0f}  {built:>10}"
+        for _, name, check in HOLD_COST_COLUMNS:
+            entry = sessions[name][key]
+            if entry[f"{check}_built_ps"] == "":
+                cell = "-"
+            else:
+                as_built = float(entry[f"{check}_built_ps"])
+                balanced = float(entry[f"{check}_balanced_ps"])
+                cell = f"{as_built:.0f}/{balanced:.0f}, cost {balanced - as_built:+.0f}"
+            line += f"  {cell:>20}"
+        lines.append(line)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("tables", nargs="+", help="MODE.CORNER.csv of each run")
@@ -63,6 +105,7 @@ def main():
     parser.add_argument("--output", required=True, help="joined table, CSV")
     parser.add_argument("--comment", help="the same as Tcl comments for the schedule file")
     parser.add_argument("--source", default="", help="what the comment table names as its run")
+    parser.add_argument("--hold-cost", help="table of what each early SRAM offset costs in hold, text")
     arguments = parser.parse_args()
 
     try:
@@ -82,6 +125,7 @@ def main():
             own = [key for key in entries if key[0] == arguments.module]
             if sorted(own) != sorted(keys):
                 raise Unreadable(f"{name} has other offsets of {arguments.module} than func.slow")
+        cost_lines = hold_cost(sessions, keys) if arguments.hold_cost else []
     except Unreadable as error:
         print(f"offset table: FAIL, {error}")
         return 2
@@ -121,6 +165,14 @@ def main():
             line += "".join(f"  {pair(sessions[name][key], check):>14}" for _, name, check in columns)
             lines.append(line)
         pathlib.Path(arguments.comment).write_text("\n".join(lines) + "\n")
+
+    if arguments.hold_cost:
+        title = [f"Hold of {arguments.module}'s early SRAM offsets at the fast corner in ps, as built/balanced,",
+                 "and the cost, which is the balanced slack less the built one"]
+        pathlib.Path(arguments.hold_cost).write_text("\n".join(title + [""] + cost_lines) + "\n")
+        print(f"offset table: hold cost of {arguments.module}'s early SRAM offsets, written to {arguments.hold_cost}")
+        for line in cost_lines:
+            print(f"    {line}")
 
     print(f"offset table: {arguments.module}, {len(keys)} offsets from {len(sessions)} runs, written to {arguments.output}")
     return 0

@@ -240,6 +240,16 @@ expect pass "offset table: timing_block, 1 offsets from 2 runs" offset_table \
 expect error "no func.fast table" offset_table_missing \
     python3 checks/offset_table.py --module timing_block --output "$work/timing_block.offsets.csv" \
     "$work/timing_good/func.slow.csv"
+# The case's one mode stands for shift too, since the hold cost needs both modes at the fast corner.
+# It has no SRAM, so the cost table is empty.
+expect pass "offset slack: PASS" offset_slack_shift timing offset_slack timing_good CORNER=fast MODE=shift
+expect pass "no early SRAM offset" offset_table_hold_cost \
+    python3 checks/offset_table.py --module timing_top --output "$work/timing_top.offsets.csv" \
+    --hold-cost "$work/timing_top.hold_cost.txt" "$work/timing_good/func.slow.csv" "$work/timing_good/func.fast.csv" \
+    "$work/timing_good/shift.fast.csv"
+expect error "no shift.fast table among the inputs, which the hold cost needs" offset_table_hold_cost_no_shift \
+    python3 checks/offset_table.py --module timing_top --output "$work/timing_top.offsets.csv" \
+    --hold-cost "$work/timing_top.hold_cost.txt" "$work/timing_good/func.slow.csv" "$work/timing_good/func.fast.csv"
 
 # Scan shift
 scan_shift() {
