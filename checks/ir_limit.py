@@ -3,6 +3,8 @@
 supply net's worst drop must be within the limit, in percent of the supply.
 With --lane-limit, the top's drop at each lane's supply pins plus the lane's
 own drop from its sign-off report must be within the whole rail's limit.
+With --macro-mw, the run must state that it loaded each SRAM with the figure
+given, as a faster grade's run does, or it is not judged.
 
 Exit 0 pass, 1 fail, 2 could not read."""
 
@@ -20,6 +22,8 @@ def main():
     parser.add_argument("--lane-limit", type=float, help="limit of the whole rail at a lane, in percent")
     parser.add_argument("--lane-report", help="the lane's sign-off report.json, for its own drop")
     parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
+                        help="an SRAM's figure that the run must have loaded")
     args = parser.parse_args()
     if (args.lane_limit is None) != (args.lane_report is None):
         parser.error("--lane-limit and --lane-report go together")
@@ -31,13 +35,29 @@ def main():
         return 2
     drops = {}
     lane_drops = {}
+    loaded = {}
     for line in text.splitlines():
+        match = re.fullmatch(r"macro_mw (\S+) (\S+)", line.strip())
+        if match:
+            loaded[match.group(1)] = float(match.group(2))
         match = re.fullmatch(r"(\S+) feed_points (\d+) worst_drop_mv (\S+) worst_drop_pct (\S+)", line.strip())
         if match:
             drops[match.group(1)] = (int(match.group(2)), float(match.group(3)), float(match.group(4)))
         match = re.fullmatch(r"(\S+) lane (\S+) worst_drop_mv (\S+) worst_drop_pct (\S+)", line.strip())
         if match:
             lane_drops.setdefault(match.group(1), {})[match.group(2)] = float(match.group(4))
+    for item in args.macro_mw:
+        cell, _, figure = item.partition("=")
+        try:
+            wanted = float(figure)
+        except ValueError:
+            print(f"ir limit: ERROR cannot read --macro-mw {item}")
+            return 2
+        if cell not in loaded or abs(loaded[cell] - wanted) > 0.005:
+            found = f"{loaded[cell]:g} mW" if cell in loaded else "no figure"
+            print(f"ir limit: ERROR the run loaded {cell} with {found}, not {wanted:g} mW")
+            return 2
+        print(f"ir limit: {cell} loaded with {wanted:g} mW on top of its model's power")
     missing = [net for net in args.nets if net not in drops]
     if missing:
         print(f"ir limit: ERROR no drop of {', '.join(missing)} in {args.summary}")

@@ -345,6 +345,12 @@ ir_lanes() {
 expect pass "ir limit: PASS" ir_lanes_good ir_lanes "$cases/ir_lanes_good.txt"
 expect fail "VDD at the lanes' pins 2.900% (worst u_lane0) + the lane's own 0.170% = 3.070% OVER 3.0%" ir_lanes_over ir_lanes "$cases/ir_lanes_over.txt"
 expect error "7 lanes' pin drops on VDD, not 8" ir_lanes_missing ir_lanes "$cases/ir_lanes_missing.txt"
+grade_macros=(--macro-mw=fakeram7_64x256=5.88 --macro-mw=fakeregfile_64x64=3.53 --macro-mw=fakeram7_256x32=2.35)
+expect pass "fakeregfile_64x64 loaded with 3.53 mW" ir_grade_good ir_lanes "${grade_macros[@]}" "$cases/ir_grade_good.txt"
+expect error "the run loaded fakeram7_64x256 with no figure, not 5.88 mW" ir_grade_standard_run \
+    ir_lanes "${grade_macros[@]}" "$cases/ir_lanes_good.txt"
+expect error "the run loaded fakeram7_256x32 with 2.35 mW, not 2.5 mW" ir_grade_other_figure \
+    ir_lanes --macro-mw=fakeram7_256x32=2.5 "$cases/ir_grade_good.txt"
 
 # Reference model self-test
 model_test() {

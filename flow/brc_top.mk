@@ -238,15 +238,22 @@ $(TOP_DIR)/lane_power.txt: $(TOP_DIR)/keys/lane_power
 
 # Static IR drop of the placed top at the typical corner, fed at the bumps.
 # Each SRAM draws the specification's figure on top of its own model's power,
-# as in the sign-off.
+# as in the sign-off. In a faster grade the figures scale with the clock,
+# by 1.25 / 1.0625 in the 1.25 GHz grade, and the grade's script loads them.
+TOP_MACRO_MW_1g25 := fakeram7_64x256=5.88 fakeregfile_64x64=3.53 fakeram7_256x32=2.35
+TOP_IR_TCL := flow/brc_top/ir.tcl $(if $(GRADE),flow/grades/ir.tcl)
+TOP_IR_ENV := $(if $(GRADE), GRADE_MACRO_MW='$(subst =, ,$(TOP_MACRO_MW_$(GRADE)))')
+TOP_IR_MACROS := $(if $(GRADE), $(addprefix --macro-mw=,$(TOP_MACRO_MW_$(GRADE))))
+
 $(TOP_DIR)/keys/ir: $(TOP_DIR)/place.odb $(TOP_DIR)/bumps.txt $(TOP_DIR)/lane_power.txt $(TOP_SDC_FILES) \
-  $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(TOP_SETUP) $(COMMON_TCL) FORCE
-	$(call stage_key,$(TOP_ENV))
+  $(TOP_LANE_LIB_typical) $(TOP_IR_TCL) $(TOP_SETUP) $(COMMON_TCL) FORCE
+	$(call stage_key,$(TOP_ENV)$(TOP_IR_ENV))
 
 $(TOP_DIR)/ir.summary.txt: $(TOP_DIR)/keys/ir
 	$(call logged,$(TOP_DIR)/logs/ir.log,env $(TOP_ENV) CORNER=typical EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) \
 	  INPUT_DB=$(TOP_DIR)/place.odb NETLIST= STAGE_DIR=$(TOP_DIR) IR_PREFIX=ir MACRO_LOADS=added \
-	  LANE_POWER_FILE=$(TOP_DIR)/lane_power.txt BUMPS=$(TOP_DIR)/bumps.toml $(PNR_RUN) flow/brc_top/ir.tcl)
+	  LANE_POWER_FILE=$(TOP_DIR)/lane_power.txt BUMPS=$(TOP_DIR)/bumps.toml$(TOP_IR_ENV) $(PNR_RUN) \
+	  $(lastword $(TOP_IR_TCL)))
 	@cat $@
 
 # Static IR drop of the routed top, each lane at the power of its own sign-off
@@ -254,16 +261,16 @@ $(TOP_DIR)/ir.summary.txt: $(TOP_DIR)/keys/ir
 # power, fed at the sign-off's points. It also gives the drop at each lane's
 # supply pins, which with the lane's own drop must stay within the rail's 3%.
 $(TOP_DIR)/keys/ir_routed: $(TOP_FINAL_DIR)/brc_top.odb $(LANE_SIGNOFF)/report.json signoff/brc_top.shared.toml \
-  $(TOP_SDC_FILES) $(TOP_LANE_LIB_typical) flow/brc_top/ir.tcl $(TOP_SETUP) $(COMMON_TCL) FORCE
-	$(call stage_key,$(TOP_ENV))
+  $(TOP_SDC_FILES) $(TOP_LANE_LIB_typical) $(TOP_IR_TCL) $(TOP_SETUP) $(COMMON_TCL) FORCE
+	$(call stage_key,$(TOP_ENV)$(TOP_IR_ENV))
 
 $(TOP_DIR)/ir_routed.summary.txt: $(TOP_DIR)/keys/ir_routed
 	$(call logged,$(TOP_DIR)/logs/ir_routed.log,env $(TOP_ENV) CORNER=typical EXTRA_LIBERTY=$(TOP_LANE_LIB_typical) \
 	  INPUT_DB=$(TOP_FINAL_DIR)/brc_top.odb NETLIST= STAGE_DIR=$(TOP_DIR) \
 	  IR_PREFIX=ir_routed MACRO_LOADS=added LANE_POWER_FILE=$(LANE_SIGNOFF)/report.json BUMPS=signoff/brc_top.shared.toml \
-	  $(PNR_RUN) flow/brc_top/ir.tcl)
+	 $(TOP_IR_ENV) $(PNR_RUN) $(lastword $(TOP_IR_TCL)))
 	@cat $@
-	python3 checks/ir_limit.py --limit 2.5 --lane-limit 3.0 --lane-report $(LANE_SIGNOFF)/report.json $@
+	python3 checks/ir_limit.py --limit 2.5 --lane-limit 3.0 --lane-report $(LANE_SIGNOFF)/report.json $@$(TOP_IR_MACROS)
 
 # Maps of the top's sign-off IR run, the worst drop at the pins in each
 # square micron, red at the limit
