@@ -10,19 +10,29 @@ export LAYOUT_PYTHON PLATFORM_DIR
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-offsets check-scan-shift \
   check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions check-power-groups \
-  check-eco-paths check-gds-layers check-bench-eco
+  check-eco-paths check-gds-layers check-bench-eco check-floorplan check-slvt-share check-ir-routed
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
 CHECK_STAGE ?= final
 CHECK_MACROS := $(TOP_MACROS)
 CHECK_MODELS := $(foreach macro,$(CHECK_MACROS),macros/$(macro).v)
-LANE_SIGNOFF_DIR := $(BUILD)/lane_signoff/full
+LANE_SIGNOFF_DIR := $(LANE_SIGNOFF)
 
 # The top checked is the released layout, or with CHECK_TOP=eco the layout
-# after its metal-only ECO, whose results go to folders of their own
+# after its metal-only ECO, whose results go to folders of their own. A
+# faster grade has one top, whose results go to folders named after the
+# grade.
 CHECK_TOP ?= released
+ifneq ($(GRADE),)
 ifeq ($(CHECK_TOP),eco)
+$(error the ECO'd top is of the standard grade alone, so CHECK_TOP=eco takes no GRADE)
+endif
+CHECK_TOP_LAYOUT := $(TOP_DIR)
+TOP_SIGNOFF_DIR := $(TOP_SIGNOFF)
+CHECK_DIR := $(BUILD)/checks2/$(GRADE)/$(CHECK_STAGE)
+OFFSETS_DIR := $(BUILD)/checks/$(GRADE)/offsets
+else ifeq ($(CHECK_TOP),eco)
 CHECK_TOP_LAYOUT := $(TOP_ECO_STAGE_DIR)
 TOP_SIGNOFF_DIR := $(TOP_ECO_SIGNOFF)
 CHECK_DIR := $(BUILD)/checks2/eco/$(CHECK_STAGE)
@@ -73,7 +83,7 @@ define each_run
 	@mkdir -p $(1)
 	@failed=0; \
 	$(foreach name,$(2),$(call $(3),$(name)) > $(1)/$(name).log 2>&1 || failed=1; \
-	  awk '/^(flat timing|clock figures|offset slack|scan shift|reset outputs|hold area|parasitics|power groups)[ :]/ { shown = 1 } \
+	  awk '/^(flat timing|clock figures|offset slack|scan shift|reset outputs|hold area|parasitics|power groups|floorplan|slvt share)[ :]/ { shown = 1 } \
 	    shown && !/^wrote / { print } END { if (!shown) exit 1 }' $(1)/$(name).log || tail -5 $(1)/$(name).log;) \
 	test $$failed -eq 0
 endef
@@ -98,12 +108,12 @@ CHECK_TIMING_ENV = VTS='$(LANE_VTS)' CLOCKS=$(CHECK_CLOCKS) MODE=$(1) CORNER=$(2
 TOP_TIMING_ENV = $(CHECK_TIMING_ENV) DESIGN=brc_top MACROS='$(CHECK_MACROS)' \
   NETLISTS='$(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)' SPEF=$(TOP_CHECK_SPEF_$(2)) \
   BLOCK_SPEFS='brc_lane $(LANE_CHECK_SPEF_$(2))' BLOCK_MODULE=brc_lane \
-  BLOCK_CONSTRAINTS='brc_lane constraints/brc_lane.common.sdc' SDC_FILE=constraints/brc_top.$(1).sdc \
+  BLOCK_CONSTRAINTS='brc_lane $(GRADE_CONSTRAINTS)/brc_lane.common.sdc' SDC_FILE=$(GRADE_CONSTRAINTS)/brc_top.$(1).sdc \
   PARASITICS_SOURCE='$(TOP_CHECK_PARASITICS); $(LANE_CHECK_PARASITICS)'
 
 LANE_TIMING_ENV = $(CHECK_TIMING_ENV) DESIGN=brc_lane MACROS= NETLISTS=$(LANE_CHECK_NETLIST) \
   SPEF=$(LANE_CHECK_SPEF_$(2)) BLOCK_SPEFS= BLOCK_MODULE=brc_lane BLOCK_CONSTRAINTS= \
-  SDC_FILE=constraints/brc_lane.$(1).sdc PARASITICS_SOURCE='$(LANE_CHECK_PARASITICS)'
+  SDC_FILE=$(GRADE_CONSTRAINTS)/brc_lane.$(1).sdc PARASITICS_SOURCE='$(LANE_CHECK_PARASITICS)'
 
 # Setup and hold of the whole block in both modes at both corners
 flat_timing_run = env $(call TOP_TIMING_ENV,$(call first_field,$(1)),$(call second_field,$(1))) \
@@ -132,13 +142,19 @@ offset_slack_run = env $(call TOP_TIMING_ENV,$(call first_field,$(1)),$(call sec
   SCHEDULES='brc_top $(TOP_SKEW) brc_lane $(LANE_SKEW)' WORK_DIR=$(OFFSETS_DIR) $(CHECK_PNR_RUN) \
   checks/offset_slack.tcl
 
+# A faster grade's tables also give what each early SRAM offset costs in hold
+# at the fast corner, on the write paths and in shift. They are written even
+# where an offset misses its schedule, since the cost is of most use then.
+OFFSET_HOLD_COST := $(if $(GRADE), --hold-cost $(OFFSETS_DIR)/$$module.hold_cost.txt)
+OFFSET_TABLES = for module in brc_top brc_lane; do \
+	  python3 checks/offset_table.py --module $$module --output $(OFFSETS_DIR)/$$module.offsets.csv \
+	    --comment $(OFFSETS_DIR)/$$module.comment.txt --source '$(if $(OFFSET_RUN), in $(OFFSET_RUN))' $(foreach run,$(OFFSET_RUNS),$(OFFSETS_DIR)/$(run).csv)$(OFFSET_HOLD_COST) || exit 1; \
+	done
+
 check-offsets: check-parasitics
 	@rm -f $(OFFSETS_DIR)/*.csv
-	$(call each_run,$(OFFSETS_DIR),$(OFFSET_RUNS),offset_slack_run)
-	@for module in brc_top brc_lane; do \
-	  python3 checks/offset_table.py --module $$module --output $(OFFSETS_DIR)/$$module.offsets.csv \
-	    --comment $(OFFSETS_DIR)/$$module.comment.txt --source '$(if $(OFFSET_RUN), in $(OFFSET_RUN))' $(foreach run,$(OFFSET_RUNS),$(OFFSETS_DIR)/$(run).csv) || exit 1; \
-	done
+	$(call each_run,$(OFFSETS_DIR),$(OFFSET_RUNS),offset_slack_run)$(if $(GRADE), || { $(OFFSET_TABLES); exit 1; })
+	@$(OFFSET_TABLES)
 
 # Every scan chain shifted through, the lane alone and the whole block
 TOP_FUNCTIONAL_CLOCKS := core_clk $(foreach lane,0 1 2 3 4 5 6 7,adc_clk$(lane))
@@ -206,18 +222,22 @@ check-hold-area:
 # Power of each level by group, from a sign-off's own power check, with the
 # top's SRAM ports. Another sign-off is given as, for example,
 # POWER_TOP_RUN=/path/top_signoff/full POWER_LANE_RUN=/path/lane_signoff/full.
+# A faster grade's power on the workload has a limit at each level.
 POWER_TOP_RUN ?= $(TOP_SIGNOFF_DIR)
 POWER_LANE_RUN ?= $(LANE_SIGNOFF_DIR)
+POWER_LIMIT_MW_1g25_lane := 13.5
+POWER_LIMIT_MW_1g25_top := 212
 power_groups_run = python3 checks/power_groups.py --level $(1) \
-  $(if $(filter top,$(1)),--run $(POWER_TOP_RUN) --lane-run $(POWER_LANE_RUN) --limits signoff/brc_top.limits.toml,--run $(POWER_LANE_RUN))
+  $(if $(filter top,$(1)),--run $(POWER_TOP_RUN) --lane-run $(POWER_LANE_RUN) --limits signoff/brc_top.limits.toml,--run $(POWER_LANE_RUN))$(if \
+  $(GRADE), --limit-mw $(POWER_LIMIT_MW_$(GRADE)_$(1)))
 
 check-power-groups:
-	$(call each_run,$(BUILD)/checks2/power_groups,lane top,power_groups_run)
+	$(call each_run,$(BUILD)/checks2$(if $(GRADE),/$(GRADE))/power_groups,lane top,power_groups_run)
 
 # The lane's crossing exceptions in shift mode, where both ends run on the
 # scan clock: each endpoint a scan flop whose SE follows scan_en
 check-shift-exceptions:
-	python3 checks/shift_exceptions.py --sdc constraints/brc_lane.common.sdc --top brc_lane \
+	python3 checks/shift_exceptions.py --sdc $(GRADE_CONSTRAINTS)/brc_lane.common.sdc --top brc_lane \
 	  --netlist $(LANE_CHECK_NETLIST)
 
 # Layers of two GDS of the top, by default the released top and its
@@ -237,9 +257,39 @@ check-eco-paths:
 	  $(foreach run,func.slow func.fast shift.slow shift.fast,$(CHECK_DIR)/flat_timing/$(run).paths.txt) \
 	  | tee $(CHECK_DIR)/eco_paths.txt
 
+# A faster grade's call also makes the checks that the standard grade has in
+# CI and in the flow: the floorplan and utilization of both levels, from the
+# start DEF and the placed one, the share of SLVT cells of both routed levels
+# with the units that they went to, the power by group and the routed top's
+# own IR run with its limits. None of them builds or lays out anything.
+ifneq ($(GRADE),)
+CHECK_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+# The top's halo round the lanes and the memories, as its floorplan sets it
+TOP_HALO_UM := 2.16
+
+floorplan_run = $(FLOORPLAN_CHECK) --level $(1) --def $($(1)_LEVEL_DIR)/place.def \
+  --start-def $($(1)_LEVEL_DIR)/floorplan.def --settings $(wildcard flow/brc_$(1)/*.tcl flow/common/*.tcl) \
+  $(if $(filter top,$(1)),--lef $(LANE_DIR)/views/brc_lane.lef --halo $(TOP_HALO_UM))
+lane_LEVEL_DIR := $(LANE_DIR)
+top_LEVEL_DIR := $(TOP_DIR)
+
+check-floorplan:
+	$(call each_run,$(CHECK_DIR)/floorplan,lane top,floorplan_run)
+
+slvt_share_run = python3 checks/slvt_share.py $($(1)_CHECK_DEF) --liberty $(CHECK_LIBERTY)
+
+check-slvt-share:
+	$(call each_run,$(CHECK_DIR)/slvt_share,LANE TOP,slvt_share_run)
+
+check-ir-routed:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
+	  $(addprefix -o ,$(TOP_FINAL_DIR)/brc_top.odb $(TOP_LANE_LIB_typical)) top-ir-routed
+endif
+
 # Every check above, each run to its end
 CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-offsets check-scan-shift check-reset-outputs check-hold-area \
-  check-shift-exceptions $(if $(filter eco,$(CHECK_TOP)),check-eco-paths)
+  check-shift-exceptions $(if $(filter eco,$(CHECK_TOP)),check-eco-paths)$(if $(GRADE), check-floorplan check-slvt-share \
+  check-power-groups check-ir-routed)
 
 check-routed:
 	@passed=0; failed=0; \
