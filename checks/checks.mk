@@ -46,7 +46,8 @@ endif
 
 # Netlist, layout and parasitics of each level at each corner. A sign-off
 # run of the same layout gives its netlist and extraction, and the flow's
-# final stage stands in until then.
+# final stage stands in until then, or while the run has no extraction of
+# both corners, as a run of some checks alone may not.
 ifeq ($(CHECK_STAGE),place)
 CHECK_CLOCKS := ideal
 define level_inputs
@@ -61,7 +62,8 @@ else
 CHECK_CLOCKS := propagated
 define level_inputs
 $(1)_CHECK_DEF := $(2)/final/$(3).def
-ifneq ($(shell cmp -s $(4)/layout/final.def $(2)/final/$(3).def && test -f $(4)/layout/final.v && echo current),)
+ifneq ($(shell cmp -s $(4)/layout/final.def $(2)/final/$(3).def && test -f $(4)/layout/final.v \
+  && test -f $(4)/parasitics/SS.spef && test -f $(4)/parasitics/FF.spef && echo current),)
 $(1)_CHECK_NETLIST := $(4)/layout/final.v
 $(1)_CHECK_SPEF_slow := $(4)/parasitics/SS.spef
 $(1)_CHECK_SPEF_fast := $(4)/parasitics/FF.spef
