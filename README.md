@@ -121,6 +121,7 @@ make lane-eco-demo  # the ECO stage on a copy of the routed lane, and the failur
 make top-eco     # release 1.2: the change list on a copy of the released top, its final layout, GDS and proof
 make signoff-top-eco  # the ECO'd top's spares report, failing cases, picture and whole sign-off
 make check-routed CHECK_TOP=eco  # the project's checks on the ECO'd top
+make GRADE=1g25 check-routed     # the project's checks on the 1.25 GHz grade's routed lane and top
 ```
 
 The chip team's guide is *Wetaskiwin-BRC integration guide*.
@@ -143,6 +144,54 @@ For an ECO they add the worst paths that pass through a net that the change
 touched (`make check-eco-paths`) and a layer-by-layer comparison of the two
 GDS files (`make check-gds-layers`), which passes only when metal and via
 layers alone differ.
+
+The reset-output simulation runs the function of the top that is checked.
+The released top runs the RTL of release 1.1, whose `ID` reads revision 1
+and which drops a write of `STATUS`. The ECO'd top runs the patched sources
+of release 1.2 and its gate netlists, and a write of 1 to `STATUS` must
+clear the two headers that the run drops, with `ID` at 0x4252_4302. The
+netlist runs leave `scan_out` unjudged, since each chain ends on a data
+register that no reset clears.
+
+### Checks of the 1.25 GHz grade
+
+`make GRADE=1g25 check-routed` runs the same checks on the grade's routed
+lane and top (`build/brc_lane_1g25/final`, `build/brc_top_1g25/final`) with
+the grade's constraints and skew schedules from `constraints/1g25/`. The
+netlists and parasitics are those of the grade's sign-off runs
+(`build/lane_signoff_1g25/full`, `build/top_signoff_1g25/full`) where they
+are of the same layout and hold the extraction of both corners, and the
+flow's final stage stands in until then.
+The results go to `build/checks2/1g25/` and `build/checks/1g25/offsets/`.
+The grade has the function of release 1.2, so its reset outputs run as the
+ECO'd top's do. The grade's call adds these checks:
+
+| check | what it judges |
+|---|---|
+| `check-floorplan` | floorplan, scan and layer rules of both levels on the placed DEF, utilization on the start DEF |
+| `check-slvt-share` | SLVT share of both routed levels, with its share of the cell area and the units that the cells went to |
+| `check-power-groups` | each level's sign-off power on the workload by group, against the grade's limits |
+| `check-ir-routed` | the routed top's own IR run, and its limits at the top and at the lanes' pins |
+
+None of them changes a layout, and the IR run reads the routed top as it
+stands. The offset tables also give what
+each early SRAM offset costs in hold at the fast corner, in both modes
+(`build/checks/1g25/offsets/brc_top.hold_cost.txt`), and they are written
+even when an offset misses its schedule. The limits are those of the
+standard grade but these:
+
+| limit | standard grade | 1.25 GHz grade |
+|---|---|---|
+| power on the workload, typical corner | top 190 mW, lane no higher than release 1.0 | lane 13.5 mW, top 212 mW |
+| SRAM figures of the IR runs (`fakeram7_64x256`, `fakeregfile_64x64`, `fakeram7_256x32`) | 5.0, 3.0 and 2.0 mW | 5.88, 3.53 and 2.35 mW |
+
+The SRAM figures scale with the clock, by 1.25 / 1.0625. The grade's IR
+runs take them through `flow/grades/ir.tcl`, which leaves the top's IR
+script as it is, so the standard grade's IR runs keep their keys. The power
+check judges the sign-off's own figure, whose SRAM loads are those of the
+top's locked limits at the standard grade's clock. It therefore counts the
+14 SRAMs 8.46 mW under the grade's figures, which the limit of 212 mW does
+not allow for.
 
 ## Engineering changes
 
