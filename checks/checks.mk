@@ -278,10 +278,11 @@ top_LEVEL_DIR := $(TOP_DIR)
 check-floorplan:
 	$(call each_run,$(CHECK_DIR)/floorplan,lane top,floorplan_run)
 
-slvt_share_run = python3 checks/slvt_share.py $($(1)_CHECK_DEF) --liberty $(CHECK_LIBERTY)
+slvt_share_run = python3 checks/slvt_share.py $(if $(filter top,$(1)),$(TOP_CHECK_DEF),$(LANE_CHECK_DEF)) \
+  --liberty $(CHECK_LIBERTY)
 
 check-slvt-share:
-	$(call each_run,$(CHECK_DIR)/slvt_share,LANE TOP,slvt_share_run)
+	$(call each_run,$(CHECK_DIR)/slvt_share,lane top,slvt_share_run)
 
 check-ir-routed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
