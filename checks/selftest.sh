@@ -74,6 +74,18 @@ expect fail "3 of 7 logic cells" slvt_netlist_over python3 checks/slvt_share.py 
 expect error "cannot read the instance of always" slvt_unreadable \
     python3 checks/slvt_share.py "$cases/slvt_unreadable.v"
 expect error "cannot read" slvt_missing python3 checks/slvt_share.py "$work/missing.v"
+# The same with the kit's Liberty for the area share and the units, and with the SLVT files left out
+kit_lib=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/lib/NLDM
+without_slvt=("$kit_lib"/asap7sc7p5t_*_RVT_TT_nldm_2*.lib* "$kit_lib"/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*)
+kit_liberty=("${without_slvt[@]}" "$kit_lib"/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
+expect pass "units: ports 3 (0.19 um2), brc_lane's own 1 (0.10 um2)" slvt_lane_units \
+    python3 checks/slvt_share.py "$lane_good" --liberty "${kit_liberty[@]}"
+expect pass "area: 0.3 of 9.9 um2 of logic cells = 2.9%" slvt_lane_area \
+    python3 checks/slvt_share.py "$lane_good" --liberty "${kit_liberty[@]}"
+expect fail "area: 4.7 of 9.9 um2 of logic cells = 47.0%" slvt_lane_over_area \
+    python3 checks/slvt_share.py "$work/lane_slvt_over.def" --liberty "${kit_liberty[@]}"
+expect error "no area of 3 cells in the Liberty files, such as BUFx2_ASAP7_75t_SL" slvt_liberty_short \
+    python3 checks/slvt_share.py "$lane_good" --liberty "${without_slvt[@]}"
 
 # Floorplan and scan, lane
 expect pass "floorplan: PASS" floorplan_lane floorplan "${lane[@]}" --def "$lane_good"
@@ -136,6 +148,8 @@ expect fail "chain 9: u_lane1/scan_in[1] is fed from scan_in[10]" floorplan_top_
     floorplan "${top[@]}" --def "$work/top_lane_chain_swapped.def"
 expect fail "the channel between u_lane0 and u_lane1 is 12.82 um wide" floorplan_top_channel \
     floorplan "${top[@]}" --def "$work/top_channel_wide.def"
+expect fail "u_lane0 (brc_lane, MY): 4 of 4 ADC pins are not on its west edge" floorplan_top_lane_flipped \
+    floorplan "${top[@]}" --def "$work/top_lane_flipped.def"
 expect fail "the top needs --halo" floorplan_top_no_halo \
     floorplan --level top --lef "$cases/brc_lane_abstract.lef" --settings "$cases/top_settings.tcl" \
     --def "$top_good"
@@ -226,6 +240,16 @@ expect pass "offset table: timing_block, 1 offsets from 2 runs" offset_table \
 expect error "no func.fast table" offset_table_missing \
     python3 checks/offset_table.py --module timing_block --output "$work/timing_block.offsets.csv" \
     "$work/timing_good/func.slow.csv"
+# The case's one mode stands for shift too, since the hold cost needs both modes at the fast corner.
+# It has no SRAM, so the cost table is empty.
+expect pass "offset slack: PASS" offset_slack_shift timing offset_slack timing_good CORNER=fast MODE=shift
+expect pass "no early SRAM offset" offset_table_hold_cost \
+    python3 checks/offset_table.py --module timing_top --output "$work/timing_top.offsets.csv" \
+    --hold-cost "$work/timing_top.hold_cost.txt" "$work/timing_good/func.slow.csv" "$work/timing_good/func.fast.csv" \
+    "$work/timing_good/shift.fast.csv"
+expect error "no shift.fast table among the inputs, which the hold cost needs" offset_table_hold_cost_no_shift \
+    python3 checks/offset_table.py --module timing_top --output "$work/timing_top.offsets.csv" \
+    --hold-cost "$work/timing_top.hold_cost.txt" "$work/timing_good/func.slow.csv" "$work/timing_good/func.fast.csv"
 
 # Scan shift
 scan_shift() {
@@ -262,10 +286,35 @@ reset_outputs() {
 }
 
 patch --quiet --output=- rtl/brc_cfg.sv "$cases/rtl_cfg_valid_unreset.diff" >"$work/brc_cfg.sv"
-expect pass "reset outputs: PASS" reset_outputs reset_outputs reset_outputs --simulator "${RESET_OUTPUTS_SIM:-}"
+expect pass "reset outputs: PASS" reset_outputs \
+    reset_outputs reset_outputs --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1
 expect fail "cfg_out_valid is x" reset_outputs_unreset \
-    reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --replace "rtl/brc_cfg.sv=$work/brc_cfg.sv"
-expect error "cannot run" reset_outputs_no_simulator reset_outputs reset_outputs_no_simulator --simulator no_such_simulator
+    reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1 \
+    --replace "rtl/brc_cfg.sv=$work/brc_cfg.sv"
+expect error "cannot run" reset_outputs_no_simulator \
+    reset_outputs reset_outputs_no_simulator --simulator no_such_simulator --revision 1
+
+# Release 1.2's function, from a patched copy of the sources, against release 1.1's
+mkdir -p "$work/release_1_2"
+cp --parents rtl/*.sv tb/*.sv "$work/release_1_2"
+patch --quiet -p1 --no-backup-if-mismatch -d "$work/release_1_2" <eco/brc_top/status_clear.patch
+sed "s#build/brc_top_eco/source/#$work/release_1_2/#" designs/brc_top_eco.json >"$work/release_1_2.json"
+expect pass "ID 42524302, 2 dropped headers cleared by a write of STATUS" reset_outputs_release_1_2 \
+    reset_outputs reset_outputs_release_1_2 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
+    --design "$work/release_1_2.json"
+expect fail "the read of ID returned 42524301, not 42524302" reset_outputs_release_1_1_as_1_2 \
+    reset_outputs reset_outputs_release_1_1_as_1_2 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2
+expect fail "STATUS counted 00 dropped headers after a write of 1, not 2 at revision 1" reset_outputs_release_1_2_as_1_1 \
+    reset_outputs reset_outputs_release_1_2_as_1_1 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1 \
+    --design "$work/release_1_2.json"
+
+# Gate netlists: a netlist whose cfg_out_valid no reset reaches, and one without the top
+expect fail "cfg_out_valid is x" reset_outputs_netlist_unreset \
+    reset_outputs reset_outputs_netlist_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
+    --netlist "$cases/reset_stub.v"
+expect error "no module brc_top in the netlists" reset_outputs_netlist_no_top \
+    reset_outputs reset_outputs_netlist_no_top --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
+    --netlist "$cases/scan_good.v"
 
 # Crossing exceptions in shift mode
 shift_exceptions() {
@@ -296,6 +345,12 @@ ir_lanes() {
 expect pass "ir limit: PASS" ir_lanes_good ir_lanes "$cases/ir_lanes_good.txt"
 expect fail "VDD at the lanes' pins 2.900% (worst u_lane0) + the lane's own 0.170% = 3.070% OVER 3.0%" ir_lanes_over ir_lanes "$cases/ir_lanes_over.txt"
 expect error "7 lanes' pin drops on VDD, not 8" ir_lanes_missing ir_lanes "$cases/ir_lanes_missing.txt"
+grade_macros=(--macro-mw=fakeram7_64x256=5.88 --macro-mw=fakeregfile_64x64=3.53 --macro-mw=fakeram7_256x32=2.35)
+expect pass "fakeregfile_64x64 loaded with 3.53 mW" ir_grade_good ir_lanes "${grade_macros[@]}" "$cases/ir_grade_good.txt"
+expect error "the run loaded fakeram7_64x256 with no figure, not 5.88 mW" ir_grade_standard_run \
+    ir_lanes "${grade_macros[@]}" "$cases/ir_lanes_good.txt"
+expect error "the run loaded fakeram7_256x32 with 2.35 mW, not 2.5 mW" ir_grade_other_figure \
+    ir_lanes --macro-mw=fakeram7_256x32=2.5 "$cases/ir_grade_good.txt"
 
 # Reference model self-test
 model_test() {
@@ -381,6 +436,10 @@ expect error "line 5: 5 fields, not 6" power_groups_row_short power_groups "$wor
 expect error "line 3: cannot read this line" power_groups_activity_unreadable \
     power_groups "$work/power_activity_unreadable"
 expect error "no power figure" power_groups_missing power_groups "$work/missing"
+expect pass "brc_lane draws 1.000 mW on the workload, within its limit of 1 mW" power_groups_lane_limit \
+    python3 checks/power_groups.py --run "$cases/power_lane" --level lane --limit-mw 1.0
+expect fail "over the limit of 0.95 mW" power_groups_lane_over \
+    python3 checks/power_groups.py --run "$cases/power_lane" --level lane --limit-mw 0.95
 
 # GDS layers, on GDS of the small lane and its changed copies
 layout_python=${LAYOUT_PYTHON:-python3}
