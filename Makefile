@@ -12,8 +12,9 @@ BUILD := build
 # Speed grade: empty for the standard grade, or the name of a faster one
 # (1g25, the 1.25 GHz grade). A grade builds in folders of its own, from
 # constraints of its own in constraints/GRADE/, and each level's settings
-# read the grade's own file after their own. It starts from the standard
-# grade's synthesis of the same sources, which it does not run again.
+# read the grade's own file after their own. Its sources are release 1.2's
+# with the grade's patches in grades/GRADE/, and it is synthesized with the
+# standard grade's settings and constraints.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 GRADE_CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
@@ -31,6 +32,9 @@ COMMON_TCL := $(wildcard flow/common/*.tcl)
 # A value of a level's setup file, which the level's layout stages source
 # themselves. Synthesis and the checks take it from make.
 setup_value = $(shell env GRADE=$(GRADE) tclsh flow/common/setup_value.tcl $(1) $(2))$(if $(filter-out 0,$(.SHELLSTATUS)),\
+  $(error $(1) gives no $(2)))
+# The standard grade's value, which synthesis takes in every grade
+standard_value = $(shell env GRADE= tclsh flow/common/setup_value.tcl $(1) $(2))$(if $(filter-out 0,$(.SHELLSTATUS)),\
   $(error $(1) gives no $(2)))
 
 .PHONY: all lane lane-synth lane-floorplan lane-place lane-clock lane-route lane-final lane-gds lane-lec \
@@ -59,9 +63,10 @@ endef
 #
 
 LANE_DIR := $(BUILD)/brc_lane$(GRADE_SUFFIX)
-LANE_RTL := rtl/brc_pkg.sv rtl/brc_lane.sv rtl/brc_adc_fifo.sv rtl/brc_halfband.sv rtl/brc_nco_mixer.sv \
+LANE_RTL_FILES := rtl/brc_pkg.sv rtl/brc_lane.sv rtl/brc_adc_fifo.sv rtl/brc_halfband.sv rtl/brc_nco_mixer.sv \
   rtl/brc_xover_fir.sv rtl/brc_trim.sv rtl/brc_sincos.sv rtl/brc_clock_gate.sv rtl/brc_sync.sv \
   rtl/brc_reset_sync.sv
+LANE_RTL := $(if $(GRADE),$(addprefix $(BUILD)/source_$(GRADE)/,$(LANE_RTL_FILES)),$(LANE_RTL_FILES))
 LANE_SDC := $(GRADE_CONSTRAINTS)/brc_lane.flow.sdc
 LANE_SDC_FILES := $(wildcard $(GRADE_CONSTRAINTS)/brc_lane*.sdc)
 LANE_PARAMETERS :=
@@ -70,13 +75,17 @@ LANE_PARAMETERS :=
 LANE_SETUP := flow/brc_lane/setup.tcl
 LANE_VTS := $(call setup_value,$(LANE_SETUP),vts)
 LANE_MACROS := $(call setup_value,$(LANE_SETUP),macros)
-LANE_SYNTH_DONT_USE := $(call setup_value,$(LANE_SETUP),synth_dont_use)
+LANE_SYNTH_VTS := $(call standard_value,$(LANE_SETUP),vts)
+LANE_SYNTH_DONT_USE := $(call standard_value,$(LANE_SETUP),synth_dont_use)
 LANE_STAGE_TCL := $(LANE_SETUP) $(COMMON_TCL) $(if $(GRADE),flow/brc_lane/grade_$(GRADE).tcl)
 
 LANE_ENV := DESIGN=brc_lane EXTRA_LIBERTY= EXTRA_LEF= SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)$(GRADE_ENV)
-LANE_SYNTH_ENV := $(LANE_ENV) VTS='$(LANE_VTS)' MACROS='$(LANE_MACROS)' DONT_USE='$(LANE_SYNTH_DONT_USE)'
+LANE_SYNTH_SDC := constraints/brc_lane.flow.sdc
+LANE_SYNTH_SDC_FILES := $(wildcard constraints/brc_lane*.sdc)
+LANE_SYNTH_ENV := DESIGN=brc_lane EXTRA_LIBERTY= EXTRA_LEF= SDC_FILE=$(LANE_SYNTH_SDC) THREADS=$(THREADS) \
+  VTS='$(LANE_SYNTH_VTS)' MACROS='$(LANE_MACROS)' DONT_USE='$(LANE_SYNTH_DONT_USE)'
 
-LANE_NETLIST := $(BUILD)/brc_lane/synth/brc_lane.v
+LANE_NETLIST := $(LANE_DIR)/synth/brc_lane.v
 LANE_CORNERS := slow typical fast
 LANE_SKEW := $(GRADE_CONSTRAINTS)/brc_lane.skew.tcl
 LANE_FINAL_DIR := $(LANE_DIR)/final
@@ -97,9 +106,9 @@ lane-lec: $(LANE_DIR)/lec/pass
 lane-views: $(LANE_DIR)/views/brc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views/brc_lane_$(corner).lib)
 lane-image: $(LANE_DIR)/place.png $(LANE_FINAL_DIR)/brc_lane.png
 
-# Synthesis, of the standard grade only
-ifeq ($(GRADE),)
-$(LANE_DIR)/keys/synth: $(LANE_RTL) $(LANE_SDC_FILES) $(LANE_SETUP) tools/synth.tcl tools/synth.sh flow/common/kit.tcl \
+# Synthesis, with the standard grade's settings and constraints in every
+# grade
+$(LANE_DIR)/keys/synth: $(LANE_RTL) $(LANE_SYNTH_SDC_FILES) $(LANE_SETUP) tools/synth.tcl tools/synth.sh flow/common/kit.tcl \
   FORCE
 	$(call stage_key,$(LANE_SYNTH_ENV) $(LANE_PARAMETERS))
 
@@ -109,7 +118,6 @@ $(LANE_NETLIST) &: $(LANE_DIR)/keys/synth
 	  PARAMETERS='$(LANE_PARAMETERS)' BLACKBOXES= \
 	  SYNTH_DIR=$(LANE_DIR)/synth $(SYNTH_RUN))
 	@grep -h '^cells\|^registers\|^worst slack' $(LANE_DIR)/synth/results.txt
-endif
 
 # Floorplan
 $(LANE_DIR)/keys/floorplan: $(LANE_NETLIST) $(LANE_SDC_FILES) flow/brc_lane/floorplan.tcl $(LANE_STAGE_TCL) FORCE
@@ -202,7 +210,7 @@ $(LANE_FINAL_DIR)/brc_lane.gds: $(LANE_DIR)/keys/gds
 $(LANE_DIR)/keys/lec: $(LANE_DIR)/place.odb $(LANE_RTL) $(LANE_STAGE_TCL) tools/lec.sh FORCE
 	$(call stage_key,$(LANE_VTS))
 
-$(LANE_DIR)/lec/pass: $(LANE_DIR)/keys/lec $(if $(GRADE),$(LANE_DIR)/hints/stages)
+$(LANE_DIR)/lec/pass: $(LANE_DIR)/keys/lec
 	@rm -f $@
 	$(call logged,$(LANE_DIR)/logs/lec_netlist.log,env VTS='$(LANE_VTS)' \
 	  INPUT_DB=$(LANE_DIR)/place.odb SCAN_OUT_PORT=scan_out OUTPUT_NETLIST=$(LANE_DIR)/lec/netlist/brc_lane.v \
@@ -211,19 +219,7 @@ $(LANE_DIR)/lec/pass: $(LANE_DIR)/keys/lec $(if $(GRADE),$(LANE_DIR)/hints/stage
 	@cat $(LANE_DIR)/logs/lec.log
 	@touch $@
 
-# The proof takes its hints from the synthesis stages. A faster grade copies
-# the standard grade's below its own folder, since the check reads no input
-# from outside it.
-LANE_LEC_HINTS := $(if $(GRADE),hints,synth)/stages
-
-ifneq ($(GRADE),)
-$(LANE_DIR)/hints/stages: $(LANE_NETLIST)
-	@rm -rf $@
-	@mkdir -p $(@D)
-	cp -r $(BUILD)/brc_lane/synth/stages $@
-endif
-
-LANE_LEC = $(LEC_RUN) $(LANE_DIR) $(1) brc_lane $(2) $(LANE_LEC_HINTS) $(THREADS) 'core_clk adc_clk' \
+LANE_LEC = $(LEC_RUN) $(LANE_DIR) $(1) brc_lane $(2) synth/stages $(THREADS) 'core_clk adc_clk' \
   'scan_en=0' 'scan_out' "$$(cat $(LANE_DIR)/lec/netlist/liberty.txt)" $(LANE_RTL)
 
 # Views of the routed lane: LEF abstract and one timing model a corner, each
@@ -351,7 +347,7 @@ endef
 # start from the released lane's routed database, which they leave as it is.
 LANE_ECO_DIR := $(BUILD)/brc_lane_eco
 LANE_ECO_PATCH := eco/brc_lane/running_low.patch
-LANE_ECO_RTL := $(addprefix $(LANE_ECO_DIR)/source/,$(LANE_RTL))
+LANE_ECO_RTL := $(addprefix $(LANE_ECO_DIR)/source/,$(LANE_RTL_FILES))
 LANE_ECO_NETLIST := $(LANE_ECO_DIR)/synth/brc_lane.v
 LANE_ECO_LISTS := running_low running_low_metal
 LANE_ECO_REJECTED := metal_new_cell stale_names
@@ -371,10 +367,10 @@ lane-eco-rejected: $(LANE_ECO_DIR)/rejected/pass
 $(LANE_ECO_DIR)/%: private THREADS := $(LANE_ECO_THREADS)
 
 # Patched sources
-$(LANE_ECO_RTL) &: $(LANE_RTL) $(LANE_ECO_PATCH)
+$(LANE_ECO_RTL) &: $(LANE_RTL_FILES) $(LANE_ECO_PATCH)
 	@rm -rf $(LANE_ECO_DIR)/source
 	@mkdir -p $(LANE_ECO_DIR)/source
-	cp --parents $(LANE_RTL) $(LANE_ECO_DIR)/source
+	cp --parents $(LANE_RTL_FILES) $(LANE_ECO_DIR)/source
 	patch -p1 -d $(LANE_ECO_DIR)/source < $(LANE_ECO_PATCH)
 
 # Synthesis of the patched sources
@@ -520,11 +516,11 @@ ci-top-early: $(TOP_NETLIST) lane-views
 # ci-top-eco-bench runs on the top; the lane's own run under the patched
 # bench is left to the sign-off.
 .PHONY: ci-grade-bench ci-grade-early
-ci-grade-bench: top-eco-source
+ci-grade-bench: grade-source
 	signoff run signoff/brc_lane_1g25.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/brc_lane_1g25.bench
 	signoff run signoff/brc_top_1g25.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/brc_top_1g25.bench
 
-ci-grade-early: lane-synth top-eco-synth
+ci-grade-early: top-eco-synth grade-source
 	$(MAKE) --no-print-directory GRADE=1g25 ci-lane-early ci-top-early
 
 CI_STEPS := check-model check-bench check-bench-eco ci-lane-bench ci-top-bench ci-top-eco-bench ci-grade-bench ci-lane \
@@ -564,7 +560,8 @@ SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-eco check-routed-eco top-e
 GRADE_SIGNOFF_STEPS := signoff-lane signoff-top top-ir-routed
 
 # Both grades run side by side, each step after the one before it, once the
-# standard grade's synthesis that the faster grade starts from is built.
+# standard grade's top synthesis that the faster grade starts from and the
+# faster grade's sources are built.
 # Every step runs, each grade's output goes to a log of its own, and a
 # failure shows at the end.
 signoff_steps = failed=""; \
@@ -573,7 +570,7 @@ signoff_steps = failed=""; \
   done; \
   if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-signoff: lane-synth top-eco-synth
+signoff: top-eco-synth grade-source
 	@mkdir -p $(BUILD)/logs
 	@echo "signoff: the standard grade in $(BUILD)/logs/signoff.log, the 1.25 GHz grade in $(BUILD)/logs/signoff_1g25.log"
 	@( $(call signoff_steps,$(SIGNOFF_STEPS),) ) > $(BUILD)/logs/signoff.log 2>&1 & standard=$$!; \

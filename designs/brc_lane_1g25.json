@@ -1,17 +1,17 @@
 {
   "top": "brc_lane",
   "files": [
-    "build/brc_top_eco/source/rtl/brc_pkg.sv",
-    "build/brc_top_eco/source/rtl/brc_clock_gate.sv",
-    "build/brc_top_eco/source/rtl/brc_sync.sv",
-    "build/brc_top_eco/source/rtl/brc_reset_sync.sv",
-    "build/brc_top_eco/source/rtl/brc_adc_fifo.sv",
-    "build/brc_top_eco/source/rtl/brc_halfband.sv",
-    "build/brc_top_eco/source/rtl/brc_sincos.sv",
-    "build/brc_top_eco/source/rtl/brc_nco_mixer.sv",
-    "build/brc_top_eco/source/rtl/brc_xover_fir.sv",
-    "build/brc_top_eco/source/rtl/brc_trim.sv",
-    "build/brc_top_eco/source/rtl/brc_lane.sv"
+    "build/source_1g25/rtl/brc_pkg.sv",
+    "build/source_1g25/rtl/brc_clock_gate.sv",
+    "build/source_1g25/rtl/brc_sync.sv",
+    "build/source_1g25/rtl/brc_reset_sync.sv",
+    "build/source_1g25/rtl/brc_adc_fifo.sv",
+    "build/source_1g25/rtl/brc_halfband.sv",
+    "build/source_1g25/rtl/brc_sincos.sv",
+    "build/source_1g25/rtl/brc_nco_mixer.sv",
+    "build/source_1g25/rtl/brc_xover_fir.sv",
+    "build/source_1g25/rtl/brc_trim.sv",
+    "build/source_1g25/rtl/brc_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -25,19 +25,19 @@
   "bench": {
     "top": "brc_tb",
     "files": [
-      "build/brc_top_eco/source/rtl/brc_clock_mux.sv",
-      "build/brc_top_eco/source/rtl/brc_coef_ram.sv",
-      "build/brc_top_eco/source/rtl/brc_skew_ram.sv",
-      "build/brc_top_eco/source/rtl/brc_corr_ram.sv",
-      "build/brc_top_eco/source/rtl/brc_cfg.sv",
-      "build/brc_top_eco/source/rtl/brc_status.sv",
-      "build/brc_top_eco/source/rtl/brc_coef_loader.sv",
-      "build/brc_top_eco/source/rtl/brc_align.sv",
-      "build/brc_top_eco/source/rtl/brc_corr.sv",
-      "build/brc_top_eco/source/rtl/brc_trim_loop.sv",
-      "build/brc_top_eco/source/rtl/brc_top.sv",
-      "build/brc_top_eco/source/tb/brc_model_pkg.sv",
-      "build/brc_top_eco/source/tb/brc_tb.sv"
+      "build/source_1g25/rtl/brc_clock_mux.sv",
+      "build/source_1g25/rtl/brc_coef_ram.sv",
+      "build/source_1g25/rtl/brc_skew_ram.sv",
+      "build/source_1g25/rtl/brc_corr_ram.sv",
+      "build/source_1g25/rtl/brc_cfg.sv",
+      "build/source_1g25/rtl/brc_status.sv",
+      "build/source_1g25/rtl/brc_coef_loader.sv",
+      "build/source_1g25/rtl/brc_align.sv",
+      "build/source_1g25/rtl/brc_corr.sv",
+      "build/source_1g25/rtl/brc_trim_loop.sv",
+      "build/source_1g25/rtl/brc_top.sv",
+      "build/source_1g25/tb/brc_model_pkg.sv",
+      "build/source_1g25/tb/brc_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_lane0",
@@ -55,7 +55,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/brc_top_eco/source/tb/brc_model_pkg.sv",
+  "model": "build/source_1g25/tb/brc_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/1g25/brc_lane.flow.sdc"]},

@@ -191,3 +191,29 @@ $(TOP_ECO_PICTURE): $(TOP_ECO_DIR)/$(TOP_ECO_CHANGE)/final/brc_top.def $(TOP_ECO
 
 clean-top-eco:
 	rm -rf $(TOP_ECO_DIR)
+
+#
+# Sources of the 1.25 GHz grade
+#
+
+# Release 1.2's patched copy with the grade's own patches, for the grade's
+# builds, which read it and make none of it. The top's synthesis stays
+# release 1.2's, so the patches may touch only the lane's files; the lane
+# itself enters the top's synthesis as a black box.
+GRADE_SOURCE_DIR := $(BUILD)/source_1g25
+GRADE_PATCHES := $(sort $(wildcard grades/1g25/*.patch))
+GRADE_SOURCE_COPY := $(addprefix $(GRADE_SOURCE_DIR)/,$(TOP_ECO_SOURCES))
+
+.PHONY: grade-source
+grade-source: $(GRADE_SOURCE_COPY)
+
+$(GRADE_SOURCE_COPY) &: $(TOP_ECO_COPY) $(GRADE_PATCHES)
+	@rm -rf $(GRADE_SOURCE_DIR)
+	@mkdir -p $(GRADE_SOURCE_DIR)
+	cd $(TOP_ECO_DIR)/source && cp --parents $(TOP_ECO_SOURCES) $(abspath $(GRADE_SOURCE_DIR))
+	for patch in $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCE_DIR) < $$patch || exit 1; done
+	@for file in $(TOP_RTL_FILES); do \
+	  if [ "$$file" != rtl/brc_lane.sv ] && ! cmp -s $(TOP_ECO_DIR)/source/$$file $(GRADE_SOURCE_DIR)/$$file; then \
+	    echo "grade-source: the grade's patches change the top's own $$file"; exit 1; \
+	  fi; \
+	done

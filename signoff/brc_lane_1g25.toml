@@ -1,13 +1,14 @@
 # Wetaskiwin-BRC band lane, 1.25 GHz grade: the implementation's sign-off
-# configuration. The grade starts from the standard grade's synthesis of the
-# same sources and is laid out with constraints of its own.
+# configuration. The grade's sources are release 1.2's with the grade's
+# patches, synthesized with the standard grade's settings and laid out with
+# constraints of its own.
 
 include = "signoff/brc_lane.limits.toml"
 name = "brc_lane_1g25"
 design = "designs/brc_lane_1g25.json"
 
 [files]
-synth = "build/brc_lane/synth/brc_lane.v"
+synth = "build/brc_lane_1g25/synth/brc_lane.v"
 def = "build/brc_lane_1g25/final/brc_lane.def"
 gds = "build/brc_lane_1g25/final/brc_lane.gds"
 
@@ -86,8 +87,8 @@ reason = "FIFO pointers in Gray code, one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.writer_alive*", "u_fifo.reader_run*", "u_fifo.overflow_toggle*"]
-reason = "run flags of the reset handshake and the overflow toggle, each held for many cycles"
+from = ["u_fifo.writer_alive*", "u_fifo.writer_idle*", "u_fifo.reader_run*", "u_fifo.overflow_toggle*"]
+reason = "run and idle flags of the reset handshake and the overflow toggle, each held for many cycles"
 
 [[crossing]]
 scheme = "qualified"

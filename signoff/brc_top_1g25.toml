@@ -1,7 +1,7 @@
 # Wetaskiwin-BRC top level, 1.25 GHz grade: the implementation's sign-off
-# configuration. The grade has the function of release 1.2 and starts from
-# the standard grade's synthesis of its patched sources. Its lane is the
-# grade's own.
+# configuration. The grade's sources are release 1.2's with the grade's
+# patches, which touch only the lane, and the top starts from the standard
+# grade's synthesis of release 1.2's sources. Its lane is the grade's own.
 
 include = ["signoff/brc_top.limits.toml", "signoff/brc_top.shared.toml"]
 name = "brc_top_1g25"

@@ -9,7 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Core size
 # The core holds the cells with their scan flops at 58%. Width over height
-# is 1 to 0.8, so that two columns of four lanes make the top's array.
+# is 1 to 0.8, so that two columns of four lanes make the top's array. A
+# grade whose settings give the core's size keeps the standard grade's
+# outline.
 set utilization 0.58
 set aspect 0.8
 set site_width 0.054
@@ -17,11 +19,15 @@ set row_height 0.27
 set margin 1.08
 
 set cell_area [scan_cell_area]
-set core_area [expr {$cell_area / $utilization}]
-set sites [expr {round(sqrt($core_area / $aspect) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set rows [expr {round($core_area / $core_width / $row_height)}]
-set core_height [expr {$rows * $row_height}]
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {$cell_area / $utilization}]
+  set sites [expr {round(sqrt($core_area / $aspect) / $site_width)}]
+  set core_width [expr {$sites * $site_width}]
+  set rows [expr {round($core_area / $core_width / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+}
 puts [format "floorplan: cells with scan flops %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 

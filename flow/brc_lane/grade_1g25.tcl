@@ -7,6 +7,10 @@
 lappend vts SL
 lappend dont_use *_ASAP7_75t_SL
 
+# Floorplan
+# The standard grade's core, in um, so that the lane keeps its outline
+set core_size {73.332 58.590}
+
 # SLVT stages
 # Ceiling in % of the logic cells, window in ps above the worst endpoint
 # that each round takes, and rounds. After placement the setup margin at
