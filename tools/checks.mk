@@ -16,3 +16,6 @@ MODEL_TEST_SIM = $(SIM) sim --threads 2 --build-threads 2 --top brc_model_test
 
 # The bench with the internal assertions bound into the RTL, in four states
 BENCH_ASSERTIONS_SIM = $(SIM) sim --threads 2 --build-threads 2 --top brc_tb --seed 1
+
+# Worst paths by class at a speed grade's period, on four threads
+GRADE_PATHS_PNR_RUN = $(PNR) -exit -no_init -no_splash -threads 4
