@@ -231,3 +231,104 @@ check-routed:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+#
+# Release 1.2 at a faster grade's period
+#
+
+# The routed lane and the routed top of release 1.2, the top after its
+# metal-only ECO, each with its sign-off run's netlist and parasitics, timed
+# with the grade's constraints: the lane alone, the top with the lanes as
+# their views, and the two flat. The grade's placed databases are timed
+# too, with ideal clocks and parasitics estimated from placement. Every
+# endpoint's worst path goes into a class of checks/path_classes.tcl.
+GRADE_PATHS_DIR := $(BUILD)/grade_paths
+GRADE_RELEASED_LANE := $(BUILD)/lane_signoff/full
+GRADE_RELEASED_TOP := $(BUILD)/top_eco_signoff/full
+GRADE_RELEASED_LANE_DEF := $(BUILD)/brc_lane/final/brc_lane.def
+GRADE_RELEASED_TOP_DEF := $(BUILD)/brc_top_eco/status_clear/final/brc_top.def
+GRADE_RELEASED_VIEWS := $(BUILD)/brc_lane/views
+GRADE_PATHS_RUNS := $(foreach level,lane top flat,$(foreach mode,func shift,$(level).$(mode).slow $(level).$(mode).fast)) \
+  $(foreach level,placed_lane placed_top placed_flat,$(level).func.slow $(level).shift.slow)
+
+# Each run is LEVEL.MODE.CORNER
+grade_run_level = $(word 1,$(subst ., ,$(1)))
+grade_run_mode = $(word 2,$(subst ., ,$(1)))
+grade_run_corner = $(word 3,$(subst ., ,$(1)))
+grade_spef_tag = $(if $(filter fast,$(1)),FF,SS)
+
+GRADE_LANE_SIGNOFF_NETLIST := $(GRADE_RELEASED_LANE)/layout/final.v
+GRADE_TOP_SIGNOFF_NETLIST := $(GRADE_RELEASED_TOP)/layout/final.v
+GRADE_PLACED_SPEF := $(GRADE_PATHS_DIR)/parasitics
+
+grade_env_lane = DESIGN=brc_lane MACROS= NETLISTS=$(GRADE_LANE_SIGNOFF_NETLIST) \
+  SPEF=$(GRADE_RELEASED_LANE)/parasitics/$(call grade_spef_tag,$(2)).spef BLOCK_SPEFS= BLOCK_VIEWS= BLOCK_CONSTRAINTS= \
+  SDC_FILE=$(GRADE_CONSTRAINTS)/brc_lane.$(1).sdc CLOCKS=propagated \
+  PARASITICS_SOURCE='brc_lane extracted by the sign-off run in $(GRADE_RELEASED_LANE)'
+grade_env_top = DESIGN=brc_top MACROS='$(TOP_MACROS)' NETLISTS=$(GRADE_TOP_SIGNOFF_NETLIST) \
+  SPEF=$(GRADE_RELEASED_TOP)/parasitics/$(call grade_spef_tag,$(2)).spef BLOCK_SPEFS= \
+  BLOCK_VIEWS='brc_lane $(GRADE_RELEASED_VIEWS)/brc_lane_$(2).lib' BLOCK_CONSTRAINTS= \
+  SDC_FILE=$(GRADE_CONSTRAINTS)/brc_top.$(1).sdc CLOCKS=propagated \
+  PARASITICS_SOURCE='brc_top extracted by the sign-off run in $(GRADE_RELEASED_TOP), lanes by their views'
+grade_env_flat = DESIGN=brc_top MACROS='$(TOP_MACROS)' NETLISTS='$(GRADE_TOP_SIGNOFF_NETLIST) $(GRADE_LANE_SIGNOFF_NETLIST)' \
+  SPEF=$(GRADE_RELEASED_TOP)/parasitics/$(call grade_spef_tag,$(2)).spef \
+  BLOCK_SPEFS='brc_lane $(GRADE_RELEASED_LANE)/parasitics/$(call grade_spef_tag,$(2)).spef' BLOCK_VIEWS= \
+  BLOCK_CONSTRAINTS='brc_lane $(GRADE_CONSTRAINTS)/brc_lane.common.sdc' SDC_FILE=$(GRADE_CONSTRAINTS)/brc_top.$(1).sdc \
+  CLOCKS=propagated PARASITICS_SOURCE='both levels extracted by their sign-off runs'
+grade_env_placed_lane = DESIGN=brc_lane MACROS= NETLISTS=$(LANE_DIR)/place.v SPEF=$(GRADE_PLACED_SPEF)/brc_lane.spef \
+  BLOCK_SPEFS= BLOCK_VIEWS= BLOCK_CONSTRAINTS= SDC_FILE=$(GRADE_CONSTRAINTS)/brc_lane.$(1).sdc CLOCKS=ideal \
+  PARASITICS_SOURCE='$(LANE_DIR)/place.odb estimated from placement'
+grade_env_placed_top = DESIGN=brc_top MACROS='$(TOP_MACROS)' NETLISTS=$(TOP_DIR)/place.v \
+  SPEF=$(GRADE_PLACED_SPEF)/brc_top.spef BLOCK_SPEFS= BLOCK_VIEWS='brc_lane $(TOP_LANE_LIB_slow)' BLOCK_CONSTRAINTS= \
+  SDC_FILE=$(GRADE_CONSTRAINTS)/brc_top.$(1).sdc CLOCKS=ideal \
+  PARASITICS_SOURCE='$(TOP_DIR)/place.odb estimated from placement, lanes by their views'
+grade_env_placed_flat = DESIGN=brc_top MACROS='$(TOP_MACROS)' NETLISTS='$(TOP_DIR)/place.v $(LANE_DIR)/place.v' \
+  SPEF=$(GRADE_PLACED_SPEF)/brc_top.spef BLOCK_SPEFS='brc_lane $(GRADE_PLACED_SPEF)/brc_lane.spef' BLOCK_VIEWS= \
+  BLOCK_CONSTRAINTS='brc_lane $(GRADE_CONSTRAINTS)/brc_lane.common.sdc' SDC_FILE=$(GRADE_CONSTRAINTS)/brc_top.$(1).sdc \
+  CLOCKS=ideal PARASITICS_SOURCE='both placed levels estimated from placement'
+
+grade_paths_run = env VTS='$(LANE_VTS)' MODE=$(call grade_run_mode,$(1)) CORNER=$(call grade_run_corner,$(1)) \
+  $(call grade_env_$(call grade_run_level,$(1)),$(call grade_run_mode,$(1)),$(call grade_run_corner,$(1))) \
+  BLOCK_MODULE=brc_lane PATH_CLASSES=checks/path_classes.tcl RUN_NAME=$(1) \
+  WORK_DIR=$(GRADE_PATHS_DIR)/$(call grade_run_level,$(1)) \
+  $(GRADE_PATHS_PNR_RUN) checks/grade_paths.tcl
+
+# Slack into and out of each scheduled offset of the released layout with
+# the grade's period, for the budgets of the offsets
+grade_offsets_run = env VTS='$(LANE_VTS)' MODE=func CORNER=slow $(call grade_env_flat,func,slow) BLOCK_MODULE=brc_lane \
+  SCHEDULES='brc_top $(TOP_SKEW) brc_lane $(LANE_SKEW)' WORK_DIR=$(GRADE_PATHS_DIR)/offsets \
+  $(GRADE_PATHS_PNR_RUN) checks/offset_slack.tcl
+
+# The summary's tables: the offsets whose paths in and out a selection of
+# checks/path_classes.tcl names, and the classes of port paths
+GRADE_SUMMARY_TABLES := --offset "u_align*.u_skew_ram_*.u_macro/rclk=skew-buffer read" \
+  --offset "u_mixer.accumulator=NCO accumulator" --offset "u_trim_loop.partial=trim loop partial sums" \
+  --port-class "configuration inputs" --port-class "configuration outputs" --port-class "channel outputs" \
+  --port-class "ADC inputs"
+
+.PHONY: grade-paths
+grade-paths:
+	@test -n "$(GRADE)" || { echo "grade-paths: name a grade, as in make GRADE=1g25 grade-paths"; exit 2; }
+	@cmp -s $(GRADE_RELEASED_LANE)/layout/final.def $(GRADE_RELEASED_LANE_DEF) || \
+	  { echo "grade-paths: $(GRADE_RELEASED_LANE) is not the sign-off of $(GRADE_RELEASED_LANE_DEF)"; exit 2; }
+	@cmp -s $(GRADE_RELEASED_TOP)/layout/final.def $(GRADE_RELEASED_TOP_DEF) || \
+	  { echo "grade-paths: $(GRADE_RELEASED_TOP) is not the sign-off of $(GRADE_RELEASED_TOP_DEF)"; exit 2; }
+	@rm -rf $(GRADE_PATHS_DIR)
+	@mkdir -p $(GRADE_PATHS_DIR)/logs $(GRADE_PATHS_DIR)/offsets \
+	  $(addprefix $(GRADE_PATHS_DIR)/,$(sort $(foreach run,$(GRADE_PATHS_RUNS),$(call grade_run_level,$(run)))))
+	$(call logged,$(GRADE_PATHS_DIR)/logs/parasitics_lane.log,env VTS='$(LANE_VTS)' MACROS= EXTRA_LIBERTY= \
+	  INPUT_DB=$(LANE_DIR)/place.odb OUTPUT_SPEF=$(GRADE_PLACED_SPEF)/brc_lane.spef $(GRADE_PATHS_PNR_RUN) checks/parasitics.tcl)
+	$(call logged,$(GRADE_PATHS_DIR)/logs/parasitics_top.log,env VTS='$(LANE_VTS)' MACROS='$(TOP_MACROS)' \
+	  EXTRA_LIBERTY=$(TOP_LANE_LIB_slow) INPUT_DB=$(TOP_DIR)/place.odb OUTPUT_SPEF=$(GRADE_PLACED_SPEF)/brc_top.spef \
+	  $(GRADE_PATHS_PNR_RUN) checks/parasitics.tcl)
+	@failed=0; \
+	$(foreach run,$(GRADE_PATHS_RUNS),echo "[grade paths] $(run)"; \
+	  $(call grade_paths_run,$(run)) > $(GRADE_PATHS_DIR)/logs/$(run).log 2>&1 || failed=1; \
+	  sed -n '/^grade paths /,$$p' $(GRADE_PATHS_DIR)/logs/$(run).log | grep -v '^wrote ' || tail -5 $(GRADE_PATHS_DIR)/logs/$(run).log;) \
+	echo "[offset slack] func.slow"; \
+	$(grade_offsets_run) > $(GRADE_PATHS_DIR)/logs/offsets.func.slow.log 2>&1 || failed=1; \
+	sed -n '/^offset slack /,$$p' $(GRADE_PATHS_DIR)/logs/offsets.func.slow.log | grep -v '^wrote ' || \
+	  tail -5 $(GRADE_PATHS_DIR)/logs/offsets.func.slow.log; \
+	test $$failed -eq 0
+	python3 checks/grade_summary.py --work $(GRADE_PATHS_DIR) --offsets $(GRADE_PATHS_DIR)/offsets/func.slow.csv \
+	  $(GRADE_SUMMARY_TABLES) --output $(GRADE_PATHS_DIR)/summary.txt $(GRADE_PATHS_RUNS)

@@ -227,6 +227,32 @@ expect error "no func.fast table" offset_table_missing \
     python3 checks/offset_table.py --module timing_block --output "$work/timing_block.offsets.csv" \
     "$work/timing_good/func.slow.csv"
 
+# Worst paths by class at a tight period, and their summary
+grade_paths() {
+    local folder=$1 classes=$2 level=$3
+    shift 3
+    mkdir -p "$work/$folder/$level"
+    timing grade_paths "$folder" PATH_CLASSES="$classes" WORK_DIR="$work/$folder/$level" RUN_NAME="$level.func.slow" "$@"
+}
+
+sed '/port out_b/d' "$cases/timing_classes.tcl" >"$work/timing_classes_no_output.tcl"
+expect pass "every endpoint down to 200 ps in a class" grade_paths_good \
+    grade_paths timing_tight_clock "$cases/timing_classes.tcl" flat VTS="R SL"
+expect pass "-42.9 ps, top reg capture/QN to top port out_b" grade_paths_selection \
+    grade_paths timing_tight_clock "$cases/timing_classes.tcl" flat VTS="R SL"
+expect fail "endpoints in no class, such as top reg capture/QN to top port out_b" grade_paths_unclassified \
+    grade_paths timing_tight_clock "$work/timing_classes_no_output.tcl" unclassified
+expect error "cannot read" grade_paths_no_classes grade_paths timing_tight_clock "$work/missing.tcl" missing
+expect error "cannot read" grade_paths_no_view \
+    grade_paths timing_tight_clock "$cases/timing_classes.tcl" view BLOCK_VIEWS="timing_block $work/missing.lib"
+# The summary joins the offset table of the good case to the selections of the tight one
+expect pass "+335.1  +257.1  +592.2" grade_summary \
+    python3 checks/grade_summary.py --work "$work/timing_tight_clock" --offsets "$work/timing_good/func.slow.csv" \
+    --offset "capture=capture" --port-class output --output "$work/grade_summary.txt" flat.func.slow
+expect error "cannot read" grade_summary_missing \
+    python3 checks/grade_summary.py --work "$work/missing" --offsets "$work/timing_good/func.slow.csv" \
+    --offset "capture=capture" --output "$work/grade_summary.txt" flat.func.slow
+
 # Scan shift
 scan_shift() {
     local name=$1

@@ -70,6 +70,15 @@ foreach file [concat [kit_liberty $corner $::env(VTS)] [lmap macro $::env(MACROS
   captured { read_liberty $file }
 }
 
+# Block views
+# A block may be timed by its Liberty view instead of flat, as the top's
+# sign-off times the lanes. BLOCK_VIEWS pairs each such module with its view.
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : {}}]
+foreach {module file} $block_views {
+  required_file $file
+  captured { read_liberty $file }
+}
+
 # Netlists
 # Every cell must come from a library or a netlist, so that no block is
 # left empty.
@@ -130,7 +139,7 @@ foreach line [lrange [split $report \n] 1 end] {
   } else {
     unreadable "cannot read the unannotated driver $name"
   }
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     continue
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
@@ -145,17 +154,36 @@ if {[llength $loaded_without] > 0} {
 # Constraints
 # A bound that the top sets on a block's pin has no endpoint when the
 # block is flat, and the paths through that pin are timed to the block's
-# registers instead. Any other warning stops the check.
+# registers instead. A block timed by its view cannot tell that two of its
+# pins switch together or that a tied pin holds gates inside it, and the
+# timer says so for the view's pins (STA-3792 and STA-3793), which the flat
+# run covers. Any other warning stops the check.
 if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
 required_file $::env(SDC_FILE)
-set block_modules [dict keys [concat $::env(BLOCK_SPEFS) $::env(BLOCK_CONSTRAINTS)]]
+set block_modules [dict keys [concat $::env(BLOCK_SPEFS) $::env(BLOCK_CONSTRAINTS) $block_views]]
+
+proc view_pins {names} {
+  foreach name [split $names ,] {
+    if {![regexp {^\s*([^/\s]+)/\S+$} $name -> instance] || [get_cells -quiet $instance] eq ""
+        || [get_property [get_cells $instance] ref_name] ni [dict keys $::block_views]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set block_pin_bounds 0
+set view_notes 0
 foreach line [warnings [captured { read_sdc $::env(SDC_FILE) }]] {
   if {[regexp {STA-3440.*no path can end at '([^'/]+)/[^'/]+'} $line -> instance]
       && [get_cells -quiet $instance] ne "" && [get_property [get_cells $instance] ref_name] in $block_modules} {
     incr block_pin_bounds
+    continue
+  }
+  if {[regexp {STA-379[23]\][^:]*: (.*?)(?: and \d+ more)?\.$} $line -> names] && [view_pins $names]} {
+    incr view_notes
     continue
   }
   unreadable "constraints: $line"
@@ -238,3 +266,6 @@ foreach note [lsort -unique $spef_notes] {
 }
 puts "    constraints: [file tail $::env(SDC_FILE)], $block_exceptions block exceptions applied,\
   $block_pin_bounds bounds on block pins and $block_port_lines on block ports left to the top"
+if {$view_notes > 0} {
+  puts "    constraints: $view_notes notes on pins of the blocks' views, which the views cannot model"
+}
