@@ -359,3 +359,15 @@ on it is the commit whose tree the run built.
      - 19,574 and 55,273
      - 2,733 and 7,191
      - *Run 28: release 1.2 from a clean clone*
+   * - 29
+     - ``3899053``
+     - both
+     - release 1.2 timed at 800 ps with the 1.25 GHz grade's constraints, its paths by class; no layout
+     - -101.0 lane, -105.2 top, -104.4 flat (at 800 ps)
+     - -23,491 lane, -44,145 top
+     - +6.4 lane, +10.7 top, +4.6 flat (fast)
+     -
+     -
+     - 19,574 and 55,273
+     -
+     - *Run 29: release 1.2 timed at 800 ps*
