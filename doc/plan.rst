@@ -605,3 +605,355 @@ spares. Release 1.2 wired 11 logic spares and one tie cell of the top, in
 clusters 31, 39, 40 and 47 beside the configuration block, so its list
 gives 397 logic spares, the 51 flops among them, and 101 tie cells (498
 cells, run 27). The lane did not change.
+
+Speed grade 1.25 GHz
+--------------------
+
+The 1.25 GHz grade (``1g25``) has the function of release 1.2 and runs
+``core_clk`` at 800 ps and ``adc_clk0..7`` at 1600 ps. Every limit of the
+requirements holds as written, and the absolute figures keep their values
+at 800 ps: the port budgets against the mean clock arrival (520 ps for
+``cfg_*`` in and out, 375 ps for ``out_*``, 850 ps for ``adc_data*``), the
+clock uncertainty of 30 ps for setup and 10 ps for hold, the bound of
+150 ps on a scheduled offset, the insertion limits (600 ps from the top's
+pin, 350 ps inside a lane and from an ``adc_clk`` pin) and the skew limits
+(80 ps in a lane, 100 ps across the hierarchy). The lane keeps 40% of the
+core period on each side of its pins (320 ps) and leaves 480 ps to the top.
+
+``make GRADE=1g25`` lays the grade out in ``build/brc_lane_1g25`` and
+``build/brc_top_1g25`` from the standard grade's synthesis, with the
+constraints of ``constraints/1g25/`` and an SLVT stage between placement
+and the clock trees. Its sign-off configurations are
+``signoff/brc_lane_1g25.toml`` and ``signoff/brc_top_1g25.toml``, named
+``brc_lane_1g25`` and ``brc_top_1g25``. The standard grade stays as
+released.
+
+Release 1.2 at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 29 timed the routed lane and the ECO'd routed top of release 1.2 with
+the grade's constraints, on their sign-off netlists and parasitics: the
+lane alone, the top with the lanes' views as its sign-off times it, and
+both flat (``make GRADE=1g25 grade-paths``). Every endpoint's worst path
+was sorted into a class, and the worst path of each class was timed again
+with its cells swapped to their SLVT twins, which measures what SLVT on
+that path alone can buy.
+
+Every register-to-register setup slack is that of release 1.2 less
+141.2 ps, and the lane's port paths lose 56.5 ps. Hold does not depend on
+the period and keeps its value. At the slow corner the lane's worst setup
+is -101.0 ps and the top's -105.2 ps (-104.4 ps flat), and 413 of the
+lane's endpoints fail, 939 of the top's and 4,273 flat. The thinnest hold
+at the fast corner is +4.6 ps flat, at ``cfg_out_data[19]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 9 9 32
+
+   * - class
+     - worst path at 800 ps
+     - slack (ps)
+     - with SLVT (ps)
+     - fix
+   * - crossover FIR
+     - ``u_fir.active_taps[2][3]`` to ``u_fir.products_odd[2][23]``, the
+       tap product; the sums into ``u_fir.filtered_odd`` follow at -90.9
+     - -101.0
+     - +8.2
+     - SLVT on the products' and the sums' paths, and sizing
+   * - half-band
+     - ``u_halfband.decimated_q[0][0]`` to ``u_halfband.outer_q[11]``
+     - -99.4
+     - +22.6
+     - SLVT on the path
+   * - NCO mixer and trim
+     - ``u_trim.gain[2]`` to ``u_trim.product_odd[5]``
+     - -98.1
+     - +10.8
+     - SLVT on the path, and sizing
+   * - NCO accumulator
+     - ``u_mixer.accumulator[1]`` to ``u_mixer.phase_odd[8]`` (out);
+       ``u_mixer.step[0]`` to ``u_mixer.accumulator[30]`` (in, -81.8); its
+       own loop -50.3
+     - -99.0
+     - +19.2 (in +71.4, loop +106.7)
+     - SLVT on the loop and on both sides; the schedule splits the rest
+       (budget below)
+   * - lane's port budgets (320 ps)
+     - ``coef_write`` to the shadow taps' clock gates; the outputs keep
+       +65.8
+     - -1.1
+     - +59.2
+     - SLVT on the gate enables' path; the split stays
+   * - lanes' buses across their pins
+     - ``u_cfg.g_lane[4].step[4]`` to the lane's ``u_mixer.step[4]``
+       (flat); coefficients into the lanes -57.0, samples into
+       ``lane_pair`` -40.1, status -54.5
+     - -64.4
+     - +92.3
+     - SLVT on the top's side; fewer hold buffers inside the lanes (below)
+   * - configuration inputs
+     - ``cfg_in_data[21]`` to ``u_cfg.in_data[21]``, with 173.8 ps of hold
+       buffers; -104.4 flat
+     - -105.2
+     - -63.4
+     - the grade's limit: no cut of the path closes it (port windows below)
+   * - configuration outputs
+     - ``u_cfg.cfg_in_ready`` to ``cfg_in_ready`` (flat); -42.6 in the
+       top's own timing
+     - -78.6
+     - -2.2
+     - SLVT and sizing on the path; its wire alone cannot give it
+   * - channel outputs
+     - ``u_status.out_valid[2]`` to ``out_valid2`` (flat), 340 ps of
+       repeaters to the east edge; -37.8 in the top's own timing
+     - -73.9
+     - +20.7
+     - the port register beside its pin, and SLVT
+   * - ADC inputs (flat)
+     - ``adc_data1[13]`` to the lane's ``u_fifo.captured[13]``, with
+       439.7 ps of hold buffers
+     - -38.9
+     - +54.9
+     - fewer hold buffers, or SLVT on the path
+   * - skew-buffer read into the output register
+     - ``u_align3.u_skew_ram_high.u_macro`` read data to
+       ``u_align3.out_data[2]``
+     - -91.5
+     - +61.4
+     - SLVT on the half-word select and the two-band sum, with the read
+       clock's offset (budget below)
+   * - skew-buffer read address and enable
+     - ``u_align1.write_address[0]`` to the macro's ``raddr_in``
+     - -58.9
+     - +179.1
+     - SLVT on the address adder, kept off its short paths (hold +12.4)
+   * - correlator accumulators
+     - ``u_corr.product[4][1]`` to ``u_corr.accumulator[2][40]``; own loop
+       -83.4
+     - -100.5
+     - +85.0 (loop +102.9)
+     - SLVT on the path and the loop
+   * - correlator tone phases
+     - ``u_cfg.g_tone[3].step[0]`` to ``u_corr.tone_phase[122]``; own loop
+       -91.8
+     - -98.7
+     - +101.7 (loop +102.5)
+     - SLVT on the path and the loop
+   * - correlator products
+     - ``u_corr.u_sincos_even.cosine[1]`` to ``u_corr.product[4][23]``
+     - -93.2
+     - +12.1
+     - SLVT on the path, and sizing
+   * - trim loop
+     - ``u_trim_loop.cross_sum[0]`` to ``u_trim_loop.cross_sum[36]``; the
+       partial sums' own loop -86.6
+     - -94.2
+     - +94.2 (loop +131.9)
+     - SLVT on the path and the loop, with the partial sums' offset
+       (budget below)
+   * - coefficient loader
+     - ``u_coef_loader.trim_factor[2]`` to ``u_coef_loader.product[14]``
+     - -78.3
+     - +18.3
+     - SLVT on the path, and sizing
+   * - configuration and status registers
+     - ``u_coef_loader.channel[0]`` to ``u_cfg.bad_headers[1]``
+     - -75.0
+     - +181.4
+     - SLVT on the path
+
+The slack is that of the top's own timing, flat where that is worse, and
+the lane's classes read the same alone and flat. The lane's FIFO and
+control (+44.2 ps), the skew buffers' writes and the paths from the lane
+pairs into them (+46.5 ps) need nothing. Shift mode keeps over 180 ps of
+setup everywhere.
+
+SLVT serves nearly every class, but with 8 to 23 ps to spare on the lane's
+datapath, the correlator's products and the coefficient loader, where
+sizing must add to it. The grade's first lane layout bears this out: at
+placement it read -79.4 ps with ideal clocks, its SLVT stage swapped 2,944
+cells (16.0%) for +40.2 ps, and the flow's final stage closed at +10.0 ps
+with hold at +13.2 ps. The clock stage's repair, which may not choose
+SLVT, changed the threshold voltage of 3,506 of the lane's cells and of
+16,460 of the top's, and the SLVT cells fell to 1,433 in the lane (7.2% at
+its final stage) and to 513 in the top (1.1%). The grade's flow should keep
+the SLVT stage's cells through the later repairs, or swap again after the
+clock trees, so that the gain stays where it was placed. Every figure of
+the grade's first layout here is from its stage reports, read in run 29.
+
+Hold is where SLVT must stay away. The memories' inputs keep +10.7 ps
+(skew-buffer writes) and +12.4 ps (read address) at the fast corner, and
+SLVT on their short paths takes them to -3.4 and -6.7 ps (run 29). The
+lanes' coefficient and NCO setting pins carry about 150 ps of hold buffers
+inside each lane, set by the lane's own input budget of 0 ps from the mean
+arrival, while flat they keep +54.9 and +64.4 ps of hold. Part of them can
+go once the lane's hold budget at those pins counts the top's wire.
+
+Offset budgets
+~~~~~~~~~~~~~~
+
+An offset only moves slack between the paths into and out of its sinks,
+so the sum of the two is the budget that logic must cover. At 800 ps each
+sum is that of the schedule tables less twice 141.2 ps. The built sums are
+those of the paths as built, and the balanced sums take each sink's own
+offset out, which lowers them where the worst path in and the worst path
+out end on sinks with different offsets (run 29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset (scheduled, slow)
+     - in / out, built (ps)
+     - sum, built
+     - sum, balanced
+     - logic gain that covers it
+     - with it, in / out (ps)
+   * - skew buffers' ``rclk`` (-70 ps)
+     - -58.9 / -91.5
+     - -150.4
+     - -164.7
+     - SLVT on the read address adder and on the half-word select and the
+       two-band sum
+     - +179.1 / +61.4
+   * - lanes' NCO accumulator (-30 ps)
+     - -81.8 / -99.0
+     - -180.8
+     - -184.4
+     - SLVT on the step and the phase adders, and sizing on the phase
+       register's path
+     - +71.4 / +19.2
+   * - trim loop's partial sums (+40 ps)
+     - -93.9 / -27.7
+     - -121.6
+     - -128.2
+     - SLVT on the difference and negation into the sums and on the
+       saturating add out of them
+     - +130.9 / +116.6
+
+With the gain on both sides, the sums come to +240.5, +90.6 and +247.5 ps,
+and the worst path in and the worst path out of each meet setup at today's
+offsets. The schedule
+then only splits what is left, always within 150 ps of the balanced
+arrival. The loops that no offset moves close in logic alone: the NCO
+accumulator's own loop goes from -50.3 to +106.7 ps with SLVT, the trim
+loop's partial sums from -86.6 to +131.9 ps, the correlator's accumulators
+from -83.4 to +102.9 ps and its tone phases from -91.8 to +102.5 ps.
+
+Port windows
+~~~~~~~~~~~~
+
+A port's setup is timed at the slow corner and its hold at the fast one, so
+each class of ports has a window: a cut of its path's delay at the slow
+corner takes 0.55 (cells) to 1.0 (wire) times as much at the fast one, and
+the cut that hold allows is the hold slack over that share. Run 29
+measured 0.40 for the hold buffers on the configuration inputs, and 0.15
+to 0.23 for SLVT on their buffer, selection and port register (0.24 to
+0.29 on the outputs). A window below 0 means that no cut of the path's
+delay closes both sides. Setup is in functional mode, hold the worse of the
+two modes, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, timing
+     - setup
+     - hold, func / shift
+     - window, cells / wire
+     - window with SLVT
+   * - configuration inputs, top's own
+     - -105.2
+     - +35.9 / +19.4
+     - -58.4 / -77.7
+     - -29.3
+   * - configuration inputs, flat
+     - -104.4
+     - +50.7 / +27.7
+     - -42.3 / -68.5
+     - -13.2
+   * - configuration outputs, top's own
+     - -42.6
+     - +39.9 / +39.9
+     - +121.4 / +47.6
+     - +158.6
+   * - configuration outputs, flat
+     - -78.6
+     - +4.6 / +12.0
+     - +19.9 / -23.7
+     - +58.3
+   * - channel outputs, top's own
+     - -37.8
+     - +38.1 / +38.1
+     - +252.2 / +129.3
+     - +304.9
+   * - channel outputs, flat
+     - -73.9
+     - +5.8 / +13.3
+     - +149.9 / +49.2
+     - +194.5
+   * - ADC inputs, flat
+     - -38.9
+     - +174.9 / +252.9
+     - +421.0 / +214.2
+     - +447.3
+
+Flat timing moves every window, because the mean arrival then counts the
+lanes' registers and the budgets count from a register inside a lane: the
+outputs' windows narrow by about 100 ps and the inputs' widen by 16 ps.
+The outputs and the ADC inputs have open windows and close by the fixes in
+the table of classes. The configuration outputs need cells cut, not wire,
+since their wire window is shut flat.
+
+The configuration inputs' window is empty in both timings, so they are the
+grade's limit. Their setup path at the slow corner is an input buffer, the
+register's enable selection and 127 to 189 ps of hold buffers, which the
+hold of both modes asked for, shift mode's the most. These levers move one
+side without the other (run 29):
+
+- The scan clock's own path in shift. The functional hold exceeds the
+  shift hold by 16.5 ps (22.9 ps flat), because the scan clock reaches the
+  core clock's multiplexer over a path that the functional clock does not
+  share, and its derate counts against the port registers. A shorter scan
+  clock path ahead of the multiplexer gives that hold back in shift only,
+  worth about 30 ps of window in the top's own timing and 42 ps flat.
+- SLVT on the setup side, which gives setup at 0.15 to 0.23 of its cost in
+  hold, and brings the window to -29.3 ps (-13.2 ps flat).
+- The port registers' tap. Against the budget's reference, the port
+  registers' clock comes 74 to 81 ps early at the slow corner and 35 to
+  40 ps late at the fast one. The 5% derates make 46 and 27 ps of this,
+  which no tap moves, and the rest is where the registers hang on the tree,
+  which a tap at the reference's arrival takes back on both sides at once.
+- Where the hold buffers sit. They sit on the path from the port into its
+  register, which both modes time, so each costs the functional setup its
+  full delay at the slow corner. Every ps of hold that the levers above
+  return lets hold buffers go at a share of 0.40, each giving its delay
+  back to the functional setup.
+
+SLVT and the scan clock's path together bring the window to +0.7 ps in the
+top's own timing and +28.4 ps flat (run 29, on ``cfg_in_valid``), with
+nothing to spare in the top's own timing, so the port registers' tap is
+needed too. The grade's first layout shows the same limit: every hold miss
+that its reports list is at a configuration input, down to -47.5 ps at the
+slow corner after the clock stage and -22.4 ps at the fast one after
+routing, while their setup stood at -7.8 ps. A layout of the grade is
+judged first on these ports.
+
+RTL
+~~~
+
+An RTL change for the grade is either a parameter whose default elaborates
+to the released netlists, or a patch of the grade's own, applied to a copy
+of the sources after ``eco/brc_top/status_clear.patch``, as make applies
+the release 1.2 patch. A retiming stays inside the segments that the
+locked assertions fix: pair ``u`` at ``smp_data`` in cycle ``t0 + u + 12``
+(section *Lane latency*), each skew-buffer word equal to ``{staged,
+assembled}`` of the cycle before ``write_phase`` (section *Alignment*), and
+a write of ``LN_CORR`` against the gain loop's update in a fixed cycle
+(*Wetaskiwin-BRC interface*, section *Where requests meet*).
+
+No class needs an RTL change. SLVT and sizing reach every class's worst
+path in run 29, the one-cycle loops included, with no register moved. The
+configuration inputs are the one class that SLVT does not close, and their
+path runs from the port into its first register, so no retiming can
+shorten it. Their limit lies in the clocks and the hold buffers, which the
+levers above address in the layout.
