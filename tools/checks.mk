@@ -19,3 +19,9 @@ BENCH_ASSERTIONS_SIM = $(SIM) sim --threads 2 --build-threads 2 --top brc_tb --s
 
 # Worst paths by class at a speed grade's period, on four threads
 GRADE_PATHS_PNR_RUN = $(PNR) -exit -no_init -no_splash -threads 4
+
+# The timer's notes that a block's Liberty view cannot model two of its pins
+# switching together, or gates inside it held by a tied pin. A timing of the
+# top with the lanes as views passes them by when every pin they name is a
+# view's pin.
+TIMING_VIEW_NOTES := STA-3792 STA-3793
