@@ -5,7 +5,7 @@
 include tools/checks.mk
 
 # The selftest runs the checks with the same commands
-export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM BENCH_ASSERTIONS_SIM
+export CHECK_PNR_RUN SCAN_SHIFT_SIM RESET_OUTPUTS_SIM MODEL_TEST_SIM BENCH_ASSERTIONS_SIM TIMING_VIEW_NOTES
 export LAYOUT_PYTHON PLATFORM_DIR
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-offsets check-scan-shift \

@@ -156,8 +156,8 @@ if {[llength $loaded_without] > 0} {
 # block is flat, and the paths through that pin are timed to the block's
 # registers instead. A block timed by its view cannot tell that two of its
 # pins switch together or that a tied pin holds gates inside it, and the
-# timer says so for the view's pins (STA-3792 and STA-3793), which the flat
-# run covers. Any other warning stops the check.
+# timer says so for the view's pins in the notes that TIMING_VIEW_NOTES
+# names, which flat timing covers. Any other warning stops the check.
 if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
@@ -174,6 +174,7 @@ proc view_pins {names} {
   return 1
 }
 
+set view_note_codes [expr {[info exists ::env(TIMING_VIEW_NOTES)] ? $::env(TIMING_VIEW_NOTES) : {}}]
 set block_pin_bounds 0
 set view_notes 0
 foreach line [warnings [captured { read_sdc $::env(SDC_FILE) }]] {
@@ -182,7 +183,8 @@ foreach line [warnings [captured { read_sdc $::env(SDC_FILE) }]] {
     incr block_pin_bounds
     continue
   }
-  if {[regexp {STA-379[23]\][^:]*: (.*?)(?: and \d+ more)?\.$} $line -> names] && [view_pins $names]} {
+  if {[regexp {\[WARNING (\S+)\][^:]*: (.*?)(?: and \d+ more)?\.$} $line -> code names]
+      && $code in $view_note_codes && [view_pins $names]} {
     incr view_notes
     continue
   }
