@@ -41,7 +41,9 @@ clock arrivals, and times the same path again with every cell but the hold
 buffers swapped to its SLVT twin. ``checks/offset_slack.tcl`` gave the
 slack around each scheduled offset with the grade's period. Every session
 ran on four threads. A second run of the target gave the same tables byte
-for byte, in 2.3 minutes.
+for byte, in 2.3 minutes, and so did a third at commit ``804add0``, which
+only moved the codes of the timer's notes on the lanes' views into
+``tools/``.
 
 Results
 -------
