@@ -938,6 +938,41 @@ slow corner after the clock stage and -22.4 ps at the fast one after
 routing, while their setup stood at -7.8 ps. A layout of the grade is
 judged first on these ports.
 
+The grade's layout
+~~~~~~~~~~~~~~~~~~
+
+The grade's layout (run 30) took the levers above in this order, each judged
+at the clock stage or on the routed top before the next went in.
+
+- SLVT comes in by a stage of its own (``flow/grades/slvt.tcl``), twice.
+  After placement it swaps every cell on the paths below 40 ps of setup
+  margin, with placed wires and ideal clocks, to its SLVT twin, round by
+  round from the worst, up to 30% of the cells. On the routed layout it
+  does the same below 10 ps on extracted wires, and leaves a cell alone
+  where a path through it holds by less than 10 ps, and clock gates and
+  tree buffers always. The stock repair stays barred from SLVT. The lane's
+  first stage swapped 3,353 cells (18.3%); the repairs that follow took
+  most back to LVT where slack allowed, and 1,522 (7.7%) remain.
+- The core multiplexer takes the scan clock from the port's root buffer.
+  The tree builder had balanced the nine multiplexers' scan inputs, and led
+  the core one, a few microns from the port, through the west branch. On
+  the first layout this cut the shift-mode hold misses of the
+  configuration inputs after the clock stage from -47.5 to +14.7 ps at the
+  slow corner and from -39.8 to -10.0 ps at the fast one.
+- The lane inserts 160 ps from its clock pins, not 250 ps. Its own trees
+  reach that with no buffer at the ports, and the top, which waits for the
+  lanes' registers, then clocks its own registers at 381 ps at the slow
+  corner rather than 505 ps. Every port path pays the 5% derates on that
+  insertion at both ends, so this widens every port window on both sides:
+  after it the ECO stage's timing of the routed top read -2.5 ps of setup
+  and +2.9 ps (func) and +5.1 ps (shift) of hold at the fast corner.
+- The port registers keep their place and their tap. The routed SLVT pass
+  closed what was left.
+
+The offsets stay as scheduled for the standard grade: the offset check at
+800 ps (run 30) finds the paths into and out of each scheduled sink nearly
+even as built, and each sink within 20 ps of its schedule.
+
 RTL
 ~~~
 
@@ -957,3 +992,20 @@ configuration inputs are the one class that SLVT does not close, and their
 path runs from the port into its first register, so no retiming can
 shorten it. Their limit lies in the clocks and the hold buffers, which the
 levers above address in the layout.
+
+The grade has one patch, ``grades/1g25/fifo_restart.patch``, and it is no
+retiming. The locked bench's ``adc_reset`` run fails at 800 ps on release
+1.2's sources: a lane restarts after an underflow on a word written before
+its ADC clock stopped. The reader restarts once it sees the write pointer
+at zero, but with the ADC clock held the writer never sees the stop, and
+its pointer can stand at zero by wrapping; the writer then puts its stale
+captured word into the first slot. At 941 ps the bench's ADC phase never
+lands a hold on pointer zero, so the standard grade passes the run with
+the same fault. The patch adds a flag that the writer sets once it has
+seen the reader stop, crossed to the core clock through a two-flop
+synchronizer, and the reader restarts only with the flag seen. It changes
+no port cycle, and the lane's latency stays 18 cycles. make applies it
+after the release 1.2 patch to a copy of the sources
+(``build/source_1g25``), stops if it touches the top's own files, and the
+grade's lane is synthesized from that copy with the standard grade's
+settings and constraints, on the standard grade's core.
