@@ -303,3 +303,294 @@ plan* unless the *Wetaskiwin-BRC interface* is named.
        check-routed CHECK_TOP=eco``, run 27), and bench run
        ``+test=status_clear``, which drops two headers before a core reset
        and then clears and counts again from the first cycle after it.
+
+Review of the 1.25 GHz grade's plan
+-----------------------------------
+
+The rows from P1 on come from a review of the plan's section *Speed grade
+1.25 GHz*, with its subsections *The grade's layout* and *RTL*. It was read
+against the project's targets, the rest of the plan, *Wetaskiwin-BRC
+interface*, *Wetaskiwin-BRC integration guide* and the rows above. Where a
+claim rests on them, the grade's constraints (``constraints/1g25/``), its
+settings (``flow/brc_lane/grade_1g25.tcl``, ``flow/brc_top/grade_1g25.tcl``
+and ``flow/grades/``), its patch (``grades/1g25/``) and its sign-off
+configurations were read too, with runs 29 and NN and the reports in the
+grade's build folders. Nothing was run for the review. Each figure comes
+from the run or report that its row names, and a row says so where a
+figure is our estimate, scaled from figures that it names. A section named
+in a row belongs to the *Wetaskiwin-BRC plan* unless another document is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The port windows of section *Port windows* weigh setup at the slow
+       corner against hold at the fast corner alone, while the sign-off
+       judges hold at the slow and typical corners too. At one corner a cut
+       of a port path's delay costs its hold almost one for one (0.95 over
+       1.05 with the derates), so neither SLVT nor fewer hold buffers
+       widens the window there. Release 1.2's configuration inputs hold
+       96.0 ps in ``func`` at the slow corner (the hand-off's tables of run
+       27), so by our estimate a cut of the 105.2 ps that setup lacks at
+       800 ps leaves about +1 ps of slow-corner hold in ``func`` and less
+       in ``shift``.
+       The grade's layout of run NN, before the scan clock went straight to
+       the core multiplexer, read -14.2 ps of setup and -21.5 ps of
+       ``shift`` hold at the slow corner on these inputs, a slow-corner
+       window of about -38 ps by the same estimate. The windows of +0.7 ps and +28.4 ps that the
+       section gives for SLVT with the scan clock's path hold at the fast
+       corner only.
+     - serious
+     - Work each class's window out at every corner that the sign-off
+       judges, in both modes, and take the least. At the slow corner only
+       the clock levers widen it (the scan clock's own path and the part of
+       the port registers' clock path that the budget's reference register
+       does not share), so the plan should say which of them carries the
+       configuration inputs there, and by how much.
+     - None yet. ``make GRADE=1g25 grade-paths`` times hold at the fast
+       corner only (run 29, *Not checked*). On a layout the sign-off's
+       items ``hold/MODE/SS`` and ``hold/MODE/TT`` judge the result.
+   * - P2
+     - The grade's flow times and repairs at the slow and fast corners
+       alone, since ``flow/brc_top/corners.tcl`` loads no other corner
+       unless ``TIMING_CORNERS`` names it, and the routed SLVT stage's hold
+       guard reads the same two. The sign-off judges hold at the typical
+       corner as well. There the grade's hand-off tables of run NN read the
+       worst hold of the top, -23.2 ps in ``shift`` on 23 inputs and
+       -4.3 ps in ``func``, against -21.8 and -6.6 ps at the fast corner.
+       Subsection *The grade's layout* judges the routed top by the ECO
+       stage's timing at the fast corner, so a layout that it calls closed
+       may still fail at the typical corner.
+     - serious
+     - Load the typical corner in the grade's repairs after the clock trees
+       and in the SLVT stage's guard, or at least time it in the ECO and
+       final stages' reports and stop on a miss. The plan should quote each
+       hold figure at all three corners.
+     - The hand-off's timing tables of the grade and the sign-off's items
+       ``hold/func/TT`` and ``hold/shift/TT``. No check of the flow sees the
+       typical corner.
+   * - P3
+     - The configuration inputs close with almost nothing to spare. The
+       section's levers leave +0.7 ps in the top's own timing, and the ECO
+       stage's timing of the grade's routed top reads +1.6 ps of setup at
+       the slow corner and +4.2 ps of hold at the fast one
+       (``build/brc_top_1g25/eco.summary.txt``). Each budget counts from the
+       register nearest the mean arrival, which the sign-off picks afresh
+       in every run. In release 1.2 a move of a few fs in the mean changed
+       that register and took 3.5 ps of removed pessimism from setup and
+       hold alike (*Wetaskiwin-BRC integration guide*, section *Reference
+       registers*), and run 29's sessions took other registers than the
+       sign-off's, a difference that was not traced. The section also
+       counts the 46 and 27 ps of derate as beyond any tap, although the
+       same effect shows that the clock path which the port registers
+       share with the reference register sets how much of the derate is
+       removed.
+     - serious
+     - Judge these inputs by the sign-off's own timing of each layout, and
+       close them with at least the step that a change of reference
+       register gives (about 4 ps) to spare at every corner. The plan
+       should say that a tap shares pessimism only with the register that
+       the sign-off picks in that run, so it cannot be aimed in advance.
+     - The sign-off's timing of the grade's top. No check measures the
+       margin against a change of reference register, and ``make
+       handoff-selftest`` only sees a far register refused.
+   * - P4
+     - The routed SLVT stage guards hold in the top's own timing, with the
+       lanes as views, where the channel outputs keep about 38 ps. Flat,
+       with the budgets counted from a register inside a lane, they keep
+       only +5.8 ps in ``func`` and +13.3 ps in ``shift`` (run 29). The
+       grade's layout has SLVT flops as channel output registers
+       (``u_align2.out_data[20]`` is an ``SDFHx1_ASAP7_75t_SL`` in
+       ``build/brc_top_1g25/final/brc_top.v``, as are many of its
+       neighbours), and the project's flat timing of the grade's routed top
+       reads -1.0 ps of hold in ``shift`` at the fast corner at
+       ``out_data2[20]``, two endpoints below the flat limit of 0
+       (``build/checks2/1g25/final/flat_timing/shift.fast.log``, which no
+       run record covers yet). The section's fix for the channel outputs,
+       SLVT beside the port register, moves the same way.
+     - serious
+     - Keep the port registers and the cells after them at their threshold
+       voltage in the SLVT stage, or let its guard read the port paths'
+       flat hold. Repair the two endpoints, and state the flat hold of every
+       class of port in the plan beside its own timing.
+     - The project's flat timing check (``make GRADE=1g25 check-routed``),
+       which fails on the layout read here. The SLVT stage checks nothing
+       flat.
+   * - P5
+     - With the lanes as views the top holds no register of the ADC clocks,
+       so its constraints time ``adc_data*`` from the ADC clock's source,
+       not from the mean arrival at the lane's FIFO registers (run 29,
+       *Not checked*). The budget's minimum then asks the top's hold repair
+       for about the whole ADC insertion, which would account for the
+       439.7 ps of hold buffers that run 29 found on ``adc_data1[13]``, and
+       for its -38.9 ps of flat setup at 800 ps.
+       The setup that the sign-off and the hand-off's tables give these
+       inputs (247.5 ps on the grade's layout of run NN) is counted from the
+       pin and overstates the requirement's margin by about the insertion,
+       213 to 233 ps by the flow's final report of the grade. The fix
+       "fewer hold buffers" names no way to keep the repair from putting
+       them back.
+     - minor
+     - In the grade's top constraints, add the lane's ADC clock arrival at
+       its FIFO registers, as the lane's view gives it, to both delays of
+       each ADC input, so that repair, sign-off and hand-off see the
+       requirement's budget. Until then the plan and the guide's interface
+       table should say that only the flat timing judges this class.
+     - The project's flat timing check. The sign-off's port timing does not
+       measure this class as the requirement states it.
+   * - P6
+     - After placement the SLVT stage has no hold guard, since its clocks
+       are ideal there. In the grade's build it swapped 3,353 cells of the
+       lane (18.3%) and 1,175 of the top, and left hold at -12.5 ps and
+       -10.9 ps (``slvt.rounds.txt`` of each level). Section *Release 1.2
+       at 800 ps* keeps SLVT away from the memories' short paths, where it
+       takes +10.7 and +12.4 ps to -3.4 and -6.7 ps, but only the routed
+       pass guards them, after the clock stage's repair has already undone
+       SLVT on 3,506 cells of the lane and 16,460 of the top (run 29) or
+       buffered around it. The "with SLVT" column of each class is one worst path
+       swapped whole and timed alone, so it gives neither the share that a
+       class needs nor the cost to the paths that share its cells.
+     - minor
+     - Bar the placement pass from the memories' input cones and from the
+       port paths by name, as the routed pass bars clock cells, and give
+       each class's SLVT cells from the layout's stage logs rather than
+       from the single-path trial.
+     - None. ``check-slvt-share`` reports the share and the units that the
+       cells went to, not their hold.
+   * - P7
+     - Section *Release 1.2 at 800 ps* would remove part of the lanes'
+       150 ps of hold buffers at the coefficient and NCO setting pins once
+       the lane's hold budget there counts the top's wire. The lane's
+       sign-off configuration states these inputs as ``input_ns = [0.0,
+       0.480]``, which allows no minimum above 0, and the section gives no
+       figure for the top's shortest wire to those pins at the fast corner.
+       A minimum raised past what the top's wire delivers would be seen
+       only through the lane's Liberty views in the top's timing and by
+       the flat check.
+     - minor
+     - Measure the top's least delay to those pins at the fast corner in
+       both modes and raise the lane's minimum below it with a margin. The
+       lane's configuration, its constraints and its views change
+       together.
+     - The top's sign-off through the lane's views and the flat timing
+       check. None yet for the figure itself.
+   * - P8
+     - Subsection *The grade's layout* keeps the standard grade's schedules
+       and finds each sink within 20 ps of its schedule. The offset check
+       at 800 ps puts the skew buffers at -76 to -54 ps at the slow corner
+       and -38 to -28 ps at the fast one, against -70 and -44 ps
+       (``build/checks/1g25/offsets/brc_top.comment.txt``). The flow's final
+       report of the grade's top builds ``u_align2.u_skew_ram_high`` at
+       -23.6 ps at the fast corner, 20.4 ps from its schedule
+       (``build/brc_top_1g25/final/brc_top.tree.txt``). Their branch is
+       mostly wire, so the fast value misses by design. The grade's
+       schedule files also copy the standard grade's headers, generated
+       from run 23 at 941 ps, whose slack table and "at least 80 ps of
+       setup" at the memories' inputs do not hold at 800 ps.
+     - minor
+     - Say which measure judges the 20 ps and why the two differ by 4 ps.
+       Set the skew buffers' fast value from their branch's own ratio, about
+       -33 ps for -70 ps, once the hold of their inputs allows it. Write the
+       grade's schedule headers from the grade's own offset check, or mark
+       them as the standard grade's.
+     - ``make GRADE=1g25 check-offsets`` judges the schedule. Nothing
+       compares the headers.
+   * - P9
+     - The section does not say whether the grade meets 13.5 mW a lane and
+       212 mW at the top. Scaled from release 1.2's sign-off (lane
+       10.89 mW, top 181.06 mW), by the ratio of the placement estimates
+       for the lane (28.75 over 24.03 mW, run NN) and by 1.25 over 1.0625
+       elsewhere, the lane comes to about 13.0 mW and the top to about
+       206 mW with the SRAMs at the locked figures of the standard clock,
+       which the sign-off loads. With the SRAMs at the grade's figures
+       (5.88, 3.53 and 2.35 mW, 8.46 mW more over the 14 macros), the top
+       comes to about 215 mW, over its limit. These are estimates, since the grade's sign-off has not run.
+     - serious
+     - Give the power at 800 ps in the plan, and decide whether the 212 mW
+       counts the SRAMs at the grade's clock. If it does, find about 3 mW
+       in the top's own cells or hold buffers, and keep an eye on the
+       lane's margin of about 0.5 mW.
+     - ``make GRADE=1g25 check-power-groups`` on the grade's sign-off judges
+       the sign-off's figure, whose SRAM loads are those of the standard
+       clock, so it cannot see the 8.46 mW. None judges the top with the
+       grade's SRAM figures.
+   * - P10
+     - Subsection *RTL* finds that release 1.2's FIFO can restart a lane on
+       a stale word. A reader that stops while its ADC clock is held takes
+       a write pointer that stands at zero by wrapping for a cleared one,
+       and the writer then puts the word that it captured before the stop
+       into the first slot, so the lane starts a word earlier than the
+       interface allows. The standard grade's bench passes only because
+       its ADC phase never lands there. Nothing records the fault for the
+       released part. *Wetaskiwin-BRC interface*, section *Reset
+       behaviour*, still says that the handshake keeps every stale word
+       out, and neither the release notes nor the integration guide's open
+       items mention an ADC clock that stops while its lane runs.
+     - serious
+     - Record the fault in the release notes and in the guide's open items,
+       with its condition and effect, and give the chip a workaround. As
+       far as the RTL shows, a lane whose ADC clock has stood restarts
+       cleanly once ``adc_rst_n{i}`` has been held low for 8 cycles of the
+       running clock.
+       The plan should say whether a later standard release takes the
+       patch.
+     - For the grade, the bench's ``adc_reset`` run at 800 ps in the
+       grade's sign-off. For release 1.2 none, since the bench at 941 ps
+       never reaches the case. A CI step that runs the locked bench on
+       release 1.2's sources at 800 ps and expects the failure would show
+       it. No run tries the workaround yet.
+   * - P11
+     - The section leaves out what the FIFO patch changes beyond the FIFO.
+       The grade's lane has 163 flops on chain 7
+       (``build/brc_lane_1g25/scan_chains.txt``), where section *Scan*
+       gives 162 and the guide's table of differences "the same
+       chains and lengths". The grade's views in ``handoff/1g25`` were
+       written before the patch, so the grade's ``[[rebuilt]]`` items will
+       differ once the patched lane is laid out. The interface's handshake
+       lacks the writer's new report. Subsection *RTL* also calls 18 cycles
+       the lane's latency, which is the top's from the FIFO read register
+       to the channel output, where the lane's is 12 (section *Lane
+       latency*).
+     - minor
+     - State the grade's chain lengths and its new crossing in the plan,
+       give the interface's handshake for the grade, and write the grade's
+       views and reference registers afresh (``make handoff-views`` and
+       ``make handoff-references``) after the patched lane's layout.
+       Correct the latency's wording.
+     - The scan shift check of ``make GRADE=1g25 check-routed``, which
+       shifts each chain by its own count, and ``signoff run --only
+       rebuilt`` on both of the grade's configurations. Nothing checks the
+       interface's text.
+   * - P12
+     - Nothing states the synchronizers' mean time between failures at
+       either grade. At 800 ps the core side's two-flop synchronizers have
+       141 ps less to resolve in, and at 1600 ps the ADC side's 282 ps
+       less, while the events that they sample come 1.18 times as often.
+       Each lane has seven synchronized bits on the core side (the write
+       pointer, the writer's run and idle flags and the overflow toggle)
+       and five on the ADC side, 96 in the block besides the resets.
+     - minor
+     - Work the failure rate out at the slow corner from the kit flop's
+       resolution constant and window, over every synchronized bit, for
+       both grades, and record it in the plan.
+     - None.
+   * - P13
+     - Subsection *The grade's layout* gives its figures as those of run
+       30, the SLVT counts, the hold before and after the scan clock's new
+       path, the ECO stage's timing and the offset check at 800 ps. No run
+       30 stands in ``runs/`` or in the run table, so none of them can be
+       traced to a commit, a command or what was left unchecked.
+     - minor
+     - Add the record of run 30 with its commit, its commands, some lines
+       of the reports, a table before and after each lever, and a note of
+       what it did not check (the typical corner, the flat timing, the
+       grade's sign-off).
+     - None. No check compares the runs that the documents cite with the
+       records.
