@@ -304,8 +304,106 @@ plan* unless the *Wetaskiwin-BRC interface* is named.
        ``+test=status_clear``, which drops two headers before a core reset
        and then clears and counts again from the first cycle after it.
 
-Review of the 1.25 GHz grade's plan
------------------------------------
+Review of the 1.25 GHz grade before its layout
+----------------------------------------------
+
+The 1.25 GHz grade's plan was reviewed before its layout. Rows G1 to G9
+give that review's findings, the fix that the plan and the flow carry and
+the run or test that covers each now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The outline is locked and the start sits a few tenths of a point
+       inside the floorplan check (58.1% in the lane, 52.2% at the top).
+       Synthesis at 800 ps would upsize and restructure, and 2,400 more
+       top cells would add about 4.5 points.
+     - serious
+     - The grade is synthesized with the standard grade's settings and
+       constraints, and the lane keeps the standard grade's core. Speed
+       comes from SLVT, placement, repair after the start and the schedule
+       (section *Speed grade 1.25 GHz*).
+     - The floorplan check on the grade's start DEF at both levels (``make
+       GRADE=1g25 check-floorplan``, run 32).
+   * - G2
+     - An offset only moves slack between the paths into and out of its
+       sink. Summed at 800 ps the pairs miss by about 150 ps (skew-buffer
+       read), 181 ps (NCO accumulator) and 121 ps (trim loop), and the
+       skew-buffer read alone would need an early clock past the 150 ps
+       bound.
+     - serious
+     - The plan budgets each pair's sum and names the logic gain that
+       covers it (section *Offset budgets*). The schedule keeps its
+       offsets, since the paths in and out come out nearly even at 800 ps.
+     - The offset check at 800 ps with the slack each offset buys (``make
+       GRADE=1g25 check-offsets``, runs 30 and 32).
+   * - G3
+     - The configuration inputs keep about 250 ps of the 800 ps period for
+       buffer, wire and setup, while their hold in both modes asks for hold
+       buffers on the same path. A cut at the slow corner takes 0.55 to
+       1.0 times as much at the fast one.
+     - serious
+     - Each port class is a window (section *Port windows*). The levers
+       that widened it: the scan clock taken straight to the core
+       multiplexer, which gives shift mode's hold back alone, and 160 ps
+       of insertion in the lane, which takes derated insertion off both
+       sides of every port path (section *The grade's layout*).
+     - Flat timing in both modes at the slow and fast corners (``make
+       GRADE=1g25 check-flat-timing``) and the sign-off's port items at
+       every corner, runs 30 and 32.
+   * - G4
+     - The locked assertions fix internal cycles, so a retiming that moves
+       a stage between the lane and the top fails them although the ports
+       keep their cycles.
+     - serious
+     - No class needs a retiming (section *RTL*). The grade's one patch
+       fixes the FIFO's restart and moves no stage.
+     - The bench's runs with the assertions on the grade's sources at
+       800 ps (``make check-bench-grade``, in CI), and the sign-off's bench
+       at both grade levels.
+   * - G5
+     - If 800 ps were missed, the goal would be pending, and a release run
+       allows nothing open.
+     - serious
+     - ``--release`` runs at the standard grade's configurations always,
+       and at the grade's only with nothing pending.
+     - The release run of release 1.3 (run 33).
+   * - G6
+     - The top's power cap scaled the locked 48 mW of the SRAM figures,
+       which the sign-off does not scale.
+     - minor
+     - The cap scales the rest: (181.1 - 48) x 1.25 / 1.0625 x 1.05 + 48,
+       about 212 mW.
+     - ``make GRADE=1g25 check-power-groups``, run 32.
+   * - G7
+     - "51 clusters" of spare cells conflicts with the flow's rule of spares
+       as a share of logic cells.
+     - minor
+     - The grade takes spares by the standard grade's rule.
+     - The grade's spares lists in ``handoff/1g25/spares/``.
+   * - G8
+     - ``period_ns`` is the first clock of the design file in the main mode,
+       not of each SDC.
+     - minor
+     - ``core_clk`` stays first in the grade's design files.
+     - The sign-off's ``goals`` item at both grade levels, which reads
+       ``period_ns`` 0.8 (run 30).
+   * - G9
+     - The requirements do not make the trim loop one cycle; the bench
+       fixes its update cycle.
+     - minor
+     - The plan words it so.
+     - Bench run ``+test=loops`` at 800 ps.
+
+Review of the 1.25 GHz grade's plan after its layout
+----------------------------------------------------
 
 The rows from P1 on come from a review of the plan's section *Speed grade
 1.25 GHz*, with its subsections *The grade's layout* and *RTL*. It was read
@@ -341,7 +439,7 @@ named.
        27), so by our estimate a cut of the 105.2 ps that setup lacks at
        800 ps leaves about +1 ps of slow-corner hold in ``func`` and less
        in ``shift``.
-       The grade's layout of run NN, before the scan clock went straight to
+       The grade's layout of run 31, before the scan clock went straight to
        the core multiplexer, read -14.2 ps of setup and -21.5 ps of
        ``shift`` hold at the slow corner on these inputs, a slow-corner
        window of about -38 ps by the same estimate. The windows of +0.7 ps and +28.4 ps that the
@@ -362,7 +460,7 @@ named.
        alone, since ``flow/brc_top/corners.tcl`` loads no other corner
        unless ``TIMING_CORNERS`` names it, and the routed SLVT stage's hold
        guard reads the same two. The sign-off judges hold at the typical
-       corner as well. There the grade's hand-off tables of run NN read the
+       corner as well. There the grade's hand-off tables of run 31 read the
        worst hold of the top, -23.2 ps in ``shift`` on 23 inputs and
        -4.3 ps in ``func``, against -21.8 and -6.6 ps at the fast corner.
        Subsection *The grade's layout* judges the routed top by the ECO
@@ -432,7 +530,7 @@ named.
        439.7 ps of hold buffers that run 29 found on ``adc_data1[13]``, and
        for its -38.9 ps of flat setup at 800 ps.
        The setup that the sign-off and the hand-off's tables give these
-       inputs (247.5 ps on the grade's layout of run NN) is counted from the
+       inputs (247.5 ps on the grade's layout of run 31) is counted from the
        pin and overstates the requirement's margin by about the insertion,
        213 to 233 ps by the flow's final report of the grade. The fix
        "fewer hold buffers" names no way to keep the repair from putting
@@ -506,7 +604,7 @@ named.
      - The section does not say whether the grade meets 13.5 mW a lane and
        212 mW at the top. Scaled from release 1.2's sign-off (lane
        10.89 mW, top 181.06 mW), by the ratio of the placement estimates
-       for the lane (28.75 over 24.03 mW, run NN) and by 1.25 over 1.0625
+       for the lane (28.75 over 24.03 mW, run 31) and by 1.25 over 1.0625
        elsewhere, the lane comes to about 13.0 mW and the top to about
        206 mW with the SRAMs at the locked figures of the standard clock,
        which the sign-off loads. With the SRAMs at the grade's figures

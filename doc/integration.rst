@@ -150,7 +150,7 @@ a few fs, and another register became the nearest at every corner:
 At the fast corner the mean moved from 276.0770 to 276.0815 ps. The clock
 pin of ``u_cfg.g_tone[4].step[21]`` stayed at 276.0807 ps, 0.8 fs from the
 new mean, and that of ``u_coef_loader.coef_taps_high[10]`` moved from
-276.0770 to 276.0889 ps, 7.4 fs from it (run NN). The registers of the
+276.0770 to 276.0889 ps, 7.4 fs from it (run 31). The registers of the
 configuration and channel outputs, such as ``u_cfg.cfg_out_data[1]``, share
 the tree with ``coef_taps_high[10]`` down to the output of
 ``clkbuf_leaf_0__07970_``, but with ``g_tone[4].step[21]``, which sits
@@ -163,7 +163,7 @@ so both fell by 3.5 to 3.6 ps on every output whose register parts from the
 new reference register there, ``cfg_in_ready`` among them, which has the
 worst setup of the configuration outputs.
 
-Run NN timed the ECO'd top again with the reference registers of release
+Run 31 timed the ECO'd top again with the reference registers of release
 1.1. Its tables then read within 0.2 ps of release 1.1's in every row, so
 the ECO's own wires moved the port paths by 0.2 ps at most, and the rest of
 the change came from the change of register. The rows that moved most, in
@@ -174,7 +174,7 @@ ps:
 
    * - ports, check, corner
      - release 1.1 (run 24)
-     - ECO'd top with the registers of 1.1 (run NN)
+     - ECO'd top with the registers of 1.1 (run 31)
      - release 1.2 (run 27)
    * - ``cfg_*`` outputs, setup, fast
      - 241.6
@@ -209,7 +209,7 @@ is ``flow/handoff/references.tsv`` and the 1.25 GHz grade's
 handoff`` puts the register that the file names in place of the procedure's
 choice, and stops if that register lies more than 0.5 ps from the mean
 arrival of the session. The standard grade's file holds the registers of
-release 1.2, so its views are those of run 28 byte for byte (run NN). After
+release 1.2, so its views are those of run 28 byte for byte (run 31). After
 a new layout a session may stop on a register that is no longer near the
 mean, and ``make handoff-references`` then writes the file afresh from the
 registers nearest the mean. The tables and constraints that come out of it
@@ -955,7 +955,7 @@ hands it over in ``build/handoff/1g25``.
 The grade is still being laid out and is not signed off. The figures of
 this section come from its current layout, from the hand-off's timing
 tables of that layout (``handoff/1g25/timing/``) and from the flow's
-reports, in run NN, and they will change with the layout. The grade's
+reports, in run 31, and they will change with the layout. The grade's
 sign-off runs, its offset check and the project's checks have not run on
 it.
 
@@ -1044,7 +1044,7 @@ Interface timing of the grade
 The grade keeps the standard grade's port budgets in ps, so less of the
 period is left to the block. The table gives the worst of the three corners
 in the hand-off's timing tables of the grade's top
-(``handoff/1g25/timing/brc_top.timing.txt``, run NN).
+(``handoff/1g25/timing/brc_top.timing.txt``, run 31).
 
 .. list-table::
    :header-rows: 1
@@ -1104,7 +1104,7 @@ not run, so there is no power on the workload yet, and the hand-off's
 ``power/brc_top.power.txt`` of the grade is not written. The flow's
 estimate at placement (``make top-lane-power`` and ``make top-ir``, at the
 typical corner with the inputs toggling in one cycle of ten) gives the two
-grades as follows in run NN:
+grades as follows in run 31:
 
 .. list-table::
    :header-rows: 1
@@ -1187,7 +1187,7 @@ Open items of the grade
    :header-rows: 1
 
    * - item
-     - figure, run NN
+     - figure, run 31
      - what is needed
    * - setup of the top at the slow corner
      - -16.0 ps, 24 endpoints

@@ -371,10 +371,10 @@ on it is the commit whose tree the run built.
      - 19,574 and 55,273
      -
      - *Run 29: release 1.2 timed at 800 ps*
-   * - NN
+   * - 31
      - ``588d9ec``
      - both
-     - hand-off of the standard grade and of the 1.25 GHz grade's current layout, with fixed reference registers; the top of 1.2 timed with the registers of 1.1
+     - hand-off of the standard grade and of the 1.25 GHz grade's first layout, with fixed reference registers; the top of 1.2 timed with the registers of 1.1
      - +33.2 and -16.0 (hand-off tables, standard and 1.25 GHz top)
      - 0 and -101.6
      - +11.9 and -23.2 (hand-off tables)
@@ -382,4 +382,4 @@ on it is the commit whose tree the run built.
      -
      - 19,762 and 55,386 (1.25 GHz grade)
      - 2,759 and 7,284 (1.25 GHz grade)
-     - *Run NN: the hand-off of both grades, with fixed reference registers*
+     - *Run 31: the hand-off of both grades, with fixed reference registers*

@@ -14,6 +14,21 @@ brc_lane,setup_slack_ns,0.040247
 brc_lane,synth_cells,17139
 brc_lane,timed_endpoints,8703
 brc_lane,wire_length_um,68567.4
+brc_lane_1g25,bench_latency_cycles,18
+brc_lane_1g25,bench_samples_per_cycle,2
+brc_lane_1g25,cell_area_um2,2759.09
+brc_lane_1g25,core_area_um2,4296.52
+brc_lane_1g25,die_area_um2,4586.14
+brc_lane_1g25,excepted_endpoints,104
+brc_lane_1g25,exceptions,23
+brc_lane_1g25,hold_slack_ns,0.009244
+brc_lane_1g25,max_delays_ns,1.12
+brc_lane_1g25,period_ns,0.8
+brc_lane_1g25,power_mw,13.346
+brc_lane_1g25,setup_slack_ns,0.018503
+brc_lane_1g25,synth_cells,17077
+brc_lane_1g25,timed_endpoints,8715
+brc_lane_1g25,wire_length_um,70498.3
 brc_top,bench_latency_cycles,18
 brc_top,bench_samples_per_cycle,2
 brc_top,cell_area_um2,7190.62

@@ -1,9 +1,9 @@
-Run NN: the hand-off of both grades, with fixed reference registers
+Run 31: the hand-off of both grades, with fixed reference registers
 ===================================================================
 
 This run built commit ``588d9ec`` on the released layouts of the standard
-grade (the lane of run 18 and the ECO'd top of run 27) and on the current
-layout of the 1.25 GHz grade, which is not signed off. It looked into why
+grade (the lane of run 18 and the ECO'd top of run 27) and on the first
+layout of the 1.25 GHz grade (run 30), which was not signed off. It looked into why
 the top's hand-off tables moved by up to 3.7 ps from release 1.1 to 1.2,
 made the hand-off's reference registers a fixed choice, and handed over
 both grades. The grade's GDS of lane and top were merged first (``make
