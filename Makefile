@@ -523,7 +523,7 @@ ci-grade-bench: grade-source
 ci-grade-early: top-eco-synth grade-source
 	$(MAKE) --no-print-directory GRADE=1g25 ci-lane-early ci-top-early
 
-CI_STEPS := check-model check-bench check-bench-eco ci-lane-bench ci-top-bench ci-top-eco-bench ci-grade-bench ci-lane \
+CI_STEPS := check-model check-bench check-bench-eco check-bench-grade ci-lane-bench ci-top-bench ci-top-eco-bench ci-grade-bench ci-lane \
   ci-lane-early ci-top-early ci-grade-early check-lane check-selftest
 
 ci:

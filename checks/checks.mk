@@ -10,7 +10,7 @@ export LAYOUT_PYTHON PLATFORM_DIR
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-offsets check-scan-shift \
   check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions check-power-groups \
-  check-eco-paths check-gds-layers check-bench-eco check-floorplan check-slvt-share check-ir-routed
+  check-eco-paths check-gds-layers check-bench-eco check-bench-grade check-floorplan check-slvt-share check-ir-routed
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
@@ -188,6 +188,11 @@ check-bench:
 check-bench-eco: top-eco-source
 	python3 checks/bench_assertions.py --simulator '$(BENCH_ASSERTIONS_SIM)' --design designs/brc_top_eco.json \
 	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/eco/bench
+
+# The same runs on the 1.25 GHz grade's sources, at its clock
+check-bench-grade: grade-source
+	python3 checks/bench_assertions.py --simulator '$(BENCH_ASSERTIONS_SIM)' --design designs/brc_top_1g25.json \
+	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/1g25/bench
 
 # Control outputs from reset, in four states, with the function of the top
 # checked. The released top runs the RTL of release 1.1. The ECO'd top and a

@@ -12,6 +12,15 @@ synth = "build/brc_top_eco/synth/brc_top.v"
 def = "build/brc_top_1g25/final/brc_top.def"
 gds = "build/brc_top_1g25/final/brc_top.gds"
 
+# Faults
+
+# A skew buffer's read clock that runs whatever its enable, which no port shows, so the bench's
+# checkers bound into the SRAM models stand for the bench here, on the grade's sources
+[[fault]]
+patch = "tests/faults/skew_read_gate_open.patch"
+command = "make check-bench-grade"
+says = "gated_clock_follows_enable: the SRAM clock rose in a functional cycle"
+
 # The grade's clock: the main mode's first clock, core_clk
 
 [[goal]]
