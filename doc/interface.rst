@@ -616,6 +616,14 @@ on a pointer that the other side has just reset:
 - The writer writes only while it is out of reset and sees the reader
   running. It clears its pointer only when it sees the reader not running;
   in its own reset it holds the pointer where it is.
+- In the 1.25 GHz grade the writer also reports that it has seen the reader
+  stop and holds its pointer at zero, and a stopped reader starts again only
+  once it sees that report with the pointer at zero. In release 1.2 the
+  reader takes a pointer at zero alone for the writer's cleared one. If
+  ``adc_clk{i}`` stops while the pointer stands at zero by wrapping, and the
+  reader stops on the underflow that follows, it starts again before the
+  writer has seen the stop, and the lane restarts on the last word written
+  before the clock stopped.
 - After both sides are out of reset and the writer writes again, the reader
   starts once it sees two full words in the FIFO. It then hands on one
   sample per core cycle, the earlier sample of each word first.

@@ -533,7 +533,8 @@ Scan flops are swapped in after the floorplan and the chains are stitched by
 location after global placement. A chain holds at most 1,000 flops, stays
 within one clock tree and never ends on a synchronizer's first stage. Each
 lane has eight chains on its own scan ports: chains 0 to 6 on the core clock
-(284 or 285 flops each) and chain 7 on the ADC clock (162 flops). The top
+(284 or 285 flops each) and chain 7 on the ADC clock (162 flops, 163 in the
+1.25 GHz grade, whose FIFO has one more register on the ADC clock). The top
 passes the lanes' chains straight to ``scan_in[63:0]`` and
 ``scan_out[63:0]`` and stitches its own flops into eight chains on bits 71
 to 64 (760 or 761 flops each).
@@ -1004,7 +1005,8 @@ lands a hold on pointer zero, so the standard grade passes the run with
 the same fault. The patch adds a flag that the writer sets once it has
 seen the reader stop, crossed to the core clock through a two-flop
 synchronizer, and the reader restarts only with the flag seen. It changes
-no port cycle, and the lane's latency stays 18 cycles. make applies it
+no port cycle: a sample still takes 12 cycles from the FIFO read register
+to ``smp_data`` and 18 to the channel output. make applies it
 after the release 1.2 patch to a copy of the sources
 (``build/source_1g25``), stops if it touches the top's own files, and the
 grade's lane is synthesized from that copy with the standard grade's
