@@ -26,3 +26,10 @@ set slvt_hold_guard 10
 # root buffer, so that shift mode has about the functional insertion at the
 # configuration ports.
 set scan_clock_direct 1
+
+# Memory clock offsets on the routed tree
+# At 800 ps the skew buffers' gates hang two to a branch tap, and a delay
+# stage in front of them took 30 to 45 ps at the slow corner, not the 15 ps
+# that the offsets stage counts on, which left them up to 27 ps late. So the
+# stage leaves a memory alone within 12 ps of its schedule.
+set offset_aim 12.0

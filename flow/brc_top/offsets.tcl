@@ -14,8 +14,9 @@ set block [ord::get_db_block]
 
 # The clock stage aims each memory's taps on estimated wires, and the routed
 # tree comes out up to 20 ps off them. A memory further off its schedule
-# than this takes a change, if the change brings it nearer.
-set aim 8.0
+# than this takes a change, if the change brings it nearer. A grade's
+# settings may give another tolerance.
+set aim [expr {[info exists offset_aim] ? $offset_aim : 8.0}]
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]

@@ -1,0 +1,80 @@
+"""Change list that puts one delay cell in front of the buffer of each named output port.
+
+The list is written from the routed netlist that the ECO stage starts from, and each change
+begins with an expect statement, so that it stops on any other database.
+"""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
+def drivers(netlist):
+    """Each net driven by a buffer's Y pin, with the buffer, its master and its A net."""
+    found = {}
+    for master, instance, pins in CELL.findall(netlist):
+        if not master.startswith("BUF"):
+            continue
+        connections = dict(PIN.findall(pins))
+        if "A" in connections and "Y" in connections:
+            found[connections["Y"]] = (instance, master, connections["A"])
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--port", action="append", required=True,
+                        help="pattern of the output ports' bit names, such as cfg_out_data[*]")
+    parser.add_argument("--cell", required=True, help="master of the delay cell")
+    parser.add_argument("--prefix", default="eco_hold")
+    parser.add_argument("--comment", action="append", default=[], help="comment line at the head of the list")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    with open(args.netlist) as stream:
+        netlist = stream.read()
+    outputs = set()
+    for width, names in re.findall(r"^\s*output\s+(\[\d+:\d+\]\s*)?([^;]+);", netlist, re.M):
+        for name in (word.strip() for word in names.split(",")):
+            if width:
+                high, low = map(int, re.findall(r"\d+", width))
+                outputs.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+            else:
+                outputs.add(name)
+    patterns = [pattern.replace("[", "[[]") for pattern in args.port]
+    chosen = sorted((port for port in outputs if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)),
+                    key=lambda port: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", port)])
+    if not chosen:
+        sys.exit(f"port hold: no output port matches {' '.join(args.port)}")
+
+    by_net = drivers(netlist)
+    lines = ["# " + line if line else "#" for line in args.comment]
+    lines += ["", "kind functional", ""]
+    for port in chosen:
+        if port not in by_net:
+            sys.exit(f"port hold: no buffer drives {port}")
+        buffer, master, net = by_net[port]
+        name = args.prefix + "_" + re.sub(r"\W+", "_", port).strip("_")
+        lines += [
+            f"# {port}",
+            f"expect {buffer} A {net}",
+            f"add {name} {args.cell} near {buffer}",
+            f"net {name}",
+            f"disconnect {buffer} A",
+            f"connect {name} A {net}",
+            f"connect {name} Y {name}",
+            f"connect {buffer} A {name}",
+            "",
+        ]
+    with open(args.output, "w") as stream:
+        stream.write("\n".join(lines))
+    print(f"port hold: {len(chosen)} ports, {args.output}")
+
+
+if __name__ == "__main__":
+    main()
