@@ -556,8 +556,9 @@ check-routed-eco:
 # off, and the project's checks run on the ECO'd top, which is handed off.
 SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-eco check-routed-eco top-eco-ir-routed check-gds-layers
 
-# The 1.25 GHz grade's steps, run with GRADE=1g25
-GRADE_SIGNOFF_STEPS := signoff-lane signoff-top top-ir-routed
+# The 1.25 GHz grade's steps, run with GRADE=1g25: its lane and top signed off,
+# then the project's checks with the grade's own IR run
+GRADE_SIGNOFF_STEPS := signoff-lane signoff-top check-routed
 
 # Both grades run side by side, each step after the one before it, once the
 # standard grade's top synthesis that the faster grade starts from and the

@@ -969,10 +969,26 @@ at the clock stage or on the routed top before the next went in.
   and +2.9 ps (func) and +5.1 ps (shift) of hold at the fast corner.
 - The port registers keep their place and their tap. The routed SLVT pass
   closed what was left.
+- Flat timing counts the lanes' registers into the mean arrival, and at the
+  fast corner these sit later than the top's own, so the configuration
+  outputs held by -5.1 ps (func) and -8.3 ps (shift) flat while the top's
+  own timing read +27.0 ps. The grade's closing list puts one delay cell in
+  front of each of their 34 output buffers
+  (``eco/brc_top/closing_1g25.eco``, generated from the routed database's
+  netlist by ``eco/brc_top/port_hold.py``), out of the 56 ps of setup that
+  they kept at the slow corner.
 
-The offsets stay as scheduled for the standard grade: the offset check at
-800 ps (run 30) finds the paths into and out of each scheduled sink nearly
-even as built, and each sink within 20 ps of its schedule.
+The offsets keep the standard grade's sinks, reasons and slow values but
+one: the offset check at 800 ps (run 30) finds the paths into and out of
+each scheduled sink nearly even as built. The skew buffers' taps, which
+hang two gates to a long branch, run about 0.4 times as long at the fast
+corner as at the slow one, and the standard grade's -70 and -44 ps left
+them up to 25 ps late at the fast corner. A delay stage in front of such a
+branch took 30 to 45 ps at the slow corner where the offsets stage counts
+15, so the grade schedules them at what their taps give, -84 ps (slow) and
+-40 ps (fast), and its offsets stage leaves a memory within 12 ps of its
+schedule alone. The schedule files carry the check's table at 800 ps, with
+the slack that each offset buys.
 
 RTL
 ~~~

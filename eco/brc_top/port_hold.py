@@ -59,16 +59,18 @@ def main():
         if port not in by_net:
             sys.exit(f"port hold: no buffer drives {port}")
         buffer, master, net = by_net[port]
+        # The cell and its output net take different names, since a SPEF's name map holds both
         name = args.prefix + "_" + re.sub(r"\W+", "_", port).strip("_")
+        net_name = name + "_net"
         lines += [
             f"# {port}",
             f"expect {buffer} A {net}",
             f"add {name} {args.cell} near {buffer}",
-            f"net {name}",
+            f"net {net_name}",
             f"disconnect {buffer} A",
             f"connect {name} A {net}",
-            f"connect {name} Y {name}",
-            f"connect {buffer} A {name}",
+            f"connect {name} Y {net_name}",
+            f"connect {buffer} A {net_name}",
             "",
         ]
     with open(args.output, "w") as stream:

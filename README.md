@@ -90,8 +90,9 @@ the plan's *Size* section explains the figures.
 | `rtl/` | SystemVerilog of the lane, the top and their wrappers |
 | `macros/` | the project's behavioural models of the three kit SRAMs |
 | `tb/` | reference model and self-checking top-level testbench |
-| `constraints/` | SDC by level and mode, and the skew schedules |
-| `flow/` | each level's settings (`setup.tcl`) and its floorplan, grid, placement, clock, routing and ECO scripts |
+| `constraints/` | SDC by level and mode, and the skew schedules; those of the 1.25 GHz grade in `constraints/1g25/` |
+| `grades/` | the RTL patches of a speed grade, applied after release 1.2's to a copy of the sources |
+| `flow/` | each level's settings (`setup.tcl`, and `grade_1g25.tcl` for the 1.25 GHz grade) and its floorplan, grid, placement, clock, routing and ECO scripts; `flow/grades/` the stages of a faster grade |
 | `eco/` | change lists of the ECO stage and the RTL patches that go with them |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `checks/` | the project's own checks of what sign-off does not measure |
@@ -111,9 +112,10 @@ make ci          # the test command: the model's self-test, the bench with its i
                  # the bench and mutants in sign-off, the lane's flow with its equivalence proof,
                  # early sign-off of both levels, and the checks with their self-test
 make lane top    # both levels to GDS
-make signoff     # both levels from a clean build to GDS, the top's ECO, the hand-off's text views, the
-                 # sign-off command on the lane, the released top and the ECO'd top, the project's checks
-                 # and the IR run on the ECO'd top, and the GDS layer comparison of the two tops
+make signoff     # both grades side by side from a clean build: the standard grade's levels to GDS, the
+                 # top's ECO, the hand-off's text views, the sign-off command on the lane, the released
+                 # top and the ECO'd top, the project's checks and the IR run on the ECO'd top, and the GDS
+                 # layer comparison of the two tops; and the 1.25 GHz grade's levels, sign-offs and checks
 make handoff     # build/handoff for the chip: layouts, netlists, parasitics by corner, the lane's views,
                  # constraints and timing by mode and corner, offsets and supply, with checksums, and the
                  # same of the 1.25 GHz grade in build/handoff/1g25 from its own layouts and sign-offs
@@ -124,7 +126,10 @@ make lane-eco-demo  # the ECO stage on a copy of the routed lane, and the failur
 make top-eco     # release 1.2: the change list on a copy of the released top, its final layout, GDS and proof
 make signoff-top-eco  # the ECO'd top's spares report, failing cases, picture and whole sign-off
 make check-routed CHECK_TOP=eco  # the project's checks on the ECO'd top
+make GRADE=1g25 lane top         # the 1.25 GHz grade's levels to GDS
+make GRADE=1g25 signoff-lane signoff-top  # the sign-off command on the 1.25 GHz grade's lane and top
 make GRADE=1g25 check-routed     # the project's checks on the 1.25 GHz grade's routed lane and top
+make check-bench-grade           # the bench's runs with assertions on the 1.25 GHz grade's sources at 800 ps
 ```
 
 The chip team's guide is *Wetaskiwin-BRC integration guide*.
@@ -195,6 +200,38 @@ check judges the sign-off's own figure, whose SRAM loads are those of the
 top's locked limits at the standard grade's clock. It therefore counts the
 14 SRAMs 8.46 mW under the grade's figures, which the limit of 212 mW does
 not allow for.
+
+## Speed grades
+
+The block comes in two grades of the same design: the standard grade at
+1.0625 GHz and the 1.25 GHz grade, with `core_clk` at 800 ps and the ADC
+clocks at 1600 ps. The grade has the function and every port cycle of
+release 1.2, the standard grade's outline, floorplan, pin order, SRAMs,
+bumps and supply grid, and its own constraints in `constraints/1g25/`, in
+which every absolute budget keeps its value (*Wetaskiwin-BRC plan*, section
+*Speed grade 1.25 GHz*). Make builds a grade with `GRADE=1g25`:
+
+| item | standard grade | 1.25 GHz grade |
+|---|---|---|
+| build folders | `build/brc_lane`, `build/brc_top`, `build/brc_top_eco` | `build/brc_lane_1g25`, `build/brc_top_1g25` |
+| sources | `rtl/`, `tb/`; release 1.2 adds `eco/brc_top/status_clear.patch` | release 1.2's, with `grades/1g25/*.patch`, in `build/source_1g25` (`make grade-source`) |
+| synthesis | own | the lane's with the standard grade's settings and constraints; the top's is release 1.2's |
+| settings | `flow/*/setup.tcl` | the same, then `flow/*/grade_1g25.tcl` |
+| extra stages | none | SLVT after placement and on the routed layout (`flow/grades/slvt.tcl`) |
+| sign-off | `signoff/brc_lane.toml`, `signoff/brc_top.toml`, `signoff/brc_top_eco.toml` | `signoff/brc_lane_1g25.toml`, `signoff/brc_top_1g25.toml` |
+| hand-off views | `handoff/` | `handoff/1g25/` |
+
+The grade's one patch, `grades/1g25/fifo_restart.patch`, makes a lane's
+FIFO restart after an underflow only once its writer has seen the stop. The
+locked bench fails release 1.2's sources without it at 800 ps, and the
+standard grade carries the same fault (*Wetaskiwin-BRC release notes*,
+section *Release 1.3*). The SLVT stage swaps the cells on the paths below a
+setup margin to their SLVT twins, which have the same footprint, and the
+stock repair stays barred from SLVT. The grade's lane inserts 160 ps of
+clock from its pins, the top's core multiplexer takes the scan clock from
+the port's root buffer, and the top's closing list puts a delay cell on
+each configuration output (`eco/brc_top/closing_1g25.eco`, generated by
+`eco/brc_top/port_hold.py`).
 
 ## Engineering changes
 
