@@ -371,6 +371,18 @@ on it is the commit whose tree the run built.
      - 19,574 and 55,273
      -
      - *Run 29: release 1.2 timed at 800 ps*
+   * - 30
+     - ``4875782``
+     - both
+     - the 1.25 GHz grade laid out and signed off with the record: SLVT stages, scan clock straight to the core multiplexer, 160 ps lane insertion, FIFO patch, closing list on the configuration outputs
+     - +18.5 lane, +11.9 top (800 ps, sign-off)
+     - 0
+     - +9.2 lane, +4.3 top (sign-off, fast)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 19,772 and 55,909
+     - 2,759 and 7,266
+     - *Run 30: the 1.25 GHz grade laid out and signed off*
    * - 31
      - ``588d9ec``
      - both
@@ -383,3 +395,15 @@ on it is the commit whose tree the run built.
      - 19,762 and 55,386 (1.25 GHz grade)
      - 2,759 and 7,284 (1.25 GHz grade)
      - *Run 31: the hand-off of both grades, with fixed reference registers*
+   * - 32
+     - ``4875782``
+     - both
+     - the project's checks on the 1.25 GHz grade's final layout
+     - +5.8 flat (func, slow)
+     - 0
+     - +3.0 flat (func, fast), +0.7 flat (shift, fast)
+     -
+     -
+     - 19,772 and 55,909
+     - 2,759 and 7,266
+     - *Run 32: the project's checks on the 1.25 GHz grade*

@@ -13,22 +13,21 @@ ASAP7 and the core clock 1.0625 GHz.
 
 ![routed top](runs/brc_top.png)
 
-**Status: release 1.2, signed off.** Release 1.2 is the routed top of
-release 1.1 after a metal-only ECO, with the lane of 1.1 unchanged. A host
-write to `STATUS` with bit 0 set now clears the count of dropped headers,
-and `ID` reads 0x4252_4302, whose bits 7:0 give the revision (*Wetaskiwin-BRC
-interface*, sections *Address map* and *Register timing*). The change takes
-11 spare gates and one spare tie cell of the top and moves no cell. Its
-layout was built and signed off with the record in run 27, from commit
-`d61d5c9`: the ECO'd top's whole sign-off is SIGNOFF PASS in both modes at
-the slow, typical and fast corners, with its `[frozen]` table keeping
-ports, placement, base layers, clock tree, pins and outline, and the
-project's checks pass on it. Run 28 rebuilt release 1.2 from a clean clone
-of `cb0a723` and passed `make signoff` and the sign-off's release run at
-the lane, the released top and the ECO'd top, each with its record equal. Nothing is pending in
-`signoff/pending`. The release notes (*Wetaskiwin-BRC release notes*,
-section *Release 1.2*) give the spares used, the timing before and after
-and the layer comparison, and `runs/brc_top_eco.png` shows the changed nets.
+**Status: release 1.3, two grades, each signed off.** Release 1.3 holds
+the standard grade at 1.0625 GHz, which is release 1.2 unchanged, and the
+new 1.25 GHz grade (section *Speed grades*), with `core_clk` at 800 ps and
+the function and port cycles of release 1.2. The grade's lane and top each
+passed their whole sign-off with the record in run 30, in both modes at the
+slow, typical and fast corners, with `period_ns` at 0.8, and the project's
+checks pass on both (run 32). The grade needed one RTL patch, a fix of the
+lane FIFO's restart that the locked bench asks for at 800 ps; the standard
+grade carries the same fault, which the bench does not reach at its own
+clock (*Wetaskiwin-BRC interface*, section *Reset behaviour*). Release 1.2
+is release 1.1's routed top after a metal-only ECO (runs 27 and 28): a host
+write to `STATUS` with bit 0 set clears the count of dropped headers, and
+`ID` reads 0x4252_4302, whose bits 7:0 give the revision (*Wetaskiwin-BRC
+interface*, sections *Address map* and *Register timing*). Nothing is
+pending in `signoff/pending`.
 
 ### Releases
 
@@ -48,40 +47,41 @@ is an L of 71,510 um2 in a bounding box of 327.024 x 291.6 um.
 
 ## Targets
 
-Figures name the run in `runs/` that gave them. The top's sign-off
-figures are of the whole `signoff run` of the ECO'd top in run 27 and the
-lane's of run 23, which gave the lane's figures of release 1.0 again on its
-unchanged layout. The project's own checks ran on the ECO'd top in run 27
-and on the layout of 1.1 in run 23, with equal figures. Where a row names
-run 23 or 24 alone, the ECO did not move the figure.
+Figures name the run in `runs/` that gave them. The standard grade's
+figures are those of release 1.2: the top's come from the whole `signoff
+run` of the ECO'd top in run 27 and the lane's from run 23, which gave the
+lane's figures of release 1.0 again on its unchanged layout, and the
+project's own checks ran on the ECO'd top in run 27 and on the layout of
+1.1 in run 23, with equal figures. Where a row names run 23 or 24 alone,
+the ECO did not move the figure. The 1.25 GHz grade's come from the whole
+sign-off of its lane and top in run 30 and from the project's checks on the
+same layout in run 32.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +35.1 ps (func; +35.8 ps in 1.1) | 23, 27 |
-| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +10.7 ps (func and shift, fast) | 23, 27 |
-| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +36.8 ps (func, slow), hold +4.6 ps (func, fast) and +10.7 ps (shift, fast), no worst path on a net of the ECO | 27 |
-| samples per cycle per channel | 2 | 2 | 27 (bench workload) |
-| latency, FIFO read to channel output | 21 cycles | 18 | 27 (bench workload) |
-| power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0 | top 181.1 mW (220.5 mW in 1.0), lane 10.89 mW | 27, 23 |
-| core_clk insertion from the top pin | 600 ps | 546.8 ps at the latest sink, a trim loop register with its late offset; memories 448.0 ps, lanes' registers 529.8 ps | 23 |
-| insertion inside a lane / adc_clk | 350 ps | 270.9 ps / 328.6 ps | 23 |
-| skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 57.5 ps | 23 |
-| scheduled offsets against the schedule | 20 ps | every offset within 15.3 ps at both corners, set by the flow, with the slack each buys in the schedule files | 23, 27 |
-| hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 5.56% | 23 |
-| SLVT share | 35% | 0% at both levels | 23 |
-| utilization at start | lane 58%, top 52% | 58.1%, 52.2% | 18 (outline frozen) |
-| static IR drop, top | 2.5%, and 2.0% from release 1.1 | VDD 1.65%, VSS 1.27% | 27 |
-| static IR drop, lane | 0.5% | VDD 0.17%, VSS 0.17% | 23 |
-| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% (1.18% and 1.20% at the pins, with the lane's 0.17%) | 24 (the ECO's own run equal to 1.1's) |
-| DRC, LVS, router violations | 0 | 0 at both levels | 23, 27 |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 23, 27 |
-| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (95%) | 23, 27 |
-| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 23, 27 |
-| lane cells (estimate) | 27,000 | 17,139 synthesized, 19,574 placed | 1, 23 |
-| top's own cells (estimate) | 15,000 | 27,518 synthesized (27,402 from the patched sources), 55,273 placed | 24, 27 |
-
-The cell estimates could not be reached at any accepted crossover length;
-the plan's *Size* section explains the figures.
+| target | limit | standard grade, release 1.2 | run | 1.25 GHz grade | run |
+|---|---|---|---|---|---|
+| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +35.1 ps (func; +35.8 ps in 1.1) | 23, 27 | lane +18.5 ps, top +11.9 ps (func) | 30 |
+| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +10.7 ps (func and shift, fast) | 23, 27 | lane +9.2 ps (func and shift, fast), top +4.3 ps (func, fast) and +4.5 ps (shift, fast) | 30 |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +36.8 ps (func, slow), hold +4.6 ps (func, fast) and +10.7 ps (shift, fast), no worst path on a net of the ECO | 27 | setup +5.8 ps (func, slow), hold +3.0 ps (func, fast) and +0.7 ps (shift, fast) | 32 |
+| clock period, the main mode's first clock (`period_ns`) | 0.94117 ns; 0.800 ns in the grade | 0.94117 ns | 27 | 0.8 ns | 30 |
+| samples per cycle per channel | 2 | 2 | 27 (bench workload) | 2 | 30 (bench workload) |
+| latency, FIFO read to channel output | 21 cycles | 18 | 27 (bench workload) | 18 | 30 (bench workload) |
+| power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0; in the grade top 212 mW, lane 13.5 mW | top 181.1 mW (220.5 mW in 1.0), lane 10.89 mW | 27, 23 | top 209.58 mW, lane 13.35 mW | 30 |
+| core_clk insertion from the top pin | 600 ps | 546.8 ps at the latest sink, a trim loop register with its late offset; memories 448.0 ps, lanes' registers 529.8 ps | 23 | 439.8 ps at the latest sink | 32 |
+| insertion inside a lane / adc_clk | 350 ps | 270.9 ps / 328.6 ps | 23 | 153.5 ps / 227.7 ps | 32 |
+| skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 57.5 ps | 23 | 12.1 / 53.9 ps | 32 |
+| scheduled offsets against the schedule | 20 ps | every offset within 15.3 ps at both corners, set by the flow, with the slack each buys in the schedule files | 23, 27 | every offset within 20 ps at both corners, with the slack each buys at 800 ps in the schedule files | 32 |
+| hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 5.56% | 23 | 3.56%, 4.39% | 32 |
+| SLVT share | 35% | 0% at both levels | 23 | lane 7.7% of cells (7.9% of cell area), top 1.0% (1.1%) | 32 |
+| utilization at start | lane 58%, top 52% | 58.1%, 52.2% | 18 (outline frozen) | lane 58.0% on the standard grade's core, top 43.9% of the arm's placeable area as the floorplan check counts it | 32 |
+| static IR drop, top | 2.5%, and 2.0% from release 1.1 | VDD 1.65%, VSS 1.27% | 27 | VDD 1.81%, VSS 1.47% | 30 |
+| static IR drop, lane | 0.5% | VDD 0.17%, VSS 0.17% | 23 | VDD 0.19%, VSS 0.16% | 30 |
+| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% (1.18% and 1.20% at the pins, with the lane's 0.17%) | 24 (the ECO's own run equal to 1.1's) | VDD 0.96%, VSS 1.09% (0.77% and 0.90% at the pins, with the lane's 0.19%), with the SRAMs at the grade's 5.88, 3.53 and 2.35 mW | 32 |
+| DRC, LVS, router violations | 0 | 0 at both levels | 23, 27 | 0 at both levels | 30 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 23, 27 | lane 100% and 100%, top 99.9% and 99.5% | 30 |
+| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (95%) | 23, 27 | lane 90.0% (85%), top 96.7% (95%), the same survivors | 30 |
+| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 23, 27 | 4,586.1 and 95,360.2 um2 | 30 |
+| lane cells (estimate) | 27,000 | 17,139 synthesized, 19,574 placed | 1, 23 | 17,077 synthesized, 19,772 placed | 30 |
+| top's own cells (estimate) | 15,000 | 27,518 synthesized (27,402 from the patched sources), 55,273 placed | 24, 27 | 27,402 synthesized, 55,909 placed | 30 |
 
 ## Layout of the repository
 
@@ -224,8 +224,8 @@ which every absolute budget keeps its value (*Wetaskiwin-BRC plan*, section
 The grade's one patch, `grades/1g25/fifo_restart.patch`, makes a lane's
 FIFO restart after an underflow only once its writer has seen the stop. The
 locked bench fails release 1.2's sources without it at 800 ps, and the
-standard grade carries the same fault (*Wetaskiwin-BRC release notes*,
-section *Release 1.3*). The SLVT stage swaps the cells on the paths below a
+standard grade carries the same fault (*Wetaskiwin-BRC interface*, section
+*Reset behaviour*). The SLVT stage swaps the cells on the paths below a
 setup margin to their SLVT twins, which have the same footprint, and the
 stock repair stays barred from SLVT. The grade's lane inserts 160 ps of
 clock from its pins, the top's core multiplexer takes the scan clock from
