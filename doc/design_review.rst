@@ -692,3 +692,88 @@ named.
        grade's sign-off).
      - None. No check compares the runs that the documents cite with the
        records.
+
+Where rows P1 to P13 stand on the grade's final layout (runs 30 and 32):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - id
+     - state
+   * - P1, P2
+     - Open in the plan and the flow, which still weigh and repair the
+       slow and fast corners only. The final layout passes the sign-off's
+       hold at every corner: the top holds +17.0, +8.0 and +4.3 ps in
+       ``func`` and +15.7, +7.2 and +4.5 ps in ``shift`` at the slow,
+       typical and fast corners (run 30).
+   * - P3
+     - Open. The top's setup is +11.9 ps and its hold +4.3 ps in the
+       sign-off of run 30, about one step of a changed reference register.
+   * - P4
+     - Done. Flat timing failed on the configuration outputs before the
+       closing list's delay cells, by up to 8.3 ps; on the final layout it
+       passes with +3.0 ps (``func``) and +0.7 ps (``shift``) of hold at
+       the fast corner (run 32). The SLVT stage still reads no flat hold.
+   * - P5, P6, P7
+     - Open, as the rows state.
+   * - P8
+     - Done. The grade's schedule files carry the offset check's table at
+       800 ps, and the skew buffers are scheduled at what their taps give;
+       every offset lies within 20 ps at both corners (run 32).
+   * - P9
+     - Measured: the lane draws 13.35 mW and the top 209.58 mW on the
+       workload, under 13.5 and 212 mW (run 30). At the grade's clock the
+       SRAMs would draw 8.46 mW more, which the limit does not count.
+   * - P10
+     - Recorded in *Wetaskiwin-BRC interface*, section *Reset behaviour*,
+       and in the release notes. The workaround is not tried.
+   * - P11
+     - Done. The plan gives chain 7 of the grade's lane (163 flops) and the
+       latency the patch keeps, the interface gives the new flag, and the
+       grade's hand-off views are those of the final layout.
+   * - P12
+     - Open. No synchronizer's MTBF is stated for either grade.
+   * - P13
+     - Done. Runs 30 and 32 have their records.
+
+Weaknesses of the locked bench
+------------------------------
+
+The bench is locked for release 1.3, so these stay as they are and are
+listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The ``regs`` run still writes -1 to ``STATUS`` under "read-only
+       writes are dropped". From release 1.2 on that write is a clear of the
+       dropped-header count, which is 0 at that point, so the run passes
+       without showing that a write of ``STATUS`` leaves its read-only
+       fields alone.
+     - minor
+     - Once the bench may change, the ``regs`` run writes ``STATUS`` with
+       bit 0 at 0 and checks every field, and leaves the clear to
+       ``+test=status_clear``.
+     - ``+test=status_clear`` checks the clear and its timing; nothing
+       checks the read-only fields against a write with bit 0 at 0.
+   * - B2
+     - Each lane's ADC clock runs at a fixed phase against the core clock,
+       ``(lane x 613 + 137) ps`` from the bench's start, so only some ADC
+       phases are ever simulated. At the standard grade's period no
+       ``adc_reset`` case holds the ADC clock with the FIFO's write pointer
+       at zero, and the FIFO fault of row P10 passes; at 800 ps one does.
+     - serious
+     - Once the bench may change, the ``adc_reset`` run repeats its
+       underflow cases at several phases of each lane's ADC clock, pointer
+       zero among them.
+     - The bench at 800 ps: ``make check-bench-grade`` passes the grade's
+       sources, and release 1.2's sources failed ``adc_reset`` there in
+       run 30.
