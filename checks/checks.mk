@@ -294,6 +294,22 @@ check-ir-routed:
 	  $(addprefix -o ,$(TOP_FINAL_DIR)/brc_top.odb $(TOP_LANE_LIB_typical)) top-ir-routed
 endif
 
+# Picture of the routed top with the nets of its worst paths in flat timing,
+# those under 15 ps of slack in func at the slow corner and in both modes at
+# the fast corner
+WORST_PATHS_PICTURE := $(CHECK_DIR)/worst_paths.png
+WORST_PATHS_REPORTS := $(foreach run,func.slow func.fast shift.fast,$(CHECK_DIR)/flat_timing/$(run).paths.txt)
+
+.PHONY: check-worst-paths-picture
+check-worst-paths-picture: $(WORST_PATHS_PICTURE)
+
+$(WORST_PATHS_PICTURE): $(WORST_PATHS_REPORTS) $(TOP_CHECK_DEF) checks/path_nets.py flow/brc_top/eco_picture.tcl
+	python3 checks/path_nets.py $(WORST_PATHS_REPORTS) --below 15 --output $(CHECK_DIR)/worst_paths.nets.txt
+	$(call logged,$(CHECK_DIR)/logs/worst_paths_picture.log,env QT_QPA_PLATFORM=offscreen \
+	  VTS='$(TOP_VTS)' MACROS='$(TOP_MACROS)' EXTRA_LEF=$(TOP_LANE_LEF) PICTURE_DEF=$(TOP_CHECK_DEF) \
+	  PICTURE_NETS=$(CHECK_DIR)/worst_paths.nets.txt PICTURE=$(abspath $@) PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -gui -exit -no_init -no_splash flow/brc_top/eco_picture.tcl)
+
 # Every check above, each run to its end
 CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-offsets check-scan-shift check-reset-outputs check-hold-area \
   check-shift-exceptions $(if $(filter eco,$(CHECK_TOP)),check-eco-paths)$(if $(GRADE), check-floorplan check-slvt-share \
