@@ -54,7 +54,8 @@ def main():
         if not nets:
             raise CheckError(f"no path below {args.below} ps in {' '.join(args.reports)}")
     except (OSError, CheckError) as error:
-        sys.exit(f"path nets: {error}")
+        print(f"path nets: {error}", file=sys.stderr)
+        sys.exit(2)
     with open(args.output, "w") as stream:
         stream.write(f"# Nets of the {len(chosen)} paths below {args.below} ps in {' '.join(args.reports)}\n")
         stream.write("\n".join(nets) + "\n")

@@ -540,5 +540,12 @@ expect pass "through _10486_, eco_headers_keep" eco_paths_nets "${eco_paths[@]}"
 expect error "holds no path with its nets and slack" eco_paths_cut "${eco_paths[@]}" "$cases/eco_paths_cut.txt"
 expect error "holds no path with its nets and slack" eco_paths_empty "${eco_paths[@]}" "$cases/eco_nets.txt"
 
+# Nets of the worst paths, for the picture
+path_nets=(python3 checks/path_nets.py --output "$work/path_nets.txt")
+expect pass "1 paths, 5 nets" path_nets_worst "${path_nets[@]}" --below 15 "$cases/paths_worst.txt"
+expect error "no path below -100.0 ps" path_nets_none "${path_nets[@]}" --below -100 "$cases/paths_worst.txt"
+expect error "has no slack line" path_nets_no_slack "${path_nets[@]}" --below 15 "$cases/paths_no_slack.txt"
+expect error "No such file" path_nets_missing "${path_nets[@]}" --below 15 "$work/missing.txt"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
