@@ -16,8 +16,8 @@ The lane is unchanged from release 1.0 (run 18), and its figures are those
 of its sign-off in run 23, which gave run 18's again. The other figures
 come from the hand-off's views of the ECO'd top and from the flow's reports
 on the layout of run 23, which the ECO left in place. The 1.25 GHz grade,
-which is still being laid out, is described in its own section near the
-end, *The 1.25 GHz grade*.
+laid out and signed off in run 30, is described in its own section near
+the end, *The 1.25 GHz grade*.
 
 Hand-off views
 --------------
@@ -945,19 +945,67 @@ The 1.25 GHz grade
 The 1.25 GHz grade is the block of release 1.2 laid out for a core clock
 of 1.25 GHz. It has the function, ports, registers and software view of
 release 1.2 (``ID`` reads 0x4252_4302), and the outline, floorplan, pins,
-SRAMs, bumps and skew schedules of the standard grade. Its lane and top are
-laid out afresh from the standard grade's synthesis of release 1.2's
-sources, with constraints of their own in ``constraints/1g25/`` and SLVT
-cells on the paths that need them. ``make GRADE=1g25`` builds it in
+SRAMs, bumps and supply grid of the standard grade. Its lane and top are
+laid out afresh, the top from the standard grade's synthesis of release
+1.2's sources and the lane from a synthesis of those sources with the
+grade's FIFO patch, with constraints of their own in ``constraints/1g25/``
+and SLVT cells on the paths that need them. ``make GRADE=1g25`` builds it in
 ``build/brc_lane_1g25`` and ``build/brc_top_1g25``, and ``make handoff``
 hands it over in ``build/handoff/1g25``.
 
-The grade is still being laid out and is not signed off. The figures of
-this section come from its current layout, from the hand-off's timing
-tables of that layout (``handoff/1g25/timing/``) and from the flow's
-reports, in run 31, and they will change with the layout. The grade's
-sign-off runs, its offset check and the project's checks have not run on
-it.
+Both levels of the grade passed their whole sign-off with the record in
+run 30, in both modes at the slow, typical and fast corners, with
+``period_ns`` at 0.8. The project's checks passed on the same layout in
+run 32. The figures of this section come from those two runs, from the
+hand-off's views of the final layout in ``handoff/1g25``, which the
+sign-offs of run 30 found equal to the ones built from it, and from the
+flow's final reports. Run 32 read the top's parasitics from the flow's
+final stage, since the top's sign-off was still running, and the lane's
+from its sign-off. The worst slack of the two sign-offs, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - lane setup
+     - lane hold
+     - top setup
+     - top hold
+   * - ``func``, slow
+     - 18.5
+     - 27.5
+     - 11.9
+     - 17.0
+   * - ``func``, typical
+     - 116.3
+     - 16.9
+     - 87.8
+     - 8.0
+   * - ``func``, fast
+     - 157.1
+     - 9.2
+     - 126.1
+     - 4.3
+   * - ``shift``, slow
+     - 262.1
+     - 27.5
+     - 228.8
+     - 15.7
+   * - ``shift``, typical
+     - 283.3
+     - 16.9
+     - 303.9
+     - 7.2
+   * - ``shift``, fast
+     - 291.0
+     - 9.2
+     - 342.4
+     - 4.5
+
+The top's worst setup lies on ``cfg_in_data[20]`` into ``u_cfg``, and its
+worst hold at every corner on ``cfg_in_data[30]`` into the register of
+``cfg_in_ready``. The lane's worst paths are its own, inside
+``u_halfband``.
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -968,83 +1016,237 @@ Clocks of the grade
    * - clock
      - period
      - frequency
-     - insertion, slow corner, by the flow's final report
+     - insertion, slow corner
    * - ``core_clk``
      - 800 ps
      - 1.25 GHz
-     - 494.1 ps on average at the top's own registers and 527.7 ps at the
-       latest, 221.5 to 252.9 ps to the lanes' pins, and 264.5 ps of
-       insertion inside a lane
+     - 439.8 ps to the latest register (a trim loop partial sum with its
+       late offset), and up to 153.5 ps from a lane's pin to its registers
    * - ``adc_clk0`` to ``adc_clk7``
      - 1600 ps
      - 625 MHz, asynchronous to ``core_clk`` and to each other
-     - 300.3 to 321.8 ps
+     - 211.7 to 239.3 ps, of which 152.9 to 169.3 ps inside the lane
    * - ``scan_clk``
      - 10 ns
      - 100 MHz, only while ``scan_mode`` is 1
-     - as the top's registers
+     - 361.1 ps on average at the 180 registers that face the ports
 
-The ADC samples each band at 1.25 GS/s, and each channel gives two samples
-a core cycle, 2.5 GS/s. The uncertainties are those of the standard grade,
-30 ps for setup and 10 ps for hold, now a larger share of the period. The
-top's own registers sit 10.5 ps earlier on average than in the standard
-grade's ECO'd top (504.6 ps), and its latest register 21.6 ps earlier
-(549.3 ps).
-
-The mean clock arrival from which the port budgets count, over every
-rising-edge register of the level, as the hand-off's timing sessions
-measured it, in ps:
+The insertions of ``core_clk`` and ``adc_clk`` are the clock figures
+check's in run 32, flat with the 5% late derate, and the figure of
+``scan_clk`` is the top's sign-off's in run 30. The ADC samples each band
+at 1.25 GS/s, and each channel gives two samples a core cycle, 2.5 GS/s.
+The uncertainties are those of the standard grade, 30 ps for setup and
+10 ps for hold, now a larger share of the period. Every kind of
+``core_clk`` sink meets the 600 ps limit (run 32):
 
 .. list-table::
    :header-rows: 1
 
-   * - level, clock
+   * - sinks
+     - count
+     - latest, slow
+     - latest, fast
+   * - macro clock pins
+     - 22
+     - 324.5 ps
+     - 162.2 ps
+   * - lanes' registers
+     - 15,936
+     - 417.0 ps
+     - 240.2 ps
+   * - scheduled registers of the top
+     - 35
+     - 439.8 ps
+     - 219.8 ps
+   * - unscheduled registers of the top
+     - 6,046
+     - 393.3 ps
+     - 203.1 ps
+
+The grade's core clock reaches the block's registers more than 100 ps
+earlier than the standard grade's. The grade's lane is built to insert
+160 ps from its clock pins, which its own trees reach with no buffer at the
+ports, and measures 153.5 ps, where the standard grade's lane inserts
+270.9 ps. The top waits for the lanes' registers, so its own registers
+come earlier by about as much. By the flow's final report
+(``build/brc_top_1g25/final/brc_top.tree.txt``) they sit at 381.7 ps on
+average at the slow corner and 440.1 ps at the latest, against 504.6 and
+549.3 ps in the standard grade's ECO'd top, and the lanes' pins at 228.3
+to 267.5 ps. The 5% derates on the insertion count against every
+port path at both ends, so the shorter tree is worth time on both sides of
+each port.
+
+The core clock's multiplexer takes ``scan_clk`` straight from the port's
+root buffer, where the standard grade's tree leads it through the whole
+west branch. In shift mode the registers that face the ports therefore see
+``scan_clk`` only 8.4 ps after the functional mode's ``core_clk`` at the
+slow corner, where the standard grade has it 194 ps later.
+
+Over the unscheduled sinks the skew is 12.1 ps inside a lane, 19.8 ps among
+the top's own registers and 53.7 ps across the hierarchy at the slow
+corner, and 8.8, 16.9 and 53.9 ps at the fast corner (run 32), against
+limits of 80 and 100 ps.
+
+The mean clock arrival from which the port budgets count, in ps. The
+sign-off's figures are taken over the registers that face the ports, the
+hand-off's over every rising-edge register of the level in the timing
+sessions that wrote ``handoff/1g25/timing/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock, registers
      - slow
      - typical
      - fast
      - standard grade, slow / typical / fast
-   * - top, ``core_clk``
-     - 457.0
-     - 339.9
-     - 272.8
+   * - top, ``core_clk``, facing the ports (sign-off)
+     - 352.7
+     - 263.1
+     - 212.7
+     - 466.2 / 345.3 / 276.2
+   * - top, ``scan_clk``, facing the ports (sign-off)
+     - 361.1
+     - 268.8
+     - 216.7
+     - 660.2 / 504.6 / 414.5
+   * - top, ``core_clk``, all (hand-off)
+     - 351.4
+     - 261.5
+     - 211.0
      - 467.5 / 345.7 / 276.1
-   * - top, ``scan_clk``
-     - 648.9
-     - 492.4
-     - 402.3
+   * - top, ``scan_clk``, all (hand-off)
+     - 358.5
+     - 266.0
+     - 214.0
      - 651.3 / 496.2 / 406.4
-   * - lane, ``core_clk``
-     - 235.9
-     - 174.4
-     - 139.1
+   * - lane, ``core_clk``, all (hand-off)
+     - 133.7
+     - 99.2
+     - 80.2
      - 235.7 / 174.2 / 139.0
-   * - lane, ``adc_clk``
-     - 228.3
-     - 167.4
-     - 132.0
+   * - lane, ``adc_clk``, all (hand-off)
+     - 143.9
+     - 105.9
+     - 84.0
      - 227.6 / 167.0 / 131.7
 
-These means are taken over all the rising-edge registers of the level, not
-over the registers that face the ports as in the sign-off's figures of
-section *Clocks*, so the standard grade's column reads 1.3 ps above those
-at the slow corner.
+As in the standard grade, the chip should take the sign-off's mean arrival
+at each corner as the latency of the block's clock pin.
+``flow/handoff/references_1g25.tsv`` names the final layout's reference
+registers, and each lies within 9 fs of the mean of its session.
 
-The grade keeps the standard grade's skew schedules. By the flow's final
-report the skew buffers' offsets are built at -80.4 to -49.2 ps at the slow
-corner against the scheduled -70 ps, so their latest sinks lie up to 0.9 ps
-beyond the 20 ps that an offset may miss its schedule by. At the fast
-corner they lie within 18.5 ps. The coefficient and correlation RAMs lie
-within 6.5 ps, the trim loop's registers are built at 25.3 to 33.6 ps
-against 40 ps at the slow corner, and the lane's NCO accumulators at
--30.1 ps (slow) and -16.3 ps (fast).
+Skew schedule of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the standard grade's scheduled sinks, reasons and slow
+values, with one change. The skew buffers' gates hang two to a branch tap,
+and their taps run about 0.4 times as long at the fast corner as at the
+slow one, so the grade schedules them at what their taps give, -84 ps at
+the slow corner and -40 ps at the fast one. The schedule files are
+``handoff/1g25/schedule/brc_top.skew.tcl`` and ``brc_lane.skew.tcl``. The
+offset check of run 32 found every offset within 20 ps of its schedule at
+both corners, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sinks
+     - scheduled slow / fast
+     - built slow / fast
+   * - top
+     - skew buffers, ``rclk`` and ``wclk``
+     - -84 / -40
+     - -93.7 to -85.8 / -44.5 to -37.6
+   * - top
+     - coefficient RAMs, ``clk``
+     - -70 / -44
+     - -72.5 to -56.7 / -48.9 to -39.0
+   * - top
+     - correlation RAMs, ``clk``
+     - -70 / -44
+     - -78.7 to -63.3 / -47.5 to -39.8
+   * - top
+     - ``u_trim_loop.partial`` (35 flops)
+     - +40 / +22
+     - +41.8 to +58.6 / +21.9 to +30.0
+   * - lane
+     - ``u_mixer.accumulator`` (31 flops in each lane)
+     - -30 / -17
+     - -46.1 to -28.4 / -26.5 to -17.0
+
+The farthest are a trim loop register, 18.6 ps later than scheduled at the
+slow corner, and the lanes' NCO accumulators, up to 16.1 ps early there.
+The offsets stage of the flow took one delay stage out in front of the
+gates of ``u_coef_ram0`` to ``u_coef_ram2``, which it found 14.8 to 16.9 ps
+late at the slow corner (``build/brc_top_1g25/offsets.txt``). It kept the
+other memories as the clock stage built them. The grade's stage leaves a
+memory within 12 ps of its schedule alone, and ``u_coef_ram3``, 13.2 ps
+late, stayed because taking its stage out would have left it farther off.
+
+The slack that each offset buys, in the functional mode, as built and with
+the sinks balanced, setup at the slow corner and hold at the fast one, in
+ps (run 32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - setup in
+     - setup out
+     - hold in
+     - hold out
+   * - skew buffers, ``rclk``
+     - 35.3 / 110.1
+     - 66.0 / -24.3
+     - 38.1 / -4.3
+     - 150.8 / 189.0
+   * - skew buffers, ``wclk``
+     - 167.6 / 248.1
+     - none
+     - 31.5 / -10.6
+     - none
+   * - coefficient RAMs
+     - 60.5 / 119.8
+     - 233.8 / 175.6
+     - 25.7 / -20.0
+     - 133.1 / 173.6
+   * - correlation RAMs
+     - 67.1 / 118.3
+     - 65.7 / 2.4
+     - 43.9 / -3.6
+     - 172.5 / 212.1
+   * - ``u_trim_loop.partial``
+     - 57.6 / 18.9
+     - 59.4 / 102.9
+     - 20.6 / 42.5
+     - 37.9 / 16.8
+   * - ``u_mixer.accumulator``
+     - 28.7 / 60.8
+     - 30.6 / 2.1
+     - 23.3 / 6.2
+     - 21.7 / 36.2
+
+Balanced, every memory would miss hold at the fast corner, the coefficient
+RAMs by 20.0 ps, the skew buffers by 10.6 ps on their write ports and
+4.3 ps on their read ports and the correlation RAMs by 3.6 ps, and the
+skew buffers' read path would miss setup by 24.3 ps at the slow corner.
+Shift mode gives the same hold. The full tables are in
+``build/checks/1g25/offsets/``. The headers of the grade's schedule files
+carry the check's table from an earlier layout of run 30, before the
+closing changes and with -44 ps scheduled for the skew buffers at the fast
+corner, so they differ from these figures, most on the skew buffers' read
+path in (78 ps there, 35.3 ps here).
 
 Interface timing of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade keeps the standard grade's port budgets in ps, so less of the
-period is left to the block. The table gives the worst of the three corners
-in the hand-off's timing tables of the grade's top
-(``handoff/1g25/timing/brc_top.timing.txt``, run 31).
+period is left to the block. The table gives the worst of the three
+corners in the hand-off's timing tables of the grade's top
+(``handoff/1g25/timing/brc_top.timing.txt``, final layout of run 30).
+Every port meets its budget at every corner in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -1055,56 +1257,92 @@ in the hand-off's timing tables of the grade's top
      - hold slack
    * - ``adc_data{i}``, input
      - data arrive 0 to 850 ps after their own ``adc_clk{i}``
-     - 247.5 ps (slow)
-     - 29.1 ps (fast)
+     - 374.4 ps (slow)
+     - 16.2 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - -14.2 ps (slow), 16 of 35 endpoints failing
-     - -6.6 ps (fast), 5 of 35 failing
+     - 12.5 ps (slow)
+     - 3.9 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 40.8 ps (slow)
-     - 32.4 ps (fast)
+     - 24.4 ps (slow)
+     - 42.0 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 52.0 ps (slow)
-     - 38.2 ps (fast)
+     - 72.4 ps (slow)
+     - 33.2 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
-     - 134.6 ps (slow)
-     - -23.2 ps (typical), up to 35 of 235 inputs failing
+     - 221.8 ps (slow)
+     - 4.2 ps (fast)
 
-The configuration inputs fail both ways on this layout. Their setup fails
-at the slow corner, worst on ``cfg_in_data[22]`` by 14.2 ps, and their hold
-at the fast corner, worst from ``cfg_in_valid`` to ``u_cfg.cfg_in_ready`` by
-6.6 ps in ``func``, and in ``shift`` by up to 23.2 ps. A 520 ps budget leaves these
-ports 280 ps of an 800 ps period, against 421 ps in the standard grade, so
-either the layout closes them or the budget is shared out anew with the
-chip. Inside the block, setup fails at the slow corner by up to 16.0 ps on
-the read address of ``u_align2.u_skew_ram_low``, by up to 4.0 ps on the
-correlator's products and by up to 3.3 ps on the skew buffers' read data.
+The configuration inputs set the grade's limit. A 520 ps budget leaves
+these ports 280 ps of an 800 ps period, against 421 ps in the standard
+grade, and their path is an input buffer, the register's enable selection
+and the hold buffers that both modes ask for. On the grade's first layout
+they missed setup at the slow corner and hold in both modes. Three changes
+closed them. The scan clock's direct path to the core multiplexer gave
+shift mode's hold back, the lane's shorter insertion took derated clock
+off both ends of every port path, and the routed SLVT pass swapped 54 of
+the top's cells, which closed the 1.8 ps of setup that the ECO stage had
+left at the slow corner. They now keep 12.5 ps of setup at the slow corner
+and 3.9 ps of hold at the fast one (7.5 ps at the typical corner), where
+the sign-off reads 11.9 and 4.3 ps. Neither side has anything to give to
+the other.
+
+Each configuration output has one delay cell, a ``BUFx2_ASAP7_75t_R`` in
+front of its output buffer, 34 in all, put in by the grade's closing list
+(``eco/brc_top/closing_1g25.eco``). Without them the project's flat timing,
+which counts the lanes' registers into the mean arrival, found these
+outputs short of hold at the fast corner by up to 5.1 ps in ``func`` and
+8.3 ps in ``shift`` (run 30). The sign-off gives these outputs 56.4 ps of
+setup at the slow corner, on ``cfg_out_data[7]``, where the hand-off's
+tables give 24.4 ps. The two count the budgets from different reference
+registers on this layout, the sign-off from registers of ``u_cfg`` and the
+hand-off from those that ``flow/handoff/references_1g25.tsv`` names, and
+they extract the wires apart. We have not traced how much of the 32 ps
+each gives. The chip times the block with the hand-off's constraints, so
+24.4 ps is the figure to plan with.
+
+Flat, across the hierarchy, the grade passes in both modes with less than
+the top's own timing shows (run 32). It reads 5.8 ps of setup at the slow
+corner on ``cfg_in_data[21]``, and 3.0 ps (``func``) and 0.7 ps
+(``shift``) of hold at the fast corner on ``out_data3[19]``, an output of
+channel 3. The lanes keep 9.3 ps of hold at that corner.
+``runs/brc_top_1g25_worst_paths.png`` shows the nets of the 15 flat paths
+below 15 ps.
+
+The top's constraints time ``adc_data*`` from the ADC clock at the pin,
+since with the lanes as their views the top holds none of the registers
+that capture them. The setup in the table therefore counts the ADC
+insertion of 211.7 to 239.3 ps as margin, which the requirement, counted
+from the mean arrival at the FIFO's registers, does not give, and their
+hold asks the repair for about that insertion in hold buffers
+(*Wetaskiwin-BRC design review*, section *Review of the 1.25 GHz grade's
+plan after its layout*, row P5). The flat timing counts these inputs from
+the lane's FIFO registers, as the requirement states them, and they pass
+there (run 32).
+
 The grade's reset pins are bounded to 480 ps from the pin, 60% of the
-period, where the standard grade allows 565 ps.
+period, where the standard grade allows 565 ps. The sign-off's worst reset
+path, ``core_rst_n`` to the pin of ``u_lane6``, keeps 228.8 ps of it.
 
-The grade's lane meets its own budgets at every corner in both modes. Its
-worst setup slack is 10.0 ps (``func``, slow) and its worst hold slack
-12.8 ps (``shift``, fast), where the standard grade's lane reads 33.6 and
-6.5 ps in its hand-off tables. Its inputs from the top and outputs to it
+The grade's lane meets its own budgets at every corner in both modes. In
+its hand-off tables its worst setup slack is 14.7 ps (``func``, slow) and
+its worst hold slack 9.4 ps (both modes, fast), where the standard grade's
+lane reads 33.6 and 6.5 ps. Its inputs from the top and outputs to it
 have budgets of 480 ps, which leave the lane 320 ps, 40% of the period,
-where the standard grade's budgets are 565 ps. They keep at least 25.9 ps
-of setup (slow) and 17.2 ps of hold (fast).
+where the standard grade's budgets are 565 ps. The inputs keep 39.4 ps of
+setup (slow) and 18.3 ps of hold (fast, 15.2 ps in ``shift``), and the
+outputs 67.6 and 43.9 ps.
 
 Power and supply of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade's floorplan comes from the standard grade's scripts, so its grid,
 bumps and feed points are the standard grade's, and the bump list of its
-floorplan equals the standard grade's. The grade's sign-off has
-not run, so there is no power on the workload yet, and the hand-off's
-``power/brc_top.power.txt`` of the grade is not written. The flow's
-estimate at placement (``make top-lane-power`` and ``make top-ir``, at the
-typical corner with the inputs toggling in one cycle of ten) gives the two
-grades as follows in run 31:
+floorplan equals the standard grade's. The sign-offs of run 30 put the
+power on the workload (``func``, typical corner) as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1112,25 +1350,60 @@ grades as follows in run 31:
    * - figure
      - standard grade
      - 1.25 GHz grade
-   * - one placed lane
-     - 24.03 mW
-     - 28.75 mW
-   * - leakage of one placed lane
-     - 7.9 uW
-     - 12.2 uW
-   * - the lanes and SRAMs as the IR run loads them
-     - 243.1 mW
-     - 280.8 mW
-   * - static IR drop at placement, VDD / VSS (limit 2.5%)
-     - 1.37% / 1.62%
-     - 1.64% / 1.94%
+     - grade's limit
+   * - one lane
+     - 10.89 mW
+     - 13.35 mW
+     - 13.5 mW
+   * - the top's own cells
+     - 20.79 mW
+     - 25.55 mW
+     -
+   * - the 14 SRAMs, own and locked
+     - 73.17 mW
+     - 77.27 mW
+     -
+   * - the block
+     - 181.06 mW
+     - 209.58 mW
+     - 212 mW
 
-This estimate reads well above the sign-off's figures on the workload, for
-example 10.89 mW for the standard grade's lane, but it treats both grades
-alike. The grade's lane draws 20% more, close to the ratio of the clock
-frequencies (1.18), and its SLVT cells raise its leakage by half, which
-remains a small part of its power. The chip's supply must be sized for the
-grade's sign-off figures when they exist, not for the standard grade's.
+The lane draws 23% more than the standard grade's, a little above the
+ratio of the clock frequencies (1.18), and the top 16% more. The top's
+figure counts each SRAM at its locked power, 48.0 mW in all, which is set
+at the standard grade's clock. At the grade's clock the SRAMs' figures
+scale to 5.88, 3.53 and 2.35 mW and draw 8.46 mW more, so the block would
+draw about 218.0 mW. The limit of 212 mW keeps the locked 48 mW unscaled,
+so the power check passes, but the chip's supply must be sized for the
+higher figure.
+
+The static IR drop by the sign-offs of run 30, and at the lanes' pins by
+the grade's own IR run on the routed top (run 32), which loads the SRAMs
+at the grade's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top, sign-off (limit 2.5%)
+     - top, grade's IR run
+     - at the lanes' pins, with the lane's own drop (limit 3%)
+     - inside the lane, sign-off (limit 0.5%)
+   * - VDD
+     - 1.81%, 12.7 mV at ``u_align0.u_skew_ram_high.u_macro``
+     - 1.51%
+     - 0.96% (0.77% at ``u_lane0``)
+     - 0.19%, 1.35 mV at ``clkbuf_leaf_8_core_clk``
+   * - VSS
+     - 1.47%, 10.3 mV at ``u_lane2``
+     - 1.27%
+     - 1.09% (0.90% at ``u_lane6``)
+     - 0.16%, 1.13 mV at ``clkbuf_leaf_8_core_clk``
+
+The worst VDD drop lies at the north-east skew buffer, as in the standard
+grade, where the sign-off reads 1.65%. The grade's own IR run reads less
+than the sign-off although it loads the SRAMs higher. The two are separate
+analyses, and we have not traced the difference.
 
 What differs from the standard grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1143,7 +1416,11 @@ What differs from the standard grade
      - 1.25 GHz grade
    * - layout of the top
      - release 1.1's top after the metal-only ECO
-     - laid out from the synthesis of release 1.2's sources
+     - laid out from the synthesis of release 1.2's sources, with a delay
+       cell on each configuration output
+   * - lane's sources
+     - release 1.0's
+     - release 1.2's with ``grades/1g25/fifo_restart.patch``
    * - ``core_clk``, ``adc_clk`` periods
      - 941.17 ps, 1882.34 ps
      - 800 ps, 1600 ps
@@ -1154,12 +1431,24 @@ What differs from the standard grade
    * - bound of the reset pins, and the lane's budgets to and from the top
      - 565 ps
      - 480 ps
+   * - ``core_clk`` insertion inside a lane, slow corner
+     - 270.9 ps
+     - 153.5 ps
+   * - ``scan_clk`` into the core clock's multiplexer
+     - through the tree's west branch
+     - from the port's root buffer
+   * - skew buffers' schedule, slow / fast
+     - -70 / -44 ps
+     - -84 / -40 ps
    * - SLVT cells, lane and top
      - none
-     - 1,433 (7.25%) and 493 (0.89%)
+     - 1,522 (7.7%) and 545 (1.0%)
+   * - hold buffers, share of cell area, lane and top
+     - 3.73% and 5.56%
+     - 3.56% and 4.39%
    * - cells, lane and top, by the flow's final report
      - 19,530 and 54,651
-     - 19,762 and 55,386
+     - 19,726 and 55,285
    * - free spare cells, each lane and the top
      - 220 and 498 (12 wired by the ECO)
      - 230 and 520, none wired
@@ -1168,12 +1457,20 @@ What differs from the standard grade
      - the same outline and pins, with SLVT implant layers in its
        obstructions
    * - scan
-     - 72 chains, the top's own of 760 or 761 flops
-     - the same chains and lengths
+     - 72 chains, the lanes' chains 0 to 6 of 284 or 285 flops and chain 7
+       of 162, the top's own of 760 or 761
+     - the same chains, with 163 flops on the lanes' chain 7
    * - hand-off
      - ``build/handoff``, ``handoff/``, ``flow/handoff/references.tsv``
      - ``build/handoff/1g25``, ``handoff/1g25``,
        ``flow/handoff/references_1g25.tsv``
+
+The grade's lane restarts its FIFO after an underflow only once the
+writer has seen the reader stop. Its patch adds three flops to each lane,
+a flag in the ADC domain and its two-flop synchronizer, and changes no port
+cycle. The standard grade's lane can restart on a stale word if its
+``adc_clk`` stops while the write pointer stands at zero (*Wetaskiwin-BRC
+interface*, section *Reset behaviour*).
 
 The grade's top has the standard grade's outline and pins, every pin at
 the same place on the same layer, so the chip can place either. Their
@@ -1187,30 +1484,56 @@ Open items of the grade
    :header-rows: 1
 
    * - item
-     - figure, run 31
-     - what is needed
-   * - setup of the top at the slow corner
-     - -16.0 ps, 24 endpoints
-     - the skew buffers' read address, the configuration inputs and the
-       correlator's products closed in the layout
-   * - hold of the configuration inputs
-     - -6.6 ps (``func``, fast), -23.2 ps (``shift``, typical)
-     - hold repair on these inputs in both modes, or other budgets
-   * - skew buffers' offsets at the slow corner
-     - up to 20.9 ps from the schedule
-     - the offsets stage to bring them within 20 ps
-   * - sign-off, power and IR on the workload
-     - not run
-     - the grade's sign-off runs in ``build/lane_signoff_1g25/full`` and
-       ``build/top_signoff_1g25/full``, which the hand-off's ``power/``
-       reads
-   * - slack bought by each offset
-     - not measured
-     - the offset check on the grade, whose tables the hand-off reads from
-       ``HANDOFF_OFFSETS_1g25`` (``build/checks/1g25/offsets`` unless
-       given)
+     - figure
+     - what it means
+   * - margins of the top
+     - setup 11.9 ps (``func``, slow) and hold 4.3 ps (``func``, fast) in
+       the sign-off of run 30
+     - In shift mode at the fast corner the flow, the hand-off and the
+       sign-off read 2.7, 4.2 and 4.5 ps of hold on the configuration
+       inputs, so the spread between their extractions is about the
+       margin. A change of reference register moved release 1.2's port
+       slacks by 3.5 ps (subsection *Reference registers*). Any change
+       ahead of the ECO stage needs the closing list written again, and in
+       one layout of run 30 the route stage took its whole setup repair
+       back because it cost hold.
+   * - configuration inputs' window
+     - 12.5 ps of setup and 3.9 ps of hold in the hand-off's tables
+     - Neither side can give to the other. The chip's drivers must meet
+       the 520 ps budget exactly, and a wider window needs a new share of
+       the budget with the chip or a clock tap for the port registers,
+       which the layout does not use.
+   * - flat hold of the channel outputs
+     - 0.7 ps (``shift``, fast) and 3.0 ps (``func``, fast), run 32
+     - The smallest margin of the grade. Run 32 read the top's parasitics
+       from the flow's final stage, and the checks have not yet run on the
+       top's sign-off extraction.
+   * - hold at the typical corner
+     - 8.0 ps (``func``) and 7.2 ps (``shift``), run 30
+     - The flow repairs hold at the slow and fast corners only, so the
+       typical corner passed in sign-off without the flow having looked
+       at it.
+   * - ADC inputs
+     - timed from the pin
+     - Only the flat timing judges them against the requirement (subsection
+       *Interface timing of the grade*).
+   * - power with the SRAMs at the grade's clock
+     - about 218.0 mW
+     - Over the 212 mW limit, which counts the SRAMs at the standard
+       grade's clock. No check judges this figure.
+   * - the grade's hand-off
+     - not written for the final layout
+     - ``make handoff`` has not yet run on the final layout with the
+       sign-offs of run 30 and the offset check of run 32, so the grade's
+       layouts, netlists, ``offsets/``, ``power/`` and manifest are not
+       written. The schedule files' headers carry the offset table of an
+       earlier layout.
+   * - synchronizers
+     - not stated
+     - No mean time between failures is worked out for the grade's 800 ps
+       and 1600 ps periods.
    * - reference registers of the grade
-     - those of the current layout
+     - those of the final layout
      - ``make handoff-references`` after each new layout of the grade
 
 Open items
