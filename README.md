@@ -67,7 +67,7 @@ same layout in run 32.
 | latency, FIFO read to channel output | 21 cycles | 18 | 27 (bench workload) | 18 | 30 (bench workload) |
 | power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0; in the grade top 212 mW, lane 13.5 mW | top 181.1 mW (220.5 mW in 1.0), lane 10.89 mW | 27, 23 | top 209.58 mW, lane 13.35 mW | 30 |
 | core_clk insertion from the top pin | 600 ps | 546.8 ps at the latest sink, a trim loop register with its late offset; memories 448.0 ps, lanes' registers 529.8 ps | 23 | 439.8 ps at the latest sink | 32 |
-| insertion inside a lane / adc_clk | 350 ps | 270.9 ps / 328.6 ps | 23 | 153.5 ps / 227.7 ps | 32 |
+| insertion inside a lane / adc_clk | 350 ps | 270.9 ps / 328.6 ps | 23 | 153.5 ps / 239.3 ps (adc_clk1) | 32 |
 | skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 57.5 ps | 23 | 12.1 / 53.9 ps | 32 |
 | scheduled offsets against the schedule | 20 ps | every offset within 15.3 ps at both corners, set by the flow, with the slack each buys in the schedule files | 23, 27 | every offset within 20 ps at both corners, with the slack each buys at 800 ps in the schedule files | 32 |
 | hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 5.56% | 23 | 3.56%, 4.39% | 32 |
