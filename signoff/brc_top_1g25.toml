@@ -15,10 +15,12 @@ gds = "build/brc_top_1g25/final/brc_top.gds"
 # Faults
 
 # A skew buffer's read clock that runs whatever its enable, which no port shows, so the bench's
-# checkers bound into the SRAM models stand for the bench here, on the grade's sources
+# checkers bound into the SRAM models stand for the bench here, on the grade's sources. The
+# command clears GRADE, which make signoff sets for this run, since the grade's sources are
+# made by the standard grade's make.
 [[fault]]
 patch = "tests/faults/skew_read_gate_open.patch"
-command = "make check-bench-grade"
+command = "make GRADE= check-bench-grade"
 says = "gated_clock_follows_enable: the SRAM clock rose in a functional cycle"
 
 # The grade's clock: the main mode's first clock, core_clk
