@@ -407,3 +407,15 @@ on it is the commit whose tree the run built.
      - 19,772 and 55,909
      - 2,759 and 7,266
      - *Run 32: the project's checks on the 1.25 GHz grade*
+   * - 33
+     - ``830ad6d``
+     - both
+     - clean clone, make signoff of both grades; stopped after the grade top's fault command failed in make's environment
+     - equal to runs 23, 24 and 30
+     - 0
+     - equal to runs 23, 24 and 30
+     - 0
+     - 0 (sign-off, sampled windows)
+     - equal to runs 23, 24 and 30
+     - equal to runs 23, 24 and 30
+     - *Run 33: a clean clone of 830ad6d, stopped on the grade top's fault command*
