@@ -1,6 +1,211 @@
 Wetaskiwin-BRC release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 holds two grades of the block. The standard grade at
+1.0625 GHz is release 1.2 as released, the lane of release 1.0 and the
+ECO'd top of release 1.2, rebuilt byte for byte. The new 1.25 GHz grade
+runs ``core_clk`` at 800 ps and ``adc_clk0`` to ``adc_clk7`` at 1600 ps, so
+each ADC samples at 1.25 GS/s and each channel gives 2.5 GS/s. It has the
+ports, registers and port cycles of release 1.2 (``ID`` reads 0x4252_4302),
+the standard grade's outline, floorplan, pin order, SRAMs, bumps and grid,
+and every limit of the requirements as written: the port budgets, the
+uncertainty, the insertion and skew limits and the 150 ps bound on an
+offset keep their values at the shorter period (*Wetaskiwin-BRC plan*,
+section *Speed grade 1.25 GHz*).
+
+The grade's layouts were signed off with the record in run 30 and checked
+in run 32. A clean clone of commit ``830ad6d`` rebuilt every layout of both
+grades byte for byte in run 33 and passed four of the sign-offs with their
+records equal, and stopped on the grade top's fault command, which commit
+``edab7b8`` mends.
+
+What the grade is
+~~~~~~~~~~~~~~~~~
+
+- **Constraints.** ``constraints/1g25/`` holds the grade's copies of both
+  levels' constraints at 800 and 1600 ps. The crossings keep one core
+  period (800 ps) and the reset pins 60% and 40% of it at the top and in
+  the lane. The lane keeps 320 ps on each side of its pins to the top and
+  leaves 480 ps to the top's wire.
+- **Sources.** ``grades/1g25/fifo_restart.patch`` is the grade's one RTL
+  change (below). Make applies it after release 1.2's patch to a copy of
+  the sources in ``build/source_1g25``. The lane is synthesized from that
+  copy with the standard grade's settings and constraints (17,077 cells
+  against 17,139) on the standard grade's core, and the top starts from
+  release 1.2's synthesis of its own files, which the patch does not touch.
+- **SLVT.** A stage of the flow swaps the cells on the paths below a setup
+  margin to their SLVT twins, after placement (40 ps, ideal clocks) and on
+  the routed layout (10 ps, extracted wires, none where a path through the
+  cell holds by less than 10 ps). The stock repair never picks SLVT. The
+  lane ends with 1,522 SLVT cells (7.7% of cells, 7.9% of cell area; in
+  ``u_fir``, ``u_mixer``, ``u_halfband`` and ``u_trim``) and the top with
+  545 (1.0%, 1.1%; most in ``u_corr``), against a ceiling of 35% (run 32).
+- **Clocks.** The lane inserts 160 ps from its clock pins, so the top's own
+  registers are clocked at 381 ps at the slow corner rather than about
+  505 ps and every port path pays the derates on less insertion. The core
+  clock multiplexer takes the scan clock from the port's root buffer. The
+  skew schedule keeps the standard grade's sinks and reasons. The skew
+  buffers are scheduled at -84 ps (slow) and -40 ps (fast), what their taps
+  give at 800 ps; the other offsets keep their values.
+- **Closing.** The top's closing list puts one delay cell in front of each
+  of the 34 configuration outputs, for flat hold at the fast corner
+  (``eco/brc_top/closing_1g25.eco``).
+
+The FIFO fault
+~~~~~~~~~~~~~~
+
+The locked bench's ``adc_reset`` run fails at 800 ps on release 1.2's
+sources. In its second underflow case lane 0 restarts on an ADC word
+written 36 cycles before its restart. The reader restarts once it sees the
+write pointer at zero, which it takes for the writer's cleared pointer; but
+the ADC clock is held, the writer never sees the reader stop, and its
+pointer can stand at zero by wrapping. The writer then puts its stale
+captured word into the FIFO's first slot. The grade's patch adds a flag
+that the writer sets once it has seen the reader stop, crossed to the core
+clock through a two-flop synchronizer, and the reader restarts only with it
+seen. All bench runs pass with it at 800 ps.
+
+The standard grade, releases 1.0 to 1.2, carries the same fault. The bench
+passes there only because its fixed ADC phases never hold the ADC clock with
+the pointer at zero at 941 ps. A chip that stops a lane's ADC clock while
+the lane runs can see that lane restart on one stale word, once in about 16
+stops. Resetting the lane's ADC domain after its clock stops should avoid
+it, but this was not tried.
+
+Figures of the two grades
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off and checks of the grade's final layout, runs 30 and 32, beside
+release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard grade
+     - 1.25 GHz grade
+     - runs
+   * - ``period_ns``
+     - 0.94117
+     - 0.8
+     - 27, 30
+   * - setup, slow corner, lane / top
+     - +40.2 / +35.1 ps
+     - +18.5 / +11.9 ps
+     - 23, 27, 30
+   * - hold, fast corner, lane / top
+     - +6.2 / +10.7 ps
+     - +9.2 / +4.3 ps
+     - 23, 27, 30
+   * - flat timing, setup (func, slow) / hold (func and shift, fast)
+     - +36.8 / +4.6 and +10.7 ps
+     - +5.8 / +3.0 and +0.7 ps
+     - 27, 32
+   * - power on the workload, lane / top
+     - 10.89 / 181.06 mW
+     - 13.35 / 209.58 mW (limits 13.5 and 212)
+     - 23, 27, 30
+   * - static IR drop of the sign-off, top / lane
+     - 1.65% / 0.17%
+     - 1.81% / 0.19%
+     - 27, 23, 30
+   * - routed IR run, top; at the lanes' pins with the lane's drop
+     - 1.30%; 1.37%
+     - 1.51%; 1.09%, with the SRAMs at 5.88, 3.53 and 2.35 mW
+     - 27, 32
+   * - core_clk insertion; in a lane; adc_clk
+     - 546.8; 270.9; 328.6 ps
+     - 439.8; 153.5; 239.3 ps
+     - 23, 32
+   * - skew in a lane / across the hierarchy
+     - 23.3 / 57.5 ps
+     - 12.1 / 53.9 ps
+     - 23, 32
+   * - hold buffers, lane / top
+     - 3.73% / 5.56%
+     - 3.56% / 4.39%
+     - 23, 32
+   * - SLVT share, lane / top
+     - 0% / 0%
+     - 7.7% / 1.0%
+     - 23, 32
+   * - cells placed, lane / top's own
+     - 19,574 / 55,273
+     - 19,772 / 55,909
+     - 23, 27, 30
+   * - mutants, lane / top (control)
+     - 90.0% (85%) / 96.7% (95%)
+     - 90.0% (85%) / 96.7% (95%)
+     - 23, 27, 30
+   * - coverage, top lines / branches
+     - 99.9% / 99.5%
+     - 99.9% / 99.5%
+     - 27, 30
+
+The skew schedule at 800 ps, scheduled and built in ps at the slow and fast
+corners against the balanced arrival, with the slack of the paths in and out
+as built and balanced (run 32; the tables in the schedule files are those of
+the layout before its closing changes):
+
+==============================  =========  =============  =============  ==============  ===============  =============
+sinks                           scheduled  built, slow    built, fast    setup in (ps)   setup out (ps)   hold in (ps)
+==============================  =========  =============  =============  ==============  ===============  =============
+skew buffers' ``rclk``          -84 / -40  -94 to -86     -44 to -38     35 / 110        66 / -24         38 / -4
+skew buffers' ``wclk``          -84 / -40  -94 to -86     -44 to -38     168 / 248       none             32 / -11
+coefficient RAMs' ``clk``       -70 / -44  -72 to -57     -49 to -39     60 / 120        234 / 176        26 / -20
+correlation RAMs' ``clk``       -70 / -44  -79 to -63     -48 to -40     67 / 118        66 / 2           44 / -4
+trim loop's partial sums        +40 / +22  +42 to +59     +22 to +30     58 / 19         59 / 103         21 / 42
+lanes' NCO accumulator          -30 / -17  -46 to -28     -26 to -17     29 / 61         31 / 2           23 / 6
+==============================  =========  =============  =============  ==============  ===============  =============
+
+Setup is at the slow corner and hold at the fast one in ``func``, each as
+built / with the sinks balanced. Each early SRAM offset buys 42 to 48 ps of
+hold into its macro at the fast corner, and costs the paths out of it 38 to
+40 ps of hold, of which they keep 133 ps or more (the hold-cost table of
+run 32, the same in ``shift``). The skew buffers' read clock also moves
+about 75 ps of setup from the read address to the two-band sum.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - reason
+   * - the standard grade's FIFO fault
+     - one stale word in about 16 stops of an ADC clock
+     - Releases 1.0 to 1.2 are released and their RTL frozen, so only the
+       grade carries the fix. The workaround above is not tried.
+   * - thin margins of the grade's top
+     - +11.9 ps setup, +4.3 ps hold; flat shift hold +0.7 ps
+     - The configuration inputs' window has no more to give on either
+       side, and a change of the sign-off's reference register moved port
+       figures by 3.5 ps in release 1.2.
+   * - the grade's flow and the typical corner
+     - repaired at slow and fast only
+     - The sign-off's typical corner passes (+8.0 ps hold in func) without
+       the flow having looked at it.
+   * - SRAM power at the grade's clock
+     - 8.46 mW not counted
+     - The sign-off loads the SRAMs at the locked figures of the standard
+       grade's clock; the grade's routed IR run takes the scaled ones.
+   * - the bench's fixed ADC phases and the ``regs`` run
+     - listed as B1 and B2
+     - The bench is locked (*Wetaskiwin-BRC design review*).
+   * - the closing list of the grade
+     - holds for one routed database
+     - It names the routed database's buffers, so any change ahead of the
+       ECO stage needs it written again with ``eco/brc_top/port_hold.py``.
+   * - unchanged from release 1.2
+     - 
+     - Scan capture is not signed off, the SRAMs are typical-only with no
+       layout, DRC runs on sampled windows, and the same mutants survive.
+
 Release 1.2
 -----------
 

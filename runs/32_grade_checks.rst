@@ -53,4 +53,4 @@ Flat hold in shift mode at the fast corner leaves 0.7 ps. The power check
 judges the sign-off's figure, whose SRAM loads are the locked 48 mW of the
 standard grade's clock; at the grade's clock the SRAMs draw 8.46 mW more,
 which the limit of 212 mW does not count. ``make signoff`` runs these checks
-again on the sign-off's own extraction (run 33).
+again on the sign-off's own extraction.
