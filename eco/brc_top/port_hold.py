@@ -1,5 +1,8 @@
 """Change list that puts one delay cell in front of the buffer of each named output port.
 
+The cell is placed at the port's buffer, or with --near-driver at the cell that drives the
+buffer's input, where the legalizer finds room away from the crowded rows at the pins.
+
 The list is written from the routed netlist that the ECO stage starts from, and each change
 begins with an expect statement, so that it stops on any other database.
 """
@@ -25,11 +28,23 @@ def drivers(netlist):
     return found
 
 
+def net_drivers(netlist):
+    """Each net driven by an output pin of a cell, with that cell."""
+    found = {}
+    for master, instance, pins in CELL.findall(netlist):
+        for pin, net in PIN.findall(pins):
+            if pin in ("Y", "Q", "QN", "CON", "SN"):
+                found[net] = instance
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--port", action="append", required=True,
                         help="pattern of the output ports' bit names, such as cfg_out_data[*]")
+    parser.add_argument("--near-driver", action="append", default=[],
+                        help="pattern of ports whose cell is placed at the driver of the buffer's input")
     parser.add_argument("--cell", required=True, help="master of the delay cell")
     parser.add_argument("--prefix", default="eco_hold")
     parser.add_argument("--comment", action="append", default=[], help="comment line at the head of the list")
@@ -53,19 +68,28 @@ def main():
         sys.exit(f"port hold: no output port matches {' '.join(args.port)}")
 
     by_net = drivers(netlist)
+    driver_of = net_drivers(netlist)
+    near_driver = [pattern.replace("[", "[[]") for pattern in args.near_driver]
     lines = ["# " + line if line else "#" for line in args.comment]
     lines += ["", "kind functional", ""]
     for port in chosen:
         if port not in by_net:
             sys.exit(f"port hold: no buffer drives {port}")
         buffer, master, net = by_net[port]
+        near = buffer
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in near_driver):
+            if net not in driver_of:
+                sys.exit(f"port hold: no cell drives {net}, the input of {buffer}")
+            near = driver_of[net]
+            if near.startswith("\\"):
+                sys.exit(f"port hold: {buffer}'s input is driven by {near}, whose escaped name a change list cannot hold")
         # The cell and its output net take different names, since a SPEF's name map holds both
         name = args.prefix + "_" + re.sub(r"\W+", "_", port).strip("_")
         net_name = name + "_net"
         lines += [
             f"# {port}",
             f"expect {buffer} A {net}",
-            f"add {name} {args.cell} near {buffer}",
+            f"add {name} {args.cell} near {near}",
             f"net {net_name}",
             f"disconnect {buffer} A",
             f"connect {name} A {net}",
