@@ -343,7 +343,7 @@ the run or test that covers each now.
        covers it (section *Offset budgets*). The schedule keeps its
        offsets, since the paths in and out come out nearly even at 800 ps.
      - The offset check at 800 ps with the slack each offset buys (``make
-       GRADE=1g25 check-offsets``, runs 30 and 32).
+       GRADE=1g25 check-offsets``, runs 30, 32 and 35).
    * - G3
      - The configuration inputs keep about 250 ps of the 800 ps period for
        buffer, wire and setup, while their hold in both modes asks for hold
@@ -357,7 +357,8 @@ the run or test that covers each now.
        sides of every port path (section *The grade's layout*).
      - Flat timing in both modes at the slow and fast corners (``make
        GRADE=1g25 check-flat-timing``) and the sign-off's port items at
-       every corner, runs 30 and 32.
+       every corner, runs 30 and 32, and on the sign-off's extraction of
+       the final layout, runs 34 (failed at the channel outputs) and 35.
    * - G4
      - The locked assertions fix internal cycles, so a retiming that moves
        a stage between the lane and the top fails them although the ports
@@ -374,14 +375,15 @@ the run or test that covers each now.
      - serious
      - ``--release`` runs at the standard grade's configurations always,
        and at the grade's only with nothing pending.
-     - The release run of release 1.3 (run 33).
+     - The release runs of release 1.3: runs 33 and 34 stopped, and run
+       36 built the release.
    * - G6
      - The top's power cap scaled the locked 48 mW of the SRAM figures,
        which the sign-off does not scale.
      - minor
      - The cap scales the rest: (181.1 - 48) x 1.25 / 1.0625 x 1.05 + 48,
        about 212 mW.
-     - ``make GRADE=1g25 check-power-groups``, run 32.
+     - ``make GRADE=1g25 check-power-groups``, runs 32 and 35.
    * - G7
      - "51 clusters" of spare cells conflicts with the flow's rule of spares
        as a share of logic cells.
@@ -704,26 +706,30 @@ Where rows P1 to P13 stand on the grade's final layout (runs 30 and 32):
    * - P1, P2
      - Open in the plan and the flow, which still weigh and repair the
        slow and fast corners only. The final layout passes the sign-off's
-       hold at every corner: the top holds +17.0, +8.0 and +4.3 ps in
-       ``func`` and +15.7, +7.2 and +4.5 ps in ``shift`` at the slow,
-       typical and fast corners (run 30).
+       hold at every corner: the top holds +19.9, +8.0 and +4.6 ps in
+       ``func`` and +18.6, +7.2 and +4.7 ps in ``shift`` at the slow,
+       typical and fast corners (run 35).
    * - P3
-     - Open. The top's setup is +11.9 ps and its hold +4.3 ps in the
-       sign-off of run 30, about one step of a changed reference register.
+     - Open. The top's setup is +14.7 ps and its hold +4.6 ps in the
+       sign-off of run 35, about one step of a changed reference register.
    * - P4
      - Done. Flat timing failed on the configuration outputs before the
-       closing list's delay cells, by up to 8.3 ps; on the final layout it
-       passes with +3.0 ps (``func``) and +0.7 ps (``shift``) of hold at
-       the fast corner (run 32). The SLVT stage still reads no flat hold.
+       closing list's delay cells, by up to 8.3 ps (run 30), and on the
+       outputs of channels 2 and 3 by up to 4.2 ps once it read the
+       sign-off's extraction (run 34), where run 32 had read the flow's.
+       With delay cells on both, the final layout passes with +2.6 ps
+       (``func``) and +0.1 ps (``shift``) of hold at the fast corner and
+       +0.8 ps of setup at the slow one, on the sign-off's extraction
+       (run 35). The SLVT stage still reads no flat hold.
    * - P5, P6, P7
      - Open, as the rows state.
    * - P8
      - Done. The grade's schedule files carry the offset check's table at
        800 ps, and the skew buffers are scheduled at what their taps give;
-       every offset lies within 20 ps at both corners (run 32).
+       every offset lies within 20 ps at both corners (runs 32 and 35).
    * - P9
-     - Measured: the lane draws 13.35 mW and the top 209.58 mW on the
-       workload, under 13.5 and 212 mW (run 30). At the grade's clock the
+     - Measured: the lane draws 13.35 mW and the top 209.64 mW on the
+       workload, under 13.5 and 212 mW (runs 30 and 35). At the grade's clock the
        SRAMs would draw 8.46 mW more, which the limit does not count.
    * - P10
      - Recorded in *Wetaskiwin-BRC interface*, section *Reset behaviour*,
@@ -735,7 +741,7 @@ Where rows P1 to P13 stand on the grade's final layout (runs 30 and 32):
    * - P12
      - Open. No synchronizer's MTBF is stated for either grade.
    * - P13
-     - Done. Runs 30 and 32 have their records.
+     - Done. Runs 30, 32, 34 and 35 have their records.
 
 Weaknesses of the locked bench
 ------------------------------

@@ -953,15 +953,17 @@ and SLVT cells on the paths that need them. ``make GRADE=1g25`` builds it in
 ``build/brc_lane_1g25`` and ``build/brc_top_1g25``, and ``make handoff``
 hands it over in ``build/handoff/1g25``.
 
-Both levels of the grade passed their whole sign-off with the record in
-run 30, in both modes at the slow, typical and fast corners, with
-``period_ns`` at 0.8. The project's checks passed on the same layout in
-run 32. The figures of this section come from those two runs, from the
-hand-off's views of the final layout in ``handoff/1g25``, which the
-sign-offs of run 30 found equal to the ones built from it, and from the
-flow's final reports. Run 32 read the top's parasitics from the flow's
-final stage, since the top's sign-off was still running, and the lane's
-from its sign-off. The worst slack of the two sign-offs, in ps:
+The grade's lane passed its whole sign-off with the record in run 30 and
+its top in run 35, in both modes at the slow, typical and fast corners,
+with ``period_ns`` at 0.8. Run 35 laid out the top again from the routed
+database of run 30 with a longer closing list (subsection *Interface
+timing of the grade*), and the project's checks passed on both levels in
+run 35, on the sign-off's extraction. The figures of this section come
+from those runs, from the hand-off's views of the final layout in
+``handoff/1g25``, and from the flow's final reports. The clock trees are
+those of run 30, so where a figure below names run 30 or 32 for the
+clocks, the closing change did not touch what it measures. The worst slack
+of the two sign-offs, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -974,23 +976,23 @@ from its sign-off. The worst slack of the two sign-offs, in ps:
    * - ``func``, slow
      - 18.5
      - 27.5
-     - 11.9
-     - 17.0
+     - 14.7
+     - 19.9
    * - ``func``, typical
      - 116.3
      - 16.9
-     - 87.8
+     - 87.7
      - 8.0
    * - ``func``, fast
      - 157.1
      - 9.2
-     - 126.1
-     - 4.3
+     - 126.3
+     - 4.6
    * - ``shift``, slow
      - 262.1
      - 27.5
      - 228.8
-     - 15.7
+     - 18.6
    * - ``shift``, typical
      - 283.3
      - 16.9
@@ -1000,7 +1002,7 @@ from its sign-off. The worst slack of the two sign-offs, in ps:
      - 291.0
      - 9.2
      - 342.4
-     - 4.5
+     - 4.7
 
 The top's worst setup lies on ``cfg_in_data[20]`` into ``u_cfg``, and its
 worst hold at every corner on ``cfg_in_data[30]`` into the register of
@@ -1020,24 +1022,24 @@ Clocks of the grade
    * - ``core_clk``
      - 800 ps
      - 1.25 GHz
-     - 439.8 ps to the latest register (a trim loop partial sum with its
+     - 439.2 ps to the latest register (a trim loop partial sum with its
        late offset), and up to 153.5 ps from a lane's pin to its registers
    * - ``adc_clk0`` to ``adc_clk7``
      - 1600 ps
      - 625 MHz, asynchronous to ``core_clk`` and to each other
-     - 211.7 to 239.3 ps, of which 152.9 to 169.3 ps inside the lane
+     - 210.6 to 241.0 ps, of which 153.0 to 171.9 ps inside the lane
    * - ``scan_clk``
      - 10 ns
      - 100 MHz, only while ``scan_mode`` is 1
      - 361.1 ps on average at the 180 registers that face the ports
 
 The insertions of ``core_clk`` and ``adc_clk`` are the clock figures
-check's in run 32, flat with the 5% late derate, and the figure of
+check's in run 35, flat with the 5% late derate, and the figure of
 ``scan_clk`` is the top's sign-off's in run 30. The ADC samples each band
 at 1.25 GS/s, and each channel gives two samples a core cycle, 2.5 GS/s.
 The uncertainties are those of the standard grade, 30 ps for setup and
 10 ps for hold, now a larger share of the period. Every kind of
-``core_clk`` sink meets the 600 ps limit (run 32):
+``core_clk`` sink meets the 600 ps limit (run 35):
 
 .. list-table::
    :header-rows: 1
@@ -1048,20 +1050,20 @@ The uncertainties are those of the standard grade, 30 ps for setup and
      - latest, fast
    * - macro clock pins
      - 22
-     - 324.5 ps
-     - 162.2 ps
+     - 324.7 ps
+     - 164.9 ps
    * - lanes' registers
      - 15,936
-     - 417.0 ps
-     - 240.2 ps
+     - 430.0 ps
+     - 249.5 ps
    * - scheduled registers of the top
      - 35
-     - 439.8 ps
-     - 219.8 ps
+     - 439.2 ps
+     - 220.2 ps
    * - unscheduled registers of the top
      - 6,046
-     - 393.3 ps
-     - 203.1 ps
+     - 393.4 ps
+     - 206.1 ps
 
 The grade's core clock reaches the block's registers more than 100 ps
 earlier than the standard grade's. The grade's lane is built to insert
@@ -1082,10 +1084,11 @@ west branch. In shift mode the registers that face the ports therefore see
 ``scan_clk`` only 8.4 ps after the functional mode's ``core_clk`` at the
 slow corner, where the standard grade has it 194 ps later.
 
-Over the unscheduled sinks the skew is 12.1 ps inside a lane, 19.8 ps among
-the top's own registers and 53.7 ps across the hierarchy at the slow
-corner, and 8.8, 16.9 and 53.9 ps at the fast corner (run 32), against
-limits of 80 and 100 ps.
+Over the unscheduled sinks the skew is 12.1 ps inside a lane, 18.2 ps among
+the top's own registers and 57.2 ps across the hierarchy at the slow
+corner, and 8.8, 19.1 and 62.5 ps at the fast corner (run 35, on the
+sign-off's extraction; run 32 read 53.7 and 53.9 ps across the hierarchy on
+the flow's), against limits of 80 and 100 ps.
 
 The mean clock arrival from which the port budgets count, in ps. The
 sign-off's figures are taken over the registers that face the ports, the
@@ -1145,7 +1148,7 @@ and their taps run about 0.4 times as long at the fast corner as at the
 slow one, so the grade schedules them at what their taps give, -84 ps at
 the slow corner and -40 ps at the fast one. The schedule files are
 ``handoff/1g25/schedule/brc_top.skew.tcl`` and ``brc_lane.skew.tcl``. The
-offset check of run 32 found every offset within 20 ps of its schedule at
+offset check of run 35 found every offset within 20 ps of its schedule at
 both corners, in ps:
 
 .. list-table::
@@ -1158,25 +1161,25 @@ both corners, in ps:
    * - top
      - skew buffers, ``rclk`` and ``wclk``
      - -84 / -40
-     - -93.7 to -85.8 / -44.5 to -37.6
+     - -90.2 to -80.6 / -42.8 to -33.7
    * - top
      - coefficient RAMs, ``clk``
      - -70 / -44
-     - -72.5 to -56.7 / -48.9 to -39.0
+     - -73.4 to -57.8 / -49.6 to -39.9
    * - top
      - correlation RAMs, ``clk``
      - -70 / -44
-     - -78.7 to -63.3 / -47.5 to -39.8
+     - -77.5 to -62.9 / -46.7 to -39.6
    * - top
      - ``u_trim_loop.partial`` (35 flops)
      - +40 / +22
-     - +41.8 to +58.6 / +21.9 to +30.0
+     - +40.6 to +56.7 / +20.9 to +28.8
    * - lane
      - ``u_mixer.accumulator`` (31 flops in each lane)
      - -30 / -17
      - -46.1 to -28.4 / -26.5 to -17.0
 
-The farthest are a trim loop register, 18.6 ps later than scheduled at the
+The farthest are a trim loop register, 16.7 ps later than scheduled at the
 slow corner, and the lanes' NCO accumulators, up to 16.1 ps early there.
 The offsets stage of the flow took one delay stage out in front of the
 gates of ``u_coef_ram0`` to ``u_coef_ram2``, which it found 14.8 to 16.9 ps
@@ -1187,7 +1190,7 @@ late, stayed because taking its stage out would have left it farther off.
 
 The slack that each offset buys, in the functional mode, as built and with
 the sinks balanced, setup at the slow corner and hold at the fast one, in
-ps (run 32):
+ps (run 35):
 
 .. list-table::
    :header-rows: 1
@@ -1198,46 +1201,46 @@ ps (run 32):
      - hold in
      - hold out
    * - skew buffers, ``rclk``
-     - 35.3 / 110.1
-     - 66.0 / -24.3
-     - 38.1 / -4.3
-     - 150.8 / 189.0
+     - 50.6 / 120.8
+     - 64.7 / -17.7
+     - 34.2 / -5.3
+     - 150.7 / 187.3
    * - skew buffers, ``wclk``
-     - 167.6 / 248.1
+     - 177.1 / 253.5
      - none
-     - 31.5 / -10.6
+     - 27.8 / -10.5
      - none
    * - coefficient RAMs
-     - 60.5 / 119.8
-     - 233.8 / 175.6
-     - 25.7 / -20.0
-     - 133.1 / 173.6
+     - 71.4 / 131.5
+     - 238.6 / 179.2
+     - 25.0 / -21.2
+     - 133.1 / 174.5
    * - correlation RAMs
-     - 67.1 / 118.3
-     - 65.7 / 2.4
-     - 43.9 / -3.6
-     - 172.5 / 212.1
+     - 74.8 / 125.6
+     - 71.5 / 8.6
+     - 41.9 / -4.8
+     - 172.3 / 211.1
    * - ``u_trim_loop.partial``
-     - 57.6 / 18.9
-     - 59.4 / 102.9
-     - 20.6 / 42.5
-     - 37.9 / 16.8
+     - 64.3 / 27.3
+     - 65.3 / 107.2
+     - 20.1 / 41.1
+     - 36.8 / 17.2
    * - ``u_mixer.accumulator``
      - 28.7 / 60.8
      - 30.6 / 2.1
      - 23.3 / 6.2
-     - 21.7 / 36.2
+     - 21.7 / 36.1
 
 Balanced, every memory would miss hold at the fast corner, the coefficient
-RAMs by 20.0 ps, the skew buffers by 10.6 ps on their write ports and
-4.3 ps on their read ports and the correlation RAMs by 3.6 ps, and the
-skew buffers' read path would miss setup by 24.3 ps at the slow corner.
+RAMs by 21.2 ps, the skew buffers by 10.5 ps on their write ports and
+5.3 ps on their read ports and the correlation RAMs by 4.8 ps, and the
+skew buffers' read path would miss setup by 17.7 ps at the slow corner.
 Shift mode gives the same hold. The full tables are in
 ``build/checks/1g25/offsets/``. The headers of the grade's schedule files
 carry the check's table from an earlier layout of run 30, before the
 closing changes and with -44 ps scheduled for the skew buffers at the fast
 corner, so they differ from these figures, most on the skew buffers' read
-path in (78 ps there, 35.3 ps here).
+path in (78 ps there, 50.6 ps here).
 
 Interface timing of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1245,7 +1248,7 @@ Interface timing of the grade
 The grade keeps the standard grade's port budgets in ps, so less of the
 period is left to the block. The table gives the worst of the three
 corners in the hand-off's timing tables of the grade's top
-(``handoff/1g25/timing/brc_top.timing.txt``, final layout of run 30).
+(``handoff/1g25/timing/brc_top.timing.txt``, final layout of run 35).
 Every port meets its budget at every corner in both modes.
 
 .. list-table::
@@ -1261,16 +1264,16 @@ Every port meets its budget at every corner in both modes.
      - 16.2 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - 12.5 ps (slow)
+     - 12.3 ps (slow)
      - 3.9 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 24.4 ps (slow)
+     - 24.6 ps (slow)
      - 42.0 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 72.4 ps (slow)
-     - 33.2 ps (fast)
+     - 72.6 ps (slow)
+     - 40.8 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
      - 221.8 ps (slow)
@@ -1285,43 +1288,51 @@ closed them. The scan clock's direct path to the core multiplexer gave
 shift mode's hold back, the lane's shorter insertion took derated clock
 off both ends of every port path, and the routed SLVT pass swapped 54 of
 the top's cells, which closed the 1.8 ps of setup that the ECO stage had
-left at the slow corner. They now keep 12.5 ps of setup at the slow corner
+left at the slow corner. They now keep 12.3 ps of setup at the slow corner
 and 3.9 ps of hold at the fast one (7.5 ps at the typical corner), where
-the sign-off reads 11.9 and 4.3 ps. Neither side has anything to give to
+the sign-off reads 14.7 and 4.6 ps (run 35). Neither side has anything to give to
 the other.
 
-Each configuration output has one delay cell, a ``BUFx2_ASAP7_75t_R`` in
-front of its output buffer, 34 in all, put in by the grade's closing list
-(``eco/brc_top/closing_1g25.eco``). Without them the project's flat timing,
-which counts the lanes' registers into the mean arrival, found these
-outputs short of hold at the fast corner by up to 5.1 ps in ``func`` and
-8.3 ps in ``shift`` (run 30). The sign-off gives these outputs 56.4 ps of
-setup at the slow corner, on ``cfg_out_data[7]``, where the hand-off's
-tables give 24.4 ps. The two count the budgets from different reference
-registers on this layout, the sign-off from registers of ``u_cfg`` and the
-hand-off from those that ``flow/handoff/references_1g25.tsv`` names, and
-they extract the wires apart. We have not traced how much of the 32 ps
-each gives. The chip times the block with the hand-off's constraints, so
-24.4 ps is the figure to plan with.
+Each configuration output and each output of channels 2 and 3 has one
+delay cell, a ``BUFx2_ASAP7_75t_R`` in front of its output buffer, 82 in
+all, put in by the grade's closing list (``eco/brc_top/closing_1g25.eco``).
+Without them the project's flat timing, which counts the output budgets
+from the constraints' reference register in a lane, found the
+configuration outputs short of hold at the fast corner by up to 5.1 ps in
+``func`` and 8.3 ps in ``shift`` (run 30), and the outputs of channels 2
+and 3 by up to 1.5 ps and 4.2 ps on the sign-off's extraction (run 34).
+The channel outputs' cells stand at the driver of their output buffer, not
+at the buffer, since the rows at the east pins have no room for them. The
+sign-off gives the configuration outputs 53.6 ps of setup at the slow
+corner, on ``cfg_out_data[7]``, where the hand-off's tables give 24.6 ps.
+The two count the budgets from different reference registers on this
+layout, the sign-off from registers of ``u_cfg`` and the hand-off from
+those that ``flow/handoff/references_1g25.tsv`` names, and they extract the
+wires apart. How much of the 29 ps each gives was not traced. The chip
+times the block with the hand-off's constraints, so 24.6 ps is the figure
+to plan with.
 
 Flat, across the hierarchy, the grade passes in both modes with less than
-the top's own timing shows (run 32). It reads 5.8 ps of setup at the slow
-corner on ``cfg_in_data[21]``, and 3.0 ps (``func``) and 0.7 ps
-(``shift``) of hold at the fast corner on ``out_data3[19]``, an output of
-channel 3. The lanes keep 9.3 ps of hold at that corner.
-``runs/brc_top_1g25_worst_paths.png`` shows the nets of the 15 flat paths
-below 15 ps.
+the top's own timing shows (run 35, on the sign-off's extraction of both
+levels). It reads 0.8 ps of setup at the slow corner on
+``cfg_in_data[20]``, and 2.6 ps (``func``) and 0.1 ps (``shift``) of hold
+at the fast corner on ``cfg_out_data[21]``, a configuration output with
+its delay cell. The channel outputs keep 3.8 ps or more of flat hold there
+(``out_data1``) and 78.5 ps or more of flat setup. The lanes keep 9.3 ps
+of hold at that corner. ``runs/brc_top_1g25_worst_paths.png`` shows the
+nets of the 15 flat paths below 15 ps, all of them configuration inputs
+and outputs at the north edge.
 
 The top's constraints time ``adc_data*`` from the ADC clock at the pin,
 since with the lanes as their views the top holds none of the registers
 that capture them. The setup in the table therefore counts the ADC
-insertion of 211.7 to 239.3 ps as margin, which the requirement, counted
+insertion of 210.6 to 241.0 ps as margin, which the requirement, counted
 from the mean arrival at the FIFO's registers, does not give, and their
 hold asks the repair for about that insertion in hold buffers
 (*Wetaskiwin-BRC design review*, section *Review of the 1.25 GHz grade's
 plan after its layout*, row P5). The flat timing counts these inputs from
 the lane's FIFO registers, as the requirement states them, and they pass
-there (run 32).
+there (run 35).
 
 The grade's reset pins are bounded to 480 ps from the pin, 60% of the
 period, where the standard grade allows 565 ps. The sign-off's worst reset
@@ -1341,8 +1352,9 @@ Power and supply of the grade
 
 The grade's floorplan comes from the standard grade's scripts, so its grid,
 bumps and feed points are the standard grade's, and the bump list of its
-floorplan equals the standard grade's. The sign-offs of run 30 put the
-power on the workload (``func``, typical corner) as follows:
+floorplan equals the standard grade's. The sign-offs of the lane in run 30
+and of the top in run 35 put the power on the workload (``func``, typical
+corner) as follows, by the power groups check of run 35:
 
 .. list-table::
    :header-rows: 1
@@ -1357,7 +1369,7 @@ power on the workload (``func``, typical corner) as follows:
      - 13.5 mW
    * - the top's own cells
      - 20.79 mW
-     - 25.55 mW
+     - 25.61 mW
      -
    * - the 14 SRAMs, own and locked
      - 73.17 mW
@@ -1365,7 +1377,7 @@ power on the workload (``func``, typical corner) as follows:
      -
    * - the block
      - 181.06 mW
-     - 209.58 mW
+     - 209.64 mW
      - 212 mW
 
 The lane draws 23% more than the standard grade's, a little above the
@@ -1373,13 +1385,13 @@ ratio of the clock frequencies (1.18), and the top 16% more. The top's
 figure counts each SRAM at its locked power, 48.0 mW in all, which is set
 at the standard grade's clock. At the grade's clock the SRAMs' figures
 scale to 5.88, 3.53 and 2.35 mW and draw 8.46 mW more, so the block would
-draw about 218.0 mW. The limit of 212 mW keeps the locked 48 mW unscaled,
+draw about 218.1 mW. The limit of 212 mW keeps the locked 48 mW unscaled,
 so the power check passes, but the chip's supply must be sized for the
 higher figure.
 
-The static IR drop by the sign-offs of run 30, and at the lanes' pins by
-the grade's own IR run on the routed top (run 32), which loads the SRAMs
-at the grade's figures:
+The static IR drop by the sign-offs of the lane in run 30 and of the top in
+run 35, and at the lanes' pins by the grade's own IR run on the routed top
+(run 35), which loads the SRAMs at the grade's figures:
 
 .. list-table::
    :header-rows: 1
@@ -1403,7 +1415,7 @@ at the grade's figures:
 The worst VDD drop lies at the north-east skew buffer, as in the standard
 grade, where the sign-off reads 1.65%. The grade's own IR run reads less
 than the sign-off although it loads the SRAMs higher. The two are separate
-analyses, and we have not traced the difference.
+analyses, and the difference was not traced.
 
 What differs from the standard grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1417,7 +1429,8 @@ What differs from the standard grade
    * - layout of the top
      - release 1.1's top after the metal-only ECO
      - laid out from the synthesis of release 1.2's sources, with a delay
-       cell on each configuration output
+       cell on each configuration output and each output of channels 2
+       and 3
    * - lane's sources
      - release 1.0's
      - release 1.2's with ``grades/1g25/fifo_restart.patch``
@@ -1445,10 +1458,10 @@ What differs from the standard grade
      - 1,522 (7.7%) and 545 (1.0%)
    * - hold buffers, share of cell area, lane and top
      - 3.73% and 5.56%
-     - 3.56% and 4.39%
+     - 3.56% and 4.38% (4.46% with the closing list's delay cells)
    * - cells, lane and top, by the flow's final report
      - 19,530 and 54,651
-     - 19,726 and 55,285
+     - 19,726 and 55,333
    * - free spare cells, each lane and the top
      - 220 and 498 (12 wired by the ECO)
      - 230 and 520, none wired
@@ -1487,8 +1500,8 @@ Open items of the grade
      - figure
      - what it means
    * - margins of the top
-     - setup 11.9 ps (``func``, slow) and hold 4.3 ps (``func``, fast) in
-       the sign-off of run 30
+     - setup 14.7 ps (``func``, slow) and hold 4.6 ps (``func``, fast) in
+       the sign-off of run 35
      - In shift mode at the fast corner the flow, the hand-off and the
        sign-off read 2.7, 4.2 and 4.5 ps of hold on the configuration
        inputs, so the spread between their extractions is about the
@@ -1498,16 +1511,20 @@ Open items of the grade
        one layout of run 30 the route stage took its whole setup repair
        back because it cost hold.
    * - configuration inputs' window
-     - 12.5 ps of setup and 3.9 ps of hold in the hand-off's tables
+     - 12.3 ps of setup and 3.9 ps of hold in the hand-off's tables
      - Neither side can give to the other. The chip's drivers must meet
        the 520 ps budget exactly, and a wider window needs a new share of
        the budget with the chip or a clock tap for the port registers,
        which the layout does not use.
-   * - flat hold of the channel outputs
-     - 0.7 ps (``shift``, fast) and 3.0 ps (``func``, fast), run 32
-     - The smallest margin of the grade. Run 32 read the top's parasitics
-       from the flow's final stage, and the checks have not yet run on the
-       top's sign-off extraction.
+   * - flat margins of the configuration ports
+     - hold 0.1 ps (``shift``, fast) and 2.6 ps (``func``, fast) on
+       ``cfg_out_data[21]``, setup 0.8 ps (``func``, slow) on
+       ``cfg_in_data[20]``, run 35
+     - The smallest margins of the grade, on the sign-off's extraction.
+       The flow's extraction reads about 5 ps more hold on these outputs,
+       so the flow cannot see a margin of this size: run 32 read 0.7 ps
+       there on the flow's, and run 34 found the channel outputs short by
+       up to 4.2 ps on the sign-off's, which the closing list then mended.
    * - hold at the typical corner
      - 8.0 ps (``func``) and 7.2 ps (``shift``), run 30
      - The flow repairs hold at the slow and fast corners only, so the
@@ -1518,7 +1535,7 @@ Open items of the grade
      - Only the flat timing judges them against the requirement (subsection
        *Interface timing of the grade*).
    * - power with the SRAMs at the grade's clock
-     - about 218.0 mW
+     - about 218.1 mW
      - Over the 212 mW limit, which counts the SRAMs at the standard
        grade's clock. No check judges this figure.
    * - the grade's hand-off

@@ -977,6 +977,15 @@ at the clock stage or on the routed top before the next went in.
   (``eco/brc_top/closing_1g25.eco``, generated from the routed database's
   netlist by ``eco/brc_top/port_hold.py``), out of the 56 ps of setup that
   they kept at the slow corner.
+- The same flat timing on the sign-off's extraction, which reads about
+  5 ps less hold at these outputs than the flow's, found the outputs of
+  channels 2 and 3 short by up to 4.2 ps in shift mode (run 34), out of
+  172 ps or more of setup. The closing list puts a delay cell in front of
+  each of their 48 output buffers too, placed at the buffer's driver,
+  since the rows at the east pins have no room; placed at the buffers,
+  such cells were legalized up to 60 um away and took up to 145 ps of
+  setup. Flat timing then passes with +0.1 ps of hold in shift mode, on
+  ``cfg_out_data[21]`` (run 35).
 
 The offsets keep the standard grade's sinks, reasons and slow values but
 one: the offset check at 800 ps (run 30) finds the paths into and out of

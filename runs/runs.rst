@@ -419,3 +419,27 @@ on it is the commit whose tree the run built.
      - equal to runs 23, 24 and 30
      - equal to runs 23, 24 and 30
      - *Run 33: a clean clone of 830ad6d, stopped on the grade top's fault command*
+   * - 34
+     - ``e35cf5a``
+     - both
+     - clean clone, make signoff of both grades; every sign-off passed, and flat hold failed at the grade's channel outputs on the sign-off's extraction
+     - +0.3 flat (grade, func, slow)
+     - 0
+     - -4.2 flat (grade, shift, fast), -1.5 (func, fast)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - equal to runs 23, 24, 27 and 30
+     - equal to runs 23, 24, 27 and 30
+     - *Run 34: a clean clone of e35cf5a, stopped on flat hold at the grade's channel outputs*
+   * - 35
+     - ``1466a40``
+     - top
+     - the 1.25 GHz grade's top with delay cells on the outputs of channels 2 and 3, signed off with the record and checked on the sign-off's extraction
+     - +14.7 (800 ps, sign-off), +0.8 flat
+     - 0
+     - +4.6 (sign-off, fast), +2.6 flat (func, fast), +0.1 flat (shift, fast)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 55,957
+     - 7,269.9
+     - *Run 35: delay cells on the grade's channel outputs, signed off and checked again*
