@@ -16,11 +16,23 @@ uncertainty, the insertion and skew limits and the 150 ps bound on an
 offset keep their values at the shorter period (*Wetaskiwin-BRC plan*,
 section *Speed grade 1.25 GHz*).
 
-The grade's layouts were signed off with the record in run 30 and checked
-in run 32. A clean clone of commit ``830ad6d`` rebuilt every layout of both
-grades byte for byte in run 33 and passed four of the sign-offs with their
-records equal, and stopped on the grade top's fault command, which commit
-``edab7b8`` mends.
+The grade's lane was signed off with the record in run 30, and its top in
+run 35 after the closing list below took in the outputs of channels 2 and
+3; the project's checks passed on both in run 35, on the sign-off's
+extraction. Two clean clones came before the release. Run 33 (commit
+``830ad6d``) stopped on the grade top's fault command, which commit
+``edab7b8`` mends. Run 34 (commit ``e35cf5a``) passed every sign-off and
+failed the project's flat timing by up to 4.2 ps of hold at the channel
+outputs of the grade's top at the fast corner, on the sign-off's
+extraction, which runs 30 and 32 had not yet read; commit ``1466a40``
+mends it. Release 1.3 is built from commit ``b0dd6fe``. Its clean clone (run 36)
+rebuilt every layout of both grades as the commit gives it and passed the
+sign-offs of both grades' lanes and tops in ``make signoff`` with their
+records equal, the grade's checks (11 of 11) and the release runs of both
+lanes. The ECO'd top's sign-off and checks in ``make signoff``, the release
+runs of the three tops and ``make handoff`` had not finished when the run
+had to stop, so release 1.3 is not yet confirmed whole from a clean clone
+(section *What stays open*).
 
 What the grade is
 ~~~~~~~~~~~~~~~~~
@@ -51,8 +63,10 @@ What the grade is
   buffers are scheduled at -84 ps (slow) and -40 ps (fast), what their taps
   give at 800 ps; the other offsets keep their values.
 - **Closing.** The top's closing list puts one delay cell in front of each
-  of the 34 configuration outputs, for flat hold at the fast corner
-  (``eco/brc_top/closing_1g25.eco``).
+  of the 34 configuration outputs and the 48 outputs of channels 2 and 3,
+  for flat hold at the fast corner (``eco/brc_top/closing_1g25.eco``). The
+  channel outputs' cells stand at the driver of their output buffer, since
+  the rows at the east pins have no room.
 
 The FIFO fault
 ~~~~~~~~~~~~~~
@@ -78,8 +92,8 @@ it, but this was not tried.
 Figures of the two grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off and checks of the grade's final layout, runs 30 and 32, beside
-release 1.2:
+Sign-off of the grade's lane in run 30 and of its top in run 35, and the
+checks of both in run 35, beside release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -94,78 +108,78 @@ release 1.2:
      - 27, 30
    * - setup, slow corner, lane / top
      - +40.2 / +35.1 ps
-     - +18.5 / +11.9 ps
-     - 23, 27, 30
+     - +18.5 / +14.7 ps
+     - 23, 27, 30, 35
    * - hold, fast corner, lane / top
      - +6.2 / +10.7 ps
-     - +9.2 / +4.3 ps
-     - 23, 27, 30
+     - +9.2 / +4.6 ps
+     - 23, 27, 30, 35
    * - flat timing, setup (func, slow) / hold (func and shift, fast)
      - +36.8 / +4.6 and +10.7 ps
-     - +5.8 / +3.0 and +0.7 ps
-     - 27, 32
+     - +0.8 / +2.6 and +0.1 ps
+     - 27, 35
    * - power on the workload, lane / top
      - 10.89 / 181.06 mW
-     - 13.35 / 209.58 mW (limits 13.5 and 212)
-     - 23, 27, 30
+     - 13.35 / 209.64 mW (limits 13.5 and 212)
+     - 23, 27, 30, 35
    * - static IR drop of the sign-off, top / lane
      - 1.65% / 0.17%
      - 1.81% / 0.19%
-     - 27, 23, 30
+     - 27, 23, 30, 35
    * - routed IR run, top; at the lanes' pins with the lane's drop
      - 1.30%; 1.37%
      - 1.51%; 1.09%, with the SRAMs at 5.88, 3.53 and 2.35 mW
-     - 27, 32
+     - 27, 35
    * - core_clk insertion; in a lane; adc_clk
      - 546.8; 270.9; 328.6 ps
-     - 439.8; 153.5; 239.3 ps
-     - 23, 32
+     - 439.2; 153.5; 241.0 ps
+     - 23, 35
    * - skew in a lane / across the hierarchy
      - 23.3 / 57.5 ps
-     - 12.1 / 53.9 ps
-     - 23, 32
+     - 12.1 / 62.5 ps
+     - 23, 35
    * - hold buffers, lane / top
      - 3.73% / 5.56%
-     - 3.56% / 4.39%
-     - 23, 32
+     - 3.56% / 4.38%
+     - 23, 35
    * - SLVT share, lane / top
      - 0% / 0%
      - 7.7% / 1.0%
-     - 23, 32
+     - 23, 35
    * - cells placed, lane / top's own
      - 19,574 / 55,273
-     - 19,772 / 55,909
-     - 23, 27, 30
+     - 19,772 / 55,957
+     - 23, 27, 30, 35
    * - mutants, lane / top (control)
      - 90.0% (85%) / 96.7% (95%)
      - 90.0% (85%) / 96.7% (95%)
-     - 23, 27, 30
+     - 23, 27, 30, 35
    * - coverage, top lines / branches
      - 99.9% / 99.5%
      - 99.9% / 99.5%
-     - 27, 30
+     - 27, 30, 35
 
 The skew schedule at 800 ps, scheduled and built in ps at the slow and fast
 corners against the balanced arrival, with the slack of the paths in and out
-as built and balanced (run 32; the tables in the schedule files are those of
-the layout before its closing changes):
+as built and balanced (the offset check of run 35; the tables in the
+schedule files are those of the layout before its closing changes):
 
 ==============================  =========  =============  =============  ==============  ===============  =============
 sinks                           scheduled  built, slow    built, fast    setup in (ps)   setup out (ps)   hold in (ps)
 ==============================  =========  =============  =============  ==============  ===============  =============
-skew buffers' ``rclk``          -84 / -40  -94 to -86     -44 to -38     35 / 110        66 / -24         38 / -4
-skew buffers' ``wclk``          -84 / -40  -94 to -86     -44 to -38     168 / 248       none             32 / -11
-coefficient RAMs' ``clk``       -70 / -44  -72 to -57     -49 to -39     60 / 120        234 / 176        26 / -20
-correlation RAMs' ``clk``       -70 / -44  -79 to -63     -48 to -40     67 / 118        66 / 2           44 / -4
-trim loop's partial sums        +40 / +22  +42 to +59     +22 to +30     58 / 19         59 / 103         21 / 42
-lanes' NCO accumulator          -30 / -17  -46 to -28     -26 to -17     29 / 61         31 / 2           23 / 6
+skew buffers' ``rclk``          -84 / -40  -90 to -81     -43 to -34     51 / 121        65 / -18         34 / -5
+skew buffers' ``wclk``          -84 / -40  -90 to -81     -43 to -34     177 / 254       none             28 / -11
+coefficient RAMs' ``clk``       -70 / -44  -73 to -58     -50 to -40     71 / 132        239 / 179        25 / -21
+correlation RAMs' ``clk``       -70 / -44  -78 to -63     -47 to -40     75 / 126        72 / 9           42 / -5
+trim loop's partial sums        +40 / +22  +41 to +57     +21 to +29     64 / 27         65 / 107         20 / 41
+lanes' NCO accumulator          -30 / -17  -46 to -28     -27 to -17     29 / 61         31 / 2           23 / 6
 ==============================  =========  =============  =============  ==============  ===============  =============
 
 Setup is at the slow corner and hold at the fast one in ``func``, each as
-built / with the sinks balanced. Each early SRAM offset buys 42 to 48 ps of
-hold into its macro at the fast corner, and costs the paths out of it 38 to
-40 ps of hold, of which they keep 133 ps or more (the hold-cost table of
-run 32, the same in ``shift``). The skew buffers' read clock also moves
+built / with the sinks balanced. Each early SRAM offset buys 38 to 47 ps of
+hold into its macro at the fast corner, and costs the paths out of it 37 to
+41 ps of hold, of which they keep 133 ps or more (the hold-cost table of
+run 35, the same in ``shift``). The skew buffers' read clock also moves
 about 75 ps of setup from the read address to the two-band sum.
 
 What stays open
@@ -177,15 +191,32 @@ What stays open
    * - item
      - figure
      - reason
+   * - the release run of 1.3
+     - not finished (run 36)
+     - ``make signoff`` of ``b0dd6fe`` had passed every sign-off but the
+       ECO'd top's, which was still running, and the grade's checks; the
+       release runs of the lanes passed, and those of the three tops and
+       ``make handoff`` had not ended. A clean clone of ``b0dd6fe`` must
+       still end ``make signoff`` with exit 0, pass ``signoff run
+       --release`` at every configuration and write the hand-off, as the
+       release asks. The committed hand-off views of the grade are those
+       that run 35 built from the same layout.
    * - the standard grade's FIFO fault
      - one stale word in about 16 stops of an ADC clock
      - Releases 1.0 to 1.2 are released and their RTL frozen, so only the
        grade carries the fix. The workaround above is not tried.
    * - thin margins of the grade's top
-     - +11.9 ps setup, +4.3 ps hold; flat shift hold +0.7 ps
+     - +14.7 ps setup, +4.6 ps hold; flat setup +0.8 ps, flat shift hold
+       +0.1 ps (``cfg_out_data[21]``), on the sign-off's extraction
      - The configuration inputs' window has no more to give on either
        side, and a change of the sign-off's reference register moved port
-       figures by 3.5 ps in release 1.2.
+       figures by 3.5 ps in release 1.2. The flow's extraction reads about
+       5 ps more hold at these outputs than the sign-off's, so the flow
+       cannot tell a margin of this size (run 34).
+   * - hold-buffer share of the grade's top
+     - 4.38%, or 4.46% with the closing list
+     - The check counts the flow's hold repair and not the closing list's
+       82 delay cells; both figures are far under 10%.
    * - the grade's flow and the typical corner
      - repaired at slow and fast only
      - The sign-off's typical corner passes (+8.0 ps hold in func) without
