@@ -196,7 +196,10 @@ What stays open
      - ``make signoff`` of ``b0dd6fe`` had passed every sign-off but the
        ECO'd top's, which was still running, and the grade's checks; the
        release runs of the lanes passed, and those of the three tops and
-       ``make handoff`` had not ended. A clean clone of ``b0dd6fe`` must
+       ``make handoff`` had not ended. The released top's release run had
+       already reported an error on its routing item, where the kernel
+       ended the router of one tile for lack of memory while five
+       sign-offs shared the machine (run 36). A clean clone of ``b0dd6fe`` must
        still end ``make signoff`` with exit 0, pass ``signoff run
        --release`` at every configuration and write the hand-off, as the
        release asks. The committed hand-off views of the grade are those

@@ -443,3 +443,15 @@ on it is the commit whose tree the run built.
      - 55,957
      - 7,269.9
      - *Run 35: delay cells on the grade's channel outputs, signed off and checked again*
+   * - 36
+     - ``b0dd6fe``
+     - both
+     - clean clone for release 1.3, make signoff of both grades with release runs beside it; not finished: the ECO'd top's sign-off, the tops' release runs and the hand-off had not ended, and the released top's release run lost a router tile to the out-of-memory killer
+     - equal to runs 23, 24, 30 and 35
+     - 0
+     - equal to runs 23, 24, 30 and 35
+     - 0
+     - 0 (sign-off, sampled windows)
+     - equal to runs 23, 24, 30 and 35
+     - equal to runs 23, 24, 30 and 35
+     - *Run 36: release 1.3 from a clean clone of b0dd6fe, not finished*

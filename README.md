@@ -16,10 +16,10 @@ ASAP7 and the core clock 1.0625 GHz.
 **Status: release 1.3, two grades, each signed off.** Release 1.3 holds
 the standard grade at 1.0625 GHz, which is release 1.2 unchanged, and the
 new 1.25 GHz grade (section *Speed grades*), with `core_clk` at 800 ps and
-the function and port cycles of release 1.2. The grade's lane and top each
-passed their whole sign-off with the record in run 30, in both modes at the
-slow, typical and fast corners, with `period_ns` at 0.8, and the project's
-checks pass on both (run 32). The grade needed one RTL patch, a fix of the
+the function and port cycles of release 1.2. The grade's lane passed its
+whole sign-off with the record in run 30 and its top in run 35, in both
+modes at the slow, typical and fast corners, with `period_ns` at 0.8, and
+the project's checks pass on both on the sign-off's extraction (run 35). The grade needed one RTL patch, a fix of the
 lane FIFO's restart that the locked bench asks for at 800 ps; the standard
 grade carries the same fault, which the bench does not reach at its own
 clock (*Wetaskiwin-BRC interface*, section *Reset behaviour*). Release 1.2
@@ -27,7 +27,12 @@ is release 1.1's routed top after a metal-only ECO (runs 27 and 28): a host
 write to `STATUS` with bit 0 set clears the count of dropped headers, and
 `ID` reads 0x4252_4302, whose bits 7:0 give the revision (*Wetaskiwin-BRC
 interface*, sections *Address map* and *Register timing*). Nothing is
-pending in `signoff/pending`.
+pending in `signoff/pending`. Release 1.3 is built from `b0dd6fe`: its
+clean clone (run 36) rebuilt every layout, passed both grades' lane and top
+sign-offs with their records equal, the grade's checks and the lanes'
+release runs, and had to stop before the ECO'd top's sign-off, the tops'
+release runs and the hand-off had ended, so the release is not yet
+confirmed whole from a clean clone (release note, section *Release 1.3*).
 
 ### Releases
 
@@ -40,6 +45,7 @@ its build commit and run `make signoff` in a clone with an empty `build/`.
 | 1.0 | `deac162` | `968dca1` | the first release (runs 18 and 19) |
 | 1.1 | `063d8b4` | `38b7e12` | SRAM clock gates and a denser grid, 181.1 mW (runs 23 to 25) |
 | 1.2 | `cb0a723` | `680375c` | the metal-only ECO of 1.1 (runs 27 and 28) |
+| 1.3 | `b0dd6fe` | `2ac8921` | the 1.25 GHz grade beside the standard grade (runs 30 and 35); its clean-clone run 36 not finished |
 
 The RTL was frozen at commit `29e70ac` and has changed once since, for
 release 1.1 (see the plan, section *Die outline and RTL freeze*). The die
@@ -54,34 +60,34 @@ lane's figures of release 1.0 again on its unchanged layout, and the
 project's own checks ran on the ECO'd top in run 27 and on the layout of
 1.1 in run 23, with equal figures. Where a row names run 23 or 24 alone,
 the ECO did not move the figure. The 1.25 GHz grade's come from the whole
-sign-off of its lane and top in run 30 and from the project's checks on the
-same layout in run 32.
+sign-off of its lane in run 30 and of its top in run 35, and from the
+project's checks on both in run 35, on the sign-off's extraction.
 
 | target | limit | standard grade, release 1.2 | run | 1.25 GHz grade | run |
 |---|---|---|---|---|---|
-| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +35.1 ps (func; +35.8 ps in 1.1) | 23, 27 | lane +18.5 ps, top +11.9 ps (func) | 30 |
-| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +10.7 ps (func and shift, fast) | 23, 27 | lane +9.2 ps (func and shift, fast), top +4.3 ps (func, fast) and +4.5 ps (shift, fast) | 30 |
-| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +36.8 ps (func, slow), hold +4.6 ps (func, fast) and +10.7 ps (shift, fast), no worst path on a net of the ECO | 27 | setup +5.8 ps (func, slow), hold +3.0 ps (func, fast) and +0.7 ps (shift, fast) | 32 |
-| clock period, the main mode's first clock (`period_ns`) | 0.94117 ns; 0.800 ns in the grade | 0.94117 ns | 27 | 0.8 ns | 30 |
+| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +35.1 ps (func; +35.8 ps in 1.1) | 23, 27 | lane +18.5 ps, top +14.7 ps (func) | 30, 35 |
+| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +10.7 ps (func and shift, fast) | 23, 27 | lane +9.2 ps (func and shift, fast), top +4.6 ps (func, fast) and +4.7 ps (shift, fast) | 30, 35 |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +36.8 ps (func, slow), hold +4.6 ps (func, fast) and +10.7 ps (shift, fast), no worst path on a net of the ECO | 27 | setup +0.8 ps (func, slow), hold +2.6 ps (func, fast) and +0.1 ps (shift, fast), on the sign-off's extraction | 35 |
+| clock period, the main mode's first clock (`period_ns`) | 0.94117 ns; 0.800 ns in the grade | 0.94117 ns | 27 | 0.8 ns | 30, 35 |
 | samples per cycle per channel | 2 | 2 | 27 (bench workload) | 2 | 30 (bench workload) |
 | latency, FIFO read to channel output | 21 cycles | 18 | 27 (bench workload) | 18 | 30 (bench workload) |
-| power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0; in the grade top 212 mW, lane 13.5 mW | top 181.1 mW (220.5 mW in 1.0), lane 10.89 mW | 27, 23 | top 209.58 mW, lane 13.35 mW | 30 |
-| core_clk insertion from the top pin | 600 ps | 546.8 ps at the latest sink, a trim loop register with its late offset; memories 448.0 ps, lanes' registers 529.8 ps | 23 | 439.8 ps at the latest sink | 32 |
-| insertion inside a lane / adc_clk | 350 ps | 270.9 ps / 328.6 ps | 23 | 153.5 ps / 239.3 ps (adc_clk1) | 32 |
-| skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 57.5 ps | 23 | 12.1 / 53.9 ps | 32 |
-| scheduled offsets against the schedule | 20 ps | every offset within 15.3 ps at both corners, set by the flow, with the slack each buys in the schedule files | 23, 27 | every offset within 20 ps at both corners, with the slack each buys at 800 ps in the schedule files | 32 |
-| hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 5.56% | 23 | 3.56%, 4.39% | 32 |
-| SLVT share | 35% | 0% at both levels | 23 | lane 7.7% of cells (7.9% of cell area), top 1.0% (1.1%) | 32 |
-| utilization at start | lane 58%, top 52% | 58.1%, 52.2% | 18 (outline frozen) | lane 58.0% on the standard grade's core, top 43.9% of the arm's placeable area as the floorplan check counts it | 32 |
-| static IR drop, top | 2.5%, and 2.0% from release 1.1 | VDD 1.65%, VSS 1.27% | 27 | VDD 1.81%, VSS 1.47% | 30 |
+| power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0; in the grade top 212 mW, lane 13.5 mW | top 181.1 mW (220.5 mW in 1.0), lane 10.89 mW | 27, 23 | top 209.64 mW, lane 13.35 mW | 30, 35 |
+| core_clk insertion from the top pin | 600 ps | 546.8 ps at the latest sink, a trim loop register with its late offset; memories 448.0 ps, lanes' registers 529.8 ps | 23 | 439.2 ps at the latest sink | 35 |
+| insertion inside a lane / adc_clk | 350 ps | 270.9 ps / 328.6 ps | 23 | 153.5 ps / 241.0 ps (adc_clk1) | 35 |
+| skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 57.5 ps | 23 | 12.1 / 62.5 ps (fast; 57.2 ps slow) | 35 |
+| scheduled offsets against the schedule | 20 ps | every offset within 15.3 ps at both corners, set by the flow, with the slack each buys in the schedule files | 23, 27 | every offset within 20 ps at both corners, with the slack each buys at 800 ps in the schedule files | 35 |
+| hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 5.56% | 23 | 3.56%, 4.38% (4.46% with the closing list's 82 delay cells, which the check does not count) | 35 |
+| SLVT share | 35% | 0% at both levels | 23 | lane 7.7% of cells (7.9% of cell area), top 1.0% (1.1%) | 35 |
+| utilization at start | lane 58%, top 52% | 58.1%, 52.2% | 18 (outline frozen) | lane 58.0% on the standard grade's core, top 43.9% of the arm's placeable area as the floorplan check counts it | 35 |
+| static IR drop, top | 2.5%, and 2.0% from release 1.1 | VDD 1.65%, VSS 1.27% | 27 | VDD 1.81%, VSS 1.47% | 35 |
 | static IR drop, lane | 0.5% | VDD 0.17%, VSS 0.17% | 23 | VDD 0.19%, VSS 0.16% | 30 |
-| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% (1.18% and 1.20% at the pins, with the lane's 0.17%) | 24 (the ECO's own run equal to 1.1's) | VDD 0.96%, VSS 1.09% (0.77% and 0.90% at the pins, with the lane's 0.19%), with the SRAMs at the grade's 5.88, 3.53 and 2.35 mW | 32 |
-| DRC, LVS, router violations | 0 | 0 at both levels | 23, 27 | 0 at both levels | 30 |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 23, 27 | lane 100% and 100%, top 99.9% and 99.5% | 30 |
-| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (95%) | 23, 27 | lane 90.0% (85%), top 96.7% (95%), the same survivors | 30 |
-| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 23, 27 | 4,586.1 and 95,360.2 um2 | 30 |
+| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% (1.18% and 1.20% at the pins, with the lane's 0.17%) | 24 (the ECO's own run equal to 1.1's) | VDD 0.96%, VSS 1.09% (0.77% and 0.90% at the pins, with the lane's 0.19%), with the SRAMs at the grade's 5.88, 3.53 and 2.35 mW | 35 |
+| DRC, LVS, router violations | 0 | 0 at both levels | 23, 27 | 0 at both levels | 30, 35 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 23, 27 | lane 100% and 100%, top 99.9% and 99.5% | 30, 35 |
+| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (95%) | 23, 27 | lane 90.0% (85%), top 96.7% (95%), the same survivors | 30, 35 |
+| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 23, 27 | 4,586.1 and 95,360.2 um2 | 30, 35 |
 | lane cells (estimate) | 27,000 | 17,139 synthesized, 19,574 placed | 1, 23 | 17,077 synthesized, 19,772 placed | 30 |
-| top's own cells (estimate) | 15,000 | 27,518 synthesized (27,402 from the patched sources), 55,273 placed | 24, 27 | 27,402 synthesized, 55,909 placed | 30 |
+| top's own cells (estimate) | 15,000 | 27,518 synthesized (27,402 from the patched sources), 55,273 placed | 24, 27 | 27,402 synthesized, 55,957 placed | 30, 35 |
 
 ## Layout of the repository
 
@@ -136,7 +142,9 @@ The chip team's guide is *Wetaskiwin-BRC integration guide*.
 
 `make signoff` from a fresh clone with an empty `build/` ended with exit 0
 in 85 minutes on this machine for release 1.2 (run 28), the ECO and its
-sign-off included. The tools and which one runs each
+sign-off included. With both grades, the 1.25 GHz grade's steps ended in
+about 112 minutes in run 36, and the standard grade's had not ended after
+165 minutes, with the sign-off's release runs and CI on the same 15 cores. The tools and which one runs each
 step are listed in `tools/README.rst`.
 Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
@@ -230,8 +238,8 @@ setup margin to their SLVT twins, which have the same footprint, and the
 stock repair stays barred from SLVT. The grade's lane inserts 160 ps of
 clock from its pins, the top's core multiplexer takes the scan clock from
 the port's root buffer, and the top's closing list puts a delay cell on
-each configuration output (`eco/brc_top/closing_1g25.eco`, generated by
-`eco/brc_top/port_hold.py`).
+each configuration output and each output of channels 2 and 3
+(`eco/brc_top/closing_1g25.eco`, generated by `eco/brc_top/port_hold.py`).
 
 ## Engineering changes
 
