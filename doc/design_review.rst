@@ -375,10 +375,10 @@ the run or test that covers each now.
      - serious
      - ``--release`` runs at the standard grade's configurations always,
        and at the grade's only with nothing pending.
-     - The release runs of release 1.3: runs 33 and 34 stopped, and run
-       36 had passed the sign-offs of both grades' lanes and tops and the
-       lanes' release runs when it had to stop, with the ECO'd top's
-       sign-off, the tops' release runs and the hand-off not finished.
+     - The release runs of release 1.3: runs 33 and 34 stopped and run 36
+       did not finish; run 37, a clean clone of ``b0dd6fe``, passed ``make
+       signoff`` and ``signoff run --release`` at all five configurations,
+       the grade's two with nothing pending, and wrote the hand-off.
    * - G6
      - The top's power cap scaled the locked 48 mW of the SRAM figures,
        which the sign-off does not scale.

@@ -1538,13 +1538,12 @@ Open items of the grade
      - about 218.1 mW
      - Over the 212 mW limit, which counts the SRAMs at the standard
        grade's clock. No check judges this figure.
-   * - the grade's hand-off
-     - not written for the final layout
-     - ``make handoff`` has not yet run on the final layout with the
-       sign-offs of run 30 and the offset check of run 32, so the grade's
-       layouts, netlists, ``offsets/``, ``power/`` and manifest are not
-       written. The schedule files' headers carry the offset table of an
-       earlier layout.
+   * - the grade's schedule files
+     - headers of an earlier layout
+     - ``make handoff`` wrote the grade's hand-off from the final layouts
+       in run 37, but the offset tables in the headers of the schedule
+       files are those of the layout before the closing changes. The
+       built offsets are in ``offsets/`` of the hand-off.
    * - synchronizers
      - not stated
      - No mean time between failures is worked out for the grade's 800 ps

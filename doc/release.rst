@@ -25,14 +25,16 @@ extraction. Two clean clones came before the release. Run 33 (commit
 failed the project's flat timing by up to 4.2 ps of hold at the channel
 outputs of the grade's top at the fast corner, on the sign-off's
 extraction, which runs 30 and 32 had not yet read; commit ``1466a40``
-mends it. Release 1.3 is built from commit ``b0dd6fe``. Its clean clone (run 36)
-rebuilt every layout of both grades as the commit gives it and passed the
-sign-offs of both grades' lanes and tops in ``make signoff`` with their
-records equal, the grade's checks (11 of 11) and the release runs of both
-lanes. The ECO'd top's sign-off and checks in ``make signoff``, the release
-runs of the three tops and ``make handoff`` had not finished when the run
-had to stop, so release 1.3 is not yet confirmed whole from a clean clone
-(section *What stays open*).
+mends it. Release 1.3 is built from commit ``b0dd6fe``. Its clean clone
+in run 36 had to stop before it ended. The clean clone of run 37 rebuilt
+every layout of both grades as the commit gives it, and ``make signoff``
+ended with exit 0 after 164 minutes, with all five sign-offs passed with
+their records equal, the project's checks of both grades' tops (8 of 8 on
+the ECO'd top, 11 of 11 on the grade) and the layer comparison of the two
+standard tops. ``signoff run --release`` then gave SIGNOFF PASS at all five
+configurations, ``brc_lane``, ``brc_top``, ``brc_top_eco``,
+``brc_lane_1g25`` and ``brc_top_1g25``, and ``make handoff`` wrote both
+grades' hand-off (subsection *Hand-off of release 1.3*).
 
 What the grade is
 ~~~~~~~~~~~~~~~~~
@@ -182,6 +184,67 @@ hold into its macro at the fast corner, and costs the paths out of it 37 to
 run 35, the same in ``shift``). The skew buffers' read clock also moves
 about 75 ps of setup from the read address to the two-band sum.
 
+Hand-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in run 37 wrote ``build/handoff``, the standard grade,
+and ``build/handoff/1g25``, the 1.25 GHz grade, each with a manifest of
+sha256 checksums of its 42 files. The standard grade's top files have the
+checksums of release 1.2 listed under *Hand-off* in section *Release 1.2*,
+all 14 of them. The committed text views in ``handoff/`` and
+``handoff/1g25/``, 22 a grade, equal the built ones byte for byte. The
+grade's layout files, timing tables, offsets and power in run 37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file of ``build/handoff/1g25``
+     - sha256
+   * - ``odb/brc_lane.odb``
+     - ``0edff0e3211c52c18e6b042acdaf32e69d402a0076459db8e6e52365089bc3a1``
+   * - ``def/brc_lane.def``
+     - ``dc001d14430ad7140bb0d0a971e7b59bda716b94273c557a2451dbddb907c9d9``
+   * - ``gds/brc_lane.gds``
+     - ``c731fec88775ca6561c92592d654e7d94b063873ecfe406aa260bde7c3cfc18c``
+   * - ``netlist/brc_lane.v``
+     - ``6d54b5174654df0b359297f90ccdcdaa7bab78c18475ffd8f298dbe01aaa8ecd``
+   * - ``netlist/brc_lane.pg.v``
+     - ``2b2bd0a31ab7101a963860adda5739a11b8f2ed81a122b66bd5fc08f3285d35b``
+   * - ``spef/brc_lane.slow.spef``
+     - ``e114cc12662a747d0cabb321659dde0c7a01befcfdfcf58839d85daab74542eb``
+   * - ``spef/brc_lane.typical.spef``
+     - ``eb5abf8163b6cdeca60d216f5aeead83386c555337982e6968a33ee333444191``
+   * - ``spef/brc_lane.fast.spef``
+     - ``44d3fa88882d330b1d6fabe5720c7cc9fda04f0c157f7dfe19f03c385717ed5f``
+   * - ``timing/brc_lane.timing.txt``
+     - ``97ece46d68e5bb7da4d2f99cca6da56b05d4b48ebd9f2b9f81a22eb159b5bb30``
+   * - ``offsets/brc_lane.offsets.txt``
+     - ``7edc84db92c0ec954b54cb28ec0e070708616c4b138b9aa0168f8d022f034abd``
+   * - ``odb/brc_top.odb``
+     - ``9bb8f32f5f8052c6df61ac21038360408b838fd9ca50bd0665ad38f67c2aaa77``
+   * - ``def/brc_top.def``
+     - ``156dc19e458d88be60f6917390c87cf94c2b8ba0ad858e0430fbaa8b8b1a3830``
+   * - ``gds/brc_top.gds``
+     - ``7736720373cab6b13c53f9db7b997db75b737fdd7133cf959f0d4909e40e140e``
+   * - ``netlist/brc_top.v``
+     - ``6be417e750923b4b5459116759f63a536be1fa16ee0be5b13af1865eb6a016a5``
+   * - ``netlist/brc_top.pg.v``
+     - ``90aa15aa7c012afc880fc17f32fd4cc407251286e52e31ca8b6d1e5ebe1ab554``
+   * - ``spef/brc_top.slow.spef``
+     - ``bcddcfe8335fd79b18349cbccbd7eff6919b09c959e907c350155a5164e02426``
+   * - ``spef/brc_top.typical.spef``
+     - ``fa5c18b98d96dce87788c1d802c1eceb7f40691a338359af0feece9d27a530f9``
+   * - ``spef/brc_top.fast.spef``
+     - ``8ef8001346377f57f2f3020483ccd0bca79204ab3088063a87798453335971c6``
+   * - ``timing/brc_top.timing.txt``
+     - ``8e029c19b42285a79737fbe4179c49870c3f95a48c56ce0df89607d0709b0e9f``
+   * - ``offsets/brc_top.offsets.txt``
+     - ``e5aefdd73b0a285b9e5cb9730d61c8d7d81abb980800061415fb07d1cd1a4e3e``
+   * - ``power/brc_top.power.txt``
+     - ``bf8e25218cdec93f621b1e11096c5a85a4812429525a448a6bae5c240235ece3``
+   * - ``power/bumps.toml``
+     - ``1db351ca407b40dc0d9cd52aae9cbe6e864a4da68b6bd47d9f0d3f4899d614d3``
+
 What stays open
 ~~~~~~~~~~~~~~~
 
@@ -191,19 +254,6 @@ What stays open
    * - item
      - figure
      - reason
-   * - the release run of 1.3
-     - not finished (run 36)
-     - ``make signoff`` of ``b0dd6fe`` had passed every sign-off but the
-       ECO'd top's, which was still running, and the grade's checks; the
-       release runs of the lanes passed, and those of the three tops and
-       ``make handoff`` had not ended. The released top's release run had
-       already reported an error on its routing item, where the kernel
-       ended the router of one tile for lack of memory while five
-       sign-offs shared the machine (run 36). A clean clone of ``b0dd6fe`` must
-       still end ``make signoff`` with exit 0, pass ``signoff run
-       --release`` at every configuration and write the hand-off, as the
-       release asks. The committed hand-off views of the grade are those
-       that run 35 built from the same layout.
    * - the standard grade's FIFO fault
      - one stale word in about 16 stops of an ADC clock
      - Releases 1.0 to 1.2 are released and their RTL frozen, so only the

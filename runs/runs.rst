@@ -455,3 +455,15 @@ on it is the commit whose tree the run built.
      - equal to runs 23, 24, 30 and 35
      - equal to runs 23, 24, 30 and 35
      - *Run 36: release 1.3 from a clean clone of b0dd6fe, not finished*
+   * - 37
+     - ``b0dd6fe``
+     - both
+     - clean clone for release 1.3: make signoff of both grades, exit 0 in 164 minutes, every record equal; signoff run --release passed at all five configurations; make handoff wrote both grades' hand-off, the committed views equal to it
+     - equal to runs 23, 24, 27, 30 and 35
+     - 0
+     - equal to runs 23, 24, 27, 30 and 35
+     - 0
+     - 0 (sign-off, sampled windows)
+     - equal to runs 23, 24, 27, 30 and 35
+     - equal to runs 23, 24, 27, 30 and 35
+     - *Run 37: release 1.3 from a clean clone of b0dd6fe*

@@ -27,12 +27,11 @@ is release 1.1's routed top after a metal-only ECO (runs 27 and 28): a host
 write to `STATUS` with bit 0 set clears the count of dropped headers, and
 `ID` reads 0x4252_4302, whose bits 7:0 give the revision (*Wetaskiwin-BRC
 interface*, sections *Address map* and *Register timing*). Nothing is
-pending in `signoff/pending`. Release 1.3 is built from `b0dd6fe`: its
-clean clone (run 36) rebuilt every layout, passed both grades' lane and top
-sign-offs with their records equal, the grade's checks and the lanes'
-release runs, and had to stop before the ECO'd top's sign-off, the tops'
-release runs and the hand-off had ended, so the release is not yet
-confirmed whole from a clean clone (release note, section *Release 1.3*).
+pending in `signoff/pending`. Release 1.3 is built from `b0dd6fe`. Its clean
+clone (run 37) rebuilt every layout byte for byte, ended `make signoff`
+with exit 0 with every record equal, passed `signoff run --release` at
+all five configurations of both grades and wrote the hand-off (release
+note, section *Release 1.3*).
 
 ### Releases
 
@@ -45,7 +44,7 @@ its build commit and run `make signoff` in a clone with an empty `build/`.
 | 1.0 | `deac162` | `968dca1` | the first release (runs 18 and 19) |
 | 1.1 | `063d8b4` | `38b7e12` | SRAM clock gates and a denser grid, 181.1 mW (runs 23 to 25) |
 | 1.2 | `cb0a723` | `680375c` | the metal-only ECO of 1.1 (runs 27 and 28) |
-| 1.3 | `b0dd6fe` | `2ac8921` | the 1.25 GHz grade beside the standard grade (runs 30 and 35); its clean-clone run 36 not finished |
+| 1.3 | `b0dd6fe` | `2ac8921` | the 1.25 GHz grade beside the standard grade (runs 30 and 35), released from a clean clone in run 37 |
 
 The RTL was frozen at commit `29e70ac` and has changed once since, for
 release 1.1 (see the plan, section *Die outline and RTL freeze*). The die
@@ -142,9 +141,9 @@ The chip team's guide is *Wetaskiwin-BRC integration guide*.
 
 `make signoff` from a fresh clone with an empty `build/` ended with exit 0
 in 85 minutes on this machine for release 1.2 (run 28), the ECO and its
-sign-off included. With both grades, the 1.25 GHz grade's steps ended in
-about 112 minutes in run 36, and the standard grade's had not ended after
-165 minutes, with the sign-off's release runs and CI on the same 15 cores. The tools and which one runs each
+sign-off included. With both grades side by side it ended with exit 0 in
+164 minutes for release 1.3 (run 37), the 1.25 GHz grade's steps after
+about 109, with the sign-off's release runs on the same 15 cores. The tools and which one runs each
 step are listed in `tools/README.rst`.
 Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
