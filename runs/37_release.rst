@@ -22,7 +22,7 @@ signoff``.
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS brc_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
   eco: the stage refuses the list on the ECO'd database as it should: ...
-  eco: equivalence fails as it should: Verdict: NOT-EQUIVALENT
+  eco: equivalence fails as it should: ... (the proof of the rejected list fails)
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS brc_top_eco-status_clear: 31 passed; not applicable: lock, antenna, faults
   8 passed, 0 failed                          (check-routed, the ECO'd top)
