@@ -62,7 +62,8 @@
       "+test=spectral",
       "+test=sync_edge",
       "+test=loops",
-      "+test=corr"
+      "+test=corr",
+      "+test=status_clear"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,28 +1,28 @@
 {
   "top": "brc_top",
   "files": [
-    "build/source_1g25/rtl/brc_pkg.sv",
-    "build/source_1g25/rtl/brc_clock_gate.sv",
-    "build/source_1g25/rtl/brc_clock_mux.sv",
-    "build/source_1g25/rtl/brc_sync.sv",
-    "build/source_1g25/rtl/brc_reset_sync.sv",
-    "build/source_1g25/rtl/brc_adc_fifo.sv",
-    "build/source_1g25/rtl/brc_halfband.sv",
-    "build/source_1g25/rtl/brc_sincos.sv",
-    "build/source_1g25/rtl/brc_nco_mixer.sv",
-    "build/source_1g25/rtl/brc_xover_fir.sv",
-    "build/source_1g25/rtl/brc_trim.sv",
-    "build/source_1g25/rtl/brc_lane.sv",
-    "build/source_1g25/rtl/brc_coef_ram.sv",
-    "build/source_1g25/rtl/brc_skew_ram.sv",
-    "build/source_1g25/rtl/brc_corr_ram.sv",
-    "build/source_1g25/rtl/brc_cfg.sv",
-    "build/source_1g25/rtl/brc_status.sv",
-    "build/source_1g25/rtl/brc_coef_loader.sv",
-    "build/source_1g25/rtl/brc_align.sv",
-    "build/source_1g25/rtl/brc_corr.sv",
-    "build/source_1g25/rtl/brc_trim_loop.sv",
-    "build/source_1g25/rtl/brc_top.sv"
+    "rtl/brc_pkg.sv",
+    "rtl/brc_clock_gate.sv",
+    "rtl/brc_clock_mux.sv",
+    "rtl/brc_sync.sv",
+    "rtl/brc_reset_sync.sv",
+    "rtl/brc_adc_fifo.sv",
+    "rtl/brc_halfband.sv",
+    "rtl/brc_sincos.sv",
+    "rtl/brc_nco_mixer.sv",
+    "rtl/brc_xover_fir.sv",
+    "rtl/brc_trim.sv",
+    "rtl/brc_lane.sv",
+    "rtl/brc_coef_ram.sv",
+    "rtl/brc_skew_ram.sv",
+    "rtl/brc_corr_ram.sv",
+    "rtl/brc_cfg.sv",
+    "rtl/brc_status.sv",
+    "rtl/brc_coef_loader.sv",
+    "rtl/brc_align.sv",
+    "rtl/brc_corr.sv",
+    "rtl/brc_trim_loop.sv",
+    "rtl/brc_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,7 +50,7 @@
   ],
   "bench": {
     "top": "brc_tb",
-    "files": ["build/source_1g25/tb/brc_model_pkg.sv", "build/source_1g25/tb/brc_tb.sv"],
+    "files": ["tb/brc_model_pkg.sv", "tb/brc_tb.sv"],
     "inc": [],
     "plusargs": [
       "+test=workload",
@@ -67,7 +67,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/source_1g25/tb/brc_model_pkg.sv",
+  "model": "tb/brc_model_pkg.sv",
   "macros": ["fakeram7_64x256", "fakeregfile_64x64", "fakeram7_256x32", "brc_lane"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/1g25/brc_top.flow.sdc"]},

@@ -1,7 +1,9 @@
 // ADC to core clock FIFO of a band lane: eight 16-bit words in flip-flops of the ADC domain, with 4-bit
 // Gray pointers that cross through two-flop synchronizers. Each side reports to the other that it runs,
 // and neither acts on a pointer that the other side may have just cleared. Once two words are in, the
-// reader hands on one sample per core cycle, the low byte of a word first.
+// reader hands on one sample per core cycle, the low byte of a word first. The writer also reports that
+// it has seen the reader stop, since a write pointer that has come round to zero by itself looks like
+// a cleared one.
 module brc_adc_fifo (
   input  logic              adc_clk,
   input  logic              adc_reset,
@@ -26,6 +28,7 @@ module brc_adc_fifo (
   logic [15:0] captured;
   logic [15:0] words [8];
   logic        writer_alive;
+  logic        writer_idle;
   logic [3:0]  write_pointer;
   logic [3:0]  write_count;
   logic        reader_run_seen;
@@ -38,6 +41,7 @@ module brc_adc_fifo (
   logic [3:0]  read_pointer;
   logic [3:0]  read_count;
   logic        writer_alive_seen;
+  logic        writer_idle_seen;
   logic [3:0]  write_pointer_seen;
   logic [3:0]  write_count_seen;
   logic        empty;
@@ -70,6 +74,17 @@ module brc_adc_fifo (
       writer_alive <= 1'b0;
     end else begin
       writer_alive <= 1'b1;
+    end
+  end
+
+  // Set once the writer has seen the reader stop and holds its pointer at zero, and cleared once it has
+  // seen the reader run again. A reader that stops while the ADC clock stands restarts only after
+  // the clock runs again, on fresh words.
+  always_ff @(posedge adc_clk) begin
+    if (adc_reset) begin
+      writer_idle <= 1'b0;
+    end else begin
+      writer_idle <= !reader_run_seen;
     end
   end
 
@@ -126,6 +141,13 @@ module brc_adc_fifo (
     .sync_out (writer_alive_seen)
   );
 
+  brc_sync u_writer_idle_sync (
+    .clk      (core_clk),
+    .reset    (core_reset),
+    .async_in (writer_idle),
+    .sync_out (writer_idle_seen)
+  );
+
   brc_sync u_overflow_sync (
     .clk      (core_clk),
     .reset    (core_reset),
@@ -148,7 +170,7 @@ module brc_adc_fifo (
     end else if (!reader_run) begin
       if (stop_count != STOP_CYCLES) begin
         stop_count <= stop_count + 4'd1;
-      end else if (writer_alive_seen && write_pointer_seen == '0) begin
+      end else if (writer_alive_seen && writer_idle_seen && write_pointer_seen == '0) begin
         reader_run <= 1'b1;
       end
     end else if (!writer_alive_seen || (sample_valid && !high_byte && empty)) begin
