@@ -12,9 +12,9 @@ BUILD := build
 # Speed grade: empty for the standard grade, or the name of a faster one
 # (1g25, the 1.25 GHz grade). A grade builds in folders of its own, from
 # constraints of its own in constraints/GRADE/, and each level's settings
-# read the grade's own file after their own. Its sources are release 1.2's
-# with the grade's patches in grades/GRADE/, and it is synthesized with the
-# standard grade's settings and constraints.
+# read the grade's own file after their own. Every grade has the same
+# sources and is synthesized with the standard grade's settings and
+# constraints.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 GRADE_CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
@@ -66,7 +66,7 @@ LANE_DIR := $(BUILD)/brc_lane$(GRADE_SUFFIX)
 LANE_RTL_FILES := rtl/brc_pkg.sv rtl/brc_lane.sv rtl/brc_adc_fifo.sv rtl/brc_halfband.sv rtl/brc_nco_mixer.sv \
   rtl/brc_xover_fir.sv rtl/brc_trim.sv rtl/brc_sincos.sv rtl/brc_clock_gate.sv rtl/brc_sync.sv \
   rtl/brc_reset_sync.sv
-LANE_RTL := $(if $(GRADE),$(addprefix $(BUILD)/source_$(GRADE)/,$(LANE_RTL_FILES)),$(LANE_RTL_FILES))
+LANE_RTL := $(LANE_RTL_FILES)
 LANE_SDC := $(GRADE_CONSTRAINTS)/brc_lane.flow.sdc
 LANE_SDC_FILES := $(wildcard $(GRADE_CONSTRAINTS)/brc_lane*.sdc)
 LANE_PARAMETERS :=
@@ -469,9 +469,6 @@ clean-lane-eco:
 FORCE:
 
 -include flow/brc_top.mk
-ifeq ($(GRADE),)
--include flow/brc_top_eco.mk
-endif
 
 #
 # Checks of the placed design and continuous integration
@@ -479,7 +476,7 @@ endif
 
 FLOORPLAN_CHECK = $(OPENROAD) -python -exit -no_splash checks/floorplan.py
 
-.PHONY: check-lane check-selftest ci ci-lane-bench ci-top-bench ci-top-eco-bench ci-lane-early ci-top-early
+.PHONY: check-lane check-selftest ci ci-lane-bench ci-top-bench ci-lane-early ci-top-early
 
 check-lane: $(LANE_DIR)/place.def $(LANE_DIR)/floorplan.def
 	$(FLOORPLAN_CHECK) --level lane --def $(LANE_DIR)/place.def --start-def $(LANE_DIR)/floorplan.def \
@@ -499,11 +496,6 @@ ci-lane-bench:
 ci-top-bench:
 	signoff run signoff/brc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/brc_top.bench
 
-# The bench of release 1.2 on the patched sources
-ci-top-eco-bench: top-eco-source
-	signoff run signoff/brc_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
-	  --out $(BUILD)/ci/brc_top_eco.bench
-
 ci-lane-early: $(LANE_DIR)/place.def
 	signoff run signoff/brc_lane$(GRADE_SUFFIX).toml --early $(LANE_DIR)/place.def \
 	  --out $(BUILD)/ci/brc_lane$(GRADE_SUFFIX).early
@@ -511,19 +503,18 @@ ci-lane-early: $(LANE_DIR)/place.def
 ci-top-early: $(TOP_NETLIST) lane-views
 	signoff run signoff/brc_top$(GRADE_SUFFIX).toml --early $(TOP_NETLIST) --out $(BUILD)/ci/brc_top$(GRADE_SUFFIX).early
 
-# The 1.25 GHz grade's lock and bench, and its constraints before routing.
-# Its sources and bench are those of release 1.2, whose coverage and mutants
-# ci-top-eco-bench runs on the top; the lane's own run under the patched
-# bench is left to the sign-off.
+# The 1.25 GHz grade's lock and bench at its clock, and its constraints
+# before routing. Its sources are the standard grade's, whose coverage and
+# mutants ci-lane-bench and ci-top-bench run.
 .PHONY: ci-grade-bench ci-grade-early
-ci-grade-bench: grade-source
+ci-grade-bench:
 	signoff run signoff/brc_lane_1g25.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/brc_lane_1g25.bench
 	signoff run signoff/brc_top_1g25.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/brc_top_1g25.bench
 
-ci-grade-early: top-eco-synth grade-source
+ci-grade-early: top-synth
 	$(MAKE) --no-print-directory GRADE=1g25 ci-lane-early ci-top-early
 
-CI_STEPS := check-model check-bench check-bench-eco check-bench-grade ci-lane-bench ci-top-bench ci-top-eco-bench ci-grade-bench ci-lane \
+CI_STEPS := check-model check-bench check-bench-grade ci-lane-bench ci-top-bench ci-grade-bench ci-lane \
   ci-lane-early ci-top-early ci-grade-early check-lane check-selftest
 
 ci:
@@ -546,23 +537,19 @@ HANDOFF := $(BUILD)/handoff
 # Cores for each sign-off run
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-lane signoff-top check-routed-eco
-
-check-routed-eco:
-	$(MAKE) --no-print-directory check-routed CHECK_TOP=eco
+.PHONY: signoff signoff-lane signoff-top
 
 # The top's levels check reads the lane's own run on the same GDS, so the
-# lane is signed off first. The released top and its ECO are both signed
-# off, and the project's checks run on the ECO'd top, which is handed off.
-SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-eco check-routed-eco top-eco-ir-routed check-gds-layers
+# lane is signed off first. The project's checks and the routed top's own IR
+# run follow.
+SIGNOFF_STEPS := signoff-lane signoff-top check-routed top-ir-routed
 
 # The 1.25 GHz grade's steps, run with GRADE=1g25: its lane and top signed off,
 # then the project's checks with the grade's own IR run
 GRADE_SIGNOFF_STEPS := signoff-lane signoff-top check-routed
 
 # Both grades run side by side, each step after the one before it, once the
-# standard grade's top synthesis that the faster grade starts from and the
-# faster grade's sources are built.
+# standard grade's top synthesis that the faster grade starts from is built.
 # Every step runs, each grade's output goes to a log of its own, and a
 # failure shows at the end.
 signoff_steps = failed=""; \
@@ -571,7 +558,7 @@ signoff_steps = failed=""; \
   done; \
   if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-signoff: top-eco-synth grade-source
+signoff: top-synth
 	@mkdir -p $(BUILD)/logs
 	@echo "signoff: the standard grade in $(BUILD)/logs/signoff.log, the 1.25 GHz grade in $(BUILD)/logs/signoff_1g25.log"
 	@( $(call signoff_steps,$(SIGNOFF_STEPS),) ) > $(BUILD)/logs/signoff.log 2>&1 & standard=$$!; \

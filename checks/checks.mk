@@ -10,7 +10,7 @@ export LAYOUT_PYTHON PLATFORM_DIR
 
 .PHONY: check-routed check-parasitics check-flat-timing check-clock-figures check-offsets check-scan-shift \
   check-reset-outputs check-hold-area check-model check-bench check-shift-exceptions check-power-groups \
-  check-eco-paths check-gds-layers check-bench-eco check-bench-grade check-floorplan check-slvt-share check-ir-routed
+  check-eco-paths check-gds-layers check-bench-grade check-floorplan check-slvt-share check-ir-routed
 
 # The stage checked is final by default, or place for the placed databases,
 # whose clocks are ideal and whose parasitics are estimated here
@@ -19,30 +19,11 @@ CHECK_MACROS := $(TOP_MACROS)
 CHECK_MODELS := $(foreach macro,$(CHECK_MACROS),macros/$(macro).v)
 LANE_SIGNOFF_DIR := $(LANE_SIGNOFF)
 
-# The top checked is the released layout, or with CHECK_TOP=eco the layout
-# after its metal-only ECO, whose results go to folders of their own. A
-# faster grade has one top, whose results go to folders named after the
-# grade.
-CHECK_TOP ?= released
-ifneq ($(GRADE),)
-ifeq ($(CHECK_TOP),eco)
-$(error the ECO'd top is of the standard grade alone, so CHECK_TOP=eco takes no GRADE)
-endif
+# A faster grade's results go to folders named after the grade
 CHECK_TOP_LAYOUT := $(TOP_DIR)
 TOP_SIGNOFF_DIR := $(TOP_SIGNOFF)
-CHECK_DIR := $(BUILD)/checks2/$(GRADE)/$(CHECK_STAGE)
-OFFSETS_DIR := $(BUILD)/checks/$(GRADE)/offsets
-else ifeq ($(CHECK_TOP),eco)
-CHECK_TOP_LAYOUT := $(TOP_ECO_STAGE_DIR)
-TOP_SIGNOFF_DIR := $(TOP_ECO_SIGNOFF)
-CHECK_DIR := $(BUILD)/checks2/eco/$(CHECK_STAGE)
-OFFSETS_DIR := $(BUILD)/checks/eco/offsets
-else
-CHECK_TOP_LAYOUT := $(BUILD)/brc_top
-TOP_SIGNOFF_DIR := $(BUILD)/top_signoff/full
-CHECK_DIR := $(BUILD)/checks2/$(CHECK_STAGE)
-OFFSETS_DIR := $(BUILD)/checks/offsets
-endif
+CHECK_DIR := $(BUILD)/checks2$(if $(GRADE),/$(GRADE))/$(CHECK_STAGE)
+OFFSETS_DIR := $(BUILD)/checks$(if $(GRADE),/$(GRADE))/offsets
 
 # Netlist, layout and parasitics of each level at each corner. A sign-off
 # run of the same layout gives its netlist and extraction, and the flow's
@@ -184,39 +165,25 @@ check-bench:
 	python3 checks/bench_assertions.py --simulator '$(BENCH_ASSERTIONS_SIM)' \
 	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/bench
 
-# The same runs on the sources of the top's ECO, the patched bench with them
-check-bench-eco: top-eco-source
-	python3 checks/bench_assertions.py --simulator '$(BENCH_ASSERTIONS_SIM)' --design designs/brc_top_eco.json \
-	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/eco/bench
-
-# The same runs on the 1.25 GHz grade's sources, at its clock
-check-bench-grade: grade-source
+# The same runs at the 1.25 GHz grade's clock
+check-bench-grade:
 	python3 checks/bench_assertions.py --simulator '$(BENCH_ASSERTIONS_SIM)' --design designs/brc_top_1g25.json \
 	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/1g25/bench
 
-# Control outputs from reset, in four states, with the function of the top
-# checked. The released top runs the RTL of release 1.1. The ECO'd top and a
-# faster grade run the patched sources of release 1.2, whose ID reads
-# revision 2 and whose STATUS write clears the dropped headers, and their
-# gate netlists as well.
-ifeq ($(CHECK_TOP)$(GRADE),released)
-RESET_OUTPUTS_DIR := $(BUILD)/checks2/reset_outputs
-RESET_OUTPUTS_RUNS := rtl
-RESET_OUTPUTS_DESIGN :=
-RESET_OUTPUTS_REVISION := 1
-else
+# Control outputs from reset, in four states, of the RTL and of the gate
+# netlists. ID reads revision 2, and a STATUS write clears the dropped
+# headers.
 RESET_OUTPUTS_DIR := $(CHECK_DIR)/reset_outputs
 RESET_OUTPUTS_RUNS := rtl netlist
-RESET_OUTPUTS_DESIGN := designs/brc_top_$(or $(GRADE),eco).json
+RESET_OUTPUTS_DESIGN := $(if $(GRADE),designs/brc_top_$(GRADE).json)
 RESET_OUTPUTS_REVISION := 2
-endif
 
 reset_outputs_run = python3 checks/reset_outputs.py --simulator '$(RESET_OUTPUTS_SIM)' --revision $(RESET_OUTPUTS_REVISION) \
   $(if $(filter netlist,$(1)),--netlist $(TOP_CHECK_NETLIST) --netlist $(LANE_CHECK_NETLIST) ,$(if \
   $(RESET_OUTPUTS_DESIGN),--design $(RESET_OUTPUTS_DESIGN) ))$(foreach model,$(CHECK_MODELS),--model $(model)) \
   --log $(RESET_OUTPUTS_DIR)/$(if $(filter netlist,$(1)),netlist/)simulation.log
 
-check-reset-outputs: $(if $(filter eco,$(CHECK_TOP)),top-eco-source)
+check-reset-outputs:
 	$(call each_run,$(RESET_OUTPUTS_DIR),$(RESET_OUTPUTS_RUNS),reset_outputs_run)
 
 # Hold buffers' share of each level's cell area
@@ -247,20 +214,21 @@ check-shift-exceptions:
 	python3 checks/shift_exceptions.py --sdc $(GRADE_CONSTRAINTS)/brc_lane.common.sdc --top brc_lane \
 	  --netlist $(LANE_CHECK_NETLIST)
 
-# Layers of two GDS of the top, by default the released top and its
-# metal-only ECO, where no layer but a metal or via layer may differ
-GDS_LAYERS_BEFORE ?= $(BUILD)/brc_top/final/brc_top.gds
-GDS_LAYERS_AFTER ?= $(TOP_ECO_DIR)/$(TOP_ECO_CHANGE)/final/brc_top.gds
-
+# Layers of two GDS of the top before and after a metal-only ECO, given as
+# GDS_LAYERS_BEFORE and GDS_LAYERS_AFTER, where no layer but a metal or via
+# layer may differ
 check-gds-layers:
+	@test -n "$(GDS_LAYERS_BEFORE)" -a -n "$(GDS_LAYERS_AFTER)" || \
+	  { echo "check-gds-layers: give GDS_LAYERS_BEFORE and GDS_LAYERS_AFTER"; exit 2; }
 	@mkdir -p $(BUILD)/checks2/gds_layers
 	$(LAYOUT_PYTHON) checks/gds_layers.py --platform $(PLATFORM_DIR) --top brc_top $(GDS_LAYERS_BEFORE) \
 	  $(GDS_LAYERS_AFTER) | tee $(BUILD)/checks2/gds_layers/brc_top.log
 
 # The worst flat paths of each mode and corner that pass through a net that
-# the ECO touched
+# an ECO touched, as its stage's ECO_NETS list names them
 check-eco-paths:
-	python3 checks/eco_paths.py --nets $(TOP_ECO_STAGE_DIR)/eco.nets.txt \
+	@test -n "$(ECO_NETS)" || { echo "check-eco-paths: give ECO_NETS, an ECO stage's eco.nets.txt"; exit 2; }
+	python3 checks/eco_paths.py --nets $(ECO_NETS) \
 	  $(foreach run,func.slow func.fast shift.slow shift.fast,$(CHECK_DIR)/flat_timing/$(run).paths.txt) \
 	  | tee $(CHECK_DIR)/eco_paths.txt
 
@@ -312,7 +280,7 @@ $(WORST_PATHS_PICTURE): $(WORST_PATHS_REPORTS) $(TOP_CHECK_DEF) checks/path_nets
 
 # Every check above, each run to its end
 CHECK_ROUTED_STEPS := check-flat-timing check-clock-figures check-offsets check-scan-shift check-reset-outputs check-hold-area \
-  check-shift-exceptions $(if $(filter eco,$(CHECK_TOP)),check-eco-paths)$(if $(GRADE), check-floorplan check-slvt-share \
+  check-shift-exceptions$(if $(GRADE), check-floorplan check-slvt-share \
   check-power-groups check-ir-routed)
 
 check-routed:
@@ -325,20 +293,19 @@ check-routed:
 	test $$failed -eq 0
 
 #
-# Release 1.2 at a faster grade's period
+# The standard grade at a faster grade's period
 #
 
-# The routed lane and the routed top of release 1.2, the top after its
-# metal-only ECO, each with its sign-off run's netlist and parasitics, timed
-# with the grade's constraints: the lane alone, the top with the lanes as
+# The standard grade's routed lane and top, each with its sign-off run's
+# netlist and parasitics, timed with the grade's constraints: the lane alone, the top with the lanes as
 # their views, and the two flat. The grade's placed databases are timed
 # too, with ideal clocks and parasitics estimated from placement. Every
 # endpoint's worst path goes into a class of checks/path_classes.tcl.
 GRADE_PATHS_DIR := $(BUILD)/grade_paths
 GRADE_RELEASED_LANE := $(BUILD)/lane_signoff/full
-GRADE_RELEASED_TOP := $(BUILD)/top_eco_signoff/full
+GRADE_RELEASED_TOP := $(BUILD)/top_signoff/full
 GRADE_RELEASED_LANE_DEF := $(BUILD)/brc_lane/final/brc_lane.def
-GRADE_RELEASED_TOP_DEF := $(BUILD)/brc_top_eco/status_clear/final/brc_top.def
+GRADE_RELEASED_TOP_DEF := $(BUILD)/brc_top/final/brc_top.def
 GRADE_RELEASED_VIEWS := $(BUILD)/brc_lane/views
 GRADE_PATHS_RUNS := $(foreach level,lane top flat,$(foreach mode,func shift,$(level).$(mode).slow $(level).$(mode).fast)) \
   $(foreach level,placed_lane placed_top placed_flat,$(level).func.slow $(level).shift.slow)
@@ -385,7 +352,7 @@ grade_paths_run = env VTS='$(LANE_VTS)' MODE=$(call grade_run_mode,$(1)) CORNER=
   WORK_DIR=$(GRADE_PATHS_DIR)/$(call grade_run_level,$(1)) \
   $(GRADE_PATHS_PNR_RUN) checks/grade_paths.tcl
 
-# Slack into and out of each scheduled offset of the released layout with
+# Slack into and out of each scheduled offset of the standard grade's layout with
 # the grade's period, for the budgets of the offsets
 grade_offsets_run = env VTS='$(LANE_VTS)' MODE=func CORNER=slow $(call grade_env_flat,func,slow) BLOCK_MODULE=brc_lane \
   SCHEDULES='brc_top $(TOP_SKEW) brc_lane $(LANE_SKEW)' WORK_DIR=$(GRADE_PATHS_DIR)/offsets \

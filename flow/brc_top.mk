@@ -7,9 +7,7 @@ TOP_RTL_FILES := rtl/brc_pkg.sv rtl/brc_top.sv rtl/brc_cfg.sv rtl/brc_status.sv 
   rtl/brc_coef_ram.sv rtl/brc_align.sv rtl/brc_skew_ram.sv rtl/brc_corr.sv rtl/brc_corr_ram.sv \
   rtl/brc_trim_loop.sv rtl/brc_clock_mux.sv rtl/brc_clock_gate.sv rtl/brc_reset_sync.sv rtl/brc_sincos.sv \
   rtl/brc_lane.sv
-# A faster grade reads its own copy of the sources, release 1.2's with the
-# grade's patches, which the standard grade's make writes.
-TOP_RTL := $(if $(GRADE),$(addprefix $(BUILD)/source_$(GRADE)/,$(TOP_RTL_FILES)),$(TOP_RTL_FILES))
+TOP_RTL := $(TOP_RTL_FILES)
 TOP_SDC := $(GRADE_CONSTRAINTS)/brc_top.flow.sdc
 TOP_SDC_FILES := $(wildcard $(GRADE_CONSTRAINTS)/brc_top*.sdc)
 TOP_THREADS := 4
@@ -30,10 +28,8 @@ TOP_LANE_GDS := $(LANE_DIR)/final/brc_lane.gds
 TOP_ENV = DESIGN=brc_top EXTRA_LEF=$(TOP_LANE_LEF) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS)$(GRADE_ENV)
 TOP_SYNTH_ENV = $(TOP_ENV) VTS='$(TOP_VTS)' MACROS='$(TOP_MACROS)' DONT_USE='$(TOP_SYNTH_DONT_USE)'
 
-# A faster grade starts from the standard grade's synthesis of release 1.2's
-# sources. The grade's patches touch none of the top's own files, which
-# make grade-source compares.
-TOP_NETLIST := $(if $(GRADE),$(BUILD)/brc_top_eco/synth/brc_top.v,$(TOP_DIR)/synth/brc_top.v)
+# A faster grade starts from the standard grade's synthesis
+TOP_NETLIST := $(BUILD)/brc_top/synth/brc_top.v
 TOP_FINAL_DIR := $(TOP_DIR)/final
 TOP_SKEW := $(GRADE_CONSTRAINTS)/brc_top.skew.tcl
 TOP_GRADE_TCL := $(if $(GRADE),flow/brc_top/grade_$(GRADE).tcl)

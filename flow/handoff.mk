@@ -39,18 +39,16 @@ brc_lane_SDC_FILES := $(LANE_SDC_FILES)
 brc_lane_SKEW := $(LANE_SKEW)
 brc_lane_OFFSETS_BUILT := $(LANE_FINAL_DIR)/brc_lane.offsets.txt
 
-# The top handed off is release 1.2, the released layout after its
-# metal-only ECO
-brc_top_DB := $(TOP_ECO_FINAL_DIR)/brc_top.odb
+brc_top_DB := $(TOP_FINAL_DIR)/brc_top.odb
 brc_top_ENV := DESIGN=brc_top VTS='$(TOP_VTS)' MACROS='$(TOP_MACROS)'
 brc_top_LIBERTY = $(LANE_DIR)/views/brc_lane_$(1).lib
 brc_top_SDC_FILES := $(TOP_SDC_FILES)
 brc_top_SKEW := $(TOP_SKEW)
-brc_top_OFFSETS_BUILT := $(TOP_ECO_FINAL_DIR)/brc_top.tree.txt
+brc_top_OFFSETS_BUILT := $(TOP_FINAL_DIR)/brc_top.tree.txt
 
 # Slack that each scheduled offset buys, from the offset check of the routed
-# lane and the ECO'd top
-HANDOFF_OFFSET_SLACK = $(BUILD)/checks/eco/offsets/$(1).offsets.csv
+# lane and top
+HANDOFF_OFFSET_SLACK = $(BUILD)/checks/offsets/$(1).offsets.csv
 
 # Where each level's files go, and what its sessions read
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_LEVEL := $(level)))
@@ -220,10 +218,10 @@ $(HANDOFF)/schedule/%.skew.tcl: constraints/%.skew.tcl flow/handoff/tables.py
 	$(HANDOFF_TABLES) stamp --source $< --comment '#' --output $@
 
 # Supply: IR drop by rail in both sign-offs, loads, bumps and feed points
-$(HANDOFF)/power/brc_top.power.txt: $(TOP_ECO_SIGNOFF)/report.json $(TOP_ECO_SIGNOFF)/power/instances.tsv \
+$(HANDOFF)/power/brc_top.power.txt: $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/power/instances.tsv \
   $(LANE_SIGNOFF)/report.json $(TOP_DIR)/bumps.txt signoff/brc_top.shared.toml signoff/brc_top.limits.toml flow/handoff/tables.py
-	$(HANDOFF_TABLES) power --top-report $(TOP_ECO_SIGNOFF)/report.json --lane-report $(LANE_SIGNOFF)/report.json \
-	  --top-power $(TOP_ECO_SIGNOFF)/power/instances.tsv --limits signoff/brc_top.limits.toml \
+	$(HANDOFF_TABLES) power --top-report $(TOP_SIGNOFF)/report.json --lane-report $(LANE_SIGNOFF)/report.json \
+	  --top-power $(TOP_SIGNOFF)/power/instances.tsv --limits signoff/brc_top.limits.toml \
 	  --config signoff/brc_top.shared.toml --bumps $(TOP_DIR)/bumps.txt --supply 0.7 --output $@
 
 $(HANDOFF)/power/bumps.toml: $(TOP_DIR)/bumps.toml
@@ -281,7 +279,7 @@ HANDOFF_FOLDERS := $(if $(GRADE),,$(HANDOFF)) $(addprefix $(HANDOFF)/,$(HANDOFF_
 # The sign-off compares the committed text views with these
 ifeq ($(GRADE),)
 signoff-lane: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_brc_lane))
-signoff-top-eco: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_brc_top))
+signoff-top: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_brc_top))
 else
 signoff-lane: $(addprefix $(HANDOFF)/$(GRADE)/,$(HANDOFF_TEXT_brc_lane))
 signoff-top: $(addprefix $(HANDOFF)/$(GRADE)/,$(HANDOFF_TEXT_brc_top))

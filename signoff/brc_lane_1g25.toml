@@ -1,7 +1,6 @@
 # Wetaskiwin-BRC band lane, 1.25 GHz grade: the implementation's sign-off
-# configuration. The grade's sources are release 1.2's with the grade's
-# patches, synthesized with the standard grade's settings and laid out with
-# constraints of its own.
+# configuration. The lane is synthesized with the standard grade's settings
+# and laid out with constraints of its own.
 
 include = "signoff/brc_lane.limits.toml"
 name = "brc_lane_1g25"

@@ -1,23 +1,22 @@
 # Wetaskiwin-BRC top level, 1.25 GHz grade: the implementation's sign-off
-# configuration. The grade's sources are release 1.2's with the grade's
-# patches, which touch only the lane, and the top starts from the standard
-# grade's synthesis of release 1.2's sources. Its lane is the grade's own.
+# configuration. The top starts from the standard grade's synthesis, and its
+# lane is the grade's own.
 
 include = ["signoff/brc_top.limits.toml", "signoff/brc_top.shared.toml"]
 name = "brc_top_1g25"
 design = "designs/brc_top_1g25.json"
 
 [files]
-synth = "build/brc_top_eco/synth/brc_top.v"
+synth = "build/brc_top/synth/brc_top.v"
 def = "build/brc_top_1g25/final/brc_top.def"
 gds = "build/brc_top_1g25/final/brc_top.gds"
 
 # Faults
 
 # A skew buffer's read clock that runs whatever its enable, which no port shows, so the bench's
-# checkers bound into the SRAM models stand for the bench here, on the grade's sources. The
-# command clears GRADE, which make signoff sets for this run, since the grade's sources are
-# made by the standard grade's make.
+# checkers bound into the SRAM models stand for the bench here, at the grade's clock. The
+# command clears GRADE, which make signoff sets for this run, since check-bench-grade is the
+# standard grade's make target.
 [[fault]]
 patch = "tests/faults/skew_read_gate_open.patch"
 command = "make GRADE= check-bench-grade"
