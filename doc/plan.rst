@@ -828,8 +828,8 @@ out end on sinks with different offsets (run 29):
      - -93.9 / -27.7
      - -121.6
      - -128.2
-     - SLVT on the difference and negation into the sums and on the
-       saturating add out of them
+     - SLVT on the add or subtract of the registered operand into the sums
+       and on the saturating add out of them
      - +130.9 / +116.6
 
 With the gain on both sides, the sums come to +240.5, +90.6 and +247.5 ps,
