@@ -134,11 +134,11 @@ odd lanes the high band.
      - north
      - chain outputs, numbered as ``scan_in``
 
-Every input is synchronous to the clock in its row. The ADC buses are
-captured 850 ps after their own ``adc_clk``, the channel outputs must be
-valid 375 ps before the core clock edge at the receiver, and the
-configuration stream has 520 ps each way, because the control fabric is
-across the die.
+Every input is synchronous to the clock in its row. The ADC data arrive at
+the block's pins at most 850 ps after the edge of their own ``adc_clk``. The
+channel outputs must be valid 375 ps before the core clock edge at the
+receiver, and the configuration stream has 520 ps each way, because the
+control fabric is across the die.
 
 Transfers
 ~~~~~~~~~
@@ -375,7 +375,7 @@ Address map
      - ``STATUS``
      - RW1C
      - 0
-     - 7:0 ``bad_headers`` (saturates at 255), 11:8 ``out_valid`` of channels 3 to 0, 15:12 ``loader_busy`` of channels 3 to 0; writing 1 to bit 0 clears ``bad_headers`` (see *Register timing*), and every other bit of the word is ignored
+     - 7:0 ``bad_headers`` (saturates at 255), 11:8 ``out_valid`` of channels 3 to 0, 15:12 ``loader_busy`` of channels 3 to 0 (1 while a load of the channel waits or runs). Writing 1 to bit 0 clears ``bad_headers`` (see *Register timing*), and every other bit of a written word is ignored.
    * - 0x0002
      - ``TIME``
      - R
@@ -400,7 +400,7 @@ Address map
      - ``LN_ALIGN`` (lane i)
      - RW
      - 0
-     - 7:0 alignment in core cycles, 0 to 128; larger values are stored as 128
+     - 7:0 alignment in core cycles (0 to 128). Bits 7:0 are stored, a value above 128 as 128.
    * - 0x0201 + 16i
      - ``LN_NCO_STEP``
      - RW
@@ -425,7 +425,7 @@ Address map
      - ``LN_STATUS``
      - RW1C
      - 0
-     - 0 ``running``, 1 ``underflow``, 2 ``overflow``, 3 alignment written, 4 NCO phase written; writing 1 to bit 1 or 2 clears both flags (see *Register timing*); bits 0, 3 and 4 are read-only
+     - 0 ``running``, 1 ``underflow``, 2 ``overflow``, 3 alignment written, 4 NCO phase written (below). Writing 1 to bit 1 or 2 clears both flags (see *Register timing*). Bits 0, 3 and 4 are read-only.
    * - 0x0206 + 16i
      - ``LN_START``
      - R
@@ -435,17 +435,17 @@ Address map
      - ``CORR_CTRL``
      - RW
      - 0
-     - 0 enable, 7:4 window W (4 to 12, others stored as 12 or 4), 11:8 channel mask, 31:16 tone mask
+     - 0 enable, 7:4 window W (4 to 12, a lower value is stored as 4 and a higher one as 12, and W reads back as stored), 11:8 channel mask, 31:16 tone mask
    * - 0x0301
      - ``CORR_STATUS``
      - R
      - 0
-     - 15:0 ``sets`` (completed sets), 16 complete bank, 17 a complete bank exists
+     - 15:0 ``sets`` (completed sets, wrapping), 16 complete bank, 17 a complete bank exists
    * - 0x0302
      - ``LOOP_GAIN``
      - RW
      - 0
-     - 15:0 gain loop constant K
+     - 15:0 gain loop constant K (unsigned)
    * - 0x0303
      - ``LOOP_THRESH``
      - RW
@@ -466,6 +466,14 @@ Address map
      - R
      - kept
      - word a = 32i + 2k + q of lane i, tone k, q = 0 for I and 1 for Q
+
+Bits outside a register's fields are ignored when written and read as 0.
+
+Bits 3 and 4 of ``LN_STATUS`` count a write of ``LN_ALIGN`` or
+``LN_NCO_PHASE`` whose data word is accepted in cycle ``t0 + 1`` or later,
+where ``t0`` is the cycle that ``LN_START`` gives. They clear one cycle
+after ``running`` falls, so a read whose header is accepted in the first
+cycle with ``running`` at 0 can still show them set.
 
 Bits 7:0 of ``ID`` give the revision, so that software can tell a
 metal-only change from its base release. They read 0x01 in releases 1.0 and
@@ -491,11 +499,12 @@ correlation RAMs are not cleared by any reset.
 Register timing
 ~~~~~~~~~~~~~~~
 
-A register write takes effect in the cycle after its data word is accepted.
-A clear of the FIFO flags reaches the lane later. Where the data word of an
-``LN_STATUS`` write with bit 1 or 2 set is accepted in cycle a, the lane's
-``ctl_clear`` is 1 in cycle a + 2 alone, and its ``sts_underflow`` and
-``sts_overflow`` are 0 from cycle a + 3. A cleared flag therefore reads 0 in
+A register written by a data word accepted in cycle a holds its new value
+from cycle a + 2. This includes ``TONE_STEP``, so ``psi`` advances by the
+new step from cycle a + 2. A clear of the FIFO flags reaches the lane
+later. Where the data word of an ``LN_STATUS`` write with bit 1 or 2 set is
+accepted in cycle a, the lane's ``ctl_clear`` is 1 in cycle a + 2 alone,
+and its ``sts_underflow`` and ``sts_overflow`` are 0 from cycle a + 3. A cleared flag therefore reads 0 in
 an ``LN_STATUS`` read whose header is accepted in cycle a + 3 or later, and
 a read accepted in cycle a + 1 or a + 2 returns the flags as they were
 before the write. A flag that the lane sets again from cycle a + 2 on reads
@@ -527,10 +536,14 @@ Bits 0 to 2 of ``LN_STATUS`` are then the lane's ``sts_running``,
 ``sts_underflow`` and ``sts_overflow`` of the cycle in which the header was
 accepted. The other registers are read as they are when their word is
 fetched. Only the loader, the trim loop and a lane start change them without
-a host write.
-Register words leave at most one every second cycle, and correlation words
-one every third, since each is read from its macro. The packet address wraps
-at 16 bits.
+a host write. The packet address wraps at 16 bits.
+
+No word leaves sooner than two cycles after the one before. With
+``cfg_out_ready`` held at 1, register words leave one every second cycle
+and correlation words at most one every third, because each is read from
+its macro. The readback keeps one fetched word behind ``cfg_out_data``, so
+after a stall the next correlation word can leave two cycles after the
+previous transfer, and then every third cycle again.
 
 Settling
 ~~~~~~~~
@@ -548,9 +561,11 @@ The output of channel c is valid when all of the following hold, and
   ``LN_NCO_PHASE``, the lane's ``running`` rising, or the channel's first set
   load since the core reset.
 
-A lane's bits 3 and 4 are cleared whenever its ``running`` is 0. Set loads
-and gain changes leave ``out_valid`` high, because both lanes switch on the
-same output sample (below).
+After a write of ``LN_ALIGN``, ``LN_NCO_STEP`` or ``LN_NCO_PHASE`` whose data
+word is accepted in cycle a, ``out_valid`` of the channel is 0 from cycle
+a + 3 and rises in cycle a + 193 at the earliest. Set loads and gain
+changes leave ``out_valid`` high, because both lanes switch on the same
+output sample (below).
 
 Where requests meet
 -------------------
@@ -565,7 +580,7 @@ Where requests meet
    * - coefficient RAM write of the set word that a pending load will read
      - the load reads whatever the RAM holds when its read is issued; the host must write the set before writing ``CH_SET``
    * - ``CH_SET`` written while channel c's load is in progress
-     - the new value is kept, and one more load of the latest value follows the current one
+     - the new value is kept, and one more load of the latest value follows the current one. The load in progress takes the new value if it has not yet read its set word. A value that is overwritten before a load reads it is never loaded.
    * - set loads of several channels
      - served one at a time, lowest channel first among those waiting
    * - gain loop update and a host write of ``LN_CORR`` for one lane in one cycle
@@ -590,8 +605,15 @@ Reset behaviour
 
 Each clock domain has its own reset. A reset must stay asserted for at
 least 8 cycles of its own clock. The reset ports are sampled through a
-two-stage synchronizer, so logic leaves reset in the third cycle after
-the port rises.
+two-stage synchronizer. Let cycle k be the first whose closing edge samples
+the pin at its new level, counted in core cycles for ``core_rst_n`` and in
+ADC cycles for ``adc_rst_n{i}``. After a rise, k is the first cycle after
+the pin rises, and the logic leaves reset in cycle k + 2. After
+``core_rst_n`` rises, ``cfg_in_ready`` is 1 in cycle k + 3 at the earliest.
+After ``adc_rst_n{i}`` rises, an ADC word presented in cycle k is always
+discarded. After ``core_rst_n`` falls, ``cfg_in_ready``, ``cfg_out_valid``
+and every ``out_valid`` are 0 from cycle k + 3, and a packet in progress is
+lost.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +621,7 @@ the port rises.
    * - reset
      - what it does
    * - ``core_rst_n`` alone
-     - Every core-domain register of the top and of all lanes returns to its reset value: the register file, loaders, correlator state, trim loop and the FIFO readers. ``cfg_in_ready``, ``cfg_out_valid`` and every ``out_valid`` are 0 while the core domain is in reset. Each lane's ADC side sees its reader stop and discards samples; it keeps no stale word (below). RAM contents are kept.
+     - Every core-domain register of the top and of all lanes returns to its reset value: the register file, loaders, correlator state, trim loop and the FIFO readers. ``cfg_in_ready``, ``cfg_out_valid`` and every ``out_valid`` are 0 while the core domain is in reset. Each lane's ADC side sees its reader stop and discards samples, and it keeps no stale word (below). RAM contents are kept.
    * - ``adc_rst_n{i}`` alone
      - Lane i's FIFO writer stops and discards samples. Its reader stops within 12 core cycles of the pin falling, ``running`` of lane i falls, ``out_valid`` of its channel falls, and lane i's alignment and NCO phase flags clear. Nothing else changes.
    * - ``scan_mode`` = 1
@@ -616,14 +638,11 @@ on a pointer that the other side has just reset:
 - The writer writes only while it is out of reset and sees the reader
   running. It clears its pointer only when it sees the reader not running;
   in its own reset it holds the pointer where it is.
-- In the 1.25 GHz grade the writer also reports that it has seen the reader
-  stop and holds its pointer at zero, and a stopped reader starts again only
-  once it sees that report with the pointer at zero. In release 1.2 the
-  reader takes a pointer at zero alone for the writer's cleared one. If
-  ``adc_clk{i}`` stops while the pointer stands at zero by wrapping, and the
-  reader stops on the underflow that follows, it starts again before the
-  writer has seen the stop, and the lane restarts on the last word written
-  before the clock stopped.
+- The writer also reports that it has seen the reader stop
+  (``writer_idle``). A stopped reader starts again only once it sees that
+  report with the write pointer at zero, so after an underflow a lane whose
+  ``adc_clk{i}`` has stopped restarts only on words written after the clock
+  runs again.
 - After both sides are out of reset and the writer writes again, the reader
   starts once it sees two full words in the FIFO. It then hands on one
   sample per core cycle, the earlier sample of each word first.
@@ -634,11 +653,6 @@ on a pointer that the other side has just reset:
   the reader loads ``x[0]`` into the read register, so ``t0`` is the cycle
   that this third edge begins. Where a core edge coincides with the write,
   the synchronizer takes the pointer at that edge or the next.
-
-An ADC word presented in the first ADC cycle after ``adc_rst_n`` rises is
-always discarded. A configuration word presented in the first core cycle
-after ``core_rst_n`` rises waits, with ``cfg_in_ready`` low, and is accepted
-in the fourth cycle after the rising edge at the earliest.
 
 The start latency of a lane is uncertain by one core cycle, because the
 phase of ``adc_clk`` against ``core_clk`` is unknown. After a lane starts or
@@ -651,6 +665,12 @@ If the reader finds the FIFO empty, it sets ``underflow``, drops ``running``
 and starts again as after a reset. If the writer finds the FIFO full, it
 drops the word and sets ``overflow``. Neither happens while the two clocks
 run at their nominal rates.
+
+An overflow leaves ``running`` and ``out_valid`` as they are, although the
+lane's stream has lost a word, so the channel's output is wrong until the
+lane's ADC domain is reset. This is a limit of the design. The ADC clocks
+share the PLL's reference, so an overflow needs an ADC clock above its
+rated frequency.
 
 SRAMs in scan test
 ------------------
