@@ -193,18 +193,21 @@ changes:
 ``G = rnd((512 + t) * (65536 + v), 11)``
 
 So ``t`` is a fine gain of ``1 + t/512`` and ``v`` one of ``1 + v/65536``.
-G lies between 6144 and 30672. G is recomputed and loaded whenever ``t`` or
-``v`` changes: by a set load, by a write of ``LN_CORR`` or by the gain loop.
+G lies between 6144 and 30672. G is recomputed and loaded by a set load, by
+the gain loop and by a write of ``LN_CORR``, which reloads the gains of both
+lanes of its channel.
 
 Set loads
 ~~~~~~~~~
 
 A write of ``CH_SET`` or a step of the phase loop loads channel c's set. The
 loader reads the set word from the channel's RAM, writes the shadow taps of
-both lanes, computes both gains, and then sends each lane ``coef_load``
-and ``trim_load`` together. The lane with the larger alignment gets them
-first, and the other lane ``|A_low - A_high|`` cycles later, so both lanes'
-new taps and gains reach the adder on the same output pair. The correlator
+both lanes, computes both gains from the new trim words and from
+``LN_CORR`` as it stands once the taps are written, and then sends each
+lane ``coef_load`` and ``trim_load`` together. The lane with the larger
+alignment gets them first, and the other lane ``|A_low - A_high|`` cycles
+later, so both lanes' new taps and gains reach the adder on the same output
+pair. The correlator
 discards the window that holds the change.
 
 Channel sum and alignment
@@ -292,7 +295,9 @@ At the end of each window the four sums go to the filling bank over four
 cycles from a holding register. When a set is complete the banks swap and
 ``CORR_STATUS.sets`` counts up. The swap waits for a readback packet in
 progress and for the trim loop's read of the complete bank, and while it
-waits, windows that end are discarded. Words of
+waits, windows that end are discarded. Until a set completes after a core
+reset (``CORR_STATUS`` bit 17 at 0), a readback returns the bank that bit
+16 names, as it stood before the reset. Words of
 channels and tones that are not enabled keep their old contents. A write of
 ``CORR_CTRL`` restarts the filling set from its first window, and cancels a pending swap
 and any bank write in flight.
@@ -461,11 +466,12 @@ top pin to the top's own registers        500 ps
 ``adc_clk{i}`` pin to the FIFO's writer   350 ps
 ========================================  ======
 
-This leaves 100 ps for late offsets. A larger offset is built early. The top
-trunk runs on M6 and M7 with double width and double spacing. The top's own
-registers are balanced to the lanes' register arrival, which comes from the
-lane's timing view, because skew across the hierarchy must stay within
-100 ps. Skew within a lane is at most 80 ps.
+This leaves 100 ps for late offsets. A larger offset is built early. The
+top's clock nets route on M2 to M7. The trunk's nets get twice the spacing
+at the least width, because the kit bars twice the least width on M4 to M7.
+The top's own registers are balanced to the lanes' register arrival, which
+comes from the lane's timing view, because skew across the hierarchy must
+stay within 100 ps. Skew within a lane is at most 80 ps.
 
 Deliberate offsets go only on SRAM clock pins and on accumulator and
 trim-loop registers, within 150 ps of the balanced arrival. Each is listed
@@ -1002,10 +1008,9 @@ the slack that each offset buys.
 RTL
 ~~~
 
-An RTL change for the grade is either a parameter whose default elaborates
-to the released netlists, or a patch of the grade's own, applied to a copy
-of the sources after ``eco/brc_top/status_clear.patch``, as make applies
-the release 1.2 patch. A retiming stays inside the segments that the
+Both grades build from the same sources in ``rtl/``, so an RTL change for
+the grade alone is a parameter whose default elaborates to the standard
+grade's design. A retiming stays inside the segments that the
 locked assertions fix: pair ``u`` at ``smp_data`` in cycle ``t0 + u + 12``
 (section *Lane latency*), each skew-buffer word equal to ``{staged,
 assembled}`` of the cycle before ``write_phase`` (section *Alignment*), and
@@ -1019,20 +1024,7 @@ path runs from the port into its first register, so no retiming can
 shorten it. Their limit lies in the clocks and the hold buffers, which the
 levers above address in the layout.
 
-The grade has one patch, ``grades/1g25/fifo_restart.patch``, and it is no
-retiming. The locked bench's ``adc_reset`` run fails at 800 ps on release
-1.2's sources: a lane restarts after an underflow on a word written before
-its ADC clock stopped. The reader restarts once it sees the write pointer
-at zero, but with the ADC clock held the writer never sees the stop, and
-its pointer can stand at zero by wrapping; the writer then puts its stale
-captured word into the first slot. At 941 ps the bench's ADC phase never
-lands a hold on pointer zero, so the standard grade passes the run with
-the same fault. The patch adds a flag that the writer sets once it has
-seen the reader stop, crossed to the core clock through a two-flop
-synchronizer, and the reader restarts only with the flag seen. It changes
-no port cycle: a sample still takes 12 cycles from the FIFO read register
-to ``smp_data`` and 18 to the channel output. make applies it
-after the release 1.2 patch to a copy of the sources
-(``build/source_1g25``), stops if it touches the top's own files, and the
-grade's lane is synthesized from that copy with the standard grade's
-settings and constraints, on the standard grade's core.
+The lane's FIFO is the same in both grades. Its reader restarts after an
+underflow only once the writer has seen it stop (``writer_idle``, crossed
+to the core clock through a two-flop synchronizer), which costs three flops
+in each lane and no port cycle.
