@@ -760,7 +760,8 @@ configuration inputs within their 520 ps budget, which leaves the block
 34.5 ps.
 
 The ADC's data reach the high-band lanes across the low-band lane on M6 and
-M7, and the top keeps 200 ps of the 850 ps for that wire. Every input is
+M7. The top keeps 200 ps for that wire after the 850 ps, out of the rest of
+the period, so a high-band lane's pins see up to 1050 ps. Every input is
 driven in the constraints by a ``BUFx4_ASAP7_75t_R``, which the chip's driver
 must match or beat.
 
@@ -946,10 +947,9 @@ The 1.25 GHz grade is the block of release 1.2 laid out for a core clock
 of 1.25 GHz. It has the function, ports, registers and software view of
 release 1.2 (``ID`` reads 0x4252_4302), and the outline, floorplan, pins,
 SRAMs, bumps and supply grid of the standard grade. Its lane and top are
-laid out afresh, the top from the standard grade's synthesis of release
-1.2's sources and the lane from a synthesis of those sources with the
-grade's FIFO patch, with constraints of their own in ``constraints/1g25/``
-and SLVT cells on the paths that need them. ``make GRADE=1g25`` builds it in
+laid out afresh from the sources in ``rtl/``, which both grades share,
+with constraints of their own in ``constraints/1g25/`` and SLVT cells on
+the paths that need them. ``make GRADE=1g25`` builds it in
 ``build/brc_lane_1g25`` and ``build/brc_top_1g25``, and ``make handoff``
 hands it over in ``build/handoff/1g25``.
 
@@ -1431,9 +1431,6 @@ What differs from the standard grade
      - laid out from the synthesis of release 1.2's sources, with a delay
        cell on each configuration output and each output of channels 2
        and 3
-   * - lane's sources
-     - release 1.0's
-     - release 1.2's with ``grades/1g25/fifo_restart.patch``
    * - ``core_clk``, ``adc_clk`` periods
      - 941.17 ps, 1882.34 ps
      - 800 ps, 1600 ps
@@ -1477,13 +1474,6 @@ What differs from the standard grade
      - ``build/handoff``, ``handoff/``, ``flow/handoff/references.tsv``
      - ``build/handoff/1g25``, ``handoff/1g25``,
        ``flow/handoff/references_1g25.tsv``
-
-The grade's lane restarts its FIFO after an underflow only once the
-writer has seen the reader stop. Its patch adds three flops to each lane,
-a flag in the ADC domain and its two-flop synchronizer, and changes no port
-cycle. The standard grade's lane can restart on a stale word if its
-``adc_clk`` stops while the write pointer stands at zero (*Wetaskiwin-BRC
-interface*, section *Reset behaviour*).
 
 The grade's top has the standard grade's outline and pins, every pin at
 the same place on the same layer, so the chip can place either. Their
