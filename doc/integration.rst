@@ -494,7 +494,7 @@ value and must be built within 20 ps of each.
      - ``u_trim_loop.partial`` (35 flops)
      - +40 / +22
      - +28.0 to +44.1 / +12.7 to +22.2
-     - difference, negation and add into the loop's accumulator
+     - add or subtract of the registered operand and the shift into the partial sum
    * - lane
      - ``u_mixer.accumulator`` (31 flops in each lane)
      - -30 / -17
