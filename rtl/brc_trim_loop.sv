@@ -3,6 +3,9 @@
 // channel, adds their magnitudes per lane and, for the phase loop, the cross products of the bands. Then
 // it works out both lanes' gain corrections and the set step, and hands them on together, so that one
 // load serves them. One shift-and-add multiplier serves every product.
+//
+// The channel, tone and loop masks are taken once when the pass starts, so a register write during the
+// pass never leaves a channel summed over part of its tones.
 module brc_trim_loop (
   input  logic             clk,
   input  logic             reset,
@@ -42,6 +45,9 @@ module brc_trim_loop (
   } state_t;
 
   state_t             state;
+  logic [3:0]         pass_channels;
+  logic [15:0]        pass_tones;
+  logic [3:0][1:0]    pass_loop;
   logic [1:0]         channel;
   logic [3:0]         tone;
   logic [2:0]         step;
@@ -162,7 +168,7 @@ module brc_trim_loop (
   // Phase loop, one set up or down when the cross sum leaves the threshold
   assign step_up   = cross_sum > signed'({5'b0, loop_threshold}) && channel_set[channel] != 6'd63;
   assign step_down = cross_sum < -signed'({5'b0, loop_threshold}) && channel_set[channel] != 6'd0;
-  assign set_step  = channel_loop[channel][1] && (step_up || step_down);
+  assign set_step  = pass_loop[channel][1] && (step_up || step_down);
 
   // Sequence
   always_ff @(posedge clk) begin
@@ -182,7 +188,7 @@ module brc_trim_loop (
         end
         CHANNEL: begin
           tone <= '0;
-          if (channels[channel] && channel_loop[channel] != '0) begin
+          if (pass_channels[channel] && pass_loop[channel] != '0) begin
             state <= TONE;
           end else begin
             state <= NEXT_CHANNEL;
@@ -190,12 +196,12 @@ module brc_trim_loop (
         end
         TONE: begin
           step <= '0;
-          state <= tones[tone] ? READ : NEXT_TONE;
+          state <= pass_tones[tone] ? READ : NEXT_TONE;
         end
         READ: begin
           step <= step + 3'd1;
           if (step == 3'd6) begin
-            state <= channel_loop[channel][1] ? PHASE_FIRST : NEXT_TONE;
+            state <= pass_loop[channel][1] ? PHASE_FIRST : NEXT_TONE;
           end
         end
         PHASE_FIRST, PHASE_SECOND, GAIN_LOW, GAIN_HIGH: begin
@@ -212,7 +218,7 @@ module brc_trim_loop (
         NEXT_TONE: begin
           tone <= tone + 4'd1;
           if (tone == 4'd15) begin
-            state <= channel_loop[channel][0] ? GAIN_LOW : DECIDE;
+            state <= pass_loop[channel][0] ? GAIN_LOW : DECIDE;
           end else begin
             state <= TONE;
           end
@@ -229,6 +235,15 @@ module brc_trim_loop (
   end
 
   assign busy = state != IDLE;
+
+  // Masks of the pass
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      pass_channels <= channels;
+      pass_tones    <= tones;
+      pass_loop     <= channel_loop;
+    end
+  end
 
   // Sums of one channel
   always_ff @(posedge clk) begin
@@ -261,7 +276,7 @@ module brc_trim_loop (
     end
     if (state == DECIDE) begin
       update_channel   <= channel;
-      update_gain      <= channel_loop[channel][0];
+      update_gain      <= pass_loop[channel][0];
       update_set       <= set_step;
       update_set_value <= step_up ? channel_set[channel] + 6'd1 : channel_set[channel] - 6'd1;
     end
@@ -271,7 +286,7 @@ module brc_trim_loop (
     if (reset) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= state == DECIDE && (channel_loop[channel][0] || set_step);
+      update_valid <= state == DECIDE && (pass_loop[channel][0] || set_step);
     end
   end
 

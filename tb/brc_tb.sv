@@ -1779,6 +1779,198 @@ module brc_tb;
     headers_expected = 0;
   endtask
 
+  // Trim loop passes against register writes. Channel 0 runs with an ADC tone on each correlator tone
+  // and its outputs are not compared, since the trials load sets and gains that the checker does not
+  // follow.
+
+  localparam int PASS_QUIET = 400;
+  localparam int PASS_GAIN = 'h1000;
+
+  int pass_reference;
+
+  task automatic pass_bring_up(int tones);
+    for (int k = 1; k < 3; k++) begin
+      tone_amplitude[0][k] = 0.0;
+      tone_amplitude[1][k] = 0.0;
+    end
+    for (int k = 0; k < tones; k++) begin
+      set_tone(0, k + 1, 0.24 + 0.02 * k, 40.0, 0.3 + 1.7 * k);
+      set_tone(1, k + 1, 0.24 + 0.02 * k, 40.0, 1.4 - 0.6 * k);
+    end
+    noise_amplitude[0] = 2;
+    noise_amplitude[1] = 2;
+    channel_set[0] = 20;
+    bring_up(4'b0001, -8, 8);
+    channel_check[0] = 0;
+    write_tones(tones, 0.24, 0.02);
+  endtask
+
+  // Magnitude sums of lanes 0 and 1 over the tones, and the phase term of each tone, from the complete bank
+  task automatic pass_sums(int tones, output longint sums [2], output longint terms [2]);
+    int words [2][$];
+    read_bank(0, tones, words[0]);
+    read_bank(1, tones, words[1]);
+    sums[0] = 0;
+    sums[1] = 0;
+    for (int k = 0; k < tones; k++) begin
+      for (int b = 0; b < 2; b++)
+        sums[b] += magnitude(words[b][2 * k], words[b][2 * k + 1]);
+      terms[k] = phase_term(words[0][2 * k], words[0][2 * k + 1], words[1][2 * k], words[1][2 * k + 1]);
+    end
+  endtask
+
+  task automatic pass_state(output int correction [2], output int set);
+    int value;
+    for (int b = 0; b < 2; b++) begin
+      cfg_read(ln_addr(b, LN_CORR), value);
+      correction[b] = int'($signed(value[15:0]));
+    end
+    cfg_read(ch_addr(0, CH_SET), value);
+    set = value & 63;
+  endtask
+
+  // Loop registers, then the measure of the correlator's tones that CH_REF is set 2^20 above
+  task automatic pass_setup(int ctrl, int tones, int loop);
+    longint sums [2];
+    longint terms [2];
+    cfg_write(CORR_CTRL, ctrl);
+    wait_sets(2, 3000, 0);
+    pass_sums(tones, sums, terms);
+    pass_reference = int'(sums[0]) + (1 << 20);
+    cfg_write(CORR_CTRL, ctrl & ~1);
+    cfg_write(ch_addr(0, CH_REF), pass_reference);
+    cfg_write(LOOP_GAIN, PASS_GAIN);
+    cfg_write(LOOP_THRESH, 0);
+    cfg_write(ch_addr(0, CH_LOOP), loop);
+    note($sformatf("magnitudes %0d %0d, phase terms %0d %0d, CH_REF %0d", sums[0], sums[1], terms[0],
+                   tones > 1 ? terms[1] : 0, pass_reference));
+    wait_cycles(PASS_QUIET);
+  endtask
+
+  // Cycles from a restart of the correlator to the first read of LN_CORR that shows the loop's update
+  task automatic pass_find(int ctrl, int poll_from, output int update_at);
+    int start [2];
+    int set;
+    int words[$];
+    int header_accept;
+    int restart;
+    pass_state(start, set);
+    cfg_write(CORR_CTRL, ctrl);
+    restart = last_accept;
+    while (cycle < restart + poll_from)
+      @(negedge core_clk);
+    update_at = -1;
+    while (update_at < 0 && cycle < restart + 2000) begin
+      cfg_read_words(ln_addr(0, LN_CORR), 1, words, header_accept);
+      if (words.size() == 1 && int'($signed(words[0][15:0])) != start[0])
+        update_at = header_accept - restart;
+    end
+    if (update_at < 0)
+      fail("the trim loop did not update LN_CORR within 2000 cycles of the correlator's restart");
+    cfg_write(CORR_CTRL, ctrl & ~1);
+    wait_cycles(PASS_QUIET);
+  endtask
+
+  // A restart of the correlator and one write of data accepted offset cycles after it
+  task automatic pass_restart_write(int ctrl, int offset, int address, int value, output int restart);
+    cfg_write(CORR_CTRL, ctrl);
+    restart = last_accept;
+    while (cycle < restart + offset - 1)
+      @(negedge core_clk);
+    cfg_write(address, value);
+    if (last_accept != restart + offset)
+      fail($sformatf("a write of 0x%04h was accepted %0d cycles after the restart, not %0d", address,
+                     last_accept - restart, offset));
+  endtask
+
+  // CORR_CTRL or CH_LOOP written while the trim loop sums channel 0 over tones 0 and 1. The pass must
+  // update the channel from both tones, as it does when nothing is written, or leave it alone. A first
+  // sweep writes CORR_CTRL = 0 across the swap and the pass's first tones. A write before the swap
+  // cancels it, so the first offset with an update finds the swap, and the second sweep sets the phase
+  // loop's bit over the tones that follow it. The gain loop alone was on when the pass started.
+  task automatic loop_masks();
+    localparam int CTRL = 32'h0003_0141;
+    longint sums [2];
+    longint terms [2];
+    int prior [2];
+    int after [2];
+    int set_before;
+    int set_after;
+    int expected;
+    int update_at;
+    int restart;
+    int first_update;
+    int last_update;
+    int cancelled;
+    pass_setup(CTRL, 2, 1);
+    pass_find(CTRL, 40, update_at);
+    note($sformatf("the trim loop's update shows %0d cycles after the restart", update_at));
+
+    first_update = -1;
+    last_update = -1;
+    cancelled = 0;
+    for (int offset = update_at - 100; offset <= update_at - 64; offset += 3) begin
+      pass_state(prior, set_before);
+      pass_restart_write(CTRL, offset, CORR_CTRL, 0, restart);
+      while (cycle < restart + update_at + 20)
+        @(negedge core_clk);
+      pass_state(after, set_after);
+      if (after[0] == prior[0] && after[1] == prior[1]) begin
+        cancelled++;
+        if (first_update >= 0)
+          fail($sformatf("CORR_CTRL = 0 written %0d cycles after the restart stopped the update, one at %0d did not",
+                         offset, first_update));
+      end else begin
+        pass_sums(2, sums, terms);
+        for (int b = 0; b < 2; b++) begin
+          expected = gain_loop_step(prior[b], pass_reference, sums[b], PASS_GAIN);
+          if (after[b] != expected)
+            fail($sformatf("CORR_CTRL = 0 written %0d cycles after the restart: lane %0d LN_CORR %0d, expected %0d from the sum %0d of both tones",
+                           offset, b, after[b], expected, sums[b]));
+        end
+        if (first_update < 0)
+          first_update = offset;
+        last_update = offset;
+      end
+      wait_cycles(PASS_QUIET);
+    end
+    if (cancelled == 0 || first_update < 0 || last_update < first_update + 9)
+      fail($sformatf("the writes of CORR_CTRL did not span the swap and the first tones: %0d cancelled, updates from %0d to %0d",
+                     cancelled, first_update, last_update));
+    else
+      note($sformatf("CORR_CTRL = 0 written %0d or more cycles after the restart leaves the swap", first_update));
+
+    for (int offset = first_update + 4; offset <= first_update + 22; offset += 3) begin
+      pass_state(prior, set_before);
+      pass_restart_write(CTRL, offset, ch_addr(0, CH_LOOP), 3, restart);
+      cfg_write(CORR_CTRL, CTRL & ~1);
+      while (cycle < restart + update_at + 60)
+        @(negedge core_clk);
+      pass_state(after, set_after);
+      pass_sums(2, sums, terms);
+      for (int b = 0; b < 2; b++) begin
+        expected = gain_loop_step(prior[b], pass_reference, sums[b], PASS_GAIN);
+        if (after[b] != expected)
+          fail($sformatf("CH_LOOP = 3 written %0d cycles after the restart: lane %0d LN_CORR %0d, expected %0d",
+                         offset, b, after[b], expected));
+      end
+      if (set_after != set_before)
+        fail($sformatf("CH_LOOP = 3 written %0d cycles after the restart, in a pass of the gain loop alone, moved CH_SET from %0d to %0d (phase terms %0d %0d)",
+                       offset, set_before, set_after, terms[0], terms[1]));
+      if (terms[1] == 0)
+        fail($sformatf("tone 1's phase term is 0 in the trial at %0d, so a partial terms sum would not show",
+                       offset));
+      cfg_write(ch_addr(0, CH_LOOP), 1);
+      wait_cycles(PASS_QUIET);
+    end
+  endtask
+
+  task automatic run_loop_pass();
+    watchdog_cycles = 45000;
+    pass_bring_up(2);
+    loop_masks();
+  endtask
+
   task automatic run_status_clear();
     int words[$];
     int header_accept;
@@ -2682,6 +2874,7 @@ module brc_tb;
       "loops": run_loops();
       "corr": run_corr();
       "status_clear": run_status_clear();
+      "loop_pass": run_loop_pass();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
