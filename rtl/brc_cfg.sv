@@ -38,9 +38,9 @@ module brc_cfg (
   input  logic              update_valid,
   input  logic [1:0]        update_channel,
   input  logic              update_gain,
-  input  logic [1:0][15:0]  update_correction,
+  input  logic [1:0][17:0]  update_step,
   input  logic              update_set,
-  input  logic [5:0]        update_set_value,
+  input  logic              update_set_up,
   output logic              corr_enable,
   output logic [3:0]        corr_window,
   output logic [3:0]        corr_channels,
@@ -235,13 +235,18 @@ module brc_cfg (
     end
   end
 
-  // Channel registers. A host write wins over the phase loop's step in the same cycle.
+  // Channel registers. The phase loop's step applies to CH_SET as it stands, so a host write before it
+  // is stepped and one in the same cycle wins.
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic        reference_clk;
     logic [31:0] reference;
     logic        loop_set;
+    logic        set_room;
+    logic [5:0]  set_stepped;
 
-    assign loop_set = update_valid && update_set && update_channel == 2'(c);
+    assign set_room    = update_set_up ? channel_set[c] != 6'd63 : channel_set[c] != 6'd0;
+    assign set_stepped = update_set_up ? channel_set[c] + 6'd1 : channel_set[c] - 6'd1;
+    assign loop_set    = update_valid && update_set && update_channel == 2'(c) && set_room;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -251,7 +256,7 @@ module brc_cfg (
         if (set_write[c]) begin
           channel_set[c] <= in_data[5:0];
         end else if (loop_set) begin
-          channel_set[c] <= update_set_value;
+          channel_set[c] <= set_stepped;
         end
         if (loop_write[c]) begin
           channel_loop[c] <= in_data[1:0];
@@ -277,12 +282,19 @@ module brc_cfg (
                              (update_valid && update_gain && update_channel == 2'(c));
   end
 
-  // Lane registers. A host write of LN_CORR wins over the gain loop's update in the same cycle.
+  // Lane registers. The gain loop's step applies to LN_CORR as it stands, so a host write before it is
+  // stepped and one in the same cycle wins.
   for (genvar i = 0; i < 8; i++) begin : g_lane
-    logic        step_clk;
-    logic        phase_clk;
-    logic [31:0] step;
-    logic [31:0] phase;
+    logic               step_clk;
+    logic               phase_clk;
+    logic [31:0]        step;
+    logic [31:0]        phase;
+    logic signed [18:0] correction_sum;
+    logic [15:0]        correction_stepped;
+
+    assign correction_sum     = 19'(signed'(lane_correction[i])) + 19'(signed'(update_step[i % 2]));
+    assign correction_stepped = (correction_sum > 19'sd32767) ? 16'h7fff :
+                                (correction_sum < -19'sd32768) ? 16'h8000 : correction_sum[15:0];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -296,7 +308,7 @@ module brc_cfg (
         if (correction_write[i]) begin
           lane_correction[i] <= in_data[15:0];
         end else if (update_valid && update_gain && update_channel == 2'(i / 2)) begin
-          lane_correction[i] <= update_correction[i % 2];
+          lane_correction[i] <= correction_stepped;
         end
         lane_clear[i] <= status_write[i] && (in_data[1] || in_data[2]);
       end

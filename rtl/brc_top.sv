@@ -96,9 +96,9 @@ module brc_top (
   logic                     update_valid;
   logic [1:0]               update_channel;
   logic                     update_gain;
-  logic [1:0][15:0]         update_correction;
+  logic [1:0][17:0]         update_step;
   logic                     update_set;
-  logic [5:0]               update_set_value;
+  logic                     update_set_up;
   logic                     corr_enable;
   logic [3:0]               corr_window;
   logic [3:0]               corr_channels;
@@ -473,9 +473,9 @@ module brc_top (
     .update_valid       (update_valid),
     .update_channel     (update_channel),
     .update_gain        (update_gain),
-    .update_correction  (update_correction),
+    .update_step        (update_step),
     .update_set         (update_set),
-    .update_set_value   (update_set_value),
+    .update_set_up      (update_set_up),
     .corr_enable        (corr_enable),
     .corr_window        (corr_window),
     .corr_channels      (corr_channels),
@@ -682,8 +682,6 @@ module brc_top (
     .channel_reference (channel_reference),
     .loop_gain         (loop_gain),
     .loop_threshold    (loop_threshold),
-    .lane_correction   (lane_correction),
-    .channel_set       (channel_set),
     .read_request      (trim_read),
     .read_address      (trim_address),
     .read_data         (corr_read_data),
@@ -691,9 +689,9 @@ module brc_top (
     .update_valid      (update_valid),
     .update_channel    (update_channel),
     .update_gain       (update_gain),
-    .update_correction (update_correction),
+    .update_step       (update_step),
     .update_set        (update_set),
-    .update_set_value  (update_set_value)
+    .update_set_up     (update_set_up)
   );
 
 endmodule

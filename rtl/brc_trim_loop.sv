@@ -1,11 +1,13 @@
 // Trim loop. After each bank swap it reads the complete bank and updates every channel that the
 // correlator measures and whose loop bits are set. For each enabled tone it reads the four words of the
 // channel, adds their magnitudes per lane and, for the phase loop, the cross products of the bands. Then
-// it works out both lanes' gain corrections and the set step, and hands them on together, so that one
-// load serves them. One shift-and-add multiplier serves every product.
+// it works out both lanes' gain steps and the set step, and hands them on together, so that one load
+// serves them. One shift-and-add multiplier serves every product.
 //
 // The channel, tone and loop masks are taken once when the pass starts, so a register write during the
-// pass never leaves a channel summed over part of its tones.
+// pass never leaves a channel summed over part of its tones. The steps, not the new values, go to the
+// register file, which applies them to the registers as they stand at the update and so keeps any host
+// write made while the pass ran.
 module brc_trim_loop (
   input  logic             clk,
   input  logic             reset,
@@ -16,8 +18,6 @@ module brc_trim_loop (
   input  logic [3:0][31:0] channel_reference,
   input  logic [15:0]      loop_gain,
   input  logic [31:0]      loop_threshold,
-  input  logic [7:0][15:0] lane_correction,
-  input  logic [3:0][5:0]  channel_set,
   output logic             read_request,
   output logic [7:0]       read_address,
   input  logic [31:0]      read_data,
@@ -25,9 +25,9 @@ module brc_trim_loop (
   output logic             update_valid,
   output logic [1:0]       update_channel,
   output logic             update_gain,
-  output logic [1:0][15:0] update_correction,
+  output logic [1:0][17:0] update_step,
   output logic             update_set,
-  output logic [5:0]       update_set_value
+  output logic             update_set_up
 );
 
   typedef enum logic [3:0] {
@@ -76,8 +76,7 @@ module brc_trim_loop (
   logic signed [34:0] partial_sum;
   logic signed [51:0] result;
   logic signed [27:0] correction_step;
-  logic signed [28:0] correction_sum;
-  logic [15:0]        correction_new;
+  logic [17:0]        step_limited;
   logic               step_up;
   logic               step_down;
   logic               set_step;
@@ -159,15 +158,16 @@ module brc_trim_loop (
     endcase
   end
 
-  // Gain loop, v = sat16(v + ((CH_REF - M) * K) >> 24)
+  // Gain loop step ((CH_REF - M) * K) >> 24. Any step beyond +-2^16 saturates a 16-bit correction
+  // anyway, so it is limited to 18 bits for the adders in the register file.
   assign correction_step = 28'(result >>> 24);
-  assign correction_sum  = 29'(signed'(lane_correction[{channel, state == GAIN_HIGH}])) + 29'(correction_step);
-  assign correction_new  = (correction_sum > 29'sd32767) ? 16'h7fff :
-                           (correction_sum < -29'sd32768) ? 16'h8000 : correction_sum[15:0];
+  assign step_limited    = (correction_step > 28'sd65535) ? 18'h0ffff :
+                           (correction_step < -28'sd65536) ? 18'h30000 : correction_step[17:0];
 
-  // Phase loop, one set up or down when the cross sum leaves the threshold
-  assign step_up   = cross_sum > signed'({5'b0, loop_threshold}) && channel_set[channel] != 6'd63;
-  assign step_down = cross_sum < -signed'({5'b0, loop_threshold}) && channel_set[channel] != 6'd0;
+  // Phase loop, one set up or down when the cross sum leaves the threshold. The register file keeps
+  // the set within 0 to 63.
+  assign step_up   = cross_sum > signed'({5'b0, loop_threshold});
+  assign step_down = cross_sum < -signed'({5'b0, loop_threshold});
   assign set_step  = pass_loop[channel][1] && (step_up || step_down);
 
   // Sequence
@@ -269,16 +269,16 @@ module brc_trim_loop (
   // Results, handed on together
   always_ff @(posedge clk) begin
     if (state == GAIN_LOW && multiply_done) begin
-      update_correction[0] <= correction_new;
+      update_step[0] <= step_limited;
     end
     if (state == GAIN_HIGH && multiply_done) begin
-      update_correction[1] <= correction_new;
+      update_step[1] <= step_limited;
     end
     if (state == DECIDE) begin
-      update_channel   <= channel;
-      update_gain      <= pass_loop[channel][0];
-      update_set       <= set_step;
-      update_set_value <= step_up ? channel_set[channel] + 6'd1 : channel_set[channel] - 6'd1;
+      update_channel <= channel;
+      update_gain    <= pass_loop[channel][0];
+      update_set     <= set_step;
+      update_set_up  <= step_up;
     end
   end
 

@@ -1965,10 +1965,91 @@ module brc_tb;
     end
   endtask
 
+  // Host writes of CH_SET and of both lanes' LN_CORR in the cycles before the trim loop's update of
+  // channel 0, one restart of the correlator for each offset. Each register must read the host's value
+  // or the loop's step applied to it, and the sweep must find, for each register, the last write that
+  // the step moves next to the first that it leaves alone.
+  task automatic loop_writes();
+    localparam int CTRL = 32'h0001_0161;
+    string names [3] = '{"CH_SET", "LN_CORR of lane 1", "LN_CORR of lane 0"};
+    longint sums [2];
+    longint terms [2];
+    int prior [2];
+    int after [2];
+    int set_before;
+    int set_after;
+    int update_at;
+    int restart;
+    int host [3];
+    int moved [3];
+    int value [3];
+    int accepted [3];
+    int last_moved [3];
+    int first_kept [3];
+    int offsets[$];
+    pass_setup(CTRL, 1, 3);
+    pass_find(CTRL, 100, update_at);
+    note($sformatf("the trim loop's update shows %0d cycles after the restart", update_at));
+    offsets = '{update_at - 26, update_at - 18};
+    for (int offset = update_at - 10; offset <= update_at - 2; offset++)
+      offsets.push_back(offset);
+    last_moved = '{-1000, -1000, -1000};
+    first_kept = '{1000, 1000, 1000};
+
+    foreach (offsets[n]) begin
+      cfg_write(ch_addr(0, CH_SET), 16);
+      cfg_write(ln_addr(0, LN_CORR), 0);
+      cfg_write(ln_addr(1, LN_CORR), 0);
+      wait_cycles(PASS_QUIET);
+      host = '{23 + n % 2, -'h2000 - 16 * n, 'h2000 + 16 * n};
+      cfg_write(CORR_CTRL, CTRL);
+      restart = last_accept;
+      while (cycle < restart + offsets[n] - 1)
+        @(negedge core_clk);
+      cfg_write(ch_addr(0, CH_SET), host[0]);
+      accepted[0] = last_accept - restart;
+      cfg_write(ln_addr(1, LN_CORR), host[1]);
+      accepted[1] = last_accept - restart;
+      cfg_write(ln_addr(0, LN_CORR), host[2]);
+      accepted[2] = last_accept - restart;
+      cfg_write(CORR_CTRL, CTRL & ~1);
+      while (cycle < restart + update_at + 20)
+        @(negedge core_clk);
+      pass_state(after, set_after);
+      pass_sums(1, sums, terms);
+      value = '{set_after, after[1], after[0]};
+      moved[0] = host[0] + (terms[0] > 0) - (terms[0] < 0);
+      moved[1] = gain_loop_step(host[1], pass_reference, sums[1], PASS_GAIN);
+      moved[2] = gain_loop_step(host[2], pass_reference, sums[0], PASS_GAIN);
+      if (terms[0] == 0)
+        fail($sformatf("the phase term is 0 in the trial at %0d, so the phase loop takes no step", offsets[n]));
+      for (int r = 0; r < 3; r++)
+        if (value[r] == host[r])
+          first_kept[r] = (accepted[r] < first_kept[r]) ? accepted[r] : first_kept[r];
+        else if (value[r] == moved[r]) begin
+          last_moved[r] = (accepted[r] > last_moved[r]) ? accepted[r] : last_moved[r];
+          if (accepted[r] > first_kept[r])
+            fail($sformatf("%s written %0d cycles after the restart took the loop's step, one at %0d did not",
+                           names[r], accepted[r], first_kept[r]));
+        end else
+          fail($sformatf("%s written as %0d %0d cycles after the restart reads %0d, expected %0d or the loop's step to %0d",
+                         names[r], host[r], accepted[r], value[r], host[r], moved[r]));
+      wait_cycles(PASS_QUIET);
+    end
+    for (int r = 0; r < 3; r++)
+      if (first_kept[r] != last_moved[r] + 1)
+        fail($sformatf("the writes of %s did not find the loop's update: the step moved writes up to %0d cycles after the restart and none kept before %0d",
+                       names[r], last_moved[r], first_kept[r]));
+      else
+        note($sformatf("%s written %0d cycles after the restart takes the loop's step, and one cycle later is kept",
+                       names[r], last_moved[r]));
+  endtask
+
   task automatic run_loop_pass();
     watchdog_cycles = 45000;
     pass_bring_up(2);
     loop_masks();
+    loop_writes();
   endtask
 
   task automatic run_status_clear();
@@ -2581,8 +2662,8 @@ module brc_tb;
     // Host writes of LN_CORR against the gain loop's updates (interface, section Where requests meet).
     // The ports show the cycle of an update only to within a read, so a first restart of the correlator
     // finds it between two reads of LN_CORR, and each later restart has one write of lane 0's LN_CORR
-    // at one cycle of that span and one each side. A write before the update must lose to it and a
-    // later one must stand, so the span holds the write that meets the update, whose outcome the
+    // at one cycle of that span and one each side. A write before the update must take the loop's step
+    // and a later one must stand, so the span holds the write that meets the update, whose outcome the
     // simulator's runs with the internal assertions check. The outputs are not compared from here on.
     channel_check[0] = 0;
     cfg_write(ch_addr(0, CH_LOOP), 1);
