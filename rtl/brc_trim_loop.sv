@@ -1,8 +1,13 @@
 // Trim loop. After each bank swap it reads the complete bank and updates every channel that the
 // correlator measures and whose loop bits are set. For each enabled tone it reads the four words of the
 // channel, adds their magnitudes per lane and, for the phase loop, the cross products of the bands. Then
-// it works out both lanes' gain corrections and the set step, and hands them on together, so that one
-// load serves them. One shift-and-add multiplier serves every product.
+// it works out both lanes' gain steps and the set step, and hands them on together, so that one load
+// serves them. One shift-and-add multiplier serves every product.
+//
+// The channel, tone and loop masks are taken once when the pass starts, so a register write during the
+// pass never leaves a channel summed over part of its tones. The steps, not the new values, go to the
+// register file, which applies them to the registers as they stand at the update and so keeps any host
+// write made while the pass ran.
 module brc_trim_loop (
   input  logic             clk,
   input  logic             reset,
@@ -13,8 +18,6 @@ module brc_trim_loop (
   input  logic [3:0][31:0] channel_reference,
   input  logic [15:0]      loop_gain,
   input  logic [31:0]      loop_threshold,
-  input  logic [7:0][15:0] lane_correction,
-  input  logic [3:0][5:0]  channel_set,
   output logic             read_request,
   output logic [7:0]       read_address,
   input  logic [31:0]      read_data,
@@ -22,9 +25,9 @@ module brc_trim_loop (
   output logic             update_valid,
   output logic [1:0]       update_channel,
   output logic             update_gain,
-  output logic [1:0][15:0] update_correction,
+  output logic [1:0][17:0] update_step,
   output logic             update_set,
-  output logic [5:0]       update_set_value
+  output logic             update_set_up
 );
 
   typedef enum logic [3:0] {
@@ -42,6 +45,9 @@ module brc_trim_loop (
   } state_t;
 
   state_t             state;
+  logic [3:0]         pass_channels;
+  logic [15:0]        pass_tones;
+  logic [3:0][1:0]    pass_loop;
   logic [1:0]         channel;
   logic [3:0]         tone;
   logic [2:0]         step;
@@ -70,8 +76,7 @@ module brc_trim_loop (
   logic signed [34:0] partial_sum;
   logic signed [51:0] result;
   logic signed [27:0] correction_step;
-  logic signed [28:0] correction_sum;
-  logic [15:0]        correction_new;
+  logic [17:0]        step_limited;
   logic               step_up;
   logic               step_down;
   logic               set_step;
@@ -153,16 +158,17 @@ module brc_trim_loop (
     endcase
   end
 
-  // Gain loop, v = sat16(v + ((CH_REF - M) * K) >> 24)
+  // Gain loop step ((CH_REF - M) * K) >> 24. Any step beyond +-2^16 saturates a 16-bit correction
+  // anyway, so it is limited to 18 bits for the adders in the register file.
   assign correction_step = 28'(result >>> 24);
-  assign correction_sum  = 29'(signed'(lane_correction[{channel, state == GAIN_HIGH}])) + 29'(correction_step);
-  assign correction_new  = (correction_sum > 29'sd32767) ? 16'h7fff :
-                           (correction_sum < -29'sd32768) ? 16'h8000 : correction_sum[15:0];
+  assign step_limited    = (correction_step > 28'sd65535) ? 18'h0ffff :
+                           (correction_step < -28'sd65536) ? 18'h30000 : correction_step[17:0];
 
-  // Phase loop, one set up or down when the cross sum leaves the threshold
-  assign step_up   = cross_sum > signed'({5'b0, loop_threshold}) && channel_set[channel] != 6'd63;
-  assign step_down = cross_sum < -signed'({5'b0, loop_threshold}) && channel_set[channel] != 6'd0;
-  assign set_step  = channel_loop[channel][1] && (step_up || step_down);
+  // Phase loop, one set up or down when the cross sum leaves the threshold. The register file keeps
+  // the set within 0 to 63.
+  assign step_up   = cross_sum > signed'({5'b0, loop_threshold});
+  assign step_down = cross_sum < -signed'({5'b0, loop_threshold});
+  assign set_step  = pass_loop[channel][1] && (step_up || step_down);
 
   // Sequence
   always_ff @(posedge clk) begin
@@ -182,7 +188,7 @@ module brc_trim_loop (
         end
         CHANNEL: begin
           tone <= '0;
-          if (channels[channel] && channel_loop[channel] != '0) begin
+          if (pass_channels[channel] && pass_loop[channel] != '0) begin
             state <= TONE;
           end else begin
             state <= NEXT_CHANNEL;
@@ -190,12 +196,12 @@ module brc_trim_loop (
         end
         TONE: begin
           step <= '0;
-          state <= tones[tone] ? READ : NEXT_TONE;
+          state <= pass_tones[tone] ? READ : NEXT_TONE;
         end
         READ: begin
           step <= step + 3'd1;
           if (step == 3'd6) begin
-            state <= channel_loop[channel][1] ? PHASE_FIRST : NEXT_TONE;
+            state <= pass_loop[channel][1] ? PHASE_FIRST : NEXT_TONE;
           end
         end
         PHASE_FIRST, PHASE_SECOND, GAIN_LOW, GAIN_HIGH: begin
@@ -212,7 +218,7 @@ module brc_trim_loop (
         NEXT_TONE: begin
           tone <= tone + 4'd1;
           if (tone == 4'd15) begin
-            state <= channel_loop[channel][0] ? GAIN_LOW : DECIDE;
+            state <= pass_loop[channel][0] ? GAIN_LOW : DECIDE;
           end else begin
             state <= TONE;
           end
@@ -229,6 +235,15 @@ module brc_trim_loop (
   end
 
   assign busy = state != IDLE;
+
+  // Masks of the pass
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      pass_channels <= channels;
+      pass_tones    <= tones;
+      pass_loop     <= channel_loop;
+    end
+  end
 
   // Sums of one channel
   always_ff @(posedge clk) begin
@@ -254,16 +269,16 @@ module brc_trim_loop (
   // Results, handed on together
   always_ff @(posedge clk) begin
     if (state == GAIN_LOW && multiply_done) begin
-      update_correction[0] <= correction_new;
+      update_step[0] <= step_limited;
     end
     if (state == GAIN_HIGH && multiply_done) begin
-      update_correction[1] <= correction_new;
+      update_step[1] <= step_limited;
     end
     if (state == DECIDE) begin
-      update_channel   <= channel;
-      update_gain      <= channel_loop[channel][0];
-      update_set       <= set_step;
-      update_set_value <= step_up ? channel_set[channel] + 6'd1 : channel_set[channel] - 6'd1;
+      update_channel <= channel;
+      update_gain    <= pass_loop[channel][0];
+      update_set     <= set_step;
+      update_set_up  <= step_up;
     end
   end
 
@@ -271,7 +286,7 @@ module brc_trim_loop (
     if (reset) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= state == DECIDE && (channel_loop[channel][0] || set_step);
+      update_valid <= state == DECIDE && (pass_loop[channel][0] || set_step);
     end
   end
 

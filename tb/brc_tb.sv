@@ -1779,6 +1779,279 @@ module brc_tb;
     headers_expected = 0;
   endtask
 
+  // Trim loop passes against register writes. Channel 0 runs with an ADC tone on each correlator tone
+  // and its outputs are not compared, since the trials load sets and gains that the checker does not
+  // follow.
+
+  localparam int PASS_QUIET = 400;
+  localparam int PASS_GAIN = 'h1000;
+
+  int pass_reference;
+
+  task automatic pass_bring_up(int tones);
+    for (int k = 1; k < 3; k++) begin
+      tone_amplitude[0][k] = 0.0;
+      tone_amplitude[1][k] = 0.0;
+    end
+    for (int k = 0; k < tones; k++) begin
+      set_tone(0, k + 1, 0.24 + 0.02 * k, 40.0, 0.3 + 1.7 * k);
+      set_tone(1, k + 1, 0.24 + 0.02 * k, 40.0, 1.4 - 0.6 * k);
+    end
+    noise_amplitude[0] = 2;
+    noise_amplitude[1] = 2;
+    channel_set[0] = 20;
+    bring_up(4'b0001, -8, 8);
+    channel_check[0] = 0;
+    write_tones(tones, 0.24, 0.02);
+  endtask
+
+  // Magnitude sums of lanes 0 and 1 over the tones, and the phase term of each tone, from the complete bank
+  task automatic pass_sums(int tones, output longint sums [2], output longint terms [2]);
+    int words [2][$];
+    read_bank(0, tones, words[0]);
+    read_bank(1, tones, words[1]);
+    sums[0] = 0;
+    sums[1] = 0;
+    for (int k = 0; k < tones; k++) begin
+      for (int b = 0; b < 2; b++)
+        sums[b] += magnitude(words[b][2 * k], words[b][2 * k + 1]);
+      terms[k] = phase_term(words[0][2 * k], words[0][2 * k + 1], words[1][2 * k], words[1][2 * k + 1]);
+    end
+  endtask
+
+  task automatic pass_state(output int correction [2], output int set);
+    int value;
+    for (int b = 0; b < 2; b++) begin
+      cfg_read(ln_addr(b, LN_CORR), value);
+      correction[b] = int'($signed(value[15:0]));
+    end
+    cfg_read(ch_addr(0, CH_SET), value);
+    set = value & 63;
+  endtask
+
+  // Loop registers, then the measure of the correlator's tones that CH_REF is set 2^20 above
+  task automatic pass_setup(int ctrl, int tones, int loop);
+    longint sums [2];
+    longint terms [2];
+    cfg_write(CORR_CTRL, ctrl);
+    wait_sets(2, 3000, 0);
+    pass_sums(tones, sums, terms);
+    pass_reference = int'(sums[0]) + (1 << 20);
+    cfg_write(CORR_CTRL, ctrl & ~1);
+    cfg_write(ch_addr(0, CH_REF), pass_reference);
+    cfg_write(LOOP_GAIN, PASS_GAIN);
+    cfg_write(LOOP_THRESH, 0);
+    cfg_write(ch_addr(0, CH_LOOP), loop);
+    note($sformatf("magnitudes %0d %0d, phase terms %0d %0d, CH_REF %0d", sums[0], sums[1], terms[0],
+                   tones > 1 ? terms[1] : 0, pass_reference));
+    wait_cycles(PASS_QUIET);
+  endtask
+
+  // Cycles from a restart of the correlator to the first read of LN_CORR that shows the loop's update
+  task automatic pass_find(int ctrl, int poll_from, output int update_at);
+    int start [2];
+    int set;
+    int words[$];
+    int header_accept;
+    int restart;
+    pass_state(start, set);
+    cfg_write(CORR_CTRL, ctrl);
+    restart = last_accept;
+    while (cycle < restart + poll_from)
+      @(negedge core_clk);
+    update_at = -1;
+    while (update_at < 0 && cycle < restart + 2000) begin
+      cfg_read_words(ln_addr(0, LN_CORR), 1, words, header_accept);
+      if (words.size() == 1 && int'($signed(words[0][15:0])) != start[0])
+        update_at = header_accept - restart;
+    end
+    if (update_at < 0)
+      fail("the trim loop did not update LN_CORR within 2000 cycles of the correlator's restart");
+    cfg_write(CORR_CTRL, ctrl & ~1);
+    wait_cycles(PASS_QUIET);
+  endtask
+
+  // A restart of the correlator and one write of data accepted offset cycles after it
+  task automatic pass_restart_write(int ctrl, int offset, int address, int value, output int restart);
+    cfg_write(CORR_CTRL, ctrl);
+    restart = last_accept;
+    while (cycle < restart + offset - 1)
+      @(negedge core_clk);
+    cfg_write(address, value);
+    if (last_accept != restart + offset)
+      fail($sformatf("a write of 0x%04h was accepted %0d cycles after the restart, not %0d", address,
+                     last_accept - restart, offset));
+  endtask
+
+  // CORR_CTRL or CH_LOOP written while the trim loop sums channel 0 over tones 0 and 1. The pass must
+  // update the channel from both tones, as it does when nothing is written, or leave it alone. A first
+  // sweep writes CORR_CTRL = 0 across the swap and the pass's first tones. A write before the swap
+  // cancels it, so the first offset with an update finds the swap, and the second sweep sets the phase
+  // loop's bit over the tones that follow it. The gain loop alone was on when the pass started.
+  task automatic loop_masks();
+    localparam int CTRL = 32'h0003_0141;
+    longint sums [2];
+    longint terms [2];
+    int prior [2];
+    int after [2];
+    int set_before;
+    int set_after;
+    int expected;
+    int update_at;
+    int restart;
+    int first_update;
+    int last_update;
+    int cancelled;
+    pass_setup(CTRL, 2, 1);
+    pass_find(CTRL, 40, update_at);
+    note($sformatf("the trim loop's update shows %0d cycles after the restart", update_at));
+
+    first_update = -1;
+    last_update = -1;
+    cancelled = 0;
+    for (int offset = update_at - 100; offset <= update_at - 64; offset += 3) begin
+      pass_state(prior, set_before);
+      pass_restart_write(CTRL, offset, CORR_CTRL, 0, restart);
+      while (cycle < restart + update_at + 20)
+        @(negedge core_clk);
+      pass_state(after, set_after);
+      if (after[0] == prior[0] && after[1] == prior[1]) begin
+        cancelled++;
+        if (first_update >= 0)
+          fail($sformatf("CORR_CTRL = 0 written %0d cycles after the restart stopped the update, one at %0d did not",
+                         offset, first_update));
+      end else begin
+        pass_sums(2, sums, terms);
+        for (int b = 0; b < 2; b++) begin
+          expected = gain_loop_step(prior[b], pass_reference, sums[b], PASS_GAIN);
+          if (after[b] != expected)
+            fail($sformatf("CORR_CTRL = 0 written %0d cycles after the restart: lane %0d LN_CORR %0d, expected %0d from the sum %0d of both tones",
+                           offset, b, after[b], expected, sums[b]));
+        end
+        if (first_update < 0)
+          first_update = offset;
+        last_update = offset;
+      end
+      wait_cycles(PASS_QUIET);
+    end
+    if (cancelled == 0 || first_update < 0 || last_update < first_update + 9)
+      fail($sformatf("the writes of CORR_CTRL did not span the swap and the first tones: %0d cancelled, updates from %0d to %0d",
+                     cancelled, first_update, last_update));
+    else
+      note($sformatf("CORR_CTRL = 0 written %0d or more cycles after the restart leaves the swap", first_update));
+
+    for (int offset = first_update + 4; offset <= first_update + 22; offset += 3) begin
+      pass_state(prior, set_before);
+      pass_restart_write(CTRL, offset, ch_addr(0, CH_LOOP), 3, restart);
+      cfg_write(CORR_CTRL, CTRL & ~1);
+      while (cycle < restart + update_at + 60)
+        @(negedge core_clk);
+      pass_state(after, set_after);
+      pass_sums(2, sums, terms);
+      for (int b = 0; b < 2; b++) begin
+        expected = gain_loop_step(prior[b], pass_reference, sums[b], PASS_GAIN);
+        if (after[b] != expected)
+          fail($sformatf("CH_LOOP = 3 written %0d cycles after the restart: lane %0d LN_CORR %0d, expected %0d",
+                         offset, b, after[b], expected));
+      end
+      if (set_after != set_before)
+        fail($sformatf("CH_LOOP = 3 written %0d cycles after the restart, in a pass of the gain loop alone, moved CH_SET from %0d to %0d (phase terms %0d %0d)",
+                       offset, set_before, set_after, terms[0], terms[1]));
+      if (terms[1] == 0)
+        fail($sformatf("tone 1's phase term is 0 in the trial at %0d, so a partial terms sum would not show",
+                       offset));
+      cfg_write(ch_addr(0, CH_LOOP), 1);
+      wait_cycles(PASS_QUIET);
+    end
+  endtask
+
+  // Host writes of CH_SET and of both lanes' LN_CORR in the cycles before the trim loop's update of
+  // channel 0, one restart of the correlator for each offset. Each register must read the host's value
+  // or the loop's step applied to it, and the sweep must find, for each register, the last write that
+  // the step moves next to the first that it leaves alone.
+  task automatic loop_writes();
+    localparam int CTRL = 32'h0001_0161;
+    string names [3] = '{"CH_SET", "LN_CORR of lane 1", "LN_CORR of lane 0"};
+    longint sums [2];
+    longint terms [2];
+    int prior [2];
+    int after [2];
+    int set_before;
+    int set_after;
+    int update_at;
+    int restart;
+    int host [3];
+    int moved [3];
+    int value [3];
+    int accepted [3];
+    int last_moved [3];
+    int first_kept [3];
+    int offsets[$];
+    pass_setup(CTRL, 1, 3);
+    pass_find(CTRL, 100, update_at);
+    note($sformatf("the trim loop's update shows %0d cycles after the restart", update_at));
+    offsets = '{update_at - 26, update_at - 18};
+    for (int offset = update_at - 10; offset <= update_at - 2; offset++)
+      offsets.push_back(offset);
+    last_moved = '{-1000, -1000, -1000};
+    first_kept = '{1000, 1000, 1000};
+
+    foreach (offsets[n]) begin
+      cfg_write(ch_addr(0, CH_SET), 16);
+      cfg_write(ln_addr(0, LN_CORR), 0);
+      cfg_write(ln_addr(1, LN_CORR), 0);
+      wait_cycles(PASS_QUIET);
+      host = '{23 + n % 2, -'h2000 - 16 * n, 'h2000 + 16 * n};
+      cfg_write(CORR_CTRL, CTRL);
+      restart = last_accept;
+      while (cycle < restart + offsets[n] - 1)
+        @(negedge core_clk);
+      cfg_write(ch_addr(0, CH_SET), host[0]);
+      accepted[0] = last_accept - restart;
+      cfg_write(ln_addr(1, LN_CORR), host[1]);
+      accepted[1] = last_accept - restart;
+      cfg_write(ln_addr(0, LN_CORR), host[2]);
+      accepted[2] = last_accept - restart;
+      cfg_write(CORR_CTRL, CTRL & ~1);
+      while (cycle < restart + update_at + 20)
+        @(negedge core_clk);
+      pass_state(after, set_after);
+      pass_sums(1, sums, terms);
+      value = '{set_after, after[1], after[0]};
+      moved[0] = host[0] + (terms[0] > 0) - (terms[0] < 0);
+      moved[1] = gain_loop_step(host[1], pass_reference, sums[1], PASS_GAIN);
+      moved[2] = gain_loop_step(host[2], pass_reference, sums[0], PASS_GAIN);
+      if (terms[0] == 0)
+        fail($sformatf("the phase term is 0 in the trial at %0d, so the phase loop takes no step", offsets[n]));
+      for (int r = 0; r < 3; r++)
+        if (value[r] == host[r])
+          first_kept[r] = (accepted[r] < first_kept[r]) ? accepted[r] : first_kept[r];
+        else if (value[r] == moved[r]) begin
+          last_moved[r] = (accepted[r] > last_moved[r]) ? accepted[r] : last_moved[r];
+          if (accepted[r] > first_kept[r])
+            fail($sformatf("%s written %0d cycles after the restart took the loop's step, one at %0d did not",
+                           names[r], accepted[r], first_kept[r]));
+        end else
+          fail($sformatf("%s written as %0d %0d cycles after the restart reads %0d, expected %0d or the loop's step to %0d",
+                         names[r], host[r], accepted[r], value[r], host[r], moved[r]));
+      wait_cycles(PASS_QUIET);
+    end
+    for (int r = 0; r < 3; r++)
+      if (first_kept[r] != last_moved[r] + 1)
+        fail($sformatf("the writes of %s did not find the loop's update: the step moved writes up to %0d cycles after the restart and none kept before %0d",
+                       names[r], last_moved[r], first_kept[r]));
+      else
+        note($sformatf("%s written %0d cycles after the restart takes the loop's step, and one cycle later is kept",
+                       names[r], last_moved[r]));
+  endtask
+
+  task automatic run_loop_pass();
+    watchdog_cycles = 45000;
+    pass_bring_up(2);
+    loop_masks();
+    loop_writes();
+  endtask
+
   task automatic run_status_clear();
     int words[$];
     int header_accept;
@@ -2389,8 +2662,8 @@ module brc_tb;
     // Host writes of LN_CORR against the gain loop's updates (interface, section Where requests meet).
     // The ports show the cycle of an update only to within a read, so a first restart of the correlator
     // finds it between two reads of LN_CORR, and each later restart has one write of lane 0's LN_CORR
-    // at one cycle of that span and one each side. A write before the update must lose to it and a
-    // later one must stand, so the span holds the write that meets the update, whose outcome the
+    // at one cycle of that span and one each side. A write before the update must take the loop's step
+    // and a later one must stand, so the span holds the write that meets the update, whose outcome the
     // simulator's runs with the internal assertions check. The outputs are not compared from here on.
     channel_check[0] = 0;
     cfg_write(ch_addr(0, CH_LOOP), 1);
@@ -2682,6 +2955,7 @@ module brc_tb;
       "loops": run_loops();
       "corr": run_corr();
       "status_clear": run_status_clear();
+      "loop_pass": run_loop_pass();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
