@@ -63,7 +63,8 @@
       "+test=sync_edge",
       "+test=loops",
       "+test=corr",
-      "+test=status_clear"
+      "+test=status_clear",
+      "+test=first_load"
     ]
   },
   "spec": "doc/plan.rst",

@@ -88,11 +88,14 @@ module brc_status (
       end
     end
 
+    // The count still reads settled in the cycle of an event, so the event holds the flag low itself.
+    // Otherwise the first set load after a core reset lets the flag through for one cycle.
     always_ff @(posedge clk) begin
       if (reset) begin
         out_valid[channel] <= 1'b0;
       end else begin
-        out_valid[channel] <= (&running[2*channel +: 2]) && (&sample_valid[2*channel +: 2]) &&
+        out_valid[channel] <= !channel_event[channel] &&
+                              (&running[2*channel +: 2]) && (&sample_valid[2*channel +: 2]) &&
                               (&align_written[2*channel +: 2]) && (&phase_written[2*channel +: 2]) &&
                               set_loaded[channel] && settle_count[channel] == SETTLED_COUNT;
       end

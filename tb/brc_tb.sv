@@ -1779,6 +1779,55 @@ module brc_tb;
     headers_expected = 0;
   endtask
 
+  // Settling around set loads
+
+  // First set load since the core reset, with every other condition of channel 0 long settled. The
+  // load is itself a settling event, so out_valid0 must stay 0 for 192 cycles after it.
+  task automatic run_first_load();
+    int accept;
+    int limit;
+    lane_align[0] = 24;
+    lane_align[1] = 95;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_align_target[lane] = lane_align[lane];
+      lane_step_target[lane] = lane_step[lane];
+      lane_phase_target[lane] = lane_phase[lane];
+    end
+    write_lane(0);
+    write_lane(1);
+    for (int lane = 0; lane < LANES; lane++)
+      adc_release(lane);
+    lane_start(0, adc_first_after_release[0] + 1);
+    lane_start(1, adc_first_after_release[1] + 1);
+    write_lane(0);
+    write_lane(1);
+    channel_calibrated[0] = 1;
+    wait_cycles(300);
+    expect_read(STATUS, 0, 32'h0f00, "out_valid before any set load");
+
+    write_sets(0, channel_set[0], channel_set[0]);
+    expect_set(0, channel_set[0]);
+    cfg_write(ch_addr(0, CH_SET), channel_set[0]);
+    accept = last_accept;
+    settle_event(0, accept);
+    note($sformatf("CH_SET of channel 0 accepted, out_valid0 may rise from cycle %0d", settle_from[0]));
+
+    // The load itself takes a few tens of cycles plus the alignment gap
+    limit = settle_from[0] + 32 + lane_align[1] - lane_align[0];
+    while (cycle < settle_from[0])
+      @(negedge core_clk);
+    while (out_valid[0] !== 1'b1 && cycle < limit)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    if (out_valid[0] !== 1'b1)
+      fail($sformatf("out_valid0 did not rise by cycle %0d after the first set load", limit));
+    else
+      note($sformatf("out_valid0 rose in cycle %0d", valid_rise[0]));
+    wait_cycles(400);
+    expect_drained(0);
+    expect_checked(0, 300, "after the first set load");
+  endtask
+
   task automatic run_status_clear();
     int words[$];
     int header_accept;
@@ -2682,6 +2731,7 @@ module brc_tb;
       "loops": run_loops();
       "corr": run_corr();
       "status_clear": run_status_clear();
+      "first_load": run_first_load();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
