@@ -52,7 +52,8 @@
       "+test=loops",
       "+test=corr",
       "+test=status_clear",
-      "+test=first_load"
+      "+test=first_load",
+      "+test=align_in_load"
     ]
   },
   "spec": "doc/plan.rst",

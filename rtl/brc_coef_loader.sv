@@ -2,7 +2,8 @@
 // A set load reads the channel's set word, writes the shadow taps of both lanes in parallel over TAPS
 // cycles, keeps the two trim words and computes both gains. A gain load computes the gains again from the
 // kept trim words. Then the lane with the larger alignment gets its loads first and the other lane the
-// difference of the alignments later, so that both switch on the same output pair.
+// difference of the alignments later, so that both switch on the same output pair. The wait follows the
+// alignment registers as they stand, because an alignment write can land while the later lane waits.
 module brc_coef_loader #(
   parameter int TAPS = brc_pkg::TAPS
 ) (
@@ -61,8 +62,9 @@ module brc_coef_loader #(
   logic [1:0][14:0]             gain;
   logic [7:0][14:0]             loaded_gain;
   logic                         first_high;
-  logic [7:0]                   gap;
-  logic [7:0]                   countdown;
+  logic [8:0]                   gap;
+  logic [7:0]                   elapsed;
+  logic                         second_due;
   logic [2:0]                   first_lane;
   logic [2:0]                   second_lane;
 
@@ -103,7 +105,7 @@ module brc_coef_loader #(
       set_load  <= 1'b0;
       tap       <= '0;
       gain_step <= '0;
-      countdown <= '0;
+      elapsed   <= '0;
       loaded    <= '0;
     end else begin
       case (state)
@@ -133,13 +135,14 @@ module brc_coef_loader #(
         end
         GAIN: begin
           gain_step <= gain_step + 2'd1;
+          elapsed   <= '0;
           if (gain_step == 2'd3) begin
             state <= LOAD;
           end
         end
         LOAD: begin
-          countdown <= gap - 8'd1;
-          if (gap == '0) begin
+          elapsed <= elapsed + 8'd1;
+          if (second_due) begin
             loaded[channel] <= loaded[channel] || set_load;
             state           <= IDLE;
           end else begin
@@ -147,8 +150,8 @@ module brc_coef_loader #(
           end
         end
         default: begin
-          countdown <= countdown - 8'd1;
-          if (countdown == '0) begin
+          elapsed <= elapsed + 8'd1;
+          if (second_due) begin
             loaded[channel] <= loaded[channel] || set_load;
             state           <= IDLE;
           end
@@ -225,18 +228,25 @@ module brc_coef_loader #(
     end
   end
 
-  // Order of the two lanes
+  // Order of the two lanes, and the gap between their loads
   always_ff @(posedge clk) begin
     if (state == GAIN) begin
       first_high <= lane_align[2*channel + 1] > lane_align[2*channel];
       gap        <= (lane_align[2*channel + 1] > lane_align[2*channel]) ?
-                    lane_align[2*channel + 1] - lane_align[2*channel] :
-                    lane_align[2*channel] - lane_align[2*channel + 1];
+                    9'(lane_align[2*channel + 1] - lane_align[2*channel]) :
+                    9'(lane_align[2*channel] - lane_align[2*channel + 1]);
+    end else begin
+      gap <= 9'(lane_align[first_lane]) - 9'(lane_align[second_lane]);
     end
   end
 
   assign first_lane  = {channel, first_high};
   assign second_lane = {channel, !first_high};
+
+  // The gap is taken afresh every cycle while the later lane waits, a cycle late. An alignment write that
+  // turns the order or leaves less than the time already waited loads the later lane at once. Its own
+  // settling count then covers the pairs that mix the two sets.
+  assign second_due = gap[8] || elapsed >= gap[7:0];
 
   // Loads
   always_ff @(posedge clk) begin
@@ -252,7 +262,7 @@ module brc_coef_loader #(
         trim_load[first_lane]   <= 1'b1;
         loaded_gain[first_lane] <= gain[first_high];
       end
-      if ((state == LOAD && gap == '0) || (state == WAIT && countdown == '0)) begin
+      if ((state == LOAD || state == WAIT) && second_due) begin
         coef_load[second_lane]   <= set_load;
         trim_load[second_lane]   <= 1'b1;
         loaded_gain[second_lane] <= gain[!first_high];

@@ -1828,6 +1828,42 @@ module brc_tb;
     expect_checked(0, 300, "after the first set load");
   endtask
 
+  // An LN_ALIGN write of one lane while a set load of channel 0 waits to load its later lane, written
+  // offset cycles after the CH_SET data word. Every valid output after it must come from one set in
+  // both lanes, and out_valid0 rises 192 cycles after the write.
+  task automatic align_in_load(int set, int lane, int value, int offset);
+    int accept;
+    expect_set(0, set);
+    cfg_write(ch_addr(0, CH_SET), set);
+    accept = last_accept;
+    while (cycle < accept + offset - 1)
+      @(negedge core_clk);
+    write_align(lane, value);
+    note($sformatf("set %0d: LN_ALIGN of lane %0d = %0d accepted %0d cycles after CH_SET", set, lane, value,
+                   last_accept - accept));
+    wait_loaders();
+    wait_valid(0);
+    wait_cycles(400);
+    expect_drained(0);
+  endtask
+
+  // The first lane is loaded about 20 cycles after the CH_SET data word. The writes shorten the wait,
+  // turn the order of the lanes, lengthen the wait, give the waiting lane a large alignment early in a
+  // long wait, and move the lane loaded first.
+  task automatic run_align_in_load();
+    lane_align[0] = 11;
+    lane_align[1] = 116;
+    channel_set[0] = 6;
+    bring_up(4'h1, -1, 0);
+    wait_cycles(300);
+    align_in_load(5, 0, 83, 26);
+    align_in_load(6, 0, 128, 24);
+    align_in_load(5, 1, 0, 24);
+    align_in_load(6, 1, 100, 22);
+    align_in_load(5, 0, 110, 22);
+    expect_checked(0, 1800, "around alignment writes during set loads");
+  endtask
+
   task automatic run_status_clear();
     int words[$];
     int header_accept;
@@ -2732,6 +2768,7 @@ module brc_tb;
       "corr": run_corr();
       "status_clear": run_status_clear();
       "first_load": run_first_load();
+      "align_in_load": run_align_in_load();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
