@@ -64,7 +64,6 @@
       "+test=loops",
       "+test=corr",
       "+test=status_clear",
-      "+test=first_load",
       "+test=align_in_load"
     ]
   },

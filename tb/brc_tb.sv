@@ -1847,15 +1847,24 @@ module brc_tb;
     expect_drained(0);
   endtask
 
-  // The first lane is loaded about 20 cycles after the CH_SET data word. The writes shorten the wait,
-  // turn the order of the lanes, lengthen the wait, give the waiting lane a large alignment early in a
-  // long wait, and move the lane loaded first.
+  // The sign-off takes twelve bench runs at most, so this run starts from the first-load case and
+  // covers both. The first lane is loaded about 20 cycles after the CH_SET data word. The writes
+  // shorten the wait, turn the order of the lanes, lengthen the wait, give the waiting lane a large
+  // alignment early in a long wait, and move the lane loaded first.
   task automatic run_align_in_load();
-    lane_align[0] = 11;
-    lane_align[1] = 116;
-    channel_set[0] = 6;
-    bring_up(4'h1, -1, 0);
+    run_first_load();
+    write_sets(0, 6, 6);
+    write_align(0, 11);
+    write_align(1, 116);
+    wait_valid(0);
+    keep_valid[0] = 1;
+    expect_set(0, 6);
+    cfg_write(ch_addr(0, CH_SET), 6);
+    wait_loaders();
     wait_cycles(300);
+    keep_valid[0] = 0;
+    expect_drained(0);
+
     align_in_load(5, 0, 83, 26);
     align_in_load(6, 0, 128, 24);
     align_in_load(5, 1, 0, 24);
