@@ -64,7 +64,8 @@
       "+test=loops",
       "+test=corr",
       "+test=status_clear",
-      "+test=loop_pass"
+      "+test=loop_pass",
+      "+test=align_in_load"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2050,6 +2050,98 @@ module brc_tb;
     pass_bring_up(2);
     loop_masks();
     loop_writes();
+  // Settling around set loads
+
+  // First set load since the core reset, with every other condition of channel 0 long settled. The
+  // load is itself a settling event, so out_valid0 must stay 0 for 192 cycles after it.
+  task automatic run_first_load();
+    int accept;
+    int limit;
+    lane_align[0] = 24;
+    lane_align[1] = 95;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_align_target[lane] = lane_align[lane];
+      lane_step_target[lane] = lane_step[lane];
+      lane_phase_target[lane] = lane_phase[lane];
+    end
+    write_lane(0);
+    write_lane(1);
+    for (int lane = 0; lane < LANES; lane++)
+      adc_release(lane);
+    lane_start(0, adc_first_after_release[0] + 1);
+    lane_start(1, adc_first_after_release[1] + 1);
+    write_lane(0);
+    write_lane(1);
+    channel_calibrated[0] = 1;
+    wait_cycles(300);
+    expect_read(STATUS, 0, 32'h0f00, "out_valid before any set load");
+
+    write_sets(0, channel_set[0], channel_set[0]);
+    expect_set(0, channel_set[0]);
+    cfg_write(ch_addr(0, CH_SET), channel_set[0]);
+    accept = last_accept;
+    settle_event(0, accept);
+    note($sformatf("CH_SET of channel 0 accepted, out_valid0 may rise from cycle %0d", settle_from[0]));
+
+    // The load itself takes a few tens of cycles plus the alignment gap
+    limit = settle_from[0] + 32 + lane_align[1] - lane_align[0];
+    while (cycle < settle_from[0])
+      @(negedge core_clk);
+    while (out_valid[0] !== 1'b1 && cycle < limit)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    if (out_valid[0] !== 1'b1)
+      fail($sformatf("out_valid0 did not rise by cycle %0d after the first set load", limit));
+    else
+      note($sformatf("out_valid0 rose in cycle %0d", valid_rise[0]));
+    wait_cycles(400);
+    expect_drained(0);
+    expect_checked(0, 300, "after the first set load");
+  endtask
+
+  // An LN_ALIGN write of one lane while a set load of channel 0 waits to load its later lane, written
+  // offset cycles after the CH_SET data word. Every valid output after it must come from one set in
+  // both lanes, and out_valid0 rises 192 cycles after the write.
+  task automatic align_in_load(int set, int lane, int value, int offset);
+    int accept;
+    expect_set(0, set);
+    cfg_write(ch_addr(0, CH_SET), set);
+    accept = last_accept;
+    while (cycle < accept + offset - 1)
+      @(negedge core_clk);
+    write_align(lane, value);
+    note($sformatf("set %0d: LN_ALIGN of lane %0d = %0d accepted %0d cycles after CH_SET", set, lane, value,
+                   last_accept - accept));
+    wait_loaders();
+    wait_valid(0);
+    wait_cycles(400);
+    expect_drained(0);
+  endtask
+
+  // The sign-off takes twelve bench runs at most, so this run starts from the first-load case and
+  // covers both. The first lane is loaded about 20 cycles after the CH_SET data word. The writes
+  // shorten the wait, turn the order of the lanes, lengthen the wait, give the waiting lane a large
+  // alignment early in a long wait, and move the lane loaded first.
+  task automatic run_align_in_load();
+    run_first_load();
+    write_sets(0, 6, 6);
+    write_align(0, 11);
+    write_align(1, 116);
+    wait_valid(0);
+    keep_valid[0] = 1;
+    expect_set(0, 6);
+    cfg_write(ch_addr(0, CH_SET), 6);
+    wait_loaders();
+    wait_cycles(300);
+    keep_valid[0] = 0;
+    expect_drained(0);
+
+    align_in_load(5, 0, 83, 26);
+    align_in_load(6, 0, 128, 24);
+    align_in_load(5, 1, 0, 24);
+    align_in_load(6, 1, 100, 22);
+    align_in_load(5, 0, 110, 22);
+    expect_checked(0, 1800, "around alignment writes during set loads");
   endtask
 
   task automatic run_status_clear();
@@ -2956,6 +3048,8 @@ module brc_tb;
       "corr": run_corr();
       "status_clear": run_status_clear();
       "loop_pass": run_loop_pass();
+      "first_load": run_first_load();
+      "align_in_load": run_align_in_load();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
