@@ -63,7 +63,8 @@
       "+test=sync_edge",
       "+test=loops",
       "+test=corr",
-      "+test=status_clear"
+      "+test=status_clear",
+      "+test=corr_valid"
     ]
   },
   "spec": "doc/plan.rst",

@@ -70,6 +70,8 @@ module brc_corr (
   logic signed [27:0]       product [8];
   logic signed [40:0]       round_half;
   logic signed [40:0]       accumulator [4];
+  logic                     pair_valid;
+  logic                     pair_quiet;
   logic                     spoiled;
   logic                     keep;
   logic                     holding_clk;
@@ -257,11 +259,16 @@ module brc_corr (
     end
   end
 
-  // Discard
+  // Discard. A pair sits in the channel's output register in the product stage, so its valid flag and
+  // load distance are taken there, one cycle ahead of the sum that they judge.
+  always_ff @(posedge clk) begin
+    pair_valid <= out_valid[channel];
+    pair_quiet <= since_load[channel] == CHANGE_CYCLES;
+  end
+
   always_ff @(posedge clk) begin
     if (accumulate_tag[2]) begin
-      spoiled <= (spoiled && !accumulate_tag[1]) || !out_valid[channel] ||
-                 since_load[channel] != CHANGE_CYCLES;
+      spoiled <= (spoiled && !accumulate_tag[1]) || !pair_valid || !pair_quiet;
     end
   end
 

@@ -1779,6 +1779,164 @@ module brc_tb;
     headers_expected = 0;
   endtask
 
+  // Correlator windows at the edges of out_valid
+
+  localparam int EDGE_CTRL = 32'h0001_0141;
+  localparam int EDGE_CYCLES = 16;
+
+  bit edge_logging = 0;
+  bit edge_valid [int];
+
+  always @(negedge core_clk)
+    if (edge_logging)
+      edge_valid[cycle] = out_valid[0] === 1'b1;
+
+  // Words of channel 0's lanes for a window whose first pair is in the output register in cycle start.
+  // Tone 0 has a step of 0, so the sums do not depend on the pilot phase offset.
+  function automatic bit edge_match(int start, int words[$]);
+    longint sum_i;
+    longint sum_q;
+    for (int lane = 0; lane < 2; lane++) begin
+      correlate(lane_model[lane], set_half(0, state_set[lane][0], lane[0]), state_gain[lane][0],
+                pair_index(lane, start), EDGE_CYCLES, 0, 0, sum_i, sum_q);
+      if (words[32 * lane] != int'(rnd(sum_i, 4)) || words[32 * lane + 1] != int'(rnd(sum_q, 4)))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Rewrite of lane 0's NCO phase, which takes out_valid0 low for a settling time and leaves the data as it was
+  task automatic edge_drop(int at);
+    while (cycle < at - 1)
+      @(negedge core_clk);
+    write_phase(0, lane_phase_target[0]);
+    if (last_accept != at)
+      fail($sformatf("the LN_NCO_PHASE write was accepted in cycle %0d, not %0d", last_accept, at));
+  endtask
+
+  // Restart, and the count of sets after it. The count is read only after the restart, since a swap
+  // pending before it may still complete.
+  task automatic edge_restart(int at, output int sets);
+    int status;
+    while (cycle < at - 1)
+      @(negedge core_clk);
+    cfg_write(CORR_CTRL, EDGE_CTRL);
+    if (last_accept != at)
+      fail($sformatf("the CORR_CTRL write was accepted in cycle %0d, not %0d", last_accept, at));
+    corr_sets(sets, status);
+  endtask
+
+  // Start cycle of the window that gave the complete bank, searched from first to the present, once a
+  // set has completed since sets read before
+  task automatic edge_window(int first, int sets, string what, output int start);
+    int words[$];
+    int header_accept;
+    int now_sets;
+    int status;
+    int found;
+    int limit;
+    limit = cycle + 600;
+    do
+      corr_sets(now_sets, status);
+    while (now_sets == sets && cycle < limit);
+    start = -1;
+    if (now_sets == sets) begin
+      fail($sformatf("%s: no set completed within 600 cycles", what));
+      return;
+    end
+    cfg_read_words(CORR_RAM, 34, words, header_accept);
+    found = 0;
+    for (int s = first; s <= header_accept - EDGE_CYCLES; s++)
+      if (edge_match(s, words)) begin
+        found++;
+        start = s;
+      end
+    if (found != 1) begin
+      fail($sformatf("%s: %0d windows from cycle %0d to %0d give the stored words", what, found, first,
+                     header_accept - EDGE_CYCLES));
+      start = -1;
+      return;
+    end
+    note($sformatf("%s: the stored window begins in cycle %0d", what, start));
+    for (int k = 0; k < EDGE_CYCLES; k++)
+      if (!edge_valid.exists(start + k) || !edge_valid[start + k]) begin
+        fail($sformatf("%s: the stored window of cycles %0d to %0d holds cycle %0d, in which out_valid0 is 0", what,
+                       start, start + EDGE_CYCLES - 1, start + k));
+        break;
+      end
+  endtask
+
+  // Channel 0, tone 0 and W = 4. A first restart finds the cycles from a restart to the start of one of
+  // its windows, which then places a later restart's window on a chosen cycle: the last cycle before
+  // out_valid0 rises, the cycle of the rise, and the last cycle before it falls.
+  task automatic run_corr_valid();
+    int sets;
+    int rise;
+    int drop;
+    int fall_delay;
+    int lead;
+    int restart;
+    int start;
+    bring_up(4'b0001, 0, 0);
+    wait_cycles(20);
+    for (int lane = 0; lane < 2; lane++)
+      if (!lane_locked[lane]) begin
+        fail($sformatf("lane %0d has no start in the model, so its bank words cannot be checked", lane));
+        return;
+      end
+    cfg_write(TONE_STEP, 0);
+    edge_logging = 1;
+
+    // Window schedule
+    edge_drop(cycle + 4);
+    rise = settle_from[0];
+    edge_restart(rise - 60, sets);
+    edge_window(rise - 60, sets, "first window after a rise", start);
+    if (start < 0)
+      return;
+    lead = start - (rise - 60);
+
+    // Window from the last cycle before the rise, with out_valid0 taken low again before the next one ends
+    edge_drop(cycle + 4);
+    rise = settle_from[0];
+    edge_restart(rise - 1 - lead, sets);
+    edge_drop(rise + 20);
+    drop = last_accept;
+    edge_window(rise - 1 - lead, sets, "window from the cycle before the rise", start);
+    fall_delay = 0;
+    for (int at = drop; at < drop + 8 && fall_delay == 0; at++)
+      if (edge_valid.exists(at) && !edge_valid[at])
+        fall_delay = at - drop;
+    if (fall_delay == 0) begin
+      fail("out_valid0 did not fall within 8 cycles of the LN_NCO_PHASE write");
+      return;
+    end
+
+    // Window from the cycle of the rise
+    wait_cycles(40);
+    edge_drop(cycle + 4);
+    rise = settle_from[0];
+    edge_restart(rise - lead, sets);
+    edge_drop(rise + 20);
+    edge_window(rise - lead, sets, "window from the cycle of the rise", start);
+    if (start >= 0 && start != rise)
+      fail($sformatf("the window from cycle %0d, where out_valid0 rose, was discarded", rise));
+
+    // Window to the last cycle before a fall
+    wait_cycles(100);
+    restart = cycle + 4;
+    edge_restart(restart, sets);
+    drop = restart + lead + EDGE_CYCLES - fall_delay;
+    edge_drop(drop);
+    wait_cycles(60);
+    edge_window(restart, sets, "window to the cycle before the fall", start);
+    if (start >= 0 && start != drop + fall_delay - EDGE_CYCLES)
+      fail($sformatf("the window of cycles %0d to %0d, the last before out_valid0 fell, was discarded",
+                     drop + fall_delay - EDGE_CYCLES, drop + fall_delay - 1));
+    edge_logging = 0;
+    expect_checked(0, 300, "correlator windows at out_valid edges");
+  endtask
+
   task automatic run_status_clear();
     int words[$];
     int header_accept;
@@ -2682,6 +2840,7 @@ module brc_tb;
       "loops": run_loops();
       "corr": run_corr();
       "status_clear": run_status_clear();
+      "corr_valid": run_corr_valid();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
