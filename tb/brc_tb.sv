@@ -1937,6 +1937,90 @@ module brc_tb;
     expect_checked(0, 300, "correlator windows at out_valid edges");
   endtask
 
+  // Lane underflows at several phases of each ADC clock
+
+  localparam int UNDERFLOW_PHASES = 3;
+
+  // Run up to the rising ADC edge after which the falling one drives the word that leaves the FIFO's
+  // write pointer at pointer once the clock is held, so pointer words since the lane's start, modulo 16
+  task automatic reach_pointer(int lane, int pointer);
+    longint first_word;
+    first_word = lane_first[lane] / 2;
+    do
+      @(posedge adc_clk[lane]);
+    while ((adc_words[lane] - 1 - first_word) % 16 != pointer);
+  endtask
+
+  // Underflow case with the clock held at a write pointer, and the ADC clock moved by shift_ps while it
+  // stands
+  task automatic pointer_underflow(int lane, int pointer, int shift_ps, int offset);
+    if (!lane_locked[lane]) begin
+      fail($sformatf("underflow of lane %0d: the bench has not found its x[0]", lane));
+      return;
+    end
+    reach_pointer(lane, pointer);
+    if (shift_ps > 0) begin
+      adc_shift_ps[lane] = shift_ps;
+      adc_phase_ps[lane] = (adc_phase_ps[lane] + shift_ps) % (4 * half_ps);
+    end
+    note($sformatf("lane %0d held with its FIFO write pointer at %0d, ADC phase %0d ps", lane, pointer,
+                   adc_phase_now(lane)));
+    underflow_case(lane, offset);
+  endtask
+
+  // Each lane stops on the underflow of a held ADC clock at three phases, twice with its write pointer at
+  // zero by wrapping
+  task automatic underflow_phases();
+    int offsets [4] = '{1, 2, 5, 6};
+    int pointers [UNDERFLOW_PHASES] = '{0, 15, 0};
+    watchdog_cycles = 20000 + cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < UNDERFLOW_PHASES; k++)
+        pointer_underflow(lane, pointers[k], (k > 0) ? 2 * half_ps / UNDERFLOW_PHASES : 0, offsets[(lane + k) % 4]);
+  endtask
+
+  // A core reset while lane 0's ADC clock stands with its write pointer at zero. The lane must restart
+  // on a word captured after the clock runs again.
+  task automatic held_core_reset();
+    longint floor_word [LANES];
+    reach_pointer(0, 0);
+    @(negedge adc_clk[0]);
+    adc_held[0] = 1;
+    wait_cycles(4);
+    core_rst_n = 1'b0;
+    wait_cycles(3);
+    for (int c = 0; c < CHANNELS; c++)
+      channel_calibrated[c] = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reset_lane(lane);
+      forget_trims(lane);
+      lane_correction[lane] = 0;
+    end
+    core_quiet_from = cycle + 1;
+    core_quiet_until = cycle + 1000;
+    wait_cycles(16);
+    core_rst_n = 1'b1;
+    core_quiet_until = cycle + 2;
+    headers_expected = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      floor_word[lane] = adc_words[lane];
+    floor_word[0] = adc_words[0] - 1;
+
+    // The reader must wait for the writer to see its stop, which takes the clock running again
+    wait_cycles(40);
+    adc_held[0] = 0;
+    read_time();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_start(lane, floor_word[lane]);
+    for (int c = 0; c < CHANNELS; c++)
+      calibrate(c);
+    for (int c = 0; c < CHANNELS; c++)
+      wait_valid(c);
+    wait_cycles(100);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_checked(c, 50, "after the core reset with lane 0's ADC clock held");
+  endtask
+
   task automatic run_status_clear();
     int words[$];
     int header_accept;
@@ -2156,6 +2240,7 @@ module brc_tb;
     wait_cycles(400);
     for (int c = 0; c < CHANNELS; c++)
       expect_checked(c, 500, "after the core reset");
+    held_core_reset();
   endtask
 
   // scan_en at 1 for a while with the core clock running and the design out of reset, as in a shift at
@@ -2222,6 +2307,7 @@ module brc_tb;
     wait_cycles(200);
     if (checked[0] - checked_before < 300)
       fail($sformatf("only %0d outputs of channel 0 were checked around the underflows", checked[0] - checked_before));
+    underflow_phases();
   endtask
 
   // Alignments at the ends of the skew buffer, and set changes across them
