@@ -65,7 +65,8 @@
       "+test=corr",
       "+test=status_clear",
       "+test=loop_pass",
-      "+test=align_in_load"
+      "+test=align_in_load",
+      "+test=corr_valid"
     ]
   },
   "spec": "doc/plan.rst",
