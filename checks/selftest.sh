@@ -312,27 +312,25 @@ reset_outputs() {
 }
 
 patch --quiet --output=- rtl/brc_cfg.sv "$cases/rtl_cfg_valid_unreset.diff" >"$work/brc_cfg.sv"
-expect pass "reset outputs: PASS" reset_outputs \
-    reset_outputs reset_outputs --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1
+expect pass "ID 42524302, 2 dropped headers cleared by a write of STATUS" reset_outputs \
+    reset_outputs reset_outputs --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2
 expect fail "cfg_out_valid is x" reset_outputs_unreset \
-    reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1 \
+    reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
     --replace "rtl/brc_cfg.sv=$work/brc_cfg.sv"
 expect error "cannot run" reset_outputs_no_simulator \
-    reset_outputs reset_outputs_no_simulator --simulator no_such_simulator --revision 1
+    reset_outputs reset_outputs_no_simulator --simulator no_such_simulator --revision 2
 
-# Release 1.2's function, from a patched copy of the sources, against release 1.1's
-mkdir -p "$work/release_1_2"
-cp --parents rtl/*.sv tb/*.sv "$work/release_1_2"
-patch --quiet -p1 --no-backup-if-mismatch -d "$work/release_1_2" <eco/brc_top/status_clear.patch
-sed "s#build/brc_top_eco/source/#$work/release_1_2/#" designs/brc_top_eco.json >"$work/release_1_2.json"
-expect pass "ID 42524302, 2 dropped headers cleared by a write of STATUS" reset_outputs_release_1_2 \
-    reset_outputs reset_outputs_release_1_2 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
-    --design "$work/release_1_2.json"
+# Release 1.1's configuration block, the status clear taken out of a copy, against revision 2
+sed '/^--- a\/tb\//,$d' eco/brc_top/status_clear.patch >"$work/status_clear_rtl.patch"
+patch --quiet -R --output=- rtl/brc_cfg.sv "$work/status_clear_rtl.patch" >"$work/brc_cfg_1_1.sv"
+expect pass "reset outputs: PASS" reset_outputs_release_1_1 \
+    reset_outputs reset_outputs_release_1_1 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1 \
+    --replace "rtl/brc_cfg.sv=$work/brc_cfg_1_1.sv"
 expect fail "the read of ID returned 42524301, not 42524302" reset_outputs_release_1_1_as_1_2 \
-    reset_outputs reset_outputs_release_1_1_as_1_2 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2
+    reset_outputs reset_outputs_release_1_1_as_1_2 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
+    --replace "rtl/brc_cfg.sv=$work/brc_cfg_1_1.sv"
 expect fail "STATUS counted 00 dropped headers after a write of 1, not 2 at revision 1" reset_outputs_release_1_2_as_1_1 \
-    reset_outputs reset_outputs_release_1_2_as_1_1 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1 \
-    --design "$work/release_1_2.json"
+    reset_outputs reset_outputs_release_1_2_as_1_1 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1
 
 # Gate netlists: a netlist whose cfg_out_valid no reset reaches, and one without the top
 expect fail "cfg_out_valid is x" reset_outputs_netlist_unreset \
