@@ -559,7 +559,12 @@ The output of channel c is valid when all of the following hold, and
 - 192 core cycles have passed since the last of the following events for
   either lane of the channel: a write to ``LN_ALIGN``, ``LN_NCO_STEP`` or
   ``LN_NCO_PHASE``, the lane's ``running`` rising, or the channel's first set
-  load since the core reset.
+  load since the core reset,
+- no such event falls in the cycle itself.
+
+For the channel's first set load since the core reset, the event is the
+cycle in which the load completes, so ``out_valid`` stays 0 for 192 cycles
+after it however long the other conditions have held.
 
 After a write of ``LN_ALIGN``, ``LN_NCO_STEP`` or ``LN_NCO_PHASE`` whose data
 word is accepted in cycle a, ``out_valid`` of the channel is 0 from cycle
@@ -583,6 +588,12 @@ Where requests meet
      - the new value is kept, and one more load of the latest value follows the current one. The load in progress takes the new value if it has not yet read its set word. A value that is overwritten before a load reads it is never loaded.
    * - set loads of several channels
      - served one at a time, lowest channel first among those waiting
+   * - ``LN_ALIGN`` written while a set or gain load of the channel waits for its second lane
+     - the second lane's load follows the alignments as they stand while it waits, and is issued at once where the write leaves less wait than has passed. Every pair with ``out_valid`` at 1 comes from one set in both lanes.
+   * - ``CORR_CTRL`` or ``CH_LOOP`` written during a trim loop pass
+     - the pass keeps the masks that it took when it started; the write takes effect from the next pass
+   * - host write of ``LN_CORR`` or ``CH_SET`` before a trim loop update of its channel
+     - the update applies the loop's step to the value that the register holds when the update is written: ``LN_CORR`` becomes ``sat16(h + step)``, and ``CH_SET`` moves one set up or down from ``h`` within 0 to 63
    * - gain loop update and a host write of ``LN_CORR`` for one lane in one cycle
      - the host's value is kept
    * - phase loop step and a host write of ``CH_SET`` in one cycle

@@ -207,8 +207,11 @@ both lanes, computes both gains from the new trim words and from
 lane ``coef_load`` and ``trim_load`` together. The lane with the larger
 alignment gets them first, and the other lane ``|A_low - A_high|`` cycles
 later, so both lanes' new taps and gains reach the adder on the same output
-pair. The correlator
-discards the window that holds the change.
+pair. The later lane's wait follows the ``LN_ALIGN`` registers as they stand
+while it waits. Where an alignment write reverses the lanes' order, or
+leaves less wait than has already passed, the later lane is loaded at once,
+and any pair that mixes two sets falls inside the write's 192 settling
+cycles. The correlator discards the window that holds the change.
 
 Channel sum and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,11 +280,13 @@ and stores ``rnd(I, W)`` and ``rnd(Q, W)`` as 32-bit words. They fit:
 cycle.
 
 Windows run through the enabled channels in order, and through the enabled
-tones of each channel in order, with a few idle cycles between windows. A
-window is discarded, and repeated for the same channel and tone, when in any
-of its cycles the channel's ``out_valid`` is 0, or when either lane got
-``coef_load`` or ``trim_load`` within 192 cycles before it, since a load
-reaches the aligned samples up to about 150 cycles later. A window is also
+tones of each channel in order, with a few idle cycles between windows. The
+cycles of a window are those in which the channel's output register holds
+its pairs. A window is discarded, and repeated for the same channel and
+tone, when in any of its cycles the channel's ``out_valid`` is 0, or when
+either lane got ``coef_load`` or ``trim_load`` in any of the 192 cycles
+before its first one, since a load reaches the aligned samples up to about
+150 cycles later. A window is also
 discarded when the filling bank cannot take its sums. A set is complete when
 every enabled window has been written. With no channel or no tone enabled,
 the correlator is idle.
@@ -307,19 +312,25 @@ Trim loop
 
 After each swap, the trim loop reads the complete bank and updates every
 channel whose loop bits are set in ``CH_LOOP`` and that is enabled in the
-correlator. For each lane ``i`` of channel c, over the enabled tones:
+correlator. The loop takes the channel and tone masks of ``CORR_CTRL`` and
+every channel's ``CH_LOOP`` once, when the pass starts, and uses them for
+the whole pass, so a write of these registers during a pass takes effect
+from the next pass. For each lane ``i`` of channel c, over the enabled
+tones:
 
 - ``M_i = sum mag(I, Q)``, with ``mag(a, b) = max(|a|, |b|) + min(|a|, |b|)/2``
   (the halving truncates), as a 33-bit unsigned value
 - gain loop: ``v_i = sat16(v_i + ((CH_REF - M_i) * K) >> 24)``, where ``K`` is
-  ``LOOP_GAIN`` and the shift is arithmetic
+  ``LOOP_GAIN``, the shift is arithmetic and ``v_i`` is the value that
+  ``LN_CORR`` holds when the update is written
 
 The phase loop compares the two bands. With each stored word cut to its bits
 27:12 (16 bits),
 
 - ``X = sum (I_low * Q_high - Q_low * I_high)`` over the enabled tones
 - if ``X > T`` the set index rises by one, if ``X < -T`` it falls by one,
-  within 0 to 63, where ``T`` is ``LOOP_THRESH``; a change starts a set load
+  from the value that ``CH_SET`` holds when the update is written, within 0
+  to 63, where ``T`` is ``LOOP_THRESH``; a change starts a set load
 
 The loop hands both lanes' corrections and the set step to the loader
 together. A gain-only update reloads both lanes' gains with the same
