@@ -21,8 +21,8 @@ set_max_delay 376 -ignore_clock_latency -from [get_ports adc_rst_n] -to [get_pin
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
 
 # FIFO, ADC to core clock
-# The write pointer is Gray coded and crosses with the writer's run flag and
-# the overflow toggle through two-flop synchronizers. A word is read only
+# The write pointer is Gray coded and crosses with the writer's run and idle
+# flags and the overflow toggle through two-flop synchronizers. A word is read only
 # after the pointer that shows it has crossed. One core period bounds the
 # skew between pointer bits and lets a word settle before its pointer is seen.
 # None of these paths has a hold check. In shift mode both ends run on
@@ -30,10 +30,12 @@ set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
 # pins that these paths reach are not captured there either.
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_fifo.write_pointer*] -to [get_pins u_fifo.u_write_pointer_sync.stage*/D]
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_fifo.writer_alive*] -to [get_pins u_fifo.u_writer_alive_sync.stage*/D]
+set_max_delay 941 -ignore_clock_latency -from [get_cells u_fifo.writer_idle*] -to [get_pins u_fifo.u_writer_idle_sync.stage*/D]
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_fifo.overflow_toggle*] -to [get_pins u_fifo.u_overflow_sync.stage*/D]
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_fifo.words*] -to [get_pins u_fifo.sample*/D]
 set_false_path -hold -from [get_cells u_fifo.write_pointer*] -to [get_pins u_fifo.u_write_pointer_sync.stage*/D]
 set_false_path -hold -from [get_cells u_fifo.writer_alive*] -to [get_pins u_fifo.u_writer_alive_sync.stage*/D]
+set_false_path -hold -from [get_cells u_fifo.writer_idle*] -to [get_pins u_fifo.u_writer_idle_sync.stage*/D]
 set_false_path -hold -from [get_cells u_fifo.overflow_toggle*] -to [get_pins u_fifo.u_overflow_sync.stage*/D]
 set_false_path -hold -from [get_cells u_fifo.words*] -to [get_pins u_fifo.sample*/D]
 

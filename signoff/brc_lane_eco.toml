@@ -84,8 +84,8 @@ reason = "FIFO pointers in Gray code, one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.writer_alive*", "u_fifo.reader_run*", "u_fifo.overflow_toggle*"]
-reason = "run flags of the reset handshake and the overflow toggle, each held for many cycles"
+from = ["u_fifo.writer_alive*", "u_fifo.writer_idle*", "u_fifo.reader_run*", "u_fifo.overflow_toggle*"]
+reason = "run and idle flags of the reset handshake and the overflow toggle, each held for many cycles"
 
 [[crossing]]
 scheme = "qualified"
