@@ -734,8 +734,10 @@ Where rows P1 to P13 stand on the grade's final layout (runs 30 and 32):
        workload, under 13.5 and 212 mW (runs 30 and 35). At the grade's clock the
        SRAMs would draw 8.46 mW more, which the limit does not count.
    * - P10
-     - Recorded in *Wetaskiwin-BRC interface*, section *Reset behaviour*,
-       and in the release notes. The workaround is not tried.
+     - Done in release 1.4. Both grades build the mended FIFO from
+       ``rtl/``, and the bench's ``adc_reset`` and ``core_reset`` runs fail
+       on the FIFO without the mend at both periods and pass with it
+       (run 38).
    * - P11
      - Done. The plan gives chain 7 of the grade's lane (163 flops) and the
        latency the patch keeps, the interface gives the new flag, and the
@@ -745,11 +747,11 @@ Where rows P1 to P13 stand on the grade's final layout (runs 30 and 32):
    * - P13
      - Done. Runs 30, 32, 34 and 35 have their records.
 
-Weaknesses of the locked bench
-------------------------------
+Weaknesses of the bench
+-----------------------
 
-The bench is locked for release 1.3, so these stay as they are and are
-listed here.
+The bench was locked up to release 1.3. From release 1.4 it may take new
+checks, and B2 is mended there; B1 stays as listed.
 
 .. list-table::
    :header-rows: 1
@@ -782,6 +784,8 @@ listed here.
      - Once the bench may change, the ``adc_reset`` run repeats its
        underflow cases at several phases of each lane's ADC clock, pointer
        zero among them.
-     - The bench at 800 ps: ``make check-bench-grade`` passes the grade's
-       sources, and release 1.2's sources failed ``adc_reset`` there in
-       run 30.
+     - Mended in release 1.4. The ``adc_reset`` run holds each lane's ADC
+       clock with the write pointer at 0, 15 and 0 again, at three phases
+       a third of a core period apart, and the ``core_reset`` run ends with
+       a core reset while lane 0's clock stands at pointer zero. Both fail
+       on the FIFO without the mend at 941 and 800 ps (run 38).

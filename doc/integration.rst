@@ -609,7 +609,7 @@ and may change only while every clock is stopped. A scan test runs as follows:
 1. Stop ``core_clk`` and the eight ``adc_clk`` pins, then raise
    ``scan_mode``.
 2. Raise ``scan_en`` and shift the 72 chains with ``scan_clk``. The lanes'
-   chains hold 284 or 285 flops (chains 0 to 6) and 162 flops (chain 7), the
+   chains hold 284 or 285 flops (chains 0 to 6) and 163 flops (chain 7), the
    top's own eight chains 760 or 761, so 761 shift cycles load every chain.
 3. Lower ``scan_en`` for the capture cycles and raise it again to unload.
    The flow's constraints let ``scan_en`` change from the mean ``scan_clk``
@@ -1468,8 +1468,8 @@ What differs from the standard grade
        obstructions
    * - scan
      - 72 chains, the lanes' chains 0 to 6 of 284 or 285 flops and chain 7
-       of 162, the top's own of 760 or 761
-     - the same chains, with 163 flops on the lanes' chain 7
+       of 163, the top's own of 760 or 761
+     - the same chains
    * - hand-off
      - ``build/handoff``, ``handoff/``, ``flow/handoff/references.tsv``
      - ``build/handoff/1g25``, ``handoff/1g25``,

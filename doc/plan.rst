@@ -550,8 +550,7 @@ Scan flops are swapped in after the floorplan and the chains are stitched by
 location after global placement. A chain holds at most 1,000 flops, stays
 within one clock tree and never ends on a synchronizer's first stage. Each
 lane has eight chains on its own scan ports: chains 0 to 6 on the core clock
-(284 or 285 flops each) and chain 7 on the ADC clock (162 flops, 163 in the
-1.25 GHz grade, whose FIFO has one more register on the ADC clock). The top
+(284 or 285 flops each) and chain 7 on the ADC clock (163 flops). The top
 passes the lanes' chains straight to ``scan_in[63:0]`` and
 ``scan_out[63:0]`` and stitches its own flops into eight chains on bits 71
 to 64 (760 or 761 flops each).
