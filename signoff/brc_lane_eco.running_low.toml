@@ -4,5 +4,5 @@
 [frozen]
 start = "build/brc_lane/final/brc_lane.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["_34192_"]
-reason = "the change list removes the inverter _34192_ that gave sts_running its polarity"
+except = ["_34103_"]
+reason = "the change list removes the inverter _34103_ that gave sts_running its polarity"

@@ -4,11 +4,11 @@
 # port through a new buffer in place of the inverter that gave Q.
 
 kind functional
-expect _34192_ A _02151_
-expect _34192_ Y net732
-expect output731 Y sts_running
+expect _34103_ A _02154_
+expect _34103_ Y net716
+expect output715 Y sts_running
 
-remove _34192_
-add eco_running_buffer BUFx2_ASAP7_75t_L near output731
-connect eco_running_buffer A _02151_
-connect eco_running_buffer Y net732
+remove _34103_
+add eco_running_buffer BUFx2_ASAP7_75t_L near output715
+connect eco_running_buffer A _02154_
+connect eco_running_buffer Y net716

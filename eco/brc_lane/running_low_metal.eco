@@ -5,14 +5,14 @@
 # cluster's low tie.
 
 kind metal
-expect output731 A net732
-expect output731 Y sts_running
+expect output715 A net716
+expect output715 Y sts_running
 expect spare_16_inv_x1 A spare_16_low
 expect spare_16_inv_x1 Y -
 
 net eco_running_low
 disconnect spare_16_inv_x1 A
-connect spare_16_inv_x1 A net732
+connect spare_16_inv_x1 A net716
 connect spare_16_inv_x1 Y eco_running_low
-disconnect output731 A
-connect output731 A eco_running_low
+disconnect output715 A
+connect output715 A eco_running_low

@@ -1,10 +1,11 @@
-# The functional change as written for the lane before its spare cells,
-# whose port buffers had other names. The stage must refuse it.
+# The functional change as written for a lane whose port buffers had other
+# names, with sts_running on output714, which here drives sts_overflow. The
+# stage must refuse it.
 
 kind functional
-expect output730 Y sts_running
+expect output714 Y sts_running
 
-remove _34192_
-add eco_running_buffer BUFx2_ASAP7_75t_L near output730
-connect eco_running_buffer A _02151_
-connect eco_running_buffer Y net731
+remove _34103_
+add eco_running_buffer BUFx2_ASAP7_75t_L near output714
+connect eco_running_buffer A _02154_
+connect eco_running_buffer Y net715
