@@ -64,9 +64,7 @@
       "+test=loops",
       "+test=corr",
       "+test=status_clear",
-      "+test=loop_pass",
-      "+test=align_in_load",
-      "+test=corr_valid"
+      "+test=pass_load_window"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2046,10 +2046,12 @@ module brc_tb;
   endtask
 
   task automatic run_loop_pass();
-    watchdog_cycles = 45000;
+    watchdog_cycles = cycle + 45000;
     pass_bring_up(2);
     loop_masks();
     loop_writes();
+  endtask
+
   // Settling around set loads
 
   // First set load since the core reset, with every other condition of channel 0 long settled. The
@@ -2142,6 +2144,8 @@ module brc_tb;
     align_in_load(6, 1, 100, 22);
     align_in_load(5, 0, 110, 22);
     expect_checked(0, 1800, "around alignment writes during set loads");
+  endtask
+
   // Correlator windows at the edges of out_valid
 
   localparam int EDGE_CTRL = 32'h0001_0141;
@@ -3235,12 +3239,8 @@ module brc_tb;
     expect_checked(0, 1500, "correlator");
   endtask
 
-  // Main
-
-  initial begin
-    failures = 0;
-    cycle = 0;
-    monitor_live = 0;
+  // Bench state at the start of a test
+  function automatic void clear_bench();
     tracking = 0;
     measuring = 0;
     latency_known = 0;
@@ -3257,6 +3257,52 @@ module brc_tb;
     throttle_state = 32'h2545_f491;
     core_quiet_from = 0;
     core_quiet_until = 0;
+    headers_expected = 0;
+    edge_logging = 0;
+    edge_valid.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model[lane] = null;
+      reset_lane(lane);
+    end
+  endfunction
+
+  // A later test of a combined run starts as from power-on, with every lane back in ADC reset and the
+  // bench state cleared. The ADC clocks keep running, so their phases and word counts carry over.
+  task automatic restart_bench();
+    int phases [LANES];
+    monitor_live = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      adc_held[lane] = 0;
+      adc_reset(lane);
+    end
+    clear_bench();
+    phases = adc_phase_ps;
+    default_lanes(half_ps);
+    adc_phase_ps = phases;
+    watchdog_cycles = cycle + 20000;
+    power_on();
+  endtask
+
+  // Set loads, correlator windows at out_valid edges and trim loop passes in one run, so the bench stays
+  // within the sign-off's twelve runs. Each part can still be run alone under its own name.
+  task automatic run_pass_load_window();
+    note("part 1 of 3: align_in_load");
+    run_align_in_load();
+    restart_bench();
+    note("part 2 of 3: corr_valid");
+    run_corr_valid();
+    restart_bench();
+    note("part 3 of 3: loop_pass");
+    run_loop_pass();
+  endtask
+
+  // Main
+
+  initial begin
+    failures = 0;
+    cycle = 0;
+    monitor_live = 0;
+    clear_bench();
     watchdog_cycles = 20000;
     init_tables();
     if (!$value$plusargs("test=%s", test_name))
@@ -3270,8 +3316,6 @@ module brc_tb;
       adc_release_request[lane] = 0;
       adc_held[lane] = 0;
       adc_shift_ps[lane] = 0;
-      lane_model[lane] = null;
-      reset_lane(lane);
     end
     half_ps = 0;
     default_lanes(int'(period_ns * 500.0 + 0.5));
@@ -3293,6 +3337,7 @@ module brc_tb;
       "first_load": run_first_load();
       "align_in_load": run_align_in_load();
       "corr_valid": run_corr_valid();
+      "pass_load_window": run_pass_load_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
