@@ -81,4 +81,4 @@ lappend clock_offsets [dict create \
   sinks {u_trim_loop.partial} \
   slow 40 \
   fast 22 \
-  reason {The path into the multiplier's accumulator forms the difference to the reference, negates it on the last step and adds it in one cycle, while the path out is one 29-bit add with saturation.}]
+  reason {The path into the multiplier's partial sum adds the registered operand where partial_low[0] is set, subtracts it instead on the last step and shifts the sum right by one, while the path out is one 29-bit add with saturation.}]
