@@ -452,11 +452,19 @@ freeze: a bounding box of 327.024 x 291.6 um (95,360 um2) less the notch of
 155.52 x 153.36 um at the southeast corner, an L of 71,510 um2, and a lane of
 75.492 x 60.750 um.
 
-Since the freeze the RTL has changed once, for release 1.1 (commit
-``51512f1``): each SRAM port is clocked through a clock gate of its own. The
+Since the freeze the RTL has changed twice. For release 1.1 (commit
+``51512f1``) each SRAM port is clocked through a clock gate of its own. The
 reasons are the power report of run 21, where the SRAMs' clock pins drew
 62.8 mW of the top's 220.5 mW whatever the ports did, and the IR margin of
-0.04 points on VDD that release 1.0 left. The lane's RTL did not change.
+0.04 points on VDD that release 1.0 left. The lane's RTL did not change
+then. For release 1.4 (run 38) the sources take in release 1.2's status
+clear and the lane FIFO's restart, and mend six faults at the top's ports,
+each shown by a bench run that fails without its mend: ``out_valid`` at the
+first set load after a core reset (``brc_status``), an alignment write while
+a set load waits (``brc_coef_loader``), the correlator's window judged a
+cycle late (``brc_corr``), the trim loop's masks read during a pass and its
+updates written over host writes (``brc_trim_loop``, ``brc_cfg``), and a
+lane that restarts on a stale ADC word (``brc_adc_fifo``).
 
 Clocks
 ------
