@@ -28,6 +28,12 @@ set signal_wire_layers {M2 M3 M4 M5}
 set clock_wire_layers {M4 M5}
 set tree_wire_layers {M5}
 
+# Floorplan
+# The core's size in um, frozen with the die outline of 75.492 x 60.750 um,
+# so that a change of the netlist leaves the lane's outline and the top's
+# array as they are
+set core_size {73.332 58.590}
+
 # Placement
 set placement_density 0.68
 set spare_share 0.01
