@@ -5,10 +5,10 @@
 
 kind functional
 expect _34103_ A _02154_
-expect _34103_ Y net716
-expect output715 Y sts_running
+expect _34103_ Y net750
+expect output749 Y sts_running
 
 remove _34103_
-add eco_running_buffer BUFx2_ASAP7_75t_L near output715
+add eco_running_buffer BUFx2_ASAP7_75t_L near output749
 connect eco_running_buffer A _02154_
-connect eco_running_buffer Y net716
+connect eco_running_buffer Y net750

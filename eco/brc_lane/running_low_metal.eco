@@ -5,14 +5,14 @@
 # cluster's low tie.
 
 kind metal
-expect output715 A net716
-expect output715 Y sts_running
+expect output749 A net750
+expect output749 Y sts_running
 expect spare_16_inv_x1 A spare_16_low
 expect spare_16_inv_x1 Y -
 
 net eco_running_low
 disconnect spare_16_inv_x1 A
-connect spare_16_inv_x1 A net716
+connect spare_16_inv_x1 A net750
 connect spare_16_inv_x1 Y eco_running_low
-disconnect output715 A
-connect output715 A eco_running_low
+disconnect output749 A
+connect output749 A eco_running_low
