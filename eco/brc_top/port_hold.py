@@ -48,8 +48,8 @@ def main():
     parser.add_argument("--cell", required=True, help="master of the delay cell")
     parser.add_argument("--prefix", default="eco_hold")
     parser.add_argument("--comment", action="append", default=[], help="comment line at the head of the list")
-    parser.add_argument("--repair-hold", metavar="MODE:PS",
-                        help="end the list with a hold repair in MODE to PS of margin, after the delay cells")
+    parser.add_argument("--repair", metavar="CHECK:MODE:PS",
+                        help="end the list with a setup or hold repair in MODE to PS of margin, after the delay cells")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -99,11 +99,11 @@ def main():
             f"connect {buffer} A {net_name}",
             "",
         ]
-    if args.repair_hold:
-        mode, _, margin = args.repair_hold.partition(":")
-        if mode not in ("func", "shift") or not margin.replace(".", "", 1).isdigit():
-            sys.exit(f"port hold: --repair-hold takes MODE:PS, such as func:5, not {args.repair_hold}")
-        lines += [f"repair hold {mode} margin {margin}", ""]
+    if args.repair:
+        check, mode, margin = (args.repair.split(":") + ["", ""])[:3]
+        if check not in ("setup", "hold") or mode not in ("func", "shift") or not margin.replace(".", "", 1).isdigit():
+            sys.exit(f"port hold: --repair takes CHECK:MODE:PS, such as setup:func:2, not {args.repair}")
+        lines += [f"repair {check} {mode} margin {margin}", ""]
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines))
     print(f"port hold: {len(chosen)} ports, {args.output}")
