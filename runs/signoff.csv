@@ -1,19 +1,19 @@
 name,figure,value
 brc_lane,bench_latency_cycles,18
 brc_lane,bench_samples_per_cycle,2
-brc_lane,cell_area_um2,2733.04
+brc_lane,cell_area_um2,2691.13
 brc_lane,core_area_um2,4296.52
 brc_lane,die_area_um2,4586.14
-brc_lane,excepted_endpoints,100
-brc_lane,exceptions,21
-brc_lane,hold_slack_ns,0.006249
+brc_lane,excepted_endpoints,104
+brc_lane,exceptions,23
+brc_lane,hold_slack_ns,0.012811
 brc_lane,max_delays_ns,1.317
 brc_lane,period_ns,0.94117
-brc_lane,power_mw,10.8874
-brc_lane,setup_slack_ns,0.040247
-brc_lane,synth_cells,17139
-brc_lane,timed_endpoints,8703
-brc_lane,wire_length_um,68567.4
+brc_lane,power_mw,10.7317
+brc_lane,setup_slack_ns,0.017025
+brc_lane,synth_cells,17077
+brc_lane,timed_endpoints,8715
+brc_lane,wire_length_um,67575.7
 brc_lane_1g25,bench_latency_cycles,18
 brc_lane_1g25,bench_samples_per_cycle,2
 brc_lane_1g25,cell_area_um2,2759.09
@@ -31,19 +31,19 @@ brc_lane_1g25,timed_endpoints,8715
 brc_lane_1g25,wire_length_um,70498.3
 brc_top,bench_latency_cycles,18
 brc_top,bench_samples_per_cycle,2
-brc_top,cell_area_um2,7190.62
+brc_top,cell_area_um2,7253.7
 brc_top,core_area_um2,71708.1
 brc_top,die_area_um2,95360.2
 brc_top,excepted_endpoints,212
 brc_top,exceptions,9
-brc_top,hold_slack_ns,0.010713
+brc_top,hold_slack_ns,0.014517
 brc_top,max_delays_ns,0.565
 brc_top,period_ns,0.94117
-brc_top,power_mw,181.062
-brc_top,setup_slack_ns,0.035826
-brc_top,synth_cells,27518
-brc_top,timed_endpoints,30274
-brc_top,wire_length_um,628299
+brc_top,power_mw,179.928
+brc_top,setup_slack_ns,0.0277
+brc_top,synth_cells,27401
+brc_top,timed_endpoints,30394
+brc_top,wire_length_um,630593
 brc_top_1g25,bench_latency_cycles,18
 brc_top_1g25,bench_samples_per_cycle,2
 brc_top_1g25,cell_area_um2,7269.85

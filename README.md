@@ -13,25 +13,18 @@ ASAP7 and the core clock 1.0625 GHz.
 
 ![routed top](runs/brc_top.png)
 
-**Status: release 1.3, two grades, each signed off.** Release 1.3 holds
-the standard grade at 1.0625 GHz, which is release 1.2 unchanged, and the
-new 1.25 GHz grade (section *Speed grades*), with `core_clk` at 800 ps and
-the function and port cycles of release 1.2. The grade's lane passed its
-whole sign-off with the record in run 30 and its top in run 35, in both
-modes at the slow, typical and fast corners, with `period_ns` at 0.8, and
-the project's checks pass on both on the sign-off's extraction (run 35). The grade needed one RTL patch, a fix of the
-lane FIFO's restart that the locked bench asks for at 800 ps; the standard
-grade carries the same fault, which the bench does not reach at its own
-clock (*Wetaskiwin-BRC interface*, section *Reset behaviour*). Release 1.2
-is release 1.1's routed top after a metal-only ECO (runs 27 and 28): a host
-write to `STATUS` with bit 0 set clears the count of dropped headers, and
-`ID` reads 0x4252_4302, whose bits 7:0 give the revision (*Wetaskiwin-BRC
-interface*, sections *Address map* and *Register timing*). Nothing is
-pending in `signoff/pending`. Release 1.3 is built from `b0dd6fe`. Its clean
-clone (run 37) rebuilt every layout byte for byte, ended `make signoff`
-with exit 0 with every record equal, passed `signoff run --release` at
-all five configurations of both grades and wrote the hand-off (release
-note, section *Release 1.3*).
+**Status: release 1.4 in progress, the tops not yet signed off.** The
+sources mend six faults at the top's ports and take in release 1.2's status
+clear and the lane FIFO's restart (*Wetaskiwin-BRC plan*, section *Die
+outline and RTL freeze*), so both levels of both grades were laid out
+afresh in run 38. Both lanes passed their whole sign-off with the record
+in run 38 (`brc_lane` setup +17.0 ps, hold +12.8 ps, 10.73 mW;
+`brc_lane_1g25` setup +18.5 ps, hold +9.2 ps, 13.35 mW). The new tops'
+sign-offs had not finished when the run stopped, so neither top is signed
+off, and the project's checks have run on the tops only as flat timing on
+the flow's parasitics. The figures of the targets table below are those of
+release 1.3 until the tops are signed off. Release 1.3 is built from
+`b0dd6fe`.
 
 ### Releases
 
@@ -117,20 +110,16 @@ make ci          # the test command: the model's self-test, the bench with its i
                  # the bench and mutants in sign-off, the lane's flow with its equivalence proof,
                  # early sign-off of both levels, and the checks with their self-test
 make lane top    # both levels to GDS
-make signoff     # both grades side by side from a clean build: the standard grade's levels to GDS, the
-                 # top's ECO, the hand-off's text views, the sign-off command on the lane, the released
-                 # top and the ECO'd top, the project's checks and the IR run on the ECO'd top, and the GDS
-                 # layer comparison of the two tops; and the 1.25 GHz grade's levels, sign-offs and checks
+make signoff     # both grades side by side from a clean build: each grade's levels to GDS, the
+                 # hand-off's text views, the sign-off command on the lane and the top, the project's
+                 # checks, and the routed top's own IR run
 make handoff     # build/handoff for the chip: layouts, netlists, parasitics by corner, the lane's views,
                  # constraints and timing by mode and corner, offsets and supply, with checksums, and the
                  # same of the 1.25 GHz grade in build/handoff/1g25 from its own layouts and sign-offs
 make handoff-views  # copies the hand-off's text views into handoff/ and handoff/1g25/
 make handoff-references  # the registers that the hand-off's port budgets count from, taken afresh after a new layout
 make handoff-selftest  # the hand-off's timing seen to stop on a reference register far from the mean
-make lane-eco-demo  # the ECO stage on a copy of the routed lane, and the failures it must show
-make top-eco     # release 1.2: the change list on a copy of the released top, its final layout, GDS and proof
-make signoff-top-eco  # the ECO'd top's spares report, failing cases, picture and whole sign-off
-make check-routed CHECK_TOP=eco  # the project's checks on the ECO'd top
+make check-routed   # the project's checks on the standard grade's routed lane and top
 make GRADE=1g25 lane top         # the 1.25 GHz grade's levels to GDS
 make GRADE=1g25 signoff-lane signoff-top  # the sign-off command on the 1.25 GHz grade's lane and top
 make GRADE=1g25 check-routed     # the project's checks on the 1.25 GHz grade's routed lane and top
@@ -155,18 +144,16 @@ reference model's self-test, the bench's runs with assertions on internal
 states that the ports cannot show, each SRAM port's gated clock among them (`make check-bench`), and the proof that
 the lane's crossing exceptions are false in shift mode, where both ends run
 on the scan clock (each endpoint a scan flop whose SE follows `scan_en`).
-For an ECO they add the worst paths that pass through a net that the change
-touched (`make check-eco-paths`) and a layer-by-layer comparison of the two
-GDS files (`make check-gds-layers`), which passes only when metal and via
-layers alone differ.
+For an ECO they give the worst paths that pass through a net that the
+change touched (`make check-eco-paths ECO_NETS=...`) and a layer-by-layer
+comparison of two GDS files (`make check-gds-layers GDS_LAYERS_BEFORE=...
+GDS_LAYERS_AFTER=...`), which passes only when metal and via layers alone
+differ.
 
-The reset-output simulation runs the function of the top that is checked.
-The released top runs the RTL of release 1.1, whose `ID` reads revision 1
-and which drops a write of `STATUS`. The ECO'd top runs the patched sources
-of release 1.2 and its gate netlists, and a write of 1 to `STATUS` must
-clear the two headers that the run drops, with `ID` at 0x4252_4302. The
-netlist runs leave `scan_out` unjudged, since each chain ends on a data
-register that no reset clears.
+The reset-output simulation runs the RTL and the routed gate netlists. A
+write of 1 to `STATUS` must clear the two headers that the run drops, with
+`ID` at 0x4252_4302. The netlist runs leave `scan_out` unjudged, since each
+chain ends on a data register that no reset clears.
 
 ### Checks of the 1.25 GHz grade
 
@@ -178,8 +165,7 @@ netlists and parasitics are those of the grade's sign-off runs
 are of the same layout and hold the extraction of both corners, and the
 flow's final stage stands in until then.
 The results go to `build/checks2/1g25/` and `build/checks/1g25/offsets/`.
-The grade has the function of release 1.2, so its reset outputs run as the
-ECO'd top's do. The grade's call adds these checks:
+The grade's call adds these checks:
 
 | check | what it judges |
 |---|---|
@@ -212,27 +198,23 @@ not allow for.
 
 The block comes in two grades of the same design: the standard grade at
 1.0625 GHz and the 1.25 GHz grade, with `core_clk` at 800 ps and the ADC
-clocks at 1600 ps. The grade has the function and every port cycle of
-release 1.2, the standard grade's outline, floorplan, pin order, SRAMs,
+clocks at 1600 ps. The grade has the sources, function and every port cycle
+of the standard grade, its outline, floorplan, pin order, SRAMs,
 bumps and supply grid, and its own constraints in `constraints/1g25/`, in
 which every absolute budget keeps its value (*Wetaskiwin-BRC plan*, section
 *Speed grade 1.25 GHz*). Make builds a grade with `GRADE=1g25`:
 
 | item | standard grade | 1.25 GHz grade |
 |---|---|---|
-| build folders | `build/brc_lane`, `build/brc_top`, `build/brc_top_eco` | `build/brc_lane_1g25`, `build/brc_top_1g25` |
-| sources | `rtl/`, `tb/`; release 1.2 adds `eco/brc_top/status_clear.patch` | release 1.2's, with `grades/1g25/*.patch`, in `build/source_1g25` (`make grade-source`) |
-| synthesis | own | the lane's with the standard grade's settings and constraints; the top's is release 1.2's |
+| build folders | `build/brc_lane`, `build/brc_top` | `build/brc_lane_1g25`, `build/brc_top_1g25` |
+| sources | `rtl/`, `tb/` | the same |
+| synthesis | own | the lane's with the standard grade's settings and constraints; the top's is the standard grade's |
 | settings | `flow/*/setup.tcl` | the same, then `flow/*/grade_1g25.tcl` |
 | extra stages | none | SLVT after placement and on the routed layout (`flow/grades/slvt.tcl`) |
-| sign-off | `signoff/brc_lane.toml`, `signoff/brc_top.toml`, `signoff/brc_top_eco.toml` | `signoff/brc_lane_1g25.toml`, `signoff/brc_top_1g25.toml` |
+| sign-off | `signoff/brc_lane.toml`, `signoff/brc_top.toml` | `signoff/brc_lane_1g25.toml`, `signoff/brc_top_1g25.toml` |
 | hand-off views | `handoff/` | `handoff/1g25/` |
 
-The grade's one patch, `grades/1g25/fifo_restart.patch`, makes a lane's
-FIFO restart after an underflow only once its writer has seen the stop. The
-locked bench fails release 1.2's sources without it at 800 ps, and the
-standard grade carries the same fault (*Wetaskiwin-BRC interface*, section
-*Reset behaviour*). The SLVT stage swaps the cells on the paths below a
+The SLVT stage swaps the cells on the paths below a
 setup margin to their SLVT twins, which have the same footprint, and the
 stock repair stays barred from SLVT. The grade's lane inserts 160 ps of
 clock from its pins, the top's core multiplexer takes the scan clock from
@@ -257,17 +239,19 @@ front of them until each memory is within 8 ps of its schedule, or as near as
 a stage allows. The joined list is `build/brc_top/eco.list`. The lane's
 released flow has no ECO stage.
 
-Release 1.2 is an ECO of the released top in metal alone. Its RTL and bench
-change is `eco/brc_top/status_clear.patch`, which make applies to a copy of
-`rtl/` and `tb/` in `build/brc_top_eco/source/`, and its change list is
-`eco/brc_top/status_clear.eco`, which expects every pin that it rewires as
-the released top has it. `make top-eco` runs the list on a copy of the
-released final database, then the final stage, the GDS merge and the
-equivalence check against the synthesis of the patched sources. Its
-sign-off is `signoff/brc_top_eco.toml`, which takes the top's locked
-limits and the change's own file, `signoff/brc_top_eco.status_clear.toml`,
-with the `[frozen]` table. The hand-off carries the ECO'd top, and its
-spares list leaves out the spares that the change wired.
+Release 1.2 was an ECO of release 1.1's routed top in metal alone. Its RTL
+and bench change, `eco/brc_top/status_clear.patch`, is part of `rtl/` and
+`tb/` from release 1.4 on, and both levels of both grades are laid out
+afresh from these sources, so the build and CI no longer run the ECO. Its
+files stay in the tree and run at commit `b0dd6fe`, the build commit of
+release 1.3, where `make top-eco` and `make signoff-top-eco` take them:
+the change list `eco/brc_top/status_clear.eco`, the make include
+`flow/brc_top_eco.mk`, the sign-off configurations
+`signoff/brc_top_eco.toml` and `signoff/brc_top_eco.status_clear.toml`
+(with its `[frozen]` table) and the design file `designs/brc_top_eco.json`.
+The 1.25 GHz grade's patch `grades/1g25/fifo_restart.patch`, a lane FIFO
+restart that is now in `rtl/brc_adc_fifo.sv`, likewise applies at
+`b0dd6fe` alone.
 
 A change list holds one statement a line, and `#` starts a comment. The
 first statement gives the kind of change.
