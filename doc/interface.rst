@@ -568,7 +568,7 @@ after it however long the other conditions have held.
 
 After a write of ``LN_ALIGN``, ``LN_NCO_STEP`` or ``LN_NCO_PHASE`` whose data
 word is accepted in cycle a, ``out_valid`` of the channel is 0 from cycle
-a + 3 and rises in cycle a + 193 at the earliest. Set loads and gain
+a + 2 and rises in cycle a + 193 at the earliest. Set loads and gain
 changes leave ``out_valid`` high, because both lanes switch on the same
 output sample (below).
 

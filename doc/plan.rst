@@ -285,7 +285,7 @@ cycles of a window are those in which the channel's output register holds
 its pairs. A window is discarded, and repeated for the same channel and
 tone, when in any of its cycles the channel's ``out_valid`` is 0, or when
 either lane got ``coef_load`` or ``trim_load`` in any of the 192 cycles
-before its first one, since a load reaches the aligned samples up to about
+before its first one or during the window, since a load reaches the aligned samples up to about
 150 cycles later. A window is also
 discarded when the filling bank cannot take its sums. A set is complete when
 every enabled window has been written. With no channel or no tone enabled,
