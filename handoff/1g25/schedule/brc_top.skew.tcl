@@ -81,4 +81,4 @@ lappend clock_offsets [dict create \
   sinks {u_trim_loop.partial} \
   slow 40 \
   fast 22 \
-  reason {The path into the multiplier's partial sum adds the registered operand where partial_low[0] is set, subtracts it instead on the last step and shifts the sum right by one, while the path out is one 29-bit add with saturation.}]
+  reason {The path into the multiplier's partial sum adds the registered operand where partial_low[0] is set, subtracts it instead on the last step and shifts the sum right by one. The paths out are the 37-bit add or subtract of the product (result) into cross_sum, and the limit of result >>> 24 to 18 bits into update_step.}]
