@@ -610,7 +610,7 @@ and may change only while every clock is stopped. A scan test runs as follows:
    ``scan_mode``.
 2. Raise ``scan_en`` and shift the 72 chains with ``scan_clk``. The lanes'
    chains hold 284 or 285 flops (chains 0 to 6) and 163 flops (chain 7), the
-   top's own eight chains 760 or 761, so 761 shift cycles load every chain.
+   top's own eight chains 763 or 764, so 764 shift cycles load every chain.
 3. Lower ``scan_en`` for the capture cycles and raise it again to unload.
    The flow's constraints let ``scan_en`` change from the mean ``scan_clk``
    arrival at the registers to 4 ns after it. It reaches the top's scan
@@ -1468,7 +1468,7 @@ What differs from the standard grade
        obstructions
    * - scan
      - 72 chains, the lanes' chains 0 to 6 of 284 or 285 flops and chain 7
-       of 163, the top's own of 760 or 761
+       of 163, the top's own of 763 or 764
      - the same chains
    * - hand-off
      - ``build/handoff``, ``handoff/``, ``flow/handoff/references.tsv``

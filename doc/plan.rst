@@ -561,7 +561,7 @@ lane has eight chains on its own scan ports: chains 0 to 6 on the core clock
 (284 or 285 flops each) and chain 7 on the ADC clock (163 flops). The top
 passes the lanes' chains straight to ``scan_in[63:0]`` and
 ``scan_out[63:0]`` and stitches its own flops into eight chains on bits 71
-to 64 (760 or 761 flops each).
+to 64 (763 or 764 flops each).
 
 The flow's constraints leave ``scan_en`` and ``scan_mode`` free, because a
 clock gate whose test enable is held at 1 passes no edge in the timer and its
