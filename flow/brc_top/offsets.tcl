@@ -14,9 +14,11 @@ set block [ord::get_db_block]
 
 # The clock stage aims each memory's taps on estimated wires, and the routed
 # tree comes out up to 20 ps off them. A memory further off its schedule
-# than this takes a change, if the change brings it nearer. A grade's
-# settings may give another tolerance.
-set aim [expr {[info exists offset_aim] ? $offset_aim : 8.0}]
+# than this takes a change, if the change brings it nearer. A delay stage
+# came out at about 18 ps at the slow corner on the routed top of run 38, so
+# a memory within 12 ps is left as it is. A grade's settings may give
+# another tolerance.
+set aim [expr {[info exists offset_aim] ? $offset_aim : 12.0}]
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]

@@ -14,7 +14,7 @@
 # measured at the pin, so the gate counts in the tap. The skew buffers' gates
 # hang on a branch of their own, whose long wire hardly shortens at the fast
 # corner. Their fast offsets come out at about 0.47 times the slow ones, not
-# 0.63, and so 14 to 15 ps later than scheduled, which the hold of their
+# 0.63, so they are scheduled at -33 ps there, which the hold of their
 # inputs still covers (table below). The offsets stage after routing sets
 # the delay stages in front of each memory's gates on the extracted wires.
 #
@@ -55,13 +55,13 @@ set clock_offsets {}
 lappend clock_offsets [dict create \
   sinks {u_align*.u_skew_ram_*.u_macro/rclk} \
   slow -70 \
-  fast -44 \
+  fast -33 \
   reason {The read, the half-word select and the two-band sum close in one cycle into the output register after the macro's 218 ps read, and the read address and enable need the macro's hold.}]
 
 lappend clock_offsets [dict create \
   sinks {u_align*.u_skew_ram_*.u_macro/wclk} \
   slow -70 \
-  fast -44 \
+  fast -33 \
   reason {The write word, address and enable need the macro's hold.}]
 
 # Coefficient memories
