@@ -3,6 +3,9 @@
 The cell is placed at the port's buffer, or with --near-driver at the cell that drives the
 buffer's input, where the legalizer finds room away from the crowded rows at the pins.
 
+With --input-buffer, each named input port whose net reaches logic beside its buffer gets that
+logic moved behind the buffer, so that every load of the port sees the buffer.
+
 The list is written from the routed netlist that the ECO stage starts from, and each change
 begins with an expect statement, so that it stops on any other database.
 """
@@ -38,6 +41,29 @@ def net_drivers(netlist):
     return found
 
 
+def input_loads(netlist, port):
+    """Each input pin on a port's net, as (instance, master, pin)."""
+    loads = []
+    for master, instance, pins in CELL.findall(netlist):
+        for pin, net in PIN.findall(pins):
+            if net == port and pin not in ("Y", "Q", "QN", "CON", "SN"):
+                loads.append((instance, master, pin))
+    return loads
+
+
+def bit_names(netlist, direction):
+    """The bit names of the ports of one direction."""
+    names_found = set()
+    for width, names in re.findall(rf"^\s*{direction}\s+(\[\d+:\d+\]\s*)?([^;]+);", netlist, re.M):
+        for name in (word.strip() for word in names.split(",")):
+            if width:
+                high, low = map(int, re.findall(r"\d+", width))
+                names_found.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+            else:
+                names_found.add(name)
+    return names_found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -48,6 +74,8 @@ def main():
     parser.add_argument("--cell", required=True, help="master of the delay cell")
     parser.add_argument("--prefix", default="eco_hold")
     parser.add_argument("--comment", action="append", default=[], help="comment line at the head of the list")
+    parser.add_argument("--input-buffer", action="append", default=[],
+                        help="pattern of input ports whose other loads are moved behind the port's buffer")
     parser.add_argument("--repair", metavar="CHECK:MODE:PS",
                         help="end the list with a setup or hold repair in MODE to PS of margin, after the delay cells")
     parser.add_argument("--output", required=True)
@@ -55,14 +83,7 @@ def main():
 
     with open(args.netlist) as stream:
         netlist = stream.read()
-    outputs = set()
-    for width, names in re.findall(r"^\s*output\s+(\[\d+:\d+\]\s*)?([^;]+);", netlist, re.M):
-        for name in (word.strip() for word in names.split(",")):
-            if width:
-                high, low = map(int, re.findall(r"\d+", width))
-                outputs.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
-            else:
-                outputs.add(name)
+    outputs = bit_names(netlist, "output")
     patterns = [pattern.replace("[", "[[]") for pattern in args.port]
     chosen = sorted((port for port in outputs if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)),
                     key=lambda port: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", port)])
@@ -99,6 +120,35 @@ def main():
             f"connect {buffer} A {net_name}",
             "",
         ]
+    inputs = bit_names(netlist, "input")
+    input_patterns = [pattern.replace("[", "[[]") for pattern in args.input_buffer]
+    if input_patterns and not any(fnmatch.fnmatchcase(port, pattern) for port in inputs for pattern in input_patterns):
+        sys.exit(f"port hold: no input port matches {' '.join(args.input_buffer)}")
+    moved = 0
+    for port in sorted(port for port in inputs if any(fnmatch.fnmatchcase(port, pattern) for pattern in input_patterns)):
+        # A bus bit's net is written escaped in the netlist
+        net = port if "[" not in port else "\\" + port
+        loads = input_loads(netlist, net)
+        buffers = [load for load in loads if load[1].startswith("BUF") and load[2] == "A"]
+        others = [load for load in loads if load not in buffers]
+        if not others:
+            continue
+        if len(buffers) != 1:
+            sys.exit(f"port hold: {port} reaches logic and {len(buffers)} buffers, not one")
+        buffer = buffers[0][0]
+        buffered = next((connections["Y"] for master, instance, pins in CELL.findall(netlist)
+                         if instance == buffer for connections in [dict(PIN.findall(pins))]), None)
+        if buffered is None:
+            sys.exit(f"port hold: the buffer {buffer} of {port} drives no net")
+        lines.append(f"# {port}: loads behind its buffer {buffer}")
+        for instance, master, pin in others:
+            if instance.startswith("\\"):
+                sys.exit(f"port hold: {port} reaches {instance}, whose escaped name a change list cannot hold")
+            lines += [f"expect {instance} {pin} {net}", f"disconnect {instance} {pin}", f"connect {instance} {pin} {buffered}"]
+            moved += 1
+        lines.append("")
+    if args.input_buffer:
+        print(f"port hold: {moved} input loads moved behind their port's buffer")
     if args.repair:
         check, mode, margin = (args.repair.split(":") + ["", ""])[:3]
         if check not in ("setup", "hold") or mode not in ("func", "shift") or not margin.replace(".", "", 1).isdigit():

@@ -139,10 +139,25 @@ foreach statement $statements {
       # after the stage counts those moves.
       lassign $arguments check - - margin
       puts "eco: $where: $check repair in mode $repair_mode to $margin ps"
+
+      # The ports' nets are held while the repair runs. Left free, a setup
+      # repair can take a load off a port's buffer and hang it on the port
+      # itself, which leaves the port with no buffer in front of its logic.
+      set held_nets {}
+      foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend held_nets $net
+        }
+      }
       if {$check eq "hold"} {
         repair_timing -hold -hold_margin $margin
       } else {
         repair_timing -setup -setup_margin $margin
+      }
+      foreach net $held_nets {
+        $net setDoNotTouch 0
       }
     }
   }
