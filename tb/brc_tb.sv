@@ -2045,11 +2045,72 @@ module brc_tb;
                        names[r], last_moved[r]));
   endtask
 
+  // One pass of the phase loop on each of channels 1 to 3, from a set below and a set above the one that
+  // the lanes were brought up with, the second with the high lane's NCO turned by half a cycle, which
+  // turns the phase term's sign. CH_SET must move one set in the direction of the phase term, and every
+  // channel must step up at least once, since each channel has its own step logic.
+  task automatic loop_steps();
+    int words [2][$];
+    int sets_before;
+    int sets_after;
+    int status;
+    int ctrl;
+    int value;
+    int expected;
+    int ups;
+    int start;
+    longint term;
+    for (int c = 1; c < CHANNELS; c++)
+      channel_set[c] = 20;
+    bring_up(4'b1110, -4, 4);
+    for (int c = 1; c < CHANNELS; c++) begin
+      channel_check[c] = 0;
+      cfg_write(ch_addr(c, CH_LOOP), 2);
+    end
+    cfg_write(LOOP_THRESH, 0);
+    for (int c = 1; c < CHANNELS; c++) begin
+      ctrl = 32'h0001_0081 | (1 << (8 + c));
+      ups = 0;
+      for (int n = 0; n < 2; n++) begin
+        start = n == 0 ? 17 : 23;
+        if (n == 1)
+          write_phase(2 * c + 1, lane_phase[2 * c + 1] + 32'h8000_0000);
+        cfg_write(ch_addr(c, CH_SET), start);
+        wait_cycles(PASS_QUIET);
+        corr_sets(sets_before, status);
+        cfg_write(CORR_CTRL, ctrl);
+        wait_sets(1, 3000, 0);
+        cfg_write(CORR_CTRL, ctrl & ~1);
+        corr_sets(sets_after, status);
+        if (sets_after != sets_before + 1)
+          fail($sformatf("channel %0d from set %0d: the correlator completed %0d sets, one expected", c, start,
+                         sets_after - sets_before));
+        wait_cycles(PASS_QUIET);
+        read_bank(2 * c, 1, words[0]);
+        read_bank(2 * c + 1, 1, words[1]);
+        term = phase_term(words[0][0], words[0][1], words[1][0], words[1][1]);
+        expected = start + (term > 0) - (term < 0);
+        cfg_read(ch_addr(c, CH_SET), value);
+        if ((value & 63) != expected)
+          fail($sformatf("channel %0d from set %0d: CH_SET %0d after a pass of the phase loop, expected %0d from phase term %0d",
+                         c, start, value & 63, expected, term));
+        if (expected > start)
+          ups++;
+        note($sformatf("channel %0d from set %0d: phase term %0d, CH_SET %0d", c, start, term, value & 63));
+      end
+      if (ups == 0)
+        fail($sformatf("channel %0d never stepped up, so its step up was not tested", c));
+    end
+    cfg_write(CORR_CTRL, 0);
+  endtask
+
   task automatic run_loop_pass();
     watchdog_cycles = cycle + 45000;
     pass_bring_up(2);
     loop_masks();
     loop_writes();
+    watchdog_cycles = cycle + 30000;
+    loop_steps();
   endtask
 
   // Settling around set loads
