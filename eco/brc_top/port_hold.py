@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--comment", action="append", default=[], help="comment line at the head of the list")
     parser.add_argument("--input-buffer", action="append", default=[],
                         help="pattern of input ports whose other loads are moved behind the port's buffer")
+    parser.add_argument("--resize", action="append", default=[], metavar="INSTANCE=MASTER",
+                        help="give a cell another master, ahead of the repair")
     parser.add_argument("--repair", metavar="CHECK:MODE:PS",
                         help="end the list with a setup or hold repair in MODE to PS of margin, after the delay cells")
     parser.add_argument("--output", required=True)
@@ -149,6 +151,12 @@ def main():
         lines.append("")
     if args.input_buffer:
         print(f"port hold: {moved} input loads moved behind their port's buffer")
+    for change in args.resize:
+        instance, _, master = change.partition("=")
+        found = next((cell_master for cell_master, cell, pins in CELL.findall(netlist) if cell == instance), None)
+        if not master or found is None:
+            sys.exit(f"port hold: --resize takes INSTANCE=MASTER of a cell in the netlist, not {change}")
+        lines += [f"# {instance}: {found} to {master}", f"resize {instance} {master}", ""]
     if args.repair:
         check, mode, margin = (args.repair.split(":") + ["", ""])[:3]
         if check not in ("setup", "hold") or mode not in ("func", "shift") or not margin.replace(".", "", 1).isdigit():
