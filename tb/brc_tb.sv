@@ -2045,10 +2045,11 @@ module brc_tb;
                        names[r], last_moved[r]));
   endtask
 
-  // One pass of the phase loop on each of channels 1 to 3, from a set below and a set above the one that
-  // the lanes were brought up with, the second with the high lane's NCO turned by half a cycle, which
-  // turns the phase term's sign. CH_SET must move one set in the direction of the phase term, and every
-  // channel must step up at least once, since each channel has its own step logic.
+  // Passes of the phase loop on each of channels 1 to 3, alternately from a set below and a set above
+  // the one that the lanes were brought up with, and with the high lane's NCO turned by half a cycle
+  // between passes, which turns the phase term's sign. The ADC noise of these lanes is off, so that the
+  // sign follows the turn. CH_SET must move one set in the direction of the phase term after each pass,
+  // and every channel must step both up and down within four passes, since each has its own step logic.
   task automatic loop_steps();
     int words [2][$];
     int sets_before;
@@ -2058,10 +2059,14 @@ module brc_tb;
     int value;
     int expected;
     int ups;
+    int downs;
     int start;
     longint term;
-    for (int c = 1; c < CHANNELS; c++)
+    for (int c = 1; c < CHANNELS; c++) begin
       channel_set[c] = 20;
+      noise_amplitude[2 * c] = 0;
+      noise_amplitude[2 * c + 1] = 0;
+    end
     bring_up(4'b1110, -4, 4);
     for (int c = 1; c < CHANNELS; c++) begin
       channel_check[c] = 0;
@@ -2071,9 +2076,10 @@ module brc_tb;
     for (int c = 1; c < CHANNELS; c++) begin
       ctrl = 32'h0001_0081 | (1 << (8 + c));
       ups = 0;
-      for (int n = 0; n < 2; n++) begin
-        start = n == 0 ? 17 : 23;
-        if (n == 1)
+      downs = 0;
+      for (int n = 0; n < 4 && (ups == 0 || downs == 0); n++) begin
+        start = n % 2 == 0 ? 17 : 23;
+        if (n > 0)
           write_phase(2 * c + 1, lane_phase[2 * c + 1] + 32'h8000_0000);
         cfg_write(ch_addr(c, CH_SET), start);
         wait_cycles(PASS_QUIET);
@@ -2096,10 +2102,13 @@ module brc_tb;
                          c, start, value & 63, expected, term));
         if (expected > start)
           ups++;
+        if (expected < start)
+          downs++;
         note($sformatf("channel %0d from set %0d: phase term %0d, CH_SET %0d", c, start, term, value & 63));
       end
-      if (ups == 0)
-        fail($sformatf("channel %0d never stepped up, so its step up was not tested", c));
+      if (ups == 0 || downs == 0)
+        fail($sformatf("channel %0d stepped up %0d and down %0d times in four passes, so its step logic was not tested both ways",
+                       c, ups, downs));
     end
     cfg_write(CORR_CTRL, 0);
   endtask
