@@ -467,3 +467,15 @@ on it is the commit whose tree the run built.
      - equal to runs 23, 24, 27, 30 and 35
      - equal to runs 23, 24, 27, 30 and 35
      - *Run 37: release 1.3 from a clean clone of b0dd6fe*
+   * - 38
+     - ``228d508``, bench ``c544fa6``
+     - both
+     - release 1.4: both grades laid out afresh from the mended sources; the grade top's closing list moves a load off ``cfg_in_valid`` and gives four input paths LVT cells, the standard skew buffers' fast schedule is -33 ps, and the bench steps channels 1 to 3; all four configurations signed off with the record, the project's checks passed on both tops
+     - lane +17.0, top +27.7 (standard); lane +18.5, top +12.9 (grade)
+     - 0
+     - lane +12.8, top +14.5 (standard); lane +9.2, top +3.7 (grade)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 56,097 (standard top's own), 57,576 (grade)
+     - 7,253.7, 7,489.1 (grade)
+     - *Run 38: release 1.4, both grades laid out from the mended sources*

@@ -46,19 +46,19 @@ brc_top,timed_endpoints,30394
 brc_top,wire_length_um,630593
 brc_top_1g25,bench_latency_cycles,18
 brc_top_1g25,bench_samples_per_cycle,2
-brc_top_1g25,cell_area_um2,7269.85
+brc_top_1g25,cell_area_um2,7489.1
 brc_top_1g25,core_area_um2,71708.1
 brc_top_1g25,die_area_um2,95360.2
 brc_top_1g25,excepted_endpoints,212
 brc_top_1g25,exceptions,9
-brc_top_1g25,hold_slack_ns,0.004576
+brc_top_1g25,hold_slack_ns,0.003702
 brc_top_1g25,max_delays_ns,0.48
 brc_top_1g25,period_ns,0.8
-brc_top_1g25,power_mw,209.639
-brc_top_1g25,setup_slack_ns,0.01469
-brc_top_1g25,synth_cells,27402
-brc_top_1g25,timed_endpoints,30274
-brc_top_1g25,wire_length_um,641783
+brc_top_1g25,power_mw,209.301
+brc_top_1g25,setup_slack_ns,0.01286
+brc_top_1g25,synth_cells,27401
+brc_top_1g25,timed_endpoints,30394
+brc_top_1g25,wire_length_um,626410
 brc_top_eco-status_clear,bench_latency_cycles,18
 brc_top_eco-status_clear,bench_samples_per_cycle,2
 brc_top_eco-status_clear,cell_area_um2,7190.62
