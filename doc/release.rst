@@ -1,6 +1,218 @@
 Wetaskiwin-BRC release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 mends six faults of the function that show at the top's ports,
+and takes release 1.2's status clear and the lane FIFO's restart into the
+sources, so that both grades are built from one ``rtl/`` and one ``tb/``.
+Both levels of both grades were synthesized and laid out afresh from these
+sources in run 38, with the outlines, floorplans, pin order, SRAMs, bumps
+and grids of release 1.3. ``ID`` reads 0x4252_4302 as before. The four
+configurations ``brc_lane``, ``brc_top``, ``brc_lane_1g25`` and
+``brc_top_1g25`` passed their whole sign-off with the record, and the
+project's checks passed on both tops on the sign-off's extraction (run 38).
+Release 1.4 is built from commit ``c544fa6``. It has not been rebuilt
+from a clean clone with ``make signoff``, as releases 1.0 to 1.3 were, and
+``make handoff`` has not been run on it.
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change is a rule of *Wetaskiwin-BRC interface* or *Wetaskiwin-BRC
+plan* that the design now keeps, and each has a bench run that fails
+without its mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.3
+     - release 1.4
+   * - first set load after a core reset
+     - ``out_valid`` was 1 for one cycle at the load
+     - ``out_valid`` stays 0 until 192 cycles after the load (interface,
+       *Settling*)
+   * - ``LN_ALIGN`` written while a set load waits for its second lane
+     - the two lanes could switch sets on different output pairs for up
+       to several tens of valid cycles
+     - the loader follows ``LN_ALIGN`` as it stands, so both lanes switch
+       on one pair (plan, *Set loads*)
+   * - ``CORR_CTRL`` or ``CH_LOOP`` written during a trim-loop pass
+     - a channel could be updated from part of its tones
+     - the masks are taken at the start of each pass (plan, *Trim loop*)
+   * - a correlator window next to a fall of ``out_valid``
+     - judged one cycle late at both ends
+     - judged on the cycles of its own pairs, loads included (plan,
+       *Pilot correlator*)
+   * - host write of ``LN_CORR`` or ``CH_SET`` just before the loop's
+       update
+     - the write was lost
+     - the register keeps the host's value or the loop's step applied to
+       it (interface, *Where requests meet*)
+   * - a lane's ADC clock stopped with its write pointer at zero
+     - the standard grade could restart on one stale word
+     - both grades restart on a fresh word (interface, *Reset behaviour*)
+
+A timing write (``LN_ALIGN``, ``LN_NCO_STEP``, ``LN_NCO_PHASE``) accepted in
+cycle a now takes ``out_valid`` of its channel to 0 from cycle a + 2.
+
+Layout and closing
+~~~~~~~~~~~~~~~~~~
+
+- **Lane.** The lane's core is frozen at its outline (75.492 x 60.75 um),
+  since the new netlist would have made the standard lane one site
+  narrower. The standard lane's constraints gained the ``writer_idle``
+  crossing of the FIFO restart.
+- **Closing lists.** Each top's flow ends with a closing list from
+  ``eco/brc_top/``, written by ``eco/brc_top/port_hold.py`` from the routed
+  database. Both put one delay cell in front of the buffer of each of the
+  34 configuration outputs and the 96 channel outputs, for flat hold at the
+  fast corner. The 1.25 GHz grade's list also moves a load that the routing
+  repairs had hung on ``cfg_in_valid`` behind the port's buffer, gives
+  four cells on configuration input paths their LVT twins, and ends with a
+  setup repair in ``func`` to 3 ps. The ECO stage holds the ports' nets
+  while a repair runs.
+- **Skew schedule.** The standard grade's skew buffers are scheduled at
+  -33 ps at the fast corner, what their taps give (0.47 times the slow
+  -70 ps), where -44 ps left them up to 1.9 ps outside the 20 ps bound. The
+  offsets stage leaves a memory within 12 ps of its schedule as it is.
+- **Bench.** The ``pass_load_window`` run holds the new cases, and the
+  ``adc_reset`` and ``core_reset`` runs take the FIFO case at several phases
+  of each lane's ADC clock. The bench now also steps the set of channels 1
+  to 3 up and down through the phase loop.
+
+Figures of the two grades
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of every level in run 38, and the project's checks of both tops on
+the sign-off's extraction in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard grade
+     - 1.25 GHz grade
+   * - ``period_ns``
+     - 0.94117
+     - 0.8
+   * - setup, slow corner, lane / top
+     - +17.0 / +27.7 ps
+     - +18.5 / +12.9 ps
+   * - hold, fast corner, lane / top
+     - +12.8 / +14.5 ps
+     - +9.2 / +3.7 ps
+   * - flat timing, setup (func, slow) / hold (fast)
+     - +16.9 / +12.5 ps
+     - +4.3 / +6.3 ps
+   * - power on the workload, lane / top
+     - 10.73 / 179.93 mW
+     - 13.35 / 209.30 mW (limits 13.5 and 212)
+   * - static IR drop of the sign-off, top VDD / VSS
+     - 1.64% / 1.23%
+     - 1.81% / 1.47%
+   * - routed IR run at the lanes' pins with the lane's drop, VDD / VSS
+     - 0.80% / 0.91%
+     - 0.96% / 1.09%
+   * - core_clk insertion; in a lane; adc_clk
+     - 526.4; 243.4; 330.0 ps
+     - 414.5; 153.5; 238.0 ps
+   * - skew in a lane / across the hierarchy
+     - 10.9 / 51.0 ps
+     - 12.1 / 56.7 ps
+   * - scheduled offsets, worst distance from the schedule
+     - 15.1 ps
+     - 16.8 ps
+   * - hold buffers, lane / top
+     - 3.56% / 5.50%
+     - 3.56% / 4.66%
+   * - SLVT share, lane / top
+     - 0% / 0%
+     - 7.7% / 1.2%
+   * - cells placed, lane / top's own
+     - 19,214 / 56,097
+     - 19,772 / 57,576
+   * - mutants, lane / top (control)
+     - 90.0% (85%) / 96.7% (100%)
+     - 90.0% (85%) / 96.7% (100%)
+   * - coverage, top lines / branches
+     - 99.8% / 99.4%
+     - 99.8% / 99.4%
+
+Against release 1.2, the standard top's setup fell from +35.1 to +27.7 ps,
+its hold rose from +10.7 to +14.5 ps and its power fell from 181.06 to
+179.93 mW, on a layout that is new on every layer. The
+grade's top holds +3.7 ps at the fast corner in ``shift``, thinner than
+release 1.3's +4.6 ps.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - reason
+   * - the revision in ``ID``
+     - reads 0x02 in releases 1.2, 1.3 and 1.4
+     - *Wetaskiwin-BRC interface* gives each later release a revision above
+       every earlier one, so software cannot tell release 1.4 from 1.2 by
+       ``ID``, against that rule. A new revision changes the top's RTL and
+       needs new layouts of both tops; it was found after run 38's
+       sign-offs.
+   * - thin margins of the grade's top
+     - sign-off +12.9 ps setup, +4.1 ps (func) and +3.7 ps (shift) hold; flat +4.3 ps setup
+     - The configuration inputs' window has little to give on either side,
+       and flat timing counts their budgets from another reference
+       register than the top's own timing, about 10 ps apart in setup.
+   * - rebuild and hand-off
+     - not run
+     - Release 1.4 was not rebuilt from a clean clone with ``make
+       signoff``, and ``make handoff`` was not run on it. The committed
+       hand-off text views equal those built in run 38.
+   * - surviving mutants
+     - lane 3 of 30 and 3 of 20 control, top 1 of 30 and none of 20 control
+     - The lane's survivors are those of earlier releases, at new line
+       numbers: the three FIFO survivors of the main draw change nothing
+       the ports can show (the bench's bound assertions, run 14), and the
+       control draw's FIFO word write reset, crossover FIR tap 9's shadow
+       enable and the trim's load delay reset have no test that catches
+       them. The top's one survivor inverts a bit of channel 0's skew-buffer word at ``brc_align.sv:71``, which the macro's write enable never lets through; it is equivalent, and the bound assertion of run 20 checks the argument.
+   * - the phase loop's step test
+     - phase terms of 2 to 42
+     - The new passes on channels 1 to 3 rely on small phase terms; in the
+       sign-off's simulator channel 3 stepped up only on its third pass.
+       A change of the stimulus can leave a channel without a step up, and
+       the run then fails rather than passes.
+   * - the offsets stage's model
+     - a delay stage taken as 15 ps, built about 18 ps
+     - The stage's tolerance was raised to 12 ps rather than its model
+       corrected, which would have changed the grade's offsets.
+   * - the grade's flow and the typical corner
+     - repaired at slow and fast only
+     - The sign-off's typical corner passes without the flow having looked
+       at it.
+   * - SRAM power at the grade's clock
+     - 8.46 mW not counted
+     - The sign-off loads the SRAMs at the locked figures of the standard
+       grade's clock; the grade's routed IR run takes the scaled ones.
+   * - the closing lists
+     - hold for one routed database each
+     - They name the routed database's cells, so any change ahead of the
+       ECO stage needs them written again with ``eco/brc_top/port_hold.py``.
+   * - bench weakness B1
+     - listed in *Wetaskiwin-BRC design review*
+     - The ``regs`` run does not show that a write of ``STATUS`` with bit 0
+       at 0 leaves its read-only fields alone.
+   * - unchanged from release 1.3
+     -
+     - Scan capture is not signed off, the SRAMs are typical-only with no
+       layout, DRC runs on sampled windows, and the top's GDS records carry
+       the time they were written.
+
 Release 1.3
 -----------
 
