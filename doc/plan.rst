@@ -995,21 +995,23 @@ at the clock stage or on the routed top before the next went in.
   closed what was left.
 - Flat timing counts the lanes' registers into the mean arrival, and at the
   fast corner these sit later than the top's own, so the configuration
-  outputs held by -5.1 ps (func) and -8.3 ps (shift) flat while the top's
-  own timing read +27.0 ps. The grade's closing list puts one delay cell in
-  front of each of their 34 output buffers
+  outputs held by -5.1 ps (func) and -8.3 ps (shift) flat in run 30 while
+  the top's own timing read +27.0 ps, and the channel outputs by up to
+  -4.2 ps on the sign-off's extraction (run 34). The grade's closing list
   (``eco/brc_top/closing_1g25.eco``, generated from the routed database's
-  netlist by ``eco/brc_top/port_hold.py``), out of the 56 ps of setup that
-  they kept at the slow corner.
-- The same flat timing on the sign-off's extraction, which reads about
-  5 ps less hold at these outputs than the flow's, found the outputs of
-  channels 2 and 3 short by up to 4.2 ps in shift mode (run 34), out of
-  172 ps or more of setup. The closing list puts a delay cell in front of
-  each of their 48 output buffers too, placed at the buffer's driver,
-  since the rows at the east pins have no room; placed at the buffers,
-  such cells were legalized up to 60 um away and took up to 145 ps of
-  setup. Flat timing then passes with +0.1 ps of hold in shift mode, on
-  ``cfg_out_data[21]`` (run 35).
+  netlist by ``eco/brc_top/port_hold.py``) puts one delay cell in front of
+  the output buffer of each of the 34 configuration outputs and the 96
+  channel outputs. The channel outputs' cells stand at the buffer's
+  driver, since the rows at the east pins have no room; placed at the
+  buffers, such cells were legalized up to 60 um away and took up to
+  145 ps of setup.
+- The configuration inputs hold by about 5 ps in the top's own timing at
+  the fast corner behind the routing stage's hold buffers, and flat timing,
+  which counts their budgets from another reference register, reads about
+  20 ps more hold and 10 ps less setup there. The closing list gives four
+  cells on the inputs that flat timing read short of setup their LVT twins
+  and ends with a setup repair in ``func`` to 3 ps, and flat timing then
+  passes with +4.3 ps of setup at the slow corner and +6.3 ps of hold at the fast one (run 38).
 
 The offsets keep the standard grade's sinks, reasons and slow values but
 one: the offset check at 800 ps (run 30) finds the paths into and out of

@@ -13,18 +13,18 @@ ASAP7 and the core clock 1.0625 GHz.
 
 ![routed top](runs/brc_top.png)
 
-**Status: release 1.4 in progress, the tops not yet signed off.** The
-sources mend six faults at the top's ports and take in release 1.2's status
-clear and the lane FIFO's restart (*Wetaskiwin-BRC plan*, section *Die
-outline and RTL freeze*), so both levels of both grades were laid out
-afresh in run 38. Both lanes passed their whole sign-off with the record
-in run 38 (`brc_lane` setup +17.0 ps, hold +12.8 ps, 10.73 mW;
-`brc_lane_1g25` setup +18.5 ps, hold +9.2 ps, 13.35 mW). The new tops'
-sign-offs had not finished when the run stopped, so neither top is signed
-off, and the project's checks have run on the tops only as flat timing on
-the flow's parasitics. The figures of the targets table below are those of
-release 1.3 until the tops are signed off. Release 1.3 is built from
-`b0dd6fe`.
+**Status: release 1.4.** The sources mend six faults at the top's ports
+and take in release 1.2's status clear and the lane FIFO's restart
+(*Wetaskiwin-BRC plan*, section *Die outline and RTL freeze*), so both
+levels of both grades were laid out afresh in run 38. All four
+configurations, `brc_lane`, `brc_top`, `brc_lane_1g25` and `brc_top_1g25`,
+passed their whole sign-off with the record, and the project's checks
+passed on both tops on the sign-off's extraction (run 38). Release 1.4 is
+built from `c544fa6`. It has not yet been rebuilt from a clean clone
+with `make signoff`, and its hand-off has not been written. `ID` still
+reads revision 0x02, which *Wetaskiwin-BRC interface* does not allow for a
+later release (see *Wetaskiwin-BRC release notes*, section *Release 1.4*,
+for what stays open).
 
 ### Releases
 
@@ -38,6 +38,7 @@ its build commit and run `make signoff` in a clone with an empty `build/`.
 | 1.1 | `063d8b4` | `38b7e12` | SRAM clock gates and a denser grid, 181.1 mW (runs 23 to 25) |
 | 1.2 | `cb0a723` | `680375c` | the metal-only ECO of 1.1 (runs 27 and 28) |
 | 1.3 | `b0dd6fe` | `2ac8921` | the 1.25 GHz grade beside the standard grade (runs 30 and 35), released from a clean clone in run 37 |
+| 1.4 | `c544fa6` | `f3ed69f` | six faults at the top's ports mended and both grades laid out afresh (run 38) |
 
 The RTL was frozen at commit `29e70ac` and has changed once since, for
 release 1.1 (see the plan, section *Die outline and RTL freeze*). The die
@@ -45,41 +46,36 @@ is an L of 71,510 um2 in a bounding box of 327.024 x 291.6 um.
 
 ## Targets
 
-Figures name the run in `runs/` that gave them. The standard grade's
-figures are those of release 1.2: the top's come from the whole `signoff
-run` of the ECO'd top in run 27 and the lane's from run 23, which gave the
-lane's figures of release 1.0 again on its unchanged layout, and the
-project's own checks ran on the ECO'd top in run 27 and on the layout of
-1.1 in run 23, with equal figures. Where a row names run 23 or 24 alone,
-the ECO did not move the figure. The 1.25 GHz grade's come from the whole
-sign-off of its lane in run 30 and of its top in run 35, and from the
-project's checks on both in run 35, on the sign-off's extraction.
+Figures name the run in `runs/` that gave them. Those of release 1.4 come
+from the whole sign-off of each level in run 38 and from the project's
+checks on both tops in run 38, on the sign-off's extraction, except where a
+row names another run.
 
-| target | limit | standard grade, release 1.2 | run | 1.25 GHz grade | run |
-|---|---|---|---|---|---|
-| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +40.2 ps, top +35.1 ps (func; +35.8 ps in 1.1) | 23, 27 | lane +18.5 ps, top +14.7 ps (func) | 30, 35 |
-| hold, both modes, fast and slow corners | >= 0 | lane +6.2 ps (shift, fast), top +10.7 ps (func and shift, fast) | 23, 27 | lane +9.2 ps (func and shift, fast), top +4.6 ps (func, fast) and +4.7 ps (shift, fast) | 30, 35 |
-| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +36.8 ps (func, slow), hold +4.6 ps (func, fast) and +10.7 ps (shift, fast), no worst path on a net of the ECO | 27 | setup +0.8 ps (func, slow), hold +2.6 ps (func, fast) and +0.1 ps (shift, fast), on the sign-off's extraction | 35 |
-| clock period, the main mode's first clock (`period_ns`) | 0.94117 ns; 0.800 ns in the grade | 0.94117 ns | 27 | 0.8 ns | 30, 35 |
-| samples per cycle per channel | 2 | 2 | 27 (bench workload) | 2 | 30 (bench workload) |
-| latency, FIFO read to channel output | 21 cycles | 18 | 27 (bench workload) | 18 | 30 (bench workload) |
-| power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0; in the grade top 212 mW, lane 13.5 mW | top 181.1 mW (220.5 mW in 1.0), lane 10.89 mW | 27, 23 | top 209.64 mW, lane 13.35 mW | 30, 35 |
-| core_clk insertion from the top pin | 600 ps | 546.8 ps at the latest sink, a trim loop register with its late offset; memories 448.0 ps, lanes' registers 529.8 ps | 23 | 439.2 ps at the latest sink | 35 |
-| insertion inside a lane / adc_clk | 350 ps | 270.9 ps / 328.6 ps | 23 | 153.5 ps / 241.0 ps (adc_clk1) | 35 |
-| skew in a lane / across the hierarchy | 80 / 100 ps | 23.3 / 57.5 ps | 23 | 12.1 / 62.5 ps (fast; 57.2 ps slow) | 35 |
-| scheduled offsets against the schedule | 20 ps | every offset within 15.3 ps at both corners, set by the flow, with the slack each buys in the schedule files | 23, 27 | every offset within 20 ps at both corners, with the slack each buys at 800 ps in the schedule files | 35 |
-| hold buffers, share of cell area | lane 8%, top 10% | 3.73%, 5.56% | 23 | 3.56%, 4.38% (4.46% with the closing list's 82 delay cells, which the check does not count) | 35 |
-| SLVT share | 35% | 0% at both levels | 23 | lane 7.7% of cells (7.9% of cell area), top 1.0% (1.1%) | 35 |
-| utilization at start | lane 58%, top 52% | 58.1%, 52.2% | 18 (outline frozen) | lane 58.0% on the standard grade's core, top 43.9% of the arm's placeable area as the floorplan check counts it | 35 |
-| static IR drop, top | 2.5%, and 2.0% from release 1.1 | VDD 1.65%, VSS 1.27% | 27 | VDD 1.81%, VSS 1.47% | 35 |
-| static IR drop, lane | 0.5% | VDD 0.17%, VSS 0.17% | 23 | VDD 0.19%, VSS 0.16% | 30 |
-| IR drop at the lanes' pins with the lane's own drop | 3% | VDD 1.35%, VSS 1.37% (1.18% and 1.20% at the pins, with the lane's 0.17%) | 24 (the ECO's own run equal to 1.1's) | VDD 0.96%, VSS 1.09% (0.77% and 0.90% at the pins, with the lane's 0.19%), with the SRAMs at the grade's 5.88, 3.53 and 2.35 mW | 35 |
-| DRC, LVS, router violations | 0 | 0 at both levels | 23, 27 | 0 at both levels | 30, 35 |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 99.9% and 99.5% | 23, 27 | lane 100% and 100%, top 99.9% and 99.5% | 30, 35 |
-| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (95%) | 23, 27 | lane 90.0% (85%), top 96.7% (95%), the same survivors | 30, 35 |
-| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 23, 27 | 4,586.1 and 95,360.2 um2 | 30, 35 |
-| lane cells (estimate) | 27,000 | 17,139 synthesized, 19,574 placed | 1, 23 | 17,077 synthesized, 19,772 placed | 30 |
-| top's own cells (estimate) | 15,000 | 27,518 synthesized (27,402 from the patched sources), 55,273 placed | 24, 27 | 27,402 synthesized, 55,957 placed | 30, 35 |
+| target | limit | standard grade | 1.25 GHz grade | run |
+|---|---|---|---|---|
+| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +17.0 ps, top +27.7 ps (func) | lane +18.5 ps, top +12.9 ps (func) | 38 |
+| hold, both modes, fast and slow corners | >= 0 | lane +12.8 ps (shift, fast), top +14.5 ps (shift, fast) | lane +9.2 ps (func and shift, fast), top +4.1 ps (func, fast) and +3.7 ps (shift, fast) | 38 |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +16.9 ps (func, slow), hold +12.9 ps (func, fast) and +12.5 ps (shift, fast) | setup +4.3 ps (func, slow), hold +6.3 ps (func and shift, fast) | 38 |
+| clock period, the main mode's first clock (`period_ns`) | 0.94117 ns; 0.800 ns in the grade | 0.94117 ns | 0.8 ns | 38 |
+| samples per cycle per channel | 2 | 2 | 2 | 38 (bench workload) |
+| latency, FIFO read to channel output | 21 cycles | 18 | 18 | 38 (bench workload) |
+| power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0 (10.89 mW); in the grade top 212 mW, lane 13.5 mW | top 179.93 mW, lane 10.73 mW | top 209.30 mW, lane 13.35 mW | 38 |
+| core_clk insertion from the top pin | 600 ps | 526.4 ps at the latest sink, a trim loop register with its late offset; memories 435.0 ps, lanes' registers 501.7 ps | 414.5 ps at the latest sink, a trim loop register; memories 325.5 ps | 38 |
+| insertion inside a lane / adc_clk | 350 ps | 243.4 ps / 330.0 ps (adc_clk3) | 153.5 ps / 238.0 ps (adc_clk5) | 38 |
+| skew in a lane / across the hierarchy | 80 / 100 ps | 10.9 / 51.0 ps (slow) | 12.1 / 56.7 ps (fast; 50.7 ps slow) | 38 |
+| scheduled offsets against the schedule | 20 ps | every offset within 15.1 ps at both corners | every offset within 16.8 ps at both corners | 38 |
+| hold buffers, share of cell area | lane 8%, top 10% | 3.56%, 5.50% | 3.56%, 4.66% | 38 |
+| SLVT share | 35% | 0% at both levels | lane 7.7% of cells, top 1.2% (677 of 57,576 cells) | 38 |
+| utilization at start | lane 58%, top 52% | 58.0%, and the arm's free area at 51.5% | 58.0%, top 44.2% of the arm's placeable area as the floorplan check counts it | 38 |
+| static IR drop, top | 2.5%, and 2.0% from release 1.1 | VDD 1.64%, VSS 1.23% | VDD 1.81%, VSS 1.47% | 38 |
+| static IR drop, lane | 0.5% | VDD 0.18%, VSS 0.16% | VDD 0.19%, VSS 0.16% | 38 |
+| IR drop at the lanes' pins with the lane's own drop, routed top's own IR run | 3% | VDD 0.80%, VSS 0.91% (top VDD 1.30%, VSS 1.08%) | VDD 0.96%, VSS 1.09% (top VDD 1.53%, VSS 1.26%), with the SRAMs at the grade's 5.88, 3.53 and 2.35 mW | 38 |
+| DRC, LVS, router violations | 0 | 0 at both levels | 0 at both levels | 38 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 99.8% and 99.4% | lane 100% and 100%, top 99.8% and 99.4% | 38 |
+| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (100%) | lane 90.0% (85%), top 96.7% (100%) | 38 |
+| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 4,586.1 and 95,360.2 um2 | 38 |
+| lane cells (estimate) | 27,000 | 17,077 synthesized, 19,214 placed | 17,077 synthesized, 19,772 placed | 38 |
+| top's own cells (estimate) | 15,000 | 27,401 synthesized, 56,097 placed | 27,401 synthesized, 57,576 placed | 38 |
 
 ## Layout of the repository
 
@@ -89,7 +85,7 @@ project's checks on both in run 35, on the sign-off's extraction.
 | `macros/` | the project's behavioural models of the three kit SRAMs |
 | `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC by level and mode, and the skew schedules; those of the 1.25 GHz grade in `constraints/1g25/` |
-| `grades/` | the RTL patches of a speed grade, applied after release 1.2's to a copy of the sources |
+| `grades/` | the 1.25 GHz grade's RTL patch of release 1.3, kept for that release's build commit; its change is in `rtl/` |
 | `flow/` | each level's settings (`setup.tcl`, and `grade_1g25.tcl` for the 1.25 GHz grade) and its floorplan, grid, placement, clock, routing and ECO scripts; `flow/grades/` the stages of a faster grade |
 | `eco/` | change lists of the ECO stage and the RTL patches that go with them |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -218,9 +214,12 @@ The SLVT stage swaps the cells on the paths below a
 setup margin to their SLVT twins, which have the same footprint, and the
 stock repair stays barred from SLVT. The grade's lane inserts 160 ps of
 clock from its pins, the top's core multiplexer takes the scan clock from
-the port's root buffer, and the top's closing list puts a delay cell on
-each configuration output and each output of channels 2 and 3
-(`eco/brc_top/closing_1g25.eco`, generated by `eco/brc_top/port_hold.py`).
+the port's root buffer. Both grades' tops end with a closing list that puts
+a delay cell on each configuration output and each channel output
+(`eco/brc_top/closing.eco` and `eco/brc_top/closing_1g25.eco`, generated by
+`eco/brc_top/port_hold.py`). The grade's list also moves a load of
+`cfg_in_valid` behind the port's buffer, gives four cells on configuration
+input paths their LVT twins and ends with a setup repair.
 
 ## Engineering changes
 
