@@ -5,35 +5,43 @@ Wetaskiwin-BRC is handed to the chip as one hard macro, ``brc_top``, which
 contains eight placed copies of the hardened lane ``brc_lane`` and 14 kit
 SRAMs. Ports, registers and reset behaviour are given in *Wetaskiwin-BRC
 interface*, and function, floorplan and clocking in *Wetaskiwin-BRC plan*.
-The views and figures below are of release 1.2. Its top is the layout of
-release 1.1 (run 23), which clocks every SRAM port through a clock gate of
-its own, after the metal-only ECO of run 27. The ECO'd top was signed off
-with the record in run 27, which also ran the project's own checks of the
-routed layout on it (``make check-routed CHECK_TOP=eco``, 8 of 8 pass).
-These two sets of figures equal those of release 1.1, the sign-off's of
-run 24 and the checks' of run 23, except where a section states otherwise.
-The lane is unchanged from release 1.0 (run 18), and its figures are those
-of its sign-off in run 23, which gave run 18's again. The other figures
-come from the hand-off's views of the ECO'd top and from the flow's reports
-on the layout of run 23, which the ECO left in place. The 1.25 GHz grade,
-laid out and signed off in run 30, is described in its own section near
-the end, *The 1.25 GHz grade*.
+The views and figures below are of release 1.4. Its sources mend six faults
+at the top's ports and take in release 1.2's clear of ``STATUS`` and the
+lane FIFO's restart (*Wetaskiwin-BRC plan*, section *Die outline and RTL
+freeze*), so both levels of both grades were laid out afresh in run 38,
+from one build of commit ``2212372``. The 1.25 GHz grade's top was laid out
+again at commit ``228d508`` with a longer closing list. The outline,
+floorplan, pins, SRAMs, bumps and supply grid are those of earlier
+releases, and the lane keeps its outline of 75.492 x 60.75 um. Each grade's
+top ends its flow with a closing change list, which the flow's ECO stage
+applies to the routed top, so the top that is handed over is the one that
+make builds. The figures come from the sign-offs of both levels in run 38,
+from the project's checks of the routed layouts in run 38 (``make
+check-routed``), from the hand-off's views and from the flow's reports. A
+figure of an earlier layout names its run.
+
+Both levels of both grades passed their whole sign-off in run 38 at commit
+``c544fa6``, which carries the bench in its final form, each on its final
+layout. The standard grade's top is the layout that was first signed off at
+``2212372`` (final DEF ``b85a9014``), and the grade's top is that of
+``228d508`` (final DEF ``98b3d346``). The project's checks of both routed
+tops pass on those layouts with the sign-offs' extraction. The 1.25 GHz
+grade is described in its own section near the end, *The 1.25 GHz grade*.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes ``build/handoff`` from a built checkout, after
-``make signoff`` has built both levels and the ECO'd top and run their
-sign-offs. The hand-off carries the lane and the ECO'd top of release 1.2,
-not the top of release 1.1. Its GDS, netlists, SPEF by corner, timing by
-mode and corner, constraints and spares list are those of the ECO'd top.
-Every file is listed with its sha256 checksum in
-``build/handoff/MANIFEST.sha256``, and the checksums of release 1.2 are
-given in *Wetaskiwin-BRC release notes*, section *Release 1.2*. The text
-views are committed in ``handoff/``, and the sign-offs of the lane and of
-the ECO'd top check under ``[[rebuilt]]`` that they equal the ones just
-built. When the layout changes, ``make handoff-views`` copies the new text
-views into ``handoff/``.
+``make signoff`` has built both levels and run their sign-offs. Its GDS,
+netlists, SPEF by corner, timing by mode and corner, constraints and spares
+list are those of the lane and the top of run 38, the top with its closing
+change list applied. Every file is listed with its sha256 checksum in
+``build/handoff/MANIFEST.sha256``, and *Wetaskiwin-BRC release notes* give
+the checksums of each released hand-off. The text views are committed in
+``handoff/``, and the sign-offs of the lane and of the top check under
+``[[rebuilt]]`` that they equal the ones just built. When the layout
+changes, ``make handoff-views`` copies the new text views into
+``handoff/``.
 
 The same command hands over the 1.25 GHz grade in ``build/handoff/1g25``,
 with the same folders and files and a manifest of its own, and
@@ -52,7 +60,7 @@ the standard grade alone.
      - contents
      - committed
    * - ``odb/``, ``def/``, ``gds/``
-     - routed database, DEF and GDS of the lane and the ECO'd top
+     - routed database, DEF and GDS of the lane and the top
      - no
    * - ``netlist/``
      - ``LEVEL.v`` without and ``LEVEL.pg.v`` with supply pins (taps,
@@ -85,9 +93,9 @@ the standard grade alone.
        place and orientation, leaving out the spares that an ECO wired
      - yes
    * - ``power/``
-     - IR drop by rail from the lane's and the ECO'd top's sign-offs, the
-       loads of the lanes and SRAMs, the bumps with their feed points and
-       the feed points as TOML
+     - IR drop by rail from the lane's and the top's sign-offs, the loads of
+       the lanes and SRAMs, the bumps with their feed points and the feed
+       points as TOML
      - no
 
 The kit's SRAMs have no layout and stay empty cells in the GDS, so the chip
@@ -99,21 +107,19 @@ registers fixed from one layout to the next, as the subsection *Reference
 registers* below describes. The kit has one set of extraction rules, so the
 three SPEF files of a level differ only in the last digits of a few values.
 
-The committed text views of the top in ``handoff/`` were written from the
-ECO'd top of run 27, and those of the lane are still those of run 18,
-but for the header line of its spares list, which now calls the listed
-cells free. The sign-offs of the clean clone of release 1.2 (run 28) found
-both levels' views equal to the ones built from their layouts.
-
-Against release 1.1 the top's timing table, its six constraint files and
-its spares list changed. The constraints name other reference registers,
-so a chip timing run set up with the files of release 1.1 must take the new
-ones. The subsection *Reference registers* gives the cause and its figures.
-``offsets/`` joins the skew schedules, the offsets as built and the offset
-check's tables of the lane and the ECO'd top
-(``build/checks/eco/offsets/LEVEL.offsets.csv``). ``power/`` is drawn from
-the lane's and the ECO'd top's sign-off reports and the ECO'd top's power
-analysis.
+The committed text views in ``handoff/`` and ``handoff/1g25/`` were written
+from the layouts of run 38. Against release 1.3 every view of the standard
+grade changed, and of the 1.25 GHz grade every view of the top. The grade's
+lane was built from the same sources and constraints as before and gave the
+same views. The constraints name other reference registers than those of
+release 1.3, so a chip timing run set up with the files of an earlier
+release must take the new ones. ``make handoff`` and a ``make signoff`` in
+a clean clone were not run for release 1.4, and the sign-offs of run 38
+found the committed views equal to those of their build (``[[rebuilt]]``).
+``offsets/`` joins the skew schedules, the offsets as built by the flow's
+final report and the offset check's tables of the lane and the top
+(``build/checks/offsets/LEVEL.offsets.csv``). ``power/`` is drawn from the
+lane's and the top's sign-off reports and the top's power analysis.
 
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
@@ -125,103 +131,49 @@ early and late, lies nearest the mean over all the level's rising-edge
 registers. The timer times each port path against that register's clock
 path and removes the pessimism of the part of the tree that the reference
 register shares with the port's own register. How much it removes depends
-on where the two clock paths part.
+on where the two clock paths part. The top's mean is taken over more than
+6,000 registers, several of which lie within a few fs of it, so a move of a
+few fs can make another register the nearest and move a port's slack by a
+few ps. In release 1.2 such a change of register took 3.5 ps from the setup
+and hold of the configuration outputs at the fast corner, because the new
+register parted from their clock path one buffer higher in the tree (runs
+27 and 31).
 
-The top's mean is taken over 6,095 registers, and several of them lie
-within a few fs of it. The metal-only ECO of release 1.2 moved the mean by
-a few fs, and another register became the nearest at every corner:
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - release 1.1 (run 24)
-     - release 1.2 (run 27)
-   * - slow
-     - ``u_corr.product[6][9]``
-     - ``u_align3.delay[2]``
-   * - typical
-     - ``u_align3.delayed_once[44]``
-     - ``u_align3.delayed_twice[44]``
-   * - fast
-     - ``u_coef_loader.coef_taps_high[10]``
-     - ``u_cfg.g_tone[4].step[21]``
-
-At the fast corner the mean moved from 276.0770 to 276.0815 ps. The clock
-pin of ``u_cfg.g_tone[4].step[21]`` stayed at 276.0807 ps, 0.8 fs from the
-new mean, and that of ``u_coef_loader.coef_taps_high[10]`` moved from
-276.0770 to 276.0889 ps, 7.4 fs from it (run 31). The registers of the
-configuration and channel outputs, such as ``u_cfg.cfg_out_data[1]``, share
-the tree with ``coef_taps_high[10]`` down to the output of
-``clkbuf_leaf_0__07970_``, but with ``g_tone[4].step[21]``, which sits
-behind its tone's clock gate on another branch, only down to
-``clkbuf_2_0__f__07970_``, one buffer higher. The late and early delays of
-that buffer and its input wire differ by 3.5 ps at the fast corner, so the
-pessimism removed on the path to ``cfg_out_data[1]`` fell from 27.5 to
-24.0 ps. The removed pessimism counts in both the setup and the hold slack,
-so both fell by 3.5 to 3.6 ps on every output whose register parts from the
-new reference register there, ``cfg_in_ready`` among them, which has the
-worst setup of the configuration outputs.
-
-Run 31 timed the ECO'd top again with the reference registers of release
-1.1. Its tables then read within 0.2 ps of release 1.1's in every row, so
-the ECO's own wires moved the port paths by 0.2 ps at most, and the rest of
-the change came from the change of register. The rows that moved most, in
-ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports, check, corner
-     - release 1.1 (run 24)
-     - ECO'd top with the registers of 1.1 (run 31)
-     - release 1.2 (run 27)
-   * - ``cfg_*`` outputs, setup, fast
-     - 241.6
-     - 241.5
-     - 237.9
-   * - ``cfg_*`` outputs, hold, fast
-     - 41.0
-     - 41.0
-     - 37.5
-   * - ``out_*`` outputs, setup, fast
-     - 313.9
-     - 313.8
-     - 310.3
-   * - every output in ``shift``, hold, fast
-     - 38.9
-     - 38.9
-     - 37.5
-   * - ``cfg_*`` inputs, setup, slow
-     - 34.8
-     - 34.8
-     - 34.5
-   * - ``cfg_*`` outputs, setup, slow
-     - 88.5
-     - 88.3
-     - 88.1
-
-A move of a few fs in the mean should not move the hand-off by a few ps, so
-the hand-off now takes its reference registers from a file, with one
+The hand-off therefore takes its reference registers from a file, with one
 register for each level, mode, clock and corner. The standard grade's file
 is ``flow/handoff/references.tsv`` and the 1.25 GHz grade's
 ``flow/handoff/references_1g25.tsv``. Each timing session of ``make
 handoff`` puts the register that the file names in place of the procedure's
 choice, and stops if that register lies more than 0.5 ps from the mean
-arrival of the session. The standard grade's file holds the registers of
-release 1.2, so its views are those of run 28 byte for byte (run 31). After
-a new layout a session may stop on a register that is no longer near the
-mean, and ``make handoff-references`` then writes the file afresh from the
-registers nearest the mean. The tables and constraints that come out of it
-are committed with the new views, and the change of register is stated with
-them. ``make handoff-selftest`` sees a session stop on a register 21.3 ps
-from the mean, a trim loop register that the schedule clocks late, and on a
-file that has no row for the session.
+arrival of the session. After a new layout ``make handoff-references``
+writes the file afresh from the registers nearest the mean, and the tables
+and constraints that come out of it are committed with the new views. Both
+files were written afresh for the layouts of run 38. Each register that
+they name lies within 9 fs of the mean of its session. The standard grade's
+top counts its budgets from these registers, in ``func`` and ``shift``
+alike:
 
-The constraints in ``constraints/`` and the sign-off are as they were, and
-none of the sign-off's figures of release 1.2 changes. The sign-off still
-counts the budgets from the register nearest the mean in each of its runs,
-so its port figures can still move by such a step after a later change.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - reference register of ``brc_top``
+     - mean arrival (``core_clk`` / ``scan_clk``)
+   * - slow
+     - ``u_cfg.g_tone[14].step[27]``
+     - 454.5 / 644.7 ps
+   * - typical
+     - ``u_coef_loader.gain[28]``
+     - 335.9 / 486.9 ps
+   * - fast
+     - ``u_status.g_lane[6].start[11]``
+     - 267.9 / 395.5 ps
+
+``make handoff-selftest`` sees a session stop on a register far from the
+mean, a trim loop register that the schedule clocks late, and on a file that
+has no row for the session. The sign-off still counts the budgets from the
+register nearest the mean in each of its runs, so its port figures can
+differ from the hand-off's by such a step.
 
 Placement
 ---------
@@ -232,15 +184,15 @@ is left to the acquisition trigger. The L covers 71,510 um2. The top
 routes signals on M1 to M7. M8 and M9 carry the supply mesh (2 um straps of
 each rail every 6 um), which the chip's bumps feed from above, so the chip
 routes no wire over the block. Over each skew buffer a local grid adds M6
-straps every 1.35 um and M7 straps every 2.16 um. Since run 22 the core
-grid adds two pairs of M5 straps and two pairs of M7 straps in the rows
-between the two skew buffer columns, which hold each channel's adder and
-its clock taps.
+straps every 1.35 um and M7 straps every 2.16 um. The core grid adds two
+pairs of M5 straps and two pairs of M7 straps in the rows between the two
+skew buffer columns, which hold each channel's adder and its clock taps.
 
-``brc_lane`` is 75.492 x 60.750 um. It routes on M1 to M5 and keeps M6 and M7
-free for the top's wires. Its supply pins are its M5 straps. The lanes are
-placed by the top and stand in two columns of four rows, channel ``r`` in
-row ``r`` from the north:
+``brc_lane`` is 75.492 x 60.750 um, with its core frozen at 73.332 x
+58.590 um. It routes on M1 to M5 and keeps M6 and M7 free for the top's
+wires. Its supply pins are its M5 straps. The lanes are placed by the top
+and stand in two columns of four rows, channel ``r`` in row ``r`` from the
+north:
 
 .. list-table::
    :header-rows: 1
@@ -346,21 +298,20 @@ Clocks
    * - ``core_clk``
      - north, M5, x = 171.5 um
      - 1.0625 GHz
-     - 546.8 ps to the latest register (a trim loop partial sum with its
-       late offset), and up to 271.2 ps from a lane's pin to its registers
+     - 526.4 ps to the latest register (a trim loop partial sum with its
+       late offset), and up to 246.1 ps from a lane's pin to its registers
    * - ``adc_clk0`` to ``adc_clk7``
      - west, beside each lane
      - 531.25 MHz, asynchronous to ``core_clk`` and to each other
-     - 300.4 to 328.6 ps
+     - 304.5 to 330.0 ps
    * - ``scan_clk``
      - north, M5, x = 169.5 um
      - 100 MHz, only while ``scan_mode`` is 1
-     - 660.2 ps on average at the 181 registers that face the ports
+     - 658.1 ps on average at the 180 registers that face the ports
 
 The insertions of ``core_clk`` and ``adc_clk`` are the clock figures
-check's on run 23, flat with both levels' sign-off parasitics and the 5%
-late derate, and the check gave them again on the ECO'd top in run 27. The
-figure of ``scan_clk`` is the top's sign-off's, equal in runs 24 and 27.
+check's in run 38, flat with both levels' sign-off parasitics and the 5%
+late derate. The figure of ``scan_clk`` is the top's sign-off's in run 38.
 Every kind of ``core_clk`` sink meets the 600 ps limit:
 
 .. list-table::
@@ -372,20 +323,20 @@ Every kind of ``core_clk`` sink meets the 600 ps limit:
      - latest, fast
    * - macro clock pins
      - 22
-     - 448.0 ps
-     - 230.0 ps
+     - 435.0 ps
+     - 228.6 ps
    * - lanes' registers
-     - 15,920
-     - 529.8 ps
-     - 293.2 ps
+     - 15,936
+     - 501.7 ps
+     - 279.3 ps
    * - scheduled registers of the top
      - 35
-     - 546.8 ps
-     - 275.5 ps
+     - 526.4 ps
+     - 264.6 ps
    * - unscheduled registers of the top
-     - 6,046
-     - 530.3 ps
-     - 271.5 ps
+     - 6,076
+     - 508.5 ps
+     - 257.9 ps
 
 A clock multiplexer stands beside each clock pin and passes ``scan_clk``
 while ``scan_mode`` is 1. Every memory takes its clock from the tree behind
@@ -399,18 +350,16 @@ beside the tree's root. That buffer is fed from the register tree three
 delay stages ahead of the root, because at the east edge every level below
 the root comes too late for the skew buffers' early offset.
 
-Over the unscheduled sinks the skew is 23.3 ps inside a lane, 36.6 ps among
-the top's own registers and 57.5 ps across the hierarchy at the slow
-corner, and 13.5, 24.8 and 46.6 ps at the fast corner (run 23), against
-limits of 80 ps in a lane and 100 ps across the hierarchy. On the ECO'd top
-(run 27) the fast skew across the hierarchy reads 46.5 ps, and the others
-are equal. The constraints take 30 ps of setup and 10 ps of hold
-uncertainty on every clock, which must cover the chip's jitter and skew at
-the pin.
+Over the unscheduled sinks the skew is 10.9 ps inside a lane, 33.1 ps among
+the top's own registers and 51.0 ps across the hierarchy at the slow
+corner, and 9.8, 18.1 and 39.4 ps at the fast corner (run 38), against
+limits of 80 ps in a lane and 100 ps across the hierarchy. The constraints
+take 30 ps of setup and 10 ps of hold uncertainty on every clock, which
+must cover the chip's jitter and skew at the pin.
 
-The ECO'd top's sign-off of run 27 gives the mean arrival from the top's
-pins at the registers that face the ports (167 for ``core_clk``, 181 for
-``scan_clk``):
+The top's sign-off of run 38 gives the mean arrival from the top's pins at
+the registers that face the ports (167 for ``core_clk``,
+180 for ``scan_clk``):
 
 .. list-table::
    :header-rows: 1
@@ -422,30 +371,23 @@ pins at the registers that face the ports (167 for ``core_clk``, 181 for
      - fast
    * - ``core_clk``
      - ``func``
-     - 466.2 ps
-     - 345.3 ps
-     - 276.2 ps
+     - 454.3 ps
+     - 336.2 ps
+     - 268.5 ps
    * - ``scan_clk``
      - ``shift``
-     - 660.2 ps
-     - 504.6 ps
-     - 414.5 ps
+     - 658.1 ps
+     - 497.4 ps
+     - 405.2 ps
 
-The means moved by less than 0.01 ps from release 1.1 (run 24), but the
-slow ``core_clk`` mean now rounds to 466.2 ps, where it rounded to
-466.1 ps.
-
-On the layout of run 23 the flow's final report
-(``build/brc_top/final/brc_top.tree.txt``) puts the mean ``core_clk``
-arrival at all 6,081 of the top's own registers at 504.6 ps at the slow
-corner and 296.5 ps at the fast one, against 501.2 and 300.0 ps on the
-layout of run 18. The ECO'd top's copy of that report
-(``build/brc_top_eco/status_clear/final/brc_top.tree.txt``) gives the same
-means. The report counts every register of the top, on the flow's own
-constraints and extraction, and reads higher than the sign-off's figures
-above for the registers that face the ports. The lane's sign-off (run 23,
-as run 18) puts it at the lane's registers 234.4 ps after the lane's pin at
-the slow corner, 173.3 ps typical and 138.4 ps fast.
+The flow's final report (``build/brc_top/final/brc_top.tree.txt``) puts the
+mean ``core_clk`` arrival at all 6,111 of the top's own registers at
+490.7 ps at the slow corner and 287.7 ps at the fast one (run 38). The
+report counts every register of the top, on the flow's own constraints and
+extraction, and reads higher than the sign-off's figures above for the
+registers that face the ports. The lane's sign-off of run 38 puts the mean
+arrival at the 238 registers that face the lane's ports 219.4 ps after the
+lane's pin at the slow corner, 162.2 ps typical and 129.4 ps fast.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the pin. To time the chip's logic against the block,
@@ -471,74 +413,79 @@ value and must be built within 20 ps of each.
      - reason
    * - top
      - skew buffers, ``rclk``
-     - -70 / -44
-     - -68.5 to -60.0 / -30.5 to -29.0
+     - -70 / -33
+     - -74.5 to -55.0 / -33.3 to -22.2
      - the macros' 50 ps hold on read address and enable, and the read,
        half-word select and channel sum in one cycle
    * - top
      - skew buffers, ``wclk``
-     - -70 / -44
-     - -68.4 to -60.0 / -30.5 to -28.9
+     - -70 / -33
+     - -74.5 to -54.9 / -33.4 to -22.1
      - hold on the write word, address and enable
    * - top
      - coefficient RAMs, ``clk``
      - -70 / -44
-     - -68.3 to -55.9 / -43.5 to -36.9
+     - -62.0 to -56.4 / -40.3 to -39.0
      - hold on the 256 data bits and the address
    * - top
      - correlation RAMs, ``clk``
      - -70 / -44
-     - -57.2 to -54.7 / -39.8 to -35.8
+     - -67.5 to -54.9 / -41.1 to -37.4
      - hold on the holding register's data and the address
    * - top
      - ``u_trim_loop.partial`` (35 flops)
      - +40 / +22
-     - +28.0 to +44.1 / +12.7 to +22.2
-     - add or subtract of the registered operand and the shift into the partial sum
+     - +27.6 to +36.5 / +13.0 to +18.9
+     - add or subtract of the registered operand and the shift into the
+       partial sum
    * - lane
      - ``u_mixer.accumulator`` (31 flops in each lane)
      - -30 / -17
-     - -43.9 to -25.1 / -26.1 to -16.2
+     - -40.8 to -34.2 / -24.0 to -20.4
      - the path out of the NCO accumulator has one operand more than the
        path in
 
-The built values are those of the offset check on run 23 (``make
-check-routed``), with the lanes flat and both levels' sign-off parasitics.
-``make check-offsets`` on the same parasitics gives the same table, and the
-check on the ECO'd top in run 27 gave it again. Every sink lies within
-20 ps of its schedule, the farthest 15.3 ps off (a correlation RAM at the
-slow corner). The clock figures check measures the
-fast corner against its own balanced arrival and reads these offsets 1.8 to
-6.5 ps nearer zero, also within 20 ps of the schedule (the skew buffers at
-most 18.1 ps off). The correlator's accumulators carry no offset, and the
-trim loop is scheduled at what was built before (the header of
+The built values are those of the offset check of run 38 (``make
+check-offsets``, part of ``make check-routed``), with the lanes flat and
+both levels' sign-off parasitics. Every sink lies within 20 ps of its
+schedule at both corners, the farthest 15.1 ps off (a skew buffer and a
+correlation RAM at the slow corner). The clock figures check measures the
+fast corner against its own balanced arrival and reads the offsets 1.2 to
+6.1 ps nearer zero, also within 20 ps of the schedule (the skew buffers at
+most 12.8 ps off). The correlator's accumulators carry no offset, and the
+trim loop is scheduled at what an earlier layout built (the header of
 ``constraints/brc_top.skew.tcl`` gives the reasons).
 
-The skew buffers' fast offsets land 13.5 to 15.1 ps later than scheduled.
-Their gates hang on a branch that is mostly wire, and wire delay hardly
-shortens at the fast corner, so their early tap shrinks less from the slow
-corner to the fast one than the schedule assumes. The hold of their inputs
-still covers it, with 10.7 ps on the write ports and 12.4 ps on the read
-ports at the fast corner (table below).
+The skew buffers' gates hang on a branch that is mostly wire, and wire
+delay hardly shortens at the fast corner, so their early tap comes out at
+about 0.47 times the slow offset there, where the other memories' taps give
+about 0.63 times. The schedule therefore asks -33 ps of them at the fast
+corner, against -44 ps for the other memories. Run 38 first checked them
+against -44 ps, which they missed by up to 1.9 ps, and the layout did not
+change when the schedule did. The hold of their inputs covers the late tap,
+with 20.0 ps on the write ports and 22.6 ps on the read ports at the fast
+corner (table below).
 
 The memory offsets are set after routing. The offsets stage of the flow
-measures each memory's offset on the extracted wires and changes the delay
-stages in front of its clock gates. On run 23 it found the skew buffers
-11.9 to 47.4 ps early at the slow corner, and ``u_coef_ram0`` and
-``u_coef_ram1`` 18.1 and 18.0 ps late. It added one to three delay stages in
-front of each skew buffer's gates, 15 in all, and took one out in front of
-each of those two coefficient RAMs' gates, which brought every memory to
-within 14.3 ps of its schedule by its own estimate
-(``build/brc_top/offsets.txt``).
+measures each memory's offset on the extracted wires, against the mean
+arrival at the top's own registers, and changes the delay stages in front
+of its clock gates. In run 38 it found seven of the eight skew buffers 18.0
+to 47.4 ps early at the slow corner and added one to three delay stages in
+front of their gates, 14 in all. It kept the eighth
+(``u_align3.u_skew_ram_low``, 11.8 ps early) and every coefficient and
+correlation RAM as the clock stage built them, which left every memory
+within 14.4 ps of its schedule at both corners by its own estimate
+(``build/brc_top/offsets.txt``). The stage leaves a memory within 12 ps of
+its schedule alone, and changes one further off only where a stage brings
+it nearer.
 
 Every offset lies inside the block and is built from the block's own tree,
 so the chip's clock needs no offset of its own. A late offset counts
 against the 600 ps insertion limit, and the latest register, a trim loop
-partial sum, is at 546.8 ps. The slack that each offset buys was measured
-by the same check on the ECO'd top in run 27, in the functional mode. It
-equals run 23's but for the trim loop's path in, whose setup is 0.1 ps
-lower both as built and balanced. Slack is in ps as built / with the sinks
-balanced, setup at the slow corner and hold at the fast one:
+partial sum, is at 526.4 ps. The slack that each offset buys was measured
+by the same check in run 38, in the functional mode. Slack is in ps as
+built / with the sinks balanced, setup at the slow corner and hold at the
+fast one:
 
 .. list-table::
    :header-rows: 1
@@ -549,49 +496,50 @@ balanced, setup at the slow corner and hold at the fast one:
      - hold in
      - hold out
    * - skew buffers, ``rclk``
-     - 82.3 / 135.6
-     - 49.6 / -17.9
-     - 12.4 / -17.5
-     - 162.0 / 188.4
+     - 43.2 / 108.3
+     - 28.5 / -27.7
+     - 22.6 / -6.8
+     - 163.9 / 184.4
    * - skew buffers, ``wclk``
-     - 443.0 / 495.5
+     - 287.0 / 336.2
      - none
-     - 10.7 / -18.2
+     - 20.0 / -9.2
      - none
    * - coefficient RAMs
-     - 138.9 / 196.0
-     - 338.4 / 282.6
-     - 29.4 / -8.8
-     - 143.0 / 176.4
+     - 137.3 / 189.6
+     - 366.2 / 309.7
+     - 33.9 / -5.4
+     - 144.5 / 177.9
    * - correlation RAMs
-     - 146.8 / 194.0
-     - 124.1 / 66.9
-     - 25.3 / -14.5
-     - 176.1 / 206.7
+     - 108.0 / 164.2
+     - 189.1 / 121.7
+     - 40.0 / 2.6
+     - 179.9 / 212.9
    * - ``u_trim_loop.partial``
-     - 47.3 / 12.5
-     - 113.5 / 141.7
-     - 21.3 / 35.0
-     - 21.4 / 9.8
+     - 63.8 / 34.7
+     - 214.0 / 243.5
+     - 20.6 / 36.0
+     - 31.0 / 17.2
    * - ``u_mixer.accumulator``
-     - 59.3 / 80.9
-     - 42.2 / 17.0
-     - 27.4 / 10.4
-     - 23.0 / 37.4
+     - 47.8 / 76.3
+     - 54.4 / 13.5
+     - 29.5 / 5.4
+     - 21.3 / 39.1
 
-Balanced, every memory would miss hold at the fast corner, the skew
-buffers by 18.2 ps on their write ports and 17.5 ps on their read ports, the
-correlation RAMs by 14.5 ps and the coefficient RAMs by 8.8 ps, and the
-skew buffers' read path would miss setup by 17.9 ps at the slow corner. The
-trim loop's offset lifts the setup of its path in from 12.5 to 47.3 ps and
-the hold of its path out from 9.8 to 21.4 ps, and the lanes' offset lifts
-the NCO's path out from 17.0 to 42.2 ps. The full figures, with the shift
-mode, are in ``build/checks/eco/offsets/brc_top.offsets.csv`` and
-``brc_lane.offsets.csv``, which ``make handoff`` joins into ``offsets/``.
-The headers of ``constraints/brc_top.skew.tcl`` and
-``constraints/brc_lane.skew.tcl`` carry the same tables, rounded to whole
-ps, from the check on run 23. The top's header therefore gives the trim
-loop's balanced setup in as 13 ps, where the ECO'd top reads 12.5 ps.
+Balanced, the skew buffers would miss hold at the fast corner by 9.2 ps on
+their write ports and 6.8 ps on their read ports and the coefficient RAMs
+by 5.4 ps, and the skew buffers' read path would miss setup by 27.7 ps at
+the slow corner. The correlation RAMs would keep 2.6 ps of hold. The trim
+loop's offset lifts the setup of its path in from 34.7 to 63.8 ps and the
+hold of its path out from 17.2 to 31.0 ps, and the lanes' offset lifts the
+NCO's path out from 13.5 to 54.4 ps. Shift mode gives the same hold. The
+full figures, with the shift mode, are in
+``build/checks/offsets/brc_top.offsets.csv`` and ``brc_lane.offsets.csv``,
+which ``make handoff`` joins into ``offsets/``. The headers of
+``constraints/brc_top.skew.tcl`` and ``constraints/brc_lane.skew.tcl`` and
+their copies in ``handoff/schedule/`` carry the check's tables of earlier
+layouts (runs 23 and 18), rounded to whole ps, and differ from the figures
+above.
 
 Resets and scan
 ---------------
@@ -615,18 +563,15 @@ and may change only while every clock is stopped. A scan test runs as follows:
    The flow's constraints let ``scan_en`` change from the mean ``scan_clk``
    arrival at the registers to 4 ns after it. It reaches the top's scan
    flops, the lanes and the top's clock gates through a buffer tree, which
-   on the layout of run 23 has 892 buffers and 6,166 pins, by the flow's
-   final report (``build/brc_top/final/brc_top.scan_enable.txt``). On run 18
-   the tree had 926 buffers and 6,144 pins. The 22 pins more are the SRAM
-   ports' clock gates. The ECO'd top's final report gives the same tree.
+   in run 38 has 869 buffers and 6,196 sinks, by the flow's final report
+   (``build/brc_top/final/brc_top.scan_enable.txt``).
 4. Stop ``scan_clk``, lower ``scan_mode``, restart the functional clocks and
    hold every reset low as above, since the registers hold scan data.
 5. Run the bring-up below in full, with the coefficient sets written again.
 
-Release 1.2's clear of ``STATUS`` adds no register and uses no spare flop,
-so the chains and their lengths are those of release 1.1 (*Wetaskiwin-BRC
-plan*, section *Scan*). The scan shift check on the ECO'd top in run 27
-shifted all 72 chains by their flop counts, with the 227 spare flops of the
+The chains are described in *Wetaskiwin-BRC plan*, section *Scan*. The scan
+shift check of run 38 shifted all 72 chains of the routed top by their flop
+counts, 964 cycles from an unknown state, with the 227 spare flops of the
 block off them.
 
 The capture cycles (``scan_mode`` 1, ``scan_en`` 0) are not a signed-off
@@ -652,26 +597,27 @@ Bring-up
    slices per set, in order), then each channel's ``CH_SET``.
 3. Write each lane's ``LN_NCO_STEP``, then ``LN_ALIGN`` and
    ``LN_NCO_PHASE``. ``out_valid`` of a channel rises 192 cycles after the
-   last of these writes once both its lanes run.
+   last of these writes once both its lanes run, and no sooner than 192
+   cycles after the channel's first set load completes.
 4. Write the pilot tones' steps and ``CORR_CTRL``, then ``CH_REF``,
    ``LOOP_GAIN``, ``LOOP_THRESH`` and ``CH_LOOP`` to close the trim loops.
 
 After a lane restarts, its channel's ``out_valid`` stays low until
 ``LN_ALIGN`` and ``LN_NCO_PHASE`` of that lane are written again.
 
-Software changes in release 1.2
--------------------------------
+Software changes in releases 1.2 and 1.4
+----------------------------------------
 
-Release 1.2 changes two registers of the configuration port, and nothing
-else that software sees (*Wetaskiwin-BRC interface*, section *Address
-map*):
+Release 1.2 changed two registers of the configuration port (*Wetaskiwin-BRC
+interface*, section *Address map*), and release 1.4 keeps both. Release 1.3
+changed nothing that software sees.
 
 .. list-table::
    :header-rows: 1
 
    * - register
      - releases 1.0 and 1.1
-     - release 1.2
+     - releases 1.2 to 1.4
    * - ``ID`` (0x0000)
      - reads 0x4252_4301
      - reads 0x4252_4302, with revision 0x02 in bits 7:0
@@ -681,25 +627,71 @@ map*):
 
 Software identifies the block by bits 31:8 of ``ID``, 0x42_5243 in every
 release, and reads the revision from bits 7:0. A driver that compares the
-whole word with 0x4252_4301 does not recognize a release 1.2 part and must
-be changed. Release 1.1 kept revision 0x01, so ``ID`` does not tell it from
-release 1.0.
+whole word with 0x4252_4301 does not recognize a part of release 1.2 or
+later and must be changed. Release 1.1 kept revision 0x01, so ``ID`` does
+not tell it from release 1.0. Release 1.4 keeps revision 0x02, which the
+reset-output check of run 38 read from the routed netlists of both grades,
+so ``ID`` does not tell release 1.4 from releases 1.2 and 1.3 either.
 
 The host clears the count of dropped headers by writing 0x0000_0001 to
 ``STATUS``. Bit 0 is also the lowest bit of the count, so writing back a
 word that was read clears the count only when the count is odd. A write
 packet that passes over 0x0001 with bit 0 of that word set, one that starts
 at ``ID`` for example, clears the count too, and software written for
-earlier releases must be checked for such packets. When the cleared count
-first reads 0 is given in *Wetaskiwin-BRC interface*, section *Register
-timing*.
+releases 1.0 and 1.1 must be checked for such packets. When the cleared
+count first reads 0 is given in *Wetaskiwin-BRC interface*, section
+*Register timing*.
+
+Release 1.4 adds no register and changes no address. It mends six
+behaviours that software can see. The last column names the section of
+*Wetaskiwin-BRC interface* that states the rule, or of *Wetaskiwin-BRC plan*
+for the correlator's windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - up to release 1.3
+     - release 1.4
+     - stated in
+   * - a channel's first set load after a core reset
+     - ``out_valid`` was 1 for one cycle
+     - ``out_valid`` stays 0, and rises no sooner than 192 cycles after
+       the load completes
+     - *Settling*
+   * - ``LN_ALIGN`` written while a set or gain load waits for its second
+       lane
+     - the two lanes could take different sets
+     - the waiting load follows ``LN_ALIGN`` as it stands, so every pair
+       with ``out_valid`` at 1 comes from one set
+     - *Where requests meet*
+   * - ``CORR_CTRL`` or ``CH_LOOP`` written during a trim loop pass
+     - the pass could read the new masks part way through
+     - the pass takes the channel and tone masks and ``CH_LOOP`` once, when
+       it starts, and the write counts from the next pass
+     - *Where requests meet*
+   * - a correlator window near ``out_valid`` at 0 or a load
+     - judged a cycle late
+     - judged on the cycles in which the channel's output register holds
+       the window's own pairs
+     - *Pilot correlator* (plan)
+   * - host write of ``LN_CORR`` or ``CH_SET`` just before a trim loop
+       update of its channel
+     - the update could write over the host's value
+     - the host's value is kept, and the loop's step is applied to it
+     - *Where requests meet*
+   * - the standard grade's lane restarting after its ``adc_clk`` stopped
+     - the FIFO could restart on a stale word
+     - the lane restarts only on words written after the clock runs again,
+       as the 1.25 GHz grade already did
+     - *Reset behaviour*
 
 Interface timing at the pins
 ----------------------------
 
 Each budget counts from the mean arrival of the port's clock at the block's
 registers. The slacks are the worst of the three corners in the hand-off's
-timing tables of the ECO'd top (``handoff/timing/brc_top.timing.txt``).
+timing tables of the top (``handoff/timing/brc_top.timing.txt``, run 38).
 
 .. list-table::
    :header-rows: 1
@@ -710,54 +702,56 @@ timing tables of the ECO'd top (``handoff/timing/brc_top.timing.txt``).
      - hold slack
    * - ``adc_data{i}``, input
      - data arrive 0 to 850 ps after their own ``adc_clk{i}``
-     - 551.1 ps (slow)
-     - 25.4 ps (fast)
+     - 549.4 ps (slow)
+     - 26.4 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - 34.5 ps (slow)
-     - 36.4 ps (fast)
+     - 30.2 ps (slow)
+     - 23.4 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 88.1 ps (slow)
-     - 37.5 ps (fast)
+     - 61.5 ps (slow)
+     - 55.0 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 91.3 ps (slow)
-     - 38.7 ps (fast)
+     - 99.3 ps (slow)
+     - 41.0 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
-     - 258.5 ps (slow)
-     - 20.7 ps (fast)
+     - 382.4 ps (slow)
+     - 8.0 ps (fast)
 
-Against release 1.1 these slacks moved by 0.4 ps at most, except the hold
-of the configuration outputs, which fell from 41.0 to 37.5 ps at the fast
-corner. The tables give no path, so we cannot say which output lost it.
-The ADC inputs and the shift mode did not move.
+Against release 1.3 (the tables of run 27) the largest moves are the setup
+of the configuration outputs, which fell from 88.1 to 61.5 ps, and the hold in shift mode, which
+fell from 20.7 to 8.0 ps at the fast corner. The hold in shift mode lies on
+the configuration inputs. The scan clock reaches the registers later than
+``core_clk``, so these inputs need more hold in shift mode than in ``func``.
+The flow's constraints carry the shift mode's port budgets beside the
+functional ones, so the routing stage's hold repair sees both. The top's
+sign-off of run 38 reads 14.5 ps of hold there (``cfg_in_data[30]`` into
+the register of ``cfg_in_ready``), and its worst setup, 27.7 ps, lies
+inside the block on a skew buffer's read into its channel's output register
+(``u_align2.u_skew_ram_high`` to ``u_align2.out_data[1]``).
 
-The configuration inputs are the block's worst setup paths in the top's
-sign-off (35.1 ps, ``cfg_in_data[21]`` to its register in ``u_cfg``, where
-release 1.1 had 35.8 ps). The ECO took the 0.7 ps because the path counts
-from the mean clock arrival, which moved a little when the router reworked
-wires around the change (run 27). The hand-off's tables give these inputs
-34.5 ps and put one ``core_clk`` path inside the block lower, at 33.2 ps.
-The scan clock reaches the registers later than ``core_clk``, so these
-inputs need more hold in shift mode than in ``func``. The flow's constraints
-carry the shift mode's port budgets beside the functional ones, so the
-routing stage's hold repair sees both.
-
-On run 23 the routing stage left no hold to repair in either mode, and the
-closing change list, ``eco/brc_top/closing.eco``, now holds only a comment.
-It moves no memory clock tap and repairs no hold. The memory taps are set
-by the offsets stage after routing (``flow/brc_top/offsets.tcl``), which
-writes its delay stage changes ahead of that list, as described under
-*Scheduled offsets*. With those changes the ECO stage added 15 cells,
-removed 2 and changed 27 nets. The block's functional setup at the slow
-corner stayed at 33.2 ps and its hold at the fast corner at 11.9 ps in both
-modes (``build/brc_top/eco.summary.txt``). The metal-only ECO of release
-1.2 passed through the same stage and left both figures as they were
-(``build/brc_top_eco/status_clear/eco.summary.txt``). The chip must keep the
+The closing change list, ``eco/brc_top/closing.eco``, puts one delay cell, a
+``BUFx2_ASAP7_75t_R``, in front of the output buffer of ``cfg_in_ready``,
+``cfg_out_valid``, every bit of ``cfg_out_data`` and every bit of the four
+``out_data`` buses, 130 cells in all. The project's flat timing counts the
+output budgets from the constraints' reference register in a lane, which
+at the fast corner is clocked later than the top's own registers. Without
+the cells the channel outputs held by as little as -0.1 ps there in
+``func`` on the flow's parasitics (run 38). The channel outputs' cells
+stand at the driver of their output buffer, since the rows at the east pins
+have no room for them. The memory taps are set by the offsets stage after
+routing (``flow/brc_top/offsets.tcl``), which writes its delay stage
+changes ahead of that list, as described under *Scheduled offsets*. With
+both, the ECO stage added 144 cells (14 delay stages and 130 delay cells)
+and changed 281 nets. The block's functional setup at the slow corner went
+from 26.7 to 26.4 ps, its functional hold at the fast corner stayed at
+15.5 ps, and its hold in shift mode at the fast corner rose from 7.4 to
+8.0 ps (``build/brc_top/eco.summary.txt``). The chip must keep the
 configuration inputs within their 520 ps budget, which leaves the block
-34.5 ps.
+30.2 ps.
 
 The ADC's data reach the high-band lanes across the low-band lane on M6 and
 M7. The top keeps 200 ps for that wire after the 850 ps, out of the rest of
@@ -777,13 +771,13 @@ densest current of the block. The bump centres are in
 ``build/brc_top/bumps.txt``, and the feed points under ``[power]`` in the
 top's sign-off configuration.
 
-The top's sign-off puts the block's power on the workload (``func``,
-typical corner) at 181.06 mW, in run 24 for release 1.1 and again in run 27
-on the ECO'd top. Of this, 160.27 mW is drawn by the lanes and SRAMs as
-loaded below and 20.79 mW by the top's own cells. Its static IR analysis
-feeds each rail at its 130 feed points. The drop at the lanes' supply pins
-is read from the same analysis at the pins of ``u_lane0`` to ``u_lane7``,
-and the drop inside the lane is the lane's own sign-off's:
+The top's sign-off of run 38 puts the block's power on the workload
+(``func``, typical corner) at 179.93 mW. Of this, 159.03 mW is drawn by the
+lanes and SRAMs as loaded below and 20.90 mW by the top's own cells. Its
+static IR analysis feeds each rail at its 130 feed points. The drop at the
+lanes' supply pins is read from the same analysis at the pins of
+``u_lane0`` to ``u_lane7``, and the drop
+inside the lane is the lane's own sign-off's, also of run 38:
 
 .. list-table::
    :header-rows: 1
@@ -793,22 +787,19 @@ and the drop inside the lane is the lane's own sign-off's:
      - static IR drop at the lanes' pins
      - static IR drop inside the lane (limit 0.5%)
    * - VDD
-     - 1.65%, 11.5 mV at ``u_align0.u_skew_ram_high.u_macro``
-     - 1.18%, 8.25 mV at ``u_lane0``
-     - 0.175%, 1.22 mV at ``clkbuf_leaf_32_core_clk``
+     - 1.64%, 11.5 mV at ``u_align0.u_skew_ram_high.u_macro``
+     - 1.16%, 8.14 mV at ``u_lane0``
+     - 0.18%, 1.27 mV at ``clkbuf_leaf_14_core_clk``
    * - VSS
-     - 1.27%, 8.92 mV at ``u_align3.delayed_once[32]$_DFF_P_``
-     - 1.20%, 8.39 mV at ``u_lane2``
-     - 0.165%, 1.16 mV at ``clkbuf_leaf_2_core_clk``
+     - 1.23%, 8.6 mV at ``u_align3.u_skew_ram_high.u_macro``
+     - 1.18%, 8.27 mV at ``u_lane2``
+     - 0.16%, 1.10 mV at ``clkbuf_leaf_17_core_clk``
 
-The top's figures are those of run 24, which the ECO'd top's sign-off gave
-again in run 27, at the lanes' pins as well. The lane's are those of its
-own sign-off (run 23, as run 18). The worst VDD drop lies at the north-east
-skew buffer, at (318.2, 273.1) um, and the worst VSS drop at a register of
-channel 3's alignment at the south-east corner of the arm, at
-(324.1, 157.1) um. Both leave more than 0.8 points of the 2.5% limit. In
-run 18 the VDD drop was 2.457%. Since then the grid between the skew buffer
-columns was made denser and the SRAMs' power fell with their clock gates.
+The worst VDD drop lies at the north-east skew buffer, at (318.2, 273.1) um,
+and the worst VSS drop at the skew buffer ``u_align3.u_skew_ram_high``, at
+(318.2, 175.9) um. Both leave more than 0.8 points of
+the 2.5% limit, and the lanes' pins with the lane's own drop stay below
+1.4% against 3%.
 
 In the top's analysis each lane and SRAM loads the grid as follows:
 
@@ -820,9 +811,9 @@ In the top's analysis each lane and SRAM loads the grid as follows:
      - locked power added
      - load
    * - ``u_lane0`` to ``u_lane7``
-     - 10.89 mW, from the lane's own sign-off (run 23, as run 18)
+     - 10.73 mW, from the lane's own sign-off (run 38)
      - none
-     - 10.89 mW each
+     - 10.73 mW each
    * - eight skew buffers (``fakeregfile_64x64``)
      - 3.02 mW each
      - 3 mW
@@ -838,10 +829,10 @@ In the top's analysis each lane and SRAM loads the grid as follows:
 
 The locked power of each SRAM kind is the specification's figure and is
 added to the SRAM's own Liberty power on the workload, as the top's
-sign-off measured it. The SRAMs' own power fell with the clock gates of
-release 1.1, because a gated port is clocked only in the cycles in which it
-is enabled. The locked figures did not change, so they now make up 48.0 of
-the SRAMs' 73.17 mW. The kit's SRAMs carry no other power figure, so the
+sign-off measured it in its power by instance. A
+gated port is clocked only in the cycles in which it is enabled, so the
+SRAMs' own power is small, and the locked figures make up 48.0 of the
+SRAMs' 73.18 mW. The kit's SRAMs carry no other power figure, so the
 block's power and IR drop are estimates where they touch the SRAMs.
 
 Spare cells
@@ -855,8 +846,7 @@ other inputs low, the flop's clock included, and the outputs are open. The
 spare flops are on no scan chain. The instances are named
 ``spare_<cluster>_<kind>``. ``handoff/spares/brc_lane.spares.txt`` and
 ``handoff/spares/brc_top.spares.txt`` list every free spare with its cell,
-place and orientation, in the routed layout of run 18 for the lane and in
-the ECO'd top of run 27 for the top.
+place and orientation, in the routed layouts of run 38.
 
 A list leaves out every spare that a change list has wired. A logic spare
 counts as wired when its output drives a net, and a tie cell when its net
@@ -880,18 +870,15 @@ cells by kind and names the spares left out.
      - 220
    * - ``brc_top``, its own
      - 51
-     - 397 of 408
+     - 408 of 408
      - 51
-     - 101 of 102
-     - 498
+     - 102 of 102
+     - 510
 
-Release 1.2 used 12 of the top's spares, in clusters 31, 39, 40 and 47
-beside the configuration block (*Wetaskiwin-BRC plan*, section *Spare
-cells*). They are six NAND2x1, four NOR2x1, the INVx1 of cluster 40 and the
-TIEHIx1 of cluster 40. No spare flop was used, so all 51 of the top's spare
-flops are still free. The top's clusters all lie in its arm, between
-x = 173 and 308 um and y = 162 and 284 um, and the lane's spares are as in
-release 1.0.
+The closing list adds cells and wires no spare, so every spare of release
+1.4 is free. The placement stage counted 17,465 logic cells in the lane and
+41,010 in the top (run 38). The top's clusters all lie in its arm, between
+x = 173 and 308 um and y = 163 and 284 um.
 
 Modes and corners
 -----------------
@@ -912,58 +899,107 @@ Modes and corners
      - ``scan_clk`` on every clock pin
      - slow, typical, fast
 
-The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast
-(FF, 0.77 V, 0 C), with 5% derates on cells and nets and 10% on the SRAMs,
-which have a typical view only. Both levels pass their whole sign-off, the
-lane in run 23 with the figures of run 18 and the ECO'd top in run 27. The
-lane's worst setup slack is 40.2 ps (``func``, slow) and its worst hold
-slack 6.2 ps (``shift``, fast). The ECO'd top's worst setup slack is
-35.1 ps (``func``, slow), where release 1.1 had 35.8 ps in run 24, and its
-worst hold slack is 10.7 ps (both modes, fast), as in release 1.1. The
-top's sign-off times each lane by its Liberty views, not flat.
+The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and
+fast (FF, 0.77 V, 0 C), with 5% derates on cells and nets and 10% on the
+SRAMs, which have a typical view only. Both levels passed their whole
+sign-off with the record in run 38 at commit ``2212372``, and again at
+``c544fa6`` with the bench in its final form. Their layouts did not change
+in between. The top's sign-off times each lane by its Liberty views, not
+flat. The worst slacks, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - lane setup
+     - lane hold
+     - top setup
+     - top hold
+   * - ``func``, slow
+     - 17.0
+     - 43.7
+     - 27.7
+     - 42.1
+   * - ``func``, typical
+     - 145.4
+     - 28.7
+     - 151.2
+     - 28.3
+   * - ``func``, fast
+     - 193.9
+     - 17.6
+     - 209.6
+     - 14.8
+   * - ``shift``, slow
+     - 320.3
+     - 43.7
+     - 380.2
+     - 40.0
+   * - ``shift``, typical
+     - 339.9
+     - 26.2
+     - 442.9
+     - 22.7
+   * - ``shift``, fast
+     - 347.6
+     - 12.8
+     - 474.6
+     - 14.5
+
+The lane's worst setup lies inside ``u_halfband`` and its worst hold on the
+path from ``scan_in[0]`` into its reset synchronizer in shift mode. The
+top's worst setup is a skew buffer's read into its channel's output
+register, and its worst hold at the fast corner is an internal path of
+``u_cfg`` in ``func`` and the configuration input ``cfg_in_data[30]`` in
+``shift``. The lane's worst setup fell from 40.2 ps in release 1.3 (run 23)
+to 17.0 ps, on a new layout of the frozen outline.
 
 The hand-off's own timing, on the parasitics that the hand-off extracts,
 meets setup and hold with no failing endpoint in either mode at any corner
-at both levels. For the lane (run 18) its worst setup slack in ``func`` at
-the slow corner is 33.6 ps against the sign-off's 40.2 ps, because the
-sign-off extracts its own parasitics. The lane's other worst slacks lie
-within 1.1 ps of the sign-off's. For the ECO'd top the worst are 33.2 ps of
-setup (``func``, slow) and 11.9 ps of hold (both modes, fast), as on the
-layout of run 23. The project's flat timing of the whole block on the ECO'd
-top in run 27 (``make check-routed CHECK_TOP=eco``), with both levels'
-sign-off parasitics, passes in both modes with the figures of run 23. It
-reads 36.8 ps of setup (slow) and 4.6 ps of hold (fast) in ``func``, and
-377.5 ps of setup (slow) and 10.7 ps of hold (fast) in ``shift``. The
-4.6 ps of hold lies on the output path from ``u_cfg.cfg_out_data[19]`` to
-its port, and the lanes keep 16.7 ps at that corner. None of the worst
-paths that the flat timing reports, 95 in ``func`` and 15 in ``shift`` at
-each corner, runs on a net that the ECO touched (``make
-check-eco-paths``).
+at both levels. For the lane its worst setup slack in ``func`` at the slow
+corner is 13.6 ps against the sign-off's 17.0 ps, because the sign-off
+extracts its own parasitics, and its worst hold 13.9 ps (``shift``, fast)
+against 12.8 ps. For the top the worst are 26.4 ps of setup (``func``,
+slow) and 8.0 ps of hold (``shift``, fast). The project's flat timing of the
+whole block in run 38 (``make check-routed``), with both levels' sign-off
+parasitics, passes in both modes. It reads 16.9 ps of setup (slow) and
+12.9 ps of hold (fast) in ``func``, and 380.3 ps of setup (slow) and
+12.5 ps of hold (fast) in ``shift``. The setup lies inside the lanes, where
+the top's own paths keep 28.5 ps. The functional hold lies on the output
+path from ``u_align1.out_data[13]`` to its port, through its delay cell,
+and the lanes keep 17.8 ps at that corner. The hold in shift mode lies on
+``cfg_in_data[30]``.
 
 The 1.25 GHz grade
 ------------------
 
-The 1.25 GHz grade is the block of release 1.2 laid out for a core clock
-of 1.25 GHz. It has the function, ports, registers and software view of
-release 1.2 (``ID`` reads 0x4252_4302), and the outline, floorplan, pins,
-SRAMs, bumps and supply grid of the standard grade. Its lane and top are
-laid out afresh from the sources in ``rtl/``, which both grades share,
-with constraints of their own in ``constraints/1g25/`` and SLVT cells on
-the paths that need them. ``make GRADE=1g25`` builds it in
-``build/brc_lane_1g25`` and ``build/brc_top_1g25``, and ``make handoff``
-hands it over in ``build/handoff/1g25``.
+The 1.25 GHz grade is the block of release 1.4 laid out for a core clock of
+1.25 GHz. It has the function, ports, registers and software view of the
+standard grade (``ID`` reads 0x4252_4302), and its outline, floorplan, pins,
+SRAMs, bumps and supply grid. Both grades are built from the same sources
+in ``rtl/`` and differ only in constraints and flow settings. The grade's
+constraints are in ``constraints/1g25/``, and SLVT cells stand on the paths
+that need them. ``make GRADE=1g25`` builds it in ``build/brc_lane_1g25``
+and ``build/brc_top_1g25``, and ``make handoff`` hands it over in
+``build/handoff/1g25``.
 
-The grade's lane passed its whole sign-off with the record in run 30 and
-its top in run 35, in both modes at the slow, typical and fast corners,
-with ``period_ns`` at 0.8. Run 35 laid out the top again from the routed
-database of run 30 with a longer closing list (subsection *Interface
-timing of the grade*), and the project's checks passed on both levels in
-run 35, on the sign-off's extraction. The figures of this section come
-from those runs, from the hand-off's views of the final layout in
-``handoff/1g25``, and from the flow's final reports. The clock trees are
-those of run 30, so where a figure below names run 30 or 32 for the
-clocks, the closing change did not touch what it measures. The worst slack
-of the two sign-offs, in ps:
+Both levels were laid out in run 38 beside the standard grade, with
+``period_ns`` at 0.8. The grade's lane is the layout of run 30 byte for
+byte, since its sources and constraints did not change, and it passed its
+whole sign-off with the record again. The grade's top was laid out three
+times in run 38 from the same routed database, with a closing list that
+changed each time (subsection *Interface timing of the grade*). The
+sign-off of the first layout failed the electrical check, because
+``cfg_in_valid`` reached logic with no buffer between the port and its
+loads (``port_buffers``), and the project's flat timing on it read four
+configuration inputs short of setup. The final layout, of commit
+``228d508`` (final DEF ``98b3d346``), mends both and passed its whole
+sign-off at ``c544fa6``. The project's checks ran on it with that
+sign-off's extraction and pass, all 11 of ``make GRADE=1g25 check-routed``.
+The power groups check among them first stopped because the sign-off's
+report was not yet written, and passed when run again. Every figure of the
+grade's top below is of the final layout unless it names an earlier one.
+The worst slack of the two sign-offs of run 38, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -976,38 +1012,39 @@ of the two sign-offs, in ps:
    * - ``func``, slow
      - 18.5
      - 27.5
-     - 14.7
-     - 19.9
+     - 12.9
+     - 19.2
    * - ``func``, typical
      - 116.3
      - 16.9
-     - 87.7
-     - 8.0
+     - 88.3
+     - 11.9
    * - ``func``, fast
      - 157.1
      - 9.2
-     - 126.3
-     - 4.6
+     - 122.2
+     - 4.1
    * - ``shift``, slow
      - 262.1
      - 27.5
-     - 228.8
-     - 18.6
+     - 113.3
+     - 19.2
    * - ``shift``, typical
      - 283.3
      - 16.9
-     - 303.9
-     - 7.2
+     - 228.4
+     - 11.9
    * - ``shift``, fast
      - 291.0
      - 9.2
-     - 342.4
-     - 4.7
+     - 289.7
+     - 3.7
 
-The top's worst setup lies on ``cfg_in_data[20]`` into ``u_cfg``, and its
-worst hold at every corner on ``cfg_in_data[30]`` into the register of
-``cfg_in_ready``. The lane's worst paths are its own, inside
-``u_halfband``.
+The top's worst setup lies on ``cfg_in_data[13]`` into ``u_cfg``, and its
+worst hold at the fast corner in both modes on ``cfg_in_data[19]`` into
+``u_cfg``. In shift mode at the slow corner the worst setup is the reset
+path from ``core_rst_n`` to the pin of ``u_lane6``. The lane's worst paths
+are its own, inside ``u_halfband``.
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -1022,24 +1059,25 @@ Clocks of the grade
    * - ``core_clk``
      - 800 ps
      - 1.25 GHz
-     - 439.2 ps to the latest register (a trim loop partial sum with its
-       late offset), and up to 153.5 ps from a lane's pin to its registers
+     - 414.5 ps to the latest register (a lane's), and up to 150.2 ps from
+       a lane's pin to its registers
    * - ``adc_clk0`` to ``adc_clk7``
      - 1600 ps
      - 625 MHz, asynchronous to ``core_clk`` and to each other
-     - 210.6 to 241.0 ps, of which 153.0 to 171.9 ps inside the lane
+     - 210.5 to 238.0 ps, of which 152.7 to 171.2 ps inside the lane
    * - ``scan_clk``
      - 10 ns
      - 100 MHz, only while ``scan_mode`` is 1
-     - 361.1 ps on average at the 180 registers that face the ports
+     - 364.5 ps on average at the 179 registers that face the ports
 
 The insertions of ``core_clk`` and ``adc_clk`` are the clock figures
-check's in run 35, flat with the 5% late derate, and the figure of
-``scan_clk`` is the top's sign-off's in run 30. The ADC samples each band
+check's in run 38, flat with both levels' sign-off parasitics and the 5%
+late derate. The figure of ``scan_clk`` is the top's sign-off's in run 38.
+The ADC samples each band
 at 1.25 GS/s, and each channel gives two samples a core cycle, 2.5 GS/s.
 The uncertainties are those of the standard grade, 30 ps for setup and
 10 ps for hold, now a larger share of the period. Every kind of
-``core_clk`` sink meets the 600 ps limit (run 35):
+``core_clk`` sink meets the 600 ps limit (run 38):
 
 .. list-table::
    :header-rows: 1
@@ -1050,50 +1088,50 @@ The uncertainties are those of the standard grade, 30 ps for setup and
      - latest, fast
    * - macro clock pins
      - 22
-     - 324.7 ps
-     - 164.9 ps
+     - 325.5 ps
+     - 166.1 ps
    * - lanes' registers
      - 15,936
-     - 430.0 ps
-     - 249.5 ps
+     - 414.5 ps
+     - 239.4 ps
    * - scheduled registers of the top
      - 35
-     - 439.2 ps
-     - 220.2 ps
+     - 411.5 ps
+     - 208.8 ps
    * - unscheduled registers of the top
-     - 6,046
-     - 393.4 ps
-     - 206.1 ps
+     - 6,076
+     - 392.9 ps
+     - 208.5 ps
 
 The grade's core clock reaches the block's registers more than 100 ps
-earlier than the standard grade's. The grade's lane is built to insert
-160 ps from its clock pins, which its own trees reach with no buffer at the
-ports, and measures 153.5 ps, where the standard grade's lane inserts
-270.9 ps. The top waits for the lanes' registers, so its own registers
+earlier than the standard grade's. The grade's lane is built to insert 160 ps from
+its clock pins, which its own trees reach with no buffer at the ports, and
+measures 153.5 ps alone, where the standard grade's lane inserts 243.4 ps
+(run 38). The top waits for the lanes' registers, so its own registers
 come earlier by about as much. By the flow's final report
-(``build/brc_top_1g25/final/brc_top.tree.txt``) they sit at 381.7 ps on
-average at the slow corner and 440.1 ps at the latest, against 504.6 and
-549.3 ps in the standard grade's ECO'd top, and the lanes' pins at 228.3
-to 267.5 ps. The 5% derates on the insertion count against every
-port path at both ends, so the shorter tree is worth time on both sides of
-each port.
+(``build/brc_top_1g25/final/brc_top.tree.txt``) they sit at 379.5 ps on
+average at the slow corner and 412.7 ps at the latest, against 490.7 and
+528.9 ps in the standard grade, and the lanes' pins at 226.4 to 261.0 ps.
+The 5% derates on the insertion count against every port path at both
+ends, so the shorter tree is worth time on both sides of each port.
 
 The core clock's multiplexer takes ``scan_clk`` straight from the port's
 root buffer, where the standard grade's tree leads it through the whole
 west branch. In shift mode the registers that face the ports therefore see
-``scan_clk`` only 8.4 ps after the functional mode's ``core_clk`` at the
-slow corner, where the standard grade has it 194 ps later.
+``scan_clk`` only 16.1 ps after the functional mode's ``core_clk`` at the
+slow corner, where the standard grade has it 203.8 ps later (sign-offs of
+run 38).
 
-Over the unscheduled sinks the skew is 12.1 ps inside a lane, 18.2 ps among
-the top's own registers and 57.2 ps across the hierarchy at the slow
-corner, and 8.8, 19.1 and 62.5 ps at the fast corner (run 35, on the
-sign-off's extraction; run 32 read 53.7 and 53.9 ps across the hierarchy on
-the flow's), against limits of 80 and 100 ps.
+Over the unscheduled sinks the skew is 12.1 ps inside a lane, 29.0 ps among
+the top's own registers and 50.7 ps across the hierarchy at the slow
+corner, and 8.8, 25.8 and 56.7 ps at the fast corner (run 38, on the
+sign-offs' extraction), against limits of 80 and 100 ps.
 
 The mean clock arrival from which the port budgets count, in ps. The
 sign-off's figures are taken over the registers that face the ports, the
 hand-off's over every rising-edge register of the level in the timing
-sessions that wrote ``handoff/1g25/timing/``:
+sessions that wrote ``handoff/1g25/timing/`` and ``handoff/timing/``, all
+of run 38:
 
 .. list-table::
    :header-rows: 1
@@ -1104,40 +1142,40 @@ sessions that wrote ``handoff/1g25/timing/``:
      - fast
      - standard grade, slow / typical / fast
    * - top, ``core_clk``, facing the ports (sign-off)
-     - 352.7
-     - 263.1
-     - 212.7
-     - 466.2 / 345.3 / 276.2
+     - 348.4
+     - 260.6
+     - 211.4
+     - 454.3 / 336.2 / 268.5
    * - top, ``scan_clk``, facing the ports (sign-off)
-     - 361.1
-     - 268.8
-     - 216.7
-     - 660.2 / 504.6 / 414.5
+     - 364.5
+     - 272.1
+     - 220.1
+     - 658.1 / 497.4 / 405.2
    * - top, ``core_clk``, all (hand-off)
-     - 351.4
-     - 261.5
-     - 211.0
-     - 467.5 / 345.7 / 276.1
+     - 348.6
+     - 260.2
+     - 210.7
+     - 454.5 / 335.9 / 267.9
    * - top, ``scan_clk``, all (hand-off)
-     - 358.5
-     - 266.0
-     - 214.0
-     - 651.3 / 496.2 / 406.4
+     - 364.1
+     - 271.3
+     - 219.0
+     - 644.7 / 486.9 / 395.5
    * - lane, ``core_clk``, all (hand-off)
      - 133.7
      - 99.2
      - 80.2
-     - 235.7 / 174.2 / 139.0
+     - 220.4 / 162.8 / 129.7
    * - lane, ``adc_clk``, all (hand-off)
      - 143.9
      - 105.9
      - 84.0
-     - 227.6 / 167.0 / 131.7
+     - 230.9 / 169.6 / 133.9
 
 As in the standard grade, the chip should take the sign-off's mean arrival
 at each corner as the latency of the block's clock pin.
-``flow/handoff/references_1g25.tsv`` names the final layout's reference
-registers, and each lies within 9 fs of the mean of its session.
+``flow/handoff/references_1g25.tsv`` names the reference registers of the
+layouts of run 38, and each lies within 9 fs of the mean of its session.
 
 Skew schedule of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1148,7 +1186,7 @@ and their taps run about 0.4 times as long at the fast corner as at the
 slow one, so the grade schedules them at what their taps give, -84 ps at
 the slow corner and -40 ps at the fast one. The schedule files are
 ``handoff/1g25/schedule/brc_top.skew.tcl`` and ``brc_lane.skew.tcl``. The
-offset check of run 35 found every offset within 20 ps of its schedule at
+offset check of run 38 found every offset within 20 ps of its schedule at
 both corners, in ps:
 
 .. list-table::
@@ -1159,38 +1197,42 @@ both corners, in ps:
      - scheduled slow / fast
      - built slow / fast
    * - top
-     - skew buffers, ``rclk`` and ``wclk``
+     - skew buffers, ``rclk``
      - -84 / -40
-     - -90.2 to -80.6 / -42.8 to -33.7
+     - -77.7 to -68.9 / -40.8 to -33.6
+   * - top
+     - skew buffers, ``wclk``
+     - -84 / -40
+     - -78.0 to -68.7 / -41.1 to -33.4
    * - top
      - coefficient RAMs, ``clk``
      - -70 / -44
-     - -73.4 to -57.8 / -49.6 to -39.9
+     - -73.8 to -69.1 / -50.0 to -46.0
    * - top
      - correlation RAMs, ``clk``
      - -70 / -44
-     - -77.5 to -62.9 / -46.7 to -39.6
+     - -64.1 to -53.2 / -37.6 to -35.9
    * - top
      - ``u_trim_loop.partial`` (35 flops)
      - +40 / +22
-     - +40.6 to +56.7 / +20.9 to +28.8
+     - +30.2 to +32.9 / +15.5 to +17.5
    * - lane
      - ``u_mixer.accumulator`` (31 flops in each lane)
      - -30 / -17
      - -46.1 to -28.4 / -26.5 to -17.0
 
-The farthest are a trim loop register, 16.7 ps later than scheduled at the
+The farthest are a correlation RAM, 16.8 ps later than scheduled at the
 slow corner, and the lanes' NCO accumulators, up to 16.1 ps early there.
-The offsets stage of the flow took one delay stage out in front of the
-gates of ``u_coef_ram0`` to ``u_coef_ram2``, which it found 14.8 to 16.9 ps
-late at the slow corner (``build/brc_top_1g25/offsets.txt``). It kept the
-other memories as the clock stage built them. The grade's stage leaves a
-memory within 12 ps of its schedule alone, and ``u_coef_ram3``, 13.2 ps
-late, stayed because taking its stage out would have left it farther off.
+The offsets stage of the flow added one delay stage in front of the gates
+of each skew buffer, which it found 13.2 to 18.8 ps early at the slow
+corner, and took one out in front of the gates of the four coefficient RAMs
+and of ``u_corr.u_corr_ram0``, which it found 12.5 to 21.9 ps late
+(``build/brc_top_1g25/offsets.txt``). It kept ``u_corr.u_corr_ram1``,
+15.8 ps late, as the clock stage built it.
 
 The slack that each offset buys, in the functional mode, as built and with
 the sinks balanced, setup at the slow corner and hold at the fast one, in
-ps (run 35):
+ps (run 38):
 
 .. list-table::
    :header-rows: 1
@@ -1201,46 +1243,45 @@ ps (run 35):
      - hold in
      - hold out
    * - skew buffers, ``rclk``
-     - 50.6 / 120.8
-     - 64.7 / -17.7
-     - 34.2 / -5.3
-     - 150.7 / 187.3
+     - 74.6 / 131.7
+     - 14.1 / -54.8
+     - 25.0 / -11.8
+     - 152.1 / 185.7
    * - skew buffers, ``wclk``
-     - 177.1 / 253.5
+     - 286.6 / 344.4
      - none
-     - 27.8 / -10.5
+     - 18.0 / -23.1
      - none
    * - coefficient RAMs
-     - 71.4 / 131.5
-     - 238.6 / 179.2
-     - 25.0 / -21.2
-     - 133.1 / 174.5
+     - 48.5 / 103.9
+     - 241.4 / 168.0
+     - 34.8 / -11.2
+     - 129.3 / 167.5
    * - correlation RAMs
-     - 74.8 / 125.6
-     - 71.5 / 8.6
-     - 41.9 / -4.8
-     - 172.3 / 211.1
+     - 66.3 / 108.0
+     - 59.9 / 6.6
+     - 27.7 / -9.9
+     - 164.2 / 194.6
    * - ``u_trim_loop.partial``
-     - 64.3 / 27.3
-     - 65.3 / 107.2
-     - 20.1 / 41.1
-     - 36.8 / 17.2
+     - 26.1 / -0.1
+     - 102.0 / 133.5
+     - 14.1 / 31.2
+     - 22.9 / 9.8
    * - ``u_mixer.accumulator``
      - 28.7 / 60.8
      - 30.6 / 2.1
      - 23.3 / 6.2
-     - 21.7 / 36.1
+     - 21.7 / 36.2
 
-Balanced, every memory would miss hold at the fast corner, the coefficient
-RAMs by 21.2 ps, the skew buffers by 10.5 ps on their write ports and
-5.3 ps on their read ports and the correlation RAMs by 4.8 ps, and the
-skew buffers' read path would miss setup by 17.7 ps at the slow corner.
-Shift mode gives the same hold. The full tables are in
-``build/checks/1g25/offsets/``. The headers of the grade's schedule files
-carry the check's table from an earlier layout of run 30, before the
-closing changes and with -44 ps scheduled for the skew buffers at the fast
-corner, so they differ from these figures, most on the skew buffers' read
-path in (78 ps there, 50.6 ps here).
+Balanced, every memory would miss hold at the fast corner, the skew
+buffers by 23.1 ps on their write ports and 11.8 ps on their read ports,
+the coefficient RAMs by 11.2 ps and the correlation RAMs by 9.9 ps. The
+skew buffers' read path would miss setup by 54.8 ps at the slow corner,
+and the trim loop's path in by 0.1 ps. Shift mode gives the same hold. The
+full tables are in ``build/checks/1g25/offsets/``. The headers of the
+grade's schedule files carry the check's table from an earlier layout of
+run 30, before its closing changes and with -44 ps scheduled for the skew
+buffers at the fast corner, so they differ from these figures.
 
 Interface timing of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1248,8 +1289,8 @@ Interface timing of the grade
 The grade keeps the standard grade's port budgets in ps, so less of the
 period is left to the block. The table gives the worst of the three
 corners in the hand-off's timing tables of the grade's top
-(``handoff/1g25/timing/brc_top.timing.txt``, final layout of run 35).
-Every port meets its budget at every corner in both modes.
+(``handoff/1g25/timing/brc_top.timing.txt``, run 38). Every port meets its
+budget at every corner in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -1260,88 +1301,90 @@ Every port meets its budget at every corner in both modes.
      - hold slack
    * - ``adc_data{i}``, input
      - data arrive 0 to 850 ps after their own ``adc_clk{i}``
-     - 374.4 ps (slow)
-     - 16.2 ps (fast)
+     - 238.8 ps (slow)
+     - 20.9 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - 12.3 ps (slow)
-     - 3.9 ps (fast)
+     - 13.5 ps (slow)
+     - 3.1 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 24.6 ps (slow)
-     - 42.0 ps (fast)
+     - 18.7 ps (slow)
+     - 48.6 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 72.6 ps (slow)
-     - 40.8 ps (fast)
+     - 18.9 ps (slow)
+     - 38.7 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
-     - 221.8 ps (slow)
-     - 4.2 ps (fast)
+     - 114.2 ps (slow)
+     - 2.8 ps (fast)
 
-The configuration inputs set the grade's limit. A 520 ps budget leaves
-these ports 280 ps of an 800 ps period, against 421 ps in the standard
-grade, and their path is an input buffer, the register's enable selection
-and the hold buffers that both modes ask for. On the grade's first layout
-they missed setup at the slow corner and hold in both modes. Three changes
-closed them. The scan clock's direct path to the core multiplexer gave
-shift mode's hold back, the lane's shorter insertion took derated clock
-off both ends of every port path, and the routed SLVT pass swapped 54 of
-the top's cells, which closed the 1.8 ps of setup that the ECO stage had
-left at the slow corner. They now keep 12.3 ps of setup at the slow corner
-and 3.9 ps of hold at the fast one (7.5 ps at the typical corner), where
-the sign-off reads 14.7 and 4.6 ps (run 35). Neither side has anything to give to
-the other.
+The configuration ports set the grade's limit. A 520 ps budget leaves these
+ports 280 ps of an 800 ps period, against 421 ps in the standard grade, and
+the inputs' path is an input buffer, the register's enable selection and
+the hold buffers that both modes ask for. They keep 13.5 ps of setup at the
+slow corner and 3.1 ps of hold at the fast one (2.8 ps in ``shift``) in the
+hand-off's tables, where the sign-off of run 38 reads 12.9 and 4.1 ps (3.7
+ps in ``shift``). Neither side has anything to give to the other. The
+configuration outputs keep 18.7 ps of setup in the hand-off's tables. The
+hand-off and the sign-off count the budgets from different reference
+registers, the sign-off from the register nearest the mean in its own run
+and the hand-off from those that ``flow/handoff/references_1g25.tsv``
+names, and they extract the wires apart. How much of the difference each
+gives was not traced. The chip times the block with the hand-off's
+constraints, so the hand-off's figures are the ones to plan with.
 
-Each configuration output and each output of channels 2 and 3 has one
-delay cell, a ``BUFx2_ASAP7_75t_R`` in front of its output buffer, 82 in
-all, put in by the grade's closing list (``eco/brc_top/closing_1g25.eco``).
-Without them the project's flat timing, which counts the output budgets
-from the constraints' reference register in a lane, found the
-configuration outputs short of hold at the fast corner by up to 5.1 ps in
-``func`` and 8.3 ps in ``shift`` (run 30), and the outputs of channels 2
-and 3 by up to 1.5 ps and 4.2 ps on the sign-off's extraction (run 34).
-The channel outputs' cells stand at the driver of their output buffer, not
-at the buffer, since the rows at the east pins have no room for them. The
-sign-off gives the configuration outputs 53.6 ps of setup at the slow
-corner, on ``cfg_out_data[7]``, where the hand-off's tables give 24.6 ps.
-The two count the budgets from different reference registers on this
-layout, the sign-off from registers of ``u_cfg`` and the hand-off from
-those that ``flow/handoff/references_1g25.tsv`` names, and they extract the
-wires apart. How much of the 29 ps each gives was not traced. The chip
-times the block with the hand-off's constraints, so 24.6 ps is the figure
-to plan with.
+The grade's closing list (``eco/brc_top/closing_1g25.eco``) puts the same
+130 delay cells as the standard grade's list in front of the output buffers
+of the configuration outputs and the ``out_data`` buses. The routing
+stage's setup repair had left ``cfg_in_valid`` driving a NAND gate of
+``u_cfg`` beside its input buffer, so the list moves that gate behind the
+buffer. It then gives four cells on configuration input paths their LVT
+twins, the gates in front of the registers of ``cfg_in_data[23]``, ``[21]``
+and ``[8]`` and the first hold buffer of ``cfg_in_data[27]``, because the
+project's flat timing on the second layout of run 38, the one with that
+load moved, read those inputs short of setup by up to 2.0 ps. It ends with a setup repair in ``func`` to
+3 ps, because without it the routed layout missed setup by 0.5 ps at
+``cfg_in_data[25]`` on the flow's parasitics. The ECO stage holds the
+ports' nets while that repair runs. With the offsets stage's changes the
+ECO stage added 138 cells, removed 5 and resized 40
+(``build/brc_top_1g25/eco.summary.txt``). The flow's final report
+(``build/brc_top_1g25/final/brc_top.summary.txt``) reads 10.2 ps of setup
+at the slow corner and 2.1 ps of hold at the fast one. After the ECO stage
+the routed SLVT pass leaves 677 SLVT cells in the top (1.2%).
 
-Flat, across the hierarchy, the grade passes in both modes with less than
-the top's own timing shows (run 35, on the sign-off's extraction of both
-levels). It reads 0.8 ps of setup at the slow corner on
-``cfg_in_data[20]``, and 2.6 ps (``func``) and 0.1 ps (``shift``) of hold
-at the fast corner on ``cfg_out_data[21]``, a configuration output with
-its delay cell. The channel outputs keep 3.8 ps or more of flat hold there
-(``out_data1``) and 78.5 ps or more of flat setup. The lanes keep 9.3 ps
-of hold at that corner. ``runs/brc_top_1g25_worst_paths.png`` shows the
-nets of the 15 flat paths below 15 ps, all of them configuration inputs
-and outputs at the north edge.
+Flat, across the hierarchy and on the sign-offs' extraction of both levels,
+the first layout in run 38 missed setup by up to 1.3 ps at the slow corner
+on configuration inputs, and the second by up to 2.0 ps on four of them
+(``cfg_in_data[23]`` the worst), which the LVT cells of the final closing
+list mend. The final layout passes flat in both
+modes at the slow and fast corners, the two that the check times. Its worst
+setup is 4.3 ps at the slow corner in ``func``, on ``cfg_in_data[13]``, and
+its worst hold 6.3 ps at the fast corner in both modes, on paths inside the
+top. The lanes keep 18.0 ps of setup at the slow corner and 9.3 ps of hold
+at the fast one.
 
 The top's constraints time ``adc_data*`` from the ADC clock at the pin,
 since with the lanes as their views the top holds none of the registers
 that capture them. The setup in the table therefore counts the ADC
-insertion of 210.6 to 241.0 ps as margin, which the requirement, counted
+insertion of 210.5 to 238.0 ps as margin, which the requirement, counted
 from the mean arrival at the FIFO's registers, does not give, and their
 hold asks the repair for about that insertion in hold buffers
 (*Wetaskiwin-BRC design review*, section *Review of the 1.25 GHz grade's
 plan after its layout*, row P5). The flat timing counts these inputs from
 the lane's FIFO registers, as the requirement states them, and they pass
-there (run 35).
+there in run 38.
 
 The grade's reset pins are bounded to 480 ps from the pin, 60% of the
 period, where the standard grade allows 565 ps. The sign-off's worst reset
-path, ``core_rst_n`` to the pin of ``u_lane6``, keeps 228.8 ps of it.
+path in run 38, ``core_rst_n`` to the pin of ``u_lane6``, keeps 113.3 ps
+of it.
 
 The grade's lane meets its own budgets at every corner in both modes. In
 its hand-off tables its worst setup slack is 14.7 ps (``func``, slow) and
 its worst hold slack 9.4 ps (both modes, fast), where the standard grade's
-lane reads 33.6 and 6.5 ps. Its inputs from the top and outputs to it
+lane reads 13.6 and 13.9 ps. Its inputs from the top and outputs to it
 have budgets of 480 ps, which leave the lane 320 ps, 40% of the period,
 where the standard grade's budgets are 565 ps. The inputs keep 39.4 ps of
 setup (slow) and 18.3 ps of hold (fast, 15.2 ps in ``shift``), and the
@@ -1352,9 +1395,9 @@ Power and supply of the grade
 
 The grade's floorplan comes from the standard grade's scripts, so its grid,
 bumps and feed points are the standard grade's, and the bump list of its
-floorplan equals the standard grade's. The sign-offs of the lane in run 30
-and of the top in run 35 put the power on the workload (``func``, typical
-corner) as follows, by the power groups check of run 35:
+floorplan equals the standard grade's. The sign-offs of run 38 put the power
+on the workload (``func``, typical corner) as follows. The top's own
+cells and the SRAMs are summed from the sign-off's power by instance.
 
 .. list-table::
    :header-rows: 1
@@ -1364,34 +1407,35 @@ corner) as follows, by the power groups check of run 35:
      - 1.25 GHz grade
      - grade's limit
    * - one lane
-     - 10.89 mW
+     - 10.73 mW
      - 13.35 mW
      - 13.5 mW
    * - the top's own cells
-     - 20.79 mW
-     - 25.61 mW
+     - 20.90 mW
+     - 25.28 mW
      -
    * - the 14 SRAMs, own and locked
-     - 73.17 mW
-     - 77.27 mW
+     - 73.18 mW
+     - 77.25 mW
      -
    * - the block
-     - 181.06 mW
-     - 209.64 mW
+     - 179.93 mW
+     - 209.30 mW
      - 212 mW
 
-The lane draws 23% more than the standard grade's, a little above the
-ratio of the clock frequencies (1.18), and the top 16% more. The top's
+The lane draws 24% more than the standard grade's, a little above the
+ratio of the clock frequencies (1.18), and the top 21% more. The top's
 figure counts each SRAM at its locked power, 48.0 mW in all, which is set
 at the standard grade's clock. At the grade's clock the SRAMs' figures
 scale to 5.88, 3.53 and 2.35 mW and draw 8.46 mW more, so the block would
-draw about 218.1 mW. The limit of 212 mW keeps the locked 48 mW unscaled,
-so the power check passes, but the chip's supply must be sized for the
-higher figure.
+draw about 217.8 mW. The limit of 212 mW keeps the locked 48 mW unscaled,
+but the chip's supply must be sized for the higher figure. The power
+groups check, which judges the sign-off's figure against the limit, passed
+on both levels in run 38.
 
-The static IR drop by the sign-offs of the lane in run 30 and of the top in
-run 35, and at the lanes' pins by the grade's own IR run on the routed top
-(run 35), which loads the SRAMs at the grade's figures:
+The static IR drop by the sign-offs of run 38, and by the grade's own IR
+run on the top's final layout, which loads the SRAMs at the grade's
+figures:
 
 .. list-table::
    :header-rows: 1
@@ -1403,17 +1447,17 @@ run 35, and at the lanes' pins by the grade's own IR run on the routed top
      - inside the lane, sign-off (limit 0.5%)
    * - VDD
      - 1.81%, 12.7 mV at ``u_align0.u_skew_ram_high.u_macro``
-     - 1.51%
+     - 1.53%
      - 0.96% (0.77% at ``u_lane0``)
      - 0.19%, 1.35 mV at ``clkbuf_leaf_8_core_clk``
    * - VSS
      - 1.47%, 10.3 mV at ``u_lane2``
-     - 1.27%
+     - 1.26%
      - 1.09% (0.90% at ``u_lane6``)
      - 0.16%, 1.13 mV at ``clkbuf_leaf_8_core_clk``
 
 The worst VDD drop lies at the north-east skew buffer, as in the standard
-grade, where the sign-off reads 1.65%. The grade's own IR run reads less
+grade, where the sign-off reads 1.64%. The grade's own IR run reads less
 than the sign-off although it loads the SRAMs higher. The two are separate
 analyses, and the difference was not traced.
 
@@ -1426,11 +1470,6 @@ What differs from the standard grade
    * - item
      - standard grade
      - 1.25 GHz grade
-   * - layout of the top
-     - release 1.1's top after the metal-only ECO
-     - laid out from the synthesis of release 1.2's sources, with a delay
-       cell on each configuration output and each output of channels 2
-       and 3
    * - ``core_clk``, ``adc_clk`` periods
      - 941.17 ps, 1882.34 ps
      - 800 ps, 1600 ps
@@ -1442,25 +1481,30 @@ What differs from the standard grade
      - 565 ps
      - 480 ps
    * - ``core_clk`` insertion inside a lane, slow corner
-     - 270.9 ps
+     - 243.4 ps
      - 153.5 ps
    * - ``scan_clk`` into the core clock's multiplexer
      - through the tree's west branch
      - from the port's root buffer
    * - skew buffers' schedule, slow / fast
-     - -70 / -44 ps
+     - -70 / -33 ps
      - -84 / -40 ps
+   * - closing list of the top
+     - 130 delay cells
+     - the same 130 delay cells, a gate moved behind the buffer of
+       ``cfg_in_valid``, four cells taken to LVT and a setup repair in
+       ``func`` to 3 ps
    * - SLVT cells, lane and top
      - none
-     - 1,522 (7.7%) and 545 (1.0%)
+     - 1,522 (7.7%) and 677 (1.2%)
    * - hold buffers, share of cell area, lane and top
-     - 3.73% and 5.56%
-     - 3.56% and 4.38% (4.46% with the closing list's delay cells)
+     - 3.56% and 5.52%
+     - 3.56% and 4.68%
    * - cells, lane and top, by the flow's final report
-     - 19,530 and 54,651
-     - 19,726 and 55,333
+     - 19,170 and 55,475
+     - 19,726 and 56,952
    * - free spare cells, each lane and the top
-     - 220 and 498 (12 wired by the ECO)
+     - 220 and 510, none wired
      - 230 and 520, none wired
    * - the lane's abstract
      - 75.492 x 60.75 um
@@ -1475,10 +1519,13 @@ What differs from the standard grade
      - ``build/handoff/1g25``, ``handoff/1g25``,
        ``flow/handoff/references_1g25.tsv``
 
-The grade's top has the standard grade's outline and pins, every pin at
-the same place on the same layer, so the chip can place either. Their
-timing differs, and the chip must time the grade with its own constraints
-and views from ``build/handoff/1g25``.
+The hold buffer shares are those of the flow's final reports of run 38,
+which do not count the closing lists' delay cells. The hold area check
+reads 4.66% on the grade's top as signed off. The SLVT counts are the SLVT
+share check's of run 38. The grade's top has the standard
+grade's outline and pins, every pin at the same place on the same layer,
+so the chip can place either. Their timing differs, and the chip must time
+the grade with its own constraints and views from ``build/handoff/1g25``.
 
 Open items of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1490,33 +1537,23 @@ Open items of the grade
      - figure
      - what it means
    * - margins of the top
-     - setup 14.7 ps (``func``, slow) and hold 4.6 ps (``func``, fast) in
-       the sign-off of run 35
-     - In shift mode at the fast corner the flow, the hand-off and the
-       sign-off read 2.7, 4.2 and 4.5 ps of hold on the configuration
-       inputs, so the spread between their extractions is about the
-       margin. A change of reference register moved release 1.2's port
+     - setup 13.5 ps (``func``, slow), hold 3.1 ps (``func``, fast) and
+       2.8 ps (``shift``, fast) in the hand-off's tables
+     - All three lie on the configuration inputs. The spread between the
+       flow's, the hand-off's and the sign-off's extractions is about the
+       margin, and a change of reference register moved release 1.2's port
        slacks by 3.5 ps (subsection *Reference registers*). Any change
-       ahead of the ECO stage needs the closing list written again, and in
-       one layout of run 30 the route stage took its whole setup repair
-       back because it cost hold.
-   * - configuration inputs' window
-     - 12.3 ps of setup and 3.9 ps of hold in the hand-off's tables
-     - Neither side can give to the other. The chip's drivers must meet
-       the 520 ps budget exactly, and a wider window needs a new share of
-       the budget with the chip or a clock tap for the port registers,
-       which the layout does not use.
-   * - flat margins of the configuration ports
-     - hold 0.1 ps (``shift``, fast) and 2.6 ps (``func``, fast) on
-       ``cfg_out_data[21]``, setup 0.8 ps (``func``, slow) on
-       ``cfg_in_data[20]``, run 35
-     - The smallest margins of the grade, on the sign-off's extraction.
-       The flow's extraction reads about 5 ps more hold on these outputs,
-       so the flow cannot see a margin of this size: run 32 read 0.7 ps
-       there on the flow's, and run 34 found the channel outputs short by
-       up to 4.2 ps on the sign-off's, which the closing list then mended.
+       ahead of the ECO stage needs the closing list written again.
+   * - configuration ports' window
+     - inputs 13.5 ps of setup and 3.1 ps of hold, outputs 18.7 ps of
+       setup, in the hand-off's tables
+     - Neither side can give to the other. The chip's drivers and receivers
+       must meet the 520 ps budgets exactly, and a wider window needs a new
+       share of the budget with the chip or a clock tap for the port
+       registers, which the layout does not use.
    * - hold at the typical corner
-     - 8.0 ps (``func``) and 7.2 ps (``shift``), run 30
+     - 12.1 ps (``func``) in the hand-off's tables, and 11.9 ps in both
+       modes in the sign-off of run 38
      - The flow repairs hold at the slow and fast corners only, so the
        typical corner passed in sign-off without the flow having looked
        at it.
@@ -1525,28 +1562,29 @@ Open items of the grade
      - Only the flat timing judges them against the requirement (subsection
        *Interface timing of the grade*).
    * - power with the SRAMs at the grade's clock
-     - about 218.1 mW
+     - about 217.8 mW
      - Over the 212 mW limit, which counts the SRAMs at the standard
        grade's clock. No check judges this figure.
    * - the grade's schedule files
-     - headers of an earlier layout
-     - ``make handoff`` wrote the grade's hand-off from the final layouts
-       in run 37, but the offset tables in the headers of the schedule
-       files are those of the layout before the closing changes. The
-       built offsets are in ``offsets/`` of the hand-off.
+     - headers of an earlier layout (run 30)
+     - The offset tables in the headers of the schedule files are those of
+       a layout before its closing changes. The built offsets are in
+       ``offsets/`` of the hand-off.
    * - synchronizers
      - not stated
      - No mean time between failures is worked out for the grade's 800 ps
        and 1600 ps periods.
    * - reference registers of the grade
-     - those of the final layout
+     - those of run 38
      - ``make handoff-references`` after each new layout of the grade
 
 Open items
 ----------
 
-Nothing is pending in ``signoff/pending``. These weaknesses stand on the
-layout of release 1.2:
+Nothing is pending in ``signoff/pending``. The ``ID`` register still reads
+0x4252_4302, which *Wetaskiwin-BRC release notes* list as open against the
+revision rule of *Wetaskiwin-BRC interface*. These weaknesses stand on the
+layout of release 1.4:
 
 .. list-table::
    :header-rows: 1
@@ -1554,6 +1592,11 @@ layout of release 1.2:
    * - item
      - figure
      - reason
+   * - hold in shift mode at the fast corner
+     - 8.0 ps in the hand-off's tables, 14.5 ps in sign-off and 12.5 ps
+       flat (run 38)
+     - The smallest hold margin of the block, on the configuration inputs
+       (``cfg_in_data[30]`` in sign-off). It passes.
    * - capture cycles of scan
      - not signed off
      - Only the ``func`` and ``shift`` modes are timed in sign-off. The
@@ -1566,27 +1609,15 @@ layout of release 1.2:
    * - SRAM clock gates in test
      - checked in the simulator's bench runs only
      - Checkers bound into the SRAM models check each port's gated clock
-       in the simulator's runs of the bench (``make check-bench``, run 26).
-       The sign-off's own bench carries the run ``scan_gates`` but not the
-       checkers, since its bench may not reach inside the design. A shift
-       on ``scan_clk`` with ``scan_mode`` at 1 is not checked at the SRAM
-       pins, and but for one run outside sign-off the checkers have run on
-       the RTL only.
-   * - skew buffers' offsets at the fast corner
-     - 13.5 to 15.1 ps later than scheduled
-     - Their clock branch is mostly wire and hardly shortens at the fast
-       corner. Their inputs keep 10.7 ps of hold there (run 23, equal on
-       the ECO'd top in run 27).
-   * - hold at the fast corner, flat
-     - 4.6 ps (``func``, runs 23 and 27)
-     - The flat timing reads less hold on the output path from
-       ``u_cfg.cfg_out_data[19]`` than the sign-off's 10.7 ps. It passes,
-       but it is the smallest hold margin of the block.
+       in the simulator's runs of the bench (``make check-bench``). The
+       top's sign-off of run 38 gave them a skew buffer whose read clock
+       runs whatever its enable, and they caught it. The sign-off's own bench carries the
+       run ``scan_gates`` but not the checkers, since its bench may not
+       reach inside the design. A shift on ``scan_clk`` with ``scan_mode``
+       at 1 is not checked at the SRAM pins.
    * - setup of the configuration inputs
-     - 34.5 ps in the hand-off's tables, 35.1 ps in sign-off (``func``,
-       slow)
-     - The chip's drivers must meet the 520 ps budget of these inputs. The
-       ECO took 0.3 and 0.7 ps from these figures.
+     - 30.2 ps in the hand-off's tables (``func``, slow)
+     - The chip's drivers must meet the 520 ps budget of these inputs.
    * - timing of the SRAMs' paths
      - estimates
      - The SRAMs have a typical timing view only, which the other corners
@@ -1595,6 +1626,6 @@ layout of release 1.2:
      - SRAMs empty, DRC sampled
      - The SRAMs are empty cells, so the chip's DRC and LVS must merge
        their GDS. The sign-off's DRC ran its deck on 198 of the top's 990
-       windows (runs 24 and 27) and 36 of the lane's 56 (run 23). Its LVS
-       traced the metal to the cells' pins and extracted no device, as the
-       kit has no LVS deck.
+       windows and 36 of the lane's 56 (run 38). Its LVS traced the metal
+       to the cells' pins and extracted no device, as the kit has no LVS
+       deck.
