@@ -171,12 +171,12 @@ check-bench-grade:
 	  $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(BUILD)/checks2/1g25/bench
 
 # Control outputs from reset, in four states, of the RTL and of the gate
-# netlists. ID reads revision 2, and a STATUS write clears the dropped
+# netlists. ID reads revision 3, and a STATUS write clears the dropped
 # headers.
 RESET_OUTPUTS_DIR := $(CHECK_DIR)/reset_outputs
 RESET_OUTPUTS_RUNS := rtl netlist
 RESET_OUTPUTS_DESIGN := $(if $(GRADE),designs/brc_top_$(GRADE).json)
-RESET_OUTPUTS_REVISION := 2
+RESET_OUTPUTS_REVISION := 3
 
 reset_outputs_run = python3 checks/reset_outputs.py --simulator '$(RESET_OUTPUTS_SIM)' --revision $(RESET_OUTPUTS_REVISION) \
   $(if $(filter netlist,$(1)),--netlist $(TOP_CHECK_NETLIST) --netlist $(LANE_CHECK_NETLIST) ,$(if \

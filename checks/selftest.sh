@@ -312,32 +312,47 @@ reset_outputs() {
 }
 
 patch --quiet --output=- rtl/brc_cfg.sv "$cases/rtl_cfg_valid_unreset.diff" >"$work/brc_cfg.sv"
-expect pass "ID 42524302, 2 dropped headers cleared by a write of STATUS" reset_outputs \
-    reset_outputs reset_outputs --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2
+expect pass "ID 42524303, 2 dropped headers cleared by a write of STATUS" reset_outputs \
+    reset_outputs reset_outputs --simulator "${RESET_OUTPUTS_SIM:-}" --revision 3
 expect fail "cfg_out_valid is x" reset_outputs_unreset \
-    reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
+    reset_outputs reset_outputs_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --revision 3 \
     --replace "rtl/brc_cfg.sv=$work/brc_cfg.sv"
 expect error "cannot run" reset_outputs_no_simulator \
-    reset_outputs reset_outputs_no_simulator --simulator no_such_simulator --revision 2
+    reset_outputs reset_outputs_no_simulator --simulator no_such_simulator --revision 3
 
-# Release 1.1's configuration block, the status clear taken out of a copy, against revision 2
+# A copy of the sources whose ID reads revision 0x02, as in releases 1.2 and 1.3, passes at revision 2
+# and fails at revision 3
+sed "s/BLOCK_ID = 32'h4252_4303;/BLOCK_ID = 32'h4252_4302;/" rtl/brc_cfg.sv >"$work/brc_cfg_revision_2.sv"
+if cmp --quiet rtl/brc_cfg.sv "$work/brc_cfg_revision_2.sv"; then
+    echo "selftest: FAIL, no BLOCK_ID of revision 0x03 in rtl/brc_cfg.sv to turn back to 0x02"
+    exit 1
+fi
+expect pass "ID 42524302, 2 dropped headers cleared by a write of STATUS" reset_outputs_revision_2 \
+    reset_outputs reset_outputs_revision_2 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
+    --replace "rtl/brc_cfg.sv=$work/brc_cfg_revision_2.sv"
+expect fail "the read of ID returned 42524302, not 42524303" reset_outputs_revision_2_as_3 \
+    reset_outputs reset_outputs_revision_2_as_3 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 3 \
+    --replace "rtl/brc_cfg.sv=$work/brc_cfg_revision_2.sv"
+
+# Release 1.1's configuration block, the status clear taken out of the copy of revision 0x02, against
+# revision 2
 sed '/^--- a\/tb\//,$d' eco/brc_top/status_clear.patch >"$work/status_clear_rtl.patch"
-patch --quiet -R --output=- rtl/brc_cfg.sv "$work/status_clear_rtl.patch" >"$work/brc_cfg_1_1.sv"
+patch --quiet -R --output=- "$work/brc_cfg_revision_2.sv" "$work/status_clear_rtl.patch" >"$work/brc_cfg_1_1.sv"
 expect pass "reset outputs: PASS" reset_outputs_release_1_1 \
     reset_outputs reset_outputs_release_1_1 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1 \
     --replace "rtl/brc_cfg.sv=$work/brc_cfg_1_1.sv"
 expect fail "the read of ID returned 42524301, not 42524302" reset_outputs_release_1_1_as_1_2 \
     reset_outputs reset_outputs_release_1_1_as_1_2 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
     --replace "rtl/brc_cfg.sv=$work/brc_cfg_1_1.sv"
-expect fail "STATUS counted 00 dropped headers after a write of 1, not 2 at revision 1" reset_outputs_release_1_2_as_1_1 \
-    reset_outputs reset_outputs_release_1_2_as_1_1 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1
+expect fail "STATUS counted 00 dropped headers after a write of 1, not 2 at revision 1" reset_outputs_revision_3_as_1 \
+    reset_outputs reset_outputs_revision_3_as_1 --simulator "${RESET_OUTPUTS_SIM:-}" --revision 1
 
 # Gate netlists: a netlist whose cfg_out_valid no reset reaches, and one without the top
 expect fail "cfg_out_valid is x" reset_outputs_netlist_unreset \
-    reset_outputs reset_outputs_netlist_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
+    reset_outputs reset_outputs_netlist_unreset --simulator "${RESET_OUTPUTS_SIM:-}" --revision 3 \
     --netlist "$cases/reset_stub.v"
 expect error "no module brc_top in the netlists" reset_outputs_netlist_no_top \
-    reset_outputs reset_outputs_netlist_no_top --simulator "${RESET_OUTPUTS_SIM:-}" --revision 2 \
+    reset_outputs reset_outputs_netlist_no_top --simulator "${RESET_OUTPUTS_SIM:-}" --revision 3 \
     --netlist "$cases/scan_good.v"
 
 # Crossing exceptions in shift mode

@@ -273,7 +273,7 @@ plan* unless the *Wetaskiwin-BRC interface* is named.
        says that a driver comparing the whole word must be changed for
        release 1.2, and that its writes over 0x0001 must be checked
        (section *Address map*).
-     - Bench run ``+test=status_clear``, which reads ``ID`` as 0x4252_4302
+     - Bench run ``+test=status_clear``, which reads ``ID`` as 0x4252_4303
        and clears the count with a write packet that starts at 0xFFFF and
        wraps through ``ID`` to ``STATUS``.
    * - R22
@@ -287,7 +287,7 @@ plan* unless the *Wetaskiwin-BRC interface* is named.
        because its ports and registers behave as those of 1.0, so ``ID``
        does not tell those two apart (section *Address map*).
      - Bench run ``+test=status_clear``, which compares the whole ``ID``
-       word with 0x4252_4302.
+       word with 0x4252_4303.
    * - R23
      - Nothing says whether the clear adds a register. A metal-only change
        can take one only from the spare flops, which are on no scan chain

@@ -609,29 +609,31 @@ Software changes in releases 1.2 and 1.4
 ----------------------------------------
 
 Release 1.2 changed two registers of the configuration port (*Wetaskiwin-BRC
-interface*, section *Address map*), and release 1.4 keeps both. Release 1.3
-changed nothing that software sees.
+interface*, section *Address map*), and releases 1.3 and 1.4 keep both.
+Release 1.4 reads a new revision in ``ID``. Release 1.3 changed nothing that
+software sees.
 
 .. list-table::
    :header-rows: 1
 
    * - register
      - releases 1.0 and 1.1
-     - releases 1.2 to 1.4
+     - releases 1.2 and 1.3
+     - release 1.4
    * - ``ID`` (0x0000)
      - reads 0x4252_4301
-     - reads 0x4252_4302, with revision 0x02 in bits 7:0
+     - reads 0x4252_4302
+     - reads 0x4252_4303
    * - ``STATUS`` (0x0001), write
      - the word is dropped
      - a word with bit 0 set clears ``bad_headers``
+     - a word with bit 0 set clears ``bad_headers``
 
 Software identifies the block by bits 31:8 of ``ID``, 0x42_5243 in every
-release, and reads the revision from bits 7:0. A driver that compares the
-whole word with 0x4252_4301 does not recognize a part of release 1.2 or
-later and must be changed. Release 1.1 kept revision 0x01, so ``ID`` does
-not tell it from release 1.0. Release 1.4 keeps revision 0x02, which the
-reset-output check of run 38 read from the routed netlists of both grades,
-so ``ID`` does not tell release 1.4 from releases 1.2 and 1.3 either.
+release, and reads the revision from bits 7:0 (the interface, section
+*Address map*, gives each release's revision). A driver that compares the
+whole word with one release's value does not recognize a part of a later
+release and must be changed.
 
 The host clears the count of dropped headers by writing 0x0000_0001 to
 ``STATUS``. Bit 0 is also the lowest bit of the count, so writing back a
@@ -975,7 +977,7 @@ The 1.25 GHz grade
 
 The 1.25 GHz grade is the block of release 1.4 laid out for a core clock of
 1.25 GHz. It has the function, ports, registers and software view of the
-standard grade (``ID`` reads 0x4252_4302), and its outline, floorplan, pins,
+standard grade (``ID`` reads 0x4252_4303), and its outline, floorplan, pins,
 SRAMs, bumps and supply grid. Both grades are built from the same sources
 in ``rtl/`` and differ only in constraints and flow settings. The grade's
 constraints are in ``constraints/1g25/``, and SLVT cells stand on the paths

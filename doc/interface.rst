@@ -369,7 +369,7 @@ Address map
    * - 0x0000
      - ``ID``
      - R
-     - 0x4252_4302
+     - 0x4252_4303
      - 31:8 block identifier 0x42_5243, 7:0 revision
    * - 0x0001
      - ``STATUS``
@@ -477,10 +477,13 @@ cycle with ``running`` at 0 can still show them set.
 
 Bits 7:0 of ``ID`` give the revision, so that software can tell a
 metal-only change from its base release. They read 0x01 in releases 1.0 and
-1.1 and 0x02 in release 1.2, whose only other change is the clear of
-``bad_headers``. Release 1.1 kept 0x01 although its layout was new on every
-layer, because its ports and registers behave as those of release 1.0, so
-``ID`` does not tell those two apart. Bits 31:8 are the same in every
+1.1, 0x02 in releases 1.2 and 1.3, and 0x03 in release 1.4. Release 1.2's
+only other change is the clear of ``bad_headers``, and release 1.4 mends six
+faults seen at the ports (*Wetaskiwin-BRC release notes*, section *Release
+1.4*). Release 1.1 kept 0x01 although its layout was new on every layer,
+because its ports and registers behave as those of release 1.0, and release
+1.3, which adds the 1.25 GHz grade, kept 0x02 as release 1.2, so ``ID`` does
+not tell 1.0 from 1.1 nor 1.2 from 1.3. Bits 31:8 are the same in every
 release, and each later release takes a revision above every earlier one.
 
 Software identifies the block by bits 31:8 alone. A driver written for

@@ -62,7 +62,7 @@ module brc_cfg (
   output logic [255:0]      coef_write_data
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4252_4302;
+  localparam logic [31:0] BLOCK_ID = 32'h4252_4303;
 
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_READ  = 4'd2;

@@ -7,6 +7,9 @@ module brc_tb;
   // Register map
 
   localparam int ID = 'h0000;
+  // ID's whole word: block identifier 0x42_5243 in bits 31:8 and the release's revision in bits 7:0
+  // (Wetaskiwin-BRC interface, section Address map)
+  localparam logic [31:0] ID_WORD = 32'h4252_4303;
   localparam int STATUS = 'h0001;
   localparam int TIME = 'h0002;
   localparam int CORR_CTRL = 'h0300;
@@ -1405,7 +1408,7 @@ module brc_tb;
 
     // Reset values, every ADC domain still in reset
     cfg_read_words(ID, 4, words, header_accept);
-    expect_word(words[0], 32'h4252_4302, -1, "ID");
+    expect_word(words[0], ID_WORD, -1, "ID");
     expect_word(words[1], 0, -1, "STATUS at reset");
     expect_word(words[2], header_accept + 1 + time_offset, -1, "TIME in a multi-word read");
     expect_word(words[3], 0, -1, "unmapped 0x0003");
@@ -1491,7 +1494,7 @@ module brc_tb;
     cfg_write(CORR_STATUS, -1);
     foreach (unmapped[k])
       cfg_write(unmapped[k], 32'h5a5a_5a5a);
-    expect_read(ID, 32'h4252_4302, -1, "ID after a write");
+    expect_read(ID, ID_WORD, -1, "ID after a write");
     expect_read(STATUS, 0, -1, "STATUS after a write");
     expect_read(ln_addr(1, LN_GAIN), value, -1, "LN_GAIN after a write");
     expect_read(ln_addr(1, LN_START), 0, -1, "LN_START after a write");
@@ -1536,11 +1539,11 @@ module brc_tb;
     if (collected != 21)
       fail($sformatf("two queued reads returned %0d of 21 words", collected));
     else begin
-      expect_word(words[0], 32'h4252_4302, -1, "ID, first of a held read");
+      expect_word(words[0], ID_WORD, -1, "ID, first of a held read");
       expect_word(words[2], header_accept + 1 + time_offset, -1, "TIME of a held read");
       for (int k = 3; k < 20; k++)
         expect_word(words[k], 0, -1, "unmapped word of a held read");
-      expect_word(words[20], 32'h4252_4302, -1, "ID, the read that waited");
+      expect_word(words[20], ID_WORD, -1, "ID, the read that waited");
     end
 
     // Bad headers count and saturate, and the word after one is a header again
@@ -2470,7 +2473,7 @@ module brc_tb;
 
     // Identifier and metal revision
     cfg_read_words(ID, 2, words, header_accept);
-    expect_word(words[0], 32'h4252_4302, -1, "ID, block identifier and metal revision 0x02");
+    expect_word(words[0], ID_WORD, -1, "ID, block identifier and revision 0x03");
     expect_word(words[1], 0, -1, "STATUS at reset");
 
     // A clearing packet from cfg_in_ready's first cycle after a core reset, its data word in the next
@@ -2545,7 +2548,7 @@ module brc_tb;
     valid_fields = 32'h0000_0f00;
     wait_cycles(200);
     cfg_read_words(ID, 1, words, header_accept);
-    expect_word(words[0], 32'h4252_4302, -1, "ID while the channels run");
+    expect_word(words[0], ID_WORD, -1, "ID while the channels run");
 
     // Other fields of STATUS ignore a write, with bit 0 clear and with it set
     expect_status("bad_headers while the channels run", 0, valid_fields);
@@ -2603,7 +2606,7 @@ module brc_tb;
     status_packet('hffff, '{1, 0, 32'h0000_0003, 1});
     expect_status("a clear by a packet from 0xffff across the address wrap", 1);
     cfg_read_words(ID, 2, words, header_accept);
-    expect_word(words[0], 32'h4252_4302, -1, "ID after the clears");
+    expect_word(words[0], ID_WORD, -1, "ID after the clears");
     expect_word(words[1], valid_fields, -1, "STATUS after the clears");
 
     wait_cycles(200);
@@ -2660,6 +2663,7 @@ module brc_tb;
     read_time();
     expect_read(LOOP_GAIN, 32'h1357, 32'hffff, "a write in the first cycle after the core reset");
     expect_read(STATUS, 0, 32'hff, "bad_headers after the core reset");
+    expect_read(ID, ID_WORD, -1, "ID after the core reset");
     expect_read(ln_addr(3, LN_CORR), 0, -1, "LN_CORR after the core reset");
     expect_read(ch_addr(1, CH_SET), 0, -1, "CH_SET after the core reset");
     expect_read(ln_addr(0, LN_ALIGN), 0, -1, "LN_ALIGN after the core reset");

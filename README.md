@@ -148,7 +148,7 @@ differ.
 
 The reset-output simulation runs the RTL and the routed gate netlists. A
 write of 1 to `STATUS` must clear the two headers that the run drops, with
-`ID` at 0x4252_4302. The netlist runs leave `scan_out` unjudged, since each
+`ID` at 0x4252_4303. The netlist runs leave `scan_out` unjudged, since each
 chain ends on a data register that no reset clears.
 
 ### Checks of the 1.25 GHz grade
