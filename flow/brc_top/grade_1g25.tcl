@@ -33,3 +33,9 @@ set scan_clock_direct 1
 # that the offsets stage counts on, which left them up to 27 ps late. So the
 # stage leaves a memory alone within 12 ps of its schedule.
 set offset_aim 12.0
+# The standard grade's figures for a delay stage and for the skew buffers'
+# memories were read on its own layout. The grade's layout of run 39 keeps
+# the stage's first model, under which its offsets lie within 20 ps of the
+# schedule at both corners on the sign-off's extraction.
+set offset_stage_delays {15.0 8.3}
+set offset_late_memories {}

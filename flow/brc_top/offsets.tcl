@@ -105,9 +105,28 @@ proc delay_chain {count upper gates tap index} {
 }
 
 # A delay stage takes about 15 ps at the slow corner and 0.55 times that at
-# the fast one. A change is made if it brings the worse of the two corners
-# nearer the schedule.
+# the fast one, unless the level's settings give other figures. A change is
+# made if it brings the worse of the two corners nearer the schedule.
 set stage_delays {15.0 8.3}
+if {[info exists offset_stage_delays]} {
+  set stage_delays $offset_stage_delays
+}
+
+# The settings may also name memories whose clocks the sign-off's extraction
+# reads later than this stage's, with the slow and the fast corner's
+# difference in ps, which is added to their errors here.
+set late_memories {}
+if {[info exists offset_late_memories]} {
+  set late_memories $offset_late_memories
+}
+proc extraction_difference {name} {
+  foreach {pattern difference} $::late_memories {
+    if {[string match $pattern $name]} {
+      return $difference
+    }
+  }
+  return {0.0 0.0}
+}
 proc worse {slow fast} {
   return [expr {max(abs($slow), abs($fast))}]
 }
@@ -119,8 +138,8 @@ dict for {name entries} $memories {
   set pins [lmap entry $entries {lindex $entry 0}]
   lassign [lindex $entries 0] - slow_offset fast_offset
   set errors {}
-  foreach corner {slow fast} offset [list $slow_offset $fast_offset] {
-    lappend errors [expr {[clock_mean $pins $corner] - [dict get $own_mean $corner] - $offset}]
+  foreach corner {slow fast} offset [list $slow_offset $fast_offset] difference [extraction_difference $name] {
+    lappend errors [expr {[clock_mean $pins $corner] - [dict get $own_mean $corner] - $offset + $difference}]
   }
   lassign $errors slow_error fast_error
   lassign [memory_tap $pins] tap gates
