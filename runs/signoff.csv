@@ -31,19 +31,19 @@ brc_lane_1g25,timed_endpoints,8715
 brc_lane_1g25,wire_length_um,70498.3
 brc_top,bench_latency_cycles,18
 brc_top,bench_samples_per_cycle,2
-brc_top,cell_area_um2,7343.23
+brc_top,cell_area_um2,7251.13
 brc_top,core_area_um2,71708.1
 brc_top,die_area_um2,95360.2
 brc_top,excepted_endpoints,212
 brc_top,exceptions,9
-brc_top,hold_slack_ns,0.003083
+brc_top,hold_slack_ns,0.008879
 brc_top,max_delays_ns,0.565
 brc_top,period_ns,0.94117
-brc_top,power_mw,179.894
-brc_top,setup_slack_ns,0.012882
+brc_top,power_mw,179.697
+brc_top,setup_slack_ns,0.014473
 brc_top,synth_cells,27388
 brc_top,timed_endpoints,30394
-brc_top,wire_length_um,634464
+brc_top,wire_length_um,631710
 brc_top_1g25,bench_latency_cycles,18
 brc_top_1g25,bench_samples_per_cycle,2
 brc_top_1g25,cell_area_um2,7315.89
