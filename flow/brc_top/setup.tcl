@@ -45,11 +45,12 @@ set route_hold_margin 20
 # Memory clock offsets on the routed tree
 # The offsets stage times the routed top on the flow's own extraction. On
 # the routed top of run 39 the sign-off's extraction read each skew buffer's
-# memory clock 14 to 17 ps later against the balanced arrival than that
-# extraction did, at both corners, beside what the delay stages in front of
-# its gates added, and each stage came to about 18 ps at the slow corner and
-# 10 ps at the fast one. The coefficient and correlator memories read within
-# 4 ps of it. The stage counts on both figures.
+# memory clock 13 to 16 ps later against the balanced arrival than that
+# extraction did at the slow corner and 13 to 14 ps later at the fast one,
+# beside what the delay stages in front of its gates added, and each stage
+# came to about 18 ps at the slow corner and 10 ps at the fast one. The
+# coefficient and correlator memories read within 4 ps of it. The stage
+# counts on both figures.
 set offset_stage_delays {18.0 10.0}
 set offset_late_memories {u_align*.u_skew_ram_* {14.0 14.0}}
 
