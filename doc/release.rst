@@ -5,17 +5,18 @@ Release 1.4
 -----------
 
 Release 1.4 mends six faults of the function that show at the top's ports,
-and takes release 1.2's status clear and the lane FIFO's restart into the
-sources, so that both grades are built from one ``rtl/`` and one ``tb/``.
-Both levels of both grades were synthesized and laid out afresh from these
-sources in run 38, with the outlines, floorplans, pin order, SRAMs, bumps
-and grids of release 1.3. ``ID`` reads 0x4252_4302 as before. The four
-configurations ``brc_lane``, ``brc_top``, ``brc_lane_1g25`` and
-``brc_top_1g25`` passed their whole sign-off with the record, and the
-project's checks passed on both tops on the sign-off's extraction (run 38).
-Release 1.4 is built from commit ``c544fa6``. It has not been rebuilt
-from a clean clone with ``make signoff``, as releases 1.0 to 1.3 were, and
-``make handoff`` has not been run on it.
+takes release 1.2's status clear and the lane FIFO's restart into the
+sources, so that both grades are built from one ``rtl/`` and one ``tb/``,
+and reads revision 0x03 in ``ID``. The lanes are those laid out in run 38,
+and both grades' tops were synthesized and laid out afresh in run 39, with
+the outlines, floorplans, pin order, SRAMs, bumps and grids of release 1.3.
+The four configurations ``brc_lane``, ``brc_top``, ``brc_lane_1g25`` and
+``brc_top_1g25`` passed their whole sign-off with the record, the lanes
+and the 1.25 GHz top again with the release bars (``signoff run
+--release``), and the project's checks passed on both tops on the sign-off's extraction (run 39). Release 1.4 is
+built from commit ``c95203b``. ``make handoff`` wrote both grades'
+hand-off from that build, but the release was not rebuilt from a clean
+clone with ``make signoff``, as releases 1.0 to 1.3 were.
 
 What changed for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -54,6 +55,9 @@ without its mend:
    * - a lane's ADC clock stopped with its write pointer at zero
      - the standard grade could restart on one stale word
      - both grades restart on a fresh word (interface, *Reset behaviour*)
+   * - a read of ``ID``
+     - 0x4252_4302, revision 0x02 as in release 1.2
+     - 0x4252_4303, revision 0x03 (interface, *Address map*)
 
 A timing write (``LN_ALIGN``, ``LN_NCO_STEP``, ``LN_NCO_PHASE``) accepted in
 cycle a now takes ``out_valid`` of its channel to 0 from cycle a + 2.
@@ -64,29 +68,36 @@ Layout and closing
 - **Lane.** The lane's core is frozen at its outline (75.492 x 60.75 um),
   since the new netlist would have made the standard lane one site
   narrower. The standard lane's constraints gained the ``writer_idle``
-  crossing of the FIFO restart.
+  crossing of the FIFO restart. The lanes' layouts have no ``ID`` logic and
+  are those of run 38.
 - **Closing lists.** Each top's flow ends with a closing list from
   ``eco/brc_top/``, written by ``eco/brc_top/port_hold.py`` from the routed
   database. Both put one delay cell in front of the buffer of each of the
   34 configuration outputs and the 96 channel outputs, for flat hold at the
-  fast corner. The 1.25 GHz grade's list also moves a load that the routing
-  repairs had hung on ``cfg_in_valid`` behind the port's buffer, gives
-  four cells on configuration input paths their LVT twins, and ends with a
-  setup repair in ``func`` to 3 ps. The ECO stage holds the ports' nets
-  while a repair runs.
-- **Skew schedule.** The standard grade's skew buffers are scheduled at
-  -33 ps at the fast corner, what their taps give (0.47 times the slow
-  -70 ps), where -44 ps left them up to 1.9 ps outside the 20 ps bound. The
-  offsets stage leaves a memory within 12 ps of its schedule as it is.
+  fast corner. The 1.25 GHz grade's list also moves any load that the
+  routing repairs hang on a configuration input's net behind the port's
+  buffer (none in run 39; one on ``cfg_in_valid`` in run 38) and ends with
+  a setup repair in ``func`` to 3 ps. The ECO stage holds the ports' nets
+  while a repair runs. The lists of run 38 stay in ``eco/brc_top/run38/``.
+- **Skew schedule and offsets.** The standard grade's skew buffers are
+  scheduled at -33 ps at the fast corner, what their taps give (0.47 times
+  the slow -70 ps). The offsets stage leaves a memory within 12 ps of its
+  schedule as it is. In the standard grade it counts a delay stage as 18 ps
+  at the slow corner and 10 ps at the fast one, and reads the skew buffers'
+  memory clocks 14 ps later than its own extraction gives, as the
+  sign-off's extraction did in run 39; with 15 ps a stage and no such
+  difference, the first layout of run 39 left them up to 32 ps late against
+  their schedule. The 1.25 GHz grade keeps 15 and 8.3 ps a stage.
 - **Bench.** The ``pass_load_window`` run holds the new cases, and the
   ``adc_reset`` and ``core_reset`` runs take the FIFO case at several phases
-  of each lane's ADC clock. The bench now also steps the set of channels 1
-  to 3 up and down through the phase loop.
+  of each lane's ADC clock. The bench steps the set of channels 1 to 3 up
+  and down through the phase loop, and compares the whole ``ID`` word with
+  0x4252_4303, after a later core reset too.
 
 Figures of the two grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off of every level in run 38, and the project's checks of both tops on
+Sign-off of every level in run 39, and the project's checks of both tops on
 the sign-off's extraction in the same run:
 
 .. list-table::
@@ -99,41 +110,41 @@ the sign-off's extraction in the same run:
      - 0.94117
      - 0.8
    * - setup, slow corner, lane / top
-     - +17.0 / +27.7 ps
-     - +18.5 / +12.9 ps
+     - +17.0 / +14.5 ps
+     - +18.5 / +10.8 ps
    * - hold, fast corner, lane / top
-     - +12.8 / +14.5 ps
-     - +9.2 / +3.7 ps
+     - +12.8 / +8.9 ps
+     - +9.2 / +1.9 ps
    * - flat timing, setup (func, slow) / hold (fast)
-     - +16.9 / +12.5 ps
-     - +4.3 / +6.3 ps
+     - +8.8 / +9.7 ps
+     - +0.9 / +8.3 ps
    * - power on the workload, lane / top
-     - 10.73 / 179.93 mW
-     - 13.35 / 209.30 mW (limits 13.5 and 212)
+     - 10.73 / 179.70 mW
+     - 13.35 / 208.75 mW (limits 13.5 and 212)
    * - static IR drop of the sign-off, top VDD / VSS
      - 1.64% / 1.23%
-     - 1.81% / 1.47%
+     - 1.80% / 1.47%
    * - routed IR run at the lanes' pins with the lane's drop, VDD / VSS
      - 0.80% / 0.91%
      - 0.96% / 1.09%
    * - core_clk insertion; in a lane; adc_clk
-     - 526.4; 243.4; 330.0 ps
-     - 414.5; 153.5; 238.0 ps
+     - 522.0; 243.4; 332.8 ps
+     - 433.6; 153.5; 238.6 ps
    * - skew in a lane / across the hierarchy
-     - 10.9 / 51.0 ps
-     - 12.1 / 56.7 ps
+     - 10.9 / 56.3 ps
+     - 12.1 / 60.8 ps
    * - scheduled offsets, worst distance from the schedule
-     - 15.1 ps
-     - 16.8 ps
+     - 10.8 ps
+     - 16.1 ps
    * - hold buffers, lane / top
-     - 3.56% / 5.50%
-     - 3.56% / 4.66%
+     - 3.56% / 4.83%
+     - 3.56% / 4.35%
    * - SLVT share, lane / top
      - 0% / 0%
-     - 7.7% / 1.2%
+     - 7.7% / 1.6%
    * - cells placed, lane / top's own
-     - 19,214 / 56,097
-     - 19,772 / 57,576
+     - 19,214 / 55,447
+     - 19,772 / 56,096
    * - mutants, lane / top (control)
      - 90.0% (85%) / 96.7% (100%)
      - 90.0% (85%) / 96.7% (100%)
@@ -141,11 +152,43 @@ the sign-off's extraction in the same run:
      - 99.8% / 99.4%
      - 99.8% / 99.4%
 
-Against release 1.2, the standard top's setup fell from +35.1 to +27.7 ps,
-its hold rose from +10.7 to +14.5 ps and its power fell from 181.06 to
-179.93 mW, on a layout that is new on every layer. The
-grade's top holds +3.7 ps at the fast corner in ``shift``, thinner than
-release 1.3's +4.6 ps.
+Against release 1.2, the standard top's setup fell from +35.1 to +14.5 ps,
+its hold fell from +10.7 to +8.9 ps and its power fell from 181.06 to
+179.70 mW, on a layout that is new on every layer. The grade's top holds
++1.9 ps at the fast corner in ``shift``, thinner than release 1.3's
++4.6 ps.
+
+Hand-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in run 39 wrote ``build/handoff`` and
+``build/handoff/1g25`` from the build of ``c95203b``, each with a manifest
+of sha256 checksums of its 42 files. The committed text views in
+``handoff/`` and ``handoff/1g25/``, 22 a grade, equal the built ones byte
+for byte. The layouts' DEFs and netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, standard grade
+     - sha256, 1.25 GHz grade
+   * - ``def/brc_lane.def``
+     - ``9027958191780a4b0e6528ae2718160b8877bcc5ba17c44bfacb202ca82d37c9``
+     - ``dc001d14430ad7140bb0d0a971e7b59bda716b94273c557a2451dbddb907c9d9``
+   * - ``netlist/brc_lane.v``
+     - ``d3bfb7138a48f2b8a860ced629827b0037187d12a4fbd41911a105bdb6d530df``
+     - ``6d54b5174654df0b359297f90ccdcdaa7bab78c18475ffd8f298dbe01aaa8ecd``
+   * - ``def/brc_top.def``
+     - ``22eaa158320712798a94ac3b9d4761ba35bdaa4f9b5fdaa87e6a115eb9bf8e07``
+     - ``fe5118a0f974380af3e7998d704f22d5bf14009e6e162720aa966214cdfc411f``
+   * - ``netlist/brc_top.v``
+     - ``febb1855ec96026858872de8770848ffcad7de73d6d913cf20901401654c4421``
+     - ``6365d364286a9db5fbde924f65c61445a784a11d9c23b69070cf94093463e030``
+
+The constraints name other reference registers than those of release 1.3,
+taken afresh from these layouts, so a chip timing run set up with the files
+of an earlier release must take the new ones.
 
 What stays open
 ~~~~~~~~~~~~~~~
@@ -156,23 +199,23 @@ What stays open
    * - item
      - figure
      - reason
-   * - the revision in ``ID``
-     - reads 0x02 in releases 1.2, 1.3 and 1.4
-     - *Wetaskiwin-BRC interface* gives each later release a revision above
-       every earlier one, so software cannot tell release 1.4 from 1.2 by
-       ``ID``, against that rule. A new revision changes the top's RTL and
-       needs new layouts of both tops; it was found after run 38's
-       sign-offs.
    * - thin margins of the grade's top
-     - sign-off +12.9 ps setup, +4.1 ps (func) and +3.7 ps (shift) hold; flat +4.3 ps setup
-     - The configuration inputs' window has little to give on either side,
+     - sign-off +10.8 ps setup, +2.4 ps (func) and +1.9 ps (shift) hold; flat +0.9 ps setup
+     - The configuration ports' window has little to give on either side,
        and flat timing counts their budgets from another reference
-       register than the top's own timing, about 10 ps apart in setup.
-   * - rebuild and hand-off
+       register than the top's own timing. Flat setup binds on
+       ``cfg_out_data[9]`` through its output's delay cell.
+   * - clean-clone rebuild
      - not run
      - Release 1.4 was not rebuilt from a clean clone with ``make
-       signoff``, and ``make handoff`` was not run on it. The committed
-       hand-off text views equal those built in run 38.
+       signoff``. Its layouts, sign-offs and hand-off come from one
+       checkout's build, in which the lanes' stages kept the layouts of
+       run 38 because their inputs had not changed.
+   * - the standard top's release bars
+     - no result
+     - ``signoff run --release`` on the standard top was cut off before
+       it ended; it passed whole with the record, and the release bars
+       were applied to the other three configurations.
    * - surviving mutants
      - lane 3 of 30 and 3 of 20 control, top 1 of 30 and none of 20 control
      - The lane's survivors are those of earlier releases, at new line
@@ -183,14 +226,17 @@ What stays open
        them. The top's one survivor inverts a bit of channel 0's skew-buffer word at ``brc_align.sv:71``, which the macro's write enable never lets through; it is equivalent, and the bound assertion of run 20 checks the argument.
    * - the phase loop's step test
      - phase terms of 2 to 42
-     - The new passes on channels 1 to 3 rely on small phase terms; in the
+     - The passes on channels 1 to 3 rely on small phase terms; in the
        sign-off's simulator channel 3 stepped up only on its third pass.
        A change of the stimulus can leave a channel without a step up, and
        the run then fails rather than passes.
-   * - the offsets stage's model
-     - a delay stage taken as 15 ps, built about 18 ps
-     - The stage's tolerance was raised to 12 ps rather than its model
-       corrected, which would have changed the grade's offsets.
+   * - the offsets stage's figures
+     - read on one layout of each grade
+     - The standard grade's 18 and 10 ps a stage and its 14 ps difference
+       on the skew buffers were read off the sign-off's extraction of run
+       39's first standard top; the 1.25 GHz grade keeps the stage's first
+       model. A new layout can read otherwise, and only the offset check
+       on the sign-off's extraction shows it.
    * - the grade's flow and the typical corner
      - repaired at slow and fast only
      - The sign-off's typical corner passes without the flow having looked
