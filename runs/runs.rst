@@ -479,3 +479,15 @@ on it is the commit whose tree the run built.
      - 56,097 (standard top's own), 57,576 (grade)
      - 7,253.7, 7,489.1 (grade)
      - *Run 38: release 1.4, both grades laid out from the mended sources*
+   * - 39
+     - ``c95203b``; grade top ``e761856``
+     - both
+     - release 1.4 with ``ID`` at revision 0x03: the lanes of run 38 signed off again, both tops laid out afresh with new closing lists; the standard top's first layout missed the offset limit by up to 12 ps (skew buffers read 13 to 16 ps later by the sign-off's extraction), and the offsets stage took the standard grade's measured figures; all four configurations signed off with the record, the lanes and the grade top also with the release bars, the project's checks passed on both tops, make handoff written
+     - lane +17.0, top +14.5 (standard); lane +18.5, top +10.8 (grade)
+     - 0
+     - lane +12.8, top +8.9 (standard); lane +9.2, top +1.9 (grade)
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 55,447 (standard top's own), 56,096 (grade)
+     - 7,251.1, 7,315.9 (grade)
+     - *Run 39: release 1.4 with revision 0x03 in ID, both tops laid out afresh*

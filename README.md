@@ -13,18 +13,17 @@ ASAP7 and the core clock 1.0625 GHz.
 
 ![routed top](runs/brc_top.png)
 
-**Status: release 1.4.** The sources mend six faults at the top's ports
-and take in release 1.2's status clear and the lane FIFO's restart
-(*Wetaskiwin-BRC plan*, section *Die outline and RTL freeze*), so both
-levels of both grades were laid out afresh in run 38. All four
-configurations, `brc_lane`, `brc_top`, `brc_lane_1g25` and `brc_top_1g25`,
-passed their whole sign-off with the record, and the project's checks
-passed on both tops on the sign-off's extraction (run 38). Release 1.4 is
-built from `c544fa6`. It has not yet been rebuilt from a clean clone
-with `make signoff`, and its hand-off has not been written. `ID` still
-reads revision 0x02, which *Wetaskiwin-BRC interface* does not allow for a
-later release (see *Wetaskiwin-BRC release notes*, section *Release 1.4*,
-for what stays open).
+**Status: release 1.4.** The sources mend six faults at the top's ports,
+take in release 1.2's status clear and the lane FIFO's restart, and read
+revision 0x03 in `ID` (*Wetaskiwin-BRC plan*, section *Die outline and RTL
+freeze*). The lanes keep the layouts of run 38, and both grades' tops were
+synthesized and laid out afresh in run 39. All four configurations,
+`brc_lane`, `brc_top`, `brc_lane_1g25` and `brc_top_1g25`, passed their
+whole sign-off with the record, and the project's checks passed on both
+tops on the sign-off's extraction (run 39). Release 1.4 is built from
+`c95203b`, and `make handoff` wrote its hand-off from that build. It has not
+been rebuilt from a clean clone with `make signoff` (see *Wetaskiwin-BRC
+release notes*, section *Release 1.4*, for what stays open).
 
 ### Releases
 
@@ -38,44 +37,45 @@ its build commit and run `make signoff` in a clone with an empty `build/`.
 | 1.1 | `063d8b4` | `38b7e12` | SRAM clock gates and a denser grid, 181.1 mW (runs 23 to 25) |
 | 1.2 | `cb0a723` | `680375c` | the metal-only ECO of 1.1 (runs 27 and 28) |
 | 1.3 | `b0dd6fe` | `2ac8921` | the 1.25 GHz grade beside the standard grade (runs 30 and 35), released from a clean clone in run 37 |
-| 1.4 | `c544fa6` | `f3ed69f` | six faults at the top's ports mended and both grades laid out afresh (run 38) |
+| 1.4 | `c95203b` | `890abdc` | six faults at the top's ports mended, `ID` at revision 0x03, both grades' tops laid out afresh (runs 38 and 39) |
 
-The RTL was frozen at commit `29e70ac` and has changed once since, for
-release 1.1 (see the plan, section *Die outline and RTL freeze*). The die
+The RTL was frozen at commit `29e70ac` and has changed since for releases
+1.1 and 1.4 (see the plan, section *Die outline and RTL freeze*). The die
 is an L of 71,510 um2 in a bounding box of 327.024 x 291.6 um.
 
 ## Targets
 
 Figures name the run in `runs/` that gave them. Those of release 1.4 come
-from the whole sign-off of each level in run 38 and from the project's
-checks on both tops in run 38, on the sign-off's extraction, except where a
-row names another run.
+from the whole sign-off of each level in run 39 and from the project's
+checks on both tops in run 39, on the sign-off's extraction, except where a
+row names another run. The lanes' layouts are those of run 38, and their
+sign-offs in run 39 gave the same figures.
 
 | target | limit | standard grade | 1.25 GHz grade | run |
 |---|---|---|---|---|
-| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +17.0 ps, top +27.7 ps (func) | lane +18.5 ps, top +12.9 ps (func) | 38 |
-| hold, both modes, fast and slow corners | >= 0 | lane +12.8 ps (shift, fast), top +14.5 ps (shift, fast) | lane +9.2 ps (func and shift, fast), top +4.1 ps (func, fast) and +3.7 ps (shift, fast) | 38 |
-| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +16.9 ps (func, slow), hold +12.9 ps (func, fast) and +12.5 ps (shift, fast) | setup +4.3 ps (func, slow), hold +6.3 ps (func and shift, fast) | 38 |
-| clock period, the main mode's first clock (`period_ns`) | 0.94117 ns; 0.800 ns in the grade | 0.94117 ns | 0.8 ns | 38 |
-| samples per cycle per channel | 2 | 2 | 2 | 38 (bench workload) |
-| latency, FIFO read to channel output | 21 cycles | 18 | 18 | 38 (bench workload) |
-| power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0 (10.89 mW); in the grade top 212 mW, lane 13.5 mW | top 179.93 mW, lane 10.73 mW | top 209.30 mW, lane 13.35 mW | 38 |
-| core_clk insertion from the top pin | 600 ps | 526.4 ps at the latest sink, a trim loop register with its late offset; memories 435.0 ps, lanes' registers 501.7 ps | 414.5 ps at the latest sink, a trim loop register; memories 325.5 ps | 38 |
-| insertion inside a lane / adc_clk | 350 ps | 243.4 ps / 330.0 ps (adc_clk3) | 153.5 ps / 238.0 ps (adc_clk5) | 38 |
-| skew in a lane / across the hierarchy | 80 / 100 ps | 10.9 / 51.0 ps (slow) | 12.1 / 56.7 ps (fast; 50.7 ps slow) | 38 |
-| scheduled offsets against the schedule | 20 ps | every offset within 15.1 ps at both corners | every offset within 16.8 ps at both corners | 38 |
-| hold buffers, share of cell area | lane 8%, top 10% | 3.56%, 5.50% | 3.56%, 4.66% | 38 |
-| SLVT share | 35% | 0% at both levels | lane 7.7% of cells, top 1.2% (677 of 57,576 cells) | 38 |
-| utilization at start | lane 58%, top 52% | 58.0%, and the arm's free area at 51.5% | 58.0%, top 44.2% of the arm's placeable area as the floorplan check counts it | 38 |
-| static IR drop, top | 2.5%, and 2.0% from release 1.1 | VDD 1.64%, VSS 1.23% | VDD 1.81%, VSS 1.47% | 38 |
-| static IR drop, lane | 0.5% | VDD 0.18%, VSS 0.16% | VDD 0.19%, VSS 0.16% | 38 |
-| IR drop at the lanes' pins with the lane's own drop, routed top's own IR run | 3% | VDD 0.80%, VSS 0.91% (top VDD 1.30%, VSS 1.08%) | VDD 0.96%, VSS 1.09% (top VDD 1.53%, VSS 1.26%), with the SRAMs at the grade's 5.88, 3.53 and 2.35 mW | 38 |
-| DRC, LVS, router violations | 0 | 0 at both levels | 0 at both levels | 38 |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 99.8% and 99.4% | lane 100% and 100%, top 99.8% and 99.4% | 38 |
-| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (100%) | lane 90.0% (85%), top 96.7% (100%) | 38 |
-| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 4,586.1 and 95,360.2 um2 | 38 |
-| lane cells (estimate) | 27,000 | 17,077 synthesized, 19,214 placed | 17,077 synthesized, 19,772 placed | 38 |
-| top's own cells (estimate) | 15,000 | 27,401 synthesized, 56,097 placed | 27,401 synthesized, 57,576 placed | 38 |
+| setup, both modes, slow corner (SS, 0.63 V, 100 C, 5% OCV) | >= 0 | lane +17.0 ps, top +14.5 ps (func) | lane +18.5 ps, top +10.8 ps (func) | 39 |
+| hold, both modes, fast and slow corners | >= 0 | lane +12.8 ps (shift, fast), top +8.9 ps (func and shift, fast) | lane +9.2 ps (func and shift, fast), top +2.4 ps (func, fast) and +1.9 ps (shift, fast) | 39 |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | setup +8.8 ps (func, slow), hold +9.7 ps (func and shift, fast) | setup +0.9 ps (func, slow), hold +8.3 ps (func and shift, fast) | 39 |
+| clock period, the main mode's first clock (`period_ns`) | 0.94117 ns; 0.800 ns in the grade | 0.94117 ns | 0.8 ns | 39 |
+| samples per cycle per channel | 2 | 2 | 2 | 39 (bench workload) |
+| latency, FIFO read to channel output | 21 cycles | 18 | 18 | 39 (bench workload) |
+| power on the workload, typical corner | top 190 mW from release 1.1, lane no higher than 1.0 (10.89 mW); in the grade top 212 mW, lane 13.5 mW | top 179.70 mW, lane 10.73 mW | top 208.75 mW, lane 13.35 mW | 39 |
+| core_clk insertion from the top pin | 600 ps | 522.0 ps at the latest sink, a trim loop register with its late offset; memories 421.0 ps, lanes' registers 502.9 ps | 433.6 ps at the latest sink, a trim loop register; memories 337.1 ps | 39 |
+| insertion inside a lane / adc_clk | 350 ps | 243.4 ps / 332.8 ps (adc_clk5) | 153.5 ps / 238.6 ps (adc_clk3) | 39 |
+| skew in a lane / across the hierarchy | 80 / 100 ps | 10.9 / 56.3 ps (slow) | 12.1 / 60.8 ps (slow) | 39 |
+| scheduled offsets against the schedule | 20 ps | every offset within 10.8 ps at both corners | every offset within 16.1 ps at both corners | 39 |
+| hold buffers, share of cell area | lane 8%, top 10% | 3.56%, 4.83% | 3.56%, 4.35% | 39 |
+| SLVT share | 35% | 0% at both levels (the flow's final reports) | lane 7.7% of cells, top 1.6% (921 of 56,096 cells) | 39 |
+| utilization at start | lane 58%, top 52% | 58.0%, and the arm's free area at 51.5% | 58.0%, top 44.2% of the arm's placeable area as the floorplan check counts it | 39 |
+| static IR drop, top | 2.5%, and 2.0% from release 1.1 | VDD 1.64%, VSS 1.23% | VDD 1.80%, VSS 1.47% | 39 |
+| static IR drop, lane | 0.5% | VDD 0.18%, VSS 0.16% | VDD 0.19%, VSS 0.16% | 39 |
+| IR drop at the lanes' pins with the lane's own drop, routed top's own IR run | 3% | VDD 0.80%, VSS 0.91% (top VDD 1.29%, VSS 1.08%) | VDD 0.96%, VSS 1.09% (top VDD 1.51%, VSS 1.26%), with the SRAMs at the grade's 5.88, 3.53 and 2.35 mW | 39 |
+| DRC, LVS, router violations | 0 | 0 at both levels | 0 at both levels | 39 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 99.8% and 99.4% | lane 100% and 100%, top 99.8% and 99.4% | 39 |
+| mutants | 85% (control 70%) | lane 90.0% (85%), top 96.7% (100%) | lane 90.0% (85%), top 96.7% (100%) | 39 |
+| die area | lane 4,587 um2, top 95,361 um2 | 4,586.1 and 95,360.2 um2 | 4,586.1 and 95,360.2 um2 | 39 |
+| lane cells (estimate) | 27,000 | 17,077 synthesized, 19,214 placed | 17,077 synthesized, 19,772 placed | 39 |
+| top's own cells (estimate) | 15,000 | 27,388 synthesized, 55,447 placed | 27,388 synthesized, 56,096 placed | 39 |
 
 ## Layout of the repository
 
@@ -217,9 +217,9 @@ clock from its pins, the top's core multiplexer takes the scan clock from
 the port's root buffer. Both grades' tops end with a closing list that puts
 a delay cell on each configuration output and each channel output
 (`eco/brc_top/closing.eco` and `eco/brc_top/closing_1g25.eco`, generated by
-`eco/brc_top/port_hold.py`). The grade's list also moves a load of
-`cfg_in_valid` behind the port's buffer, gives four cells on configuration
-input paths their LVT twins and ends with a setup repair.
+`eco/brc_top/port_hold.py`). The grade's list also moves any load that the
+routing repairs hang on a configuration input's net behind the port's
+buffer (none in run 39) and ends with a setup repair.
 
 ## Engineering changes
 
@@ -234,9 +234,17 @@ runs in `make top` between routing and the final layout, behind the changes
 that the offsets stage (`flow/brc_top/offsets.tcl`) writes for it. That
 stage times the routed top on extracted wires, finds each memory's clock
 gates from the skew schedule's pins, and adds or removes delay stages in
-front of them until each memory is within 8 ps of its schedule, or as near as
-a stage allows. The joined list is `build/brc_top/eco.list`. The lane's
-released flow has no ECO stage.
+front of them until each memory is within 12 ps of its schedule, or as near
+as a stage allows. It counts a delay stage and the difference between its
+own extraction and the sign-off's as the level's settings give them
+(`flow/brc_top/setup.tcl`). The joined list is `build/brc_top/eco.list`. The
+lane's released flow has no ECO stage.
+
+The closing lists name the routed database's cells, so each new layout of
+a top needs them written again from its `route.odb`. The lists of run 38's
+layouts stay in `eco/brc_top/run38/`, outside the build, and run at commit
+`c544fa6`, where they were `eco/brc_top/closing.eco` and
+`eco/brc_top/closing_1g25.eco`.
 
 Release 1.2 was an ECO of release 1.1's routed top in metal alone. Its RTL
 and bench change, `eco/brc_top/status_clear.patch`, is part of `rtl/` and
