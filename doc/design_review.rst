@@ -697,7 +697,7 @@ named.
      - None. No check compares the runs that the documents cite with the
        records.
 
-Where rows P1 to P13 stand on the grade's final layout of release 1.4 (run 38):
+Where rows P1 to P13 stand on the grade's final layout of release 1.4 (run 39):
 
 .. list-table::
    :header-rows: 1
@@ -708,33 +708,34 @@ Where rows P1 to P13 stand on the grade's final layout of release 1.4 (run 38):
    * - P1, P2
      - Open in the plan and the flow, which still weigh and repair the
        slow and fast corners only. The final layout passes the sign-off's
-       hold at every corner: the top holds +19.2, +11.9 and +4.1 ps in
-       ``func`` and +19.2, +11.9 and +3.7 ps in ``shift`` at the slow,
-       typical and fast corners (run 38).
+       hold at every corner: the top holds +25.9, +14.3 and +2.4 ps in
+       ``func`` and +25.9, +12.7 and +1.9 ps in ``shift`` at the slow,
+       typical and fast corners (run 39).
    * - P3
-     - Open. The top's setup is +12.9 ps and its hold +3.7 ps in the
-       sign-off of run 38, about one step of a changed reference register.
+     - Open. The top's setup is +10.8 ps and its hold +1.9 ps in the
+       sign-off of run 39.
    * - P4
      - Done. Flat timing failed on the configuration outputs before the
        closing list's delay cells, by up to 8.3 ps (run 30), and on the
        outputs of channels 2 and 3 by up to 4.2 ps once it read the
        sign-off's extraction (run 34), where run 32 had read the flow's.
-       With delay cells on every configuration and channel output, and
+       With delay cells on every configuration and channel output, the
+       final layout passes with +8.3 ps of hold at the fast corner and
+       +0.9 ps of setup at the slow one (``cfg_out_data[9]``), on the
+       sign-off's extraction (run 39). The layout of run 38 also needed
        LVT cells on four configuration input paths that flat timing read
-       short of setup by up to 2.0 ps, the final layout passes with +6.3 ps
-       of hold at the fast corner and +4.3 ps of setup at the slow one, on
-       the sign-off's extraction (run 38). The SLVT stage still reads no
-       flat hold.
+       short of setup by up to 2.0 ps. The SLVT stage still reads no flat
+       hold.
    * - P5, P6, P7
      - Open, as the rows state.
    * - P8
      - Done. The grade's schedule files carry the offset check's table at
        800 ps, and the skew buffers are scheduled at what their taps give;
-       every offset lies within 16.8 ps of its schedule at both corners
-       (run 38).
+       every offset lies within 16.1 ps of its schedule at both corners
+       (run 39).
    * - P9
-     - Measured: the lane draws 13.35 mW and the top 209.30 mW on the
-       workload, under 13.5 and 212 mW (run 38). At the grade's clock the
+     - Measured: the lane draws 13.35 mW and the top 208.75 mW on the
+       workload, under 13.5 and 212 mW (run 39). At the grade's clock the
        SRAMs would draw 8.46 mW more, which the limit does not count.
    * - P10
      - Done in release 1.4. Both grades build the mended FIFO from

@@ -457,14 +457,15 @@ Since the freeze the RTL has changed twice. For release 1.1 (commit
 reasons are the power report of run 21, where the SRAMs' clock pins drew
 62.8 mW of the top's 220.5 mW whatever the ports did, and the IR margin of
 0.04 points on VDD that release 1.0 left. The lane's RTL did not change
-then. For release 1.4 (run 38) the sources take in release 1.2's status
-clear and the lane FIFO's restart, and mend six faults at the top's ports,
+then. For release 1.4 (runs 38 and 39) the sources take in release 1.2's
+status clear and the lane FIFO's restart, and mend six faults at the top's ports,
 each shown by a bench run that fails without its mend: ``out_valid`` at the
 first set load after a core reset (``brc_status``), an alignment write while
 a set load waits (``brc_coef_loader``), the correlator's window judged a
 cycle late (``brc_corr``), the trim loop's masks read during a pass and its
 updates written over host writes (``brc_trim_loop``, ``brc_cfg``), and a
-lane that restarts on a stale ADC word (``brc_adc_fifo``).
+lane that restarts on a stale ADC word (``brc_adc_fifo``). ``ID`` reads
+revision 0x03 in release 1.4 (``brc_cfg``, run 39).
 
 Clocks
 ------
@@ -518,8 +519,14 @@ skew buffers stand at the east edge, where every level below the tree's
 root comes too late, so their sixteen gates hang on a branch of their own,
 fed three delay stages ahead of the root and trimmed by delay stages of
 their own. After routing, a stage measures each memory's offset on the
-extracted wires and writes the changes that bring it back within 8 ps of its
-schedule, found from the schedule's pins, into the ECO stage's change list.
+extracted wires and writes the changes that bring it back within 12 ps of
+its schedule, found from the schedule's pins, into the ECO stage's change
+list. The sign-off's extraction of run 39 read the skew buffers' memory
+clocks 13 to 16 ps later against the balanced arrival than the flow's own
+extraction at the slow corner and 13 to 14 ps later at the fast one, and a
+delay stage at about 18 ps at the slow corner and 10 ps at the fast one.
+The standard grade's stage counts on these figures; the 1.25 GHz grade's
+keeps 15 and 8.3 ps a stage and no difference.
 
 Power
 -----
@@ -1008,10 +1015,12 @@ at the clock stage or on the routed top before the next went in.
 - The configuration inputs hold by about 5 ps in the top's own timing at
   the fast corner behind the routing stage's hold buffers, and flat timing,
   which counts their budgets from another reference register, reads about
-  20 ps more hold and 10 ps less setup there. The closing list gives four
-  cells on the inputs that flat timing read short of setup their LVT twins
-  and ends with a setup repair in ``func`` to 3 ps, and flat timing then
-  passes with +4.3 ps of setup at the slow corner and +6.3 ps of hold at the fast one (run 38).
+  20 ps more hold and 10 ps less setup there. The closing list ends with a
+  setup repair in ``func`` to 3 ps, and gives a cell on an input path its
+  LVT twin where flat timing reads that input short of setup (four in run
+  38, none in run 39). Flat timing then passes with +0.9 ps of setup at the
+  slow corner, on ``cfg_out_data[9]``, and +8.3 ps of hold at the fast one
+  (run 39).
 
 The offsets keep the standard grade's sinks, reasons and slow values but
 one: the offset check at 800 ps (run 30) finds the paths into and out of
