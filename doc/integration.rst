@@ -6,27 +6,30 @@ contains eight placed copies of the hardened lane ``brc_lane`` and 14 kit
 SRAMs. Ports, registers and reset behaviour are given in *Wetaskiwin-BRC
 interface*, and function, floorplan and clocking in *Wetaskiwin-BRC plan*.
 The views and figures below are of release 1.4. Its sources mend six faults
-at the top's ports and take in release 1.2's clear of ``STATUS`` and the
-lane FIFO's restart (*Wetaskiwin-BRC plan*, section *Die outline and RTL
-freeze*), so both levels of both grades were laid out afresh in run 38,
-from one build of commit ``2212372``. The 1.25 GHz grade's top was laid out
-again at commit ``228d508`` with a longer closing list. The outline,
-floorplan, pins, SRAMs, bumps and supply grid are those of earlier
+at the top's ports, take in release 1.2's clear of ``STATUS`` and the lane
+FIFO's restart (*Wetaskiwin-BRC plan*, section *Die outline and RTL
+freeze*) and read revision 0x03 in ``ID``. The lanes of both grades were
+laid out in run 38. The lanes hold no ``ID`` logic, so in run 39 both
+grades' tops were synthesized again and laid out afresh, and the lanes kept
+the layouts of run 38. Release 1.4 is built from commit ``c95203b``. The
+outline, floorplan, pins, SRAMs, bumps and supply grid are those of earlier
 releases, and the lane keeps its outline of 75.492 x 60.75 um. Each grade's
 top ends its flow with a closing change list, which the flow's ECO stage
 applies to the routed top, so the top that is handed over is the one that
-make builds. The figures come from the sign-offs of both levels in run 38,
-from the project's checks of the routed layouts in run 38 (``make
+make builds. The figures come from the sign-offs of both levels in run 39,
+from the project's checks of the routed layouts in run 39 (``make
 check-routed``), from the hand-off's views and from the flow's reports. A
 figure of an earlier layout names its run.
 
-Both levels of both grades passed their whole sign-off in run 38 at commit
-``c544fa6``, which carries the bench in its final form, each on its final
-layout. The standard grade's top is the layout that was first signed off at
-``2212372`` (final DEF ``b85a9014``), and the grade's top is that of
-``228d508`` (final DEF ``98b3d346``). The project's checks of both routed
-tops pass on those layouts with the sign-offs' extraction. The 1.25 GHz
-grade is described in its own section near the end, *The 1.25 GHz grade*.
+Both levels of both grades passed their whole sign-off with the record in
+run 39, each on its final layout. The lanes (final DEFs ``90279581`` and
+``dc001d14``) were signed off again at commit ``07fc3c1`` and gave the
+figures of run 38. The standard grade's top was signed off at ``c95203b``
+(final DEF ``22eaa158``), and the 1.25 GHz grade's top at ``e761856``
+(final DEF ``fe5118a0``), which the build of ``c95203b`` gives unchanged.
+The project's checks of both routed tops pass on those layouts with the
+sign-offs' extraction. The 1.25 GHz grade is described in its own section
+near the end, *The 1.25 GHz grade*.
 
 Hand-off views
 --------------
@@ -34,8 +37,8 @@ Hand-off views
 ``make handoff`` writes ``build/handoff`` from a built checkout, after
 ``make signoff`` has built both levels and run their sign-offs. Its GDS,
 netlists, SPEF by corner, timing by mode and corner, constraints and spares
-list are those of the lane and the top of run 38, the top with its closing
-change list applied. Every file is listed with its sha256 checksum in
+list are those of the lane of run 38 and the top of run 39, the top with its
+closing change list applied. Every file is listed with its sha256 checksum in
 ``build/handoff/MANIFEST.sha256``, and *Wetaskiwin-BRC release notes* give
 the checksums of each released hand-off. The text views are committed in
 ``handoff/``, and the sign-offs of the lane and of the top check under
@@ -108,14 +111,17 @@ registers* below describes. The kit has one set of extraction rules, so the
 three SPEF files of a level differ only in the last digits of a few values.
 
 The committed text views in ``handoff/`` and ``handoff/1g25/`` were written
-from the layouts of run 38. Against release 1.3 every view of the standard
-grade changed, and of the 1.25 GHz grade every view of the top. The grade's
-lane was built from the same sources and constraints as before and gave the
-same views. The constraints name other reference registers than those of
-release 1.3, so a chip timing run set up with the files of an earlier
-release must take the new ones. ``make handoff`` and a ``make signoff`` in
-a clean clone were not run for release 1.4, and the sign-offs of run 38
-found the committed views equal to those of their build (``[[rebuilt]]``).
+from the tops of run 39 and the lanes of run 38. Against release 1.3 every
+view of the standard grade changed, and of the 1.25 GHz grade every view of
+the top. The grade's lane was built from the same sources and constraints
+as before and gave the same views. The constraints name other reference
+registers than those of release 1.3 and of run 38's tops, so a chip timing
+run set up with the files of an earlier release or build must take the new
+ones. ``make handoff`` was run in run 39 on the final layouts of both
+grades and wrote 42 files a grade, and its text views equal the committed
+ones. The sign-offs of run 39 found the committed views equal to those of
+their build too (``[[rebuilt]]``). A ``make signoff`` in a clean clone was
+not run for release 1.4.
 ``offsets/`` joins the skew schedules, the offsets as built by the flow's
 final report and the offset check's tables of the lane and the top
 (``build/checks/offsets/LEVEL.offsets.csv``). ``power/`` is drawn from the
@@ -148,10 +154,11 @@ choice, and stops if that register lies more than 0.5 ps from the mean
 arrival of the session. After a new layout ``make handoff-references``
 writes the file afresh from the registers nearest the mean, and the tables
 and constraints that come out of it are committed with the new views. Both
-files were written afresh for the layouts of run 38. Each register that
-they name lies within 9 fs of the mean of its session. The standard grade's
-top counts its budgets from these registers, in ``func`` and ``shift``
-alike:
+files were written afresh for the top layouts of run 39, and the hand-off's
+sessions of run 39 found each register that they name within 9 fs of the
+mean of its session. The standard grade's top counts its budgets from these
+registers, one register for both modes at the slow and fast corners and one
+for each mode at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -160,14 +167,15 @@ alike:
      - reference register of ``brc_top``
      - mean arrival (``core_clk`` / ``scan_clk``)
    * - slow
-     - ``u_cfg.g_tone[14].step[27]``
-     - 454.5 / 644.7 ps
+     - ``u_corr.issue_count[11]``
+     - 452.1 / 635.1 ps
    * - typical
-     - ``u_coef_loader.gain[28]``
-     - 335.9 / 486.9 ps
+     - ``u_status.g_lane[5].start[8]`` (``func``),
+       ``u_cfg.g_lane[0].phase[29]`` (``shift``)
+     - 334.9 / 482.7 ps
    * - fast
-     - ``u_status.g_lane[6].start[11]``
-     - 267.9 / 395.5 ps
+     - ``u_corr.product[7][25]``
+     - 267.7 / 394.7 ps
 
 ``make handoff-selftest`` sees a session stop on a register far from the
 mean, a trim loop register that the schedule clocks late, and on a file that
@@ -298,20 +306,20 @@ Clocks
    * - ``core_clk``
      - north, M5, x = 171.5 um
      - 1.0625 GHz
-     - 526.4 ps to the latest register (a trim loop partial sum with its
-       late offset), and up to 246.1 ps from a lane's pin to its registers
+     - 522.0 ps to the latest register (a trim loop partial sum with its
+       late offset), and up to 246.7 ps from a lane's pin to its registers
    * - ``adc_clk0`` to ``adc_clk7``
      - west, beside each lane
      - 531.25 MHz, asynchronous to ``core_clk`` and to each other
-     - 304.5 to 330.0 ps
+     - 306.0 to 332.8 ps
    * - ``scan_clk``
      - north, M5, x = 169.5 um
      - 100 MHz, only while ``scan_mode`` is 1
-     - 658.1 ps on average at the 180 registers that face the ports
+     - 644.9 ps on average at the 181 registers that face the ports
 
 The insertions of ``core_clk`` and ``adc_clk`` are the clock figures
-check's in run 38, flat with both levels' sign-off parasitics and the 5%
-late derate. The figure of ``scan_clk`` is the top's sign-off's in run 38.
+check's in run 39, flat with both levels' sign-off parasitics and the 5%
+late derate. The figure of ``scan_clk`` is the top's sign-off's in run 39.
 Every kind of ``core_clk`` sink meets the 600 ps limit:
 
 .. list-table::
@@ -323,20 +331,20 @@ Every kind of ``core_clk`` sink meets the 600 ps limit:
      - latest, fast
    * - macro clock pins
      - 22
-     - 435.0 ps
-     - 228.6 ps
+     - 421.0 ps
+     - 222.0 ps
    * - lanes' registers
      - 15,936
-     - 501.7 ps
-     - 279.3 ps
+     - 502.9 ps
+     - 280.5 ps
    * - scheduled registers of the top
      - 35
-     - 526.4 ps
-     - 264.6 ps
+     - 522.0 ps
+     - 263.3 ps
    * - unscheduled registers of the top
      - 6,076
-     - 508.5 ps
-     - 257.9 ps
+     - 517.4 ps
+     - 262.3 ps
 
 A clock multiplexer stands beside each clock pin and passes ``scan_clk``
 while ``scan_mode`` is 1. Every memory takes its clock from the tree behind
@@ -350,16 +358,16 @@ beside the tree's root. That buffer is fed from the register tree three
 delay stages ahead of the root, because at the east edge every level below
 the root comes too late for the skew buffers' early offset.
 
-Over the unscheduled sinks the skew is 10.9 ps inside a lane, 33.1 ps among
-the top's own registers and 51.0 ps across the hierarchy at the slow
-corner, and 9.8, 18.1 and 39.4 ps at the fast corner (run 38), against
+Over the unscheduled sinks the skew is 10.9 ps inside a lane, 43.9 ps among
+the top's own registers and 56.3 ps across the hierarchy at the slow
+corner, and 9.8, 23.3 and 41.6 ps at the fast corner (run 39), against
 limits of 80 ps in a lane and 100 ps across the hierarchy. The constraints
 take 30 ps of setup and 10 ps of hold uncertainty on every clock, which
 must cover the chip's jitter and skew at the pin.
 
-The top's sign-off of run 38 gives the mean arrival from the top's pins at
+The top's sign-off of run 39 gives the mean arrival from the top's pins at
 the registers that face the ports (167 for ``core_clk``,
-180 for ``scan_clk``):
+181 for ``scan_clk``):
 
 .. list-table::
    :header-rows: 1
@@ -371,21 +379,21 @@ the registers that face the ports (167 for ``core_clk``,
      - fast
    * - ``core_clk``
      - ``func``
-     - 454.3 ps
-     - 336.2 ps
-     - 268.5 ps
+     - 450.8 ps
+     - 334.4 ps
+     - 267.7 ps
    * - ``scan_clk``
      - ``shift``
-     - 658.1 ps
-     - 497.4 ps
-     - 405.2 ps
+     - 644.9 ps
+     - 491.4 ps
+     - 402.8 ps
 
 The flow's final report (``build/brc_top/final/brc_top.tree.txt``) puts the
 mean ``core_clk`` arrival at all 6,111 of the top's own registers at
-490.7 ps at the slow corner and 287.7 ps at the fast one (run 38). The
+488.5 ps at the slow corner and 287.7 ps at the fast one (run 39). The
 report counts every register of the top, on the flow's own constraints and
 extraction, and reads higher than the sign-off's figures above for the
-registers that face the ports. The lane's sign-off of run 38 puts the mean
+registers that face the ports. The lane's sign-off of run 39 puts the mean
 arrival at the 238 registers that face the lane's ports 219.4 ps after the
 lane's pin at the slow corner, 162.2 ps typical and 129.4 ps fast.
 
@@ -414,28 +422,28 @@ value and must be built within 20 ps of each.
    * - top
      - skew buffers, ``rclk``
      - -70 / -33
-     - -74.5 to -55.0 / -33.3 to -22.2
+     - -74.6 to -66.7 / -36.0 to -29.2
      - the macros' 50 ps hold on read address and enable, and the read,
        half-word select and channel sum in one cycle
    * - top
      - skew buffers, ``wclk``
      - -70 / -33
-     - -74.5 to -54.9 / -33.4 to -22.1
+     - -74.2 to -66.7 / -35.8 to -29.0
      - hold on the write word, address and enable
    * - top
      - coefficient RAMs, ``clk``
      - -70 / -44
-     - -62.0 to -56.4 / -40.3 to -39.0
+     - -67.0 to -66.2 / -44.9 to -44.3
      - hold on the 256 data bits and the address
    * - top
      - correlation RAMs, ``clk``
      - -70 / -44
-     - -67.5 to -54.9 / -41.1 to -37.4
+     - -69.0 to -65.5 / -44.2 to -40.8
      - hold on the holding register's data and the address
    * - top
      - ``u_trim_loop.partial`` (35 flops)
      - +40 / +22
-     - +27.6 to +36.5 / +13.0 to +18.9
+     - +30.9 to +35.5 / +15.5 to +18.2
      - add or subtract of the registered operand and the shift into the
        partial sum
    * - lane
@@ -445,45 +453,55 @@ value and must be built within 20 ps of each.
      - the path out of the NCO accumulator has one operand more than the
        path in
 
-The built values are those of the offset check of run 38 (``make
+The built values are those of the offset check of run 39 (``make
 check-offsets``, part of ``make check-routed``), with the lanes flat and
 both levels' sign-off parasitics. Every sink lies within 20 ps of its
-schedule at both corners, the farthest 15.1 ps off (a skew buffer and a
-correlation RAM at the slow corner). The clock figures check measures the
-fast corner against its own balanced arrival and reads the offsets 1.2 to
-6.1 ps nearer zero, also within 20 ps of the schedule (the skew buffers at
-most 12.8 ps off). The correlator's accumulators carry no offset, and the
-trim loop is scheduled at what an earlier layout built (the header of
+schedule at both corners. The farthest are the lanes' NCO accumulators, 10.8
+ps early at the slow corner, and in the top the trim loop's partial sums,
+9.1 ps short of their late offset there. The clock figures check measures
+the fast corner against its own balanced arrival and reads the offsets 1.9
+to 7.0 ps nearer zero, also within 20 ps of the schedule (the correlation
+RAMs at most 9.5 ps off). The correlator's accumulators carry no offset, and
+the trim loop is scheduled at what an earlier layout built (the header of
 ``constraints/brc_top.skew.tcl`` gives the reasons).
 
-The skew buffers' gates hang on a branch that is mostly wire, and wire
-delay hardly shortens at the fast corner, so their early tap comes out at
-about 0.47 times the slow offset there, where the other memories' taps give
-about 0.63 times. The schedule therefore asks -33 ps of them at the fast
-corner, against -44 ps for the other memories. Run 38 first checked them
-against -44 ps, which they missed by up to 1.9 ps, and the layout did not
-change when the schedule did. The hold of their inputs covers the late tap,
-with 20.0 ps on the write ports and 22.6 ps on the read ports at the fast
-corner (table below).
+The skew buffers' gates hang on a branch that is mostly wire, and wire delay
+hardly shortens at the fast corner, so their early tap comes out at about
+0.46 times the slow offset there, where the other memories' taps give 0.63
+to 0.67 times (run 39). The schedule therefore asks -33 ps of them at the
+fast corner, against -44 ps for the other memories. Run 38 first checked
+them against -44 ps, which they missed by up to 1.9 ps, and the layout did
+not change when the schedule did. The hold of their inputs covers the late
+tap, with 9.7 ps on the write ports and 15.7 ps on the read ports at the
+fast corner (table below).
 
 The memory offsets are set after routing. The offsets stage of the flow
 measures each memory's offset on the extracted wires, against the mean
 arrival at the top's own registers, and changes the delay stages in front
-of its clock gates. In run 38 it found seven of the eight skew buffers 18.0
-to 47.4 ps early at the slow corner and added one to three delay stages in
-front of their gates, 14 in all. It kept the eighth
-(``u_align3.u_skew_ram_low``, 11.8 ps early) and every coefficient and
-correlation RAM as the clock stage built them, which left every memory
-within 14.4 ps of its schedule at both corners by its own estimate
-(``build/brc_top/offsets.txt``). The stage leaves a memory within 12 ps of
-its schedule alone, and changes one further off only where a stage brings
-it nearer.
+of its clock gates. The stage leaves a memory within 12 ps of its schedule
+alone, and changes one further off only where a stage brings it nearer.
+
+The sign-off's extraction reads the skew buffers' clocks later than the
+flow's own. On the first top layout of run 39 it read them 13 to 16 ps
+later at the slow corner and 13 to 14 ps later at the fast one, and a delay
+stage came to about 18 ps and 10 ps there, not the 15 and 8.3 ps that the
+stage counted, so the skew buffers ended up as much as 32 ps short of their
+early offset. The standard grade's settings (``flow/brc_top/setup.tcl``)
+therefore count a delay stage as 18 ps at the slow corner and 10 ps at the
+fast one, and have the stage read the skew buffers' clocks 14 ps later than
+its own extraction gives, at both corners. On the final layout of run 39 it
+found seven of the eight skew buffers 15.2 to 39.2 ps early at the slow
+corner and added one or two delay stages in front of their gates, 11 in
+all. It kept the eighth (``u_align1.u_skew_ram_low``, 3.0 ps early) and
+every coefficient and correlation RAM as the clock stage built them, which
+left every memory within 6.9 ps of its schedule at both corners by its own
+estimate (``build/brc_top/offsets.txt``).
 
 Every offset lies inside the block and is built from the block's own tree,
 so the chip's clock needs no offset of its own. A late offset counts
 against the 600 ps insertion limit, and the latest register, a trim loop
-partial sum, is at 526.4 ps. The slack that each offset buys was measured
-by the same check in run 38, in the functional mode. Slack is in ps as
+partial sum, is at 522.0 ps. The slack that each offset buys was measured
+by the same check in run 39, in the functional mode. Slack is in ps as
 built / with the sinks balanced, setup at the slow corner and hold at the
 fast one:
 
@@ -496,43 +514,43 @@ fast one:
      - hold in
      - hold out
    * - skew buffers, ``rclk``
-     - 43.2 / 108.3
-     - 28.5 / -27.7
-     - 22.6 / -6.8
-     - 163.9 / 184.4
+     - 75.1 / 138.8
+     - 31.9 / -35.7
+     - 15.7 / -13.5
+     - 156.1 / 187.6
    * - skew buffers, ``wclk``
-     - 287.0 / 336.2
+     - 334.2 / 397.9
      - none
-     - 20.0 / -9.2
+     - 9.7 / -23.9
      - none
    * - coefficient RAMs
-     - 137.3 / 189.6
-     - 366.2 / 309.7
-     - 33.9 / -5.4
-     - 144.5 / 177.9
+     - 123.9 / 178.7
+     - 331.9 / 264.9
+     - 41.3 / -3.4
+     - 143.2 / 181.1
    * - correlation RAMs
-     - 108.0 / 164.2
-     - 189.1 / 121.7
-     - 40.0 / 2.6
-     - 179.9 / 212.9
+     - 69.5 / 126.7
+     - 264.6 / 195.6
+     - 37.0 / -3.8
+     - 167.5 / 202.0
    * - ``u_trim_loop.partial``
-     - 63.8 / 34.7
-     - 214.0 / 243.5
-     - 20.6 / 36.0
-     - 31.0 / 17.2
+     - 63.0 / 34.7
+     - 215.7 / 246.7
+     - 21.4 / 39.0
+     - 33.9 / 18.9
    * - ``u_mixer.accumulator``
      - 47.8 / 76.3
      - 54.4 / 13.5
      - 29.5 / 5.4
      - 21.3 / 39.1
 
-Balanced, the skew buffers would miss hold at the fast corner by 9.2 ps on
-their write ports and 6.8 ps on their read ports and the coefficient RAMs
-by 5.4 ps, and the skew buffers' read path would miss setup by 27.7 ps at
-the slow corner. The correlation RAMs would keep 2.6 ps of hold. The trim
-loop's offset lifts the setup of its path in from 34.7 to 63.8 ps and the
-hold of its path out from 17.2 to 31.0 ps, and the lanes' offset lifts the
-NCO's path out from 13.5 to 54.4 ps. Shift mode gives the same hold. The
+Balanced, every memory would miss hold at the fast corner, the skew
+buffers by 23.9 ps on their write ports and 13.5 ps on their read ports,
+the correlation RAMs by 3.8 ps and the coefficient RAMs by 3.4 ps, and the
+skew buffers' read path would miss setup by 35.7 ps at the slow corner. The
+trim loop's offset lifts the setup of its path in from 34.7 to 63.0 ps and
+the hold of its path out from 18.9 to 33.9 ps, and the lanes' offset lifts
+the NCO's path out from 13.5 to 54.4 ps. Shift mode gives the same hold. The
 full figures, with the shift mode, are in
 ``build/checks/offsets/brc_top.offsets.csv`` and ``brc_lane.offsets.csv``,
 which ``make handoff`` joins into ``offsets/``. The headers of
@@ -563,14 +581,14 @@ and may change only while every clock is stopped. A scan test runs as follows:
    The flow's constraints let ``scan_en`` change from the mean ``scan_clk``
    arrival at the registers to 4 ns after it. It reaches the top's scan
    flops, the lanes and the top's clock gates through a buffer tree, which
-   in run 38 has 869 buffers and 6,196 sinks, by the flow's final report
+   in run 39 has 904 buffers and 6,196 sinks, by the flow's final report
    (``build/brc_top/final/brc_top.scan_enable.txt``).
 4. Stop ``scan_clk``, lower ``scan_mode``, restart the functional clocks and
    hold every reset low as above, since the registers hold scan data.
 5. Run the bring-up below in full, with the coefficient sets written again.
 
 The chains are described in *Wetaskiwin-BRC plan*, section *Scan*. The scan
-shift check of run 38 shifted all 72 chains of the routed top by their flop
+shift check of run 39 shifted all 72 chains of the routed top by their flop
 counts, 964 cycles from an unknown state, with the 227 spare flops of the
 block off them.
 
@@ -693,7 +711,7 @@ Interface timing at the pins
 
 Each budget counts from the mean arrival of the port's clock at the block's
 registers. The slacks are the worst of the three corners in the hand-off's
-timing tables of the top (``handoff/timing/brc_top.timing.txt``, run 38).
+timing tables of the top (``handoff/timing/brc_top.timing.txt``, run 39).
 
 .. list-table::
    :header-rows: 1
@@ -704,56 +722,58 @@ timing tables of the top (``handoff/timing/brc_top.timing.txt``, run 38).
      - hold slack
    * - ``adc_data{i}``, input
      - data arrive 0 to 850 ps after their own ``adc_clk{i}``
-     - 549.4 ps (slow)
-     - 26.4 ps (fast)
+     - 556.4 ps (slow)
+     - 21.9 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - 30.2 ps (slow)
-     - 23.4 ps (fast)
+     - 5.1 ps (slow)
+     - 37.3 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 61.5 ps (slow)
-     - 55.0 ps (fast)
+     - 62.5 ps (slow)
+     - 61.7 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 99.3 ps (slow)
-     - 41.0 ps (fast)
+     - 131.3 ps (slow)
+     - 47.5 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
-     - 382.4 ps (slow)
-     - 8.0 ps (fast)
+     - 162.9 ps (slow)
+     - 21.9 ps (fast)
 
-Against release 1.3 (the tables of run 27) the largest moves are the setup
-of the configuration outputs, which fell from 88.1 to 61.5 ps, and the hold in shift mode, which
-fell from 20.7 to 8.0 ps at the fast corner. The hold in shift mode lies on
-the configuration inputs. The scan clock reaches the registers later than
-``core_clk``, so these inputs need more hold in shift mode than in ``func``.
-The flow's constraints carry the shift mode's port budgets beside the
-functional ones, so the routing stage's hold repair sees both. The top's
-sign-off of run 38 reads 14.5 ps of hold there (``cfg_in_data[30]`` into
-the register of ``cfg_in_ready``), and its worst setup, 27.7 ps, lies
-inside the block on a skew buffer's read into its channel's output register
-(``u_align2.u_skew_ram_high`` to ``u_align2.out_data[1]``).
+Against release 1.3 (the tables of run 27) the largest moves are in
+setup. The configuration inputs fell from 34.5 to 5.1 ps and the
+configuration outputs from 88.1 to 62.5 ps, while the channel outputs rose
+from 91.3 to 131.3 ps. The hold in shift mode at the fast corner went from
+20.7 to 21.9 ps. The flow's constraints carry the shift mode's port budgets
+beside the functional ones, so the routing stage's hold repair sees both.
+The top's sign-off of run 39 reads 14.5 ps of setup at the configuration
+inputs (``cfg_in_data[29]`` into the register of ``cfg_in_ready``, slow
+corner), where the hand-off's tables read 5.1 ps. The two count from
+different reference registers and extract the wires apart. The sign-off's
+worst hold, 8.9 ps at the fast corner in both modes, lies inside the block
+on the write data of a skew buffer (``u_align2.staged[57]`` into
+``u_align2.u_skew_ram_high``).
 
-The closing change list, ``eco/brc_top/closing.eco``, puts one delay cell, a
-``BUFx2_ASAP7_75t_R``, in front of the output buffer of ``cfg_in_ready``,
-``cfg_out_valid``, every bit of ``cfg_out_data`` and every bit of the four
-``out_data`` buses, 130 cells in all. The project's flat timing counts the
-output budgets from the constraints' reference register in a lane, which
-at the fast corner is clocked later than the top's own registers. Without
-the cells the channel outputs held by as little as -0.1 ps there in
-``func`` on the flow's parasitics (run 38). The channel outputs' cells
-stand at the driver of their output buffer, since the rows at the east pins
-have no room for them. The memory taps are set by the offsets stage after
-routing (``flow/brc_top/offsets.tcl``), which writes its delay stage
-changes ahead of that list, as described under *Scheduled offsets*. With
-both, the ECO stage added 144 cells (14 delay stages and 130 delay cells)
-and changed 281 nets. The block's functional setup at the slow corner went
-from 26.7 to 26.4 ps, its functional hold at the fast corner stayed at
-15.5 ps, and its hold in shift mode at the fast corner rose from 7.4 to
-8.0 ps (``build/brc_top/eco.summary.txt``). The chip must keep the
+The closing change list, ``eco/brc_top/closing.eco``, was written from the
+routed top of run 39. It puts one delay cell, a ``BUFx2_ASAP7_75t_R``, in
+front of the output buffer of ``cfg_in_ready``, ``cfg_out_valid``, every
+bit of ``cfg_out_data`` and every bit of the four ``out_data`` buses, 130
+cells in all. The project's flat timing counts the output budgets from the
+constraints' reference register in a lane, which at the fast corner is
+clocked later than the top's own registers. Without the cells the channel
+outputs held by as little as -0.1 ps there in ``func`` on the flow's
+parasitics (run 38). The channel outputs' cells stand at the driver of
+their output buffer, since the rows at the east pins have no room for them.
+The memory taps are set by the offsets stage after routing
+(``flow/brc_top/offsets.tcl``), which writes its delay stage changes ahead
+of that list, as described under *Scheduled offsets*. With both, the ECO
+stage added 141 cells (11 delay stages and 130 delay cells) and changed 278
+nets. The block's functional setup at the slow corner went from 6.2 to
+5.1 ps, and its hold at the fast corner stayed at 16.1 ps in both modes
+(``build/brc_top/eco.summary.txt``, run 39). The chip must keep the
 configuration inputs within their 520 ps budget, which leaves the block
-30.2 ps.
+5.1 ps in the hand-off's tables.
 
 The ADC's data reach the high-band lanes across the low-band lane on M6 and
 M7. The top keeps 200 ps for that wire after the 850 ps, out of the rest of
@@ -773,13 +793,13 @@ densest current of the block. The bump centres are in
 ``build/brc_top/bumps.txt``, and the feed points under ``[power]`` in the
 top's sign-off configuration.
 
-The top's sign-off of run 38 puts the block's power on the workload
-(``func``, typical corner) at 179.93 mW. Of this, 159.03 mW is drawn by the
-lanes and SRAMs as loaded below and 20.90 mW by the top's own cells. Its
+The top's sign-off of run 39 puts the block's power on the workload
+(``func``, typical corner) at 179.70 mW. Of this, 159.03 mW is drawn by the
+lanes and SRAMs as loaded below and 20.67 mW by the top's own cells. Its
 static IR analysis feeds each rail at its 130 feed points. The drop at the
 lanes' supply pins is read from the same analysis at the pins of
-``u_lane0`` to ``u_lane7``, and the drop
-inside the lane is the lane's own sign-off's, also of run 38:
+``u_lane0`` to ``u_lane7``, and the drop inside the lane is the lane's own
+sign-off's, also of run 39:
 
 .. list-table::
    :header-rows: 1
@@ -789,19 +809,19 @@ inside the lane is the lane's own sign-off's, also of run 38:
      - static IR drop at the lanes' pins
      - static IR drop inside the lane (limit 0.5%)
    * - VDD
-     - 1.64%, 11.5 mV at ``u_align0.u_skew_ram_high.u_macro``
+     - 1.64%, 11.4 mV at ``u_align0.u_skew_ram_high.u_macro``
      - 1.16%, 8.14 mV at ``u_lane0``
      - 0.18%, 1.27 mV at ``clkbuf_leaf_14_core_clk``
    * - VSS
-     - 1.23%, 8.6 mV at ``u_align3.u_skew_ram_high.u_macro``
+     - 1.23%, 8.62 mV at ``clkbuf_leaf_85__08000_``
      - 1.18%, 8.27 mV at ``u_lane2``
      - 0.16%, 1.10 mV at ``clkbuf_leaf_17_core_clk``
 
 The worst VDD drop lies at the north-east skew buffer, at (318.2, 273.1) um,
-and the worst VSS drop at the skew buffer ``u_align3.u_skew_ram_high``, at
-(318.2, 175.9) um. Both leave more than 0.8 points of
-the 2.5% limit, and the lanes' pins with the lane's own drop stay below
-1.4% against 3%.
+and the worst VSS drop at a clock buffer of the top's tree just north of
+the notch, at (319.0, 158.2) um. Both leave more than 0.8 points of the
+2.5% limit, and the lanes' pins with the lane's own drop stay below 1.4%
+against 3%.
 
 In the top's analysis each lane and SRAM loads the grid as follows:
 
@@ -813,7 +833,7 @@ In the top's analysis each lane and SRAM loads the grid as follows:
      - locked power added
      - load
    * - ``u_lane0`` to ``u_lane7``
-     - 10.73 mW, from the lane's own sign-off (run 38)
+     - 10.73 mW, from the lane's own sign-off (run 39)
      - none
      - 10.73 mW each
    * - eight skew buffers (``fakeregfile_64x64``)
@@ -834,7 +854,7 @@ added to the SRAM's own Liberty power on the workload, as the top's
 sign-off measured it in its power by instance. A
 gated port is clocked only in the cycles in which it is enabled, so the
 SRAMs' own power is small, and the locked figures make up 48.0 of the
-SRAMs' 73.18 mW. The kit's SRAMs carry no other power figure, so the
+SRAMs' 73.17 mW. The kit's SRAMs carry no other power figure, so the
 block's power and IR drop are estimates where they touch the SRAMs.
 
 Spare cells
@@ -848,7 +868,8 @@ other inputs low, the flop's clock included, and the outputs are open. The
 spare flops are on no scan chain. The instances are named
 ``spare_<cluster>_<kind>``. ``handoff/spares/brc_lane.spares.txt`` and
 ``handoff/spares/brc_top.spares.txt`` list every free spare with its cell,
-place and orientation, in the routed layouts of run 38.
+place and orientation, in the routed layouts of the lane of run 38 and the
+top of run 39.
 
 A list leaves out every spare that a change list has wired. A logic spare
 counts as wired when its output drives a net, and a tie cell when its net
@@ -878,9 +899,9 @@ cells by kind and names the spares left out.
      - 510
 
 The closing list adds cells and wires no spare, so every spare of release
-1.4 is free. The placement stage counted 17,465 logic cells in the lane and
-41,010 in the top (run 38). The top's clusters all lie in its arm, between
-x = 173 and 308 um and y = 163 and 284 um.
+1.4 is free. The placement stage counted 17,465 logic cells in the lane
+(run 38) and 41,114 in the top (run 39). The top's clusters all lie in its
+arm, between x = 173 and 308 um and y = 163 and 284 um.
 
 Modes and corners
 -----------------
@@ -904,10 +925,9 @@ Modes and corners
 The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and
 fast (FF, 0.77 V, 0 C), with 5% derates on cells and nets and 10% on the
 SRAMs, which have a typical view only. Both levels passed their whole
-sign-off with the record in run 38 at commit ``2212372``, and again at
-``c544fa6`` with the bench in its final form. Their layouts did not change
-in between. The top's sign-off times each lane by its Liberty views, not
-flat. The worst slacks, in ps:
+sign-off with the record in run 39, the lane at commit ``07fc3c1`` and the
+top at ``c95203b``. The top's sign-off times each lane by its Liberty
+views, not flat. The worst slacks, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -920,57 +940,58 @@ flat. The worst slacks, in ps:
    * - ``func``, slow
      - 17.0
      - 43.7
-     - 27.7
-     - 42.1
+     - 14.5
+     - 45.8
    * - ``func``, typical
      - 145.4
      - 28.7
-     - 151.2
-     - 28.3
+     - 136.7
+     - 29.1
    * - ``func``, fast
      - 193.9
      - 17.6
-     - 209.6
-     - 14.8
+     - 203.1
+     - 8.9
    * - ``shift``, slow
      - 320.3
      - 43.7
-     - 380.2
-     - 40.0
+     - 175.8
+     - 45.8
    * - ``shift``, typical
      - 339.9
      - 26.2
-     - 442.9
-     - 22.7
+     - 307.0
+     - 29.1
    * - ``shift``, fast
      - 347.6
      - 12.8
-     - 474.6
-     - 14.5
+     - 377.2
+     - 8.9
 
 The lane's worst setup lies inside ``u_halfband`` and its worst hold on the
 path from ``scan_in[0]`` into its reset synchronizer in shift mode. The
-top's worst setup is a skew buffer's read into its channel's output
-register, and its worst hold at the fast corner is an internal path of
-``u_cfg`` in ``func`` and the configuration input ``cfg_in_data[30]`` in
-``shift``. The lane's worst setup fell from 40.2 ps in release 1.3 (run 23)
-to 17.0 ps, on a new layout of the frozen outline.
+top's worst setup in ``func`` is the configuration input ``cfg_in_data[29]``
+into the register of ``cfg_in_ready``, and in ``shift`` the reset path from
+``core_rst_n`` to the pin of ``u_lane6``. Its worst hold at the fast corner
+is the write data of ``u_align2``'s high skew buffer in both modes, and at
+the slow and typical corners a scan path inside ``u_cfg``. The lane's worst
+setup fell from 40.2 ps in release 1.3 (run 23) to 17.0 ps, on a new layout
+of the frozen outline.
 
 The hand-off's own timing, on the parasitics that the hand-off extracts,
 meets setup and hold with no failing endpoint in either mode at any corner
 at both levels. For the lane its worst setup slack in ``func`` at the slow
 corner is 13.6 ps against the sign-off's 17.0 ps, because the sign-off
 extracts its own parasitics, and its worst hold 13.9 ps (``shift``, fast)
-against 12.8 ps. For the top the worst are 26.4 ps of setup (``func``,
-slow) and 8.0 ps of hold (``shift``, fast). The project's flat timing of the
-whole block in run 38 (``make check-routed``), with both levels' sign-off
-parasitics, passes in both modes. It reads 16.9 ps of setup (slow) and
-12.9 ps of hold (fast) in ``func``, and 380.3 ps of setup (slow) and
-12.5 ps of hold (fast) in ``shift``. The setup lies inside the lanes, where
-the top's own paths keep 28.5 ps. The functional hold lies on the output
-path from ``u_align1.out_data[13]`` to its port, through its delay cell,
-and the lanes keep 17.8 ps at that corner. The hold in shift mode lies on
-``cfg_in_data[30]``.
+against 12.8 ps. For the top the worst are 5.1 ps of setup (``func``,
+slow, on the configuration inputs) and 16.1 ps of hold (fast, in both
+modes). The project's flat timing of the whole block in run 39 (``make
+check-routed``), with both levels' sign-off parasitics, passes in both
+modes. It reads 8.8 ps of setup (slow) and 9.7 ps of hold (fast) in
+``func``, and 335.1 ps of setup (slow) and 9.7 ps of hold (fast) in
+``shift``. The setup lies on ``cfg_in_data[29]``, and the lanes keep
+16.9 ps. The hold lies on the top's own paths in both modes, and the lanes
+keep 17.8 ps at that corner.
 
 The 1.25 GHz grade
 ------------------
@@ -985,23 +1006,17 @@ that need them. ``make GRADE=1g25`` builds it in ``build/brc_lane_1g25``
 and ``build/brc_top_1g25``, and ``make handoff`` hands it over in
 ``build/handoff/1g25``.
 
-Both levels were laid out in run 38 beside the standard grade, with
-``period_ns`` at 0.8. The grade's lane is the layout of run 30 byte for
-byte, since its sources and constraints did not change, and it passed its
-whole sign-off with the record again. The grade's top was laid out three
-times in run 38 from the same routed database, with a closing list that
-changed each time (subsection *Interface timing of the grade*). The
-sign-off of the first layout failed the electrical check, because
-``cfg_in_valid`` reached logic with no buffer between the port and its
-loads (``port_buffers``), and the project's flat timing on it read four
-configuration inputs short of setup. The final layout, of commit
-``228d508`` (final DEF ``98b3d346``), mends both and passed its whole
-sign-off at ``c544fa6``. The project's checks ran on it with that
-sign-off's extraction and pass, all 11 of ``make GRADE=1g25 check-routed``.
-The power groups check among them first stopped because the sign-off's
-report was not yet written, and passed when run again. Every figure of the
-grade's top below is of the final layout unless it names an earlier one.
-The worst slack of the two sign-offs of run 38, in ps:
+Both levels were laid out beside the standard grade, with ``period_ns`` at
+0.8. The grade's lane is the layout of run 30 byte for byte (final DEF
+``dc001d14``), since its sources and constraints did not change, and it
+passed its whole sign-off with the record again in run 39. The grade's top
+was synthesized again and laid out afresh in run 39 with the flow settings
+of run 38, and its closing list was written again from the new routed
+database (subsection *Interface timing of the grade*). This layout (final
+DEF ``fe5118a0``) passed its whole sign-off at ``e761856``, and the build
+of ``c95203b`` gives the same DEF. The project's checks ran on it with that
+sign-off's extraction and pass, all 11 of ``make GRADE=1g25
+check-routed``. The worst slack of the two sign-offs of run 39, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1014,39 +1029,43 @@ The worst slack of the two sign-offs of run 38, in ps:
    * - ``func``, slow
      - 18.5
      - 27.5
-     - 12.9
-     - 19.2
+     - 10.8
+     - 25.9
    * - ``func``, typical
      - 116.3
      - 16.9
-     - 88.3
-     - 11.9
+     - 85.3
+     - 14.3
    * - ``func``, fast
      - 157.1
      - 9.2
-     - 122.2
-     - 4.1
+     - 124.1
+     - 2.4
    * - ``shift``, slow
      - 262.1
      - 27.5
-     - 113.3
-     - 19.2
+     - 214.8
+     - 25.9
    * - ``shift``, typical
      - 283.3
      - 16.9
-     - 228.4
-     - 11.9
+     - 291.8
+     - 12.7
    * - ``shift``, fast
      - 291.0
      - 9.2
-     - 289.7
-     - 3.7
+     - 332.0
+     - 1.9
 
-The top's worst setup lies on ``cfg_in_data[13]`` into ``u_cfg``, and its
-worst hold at the fast corner in both modes on ``cfg_in_data[19]`` into
-``u_cfg``. In shift mode at the slow corner the worst setup is the reset
-path from ``core_rst_n`` to the pin of ``u_lane6``. The lane's worst paths
-are its own, inside ``u_halfband``.
+The top's worst setup at the slow corner in ``func`` lies on
+``cfg_in_data[23]`` into ``u_cfg``, and at the other corners on
+``cfg_in_valid`` into the register of ``cfg_in_ready``. In shift mode the
+worst setup is the reset path from ``core_rst_n`` to the pin of
+``u_lane6``. The worst hold at the typical and fast corners lies on
+``cfg_in_data[21]`` into its register of ``u_cfg`` (in ``func`` at the
+typical corner, in both modes at the fast one), and at the slow corner on a
+scan path inside ``u_cfg``. The lane's worst paths are its own, inside
+``u_halfband``.
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -1061,25 +1080,24 @@ Clocks of the grade
    * - ``core_clk``
      - 800 ps
      - 1.25 GHz
-     - 414.5 ps to the latest register (a lane's), and up to 150.2 ps from
-       a lane's pin to its registers
+     - 433.6 ps to the latest register (a trim loop partial sum with its
+       late offset), and up to 150.2 ps from a lane's pin to its registers
    * - ``adc_clk0`` to ``adc_clk7``
      - 1600 ps
      - 625 MHz, asynchronous to ``core_clk`` and to each other
-     - 210.5 to 238.0 ps, of which 152.7 to 171.2 ps inside the lane
+     - 212.0 to 238.6 ps, of which 153.2 to 170.4 ps inside the lane
    * - ``scan_clk``
      - 10 ns
      - 100 MHz, only while ``scan_mode`` is 1
-     - 364.5 ps on average at the 179 registers that face the ports
+     - 382.7 ps on average at the 180 registers that face the ports
 
-The insertions of ``core_clk`` and ``adc_clk`` are the clock figures
-check's in run 38, flat with both levels' sign-off parasitics and the 5%
-late derate. The figure of ``scan_clk`` is the top's sign-off's in run 38.
-The ADC samples each band
-at 1.25 GS/s, and each channel gives two samples a core cycle, 2.5 GS/s.
-The uncertainties are those of the standard grade, 30 ps for setup and
-10 ps for hold, now a larger share of the period. Every kind of
-``core_clk`` sink meets the 600 ps limit (run 38):
+The insertions of ``core_clk`` and ``adc_clk`` are the clock figures check's
+in run 39, flat with both levels' sign-off parasitics and the 5% late
+derate. The figure of ``scan_clk`` is the top's sign-off's in run 39. The
+ADC samples each band at 1.25 GS/s, and each channel gives two samples a
+core cycle, 2.5 GS/s. The uncertainties are those of the standard grade, 30
+ps for setup and 10 ps for hold, now a larger share of the period. Every
+kind of ``core_clk`` sink meets the 600 ps limit (run 39):
 
 .. list-table::
    :header-rows: 1
@@ -1090,50 +1108,51 @@ The uncertainties are those of the standard grade, 30 ps for setup and
      - latest, fast
    * - macro clock pins
      - 22
-     - 325.5 ps
-     - 166.1 ps
+     - 337.1 ps
+     - 167.8 ps
    * - lanes' registers
      - 15,936
-     - 414.5 ps
-     - 239.4 ps
+     - 405.7 ps
+     - 232.9 ps
    * - scheduled registers of the top
      - 35
-     - 411.5 ps
-     - 208.8 ps
+     - 433.6 ps
+     - 218.3 ps
    * - unscheduled registers of the top
      - 6,076
-     - 392.9 ps
-     - 208.5 ps
+     - 416.8 ps
+     - 216.5 ps
 
-The grade's core clock reaches the block's registers more than 100 ps
-earlier than the standard grade's. The grade's lane is built to insert 160 ps from
+The grade's core clock reaches the block's registers 85 to 100 ps earlier
+than the standard grade's. The grade's lane is built to insert 160 ps from
 its clock pins, which its own trees reach with no buffer at the ports, and
 measures 153.5 ps alone, where the standard grade's lane inserts 243.4 ps
-(run 38). The top waits for the lanes' registers, so its own registers
+(run 39). The top waits for the lanes' registers, so its own registers
 come earlier by about as much. By the flow's final report
-(``build/brc_top_1g25/final/brc_top.tree.txt``) they sit at 379.5 ps on
-average at the slow corner and 412.7 ps at the latest, against 490.7 and
-528.9 ps in the standard grade, and the lanes' pins at 226.4 to 261.0 ps.
+(``build/brc_top_1g25/final/brc_top.tree.txt``, run 39) they sit at
+392.8 ps on average at the slow corner and 433.1 ps at the latest, against
+488.5 and 525.7 ps in the standard grade, and the lanes' pins at 220.7 to
+256.1 ps.
 The 5% derates on the insertion count against every port path at both
 ends, so the shorter tree is worth time on both sides of each port.
 
 The core clock's multiplexer takes ``scan_clk`` straight from the port's
 root buffer, where the standard grade's tree leads it through the whole
 west branch. In shift mode the registers that face the ports therefore see
-``scan_clk`` only 16.1 ps after the functional mode's ``core_clk`` at the
-slow corner, where the standard grade has it 203.8 ps later (sign-offs of
-run 38).
+``scan_clk`` only 19.4 ps after the functional mode's ``core_clk`` at the
+slow corner, where the standard grade has it 194.1 ps later (sign-offs of
+run 39).
 
-Over the unscheduled sinks the skew is 12.1 ps inside a lane, 29.0 ps among
-the top's own registers and 50.7 ps across the hierarchy at the slow
-corner, and 8.8, 25.8 and 56.7 ps at the fast corner (run 38, on the
+Over the unscheduled sinks the skew is 12.1 ps inside a lane, 34.5 ps among
+the top's own registers and 60.8 ps across the hierarchy at the slow
+corner, and 8.8, 26.4 and 42.8 ps at the fast corner (run 39, on the
 sign-offs' extraction), against limits of 80 and 100 ps.
 
 The mean clock arrival from which the port budgets count, in ps. The
 sign-off's figures are taken over the registers that face the ports, the
 hand-off's over every rising-edge register of the level in the timing
 sessions that wrote ``handoff/1g25/timing/`` and ``handoff/timing/``, all
-of run 38:
+of run 39:
 
 .. list-table::
    :header-rows: 1
@@ -1144,25 +1163,25 @@ of run 38:
      - fast
      - standard grade, slow / typical / fast
    * - top, ``core_clk``, facing the ports (sign-off)
-     - 348.4
-     - 260.6
-     - 211.4
-     - 454.3 / 336.2 / 268.5
+     - 363.3
+     - 269.2
+     - 216.4
+     - 450.8 / 334.4 / 267.7
    * - top, ``scan_clk``, facing the ports (sign-off)
-     - 364.5
-     - 272.1
-     - 220.1
-     - 658.1 / 497.4 / 405.2
+     - 382.7
+     - 282.4
+     - 226.0
+     - 644.9 / 491.4 / 402.8
    * - top, ``core_clk``, all (hand-off)
-     - 348.6
-     - 260.2
-     - 210.7
-     - 454.5 / 335.9 / 267.9
+     - 361.9
+     - 267.8
+     - 214.8
+     - 452.1 / 334.9 / 267.7
    * - top, ``scan_clk``, all (hand-off)
-     - 364.1
-     - 271.3
-     - 219.0
-     - 644.7 / 486.9 / 395.5
+     - 380.4
+     - 280.1
+     - 223.7
+     - 635.1 / 482.7 / 394.7
    * - lane, ``core_clk``, all (hand-off)
      - 133.7
      - 99.2
@@ -1177,18 +1196,19 @@ of run 38:
 As in the standard grade, the chip should take the sign-off's mean arrival
 at each corner as the latency of the block's clock pin.
 ``flow/handoff/references_1g25.tsv`` names the reference registers of the
-layouts of run 38, and each lies within 9 fs of the mean of its session.
+top of run 39 and the lane of run 38, and each lies within 9 fs of the mean
+of its session in run 39.
 
 Skew schedule of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade keeps the standard grade's scheduled sinks, reasons and slow
 values, with one change. The skew buffers' gates hang two to a branch tap,
-and their taps run about 0.4 times as long at the fast corner as at the
+and their taps run 0.4 to 0.5 times as long at the fast corner as at the
 slow one, so the grade schedules them at what their taps give, -84 ps at
 the slow corner and -40 ps at the fast one. The schedule files are
 ``handoff/1g25/schedule/brc_top.skew.tcl`` and ``brc_lane.skew.tcl``. The
-offset check of run 38 found every offset within 20 ps of its schedule at
+offset check of run 39 found every offset within 20 ps of its schedule at
 both corners, in ps:
 
 .. list-table::
@@ -1201,40 +1221,44 @@ both corners, in ps:
    * - top
      - skew buffers, ``rclk``
      - -84 / -40
-     - -77.7 to -68.9 / -40.8 to -33.6
+     - -93.5 to -85.9 / -45.6 to -38.8
    * - top
      - skew buffers, ``wclk``
      - -84 / -40
-     - -78.0 to -68.7 / -41.1 to -33.4
+     - -93.5 to -85.6 / -45.7 to -38.4
    * - top
      - coefficient RAMs, ``clk``
      - -70 / -44
-     - -73.8 to -69.1 / -50.0 to -46.0
+     - -70.3 to -56.6 / -40.6 to -37.7
    * - top
      - correlation RAMs, ``clk``
      - -70 / -44
-     - -64.1 to -53.2 / -37.6 to -35.9
+     - -77.1 to -70.4 / -46.6 to -45.5
    * - top
      - ``u_trim_loop.partial`` (35 flops)
      - +40 / +22
-     - +30.2 to +32.9 / +15.5 to +17.5
+     - +29.6 to +39.8 / +14.5 to +21.1
    * - lane
      - ``u_mixer.accumulator`` (31 flops in each lane)
      - -30 / -17
      - -46.1 to -28.4 / -26.5 to -17.0
 
-The farthest are a correlation RAM, 16.8 ps later than scheduled at the
-slow corner, and the lanes' NCO accumulators, up to 16.1 ps early there.
-The offsets stage of the flow added one delay stage in front of the gates
-of each skew buffer, which it found 13.2 to 18.8 ps early at the slow
-corner, and took one out in front of the gates of the four coefficient RAMs
-and of ``u_corr.u_corr_ram0``, which it found 12.5 to 21.9 ps late
-(``build/brc_top_1g25/offsets.txt``). It kept ``u_corr.u_corr_ram1``,
-15.8 ps late, as the clock stage built it.
+The farthest are the lanes' NCO accumulators, up to 16.1 ps early at the
+slow corner, and a coefficient RAM, 13.4 ps later than scheduled there.
+The grade's settings keep the offsets stage at 15 ps and 8.3 ps a delay
+stage, with every memory read on the stage's own extraction, so the
+standard grade's new settings left the grade's layout as it was. In run 39
+the stage added one delay stage to the branch that
+feeds the gates of the skew buffers of ``u_align2`` and ``u_align3``, which
+it found 19.1 to 19.4 ps early at the slow corner, and took one out in
+front of the gates of both correlation RAMs, which it found 18.1 and
+18.2 ps late (``build/brc_top_1g25/offsets.txt``). It kept the skew
+buffers of ``u_align0`` and ``u_align1``, 10.8 to 11.3 ps early, and the
+coefficient RAMs, up to 14.7 ps late, as the clock stage built them.
 
 The slack that each offset buys, in the functional mode, as built and with
 the sinks balanced, setup at the slow corner and hold at the fast one, in
-ps (run 38):
+ps (run 39):
 
 .. list-table::
    :header-rows: 1
@@ -1245,41 +1269,41 @@ ps (run 38):
      - hold in
      - hold out
    * - skew buffers, ``rclk``
-     - 74.6 / 131.7
-     - 14.1 / -54.8
-     - 25.0 / -11.8
-     - 152.1 / 185.7
+     - 58.6 / 132.6
+     - 66.5 / -27.0
+     - 34.6 / -10.9
+     - 154.0 / 188.8
    * - skew buffers, ``wclk``
-     - 286.6 / 344.4
+     - 187.0 / 266.9
      - none
-     - 18.0 / -23.1
+     - 32.1 / -13.5
      - none
    * - coefficient RAMs
-     - 48.5 / 103.9
-     - 241.4 / 168.0
-     - 34.8 / -11.2
-     - 129.3 / 167.5
+     - 88.4 / 145.3
+     - 201.0 / 144.4
+     - 28.0 / -10.0
+     - 142.2 / 173.7
    * - correlation RAMs
-     - 66.3 / 108.0
-     - 59.9 / 6.6
-     - 27.7 / -9.9
-     - 164.2 / 194.6
+     - 37.8 / 99.7
+     - 135.4 / 61.0
+     - 51.2 / 5.7
+     - 157.7 / 195.8
    * - ``u_trim_loop.partial``
-     - 26.1 / -0.1
-     - 102.0 / 133.5
-     - 14.1 / 31.2
-     - 22.9 / 9.8
+     - 44.0 / 18.1
+     - 109.5 / 149.2
+     - 20.1 / 35.9
+     - 36.7 / 20.6
    * - ``u_mixer.accumulator``
      - 28.7 / 60.8
      - 30.6 / 2.1
      - 23.3 / 6.2
      - 21.7 / 36.2
 
-Balanced, every memory would miss hold at the fast corner, the skew
-buffers by 23.1 ps on their write ports and 11.8 ps on their read ports,
-the coefficient RAMs by 11.2 ps and the correlation RAMs by 9.9 ps. The
-skew buffers' read path would miss setup by 54.8 ps at the slow corner,
-and the trim loop's path in by 0.1 ps. Shift mode gives the same hold. The
+Balanced, the skew buffers would miss hold at the fast corner by 13.5 ps on
+their write ports and 10.9 ps on their read ports and the coefficient RAMs
+by 10.0 ps, and the skew buffers' read path would miss setup by 27.0 ps at
+the slow corner. The correlation RAMs would keep 5.7 ps of hold, and the
+trim loop's path in 18.1 ps of setup. Shift mode gives the same hold. The
 full tables are in ``build/checks/1g25/offsets/``. The headers of the
 grade's schedule files carry the check's table from an earlier layout of
 run 30, before its closing changes and with -44 ps scheduled for the skew
@@ -1291,7 +1315,7 @@ Interface timing of the grade
 The grade keeps the standard grade's port budgets in ps, so less of the
 period is left to the block. The table gives the worst of the three
 corners in the hand-off's timing tables of the grade's top
-(``handoff/1g25/timing/brc_top.timing.txt``, run 38). Every port meets its
+(``handoff/1g25/timing/brc_top.timing.txt``, run 39). Every port meets its
 budget at every corner in both modes.
 
 .. list-table::
@@ -1303,33 +1327,33 @@ budget at every corner in both modes.
      - hold slack
    * - ``adc_data{i}``, input
      - data arrive 0 to 850 ps after their own ``adc_clk{i}``
-     - 238.8 ps (slow)
-     - 20.9 ps (fast)
+     - 349.4 ps (slow)
+     - 22.6 ps (fast)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``, input
      - 0 to 520 ps after ``core_clk``
-     - 13.5 ps (slow)
-     - 3.1 ps (fast)
+     - 11.2 ps (slow)
+     - 2.9 ps (fast)
    * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``, output
      - the receiver takes 520 ps of the period
-     - 18.7 ps (slow)
-     - 48.6 ps (fast)
+     - 26.3 ps (slow)
+     - 36.2 ps (fast)
    * - ``out_data{c}``, ``out_valid{c}``, output
      - the receiver takes 375 ps of the period, 10 fF load
-     - 18.9 ps (slow)
-     - 38.7 ps (fast)
+     - 92.7 ps (slow)
+     - 46.9 ps (fast)
    * - every port in shift mode
      - 0 to 4 ns after ``scan_clk`` either way
-     - 114.2 ps (slow)
-     - 2.8 ps (fast)
+     - 213.0 ps (slow)
+     - 2.5 ps (fast)
 
 The configuration ports set the grade's limit. A 520 ps budget leaves these
 ports 280 ps of an 800 ps period, against 421 ps in the standard grade, and
 the inputs' path is an input buffer, the register's enable selection and
-the hold buffers that both modes ask for. They keep 13.5 ps of setup at the
-slow corner and 3.1 ps of hold at the fast one (2.8 ps in ``shift``) in the
-hand-off's tables, where the sign-off of run 38 reads 12.9 and 4.1 ps (3.7
-ps in ``shift``). Neither side has anything to give to the other. The
-configuration outputs keep 18.7 ps of setup in the hand-off's tables. The
+the hold buffers that both modes ask for. They keep 11.2 ps of setup at the
+slow corner and 2.9 ps of hold at the fast one (2.5 ps in ``shift``) in the
+hand-off's tables, where the sign-off of run 39 reads 10.8 and 2.4 ps
+(1.9 ps in ``shift``). Neither side has anything to give to the other. The
+configuration outputs keep 26.3 ps of setup in the hand-off's tables. The
 hand-off and the sign-off count the budgets from different reference
 registers, the sign-off from the register nearest the mean in its own run
 and the hand-off from those that ``flow/handoff/references_1g25.tsv``
@@ -1337,51 +1361,45 @@ names, and they extract the wires apart. How much of the difference each
 gives was not traced. The chip times the block with the hand-off's
 constraints, so the hand-off's figures are the ones to plan with.
 
-The grade's closing list (``eco/brc_top/closing_1g25.eco``) puts the same
-130 delay cells as the standard grade's list in front of the output buffers
-of the configuration outputs and the ``out_data`` buses. The routing
-stage's setup repair had left ``cfg_in_valid`` driving a NAND gate of
-``u_cfg`` beside its input buffer, so the list moves that gate behind the
-buffer. It then gives four cells on configuration input paths their LVT
-twins, the gates in front of the registers of ``cfg_in_data[23]``, ``[21]``
-and ``[8]`` and the first hold buffer of ``cfg_in_data[27]``, because the
-project's flat timing on the second layout of run 38, the one with that
-load moved, read those inputs short of setup by up to 2.0 ps. It ends with a setup repair in ``func`` to
-3 ps, because without it the routed layout missed setup by 0.5 ps at
-``cfg_in_data[25]`` on the flow's parasitics. The ECO stage holds the
-ports' nets while that repair runs. With the offsets stage's changes the
-ECO stage added 138 cells, removed 5 and resized 40
-(``build/brc_top_1g25/eco.summary.txt``). The flow's final report
-(``build/brc_top_1g25/final/brc_top.summary.txt``) reads 10.2 ps of setup
-at the slow corner and 2.1 ps of hold at the fast one. After the ECO stage
-the routed SLVT pass leaves 677 SLVT cells in the top (1.2%).
+The grade's closing list (``eco/brc_top/closing_1g25.eco``) was written
+from the routed top of run 39. It puts the same 130 delay cells as the
+standard grade's list in front of the output buffers of the configuration
+outputs and the ``out_data`` buses, and ends with a setup repair in
+``func`` to 3 ps, because without a repair the routed layout of run 38
+missed setup by 0.5 ps at ``cfg_in_data[25]`` on the flow's parasitics. The
+ECO stage holds the ports' nets while that repair runs. Routing repairs can
+hang a load on a configuration input's net beside the port's buffer, as
+they did on ``cfg_in_valid`` in run 38, so the list is written with a guard
+that moves such a load behind the buffer. The routed top of run 39 had
+none, and the list changes no cell to another threshold voltage. With the
+offsets stage's changes the ECO stage added 134 cells, removed 2, resized 1
+and moved 71 (``build/brc_top_1g25/eco.summary.txt``). The flow's final
+report (``build/brc_top_1g25/final/brc_top.summary.txt``) reads 10.9 ps of
+setup at the slow corner and 2.1 ps of hold at the fast one. After the ECO
+stage the routed SLVT pass leaves 921 SLVT cells in the top (1.6%).
 
 Flat, across the hierarchy and on the sign-offs' extraction of both levels,
-the first layout in run 38 missed setup by up to 1.3 ps at the slow corner
-on configuration inputs, and the second by up to 2.0 ps on four of them
-(``cfg_in_data[23]`` the worst), which the LVT cells of the final closing
-list mend. The final layout passes flat in both
-modes at the slow and fast corners, the two that the check times. Its worst
-setup is 4.3 ps at the slow corner in ``func``, on ``cfg_in_data[13]``, and
-its worst hold 6.3 ps at the fast corner in both modes, on paths inside the
-top. The lanes keep 18.0 ps of setup at the slow corner and 9.3 ps of hold
-at the fast one.
+the final layout of run 39 passes in both modes at the slow and fast
+corners, the two that the check times. Its worst setup is 0.9 ps at the
+slow corner in ``func``, on ``cfg_out_data[9]``, and its worst hold 8.3 ps
+at the fast corner in both modes, on the top's own paths. The lanes keep
+18.0 ps of setup at the slow corner and 9.3 ps of hold at the fast one.
 
 The top's constraints time ``adc_data*`` from the ADC clock at the pin,
 since with the lanes as their views the top holds none of the registers
 that capture them. The setup in the table therefore counts the ADC
-insertion of 210.5 to 238.0 ps as margin, which the requirement, counted
+insertion of 212.0 to 238.6 ps as margin, which the requirement, counted
 from the mean arrival at the FIFO's registers, does not give, and their
 hold asks the repair for about that insertion in hold buffers
 (*Wetaskiwin-BRC design review*, section *Review of the 1.25 GHz grade's
 plan after its layout*, row P5). The flat timing counts these inputs from
 the lane's FIFO registers, as the requirement states them, and they pass
-there in run 38.
+there in run 39.
 
 The grade's reset pins are bounded to 480 ps from the pin, 60% of the
 period, where the standard grade allows 565 ps. The sign-off's worst reset
-path in run 38, ``core_rst_n`` to the pin of ``u_lane6``, keeps 113.3 ps
-of it.
+path in run 39, ``core_rst_n`` to the pin of ``u_lane6``, keeps 214.8 ps
+of it in shift mode at the slow corner.
 
 The grade's lane meets its own budgets at every corner in both modes. In
 its hand-off tables its worst setup slack is 14.7 ps (``func``, slow) and
@@ -1397,7 +1415,7 @@ Power and supply of the grade
 
 The grade's floorplan comes from the standard grade's scripts, so its grid,
 bumps and feed points are the standard grade's, and the bump list of its
-floorplan equals the standard grade's. The sign-offs of run 38 put the power
+floorplan equals the standard grade's. The sign-offs of run 39 put the power
 on the workload (``func``, typical corner) as follows. The top's own
 cells and the SRAMs are summed from the sign-off's power by instance.
 
@@ -1413,29 +1431,29 @@ cells and the SRAMs are summed from the sign-off's power by instance.
      - 13.35 mW
      - 13.5 mW
    * - the top's own cells
-     - 20.90 mW
-     - 25.28 mW
+     - 20.67 mW
+     - 24.73 mW
      -
    * - the 14 SRAMs, own and locked
-     - 73.18 mW
+     - 73.17 mW
      - 77.25 mW
      -
    * - the block
-     - 179.93 mW
-     - 209.30 mW
+     - 179.70 mW
+     - 208.75 mW
      - 212 mW
 
 The lane draws 24% more than the standard grade's, a little above the
-ratio of the clock frequencies (1.18), and the top 21% more. The top's
+ratio of the clock frequencies (1.18), and the top 20% more. The top's
 figure counts each SRAM at its locked power, 48.0 mW in all, which is set
 at the standard grade's clock. At the grade's clock the SRAMs' figures
 scale to 5.88, 3.53 and 2.35 mW and draw 8.46 mW more, so the block would
-draw about 217.8 mW. The limit of 212 mW keeps the locked 48 mW unscaled,
+draw about 217.2 mW. The limit of 212 mW keeps the locked 48 mW unscaled,
 but the chip's supply must be sized for the higher figure. The power
 groups check, which judges the sign-off's figure against the limit, passed
-on both levels in run 38.
+on both levels in run 39.
 
-The static IR drop by the sign-offs of run 38, and by the grade's own IR
+The static IR drop by the sign-offs of run 39, and by the grade's own IR
 run on the top's final layout, which loads the SRAMs at the grade's
 figures:
 
@@ -1448,8 +1466,8 @@ figures:
      - at the lanes' pins, with the lane's own drop (limit 3%)
      - inside the lane, sign-off (limit 0.5%)
    * - VDD
-     - 1.81%, 12.7 mV at ``u_align0.u_skew_ram_high.u_macro``
-     - 1.53%
+     - 1.80%, 12.6 mV at ``u_align0.u_skew_ram_high.u_macro``
+     - 1.51%
      - 0.96% (0.77% at ``u_lane0``)
      - 0.19%, 1.35 mV at ``clkbuf_leaf_8_core_clk``
    * - VSS
@@ -1493,18 +1511,16 @@ What differs from the standard grade
      - -84 / -40 ps
    * - closing list of the top
      - 130 delay cells
-     - the same 130 delay cells, a gate moved behind the buffer of
-       ``cfg_in_valid``, four cells taken to LVT and a setup repair in
-       ``func`` to 3 ps
+     - the same 130 delay cells and a setup repair in ``func`` to 3 ps
    * - SLVT cells, lane and top
      - none
-     - 1,522 (7.7%) and 677 (1.2%)
+     - 1,522 (7.7%) and 921 (1.6%)
    * - hold buffers, share of cell area, lane and top
-     - 3.56% and 5.52%
-     - 3.56% and 4.68%
+     - 3.56% and 4.85%
+     - 3.56% and 4.37%
    * - cells, lane and top, by the flow's final report
-     - 19,170 and 55,475
-     - 19,726 and 56,952
+     - 19,170 and 54,825
+     - 19,726 and 55,472
    * - free spare cells, each lane and the top
      - 220 and 510, none wired
      - 230 and 520, none wired
@@ -1521,11 +1537,12 @@ What differs from the standard grade
      - ``build/handoff/1g25``, ``handoff/1g25``,
        ``flow/handoff/references_1g25.tsv``
 
-The hold buffer shares are those of the flow's final reports of run 38,
-which do not count the closing lists' delay cells. The hold area check
-reads 4.66% on the grade's top as signed off. The SLVT counts are the SLVT
-share check's of run 38. The grade's top has the standard
-grade's outline and pins, every pin at the same place on the same layer,
+The hold buffer shares and cell counts are those of the flow's final
+reports, of run 38 for the lanes and run 39 for the tops. The hold area
+check of run 39 reads 4.83% and 4.35% on the two tops as signed off. The
+SLVT counts are the SLVT share check's of run 39. The grade's top has the
+standard grade's outline and pins, every pin at the same place on the same
+layer,
 so the chip can place either. Their timing differs, and the chip must time
 the grade with its own constraints and views from ``build/handoff/1g25``.
 
@@ -1539,23 +1556,24 @@ Open items of the grade
      - figure
      - what it means
    * - margins of the top
-     - setup 13.5 ps (``func``, slow), hold 3.1 ps (``func``, fast) and
-       2.8 ps (``shift``, fast) in the hand-off's tables
+     - setup 11.2 ps (``func``, slow), hold 2.9 ps (``func``, fast) and
+       2.5 ps (``shift``, fast) in the hand-off's tables (run 39)
      - All three lie on the configuration inputs. The spread between the
        flow's, the hand-off's and the sign-off's extractions is about the
        margin, and a change of reference register moved release 1.2's port
        slacks by 3.5 ps (subsection *Reference registers*). Any change
        ahead of the ECO stage needs the closing list written again.
    * - configuration ports' window
-     - inputs 13.5 ps of setup and 3.1 ps of hold, outputs 18.7 ps of
-       setup, in the hand-off's tables
+     - inputs 11.2 ps of setup and 2.9 ps of hold, outputs 26.3 ps of
+       setup, in the hand-off's tables, and 0.9 ps of setup flat at
+       ``cfg_out_data[9]`` (run 39)
      - Neither side can give to the other. The chip's drivers and receivers
        must meet the 520 ps budgets exactly, and a wider window needs a new
        share of the budget with the chip or a clock tap for the port
        registers, which the layout does not use.
    * - hold at the typical corner
-     - 12.1 ps (``func``) in the hand-off's tables, and 11.9 ps in both
-       modes in the sign-off of run 38
+     - 15.0 ps (``func``) and 13.5 ps (``shift``) in the hand-off's
+       tables, and 14.3 and 12.7 ps in the sign-off of run 39
      - The flow repairs hold at the slow and fast corners only, so the
        typical corner passed in sign-off without the flow having looked
        at it.
@@ -1564,7 +1582,7 @@ Open items of the grade
      - Only the flat timing judges them against the requirement (subsection
        *Interface timing of the grade*).
    * - power with the SRAMs at the grade's clock
-     - about 217.8 mW
+     - about 217.2 mW
      - Over the 212 mW limit, which counts the SRAMs at the standard
        grade's clock. No check judges this figure.
    * - the grade's schedule files
@@ -1577,15 +1595,13 @@ Open items of the grade
      - No mean time between failures is worked out for the grade's 800 ps
        and 1600 ps periods.
    * - reference registers of the grade
-     - those of run 38
+     - written in run 39
      - ``make handoff-references`` after each new layout of the grade
 
 Open items
 ----------
 
-Nothing is pending in ``signoff/pending``. The ``ID`` register still reads
-0x4252_4302, which *Wetaskiwin-BRC release notes* list as open against the
-revision rule of *Wetaskiwin-BRC interface*. These weaknesses stand on the
+Nothing is pending in ``signoff/pending``. These weaknesses stand on the
 layout of release 1.4:
 
 .. list-table::
@@ -1594,11 +1610,11 @@ layout of release 1.4:
    * - item
      - figure
      - reason
-   * - hold in shift mode at the fast corner
-     - 8.0 ps in the hand-off's tables, 14.5 ps in sign-off and 12.5 ps
-       flat (run 38)
-     - The smallest hold margin of the block, on the configuration inputs
-       (``cfg_in_data[30]`` in sign-off). It passes.
+   * - hold at the fast corner
+     - 8.9 ps in sign-off in both modes, 16.1 ps in the hand-off's tables
+       and 9.7 ps flat (run 39)
+     - The smallest hold margin of the block, on the write data of a skew
+       buffer (``u_align2.u_skew_ram_high`` in sign-off). It passes.
    * - capture cycles of scan
      - not signed off
      - Only the ``func`` and ``shift`` modes are timed in sign-off. The
@@ -1613,12 +1629,13 @@ layout of release 1.4:
      - Checkers bound into the SRAM models check each port's gated clock
        in the simulator's runs of the bench (``make check-bench``). The
        top's sign-off of run 38 gave them a skew buffer whose read clock
-       runs whatever its enable, and they caught it. The sign-off's own bench carries the
-       run ``scan_gates`` but not the checkers, since its bench may not
+       runs whatever its enable, and they caught it. The sign-off's own
+       bench carries the run ``scan_gates`` but not the checkers, since its bench may not
        reach inside the design. A shift on ``scan_clk`` with ``scan_mode``
        at 1 is not checked at the SRAM pins.
    * - setup of the configuration inputs
-     - 30.2 ps in the hand-off's tables (``func``, slow)
+     - 5.1 ps in the hand-off's tables (``func``, slow), 14.5 ps in
+       sign-off and 8.8 ps flat at ``cfg_in_data[29]`` (run 39)
      - The chip's drivers must meet the 520 ps budget of these inputs.
    * - timing of the SRAMs' paths
      - estimates
@@ -1628,6 +1645,6 @@ layout of release 1.4:
      - SRAMs empty, DRC sampled
      - The SRAMs are empty cells, so the chip's DRC and LVS must merge
        their GDS. The sign-off's DRC ran its deck on 198 of the top's 990
-       windows and 36 of the lane's 56 (run 38). Its LVS traced the metal
+       windows and 36 of the lane's 56 (run 39). Its LVS traced the metal
        to the cells' pins and extracted no device, as the kit has no LVS
        deck.
