@@ -491,3 +491,15 @@ on it is the commit whose tree the run built.
      - 55,447 (standard top's own), 56,096 (grade)
      - 7,251.1, 7,315.9 (grade)
      - *Run 39: release 1.4 with revision 0x03 in ID, both tops laid out afresh*
+   * - 40
+     - ``5220301``
+     - both
+     - clean clone for release 1.4: make signoff of both grades, exit 0 in 49 minutes, every record equal and every DEF that of runs 38 and 39; signoff run --release passed at all four configurations; make handoff wrote both grades' hand-off with the release notes' checksums, the committed views equal to it
+     - equal to run 39
+     - 0
+     - equal to run 39
+     - 0
+     - 0 (sign-off, sampled windows)
+     - equal to run 39
+     - equal to run 39
+     - *Run 40: release 1.4 from a clean clone of 5220301*
