@@ -10,13 +10,14 @@ sources, so that both grades are built from one ``rtl/`` and one ``tb/``,
 and reads revision 0x03 in ``ID``. The lanes are those laid out in run 38,
 and both grades' tops were synthesized and laid out afresh in run 39, with
 the outlines, floorplans, pin order, SRAMs, bumps and grids of release 1.3.
-The four configurations ``brc_lane``, ``brc_top``, ``brc_lane_1g25`` and
-``brc_top_1g25`` passed their whole sign-off with the record, the lanes
-and the 1.25 GHz top again with the release bars (``signoff run
---release``), and the project's checks passed on both tops on the sign-off's extraction (run 39). Release 1.4 is
-built from commit ``c95203b``. ``make handoff`` wrote both grades'
-hand-off from that build, but the release was not rebuilt from a clean
-clone with ``make signoff``, as releases 1.0 to 1.3 were.
+Release 1.4 is built from commit ``5220301``. The clean clone of run 40
+rebuilt every layout of both grades from it with ``make signoff``, which
+ended with exit 0 after 49 minutes: the four configurations
+``brc_lane``, ``brc_top``, ``brc_lane_1g25`` and ``brc_top_1g25`` passed
+their whole sign-off with their records equal to run 39's, and the
+project's checks passed on both tops on the sign-off's extraction.
+``signoff run --release`` then gave SIGNOFF PASS at all four, and ``make
+handoff`` wrote both grades' hand-off.
 
 What changed for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,9 +162,10 @@ its hold fell from +10.7 to +8.9 ps and its power fell from 181.06 to
 Hand-off of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` in run 39 wrote ``build/handoff`` and
-``build/handoff/1g25`` from the build of ``c95203b``, each with a manifest
-of sha256 checksums of its 42 files. The committed text views in
+``make handoff`` wrote ``build/handoff`` and ``build/handoff/1g25``, each
+with a manifest of sha256 checksums of its 42 files, in run 39 from the
+build of ``c95203b`` and in run 40 from the clean clone of ``5220301``,
+with the same checksums for the files below. The committed text views in
 ``handoff/`` and ``handoff/1g25/``, 22 a grade, equal the built ones byte
 for byte. The layouts' DEFs and netlists:
 
@@ -205,17 +207,6 @@ What stays open
        and flat timing counts their budgets from another reference
        register than the top's own timing. Flat setup binds on
        ``cfg_out_data[9]`` through its output's delay cell.
-   * - clean-clone rebuild
-     - not run
-     - Release 1.4 was not rebuilt from a clean clone with ``make
-       signoff``. Its layouts, sign-offs and hand-off come from one
-       checkout's build, in which the lanes' stages kept the layouts of
-       run 38 because their inputs had not changed.
-   * - the standard top's release bars
-     - no result
-     - ``signoff run --release`` on the standard top was cut off before
-       it ended; it passed whole with the record, and the release bars
-       were applied to the other three configurations.
    * - surviving mutants
      - lane 3 of 30 and 3 of 20 control, top 1 of 30 and none of 20 control
      - The lane's survivors are those of earlier releases, at new line
