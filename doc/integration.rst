@@ -11,7 +11,7 @@ FIFO's restart (*Wetaskiwin-BRC plan*, section *Die outline and RTL
 freeze*) and read revision 0x03 in ``ID``. The lanes of both grades were
 laid out in run 38. The lanes hold no ``ID`` logic, so in run 39 both
 grades' tops were synthesized again and laid out afresh, and the lanes kept
-the layouts of run 38. Release 1.4 is built from commit ``c95203b``. The
+the layouts of run 38. Release 1.4 is built from commit ``5220301``. The
 outline, floorplan, pins, SRAMs, bumps and supply grid are those of earlier
 releases, and the lane keeps its outline of 75.492 x 60.75 um. Each grade's
 top ends its flow with a closing change list, which the flow's ECO stage
@@ -27,6 +27,9 @@ run 39, each on its final layout. The lanes (final DEFs ``90279581`` and
 figures of run 38. The standard grade's top was signed off at ``c95203b``
 (final DEF ``22eaa158``), and the 1.25 GHz grade's top at ``e761856``
 (final DEF ``fe5118a0``), which the build of ``c95203b`` gives unchanged.
+The clean clone of ``5220301`` in run 40 rebuilt all four layouts with the
+same DEFs, passed ``make signoff`` with every record equal and passed the
+sign-off's release runs at all four configurations.
 The project's checks of both routed tops pass on those layouts with the
 sign-offs' extraction. The 1.25 GHz grade is described in its own section
 near the end, *The 1.25 GHz grade*.
@@ -120,8 +123,9 @@ run set up with the files of an earlier release or build must take the new
 ones. ``make handoff`` was run in run 39 on the final layouts of both
 grades and wrote 42 files a grade, and its text views equal the committed
 ones. The sign-offs of run 39 found the committed views equal to those of
-their build too (``[[rebuilt]]``). A ``make signoff`` in a clean clone was
-not run for release 1.4.
+their build too (``[[rebuilt]]``). ``make handoff`` in the clean clone of
+run 40 gave the same checksums for the DEFs and netlists, and the same
+text views.
 ``offsets/`` joins the skew schedules, the offsets as built by the flow's
 final report and the offset check's tables of the lane and the top
 (``build/checks/offsets/LEVEL.offsets.csv``). ``power/`` is drawn from the

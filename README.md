@@ -21,9 +21,11 @@ synthesized and laid out afresh in run 39. All four configurations,
 `brc_lane`, `brc_top`, `brc_lane_1g25` and `brc_top_1g25`, passed their
 whole sign-off with the record, and the project's checks passed on both
 tops on the sign-off's extraction (run 39). Release 1.4 is built from
-`c95203b`, and `make handoff` wrote its hand-off from that build. It has not
-been rebuilt from a clean clone with `make signoff` (see *Wetaskiwin-BRC
-release notes*, section *Release 1.4*, for what stays open).
+`5220301`: run 40 rebuilt it from a clean clone with `make signoff`, every
+layout and sign-off figure as run 39 gave it, passed the sign-off's release
+runs at all four configurations and wrote the hand-off (see
+*Wetaskiwin-BRC release notes*, section *Release 1.4*, for what stays
+open).
 
 ### Releases
 
@@ -37,7 +39,7 @@ its build commit and run `make signoff` in a clone with an empty `build/`.
 | 1.1 | `063d8b4` | `38b7e12` | SRAM clock gates and a denser grid, 181.1 mW (runs 23 to 25) |
 | 1.2 | `cb0a723` | `680375c` | the metal-only ECO of 1.1 (runs 27 and 28) |
 | 1.3 | `b0dd6fe` | `2ac8921` | the 1.25 GHz grade beside the standard grade (runs 30 and 35), released from a clean clone in run 37 |
-| 1.4 | `c95203b` | `890abdc` | six faults at the top's ports mended, `ID` at revision 0x03, both grades' tops laid out afresh (runs 38 and 39) |
+| 1.4 | `5220301` | `78fcc92` | six faults at the top's ports mended, `ID` at revision 0x03, both grades' tops laid out afresh (runs 38 and 39), released from a clean clone in run 40 |
 
 The RTL was frozen at commit `29e70ac` and has changed since for releases
 1.1 and 1.4 (see the plan, section *Die outline and RTL freeze*). The die
@@ -128,7 +130,9 @@ The chip team's guide is *Wetaskiwin-BRC integration guide*.
 in 85 minutes on this machine for release 1.2 (run 28), the ECO and its
 sign-off included. With both grades side by side it ended with exit 0 in
 164 minutes for release 1.3 (run 37), the 1.25 GHz grade's steps after
-about 109, with the sign-off's release runs on the same 15 cores. The tools and which one runs each
+about 109, with the sign-off's release runs on the same 15 cores, and in
+49 minutes for release 1.4 (run 40), with the same results as the
+checkout's build of run 39. The tools and which one runs each
 step are listed in `tools/README.rst`.
 Where the project's scripts stand in for what the sign-off command does not
 measure, `checks/` holds them: flat timing, clock figures, the scan shift and
